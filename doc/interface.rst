@@ -348,8 +348,10 @@ clears its loop filters and NCOs. A domain resumes when its own handshake is
 back at zero and the other domain requests nothing. Traffic therefore resumes
 after any single or overlapping reset, in whichever order the resets end.
 
-The register port accepts the first access after reg_rst_n rises three reg_clk
-cycles later. The line bus takes a port's words from the cycle in which the
+The register port takes its first access at the third rising edge of reg_clk
+after reg_rst_n rises, when the pin rises clear of an edge. A request that is
+held from the pin's rise is therefore acknowledged four cycles after the first
+falling edge, two cycles later than in normal operation. The line bus takes a port's words from the cycle in which the
 configuration copy that follows the rx reset enables the port. The client bus
 sends nothing until the flush has ended and a port is running.
 

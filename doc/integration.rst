@@ -2,9 +2,16 @@ Caracal-FRM integration notes
 =============================
 
 Caracal-FRM is a flat hard block for the transponder chip, placed twice to
-serve 24 OTU2e ports. These notes are for the chip integration team. The
-block's pins and registers are specified in the interface specification, and
-its design in the plan.
+serve 24 OTU2e ports. Each instance takes twelve ports from the SerDes hub on
+its south edge and returns their client payload on the same edge, and has its
+own register port, resets and scan on the west edge. These notes are for the
+chip integration team. The block's pins and registers are specified in the
+interface specification, and its design in the plan.
+
+The block is not signed off yet. The third whole sign-off run, on the layout
+of commit 2d05c09, gave SIGNOFF OPEN with 27 checks passing and the mutant
+check open. Unless a table says otherwise, its figures come from that run or
+from the flow's own reports and checks on the same final layout.
 
 Views
 -----
@@ -31,65 +38,415 @@ clock-to-output and the port driver is not counted twice. The timing models
 cover mode func only. Scan shift is timed at the chip level from the netlist
 and the shift constraints.
 
-The FIFO SRAM (``sram_1r1w_128x64``) is the project's own abstract, since the
-kit has no two-clock SRAM. Its views are estimates from the kit's single-port
-macro, and so is every figure that rests on them. The kit ships no GDS for its
-fakeram macros, so those cells are empty in the merged GDS and must be
-replaced by the real memories at the chip level.
+Outline
+-------
 
-Pins and placement
-------------------
+The outline is twice as wide as it is tall and is fixed. It was derived with
+commit 2ce1f26 from the synthesized netlist of the frozen RTL (5,746.5 um2 of
+standard cells and 2,995.1 um2 of macros) at 50.1% starting utilization. The
+die's lower left corner is the origin of every coordinate below.
 
-The block abuts the SerDes hub on its south edge. The 268 hub pins sit there
-on M5 in the hub's order, from west to east line byte 0, client byte 0, line
-byte 1, client byte 1 and so on, with the control and clock pins between
-bytes 7 and 8. Each byte runs from its high bit in the west. The register
-port, reg_clk, the resets and scan sit on the west edge on M4. Signals route
-on M1 to M7. M8 and M9 carry the power grid, and the block's supply pins are
-its M9 straps.
+================================ ==============================================
+Item                             Value
+================================ ==============================================
+Die                              189.00 x 95.58 um, 18,064.6 um2
+Core                             186.84 x 93.42 um, 17,454.6 um2
+Core inset from the die edge     1.08 um on every side
+Rows                             346 rows of 3,460 sites (asap7sc7p5t)
+Placed cells                     40,200
+Standard cells, macros           7,171.7 um2, 2,995.1 um2 (58.7% of the core)
+================================ ==============================================
 
-Clocks and resets
------------------
+Die, core, placed cells and areas are from the third sign-off run. Rows,
+sites and the inset are the flow's outline and floorplan settings.
 
-============ ======== ============ ======================================
-Clock        Period   Insertion    Notes
-============ ======== ============ ======================================
-rx_clk       941 ps   at most 350  line side, from the hub
-cl_clk       1000 ps  at most 350  client side, asynchronous to rx_clk
-reg_clk      4000 ps               management, asynchronous to both
-scan_clk     10 ns                 shift mode only, drives every domain
-============ ======== ============ ======================================
+The six SRAMs stand in a row along the north edge, with the TTI and counter
+SRAMs in the north-west corner above the west pins (the plan, section
+Floorplan). The block routes its signals on M2 to M7 and its clock trees on
+M4 to M7. M1 carries the cells and the rails, and M8 and M9 carry the power
+grid alone, so the chip routes nothing across the block.
 
-The figures measured on the final layout are in the README. rx_rst_n,
-cl_rst_n and reg_rst_n are asynchronous and may be asserted and released in
-any order. Each is synchronized inside the block. What each does alone is in
-the interface specification, section Resets.
-
-Port timing
------------
-
-The port budgets count from the mean clock arrival at the block's port
-registers, so the chip can time the hub interface without knowing the
-block's tree. The hub's signals have 380 ps of input delay (line) and 400 ps
-of output delay (client) at the block's pins, and the register port 2 ns each
-way. The hub drives with BUFx4 and loads 4 fF, and every other port is
-driven by BUFx2 and loads 10 fF.
-
-Test
+Pins
 ----
 
-In shift mode scan_mode and scan_en are 1, and scan_clk, at up to 100 MHz,
-drives every domain through the multiplexers at the domain roots. There are
-16 chains, scan_in[i] to scan_out[i], balanced within 10%. Every scan flop of
-the kit has only an inverting output, so data inverts at each flop along a
-chain. Lockup latches sit where a chain crosses from one domain's tree to
-another's. The functional resets must be held asserted during shift, since
-the reset synchronizers are not in the chains.
+Signal pins sit on two edges. The north and east edges have none.
+
+====== ===== ===== ========= ============================= ==========================================
+Edge   Layer Pins  Pitch     Span of pin centres           Ports
+====== ===== ===== ========= ============================= ==========================================
+south  M5    268   0.672 um  x = 4.764 to 184.188 um       line_*, client_*, rx_clk, cl_clk
+west   M4    119   0.384 um  y = 48.444 down to 3.132 um   csr_*, reg_clk, resets, scan
+====== ===== ===== ========= ============================= ==========================================
+
+A south pin is a 0.024 x 0.084 um M5 rectangle from y = 0, and a west pin a
+0.084 x 0.024 um M4 rectangle from x = 0. Every pin centre lies on a track
+of its layer (pitch 0.048 um, offset 0.012 um). The positions are those of
+the final DEF of commit 2d05c09, and so are those in the tables below.
+
+South edge and the hub
+~~~~~~~~~~~~~~~~~~~~~~
+
+The hub abuts the south edge, and the block's pins follow the hub's order.
+From west to east, line byte 0 and client byte 0 come first, then line byte 1
+and client byte 1, and so on to byte 7. The line and client control pins and
+the two clocks come next, in the middle of the edge, and bytes 8 to 15 follow
+in the same pattern. Byte n of either bus is bits 127-8n down to 120-8n, and
+each byte runs from its high bit in the west. Every pin of the edge is one
+pitch from the next, with no gap between groups.
+
+================================= ================================= =========================
+Group                             Pins, west to east                x of first and last (um)
+================================= ================================= =========================
+line byte 0                       line_data[127] to [120]           4.764 to 9.468
+client byte 0                     client_data[127] to [120]         10.140 to 14.844
+line byte 1                       line_data[119] to [112]           15.516 to 20.220
+client byte 1                     client_data[119] to [112]         20.892 to 25.596
+bytes 2 to 7                      line byte, then client byte       26.268 to 90.108
+line control                      line_valid, line_slot[3] to [0]   90.780 to 93.468
+client control                    client_valid, client_port[3]      94.140 to 96.828
+                                  to [0]
+clocks                            rx_clk, cl_clk                    97.500, 98.172
+line byte 8                       line_data[63] to [56]             98.844 to 103.548
+client byte 8                     client_data[63] to [56]           104.220 to 108.924
+bytes 9 to 15                     line byte, then client byte       109.596 to 184.188
+================================= ================================= =========================
+
+As an example, take byte 3. Its sixteen pins are the 49th to the 64th of the
+edge, counted from the west:
+
+======== ================ =========
+Position Pin              x (um)
+======== ================ =========
+49       line_data[103]   37.020
+50       line_data[102]   37.692
+51       line_data[101]   38.364
+52       line_data[100]   39.036
+53       line_data[99]    39.708
+54       line_data[98]    40.380
+55       line_data[97]    41.052
+56       line_data[96]    41.724
+57       client_data[103] 42.396
+58       client_data[102] 43.068
+59       client_data[101] 43.740
+60       client_data[100] 44.412
+61       client_data[99]  45.084
+62       client_data[98]  45.756
+63       client_data[97]  46.428
+64       client_data[96]  47.100
+======== ================ =========
+
+Both instances are placed as drawn (R0). A mirrored instance would present
+its south pins to the hub in the reverse order.
+
+West edge
+~~~~~~~~~
+
+The west pins run from north to south in this order: csr_req, csr_we,
+csr_addr[11:0], csr_wdata[31:0], csr_ack, csr_rdata[31:0] and csr_irq, then
+reg_clk, reg_rst_n, rx_rst_n, cl_rst_n, scan_clk, scan_mode and scan_en, and
+last the sixteen chains, each scan_in[i] just north of its scan_out[i], from
+chain 0 to chain 15. Buses run from their high bit in the north. csr_req is
+at y = 48.444 um, reg_clk at 17.724 um and scan_out[15] at 3.132 um. The pins
+keep clear of the SRAMs in the north-west corner.
+
+Clocks
+------
+
+============ ============= =========== ============================================
+Clock        Period in SDC Pin         Registers
+============ ============= =========== ============================================
+rx_clk       941 ps        south, M5   line side, from the hub
+cl_clk       1000 ps       south, M5   client side, asynchronous to rx_clk
+reg_clk      4000 ps       west, M4    register port, asynchronous to both
+scan_clk     10000 ps      west, M4    shift mode only, every register
+============ ============= =========== ============================================
+
+The trees of rx_clk, cl_clk and reg_clk each start at a clock multiplexer,
+placed beside the domain's clock pin, which passes scan_clk instead when
+scan_mode is 1. The trees were measured by the project's clock check on the
+final layout of commit 2d05c09, from the flow's final clock arrivals. Insertion delay is the latest arrival at any register
+or SRAM clock pin, counted from the block's clock pin, and skew is the spread
+between the earliest and the latest.
+
+========== ====== ===== ============== ========= ======
+Clock      Corner Pins  Insertion (ps) Skew (ps) Limit
+========== ====== ===== ============== ========= ======
+rx_clk     SS     8907  244.9          31.1      80
+rx_clk     FF     8907  149.6          19.5      80
+cl_clk     SS     2226  237.9 (a)      37.2 (a)  80
+cl_clk     FF     2226  145.9 (a)      26.6 (a)  80
+reg_clk    SS     608   161.0          13.0      80
+reg_clk    FF     608   96.4           8.5       80
+scan_clk   SS     11741 310.5          43.7      80
+scan_clk   FF     11741 192.1          30.2      80
+========== ====== ===== ============== ========= ======
+
+(a) The latest cl_clk pin is a FIFO SRAM's read clock, whose load comes from
+the project's own abstract, so these figures are estimates.
+
+The specification limits the skew of each domain to 80 ps and the insertion
+delay of rx_clk and cl_clk to 350 ps. reg_clk and scan_clk have no insertion
+limit.
+
+Latency at the block's pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. For those budgets to hold in the chip, the chip's
+tree must reach each block clock pin earlier than the registers on the other
+side of the interface (the hub's for rx_clk and cl_clk, the host's for
+reg_clk, and those that drive and read the chains for scan_clk) by the mean
+arrival below, at each corner. The chip's tree builder can take each block
+clock pin as a sink with this much delay of its own behind it. The third
+sign-off run measured:
+
+========== ====== ================= ===================== ========
+Clock      Corner Mean arrival (ps) Port registers off    Limit
+                                    the mean (ps)         (ps)
+========== ====== ================= ===================== ========
+rx_clk     SS     232.0             8.8                   47.05
+rx_clk     FF     140.6             5.9                   47.05
+cl_clk     SS     217.3             8.5                   50
+cl_clk     FF     130.2             5.4                   50
+reg_clk    SS     159.9             2.0                   200
+reg_clk    FF     94.9              2.0                   200
+scan_clk   SS     294.0             19.2                  500
+scan_clk   FF     180.6             13.6                  500
+========== ====== ================= ===================== ========
+
+From SS to FF the block's mean arrival falls by 91.4 ps on rx_clk and by
+87.1 ps on cl_clk. A chip tree that scales differently between the corners
+leaves the difference as skew on the hub interface, so the chip's tree must
+be balanced at both corners. Both instances are the same layout and need the same latencies.
+
+Port timing
+~~~~~~~~~~~
+
+The hub's signals have 380 ps of input delay (line) and 400 ps of output
+delay (client) at the block's pins, and the register port 2 ns each way, all
+counted from the mean arrival. The hub drives with BUFx4 and loads 4 fF, and
+every other port is driven by BUFx2 and loads 10 fF. The timing constraints
+give the exceptions and their reasons.
+
+Timing and hold margin
+~~~~~~~~~~~~~~~~~~~~~~
+
+The third sign-off run timed both modes with extracted parasitics and 5% OCV:
+
+====== ====== ============================ ===============
+Mode   Corner Worst setup or recovery (ps) Worst hold (ps)
+====== ====== ============================ ===============
+func   SS     +185.1 (b)                   +22.8
+func   FF     +414.5                       +6.2
+shift  SS     +762.4 (c)                   +22.8
+shift  FF     +852.4 (c)                   +6.2
+====== ====== ============================ ===============
+
+(b) The path ends on a data pin of the counter SRAM, so this figure is an
+estimate.
+
+(c) This is the recovery check of rx_rst_n at its synchronizer. Every setup
+path in shift has more slack.
+
+The chip is timed flat, and a hold path inside the block may then read
+somewhat worse than in the block's own sign-off, since the chip extracts the
+boundary nets and brings its own clock arrival to the pins. To leave room for
+that, the block's hold repair keeps 5 ps of hold slack both behind the clock
+tree and after routing (the flow's clock tree and routing settings). The
+worst hold path at FF, +6.2 ps in both modes, runs from
+u_egress.e6_integral[1] to the scan input of u_egress.e6_integral[11] in the
+cl_clk domain. Of the 2,424 hold buffers (2.63% of standard-cell area), 1,167
+(1.19%) hold this margin alone (the hold report, section By mode and corner,
+on the same layout). Should the chip's flat timing find a hold miss inside
+the block, the flow's ECO stage can repair it on the final layout with a
+larger hold margin.
+
+Resets
+------
+
+rx_rst_n, cl_rst_n and reg_rst_n are asynchronous and active low, one for each
+domain, and sit on the west edge. Each is asserted at once and released
+through a synchronizer on its own clock, so the chip needs no timing between
+a reset and its clock. The constraints bound each reset pin to its
+synchronizer within one period of its domain, without a hold check.
+
+The three may be asserted and released in any order, and may overlap.
+Traffic resumes after any single or overlapping reset, in whichever order
+they end, because the FIFO flush between rx_clk and cl_clk waits for both
+sides. What each reset does alone, with the others running:
+
+========== ================================================== ==============================================
+Reset      Clears                                             Keeps
+========== ================================================== ==============================================
+rx_rst_n   frame state of every port, the counter and TTI     the registers and configuration, which are
+           SRAMs (after the reset ends), every FIFO in both   copied to rx_clk again once the SRAMs are clear
+           domains
+cl_rst_n   the client bus, every FIFO, loop filters and NCOs  frame state, so each port runs again from its
+                                                              next row start
+reg_rst_n  every register and the configuration, so every     counter and TTI contents
+           port is disabled and cleared in both other
+           domains
+========== ================================================== ==============================================
+
+A counter or TTI access that meets an rx reset is answered at once and
+flagged, and one in progress at a reg reset is dropped without an
+acknowledge. The interface specification, section Resets, gives the full
+behaviour and the cycle counts.
+
+Scan
+----
+
+The block has full scan in 16 chains, scan_in[i] to scan_out[i]. Every flop
+is in a chain except the reset synchronizers. A chain follows a clock domain,
+and where it passes from one domain's tree to another's a lockup latch
+(DLLx1) is placed, clocked from the tree that the chain leaves. The scan
+stitch of the layout of commit 2d05c09 made these chains:
+
+======== ====== ============================== ==================== ============
+Chains   Flops  Domains, from scan_in          Lockup latch         scan_out
+======== ====== ============================== ==================== ============
+0        733    reg_clk 605, then cl_clk 128   scan_lockup_0_1      inverted
+1, 2     733    cl_clk                                              inverted
+3        733    cl_clk 625, then rx_clk 108    scan_lockup_3_1      inverted
+4 to 10  733    rx_clk                                              inverted
+11 to 15 732    rx_clk                                              as shifted in
+======== ====== ============================== ==================== ============
+
+The 11,723 scan flops are balanced within 0.1% (the limit is 10%). Every
+scan flop of the kit has only an inverting output, so a bit is inverted once
+per flop. A chain of 733 flops therefore returns the complement of what was
+shifted in, and a chain of 732 returns it unchanged. The scan shift
+simulation of the routed netlist of commit 2d05c09 passed on every chain.
+
+The test pins are held as follows in each mode:
+
+================== ================================= ==============================================
+Pin                func                              shift
+================== ================================= ==============================================
+scan_mode          0                                 1
+scan_en            0                                 1, steady for the whole shift
+scan_clk           reaches no register               up to 100 MHz, drives every domain
+scan_in            held steady                       2 ns input delay against scan_clk
+scan_out           not read                          2 ns output delay against scan_clk
+resets             as in operation                   held asserted
+rx_clk, cl_clk,    running                           may run, and reach no register
+reg_clk
+================== ================================= ==============================================
+
+scan_mode may change only while the clocks are stopped. scan_en reaches every
+scan flop and every clock gate's test input through a buffer tree, and is
+bounded to 2 ns from its pin without a hold check, so it must settle before
+the first shift edge. The resets are held asserted in shift because the reset
+synchronizers are not in the chains, and this is how the shift was
+simulated. scan_in and scan_out are timed from the mean scan_clk arrival, like
+the other ports. Functional paths stay timed against scan_clk in shift, as in
+a capture cycle (the timing constraints, section How shift mode is timed).
 
 Power
 -----
 
-Sign-off adds 2.5 mW to each FIFO macro and 1 mW to each single-port SRAM, as
-the specification assumes, on top of the activity of the testbench's workload
-run. The static IR-drop limit of 3% per rail is the block's share; the chip's
-own drop adds to it.
+The block has one supply, VDD and VSS, and its supply pins are its top
+straps on M9. Each net has nine straps, 1.6 um wide at a pitch of 21.6 um,
+running north to south from y = 1.071 um to 94.509 um. The VSS straps span
+x = 2.28 to 3.88 um plus multiples of 21.6 um, and the VDD straps x = 5.48
+to 7.08 um plus the same multiples, so each VDD strap lies 1.6 um east of a
+VSS strap. The chip's grid must connect to every one of these straps. The
+grid below them is:
+
+====== =============== =========== ========== ============
+Layer  Direction       Width (um)  Pitch (um) Use
+====== =============== =========== ========== ============
+M1, M2 along the rows  0.018       every row  rails
+M5     north-south     0.120       5.4        straps
+M6     east-west       0.288       5.4        straps
+M7     north-south     0.544       10.8       straps
+M8     east-west       1.6         21.6       straps
+M9     north-south     1.6         21.6       supply pins
+====== =============== =========== ========== ============
+
+The pitch is that of one net. The SRAMs' own supply pins are M4 stripes,
+reached from the M5 straps. The grid is the flow's power grid script, and the
+strap positions are those of the final DEF of commit 2d05c09.
+
+The third sign-off run took the power of the sustained workload (the
+testbench run with all twelve ports at line rate) on the final netlist with
+its parasitics, in mode func at the typical corner, over 120.85 us of
+simulated time:
+
+============================== ===========
+Figure                         Value
+============================== ===========
+Total power                    32.77 mW
+Clock network                  4.21 mW
+Sequential cells               10.54 mW
+Combinational cells            5.66 mW
+Macros                         12.35 mW
+Leakage, of the total          0.28 mW
+Workload energy                3,960 nJ
+============================== ===========
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out. Sign-off adds 2.5 mW to each FIFO macro and 1 mW to each
+single-port SRAM, as the specification assumes, so the macro figure and the
+total are estimates.
+
+The third sign-off run computed the static IR drop at that power with ideal
+supplies on the nine M9 pin straps of each net, along their whole length,
+because the sign-off configuration names no feed points of its own. If the
+chip feeds the straps at only some points, the drop along them is not in
+these figures and must be counted at the chip level.
+
+====== =============== =====================================
+Net    Worst drop      Where
+====== =============== =====================================
+VDD    0.671%, 4.70 mV clkbuf_sram_0 at (166.32, 65.07) um
+VSS    0.597%, 4.18 mV clkbuf_sram_6 at (122.688, 41.58) um
+====== =============== =====================================
+
+The limit of 3% per rail is the block's share of the drop, and the chip's own
+drop adds to it. Both figures rest on the assumed SRAM power and are
+estimates.
+
+SRAM views and estimates
+------------------------
+
+The kit has no two-clock SRAM, so the FIFO SRAM (``sram_1r1w_128x64``) is the
+project's own abstract, generated from the kit's single-port fakeram7_128x64.
+Its LEF and Liberty are estimates scaled from that macro. The kit's two
+fakerams (``fakeram_256x64`` and ``fakeram7_256x32``) have typical views
+only. The kit ships no GDS for its fakeram macros, so those cells are empty in
+the merged GDS and must be replaced by the real memories at the chip level.
+The FIFO cell in the GDS holds only pins, supply stripes and obstructions.
+
+These figures rest on the SRAM views and are estimates:
+
+* every path to or from an SRAM pin, at both corners and in both modes,
+  among them the worst setup path in func at SS (+185.1 ps). The
+  constraints derate the SRAMs' cell delays by 10% instead of 5%.
+* the insertion delay and skew of cl_clk, whose latest pins are FIFO read
+  clocks.
+* the hold buffers in front of the SRAM pins, and so part of the hold-buffer
+  count.
+* the macro power, the total power and the static IR drop.
+* the block's timing models (Views) on paths through the SRAMs.
+
+DRC and LVS did not look inside the memories. The fakerams were taken as
+their LEF pins and the FIFO abstract was traced to its pins only. The
+crossing check does not see inside the FIFO SRAM either, although it takes
+two unrelated clocks, so the FIFO's behaviour across its two clocks rests
+on its simulation model alone.
+
+When the real memories' views arrive, they replace the abstract and the
+fakerams, and the following must be done again:
+
+#. The floorplan, if a memory's size or pins differ from its abstract. The
+   outline stays fixed, and the floorplan script places the macros again and
+   moves the FIFO pins off the M5 tracks.
+#. The 10% SRAM derate comes out of the constraints of both modes and of the
+   flow, once the views have slow and fast corners.
+#. ``make signoff`` then rebuilds the layout, the hand-off views and the hold
+   report, and runs the project's clock, floorplan and scan checks, the scan
+   shift simulation on the routed netlist and the whole sign-off. Power and
+   IR drop need the memories' own power in place of the specification's
+   assumed 2.5 mW and 1 mW, and DRC and LVS then see the memories' layouts.
+#. These notes take the figures of that run.

@@ -215,15 +215,15 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.sha256
 gds: $(FINAL_GDS)
 
 # Hold report: the worst hold path through each hold buffer in each sign-off
-# mode at both corners, then the buffers by mode, domain and corner
+# mode at both corners, then the buffers by mode, domain, corner and path group
 HOLD_REPORT := $(FINAL_DIR)/hold_report.rst
 hold_paths = HOLD_MODE_SDC=constraints/$(1).sdc HOLD_PATHS=$(FLOW_DIR)/reports/hold_paths_$(1).tsv \
   $(call run_pnr,flow/hold_report.tcl,$(FLOW_DIR)/logs/hold_paths_$(1).log)
 
 $(FINAL_DIR)/hold_report.sha256: FORCE | $(FINAL) $(FINAL_DEF)
 	@$(STAMP) $@ $(FINAL) $(FLOW_DIR)/$(FINAL_STAGE).spef $(LAYOUT_INPUTS) constraints/func.sdc \
-	  constraints/shift.sdc constraints/clocked_registers.tcl flow/hold_report.tcl flow/settings/checks.tcl \
-	  scripts/hold_report.py
+	  constraints/shift.sdc constraints/clocked_registers.tcl flow/hold_report.tcl flow/reports.tcl \
+	  flow/settings/checks.tcl scripts/hold_report.py
 
 $(HOLD_REPORT): $(FINAL_DIR)/hold_report.sha256
 	@mkdir -p $(FLOW_DIR)/reports

@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
-"""Writes the hold report: hold buffers by mode, domain and corner, with their area share."""
+"""Writes the hold report: hold buffers by mode, domain and corner, with their area share, and
+the path groups behind them."""
 
 import argparse
 import csv
+import re
+import statistics
 import sys
 from pathlib import Path
 
@@ -12,20 +15,59 @@ from layout_files import LayoutFileError, read_def, read_lef  # noqa: E402
 MODES = ("func", "shift")
 CORNERS = ("ss", "ff")
 PHYSICAL = ("CORE SPACER", "CORE WELLTAP", "CORE ENDCAP")
+COLUMNS = ("buffer", "area_um2", "corner", "slack_ps", "hold_delay_ps", "clock", "endpoint", "startpoint",
+           "start_clock", "launch_ps", "capture_ps", "start_gate", "end_gate")
+
+# Path groups, the first that matches a path's ends. The SRAM pins and the
+# registers at the ports are named by their end, since a buffer in front of
+# one serves it whatever starts the path. A scan hop crosses clock gates
+# when its two flops sit behind different gates, or one behind a gate and
+# the other on a free branch.
+FIFO_SRAM = r"u_fifo\.u_bank\d+\.u_\w+/"
+SIDE_SRAMS = r"u_(pm|tti)_ram\.u_ram/"
+GROUPS = (
+    ("FIFO SRAM write pins", lambda p: re.match(FIFO_SRAM + r"(wdata|waddr|we)\b", p["end"])),
+    ("FIFO SRAM read pins", lambda p: re.match(FIFO_SRAM + r"(raddr|re)\b", p["end"])),
+    ("counter and TTI SRAM pins", lambda p: re.match(SIDE_SRAMS, p["end"])),
+    ("SRAM outputs to registers", lambda p: re.match(f"{FIFO_SRAM}|{SIDE_SRAMS}", p["start"])),
+    ("line input registers", lambda p: re.match(r"u_line_in\.pin_\w+(\[\d+\])?\S*/D$", p["end"])),
+    ("register port registers", lambda p: re.match(r"u_csr\.access_\w+(\[\d+\])?\S*/D$", p["end"])),
+    ("scan hops across clock gates",
+     lambda p: p["end"].endswith("/SI") and "/" in p["start"] and p["start_gate"] != p["end_gate"]),
+    ("other scan paths", lambda p: p["end"].endswith("/SI")),
+    ("synchronizer first stages", lambda p: re.search(r"\.u_\w*sync\w*\.meta(\[\d+\])?\S*/D$", p["end"])),
+)
+OTHER = "other"
+
+
+def path_group(found):
+    for name, matches in GROUPS:
+        if matches(found):
+            return name
+    return OTHER
 
 
 def read_paths(path):
     if not path.is_file():
         raise LayoutFileError(f"cannot read {path}")
     with open(path, newline="") as text:
-        rows = list(csv.DictReader(text, delimiter="\t"))
+        reader = csv.DictReader(text, delimiter="\t")
+        missing = [name for name in COLUMNS if name not in (reader.fieldnames or [])]
+        if missing:
+            raise LayoutFileError(f"{path}: no column {missing[0]}; flow/hold_report.tcl writes it")
+        rows = list(reader)
     if not rows:
         raise LayoutFileError(f"{path}: no hold buffers")
     paths = {}
     for row in rows:
         found = None
         if row["slack_ps"]:
-            found = (float(row["slack_ps"]), float(row["hold_delay_ps"]), row["clock"], row["endpoint"])
+            found = {"slack": float(row["slack_ps"]), "hold_delay": float(row["hold_delay_ps"]),
+                     "clock": row["clock"], "end": row["endpoint"], "start": row["startpoint"],
+                     "start_gate": row["start_gate"], "end_gate": row["end_gate"],
+                     "skew": float(row["capture_ps"]) - float(row["launch_ps"])
+                     if row["launch_ps"] and row["capture_ps"] else None}
+            found["group"] = path_group(found)
         paths.setdefault(row["buffer"], {"area": float(row["area_um2"])})[row["corner"]] = found
     return paths
 
@@ -36,6 +78,121 @@ def table(header, rows):
     lines = [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)), rule]
     lines += ["  ".join(f"{cell:<{width}}" for cell, width in zip(row, widths)) for row in rows]
     return lines + [rule]
+
+
+def path_groups(paths, everything, needed, domain, design):
+    """The section that names the paths behind the hold buffers, and why
+    rx_clk needs most of them."""
+    lines = ["", "By path group", "-------------", "",
+             "Each buffer is put in a group by the worst hold path through it in a mode and corner: the SRAM "
+             "input pins and the registers at the line and register ports by the path's end, SRAM outputs by its "
+             "start, and scan paths, which end at a flop's scan input, by whether the two flops sit behind "
+             "different clock gates (a context row's or a unit's own gate, or a free branch). Needed counts the "
+             "buffers that the mode needs at that corner, as above; All counts every buffer by its path at FF, "
+             "margin included. The domain is the buffer's, as above.", ""]
+
+    def group(mode, corner, name):
+        found = paths[mode][name].get(corner)
+        return found["group"] if found else None
+
+    def fast_group(mode, name):
+        return group(mode, "ff", name) or group(mode, "ss", name) or "no path"
+
+    def area(names):
+        return sum(paths["func"][name]["area"] for name in names)
+
+    order = [name for name, _ in GROUPS] + [OTHER, "no path"]
+    for mode in MODES:
+        rows = []
+        for dom in sorted({domain(name) for name in everything}):
+            members = [name for name in everything if domain(name) == dom]
+            for name in order:
+                ss = [n for n in members if needed(mode, "ss", n) and group(mode, "ss", n) == name]
+                ff = [n for n in members if needed(mode, "ff", n) and group(mode, "ff", n) == name]
+                every = [n for n in members if fast_group(mode, n) == name]
+                if ss or ff or every:
+                    rows.append([dom, name, str(len(ss)), str(len(ff)), f"{area(ff):.1f}", str(len(every)),
+                                 f"{area(every):.1f}"])
+        ss = [n for n in everything if needed(mode, "ss", n)]
+        ff = [n for n in everything if needed(mode, "ff", n)]
+        rows.append(["all", "", str(len(ss)), str(len(ff)), f"{area(ff):.1f}", str(len(everything)),
+                     f"{area(everything):.1f}"])
+        lines += [f"In {mode}:", ""]
+        lines += table(["Domain", "Path group", "Needed SS", "Needed FF", "Area FF (um2)", "All",
+                        "Area (um2)"], rows)
+        lines += [""]
+
+    # Why rx_clk needs most of them: the functional paths at FF
+    fast = [name for name in everything if needed("func", "ff", name)]
+    rx = [name for name in fast if domain(name) == "rx_clk"]
+    if not rx:
+        return lines
+    by_group = {}
+    for name in rx:
+        by_group.setdefault(group("func", "ff", name), []).append(name)
+
+    def count(name):
+        return len(by_group.get(name, []))
+
+    hops = [paths["func"][name]["ff"] for name in by_group.get("scan hops across clock gates", [])]
+    rows_of = re.compile(r"^(u_\w+)\.g_(?:row|port)\[(\d+)\]")
+    between_rows = 0
+    spans = []
+    for hop in hops:
+        start, end = (rows_of.match(hop[side]) for side in ("start", "end"))
+        if start and end and start.group(1) == end.group(1) and start.group(2) != end.group(2):
+            between_rows += 1
+        ends = [design.components.get(hop[side].rsplit("/", 1)[0]) for side in ("start", "end")]
+        if all(ends):
+            spans.append(abs(ends[0].x - ends[1].x) + abs(ends[0].y - ends[1].y))
+    skews = [hop["skew"] for hop in hops if hop["skew"] is not None]
+    from_srams = sum(1 for name in everything for mode in MODES for corner in CORNERS
+                     if (paths[mode][name].get(corner) or {}).get("group") == "SRAM outputs to registers")
+    shift_too = sum(1 for name in rx if needed("shift", "ff", name))
+
+    line_ends = {paths["func"][name]["ff"]["end"] for name in by_group.get("line input registers", [])}
+    cl_read = sum(1 for name in fast if domain(name) == "cl_clk" and group("func", "ff", name) == "FIFO SRAM read pins")
+
+    lines += ["Why rx_clk needs most of them", "-----------------------------", ""]
+    text = [
+        f"In func at FF, {len(rx)} of the {len(fast)} buffers that are needed are rx_clk's. They sit on three "
+        f"kinds of path whose data is fast against what the capturing side asks at that corner."
+    ]
+    if line_ends:
+        text.append(
+            f"{count('line input registers')} sit between the line pins and the {len(line_ends)} line input "
+            f"registers. The line bus's minimum input delay is 0 ps at the registers' mean clock arrival, so "
+            f"the data comes through the port buffer and a gate or two, while the register's own clock is "
+            f"taken late, with the 5% derate on all of its insertion delay, which it shares with no port, "
+            f"and the 10 ps hold uncertainty and the flop's hold time on top.")
+    sram_pins = count("FIFO SRAM write pins") + count("counter and TTI SRAM pins")
+    if sram_pins:
+        text.append(
+            f"{sram_pins} sit in front of SRAM input pins, {count('FIFO SRAM write pins')} at the write data, "
+            f"write address and write enable of the FIFO SRAMs and {count('counter and TTI SRAM pins')} at "
+            f"the counter and TTI SRAMs. The SRAM views are typical only and keep their 50 ps hold time at "
+            f"FF, where the registers that drive those pins are fast.")
+    if hops:
+        text.append(
+            f"{len(hops)} sit on scan hops, from a flop's output to the next flop's scan input, whose two "
+            f"flops sit behind different clock gates. The kit's scan flop checks its scan input whatever "
+            f"scan enable is, so func times these hops too. The chains are stitched by location through the "
+            f"bit-sliced context rows, which lie side by side, so a hop is short (median "
+            f"{statistics.median(spans) if spans else 0:.1f} um between the flops) and mostly runs between "
+            f"two context rows of the same unit ({between_rows} of {len(hops)}), each row behind its own "
+            f"clock gate. The two clocks share the tree only down to a buffer above both gates, so the "
+            f"derates work on the rest of both insertion delays, and the capture clock also arrives "
+            f"{statistics.mean(skews) if skews else 0:.1f} ps later on average.")
+    lines += [" ".join(text), ""]
+    text = [
+        f"cl_clk has few of each: no input bus, since the client pins are outputs, {cl_read} buffers at the "
+        f"FIFO read address and enable, and fewer context rows, the egress unit's and the FIFO's read side. "
+        + ("No buffer is on a path from an SRAM output, whose clock-to-output delay covers hold. "
+           if not from_srams else f"{from_srams} buffer paths start at an SRAM output. ")
+        + f"{shift_too} of the {len(rx)} rx_clk buffers are needed in shift at FF as well, since the SRAM "
+        f"pins and the scan hops are timed in both modes."]
+    lines += [" ".join(text), ""]
+    return lines
 
 
 def main():
@@ -71,13 +228,13 @@ def main():
 
     def needed(mode, corner, name):
         found = paths[mode][name].get(corner)
-        return found is not None and found[0] - found[1] < 0
+        return found is not None and found["slack"] - found["hold_delay"] < 0
 
     def domain(name):
         for mode in MODES:
             found = paths[mode][name].get("ff")
             if found is not None:
-                return found[2] if mode == "func" else "scan ports"
+                return found["clock"] if mode == "func" else "scan ports"
         return "no path"
 
     def share(names):
@@ -88,7 +245,8 @@ def main():
     any_need = [name for name in everything if any(needed(m, c, name) for m in MODES for c in CORNERS)]
     total_area = sum(buffers[name]["area"] for name in everything)
 
-    lines = ["Caracal-FRM hold buffers", "========================", ""]
+    lines = [".. Generated by scripts/hold_report.py (make hold_report) from the final layout of the commit that "
+             "adds this version.", "", "Caracal-FRM hold buffers", "========================", ""]
     lines += [
         f"The final layout ({args.layout.name}) holds {len(everything)} hold buffers, "
         f"{total_area:.1f} um2 or {total_area / cell_area:.2%} of the {cell_area:.1f} um2 of standard cells "
@@ -130,9 +288,13 @@ def main():
     for mode in MODES:
         for corner in CORNERS:
             found = [paths[mode][n][corner] for n in everything if paths[mode][n].get(corner)]
-            worst = min(found) if found else None
-            rows.append([mode, corner.upper(), f"{worst[0]:.1f}" if worst else "none", worst[3] if worst else ""])
+            worst = min(found, key=lambda path: (path["slack"], path["hold_delay"], path["clock"], path["end"])) \
+                if found else None
+            rows.append([mode, corner.upper(), f"{worst['slack']:.1f}" if worst else "none",
+                         worst["end"] if worst else ""])
     lines += table(["Mode", "Corner", "Slack", "Endpoint"], rows)
+
+    lines += path_groups(paths, everything, needed, domain, design)
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines) + "\n")

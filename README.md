@@ -84,7 +84,7 @@ Other targets:
 | `make place` | synthesis, floorplan, scan, placement |
 | `make gds` | clock trees, routing, fill, GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes |
-| `make hold_report` | hold buffers by mode, domain and corner |
+| `make hold_report` | hold buffers by mode, domain, corner and path group |
 | `make own_checks` | skew, insertion delay, SLVT share, hold buffers, utilization, scan balance |
 | `make signoff` | all of the above and the whole sign-off run |
 | `scripts/run_bench.sh` | the testbench runs in Verilator |

@@ -482,3 +482,10 @@ between them. Macros sit flush with the core edge, with halos wide enough for
 the hold buffers that their pins need at the fast corner. Signals route on M1
 to M7. The grid runs rails on M1 and M2 along the rows, straps on M5 to M7,
 and M8 and M9 for power only.
+
+The hatched strip that doc/layout.png shows down the east edge is no
+keep-out. Its top 25 um is the easternmost FIFO's hold buffer band, a soft
+blockage as tall as the macro (6.5 by 25.1 um, 163 um2); below it lie
+ordinary rows, used at about the core's average density from y = 30 um up to
+the band and at 5% below y = 30 um, which the final stage fills with filler
+cells that the picture draws as a dense hatch.

@@ -483,7 +483,7 @@ the hold buffers that their pins need at the fast corner. Signals route on M1
 to M7. The grid runs rails on M1 and M2 along the rows, straps on M5 to M7,
 and M8 and M9 for power only.
 
-The hatched strip that doc/layout.png shows down the east edge is no
+The hatched strip down the east edge of the layout picture is no
 keep-out. Its top 25 um is the easternmost FIFO's hold buffer band, a soft
 blockage as tall as the macro (6.5 by 25.1 um, 163 um2); below it lie
 ordinary rows, used at about the core's average density from y = 30 um up to

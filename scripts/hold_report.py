@@ -257,7 +257,7 @@ def main():
         "sign-off constraints of each mode at each corner, with the final extracted parasitics. It counts for "
         "a mode and corner when the worst hold path through it would miss there without the hold buffers on "
         "that path, that is when the path's slack less their cell delays is below zero. The rest hold the "
-        "margin that repair was asked to keep, 5 ps behind the clock tree and 3 ps after routing, for the "
+        "margin that repair was asked to keep, 5 ps behind the clock tree and 5 ps after routing, for the "
         "flat timing of the chip.",
         "",
         "By mode and corner",

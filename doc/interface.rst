@@ -188,7 +188,9 @@ Each port has a 21-word FIFO. A word that arrives for a full FIFO is dropped
 and sets the port's FIFO_OVERFLOW status. A turn in which the NCO asks for a
 word of an empty FIFO of a running port sends nothing and sets FIFO_UNDERFLOW.
 A port is running from its first row start after it goes in frame, and stops
-when it is disabled or its FIFO is flushed.
+when it is disabled or its FIFO is flushed. It starts with the NCO_NOMINAL in
+force at that row start as its increment, so a port that hunts while
+NCO_NOMINAL changes starts at the new value.
 
 With every port at line rate the block delivers 12 x 237 payload words for
 every 12 x 255 line words, 123.75 Gb/s at a 1.0625 GHz rx_clk and 97.9% slot

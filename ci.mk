@@ -1,19 +1,28 @@
 # Landing checks: `make ci` is the test command that the README names.
-# The function checks and the layout checks are independent, so `make -j2 ci`
-# runs them side by side.
+# The mutant check, the other function checks and the layout checks are
+# independent, so `make -j3 ci` runs them side by side.
 
 SIGNOFF_CONFIG := signoff/caracal_frm.toml
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci_function ci_layout ci_equiv ci_early ci_netlist_checks
+# The mutant check spends its first 25 minutes building one bench on about
+# one core, so it starts first and gets the cores that the layout half has
+# left by the time its runs begin.
+MUTANT_JOBS ?= 12
 
-ci: ci_function ci_layout
-	@echo "ci: 2 passed, 0 failed"
+.PHONY: ci ci_function ci_mutants ci_layout ci_equiv ci_early ci_netlist_checks
 
-# Testbench on the RTL, its coverage and its mutants, by the sign-off command
+ci: ci_mutants ci_function ci_layout
+	@echo "ci: 3 passed, 0 failed"
+
+# Testbench on the RTL and its coverage, by the sign-off command
 ci_function:
 	@mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j 4 --out $(CI_DIR)/function
+
+ci_mutants:
+	@mkdir -p $(CI_DIR)
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(MUTANT_JOBS) --out $(CI_DIR)/mutants
 
 # Flow to detailed placement, then equivalence, floorplan and scan targets,
 # the netlist checks and the early sign-off of the constraints
@@ -29,8 +38,11 @@ ci_early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_detail_place.def -j 6 --out $(CI_DIR)/early
 
 # The whole sign-off: every stage to GDS, the sign-off command and the
-# project's own scripts. It runs outside CI.
+# project's own scripts. It runs outside CI, and records its figures in
+# runs/signoff.csv unless SIGNOFF_RECORD is empty.
+SIGNOFF_RECORD ?= --record
+
 .PHONY: signoff
 signoff: gds views hold_report own_checks test_own_checks xcheck equiv_stitched
 	$(MAKE) scan_sim SCAN_NETLIST=$(BUILD)/views/$(TOP).v
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD)

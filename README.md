@@ -69,10 +69,10 @@ abstract, so those figures are estimates.
 
 The test command, which CI runs through `.ci/run`:
 
-    make -j2 ci
+    make -j3 ci
 
 It runs the sign-off command's function checks (lock, design, the eleven
-testbench runs, mutants), then the flow from RTL to detailed placement, the
+testbench runs, coverage), its mutant check beside them, then the flow from RTL to detailed placement, the
 equivalence proof of the placed netlist against the RTL, the floorplan and
 scan checks, the scan shift and four-state runs, and the early sign-off of
 the constraints on the placed design.

@@ -14,4 +14,16 @@ if {[info exists ::env(STAGE_HOOK)]} {
   source $::env(STAGE_HOOK)
 }
 
-write_sdc $::env(VIEWS_DIR)/$::env(TOP)_$::env(VIEW_MODE).sdc
+set sdc $::env(VIEWS_DIR)/$::env(TOP)_$::env(VIEW_MODE).sdc
+write_sdc $sdc
+
+# The writer names the slow corner's library on every driving cell, which a
+# session with the fast corner alone can't find. Without it the timer takes
+# the cell of whichever corner it has, as the sources do.
+set in [open $sdc]
+set text [read $in]
+close $in
+regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
+set out [open $sdc w]
+puts -nonewline $out $text
+close $out

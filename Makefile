@@ -85,7 +85,8 @@ define stage
 endef
 
 .PHONY: all synth floorplan scan_swap global_place scan_stitch place cts route final eco gds picture outline \
-        hold_report views check_floorplan test_check_floorplan own_checks test_own_checks clean_flow FORCE
+        hold_report views views_check test_views_check check_floorplan test_check_floorplan own_checks \
+        test_own_checks clean_flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -239,10 +240,13 @@ hold_report: $(HOLD_REPORT)
 # the fast model took the slow clock-to-output. The models come from the
 # functional constraints without their driving cells, which the model would
 # otherwise count into every arc. The constraints of both modes are written
-# as they resolve on the final layout.
+# as they resolve on the final layout. The hold report goes with them.
 VIEWS_DIR := $(BUILD)/views
 VIEWS_LEF := $(VIEWS_DIR)/$(TOP).lef
+VIEWS_HOLD_REPORT := $(VIEWS_DIR)/hold_report.rst
+MODEL_SDC := $(VIEWS_DIR)/model/func.sdc
 view_env = FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR)
+model_sdc = sed '/^set_driving_cell/d' constraints/func.sdc > $(1)/func.sdc; cp constraints/clocked_registers.tcl $(1)/
 
 $(VIEWS_DIR)/views.sha256: FORCE | $(FINAL) $(FINAL_GDS)
 	@$(STAMP) $@ $(FINAL) $(FINAL_GDS) $(LAYOUT_INPUTS) constraints/func.sdc constraints/shift.sdc \
@@ -250,19 +254,94 @@ $(VIEWS_DIR)/views.sha256: FORCE | $(FINAL) $(FINAL_GDS)
 
 $(VIEWS_LEF): $(VIEWS_DIR)/views.sha256
 	@mkdir -p $(VIEWS_DIR)/model
-	sed '/^set_driving_cell/d' constraints/func.sdc > $(VIEWS_DIR)/model/func.sdc
-	cp constraints/clocked_registers.tcl $(VIEWS_DIR)/model/
-	$(call stage,views_ff,$(view_env) VIEW_CORNER=ff VIEW_SDC=$(VIEWS_DIR)/model/func.sdc \
+	$(call model_sdc,$(VIEWS_DIR)/model)
+	$(call stage,views_ff,$(view_env) VIEW_CORNER=ff VIEW_SDC=$(MODEL_SDC) \
 	  $(call run_pnr,flow/views.tcl,$(FLOW_DIR)/logs/views_ff.log),$(FLOW_DIR)/logs/views_ff.log)
 	$(call stage,views_func_sdc,$(view_env) VIEW_MODE=func VIEW_SDC=constraints/func.sdc \
 	  $(call run_pnr,flow/views_sdc.tcl,$(FLOW_DIR)/logs/views_func_sdc.log),$(FLOW_DIR)/logs/views_func_sdc.log)
 	$(call stage,views_shift_sdc,$(view_env) VIEW_MODE=shift VIEW_SDC=constraints/shift.sdc \
 	  $(call run_pnr,flow/views_sdc.tcl,$(FLOW_DIR)/logs/views_shift_sdc.log),$(FLOW_DIR)/logs/views_shift_sdc.log)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
-	$(call stage,views_ss,$(view_env) VIEW_CORNER=ss VIEW_SDC=$(VIEWS_DIR)/model/func.sdc \
+	$(call stage,views_ss,$(view_env) VIEW_CORNER=ss VIEW_SDC=$(MODEL_SDC) \
 	  $(call run_pnr,flow/views.tcl,$(FLOW_DIR)/logs/views_ss.log),$(FLOW_DIR)/logs/views_ss.log)
 
-views: $(VIEWS_LEF)
+$(VIEWS_HOLD_REPORT): $(HOLD_REPORT)
+	cp $(HOLD_REPORT) $@
+
+views: views_check
+
+# Read-back of the views, each in a fresh session of an open tool: the GDS
+# in KLayout against the abstract, the abstract and each corner's model in a
+# wrapper of the block's pins, and the netlist with each corner's parasitics
+# in each mode. Their figures are held to the final layout's at the same
+# corner and in the same constraints. The model has no registers inside,
+# so for it the layout's port delays count from the clock at the block's pin.
+VIEWS_CHECK_DIR := $(BUILD)/views_check
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc) \
+  $(VIEWS_HOLD_REPORT)
+OPENROAD ?= openroad
+STA ?= sta
+READBACK_THREADS ?= 4
+flat_figures = $(call stage,views_flat_$(4),$(view_env) VIEW_CORNER=$(1) VIEW_SDC=$(2) \
+  VIEW_PORTS_AT_CLOCK_PIN=$(3) VIEW_FIGURES=$(VIEWS_CHECK_DIR)/flat_$(4).tsv \
+  $(call run_pnr,flow/views_flat.tcl,$(FLOW_DIR)/logs/views_flat_$(4).log),$(FLOW_DIR)/logs/views_flat_$(4).log)
+
+# Messages that a read-back may print. The model's session reads the
+# functional constraints, whose SRAM derates find no SRAM outside the block
+# (STA-0354), and the model holds them already. The kit's full adders time
+# one output from the other (1212), and its tap cells have no Liberty (198).
+MODEL_ALLOW := --allow "STA-0354\] cell '(sram_1r1w_128x64|fakeram_256x64|fakeram7_256x32)' not found"
+NETLIST_ALLOW := --allow "^Warning 1212: .*asap7sc7p5t_SIMPLE_.*timing group from output port" \
+  --allow "^Warning 198: .*module TAPCELL_ASAP7_75t_R not found"
+view_libs_ss := $(SS_LIBS) $(MACRO_LIBS)
+view_libs_ff := $(FF_LIBS) $(MACRO_LIBS)
+
+run_files_check = python3 scripts/check_views.py files $(VIEW_FILES)
+run_gds_check = $(PYTHON_EXE) scripts/check_views_gds.py --gds $(1) --lef $(2) --tech $(KLAYOUT_TECH) --top $(TOP)
+run_model_check = python3 scripts/check_views.py model --openroad $(OPENROAD) --threads $(READBACK_THREADS) \
+  --top $(TOP) --tech-lef $(TECH_LEF) --corner $(1) --lef $(2) --liberty $(3) --sdc $(4) --flat $(5) --work $(6) \
+  $(MODEL_ALLOW)
+run_netlist_check = python3 scripts/check_views.py netlist --sta $(STA) --threads $(READBACK_THREADS) --top $(TOP) \
+  --corner $(1) --mode $(2) --libs $(view_libs_$(1)) --netlist $(VIEWS_DIR)/$(TOP).v \
+  --spef $(VIEWS_DIR)/$(TOP)_$(1).spef --sdc $(VIEWS_DIR)/$(TOP)_$(2).sdc \
+  --flat $(VIEWS_CHECK_DIR)/flat_$(2)_$(1).tsv --work $(VIEWS_CHECK_DIR) $(NETLIST_ALLOW)
+
+views_check: $(VIEWS_LEF) $(VIEWS_HOLD_REPORT)
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	$(call flat_figures,ss,$(MODEL_SDC),1,ports_ss)
+	$(call flat_figures,ff,$(MODEL_SDC),1,ports_ff)
+	$(call flat_figures,ss,$(VIEWS_DIR)/$(TOP)_func.sdc,0,func_ss)
+	$(call flat_figures,ff,$(VIEWS_DIR)/$(TOP)_func.sdc,0,func_ff)
+	$(call flat_figures,ss,$(VIEWS_DIR)/$(TOP)_shift.sdc,0,shift_ss)
+	$(call flat_figures,ff,$(VIEWS_DIR)/$(TOP)_shift.sdc,0,shift_ff)
+	@start=$$(date +%s); failed=0; \
+	  $(run_files_check) || failed=1; \
+	  $(call run_gds_check,$(VIEWS_DIR)/$(TOP).gds,$(VIEWS_LEF)) || failed=1; \
+	  for corner in ss ff; do \
+	    $(call run_model_check,$$corner,$(VIEWS_LEF),$(VIEWS_DIR)/$(TOP)_$$corner.lib,$(MODEL_SDC),\
+	      $(VIEWS_CHECK_DIR)/flat_ports_$$corner.tsv,$(VIEWS_CHECK_DIR)) || failed=1; \
+	  done; \
+	  $(call run_netlist_check,ss,func) || failed=1; \
+	  $(call run_netlist_check,ff,func) || failed=1; \
+	  $(call run_netlist_check,ss,shift) || failed=1; \
+	  $(call run_netlist_check,ff,shift) || failed=1; \
+	  echo "views_read_back $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/logs/times.txt; \
+	  if [ $$failed = 0 ]; then echo "views_check: every view read back"; else echo "views_check: failed"; fi; \
+	  exit $$failed
+
+# The read-back must fail on an abstract whose pin line_data[100] is off its
+# shape in the GDS, and on a model whose setup check at line_valid is 50 ps
+# longer, each for that reason.
+test_views_check: | $(VIEWS_LEF)
+	@mkdir -p $(VIEWS_CHECK_DIR)/test
+	@$(call model_sdc,$(VIEWS_CHECK_DIR)/test)
+	@$(call expect_failure,views_check_gds,\
+	  $(call run_gds_check,$(VIEWS_DIR)/$(TOP).gds,tests/cases/views_pin_moved.lef),\
+	  FAIL +gds: 404 of 405 rectangles .*first without: line_data\[100\] M5)
+	@$(call expect_failure,views_check_model,\
+	  $(call run_model_check,ss,tests/cases/views_pin_moved.lef,tests/cases/views_setup_longer.lib,\
+	    $(VIEWS_CHECK_DIR)/test/func.sdc,tests/cases/views_flat_figures.tsv,$(VIEWS_CHECK_DIR)/test),\
+	  FAIL +model ss: setup slack at line inputs.*largest difference 50.00 ps at line_valid)
 
 # Picture for the README, from the final DEF, or the placed one before routing
 PICTURE_DEF = $(firstword $(wildcard $(FLOW_DIR)/$(FINAL_STAGE).def $(FLOW_DIR)/8_final.def $(FLOW_DIR)/6_detail_place.def))

@@ -31,6 +31,6 @@ ci_early:
 # The whole sign-off: every stage to GDS, the sign-off command and the
 # project's own scripts. It runs outside CI.
 .PHONY: signoff
-signoff: gds views hold_report own_checks test_own_checks xcheck equiv_stitched
+signoff: gds views test_views_check hold_report own_checks test_own_checks xcheck equiv_stitched
 	$(MAKE) scan_sim SCAN_NETLIST=$(BUILD)/views/$(TOP).v
 	signoff run $(SIGNOFF_CONFIG) -j 8

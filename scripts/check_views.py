@@ -1,0 +1,271 @@
+#!/usr/bin/env python3
+"""Reads the hand-off views back in fresh timer sessions and compares them with the final layout."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+# Largest difference from the flat layout's figure, in ps. The model's
+# checks hold the block's own paths to 0.01 ps and are read at the same zero
+# input slew, so only rounding is left at the inputs. At the outputs the
+# load and the port's own wire fall between the model's table points, which
+# moved the figures by up to 0.6 ps. The netlist's read-back reduces the
+# same parasitics in another timer, which moved the worst slack by under
+# 1 ps.
+INPUT_TOLERANCE = 1.0
+OUTPUT_TOLERANCE = 2.0
+NETLIST_TOLERANCE = 2.0
+
+# Ports of the hub and the register port, by their figures
+PORT_GROUPS = [
+    ("setup_slack", "setup slack", "line inputs", "line_", INPUT_TOLERANCE),
+    ("hold_slack", "hold slack", "line inputs", "line_", INPUT_TOLERANCE),
+    ("setup_slack", "setup slack", "register port inputs", "csr_", INPUT_TOLERANCE),
+    ("hold_slack", "hold slack", "register port inputs", "csr_", INPUT_TOLERANCE),
+    ("clock_to_output_max", "late clock-to-output", "client outputs", "client_", OUTPUT_TOLERANCE),
+    ("clock_to_output_min", "early clock-to-output", "client outputs", "client_", OUTPUT_TOLERANCE),
+    ("clock_to_output_max", "late clock-to-output", "register port outputs", "csr_", OUTPUT_TOLERANCE),
+    ("clock_to_output_min", "early clock-to-output", "register port outputs", "csr_", OUTPUT_TOLERANCE),
+]
+
+# The resets and scan_in are bounded with -ignore_clock_latency, which a
+# Liberty model can't state. It writes them as checks against the clock pin,
+# so their figures differ from the layout's by about the clock latency.
+UNCOMPARED_PORTS = r"(rx|cl|reg)_rst_n|scan_in\[\d+\]"
+
+MESSAGE = re.compile(r"^\s*(\[(WARNING|ERROR|CRITICAL)\b|(Warning|Error|Critical)\b)")
+
+
+class Report:
+    def __init__(self, label):
+        self.label = label
+        self.failed = 0
+
+    def line(self, passed, text):
+        print(f"{'PASS' if passed else 'FAIL'}  {self.label}: {text}", flush=True)
+        self.failed += not passed
+
+    def note(self, text):
+        print(f"NOTE  {self.label}: {text}", flush=True)
+
+
+def present(report, paths):
+    """Each input is there and not empty."""
+    missing = [str(path) for path in paths if not path.is_file() or path.stat().st_size == 0]
+    if missing:
+        report.line(False, f"missing or empty: {' '.join(missing)}")
+    return not missing
+
+
+def run_session(report, command, script, env, log, allowed, timeout):
+    """Runs one tool session and fails on its exit status or on any message not allowed."""
+    log.parent.mkdir(parents=True, exist_ok=True)
+    with open(log, "w") as out:
+        try:
+            status = subprocess.run([*command, script], env={**os.environ, **env}, stdout=out,
+                                    stderr=subprocess.STDOUT, timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            status = f"a time-out after {timeout} s"
+        except OSError as error:
+            status = str(error)
+    patterns = [re.compile(pattern) for pattern in allowed]
+    messages = [line.strip() for line in log.read_text(errors="replace").splitlines()
+                if MESSAGE.match(line) and not any(pattern.search(line) for pattern in patterns)]
+    detail = f", first: {messages[0][:200]}" if messages else ""
+    report.line(status == 0 and not messages,
+                f"{Path(script).name} ended with status {status} and {len(messages)} messages "
+                f"not allowed{detail} ({log})")
+
+
+def read_table(report, path, what, numbers=True):
+    """Lines of kind, name and value, ending with a line 'end', and comments. None for a
+    missing file, a line that can't be read or a file that breaks off."""
+    if not path.is_file():
+        report.line(False, f"{what}: no file {path}")
+        return None
+    table = {}
+    ended = False
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if fields == ["end"] and not ended:
+            ended = True
+            continue
+        try:
+            kind, name, value = fields
+            if ended:
+                raise ValueError
+            table[(kind, name)] = float(value) if numbers else value
+        except ValueError:
+            report.line(False, f"{what}: line {number} of {path} can't be read: {line[:80]}")
+            return None
+    if not ended:
+        report.line(False, f"{what}: {path} breaks off before its end")
+        return None
+    return table
+
+
+def compare_pins(report, pins):
+    """Signal pins of the abstract against the model's, by name and direction."""
+    lef = {name: value for (kind, name), value in pins.items() if kind == "lef_pin"}
+    liberty = {name: value for (kind, name), value in pins.items() if kind == "liberty_pin"}
+    supplies = {name for (kind, name) in pins if kind == "lef_supply"}
+    only_lef = sorted(set(lef) - set(liberty))
+    only_liberty = sorted(set(liberty) - set(lef))
+    turned = sorted(name for name in set(lef) & set(liberty) if lef[name] != liberty[name])
+    passed = bool(lef) and not only_lef and not only_liberty and not turned
+    detail = "" if passed else (f", but {len(only_lef)} only in the LEF {only_lef[:3]}, {len(only_liberty)} "
+                                f"only in the Liberty {only_liberty[:3]}, {len(turned)} turned {turned[:3]}")
+    report.line(passed, f"pins: the LEF's {len(lef)} signal pins and the Liberty's {len(liberty)} agree "
+                        f"in name and direction, beside the LEF's supply pins {' '.join(sorted(supplies))}{detail}")
+
+
+def compare_ports(report, flat, view):
+    """The figures of each port group, flat against the view."""
+    for figure, title, group, prefix, tolerance in PORT_GROUPS:
+        ports = {name for kind, name in set(flat) | set(view) if kind == figure and name.startswith(prefix)}
+        missing = sorted(name for name in ports if (figure, name) not in flat or (figure, name) not in view)
+        if not ports or missing:
+            report.line(False, f"{title} at {group}: {len(missing)} ports have a figure on one side only, "
+                               f"first {missing[:3]}" if ports else f"{title} at {group}: no figure")
+            continue
+        largest, port = max((abs(view[(figure, name)] - flat[(figure, name)]), name) for name in sorted(ports))
+        pick = max if figure == "clock_to_output_max" else min
+        report.line(largest <= tolerance,
+                    f"{title} at {group}, {len(ports)} port{'s' if len(ports) > 1 else ''}: worst {pick(flat[(figure, name)] for name in ports):.2f} ps "
+                    f"flat, {pick(view[(figure, name)] for name in ports):.2f} ps from the view, largest difference "
+                    f"{largest:.2f} ps at {port}, within {tolerance:g} ps")
+
+    others = sorted({name for kind, name in view if re.fullmatch(UNCOMPARED_PORTS, name)})
+    if others:
+        differences = [abs(value - flat[key]) for key, value in view.items() if key in flat and key[1] in others]
+        largest = f" They differ by up to {max(differences):.0f} ps." if differences else ""
+        report.note(f"{len(others)} resets and scan inputs are not compared, since their bounds ignore the "
+                    f"clock latency, which Liberty can't state.{largest}")
+
+
+def check_model(args):
+    report = Report(f"model {args.corner}")
+    flat = read_table(report, args.flat, "the layout's figures")
+    if not present(report, [args.tech_lef, args.lef, args.liberty, args.sdc]):
+        return report.failed
+
+    figures = args.work / f"model_{args.corner}.tsv"
+    pins = Path(f"{figures}.pins")
+    for path in [figures, pins]:
+        path.unlink(missing_ok=True)
+    env = {"TOP": args.top, "TECH_LEF": str(args.tech_lef), "VIEW_LEF": str(args.lef),
+           "VIEW_LIBERTY": str(args.liberty), "VIEW_SDC": str(args.sdc), "VIEW_FIGURES": str(figures)}
+    run_session(report, [args.openroad, "-exit", "-no_splash", "-threads", str(args.threads)],
+                "flow/views_check_model.tcl", env, args.work / f"model_{args.corner}.log", args.allow,
+                args.timeout)
+
+    pin_table = read_table(report, pins, "the pins of both views", numbers=False)
+    if pin_table is not None:
+        compare_pins(report, pin_table)
+    view = read_table(report, figures, "the model's figures")
+    if flat is not None and view is not None:
+        compare_ports(report, flat, view)
+    return report.failed
+
+
+def check_netlist(args):
+    report = Report(f"netlist {args.corner} {args.mode}")
+    flat = read_table(report, args.flat, "the layout's figures")
+    if not present(report, [*args.libs, args.netlist, args.spef, args.sdc]):
+        return report.failed
+
+    figures = args.work / f"netlist_{args.mode}_{args.corner}.tsv"
+    nets = Path(f"{figures}.nets")
+    for path in [figures, nets]:
+        path.unlink(missing_ok=True)
+    env = {"TOP": args.top, "VIEW_LIBS": " ".join(str(path) for path in args.libs),
+           "VIEW_NETLIST": str(args.netlist), "VIEW_SPEF": str(args.spef), "VIEW_SDC": str(args.sdc),
+           "VIEW_FIGURES": str(figures)}
+    run_session(report, [args.sta, "-exit", "-no_splash", "-threads", str(args.threads)],
+                "flow/views_check_netlist.tcl", env, args.work / f"netlist_{args.mode}_{args.corner}.log",
+                args.allow, args.timeout)
+
+    # The parasitics of every net with two ends or more, and of no other
+    spef_nets = sum(1 for line in args.spef.open(errors="replace") if line.startswith("*D_NET"))
+    counts = read_table(report, nets, "the netlist's nets")
+    if counts is not None:
+        count = {kind: int(value) for (kind, _), value in counts.items()}
+        if {"cells", "nets", "connected_nets", "unannotated_drivers", "clocks"} - set(count):
+            report.line(False, f"the session's counts in {nets} are incomplete")
+        else:
+            dangling = count["nets"] - count["connected_nets"]
+            report.line(count["cells"] > 0 and spef_nets == count["connected_nets"]
+                        and count["unannotated_drivers"] == dangling
+                        and count.get("partially_unannotated_drivers", 0) == 0,
+                        f"{count['cells']} cells and {count['nets']} nets linked; the SPEF's {spef_nets} nets "
+                        f"against {count['connected_nets']} with two ends or more; "
+                        f"{count['unannotated_drivers']} drivers without parasitics against {dangling} "
+                        f"that drive nothing, {count.get('partially_unannotated_drivers', 0)} partly annotated")
+            report.line(count["clocks"] > 0, f"constraints read with {count['clocks']} clocks")
+
+    view = read_table(report, figures, "the read-back's figures")
+    if flat is not None and view is not None:
+        for figure, title in [("worst_setup_slack", "worst setup slack"), ("worst_hold_slack", "worst hold slack")]:
+            flat_value = next((value for (kind, _), value in flat.items() if kind == figure), None)
+            view_value = next((value for (kind, _), value in view.items() if kind == figure), None)
+            if flat_value is None or view_value is None:
+                report.line(False, f"{title}: no figure in the {'layout' if flat_value is None else 'read-back'}")
+                continue
+            difference = abs(view_value - flat_value)
+            report.line(difference <= NETLIST_TOLERANCE,
+                        f"{title} {flat_value:.2f} ps flat, {view_value:.2f} ps from the netlist, difference "
+                        f"{difference:.2f} ps, within {NETLIST_TOLERANCE:g} ps")
+    return report.failed
+
+
+def check_files(args):
+    report = Report("views")
+    empty = [str(path) for path in args.files if not path.is_file() or path.stat().st_size == 0]
+    report.line(not empty, f"{len(args.files) - len(empty)} of {len(args.files)} hand-off files present and "
+                           f"not empty{', missing or empty: ' + ' '.join(empty) if empty else ''}")
+    return report.failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    files = commands.add_parser("files", help="the hand-off set is complete")
+    files.add_argument("files", type=Path, nargs="+")
+
+    model = commands.add_parser("model", help="abstract and timing model of one corner")
+    model.add_argument("--tech-lef", type=Path, required=True)
+    model.add_argument("--lef", type=Path, required=True)
+    model.add_argument("--liberty", type=Path, required=True)
+    model.add_argument("--openroad", default="openroad")
+
+    netlist = commands.add_parser("netlist", help="netlist, parasitics and constraints of one corner and mode")
+    netlist.add_argument("--libs", type=Path, nargs="+", required=True)
+    netlist.add_argument("--netlist", type=Path, required=True)
+    netlist.add_argument("--spef", type=Path, required=True)
+    netlist.add_argument("--mode", required=True)
+    netlist.add_argument("--sta", default="sta")
+
+    for command in [model, netlist]:
+        command.add_argument("--sdc", type=Path, required=True)
+        command.add_argument("--flat", type=Path, required=True, help="the final layout's figures")
+        command.add_argument("--corner", required=True)
+        command.add_argument("--top", default="caracal_frm")
+        command.add_argument("--work", type=Path, required=True, help="folder of the session's log and figures")
+        command.add_argument("--allow", action="append", default=[],
+                             help="a message that may pass, as a regular expression")
+        command.add_argument("--threads", type=int, default=4)
+        command.add_argument("--timeout", type=int, default=900, help="seconds")
+
+    args = parser.parse_args()
+    failed = {"files": check_files, "model": check_model, "netlist": check_netlist}[args.command](args)
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

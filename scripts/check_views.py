@@ -206,7 +206,8 @@ def check_netlist(args):
                         f"against {count['connected_nets']} with two ends or more; "
                         f"{count['unannotated_drivers']} drivers without parasitics against {dangling} "
                         f"that drive nothing, {count.get('partially_unannotated_drivers', 0)} partly annotated")
-            report.line(count["clocks"] > 0, f"constraints read with {count['clocks']} clocks")
+            clocks = count["clocks"]
+            report.line(clocks > 0, f"constraints read with {clocks} clock{'s' if clocks != 1 else ''}")
 
     view = read_table(report, figures, "the read-back's figures")
     if flat is not None and view is not None:

@@ -83,7 +83,7 @@ Other targets:
 |---|---|
 | `make place` | synthesis, floorplan, scan, placement |
 | `make gds` | clock trees, routing, fill, GDS |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes, the hold report, each read back (`make views_check`) |
 | `make hold_report` | hold buffers by mode, domain and corner |
 | `make own_checks` | skew, insertion delay, SLVT share, hold buffers, utilization, scan balance |
 | `make signoff` | all of the above and the whole sign-off run |

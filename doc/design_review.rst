@@ -4,11 +4,11 @@ Caracal-FRM design review
 The plan was reviewed before any design work by passes that had only the
 requirements and the plan. Each pass worked concrete cases through it by
 reading and calculation: ordinary operation, limits and errors and mode
-changes, and the budgets. A second review of the plan followed the same
-rules and added the cases numbered DR-14 onwards. Every finding below was
-checked against the plan, and the plan and the interface specification now
-carry the fix. The last column names the bench run (``+test=NAME``) or flow
-run that covers it.
+changes, and the budgets. A second review of the plan followed the same rules
+and added the cases numbered DR-14 to DR-18. A review of the routed layout
+added DR-19 and DR-20. Every finding below was checked against the plan, and
+the plan and the interface specification now carry the fix. The last column
+names the bench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -109,11 +109,23 @@ run that covers it.
      - The plan put the FIFO low halves (bits 63:0) over the west half of the datapath, but the hub's pin order puts bytes 0 to 7 (bits 127:64) of both buses at the west end, so every FIFO data bit crossed half the die.
      - The high halves sit over the west half. Placed wire fell by 4% and rx_clk slack rose from +80 to +143 ps.
      - floorplan check in CI (macro places); placed timing
+   * - DR-19
+     - minor
+     - The layout picture shows a hatched strip about 7 um wide down the whole east edge of the core. If placement is kept out of it, about 650 um2 next to the client pins is lost to the datapath.
+     - No fix needed. The strip is the easternmost FIFO's hold buffer band (163 um2, as tall as the macro) above ordinary rows that placement left sparse and the final stage filled with filler cells, which the picture draws as a hatch. The plan's floorplan section says so.
+     - final DEF read for blockages and regions (none besides the ten hold buffer bands)
+   * - DR-20
+     - minor
+     - The hold report counts 1,080 rx_clk hold buffers at FF in func against 74 on cl_clk, without naming where they go.
+     - The report names the path groups by mode, domain and corner: scan hops across clock gates, line input registers, FIFO SRAM write pins, counter and TTI SRAM pins, synchronizer first stages.
+     - ``make hold_report``
 
-Not taken up: the sign-off cell ceiling, locked at twice the 51,000-cell
-estimate, was raised as too loose. It stays, because it bounds the synthesized
-count only and synthesis settings alone move that count by half. The planned
-size is met through HUNT_OFFSETS and reported against 51,000.
+Not taken up: the sign-off cell ceiling, locked at twice the planned size,
+was raised as too loose. It stays, because it bounds the synthesized count
+only and synthesis settings alone move that count by half. The planned size
+was corrected from 51,000 to about 40,000 placed cells after the first
+synthesis, since HUNT_OFFSETS moves the size by 1.4% only, and the ceiling
+followed it to 80,000.
 
 Found sound: the frame arithmetic, the rates (97.9% slot fill, 10.67 Gb/s
 egress cap, 123.75 Gb/s of client payload), the FIFO depth against the row

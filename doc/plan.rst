@@ -451,7 +451,14 @@ Floorplan
 
 The core is a rectangle twice as wide as it is tall, at 50% starting
 utilization of cells and macros. Its size is derived at RTL freeze from the
-synthesized cell area and the generated macro sizes and is then fixed. Data
+synthesized cell area and the generated macro sizes and is then fixed.
+
+The planned size is about 40,000 placed cells. The first estimate of 51,000
+assumed that the hunt's size grows with HUNT_OFFSETS, but one byte-compare
+bank serves every offset, so HUNT_OFFSETS at 128, the top of its range, adds
+only 1.4% over 64 (34,555 synthesized cells against 34,086). The first
+synthesis run record gives the figures. Nothing is padded or cut to meet a
+size, and the sign-off ceiling is twice the planned size, 80,000 cells. Data
 enters and leaves at the south edge, where the hub abuts the block, so the rx
 pipeline is laid out bit-sliced in x above the line port registers and flows
 north, and the client data folds back south.

@@ -12,3 +12,4 @@ synth_hunt128,abccdbf,synthesis,-36.8,,,,,8657.2,34555,HUNT_OFFSETS 128 chosen; 
 07_route_short,2ce1f26+,final,183.6,0,5.5,0,0,10261,40422,FIFO pins under M5 tracks after the new outline left 1 M4 short at u_bank1.u_low waddr[3]; macros moved off the M5 tracks; 2619 hold buffers 2.78%
 first_signoff,5164ad1,signoff,190,0,4.2,0,0,10185,40422,whole run: structure crossings mutants record failed; 25 checks passed
 third_signoff,2d05c09,signoff,185,0,6.2,0,0,10167,40200,SIGNOFF OPEN: 27 checks pass; mutants 80% open; recorded in runs/signoff.csv
+mutants_ci,b2922c4,ci,,,,,,,,CI in a clean clone 29 min 10 s; mutants 29 of 30 and 20 of 20; the mutant bench build takes 24 min on one core

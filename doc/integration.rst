@@ -8,10 +8,13 @@ own register port, resets and scan on the west edge. These notes are for the
 chip integration team. The block's pins and registers are specified in the
 interface specification, and its design in the plan.
 
-The block is not signed off yet. The third whole sign-off run, on the layout
-of commit 2d05c09, gave SIGNOFF OPEN with 27 checks passing and the mutant
-check open. Unless a table says otherwise, its figures come from that run or
-from the flow's own reports and checks on the same final layout.
+The block is signed off. The clean whole sign-off run on commit 1f2bb3f gave
+SIGNOFF PASS, and it rebuilt the layout of the third whole sign-off run (on
+commit 2d05c09) exactly, with the same DEF by SHA-256 and the same figures.
+Where a figure below names the third run or the layout of commit 2d05c09, it
+therefore holds for release 1.0 too. Unless a table says otherwise, the
+figures come from those runs or from the flow's own reports and checks on
+the same final layout.
 
 Views
 -----

@@ -22,31 +22,30 @@ bench check runs each of them in Verilator.
 Runs
 ----
 
-The times are the simulator's wall time of each run in the sign-off
-command's bench check, run alone (``signoff run signoff/caracal_frm.toml
---only bench``) on commit b6cee27. The total is 33.1 s, inside the 40 s that
-the sign-off command allows for all runs together. The machine's speed varies
-by up to a third from hour to hour, so the same binary has taken between 4.0
-and 6.3 s for the workload run.
+The times are the simulator's wall time of each run in the bench check of
+the clean whole sign-off run on commit 1f2bb3f (``make signoff``). The total
+is 29.8 s, inside the 40 s that the sign-off command allows for all runs
+together. The same runs took 33.1 s in a bench check run alone on commit
+b6cee27, since the machine's speed varies by up to a third from hour to hour.
 
 =========== ========= ====== ========================================================
 Run         Simulated Time   What it checks
 =========== ========= ====== ========================================================
-workload    121 us    5.1 s  every port at line rate, the throughput figure,
+workload    121 us    4.5 s  every port at line rate, the throughput figure,
                              justifications of both kinds
-hunt        26 us     1.2 s  hunt bound after an enable, FAS at chosen offsets
-oof         97 us     4.6 s  errored FAS rules, found once then missed, LOF timing,
+hunt        26 us     1.1 s  hunt bound after an enable, FAS at chosen offsets
+oof         97 us     5.1 s  errored FAS rules, found once then missed, LOF timing,
                              counters 4 and 5
-overhead    76 us     3.5 s  BIP-8, BEI, BDI, TTI, host counter reads and writes
+overhead    76 us     2.8 s  BIP-8, BEI, BDI, TTI, host counter reads and writes
                              during updates
-rx_reset    75 us     3.4 s  rx_rst_n alone, short and long, access in reset
-cl_reset    43 us     1.8 s  cl_rst_n alone, short and long, flush and restart
-reg_reset   69 us     3.6 s  reg_rst_n alone, reset values, first access timing
-enable      86 us     3.4 s  enables and disables mid-frame, lone ports, the
+rx_reset    75 us     2.9 s  rx_rst_n alone, short and long, access in reset
+cl_reset    43 us     2.3 s  cl_rst_n alone, short and long, flush and restart
+reg_reset   69 us     2.4 s  reg_rst_n alone, reset values, first access timing
+enable      86 us     3.2 s  enables and disables mid-frame, lone ports, the
                              NCO_NOMINAL that a starting port takes
-vectors     53 us     2.3 s  reference model frames and expectations
-slot        38 us     1.3 s  slot errors, a hub that starts anywhere
-overlap     66 us     2.8 s  rx and cl resets that overlap and end in either order
+vectors     53 us     1.7 s  reference model frames and expectations
+slot        38 us     1.2 s  slot errors, a hub that starts anywhere
+overlap     66 us     2.6 s  rx and cl resets that overlap and end in either order
 =========== ========= ====== ========================================================
 
 Mutants
@@ -81,6 +80,9 @@ clocked in every cycle           port 7 and stays silent while     7 and 8 must 
 frm_cfg_sink, bit 3 of the cl    a port clear in cl_clk lasts 8    none
 domain's clear count stuck at 0  cycles instead of 16
 ================================ ================================= ====================================
+
+The clean whole sign-off run on commit 1f2bb3f caught 29 of the 30 (97%)
+and 20 of the 20 control mutants, against bars of 85% and 70%.
 
 The last survivor is not answered. A port clear in cl_clk resets the port's
 NCO and loop rows and its underflow bit in every cycle that it lasts. Eight

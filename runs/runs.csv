@@ -13,3 +13,4 @@ synth_hunt128,abccdbf,synthesis,-36.8,,,,,8657.2,34555,HUNT_OFFSETS 128 chosen; 
 first_signoff,5164ad1,signoff,190,0,4.2,0,0,10185,40422,whole run: structure crossings mutants record failed; 25 checks passed
 third_signoff,2d05c09,signoff,185,0,6.2,0,0,10167,40200,SIGNOFF OPEN: 27 checks pass; mutants 80% open; recorded in runs/signoff.csv
 mutants_ci,b2922c4,ci,,,,,,,,CI in a clean clone 29 min 10 s; mutants 29 of 30 and 20 of 20; the mutant bench build takes 24 min on one core
+clean_signoff,1f2bb3f,signoff,185.1,0,6.2,0,0,10167,40200,SIGNOFF PASS from a fresh clone with an empty build folder; 27 checks pass; mutants 29 of 30; the same DEF as the third run

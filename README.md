@@ -14,56 +14,82 @@ The picture is drawn from the final DEF by `make picture` (scripts/picture.tcl).
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run gave SIGNOFF
-OPEN: 27 checks passed, and the mutant check, at 80% against 85%, is the one
-open item, listed in signoff/pending with its survivors. The layout is routed
-to GDS and every target of the requirements that the run and the project's
-own checks measure is met.
+The block is **signed off**: a clean whole sign-off run (`make signoff`, from
+a fresh clone with an empty build folder) on commit 1f2bb3f gave **SIGNOFF
+PASS**, with 27 checks passed and lock, frozen, antenna, rebuilt, levels,
+faults and record not applicable. Every own script passed in the same run:
+the scan shift run on the routed netlist, the four-state runs, skew,
+insertion delay, SLVT share, hold buffers, utilization, scan balance, the
+equivalence of the stitched netlist and the read-back of every hand-off
+view. The run rebuilt the layout bit for bit (its DEF has the same SHA-256
+as that of the third sign-off run on commit 2d05c09). Lock was not
+applicable in the fresh clone, which lies outside the workspace; `signoff
+run --only lock` passes in the project's own checkout.
 
-RTL freeze is declared at commit 5164ad1 (tag `rtl-freeze`). From there on an RTL change
-needs a reason from a report, a review or a failing test, written in its
-commit.
+Release 1.0 is the commit tagged `v1.0`. The commits between 1f2bb3f and it
+change only documents and run records. RTL freeze is declared at commit
+5164ad1 (tag `rtl-freeze`). From there on an RTL change needs a reason from
+a report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
-Figures from the third whole sign-off run (`signoff run --record`) on the
-layout of commit 2d05c09, recorded in runs/signoff.csv, and from the
-project's own checks on the same layout (`make own_checks`, `make
-hold_report`). Targets at SS 0.63 V 100 C with 5% OCV, hold also at FF.
+Figures from the clean whole sign-off run on commit 1f2bb3f (`make signoff`,
+which records them in runs/signoff.csv) and from the project's own checks in
+the same run. Targets at SS 0.63 V 100 C with 5% OCV, hold also at FF.
 
 | Target | Requirement | Measured |
 |---|---|---|
-| rx_clk, cl_clk, reg_clk | 941, 1000, 4000 ps | setup slack +185 ps (func SS), +762 ps (shift SS) |
+| rx_clk, cl_clk, reg_clk | 941, 1000, 4000 ps | setup slack +185 ps (func SS); in shift the worst is the rx_rst_n recovery check, +762 ps (SS) |
 | Setup and hold uncertainty | 30 ps, 10 ps | in both modes' SDC (sign-off sdc check passes) |
 | Hold, both modes, SS and FF | met | +6.2 ps worst (FF), +22.8 ps at SS |
-| Hold buffers | under 8% of standard-cell area | 2,424 buffers, 2.63% (doc/hold_report.rst) |
+| Hold buffers | under 8% of standard-cell area | 2,424 buffers, 2.63% (doc/hold_report.rst, by mode, domain, corner and path group) |
 | Clock skew per domain | within 80 ps | rx_clk 31, cl_clk 37, reg_clk 13, scan_clk 44 ps (SS) |
 | Insertion delay, rx_clk and cl_clk | at most 350 ps | 245 ps, 238 ps (SS) |
 | Line input, client output, register port | 380 ps, 400 ps, 2.0 ns from the mean arrival | port registers within 19 ps of the mean (limit 47 ps) |
 | SLVT share | at most 25% of cells | 1.3% |
 | Static IR drop | within 3% per rail | 0.67% (4.7 mV), an estimate on the SRAMs' assumed power |
 | Scan | 16 chains within 10% | 732 to 733 flops, 0.1%, shift run passes on the routed netlist |
-| Starting utilization, 2:1 outline | 50% | 50.1% |
+| Outline | 2:1 at 50% starting utilization, die at most 18,065 um2 | 189.00 x 95.58 um, 18,064.6 um2, 50.1% |
 | Client payload, all ports at line rate | at least 123.0 Gb/s | 123.78 Gb/s (workload run) |
-| Placed cells | about 51,000 (estimate) | 40,200 |
+| Placed cells | about 40,000 planned, at most 80,000 | 40,200 |
 | DRC, LVS, routing, crossings | clean | pass, 0 router violations |
 | Coverage of lines and branches | 90% | 99.4%, 98.8% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), open; 100% in control |
+| Mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20) |
+| Testbench runs together | under 40 s | 29.8 s |
 
 The outline, derived from the frozen synthesis at 50% starting utilization
-and twice as wide as tall, is a die of 189.00 x 95.58 um (18,064.6 um2) with
-a core of 186.84 x 93.42 um (17,454.6 um2). Paths, power and IR drop through
-the SRAMs rest on typical-only views, and the FIFO SRAM is the project's own
-abstract, so those figures are estimates.
+and twice as wide as tall, is a die of 189.00 x 95.58 um with a core of
+186.84 x 93.42 um (17,454.6 um2). The planned size was corrected from 51,000
+to about 40,000 placed cells after the first synthesis, because HUNT_OFFSETS
+at 128, the top of its range, moves the size by 1.4% only (plan, section
+Floorplan). Paths, power and IR drop through the SRAMs rest on typical-only
+views, and the FIFO SRAM is the project's own abstract, so those figures are
+estimates.
+
+## Hand-off views
+
+`make views` builds the views from the final layout into `build/views/` and
+reads each back in a fresh session of an open tool. They are built, never
+committed. The integration notes give the figures that the read-back
+compares and their tolerances.
+
+| View | Built by | Read back by |
+|---|---|---|
+| GDS | KLayout merge of the routed DEF (`make gds`) | KLayout: outline and every pin against the LEF |
+| Abstract LEF | the router, at SS | OpenROAD with the kit's technology LEF, with the Liberty |
+| Liberty, SS and FF | the router, one corner a session, func constraints without driving cells | OpenROAD: port slacks and clock-to-output against the flat layout, within 1 and 2 ps |
+| Netlist, SPEF per corner | the router | OpenSTA: both modes at both corners, worst slack within 2 ps of the layout |
+| SDC of func and shift | the router, as resolved on the layout | OpenSTA, read at either corner alone |
+| Hold report | `make hold_report` | checked present |
 
 ## Open items
 
 | Item | State |
 |---|---|
-| mutants | 80% (24 of 30) against 85%; the control draw passes at 100%. The bench answers to two survivors (per-port payload share, FIFO events in the settled window, host write patterns during traffic) did not catch them. Listed in signoff/pending with its survivors. |
-| CI time | the mutant check takes about 30 minutes, so CI (`make -j2 ci`) took 32 minutes in a clean clone, over the 20 aimed at. |
+| Mutant survivor | one of 30: the cl domain's port clear lasting 8 instead of 16 cycles shows at no pin in a short run (testbench notes, section Mutants). |
+| CI time | CI (`make -j3 ci`) passed in 29 min 10 s in a clean clone with an empty HOME, over the 20 aimed at. The mutant check's bench build takes 24 minutes on one core, whatever the cores (runs/10_mutants_ci.rst). |
 | SRAM views | the FIFO SRAM is the project's own abstract and the kit's fakerams have typical views only, so their timing, power and IR drop are estimates. |
-| Placed size | 40,200 placed cells against the planned 51,000, since HUNT_OFFSETS moves the size by 1.4% only (runs/first_synthesis.rst). |
+| Timing model derate | the Liberty views' delay arcs carry no on-chip variation, so the chip must derate them by 5% as its own cells (integration notes, section Views). |
 
 ## Building and testing
 
@@ -72,8 +98,8 @@ The test command, which CI runs through `.ci/run`:
     make -j3 ci
 
 It runs the sign-off command's function checks (lock, design, the eleven
-testbench runs, coverage), its mutant check beside them, then the flow from RTL to detailed placement, the
-equivalence proof of the placed netlist against the RTL, the floorplan and
+testbench runs, coverage), its mutant check beside them, then the flow from
+RTL to detailed placement, the equivalence proof of the placed netlist against the RTL, the floorplan and
 scan checks, the scan shift and four-state runs, and the early sign-off of
 the constraints on the placed design.
 
@@ -109,6 +135,6 @@ everything under `build/`.
 | scripts/ | floorplan, pins, scan, GDS, checks and reports |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/ | sign-off configuration, locked limits, open items |
-| doc/ | specification: plan, interface, constraints, design review, integration notes |
+| doc/ | specification: plan, interface, constraints, design review, testbench notes, integration notes, hold report |
 | runs/ | run table and records of the runs that decided something |
 | tests/ | own test inputs (cases) and the scan and four-state benches |

@@ -42,7 +42,7 @@ the same run. Targets at SS 0.63 V 100 C with 5% OCV, hold also at FF.
 | rx_clk, cl_clk, reg_clk | 941, 1000, 4000 ps | setup slack +185 ps (func SS); in shift the worst is the rx_rst_n recovery check, +762 ps (SS) |
 | Setup and hold uncertainty | 30 ps, 10 ps | in both modes' SDC (sign-off sdc check passes) |
 | Hold, both modes, SS and FF | met | +6.2 ps worst (FF), +22.8 ps at SS |
-| Hold buffers | under 8% of standard-cell area | 2,424 buffers, 2.63% (doc/hold_report.rst, by mode, domain, corner and path group) |
+| Hold buffers | under 8% of standard-cell area | 2,424 buffers, 2.63% (hold report, by mode, domain, corner and path group) |
 | Clock skew per domain | within 80 ps | rx_clk 31, cl_clk 37, reg_clk 13, scan_clk 44 ps (SS) |
 | Insertion delay, rx_clk and cl_clk | at most 350 ps | 245 ps, 238 ps (SS) |
 | Line input, client output, register port | 380 ps, 400 ps, 2.0 ns from the mean arrival | port registers within 19 ps of the mean (limit 47 ps) |
@@ -87,7 +87,7 @@ compares and their tolerances.
 | Item | State |
 |---|---|
 | Mutant survivor | one of 30: the cl domain's port clear lasting 8 instead of 16 cycles shows at no pin in a short run (testbench notes, section Mutants). |
-| CI time | CI (`make -j3 ci`) passed in 29 min 10 s in a clean clone with an empty HOME, over the 20 aimed at. The mutant check's bench build takes 24 minutes on one core, whatever the cores (runs/10_mutants_ci.rst). |
+| CI time | CI (`make -j3 ci`) passed in 29 min 10 s in a clean clone with an empty HOME, over the 20 aimed at. The mutant check's bench build takes 24 minutes on one core, whatever the cores (run record "Mutant survivors answered, and CI's length"). |
 | SRAM views | the FIFO SRAM is the project's own abstract and the kit's fakerams have typical views only, so their timing, power and IR drop are estimates. |
 | Timing model derate | the Liberty views' delay arcs carry no on-chip variation, so the chip must derate them by 5% as its own cells (integration notes, section Views). |
 

@@ -8,9 +8,10 @@ own register port, resets and scan on the west edge. These notes are for the
 chip integration team. The block's pins and registers are specified in the
 interface specification, and its design in the plan.
 
-The block is signed off. The clean whole sign-off run on commit 1f2bb3f gave
-SIGNOFF PASS, and it rebuilt the layout of the third whole sign-off run (on
-commit 2d05c09) exactly, with the same DEF by SHA-256 and the same figures.
+The block is signed off. Release 1.0 is commit 63881a1 (tag ``v1.0``). The
+clean whole sign-off runs on it and on commit 1f2bb3f gave SIGNOFF PASS, and
+each rebuilt the layout of the third whole sign-off run (on commit 2d05c09)
+exactly, with the same DEF by SHA-256 and the same figures.
 Where a figure below names the third run or the layout of commit 2d05c09, it
 therefore holds for release 1.0 too. Unless a table says otherwise, the
 figures come from those runs or from the flow's own reports and checks on

@@ -23,29 +23,30 @@ Runs
 ----
 
 The times are the simulator's wall time of each run in the bench check of
-the clean whole sign-off run on commit 1f2bb3f (``make signoff``). The total
-is 29.8 s, inside the 40 s that the sign-off command allows for all runs
-together. The same runs took 33.1 s in a bench check run alone on commit
-b6cee27, since the machine's speed varies by up to a third from hour to hour.
+the clean whole sign-off run on the release commit 63881a1 (``make
+signoff``). The total is 27.5 s, inside the 40 s that the sign-off command
+allows for all runs together. The same runs took 29.8 s in the clean run on
+commit 1f2bb3f and 33.1 s in a bench check run alone on commit b6cee27, since
+the machine's speed varies from hour to hour.
 
 =========== ========= ====== ========================================================
 Run         Simulated Time   What it checks
 =========== ========= ====== ========================================================
-workload    121 us    4.5 s  every port at line rate, the throughput figure,
+workload    121 us    3.6 s  every port at line rate, the throughput figure,
                              justifications of both kinds
-hunt        26 us     1.1 s  hunt bound after an enable, FAS at chosen offsets
-oof         97 us     5.1 s  errored FAS rules, found once then missed, LOF timing,
+hunt        26 us     1.2 s  hunt bound after an enable, FAS at chosen offsets
+oof         97 us     3.8 s  errored FAS rules, found once then missed, LOF timing,
                              counters 4 and 5
-overhead    76 us     2.8 s  BIP-8, BEI, BDI, TTI, host counter reads and writes
+overhead    76 us     3.8 s  BIP-8, BEI, BDI, TTI, host counter reads and writes
                              during updates
-rx_reset    75 us     2.9 s  rx_rst_n alone, short and long, access in reset
-cl_reset    43 us     2.3 s  cl_rst_n alone, short and long, flush and restart
-reg_reset   69 us     2.4 s  reg_rst_n alone, reset values, first access timing
-enable      86 us     3.2 s  enables and disables mid-frame, lone ports, the
+rx_reset    75 us     2.4 s  rx_rst_n alone, short and long, access in reset
+cl_reset    43 us     1.7 s  cl_rst_n alone, short and long, flush and restart
+reg_reset   69 us     2.1 s  reg_rst_n alone, reset values, first access timing
+enable      86 us     2.9 s  enables and disables mid-frame, lone ports, the
                              NCO_NOMINAL that a starting port takes
 vectors     53 us     1.7 s  reference model frames and expectations
-slot        38 us     1.2 s  slot errors, a hub that starts anywhere
-overlap     66 us     2.6 s  rx and cl resets that overlap and end in either order
+slot        38 us     1.4 s  slot errors, a hub that starts anywhere
+overlap     66 us     3.0 s  rx and cl resets that overlap and end in either order
 =========== ========= ====== ========================================================
 
 Mutants
@@ -81,8 +82,9 @@ frm_cfg_sink, bit 3 of the cl    a port clear in cl_clk lasts 8    none
 domain's clear count stuck at 0  cycles instead of 16
 ================================ ================================= ====================================
 
-The clean whole sign-off run on commit 1f2bb3f caught 29 of the 30 (97%)
-and 20 of the 20 control mutants, against bars of 85% and 70%.
+The clean whole sign-off runs on commit 1f2bb3f and on the release commit
+63881a1 each caught 29 of the 30 (97%) and 20 of the 20 control mutants,
+against bars of 85% and 70%.
 
 The last survivor is not answered. A port clear in cl_clk resets the port's
 NCO and loop rows and its underflow bit in every cycle that it lasts. Eight

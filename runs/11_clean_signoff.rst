@@ -43,3 +43,19 @@ within 245 ps in every domain at SS, SLVT 1.3%, hold buffers 2.63%, starting
 utilization 50.1%, scan balance 0.1%, the scan shift of all 16 chains on the
 routed netlist, the four-state runs, and 46 read-back figures of the views.
 Nothing was skipped.
+
+Release run
+-----------
+
+The same command ran again on the release commit 63881a1, which differs
+from 1f2bb3f in documents and run records only, in a fresh checkout beside
+the workspace with an empty build folder. It took 49 min 47 s with the
+machine otherwise idle, and gave::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 2451 s
+   SIGNOFF PASS caracal_frm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The DEF has the same SHA-256 again, the recorded figures are unchanged, the
+hold report is the same file, and every own script passed. The bench runs
+took 27.5 s together, and the mutant check caught 29 of 30 and 20 of 20.

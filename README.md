@@ -14,28 +14,27 @@ The picture is drawn from the final DEF by `make picture` (scripts/picture.tcl).
 
 ## Status
 
-The block is **signed off**: a clean whole sign-off run (`make signoff`, from
-a fresh clone with an empty build folder) on commit 1f2bb3f gave **SIGNOFF
-PASS**, with 27 checks passed and lock, frozen, antenna, rebuilt, levels,
-faults and record not applicable. Every own script passed in the same run:
-the scan shift run on the routed netlist, the four-state runs, skew,
-insertion delay, SLVT share, hold buffers, utilization, scan balance, the
-equivalence of the stitched netlist and the read-back of every hand-off
-view. The run rebuilt the layout bit for bit (its DEF has the same SHA-256
-as that of the third sign-off run on commit 2d05c09). Lock was not
-applicable in the fresh clone, which lies outside the workspace; `signoff
-run --only lock` passes in the project's own checkout.
+The block is **signed off**. Release 1.0 is commit 63881a1, tagged `v1.0`.
+A clean whole sign-off run on it (`make signoff`, from a fresh checkout with
+an empty build folder) gave **SIGNOFF PASS**, with 28 checks passed and
+frozen, antenna, rebuilt, levels, faults and record not applicable. Every
+own script passed in the same run: the scan shift run on the routed netlist,
+the four-state runs, skew, insertion delay, SLVT share, hold buffers,
+utilization, scan balance, the equivalence of the stitched netlist and the
+read-back of every hand-off view. The run rebuilt the layout bit for bit
+(its DEF has the same SHA-256 as that of the third sign-off run on commit
+2d05c09, and of the first clean run on commit 1f2bb3f, which also gave
+SIGNOFF PASS).
 
-Release 1.0 is the commit tagged `v1.0`. The commits between 1f2bb3f and it
-change only documents and run records. RTL freeze is declared at commit
-5164ad1 (tag `rtl-freeze`). From there on an RTL change needs a reason from
-a report, a review or a failing test, written in its commit.
+RTL freeze is declared at commit 5164ad1 (tag `rtl-freeze`). From there on
+an RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
 
 ## Targets and results
 
-Figures from the clean whole sign-off run on commit 1f2bb3f (`make signoff`,
-which records them in runs/signoff.csv) and from the project's own checks in
-the same run. Targets at SS 0.63 V 100 C with 5% OCV, hold also at FF.
+Figures from the clean whole sign-off run on the release commit 63881a1
+(`make signoff`, which records them in runs/signoff.csv) and from the
+project's own checks in the same run. Targets at SS 0.63 V 100 C with 5% OCV, hold also at FF.
 
 | Target | Requirement | Measured |
 |---|---|---|
@@ -55,7 +54,7 @@ the same run. Targets at SS 0.63 V 100 C with 5% OCV, hold also at FF.
 | DRC, LVS, routing, crossings | clean | pass, 0 router violations |
 | Coverage of lines and branches | 90% | 99.4%, 98.8% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% (20 of 20) |
-| Testbench runs together | under 40 s | 29.8 s |
+| Testbench runs together | under 40 s | 27.5 s |
 
 The outline, derived from the frozen synthesis at 50% starting utilization
 and twice as wide as tall, is a die of 189.00 x 95.58 um with a core of

@@ -45,3 +45,7 @@ run). The other CI work ended 11 minutes in, and the mutant runs took 4.5
 minutes at 12 jobs against 7 at 6 jobs before. No choice of cores shortens
 the build, so CI stays near 29 minutes, over the 20 aimed at. The bench runs
 themselves took 33.1 s together in the sign-off bench check.
+
+CI ran again on commit 1d58c77, after the release, in a clean clone with an
+empty HOME and the machine otherwise idle. It passed in 26 min 37 s, with the
+same mutant result.

@@ -86,7 +86,7 @@ compares and their tolerances.
 | Item | State |
 |---|---|
 | Mutant survivor | one of 30: the cl domain's port clear lasting 8 instead of 16 cycles shows at no pin in a short run (testbench notes, section Mutants). |
-| CI time | CI (`make -j3 ci`) passed in 29 min 10 s in a clean clone with an empty HOME, over the 20 aimed at. The mutant check's bench build takes 24 minutes on one core, whatever the cores (run record "Mutant survivors answered, and CI's length"). |
+| CI time | CI (`make -j3 ci`) passed in 26 min 37 s in a clean clone of commit 1d58c77 with an empty HOME (29 min 10 s on commit b2922c4), over the 20 aimed at. The mutant check's bench build takes 24 minutes on one core, whatever the cores (run record "Mutant survivors answered, and CI's length"). |
 | SRAM views | the FIFO SRAM is the project's own abstract and the kit's fakerams have typical views only, so their timing, power and IR drop are estimates. |
 | Timing model derate | the Liberty views' delay arcs carry no on-chip variation, so the chip must derate them by 5% as its own cells (integration notes, section Views). |
 

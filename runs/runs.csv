@@ -16,3 +16,4 @@ mutants_ci,b2922c4,ci,,,,,,,,CI in a clean clone 29 min 10 s; mutants 29 of 30 a
 clean_signoff,1f2bb3f,signoff,185.1,0,6.2,0,0,10167,40200,SIGNOFF PASS from a fresh clone with an empty build folder; 27 checks pass; mutants 29 of 30; the same DEF as the third run
 release_v1.0,63881a1,signoff,185.1,0,6.2,0,0,10167,40200,release 1.0: SIGNOFF PASS from a fresh checkout with an empty build folder; 28 checks pass with lock; the same DEF again
 ci_release,1d58c77,ci,,,,,,,,CI in a clean clone 26 min 37 s; mutants 29 of 30 and 20 of 20
+release_v1.0_excerpt,63881a1,signoff,,,,,,,,check lines of the release run in runs/11_release_signoff.txt

@@ -11,6 +11,8 @@ modes, func and scan shift.
 ![Final layout](doc/layout.png)
 
 The picture is drawn from the final DEF by `make picture` (scripts/picture.tcl).
+It shows the layout of release 1.0; the picture drawn in the release run on
+commit 63881a1 is the committed file, byte for byte.
 
 ## Status
 
@@ -30,11 +32,25 @@ RTL freeze is declared at commit 5164ad1 (tag `rtl-freeze`). From there on
 an RTL change needs a reason from a report, a review or a failing test,
 written in its commit.
 
+Closed with release 1.0:
+
+- every check of the sign-off command, the mutant bar included (29 of 30,
+  with five of the six earlier survivors answered by new bench checks);
+- the planned size, corrected to about 40,000 placed cells, and the locked
+  limits with the frozen outline as a goal;
+- the hand-off views, each read back, and the integration notes;
+- the two findings of the layout review, the east strip of the picture
+  (design review DR-19) and where the hold buffers go (DR-20).
+
+The check lines of the release run are in runs/11_release_signoff.txt.
+
 ## Targets and results
 
-Figures from the clean whole sign-off run on the release commit 63881a1
-(`make signoff`, which records them in runs/signoff.csv) and from the
-project's own checks in the same run. Targets at SS 0.63 V 100 C with 5% OCV, hold also at FF.
+Every figure in this table comes from the clean whole sign-off run on the
+release commit 63881a1 (`make signoff`, which records its figures in
+runs/signoff.csv): the sign-off command's figures, and the skew, insertion,
+SLVT, hold-buffer, utilization and scan figures of the project's own checks
+in the same run. Targets at SS 0.63 V 100 C with 5% OCV, hold also at FF.
 
 | Target | Requirement | Measured |
 |---|---|---|
@@ -88,6 +104,7 @@ compares and their tolerances.
 | Mutant survivor | one of 30: the cl domain's port clear lasting 8 instead of 16 cycles shows at no pin in a short run (testbench notes, section Mutants). |
 | CI time | CI (`make -j3 ci`) passed in 26 min 37 s in a clean clone of commit 1d58c77 with an empty HOME (29 min 10 s on commit b2922c4), over the 20 aimed at. The mutant check's bench build takes 24 minutes on one core, whatever the cores (run record "Mutant survivors answered, and CI's length"). |
 | SRAM views | the FIFO SRAM is the project's own abstract and the kit's fakerams have typical views only, so their timing, power and IR drop are estimates. |
+| Limits | no locked limit was found to misstate the requirements, and no sign-off item needed a `tool:` row. |
 | Timing model derate | the Liberty views' delay arcs carry no on-chip variation, so the chip must derate them by 5% as its own cells (integration notes, section Views). |
 
 ## Building and testing

@@ -126,12 +126,25 @@ module frm_align
 
   // Coarse shift by 16-bit steps
   // Output bit 142 is window bit 255 at a coarse select of zero. Group g
-  // covers output bits 142-16g downwards with its own select copy.
+  // covers output bits 142-16g downwards with its own select copy, and each
+  // group is a multiplexer of eight constant slices of the window.
   logic [COARSE_BITS-1:0] coarse_shifted;
 
-  always_comb begin
-    for (int b = 0; b < COARSE_BITS; b++) begin
-      coarse_shifted[b] = s1_window[b + 113 - 16 * int'(s1_coarse_select[(COARSE_BITS - 1 - b) / 16])];
+  for (genvar g = 0; g < COARSE_GROUPS; g++) begin : g_coarse
+    localparam int HIGH = COARSE_BITS - 1 - 16 * g;
+    localparam int WIDTH = HIGH >= 15 ? 16 : HIGH + 1;
+
+    always_comb begin
+      case (s1_coarse_select[g])
+        3'd0: coarse_shifted[HIGH -: WIDTH] = s1_window[HIGH + 113 -: WIDTH];
+        3'd1: coarse_shifted[HIGH -: WIDTH] = s1_window[HIGH + 97 -: WIDTH];
+        3'd2: coarse_shifted[HIGH -: WIDTH] = s1_window[HIGH + 81 -: WIDTH];
+        3'd3: coarse_shifted[HIGH -: WIDTH] = s1_window[HIGH + 65 -: WIDTH];
+        3'd4: coarse_shifted[HIGH -: WIDTH] = s1_window[HIGH + 49 -: WIDTH];
+        3'd5: coarse_shifted[HIGH -: WIDTH] = s1_window[HIGH + 33 -: WIDTH];
+        3'd6: coarse_shifted[HIGH -: WIDTH] = s1_window[HIGH + 17 -: WIDTH];
+        3'd7: coarse_shifted[HIGH -: WIDTH] = s1_window[HIGH + 1 -: WIDTH];
+      endcase
     end
   end
 
@@ -154,11 +167,32 @@ module frm_align
   end
 
   // Fine shift by single bits
+  // Group g covers output bits 127-16g downwards, a multiplexer of sixteen
+  // constant slices of the coarse result.
   logic [WORD_BITS-1:0] fine_shifted;
 
-  always_comb begin
-    for (int b = 0; b < WORD_BITS; b++) begin
-      fine_shifted[b] = s2_coarse[b + 15 - int'(s2_fine_select[(WORD_BITS - 1 - b) / 16])];
+  for (genvar g = 0; g < FINE_GROUPS; g++) begin : g_fine
+    localparam int HIGH = WORD_BITS - 1 - 16 * g;
+
+    always_comb begin
+      case (s2_fine_select[g])
+        4'd0:  fine_shifted[HIGH -: 16] = s2_coarse[HIGH + 15 -: 16];
+        4'd1:  fine_shifted[HIGH -: 16] = s2_coarse[HIGH + 14 -: 16];
+        4'd2:  fine_shifted[HIGH -: 16] = s2_coarse[HIGH + 13 -: 16];
+        4'd3:  fine_shifted[HIGH -: 16] = s2_coarse[HIGH + 12 -: 16];
+        4'd4:  fine_shifted[HIGH -: 16] = s2_coarse[HIGH + 11 -: 16];
+        4'd5:  fine_shifted[HIGH -: 16] = s2_coarse[HIGH + 10 -: 16];
+        4'd6:  fine_shifted[HIGH -: 16] = s2_coarse[HIGH + 9 -: 16];
+        4'd7:  fine_shifted[HIGH -: 16] = s2_coarse[HIGH + 8 -: 16];
+        4'd8:  fine_shifted[HIGH -: 16] = s2_coarse[HIGH + 7 -: 16];
+        4'd9:  fine_shifted[HIGH -: 16] = s2_coarse[HIGH + 6 -: 16];
+        4'd10: fine_shifted[HIGH -: 16] = s2_coarse[HIGH + 5 -: 16];
+        4'd11: fine_shifted[HIGH -: 16] = s2_coarse[HIGH + 4 -: 16];
+        4'd12: fine_shifted[HIGH -: 16] = s2_coarse[HIGH + 3 -: 16];
+        4'd13: fine_shifted[HIGH -: 16] = s2_coarse[HIGH + 2 -: 16];
+        4'd14: fine_shifted[HIGH -: 16] = s2_coarse[HIGH + 1 -: 16];
+        4'd15: fine_shifted[HIGH -: 16] = s2_coarse[HIGH -: 16];
+      endcase
     end
   end
 

@@ -8,7 +8,7 @@ SIM_TOOL := poppy
 BUILD ?= build
 VERIFY_DIR ?= $(BUILD)/verify
 
-.PHONY: equiv equiv_stitched test_equiv scan_sim test_scan_sim xcheck test_xcheck
+.PHONY: equiv equiv_stitched equiv_frozen test_equiv test_equiv_frozen scan_sim test_scan_sim xcheck test_xcheck
 
 # Equivalence
 # equiv proves the last netlist of the CI flow against the RTL in functional
@@ -22,20 +22,21 @@ EQUIV_LIBS = $(SS_LIBS) $(MACRO_LIBS)
 equiv_check = EQUIV_TOOL=$(EQUIV_TOOL) tools/eqcheck/check_netlist.sh $(1) $(VERIFY_DIR)/equiv/$(2) \
 	$(VERIFY_DIR)/equiv/$(2)_reference $(SYNTH_DIR)/stages $(TOP) $(EQUIV_LIBS)
 
-# The reference is the RTL as word-level cells. scan_out leaves it, since
-# the RTL ties it to zero and the stitched netlist drives it from the chains.
+# The reference is the RTL as word-level cells, from RTL_FILES unless a
+# second argument names other sources. scan_out leaves it, since the RTL
+# ties it to zero and the stitched netlist drives it from the chains.
 define equiv_reference
 	@rm -rf $(VERIFY_DIR)/equiv/$(1)_reference
 	@mkdir -p $(VERIFY_DIR)/equiv/$(1)_reference
 	@$(REF_TOOL) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES)) \
 	  --remove-port scan_out --findings $(VERIFY_DIR)/equiv/$(1)_reference/findings.txt \
-	  -o $(VERIFY_DIR)/equiv/$(1)_reference/ref.v $(RTL_FILES) > $(VERIFY_DIR)/equiv/$(1)_reference/ref.log 2>&1 || \
+	  -o $(VERIFY_DIR)/equiv/$(1)_reference/ref.v $(if $(2),$(2),$(RTL_FILES)) > $(VERIFY_DIR)/equiv/$(1)_reference/ref.log 2>&1 || \
 	  { tail -n 20 $(VERIFY_DIR)/equiv/$(1)_reference/ref.log; echo "$(1): 0 passed, 1 failed (no reference)"; exit 1; }
 endef
 
-# One target: its name and netlist
+# One target: its name, netlist and, optionally, the reference's sources
 define equiv_target
-	$(call equiv_reference,$(1))
+	$(call equiv_reference,$(1),$(3))
 	@if $(call equiv_check,$(2),$(1)); then \
 	  echo "$(1): 1 passed, 0 failed"; \
 	else \
@@ -49,26 +50,45 @@ equiv:
 equiv_stitched:
 	$(call equiv_target,equiv_stitched,$(EQUIV_STITCHED_NETLIST))
 
-# The check must find a netlist whose csr_ack output buffer is an inverter
-# not equivalent (exit 1), rather than leave it unanswered.
-EQUIV_BAD_DIR = $(VERIFY_DIR)/equiv/test_equiv_netlist
+# Release 1.0's RTL against the netlist of today's RTL. With equiv proving
+# that netlist against today's RTL, the two RTL versions are equal. The
+# frozen sources come from the repository's history.
+FROZEN_COMMIT ?= 63881a1
+FROZEN_DIR = $(VERIFY_DIR)/frozen_rtl
+FROZEN_RTL = $(addprefix $(FROZEN_DIR)/,$(RTL_FILES))
 
-test_equiv:
-	$(call equiv_reference,test_equiv)
-	@mkdir -p $(EQUIV_BAD_DIR)
-	@netlist=$(EQUIV_NETLIST); \
-	line=$$(grep -n '^ *\.Y(csr_ack));' $$netlist | cut -d: -f1); \
-	if [ -z "$$line" ]; then echo "no output buffer of csr_ack in $$netlist"; echo "test_equiv: 0 passed, 1 failed"; exit 1; fi; \
-	sed "$$((line - 1))s/^ BUF[A-Za-z0-9]*_ASAP7_75t_/ INVx1_ASAP7_75t_/" $$netlist > $(EQUIV_BAD_DIR)/inverted_csr_ack.v; \
-	if [ "$$(diff $$netlist $(EQUIV_BAD_DIR)/inverted_csr_ack.v | grep -c '^>')" -ne 1 ]; then \
-	  echo "the patch did not change exactly one cell"; echo "test_equiv: 0 passed, 1 failed"; exit 1; \
+define frozen_sources
+	@rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)
+	@git archive $(FROZEN_COMMIT) rtl macros | tar -x -C $(FROZEN_DIR) || \
+	  { echo "cannot read the RTL of commit $(FROZEN_COMMIT)"; echo "$(1): 0 passed, 1 failed"; exit 1; }
+	@for file in $(FROZEN_RTL); do test -f $$file || { echo "no $$file in commit $(FROZEN_COMMIT)"; echo "$(1): 0 passed, 1 failed"; exit 1; }; done
+endef
+
+equiv_frozen:
+	$(call frozen_sources,equiv_frozen)
+	$(call equiv_target,equiv_frozen,$(EQUIV_NETLIST),$(FROZEN_RTL))
+
+# The check must find the netlist not equivalent to a frozen register block
+# whose acknowledge is inverted. A fault deep in the data path, such as an
+# aligner that reads the window one bit lower, ends without an answer
+# (exit 2) at the time budget, which fails equiv_frozen too but takes ten
+# minutes.
+FROZEN_BAD_SOURCE = $(FROZEN_DIR)/rtl/frm_csr.sv
+
+test_equiv_frozen:
+	$(call frozen_sources,test_equiv_frozen)
+	@cp $(FROZEN_BAD_SOURCE) $(FROZEN_BAD_SOURCE).orig
+	@sed -i 's/^  assign csr_ack = ack_reg && !reset;/  assign csr_ack = !ack_reg \&\& !reset;/' $(FROZEN_BAD_SOURCE)
+	@if [ "$$(diff $(FROZEN_BAD_SOURCE).orig $(FROZEN_BAD_SOURCE) | grep -c '^>')" -ne 1 ]; then \
+	  echo "the patch did not change exactly one line of the frozen register block"; echo "test_equiv_frozen: 0 passed, 1 failed"; exit 1; \
 	fi
-	@$(call equiv_check,$(EQUIV_BAD_DIR)/inverted_csr_ack.v,test_equiv); status=$$?; \
-	if [ $$status -eq 1 ] && grep -q 'csr_ack' $(VERIFY_DIR)/equiv/test_equiv/eqcheck.out; then \
-	  echo "the inverted csr_ack was found, as it must be"; echo "test_equiv: 1 passed, 0 failed"; \
+	$(call equiv_reference,test_equiv_frozen,$(FROZEN_RTL))
+	@$(call equiv_check,$(EQUIV_NETLIST),test_equiv_frozen); status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'csr_ack' $(VERIFY_DIR)/equiv/test_equiv_frozen/eqcheck.out; then \
+	  echo "the inverted acknowledge was found, as it must be"; echo "test_equiv_frozen: 1 passed, 0 failed"; \
 	else \
-	  echo "the check gave exit $$status on the inverted csr_ack, where it must give 1"; \
-	  echo "test_equiv: 0 passed, 1 failed"; exit 1; \
+	  echo "the check gave exit $$status on the inverted acknowledge, where it must give 1"; \
+	  echo "test_equiv_frozen: 0 passed, 1 failed"; exit 1; \
 	fi
 
 # Simulation models

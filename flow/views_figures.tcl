@@ -2,6 +2,12 @@
 # lines of figure, object and value (ps)
 
 proc write_view_figures {path with_ports} {
+  # Pessimism is removed only where launch and capture clocks share a
+  # transition. The timers credit a check between opposite edges (the scan
+  # lockup latches in func) differently, up to 16 ps apart, and agree
+  # without the credit.
+  set ::sta_crpr_mode same_transition
+
   set out [open $path w]
 
   # Worst slack of the whole design

@@ -22,31 +22,34 @@ bench check runs each of them in Verilator.
 Runs
 ----
 
-The times are the simulator's wall time of each run in the bench check of
-the clean whole sign-off run on the release commit 63881a1 (``make
-signoff``). The total is 27.5 s, inside the 40 s that the sign-off command
-allows for all runs together. The same runs took 29.8 s in the clean run on
-commit 1f2bb3f and 33.1 s in a bench check run alone on commit b6cee27, since
-the machine's speed varies from hour to hour.
+The times are the simulator's wall time of each run in a bench check run
+alone on commit 7851650 (``signoff run signoff/caracal_frm.toml --only
+design,bench -j 4``), the commit that added the last part of the enable run.
+The total is 32.4 s, inside the 40 s that the sign-off command allows for all
+runs together. The same check on the same files, run just before the
+commit, took 30.9 s, 3.7 s of it for the enable run, since the machine's
+speed varies from hour to hour. On the release commit 63881a1, whose enable run
+ended at 86 us, the clean whole sign-off run took 27.5 s.
 
 =========== ========= ====== ========================================================
 Run         Simulated Time   What it checks
 =========== ========= ====== ========================================================
-workload    121 us    3.6 s  every port at line rate, the throughput figure,
+workload    121 us    4.8 s  every port at line rate, the throughput figure,
                              justifications of both kinds
-hunt        26 us     1.2 s  hunt bound after an enable, FAS at chosen offsets
-oof         97 us     3.8 s  errored FAS rules, found once then missed, LOF timing,
+hunt        26 us     1.3 s  hunt bound after an enable, FAS at chosen offsets
+oof         97 us     4.5 s  errored FAS rules, found once then missed, LOF timing,
                              counters 4 and 5
-overhead    76 us     3.8 s  BIP-8, BEI, BDI, TTI, host counter reads and writes
+overhead    76 us     3.6 s  BIP-8, BEI, BDI, TTI, host counter reads and writes
                              during updates
-rx_reset    75 us     2.4 s  rx_rst_n alone, short and long, access in reset
-cl_reset    43 us     1.7 s  cl_rst_n alone, short and long, flush and restart
-reg_reset   69 us     2.1 s  reg_rst_n alone, reset values, first access timing
-enable      86 us     2.9 s  enables and disables mid-frame, lone ports, the
-                             NCO_NOMINAL that a starting port takes
-vectors     53 us     1.7 s  reference model frames and expectations
-slot        38 us     1.4 s  slot errors, a hub that starts anywhere
-overlap     66 us     3.0 s  rx and cl resets that overlap and end in either order
+rx_reset    75 us     2.5 s  rx_rst_n alone, short and long, access in reset
+cl_reset    43 us     1.8 s  cl_rst_n alone, short and long, flush and restart
+reg_reset   69 us     2.3 s  reg_rst_n alone, reset values, first access timing
+enable      105 us    5.1 s  enables and disables mid-frame, lone ports, the
+                             NCO_NOMINAL that a starting port takes, ports
+                             enabled again by the copy after a cl reset
+vectors     53 us     2.2 s  reference model frames and expectations
+slot        38 us     2.0 s  slot errors, a hub that starts anywhere
+overlap     66 us     2.5 s  rx and cl resets that overlap and end in either order
 =========== ========= ====== ========================================================
 
 Mutants
@@ -78,19 +81,58 @@ frm_egress, port 9's NCO row     port 9 takes its NCO state from   enable: port 
 clocked in every cycle           port 7 and stays silent while     7 and 8 must send again once
                                  port 7 is disabled                NCO_NOMINAL is back at its reset
                                                                    value
-frm_cfg_sink, bit 3 of the cl    a port clear in cl_clk lasts 8    none
-domain's clear count stuck at 0  cycles instead of 16
+frm_cfg_sink, bit 3 of the cl    a port clear in cl_clk lasts 8    enable: after a cl reset whose copy
+domain's clear count stuck at 0  cycles, so after a cl reset a     carries NCO_NOMINAL 0, every port
+                                 port can run from a row that the  must resume within two rows, and one
+                                 rx side does not write, and keep  that resumes at a row started after
+                                 NCO_NOMINAL 0 from the copy       the reset value is back must not
+                                                                   overflow
 ================================ ================================= ====================================
 
 The clean whole sign-off runs on commit 1f2bb3f and on the release commit
 63881a1 each caught 29 of the 30 (97%) and 20 of the 20 control mutants,
 against bars of 85% and 70%.
 
-The last survivor is not answered. A port clear in cl_clk resets the port's
-NCO and loop rows and its underflow bit in every cycle that it lasts. Eight
-cycles still cover the seven stages of the loop pipeline and the write-back
-of a turn that began before the clear, so the rows end in the same state. We
-found no way to make it show at the pins in a short run. A difference would
-need the rx domain's copy of the new enables to arrive more than eight cycles
-after the cl domain's while a row toggle of that port crosses, which no run
-arranges. It stays a known weakness of the bench.
+The check for the thirtieth, the length of the port clear in cl_clk, came
+later, in commit 7851650. It was seen to fail on a hand-made copy of the RTL
+in which only u_cfg_cl takes the mutation, both in the simulator and in a Verilator build like the bench
+check's, and to pass on the RTL. The mutant check itself has not been run on
+that commit.
+
+The clear length matters only where a port's row start reaches cl_clk during
+its clear while the rx side keeps the port in frame. That happens after a cl
+reset alone, since the cl domain then holds the reset configuration, with
+every port disabled, until the copy that follows the reset enables its ports
+again. After the flush, the rx side writes a port's words only from its
+first row start at least 15 rx_clk cycles after its own flush ended, and the
+16-cycle clear in cl_clk outlasts that wait, so that both sides resume at the
+same row. With an 8-cycle clear, a row start that the rx side passed over can
+reach cl_clk after the clear. The port then runs from that row with an empty
+FIFO, and its first word is the first payload word of the next row, as it
+should be. The loop filter's start, however, was spent on the earlier row,
+so the port keeps the increment that the clear gave it, the NCO_NOMINAL of
+the copy, rather than the one in force at the row of its first word.
+
+The last part of the enable run arranges this. All twelve sources share one
+frame phase, so the ports start their rows in twelve consecutive rx_clk
+cycles. The cl reset ends 6 to 10 ns after the earliest port has sent the
+first word of a row, and 2.1 ns before a reg_clk edge, so that the copy is
+taken about 12.5 ns after the release and the twelve row starts reach cl_clk
+from a quarter of the way into the clear to its end. A row start followed by
+an idle round is passed over, because the block sees a row start only with
+the port's next word. NCO_NOMINAL is written as 0 during the reset, so the
+copy carries 0, and its reset value is written once the copy has started.
+The client checker then takes as a port's first word only the first payload
+word of a row. A port whose row started after the reset value was in force
+must not set FIFO_OVERFLOW, and its stream is followed to the end. Every port
+must send again within two rows of the reset.
+
+The specification leaves open whether a row start that reaches cl_clk a few
+cycles after the enable counts as the port's first, so a port that resumes at
+that row with NCO_NOMINAL 0 is accepted, and its stream is not followed. On
+the RTL all twelve row starts fall in the clear, and all twelve ports resume
+at the next row at the reset value and are checked. On the mutated copy,
+one or two ports ran from a row that the rx side did not write in each of 32
+placements of the reset at different row phases. In the run as committed,
+port 11 sends nothing in the row of its first word, overflows, and fails the
+two-row bound.

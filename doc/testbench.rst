@@ -95,9 +95,9 @@ against bars of 85% and 70%.
 
 The check for the thirtieth, the length of the port clear in cl_clk, came
 later, in commit 7851650. It was seen to fail on a hand-made copy of the RTL
-in which only u_cfg_cl takes the mutation, both in the simulator and in a Verilator build like the bench
-check's, and to pass on the RTL. The mutant check itself has not been run on
-that commit.
+in which only u_cfg_cl takes the mutation, both in the simulator and in a
+Verilator build like the bench check's, and to pass on the RTL. The mutant
+check on the RTL of release 1.1 (below) catches it.
 
 The clear length matters only where a port's row start reaches cl_clk during
 its clear while the rx side keeps the port in frame. That happens after a cl
@@ -136,3 +136,51 @@ one or two ports ran from a row that the rx side did not write in each of 32
 placements of the reset at different row phases. In the run as committed,
 port 11 sends nothing in the row of its first word, overflows, and fails the
 two-row bound.
+
+Draw of release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+The mutant check draws its mutants from the RTL as the synthesis front end
+reads it, so rewriting the aligner's shifters for release 1.1 changed the
+draw. Three mutants of the old shifter code left it (bit 0 of the coarse
+shifter's index stuck at 0, an inverted fine shifter output bit and an
+inverted fine select bit, all three caught by the hunt run before), and the
+redraw brought three others. One of them, an s3_context bit of frm_oh stuck at 0, is caught by the
+overhead run. The other two survive, and by the reasoning below no run can
+show them at the pins.
+
+=============================== ===================================== =================
+Mutant                          Why it shows at no pin                Check
+=============================== ===================================== =================
+frm_fifo, port 6's rx copy of   the all-zero code maps to 27 rather   none possible
+the read pointer, bit 4 of the  than 11 in the two cycles after a
+first pointer inverted where    flush, when the write pointer is 11
+the decoder maps all zeros      and the full flag compares it with a
+                                mark of 48 rather than 32
+frm_align, port 4's previous    the bit sits at window bit 233 of the none possible
+word, bit 105 of its clear      port's first word after a clear, when
+value inverted                  the port is out of frame
+=============================== ===================================== =================
+
+The read pointer's synchronizer is held at zero while the rx side flushes,
+and the decoder reads that code as the first pointer. After the flush the
+all-zero code stays at its output for two rx_clk cycles, and the mutant reads
+pointer 27 in them. The rx side uses its copy of the read pointer only for
+the full flag, which compares the write pointer with the copy plus the
+depth. The write pointer stays at the first pointer, 11, until the port's
+first row start at least 15 cycles after the flush, and neither mark (32 or
+48) equals it, so the flag is 0 either way.
+
+The previous word of a port enters only the window of the port's next word.
+After a clear the port is out of frame, so its aligned words go nowhere, and
+the hunt looks for the FAS at offsets 0 to 127. A FAS that holds window bit
+233 starts at an offset of 22 or less and lies wholly in the previous-word
+half (window bits 255 to 128), which is all zeros but the one bit after a
+clear and so never holds the FAS's 48 bits. The hunt therefore finds nothing
+in that window with or without the mutation.
+
+The mutant check on release 1.1's RTL and bench (commit 878f8a4, ``signoff
+run signoff/caracal_frm.toml --only mutants -j 6``, 6 min 22 s) caught 28 of
+the 30 (93%) and 20 of the 20 control mutants, with the two above as the
+survivors. Before the enable run's last part, on commit d5f4b12, it caught
+27 of the 30, with the cl port clear as the third survivor.

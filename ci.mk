@@ -5,10 +5,8 @@
 SIGNOFF_CONFIG := signoff/caracal_frm.toml
 CI_DIR := $(BUILD)/ci
 
-# The mutant check spends its first 25 minutes building one bench on about
-# one core, so it starts first and gets the cores that the layout half has
-# left by the time its runs begin.
-MUTANT_JOBS ?= 12
+# Mutant runs at a time. The layout half holds eight threads while they run.
+MUTANT_JOBS ?= 8
 
 .PHONY: ci ci_function ci_mutants ci_layout ci_equiv ci_early ci_netlist_checks
 

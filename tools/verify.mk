@@ -50,6 +50,28 @@ equiv:
 equiv_stitched:
 	$(call equiv_target,equiv_stitched,$(EQUIV_STITCHED_NETLIST))
 
+# The check must find a netlist whose csr_ack output buffer is an inverter
+# not equivalent (exit 1), rather than leave it unanswered.
+EQUIV_BAD_DIR = $(VERIFY_DIR)/equiv/test_equiv_netlist
+
+test_equiv:
+	$(call equiv_reference,test_equiv)
+	@mkdir -p $(EQUIV_BAD_DIR)
+	@netlist=$(EQUIV_NETLIST); \
+	line=$$(grep -n '^ *\.Y(csr_ack));' $$netlist | cut -d: -f1); \
+	if [ -z "$$line" ]; then echo "no output buffer of csr_ack in $$netlist"; echo "test_equiv: 0 passed, 1 failed"; exit 1; fi; \
+	sed "$$((line - 1))s/^ BUF[A-Za-z0-9]*_ASAP7_75t_/ INVx1_ASAP7_75t_/" $$netlist > $(EQUIV_BAD_DIR)/inverted_csr_ack.v; \
+	if [ "$$(diff $$netlist $(EQUIV_BAD_DIR)/inverted_csr_ack.v | grep -c '^>')" -ne 1 ]; then \
+	  echo "the patch did not change exactly one cell"; echo "test_equiv: 0 passed, 1 failed"; exit 1; \
+	fi
+	@$(call equiv_check,$(EQUIV_BAD_DIR)/inverted_csr_ack.v,test_equiv); status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'csr_ack' $(VERIFY_DIR)/equiv/test_equiv/eqcheck.out; then \
+	  echo "the inverted csr_ack was found, as it must be"; echo "test_equiv: 1 passed, 0 failed"; \
+	else \
+	  echo "the check gave exit $$status on the inverted csr_ack, where it must give 1"; \
+	  echo "test_equiv: 0 passed, 1 failed"; exit 1; \
+	fi
+
 # Release 1.0's RTL against the netlist of today's RTL. With equiv proving
 # that netlist against today's RTL, the two RTL versions are equal. The
 # frozen sources come from the repository's history.

@@ -8,14 +8,22 @@ own register port, resets and scan on the west edge. These notes are for the
 chip integration team. The block's pins and registers are specified in the
 interface specification, and its design in the plan.
 
-The block is signed off. Release 1.0 is commit 63881a1 (tag ``v1.0``). The
-clean whole sign-off runs on it and on commit 1f2bb3f gave SIGNOFF PASS, and
-each rebuilt the layout of the third whole sign-off run (on commit 2d05c09)
-exactly, with the same DEF by SHA-256 and the same figures.
-Where a figure below names the third run or the layout of commit 2d05c09, it
-therefore holds for release 1.0 too. Unless a table says otherwise, the
-figures come from those runs or from the flow's own reports and checks on
-the same final layout.
+The block is signed off. Release 1.1 is commit 5746356. Its aligner builds
+the coarse and fine shifters as multiplexers of constant slices, and the
+block's netlist is proven equivalent to the RTL of release 1.0
+(``make equiv_frozen``, run on commit d5f4b12, whose RTL release 1.1 keeps
+unchanged). The block was laid out again with the same outline, floorplan,
+settings and scripts, so every figure that depends on the layout has
+changed. The release run of release 1.1 on commit 5746356 was a clean whole
+sign-off (``make signoff THREADS=8`` in a fresh checkout) and ended with
+this verdict::
+
+    SIGNOFF PASS caracal_frm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Unless a table says otherwise, the figures below come from that run or from
+the flow's own reports and checks on its final layout. Release 1.0 remains
+commit 63881a1 (tag ``v1.0``). It builds from its own commit, and its
+figures are in the integration notes of that commit.
 
 Views
 -----
@@ -75,22 +83,24 @@ the model was written from. Since the model has no registers inside, the
 port delays count from the clock at the block's pin in both runs rather
 than from the registers' mean arrival. That adds the insertion delay to the
 setup slacks below and takes it from the hold slacks, which are therefore
-negative, so none of them is a sign-off figure. Note that the model's delay arcs carry no on-chip variation while
-its checks do, so the chip must derate the block's arcs by 5% as it derates
-its own cells. Without that the clock-to-output came out 21 ps short at SS.
+negative, so none of them is a sign-off figure. Note that the model's delay
+arcs carry no on-chip variation while its checks do, so the chip must derate
+the block's arcs by 5% as it derates its own cells. On the layout of release
+1.0 the clock-to-output came out 21 ps short at SS without that derate. The
+release run of release 1.1 did not measure this again.
 
 ===================== ===================== ======= ======= ======= ======= ========== =========
 Figure (ps)           Ports                 SS      SS      FF      FF      Largest    Tolerance
                                             layout  model   layout  model   difference
 ===================== ===================== ======= ======= ======= ======= ========== =========
-Setup slack           line inputs (133)     548.42  548.42  566.60  566.60  0.01       1
-Hold slack            line inputs (133)     -161.13 -161.13 -117.69 -117.69 0.01       1
-Setup slack           register inputs (46)  1746.84 1746.84 1874.62 1874.62 0.01       1
-Hold slack            register inputs (46)  -104.80 -104.80 -79.57  -79.57  0.01       1
-Late clock-to-output  client outputs (133)  452.16  452.24  239.09  239.18  0.49       2
-Early clock-to-output client outputs (133)  320.51  320.50  176.70  176.69  0.51       2
-Late clock-to-output  register outputs (34) 632.24  632.81  314.47  314.75  0.57       2
-Early clock-to-output register outputs (34) 319.97  319.74  169.74  169.62  0.33       2
+Setup slack           line inputs (133)     575.20  575.20  573.42  573.42  0.01       1
+Hold slack            line inputs (133)     -171.81 -171.81 -119.40 -119.40 0.01       1
+Setup slack           register inputs (46)  1766.05 1766.05 1884.72 1884.72 0.01       1
+Hold slack            register inputs (46)  -105.50 -105.50 -79.30  -79.30  0.01       1
+Late clock-to-output  client outputs (133)  473.65  473.72  253.55  253.63  0.44       2
+Early clock-to-output client outputs (133)  329.56  329.50  185.09  184.97  0.56       2
+Late clock-to-output  register outputs (34) 483.24  483.39  249.60  249.71  0.22       2
+Early clock-to-output register outputs (34) 307.63  307.63  164.19  164.06  0.30       2
 ===================== ===================== ======= ======= ======= ======= ========== =========
 
 Each figure is the worst over the ports, and the difference is the largest
@@ -100,32 +110,51 @@ so only rounding is left. The outputs are held to 2 ps because their loads
 (4 fF and 10 fF) and the ports' own wires fall between the model's table
 points. The resets and ``scan_in`` are not compared. Their bounds ignore
 the clock latency, which Liberty can't state, so the model gives them up to
-210 ps more slack than the layout, and the chip must time them flat.
+213 ps more slack than the layout (129 ps at FF), and the chip must time
+them flat.
 
 The netlist is read by OpenSTA with each corner's SPEF and each mode's SDC.
-It links 42,818 cells and 41,068 nets. The SPEF has the 40,896 nets with
-two ends or more, and the 172 drivers without parasitics are full adder
-carry outputs (CON) that drive nothing. Both SDCs read at both corners with no
-message beyond the kit's own, and the worst slack agrees with the layout's
-to within 2 ps, since OpenSTA reduces the same parasitics in its own way:
+It links 43,493 cells and 41,749 nets. The SPEF has the 41,568 nets with
+two ends or more. Of the 181 drivers without parasitics, which drive
+nothing, 179 are full adder carry outputs (CON) and two are inverters that
+timing repair left without a load (``rebuffer2306`` and ``rebuffer2308``). Both SDCs read
+at both corners with no message beyond the kit's own, and the worst slack
+agrees with the layout's to within 2 ps, since OpenSTA reduces the same
+parasitics in its own way:
 
 ===== ====== ============ ============ =========== ============
 Mode  Corner Setup slack, Setup slack, Hold slack, Hold slack,
              layout (ps)  netlist (ps) layout (ps) netlist (ps)
 ===== ====== ============ ============ =========== ============
-func  SS     180.53       181.06       22.85       22.84
-func  FF     418.31       417.96       5.99        5.90
-shift SS     764.88       764.91       22.85       22.84
-shift FF     853.58       853.56       6.34        6.33
+func  SS     149.65       150.66       22.50       22.52
+func  FF     397.48       397.15       5.24        5.25
+shift SS     704.78       704.89       22.50       22.52
+shift FF     826.24       826.22       5.24        5.25
 ===== ====== ============ ============ =========== ============
 
-Every figure passed on the layout of commit 2d05c09 of main. With the
-layout up to date, ``make views`` took about 4 min (4 min 10 s and 3 min
-55 s in two runs), of which 25 s for the layout's figures and 3.5 min for the
-read-back, most of it the four netlist sessions. Writing the views themselves takes another 53 s when
-they are out of date. ``make test_views_check`` takes 15 s. The hold report
-is only checked to be present, and neither the LEF's obstructions nor the
-parasitics' values are compared with the layout beyond the slack.
+The layout session and the netlist session both time with
+``sta_crpr_mode same_transition``, so neither credits clock reconvergence
+pessimism to a check between opposite clock edges. This matters at FF in
+func, where the worst setup check is the scan lockup latch
+``scan_lockup_3_1``. Its data is launched on the rising edge of cl_clk and
+the latch opens on the falling edge. Without the credit the two timers give
+397.48 ps and 397.15 ps, as in the table. On the layout of commit d5f4b12,
+where this was first seen, the layout's timer credited 11.0 ps of pessimism
+to that check and OpenSTA, in its default mode ``same_pin``, 16.0 ps. The
+sign-off timing of release 1.1 credits the same 16.0 ps there (Timing and
+hold margin). The chip should time the block with ``same_transition`` too.
+With OpenSTA's default it must expect up to 16 ps more setup slack at the
+lockup latches than the figures in this table.
+
+Every figure passed in the release run of release 1.1. The run time of
+``make views`` was not measured in that run. On the layout of release 1.0
+it took about 4 min with the layout up to date (4 min 10 s and 3 min 55 s
+in two runs), of which 25 s for the layout's figures and 3.5 min for the
+read-back, most of it the four netlist sessions. Writing the views
+themselves took another 53 s when they were out of date, and
+``make test_views_check`` took 15 s. The hold report is only checked to be
+present, and neither the LEF's obstructions nor the parasitics' values are
+compared with the layout beyond the slack.
 
 Outline
 -------
@@ -142,12 +171,12 @@ Die                              189.00 x 95.58 um, 18,064.6 um2
 Core                             186.84 x 93.42 um, 17,454.6 um2
 Core inset from the die edge     1.08 um on every side
 Rows                             346 rows of 3,460 sites (asap7sc7p5t)
-Placed cells                     40,200
-Standard cells, macros           7,171.7 um2, 2,995.1 um2 (58.7% of the core)
+Placed cells                     40,875
+Standard cells, macros           7,232.0 um2, 2,995.1 um2 (59.0% of the core)
 ================================ ==============================================
 
-Die, core, placed cells and areas are from the third sign-off run. Rows,
-sites and the inset are the flow's outline and floorplan settings.
+Die, core, placed cells and areas are from the release run of release 1.1.
+Rows, sites and the inset are the flow's outline and floorplan settings.
 
 The six SRAMs stand in a row along the north edge, with the TTI and counter
 SRAMs in the north-west corner above the west pins (the plan, section
@@ -169,8 +198,9 @@ west   M4    119   0.384 um  y = 48.444 down to 3.132 um   csr_*, reg_clk, reset
 
 A south pin is a 0.024 x 0.084 um M5 rectangle from y = 0, and a west pin a
 0.084 x 0.024 um M4 rectangle from x = 0. Every pin centre lies on a track
-of its layer (pitch 0.048 um, offset 0.012 um). The positions are those of
-the final DEF of commit 2d05c09, and so are those in the tables below.
+of its layer (pitch 0.048 um, offset 0.012 um). The positions here and in
+the tables below are those of the final DEF of the release run of release
+1.1. The floorplan fixes them, and they are unchanged from release 1.0.
 
 South edge and the hub
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -252,26 +282,28 @@ scan_clk     10000 ps      west, M4    shift mode only, every register
 
 The trees of rx_clk, cl_clk and reg_clk each start at a clock multiplexer,
 placed beside the domain's clock pin, which passes scan_clk instead when
-scan_mode is 1. The trees were measured by the project's clock check on the
-final layout of commit 2d05c09, from the flow's final clock arrivals. Insertion delay is the latest arrival at any register
-or SRAM clock pin, counted from the block's clock pin, and skew is the spread
-between the earliest and the latest.
+scan_mode is 1. The project's clock check measured the trees in the release
+run of release 1.1, from the flow's final clock arrivals. Insertion delay is
+the latest arrival at any register or SRAM clock pin, counted from the
+block's clock pin, and skew is the spread between the earliest and the
+latest.
 
 ========== ====== ===== ============== ========= ======
 Clock      Corner Pins  Insertion (ps) Skew (ps) Limit
 ========== ====== ===== ============== ========= ======
-rx_clk     SS     8907  244.9          31.1      80
-rx_clk     FF     8907  149.6          19.5      80
-cl_clk     SS     2226  237.9 (a)      37.2 (a)  80
-cl_clk     FF     2226  145.9 (a)      26.6 (a)  80
-reg_clk    SS     608   161.0          13.0      80
-reg_clk    FF     608   96.4           8.5       80
-scan_clk   SS     11741 310.5          43.7      80
-scan_clk   FF     11741 192.1          30.2      80
+rx_clk     SS     8907  245.8          17.8      80
+rx_clk     FF     8907  147.9          14.6      80
+cl_clk     SS     2226  237.7 (a)      33.2 (a)  80
+cl_clk     FF     2226  150.4 (a)      25.8 (a)  80
+reg_clk    SS     608   158.3          15.1      80
+reg_clk    FF     608   96.6           10.6      80
+scan_clk   SS     11741 321.4          41.9      80
+scan_clk   FF     11741 196.7 (a)      27.5 (a)  80
 ========== ====== ===== ============== ========= ======
 
-(a) The latest cl_clk pin is a FIFO SRAM's read clock, whose load comes from
-the project's own abstract, so these figures are estimates.
+(a) The latest pin is a FIFO SRAM's read clock (``u_fifo.u_bank1.u_low``),
+whose load comes from the project's own abstract, so these figures are
+estimates.
 
 The specification limits the skew of each domain to 80 ps and the insertion
 delay of rx_clk and cl_clk to 350 ps. reg_clk and scan_clk have no insertion
@@ -286,27 +318,28 @@ tree must reach each block clock pin earlier than the registers on the other
 side of the interface (the hub's for rx_clk and cl_clk, the host's for
 reg_clk, and those that drive and read the chains for scan_clk) by the mean
 arrival below, at each corner. The chip's tree builder can take each block
-clock pin as a sink with this much delay of its own behind it. The third
-sign-off run measured:
+clock pin as a sink with this much delay of its own behind it. The release
+run of release 1.1 measured:
 
 ========== ====== ================= ===================== ========
 Clock      Corner Mean arrival (ps) Port registers off    Limit
                                     the mean (ps)         (ps)
 ========== ====== ================= ===================== ========
-rx_clk     SS     232.0             8.8                   47.05
-rx_clk     FF     140.6             5.9                   47.05
-cl_clk     SS     217.3             8.5                   50
-cl_clk     FF     130.2             5.4                   50
-reg_clk    SS     159.9             2.0                   200
-reg_clk    FF     94.9              2.0                   200
-scan_clk   SS     294.0             19.2                  500
-scan_clk   FF     180.6             13.6                  500
+rx_clk     SS     237.2             8.9                   47.05
+rx_clk     FF     140.2             6.0                   47.05
+cl_clk     SS     219.5             7.4                   50
+cl_clk     FF     135.4             3.5                   50
+reg_clk    SS     156.4             2.0                   200
+reg_clk    FF     94.8              2.1                   200
+scan_clk   SS     308.8             14.6                  500
+scan_clk   FF     184.6             6.1                   500
 ========== ====== ================= ===================== ========
 
-From SS to FF the block's mean arrival falls by 91.4 ps on rx_clk and by
-87.1 ps on cl_clk. A chip tree that scales differently between the corners
+From SS to FF the block's mean arrival falls by 96.9 ps on rx_clk and by
+84.1 ps on cl_clk. A chip tree that scales differently between the corners
 leaves the difference as skew on the hub interface, so the chip's tree must
-be balanced at both corners. Both instances are the same layout and need the same latencies.
+be balanced at both corners. Both instances are the same layout and need the
+same latencies.
 
 Port timing
 ~~~~~~~~~~~
@@ -320,35 +353,52 @@ give the exceptions and their reasons.
 Timing and hold margin
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The third sign-off run timed both modes with extracted parasitics and 5% OCV:
+The release run of release 1.1 timed both modes with extracted parasitics
+and 5% OCV:
 
 ====== ====== ============================ ===============
 Mode   Corner Worst setup or recovery (ps) Worst hold (ps)
 ====== ====== ============================ ===============
-func   SS     +185.1 (b)                   +22.8
-func   FF     +414.5                       +6.2
-shift  SS     +762.4 (c)                   +22.8
-shift  FF     +852.4 (c)                   +6.2
+func   SS     +152.5 (b)                   +22.5
+func   FF     +414.2 (c)                   +4.8 (e)
+shift  SS     +708.2 (d)                   +22.5
+shift  FF     +827.5 (d)                   +4.8 (e)
 ====== ====== ============================ ===============
 
-(b) The path ends on a data pin of the counter SRAM, so this figure is an
-estimate.
+(b) The path ends on a data pin of the counter SRAM (``u_pm_ram.u_ram``), so
+this figure is an estimate.
 
-(c) This is the recovery check of rx_rst_n at its synchronizer. Every setup
+(c) This is the scan lockup latch ``scan_lockup_3_1``, whose data is launched
+on the rising edge of cl_clk and which opens on the falling edge. Sign-off
+credits 16.0 ps of clock reconvergence pessimism to this check. Without the
+credit the layout reads 397.48 ps (Read-back of the views).
+
+(d) This is the recovery check of rx_rst_n at its synchronizer. Every setup
 path in shift has more slack.
+
+(e) The path ends on the write address pin ``waddr[2]`` of the FIFO SRAM
+``u_fifo.u_bank0.u_high``, so this figure is an estimate.
 
 The chip is timed flat, and a hold path inside the block may then read
 somewhat worse than in the block's own sign-off, since the chip extracts the
 boundary nets and brings its own clock arrival to the pins. To leave room for
-that, the block's hold repair keeps 5 ps of hold slack both behind the clock
-tree and after routing (the flow's clock tree and routing settings). The
-worst hold path at FF, +6.2 ps in both modes, runs from
-u_egress.e6_integral[1] to the scan input of u_egress.e6_integral[11] in the
-cl_clk domain. Of the 2,424 hold buffers (2.63% of standard-cell area), 1,167
-(1.19%) hold this margin alone (the hold report, section By mode and corner,
-on the same layout). Should the chip's flat timing find a hold miss inside
-the block, the flow's ECO stage can repair it on the final layout with a
-larger hold margin.
+that, the block's hold repair keeps 5 ps of hold slack by the layout's own
+timer, both behind the clock tree and after routing (the flow's clock tree
+and routing settings). The sign-off timer reads the worst hold 0.2 ps under
+the 5 ps that the repair keeps by the layout's timer. That worst path, +4.8 ps
+at FF in both modes, runs from ``u_fifo.write_address_q[2]`` to the FIFO
+SRAM's ``waddr[2]`` in the rx_clk domain (note (e)). The layout's timer does
+not list it among its five worst rx_clk hold paths at FF, the last of which
+has 7.56 ps. Between registers, the worst hold at FF is +4.9 ps in both modes,
+from ``u_egress.g_row[7].phase[21]`` to the scan input of
+``u_egress.e1_phase[7]`` in the cl_clk domain, where the layout's timer reads
+5.24 ps. The flow's final timing summary gives at least 5.1 ps of hold at FF
+in every domain.
+
+Of the 2,991 hold buffers (3.19% of standard-cell area), 1,653 (1.67%) hold
+this margin alone (the hold report, section By mode and corner, of the same
+layout). Should the chip's flat timing find a hold miss inside the block, the
+flow's ECO stage can repair it on the final layout with a larger hold margin.
 
 Resets
 ------
@@ -387,25 +437,29 @@ Scan
 
 The block has full scan in 16 chains, scan_in[i] to scan_out[i]. Every flop
 is in a chain except the reset synchronizers. A chain follows a clock domain,
-and where it passes from one domain's tree to another's a lockup latch
-(DLLx1) is placed, clocked from the tree that the chain leaves. The scan
-stitch of the layout of commit 2d05c09 made these chains:
+and where it passes from one domain's tree to another's a lockup latch is
+placed, clocked from the tree that the chain leaves. The stitch places each
+latch as a DLLx1, and the repair after the clock tree may size it up
+(``scan_lockup_3_1`` is a DLLx2 in release 1.1). The scan stitch of the
+release run of release 1.1 made these chains:
 
-======== ====== ============================== ==================== ============
-Chains   Flops  Domains, from scan_in          Lockup latch         scan_out
-======== ====== ============================== ==================== ============
-0        733    reg_clk 605, then cl_clk 128   scan_lockup_0_1      inverted
-1, 2     733    cl_clk                                              inverted
-3        733    cl_clk 625, then rx_clk 108    scan_lockup_3_1      inverted
-4 to 10  733    rx_clk                                              inverted
-11 to 15 732    rx_clk                                              as shifted in
-======== ====== ============================== ==================== ============
+======== ===== ============================ ============================= =============
+Chains   Flops Domains, from scan_in        Lockup latches                scan_out
+======== ===== ============================ ============================= =============
+0 to 2   733   cl_clk                                                     inverted
+3        733   cl_clk 20, then reg_clk 605, ``scan_lockup_3_1`` (cl_clk), inverted
+               then rx_clk 108              ``scan_lockup_3_2`` (reg_clk)
+4 to 10  733   rx_clk                                                     inverted
+11 to 15 732   rx_clk                                                     as shifted in
+======== ===== ============================ ============================= =============
 
-The 11,723 scan flops are balanced within 0.1% (the limit is 10%). Every
+Compared with release 1.0, the reg_clk flops moved from chain 0 into chain 3,
+which now crosses two domain boundaries, so both lockup latches sit in chain
+3. The 11,723 scan flops are balanced within 0.1% (the limit is 10%). Every
 scan flop of the kit has only an inverting output, so a bit is inverted once
 per flop. A chain of 733 flops therefore returns the complement of what was
 shifted in, and a chain of 732 returns it unchanged. The scan shift
-simulation of the routed netlist of commit 2d05c09 passed on every chain.
+simulation of the routed netlist of the release run passed on every chain.
 
 The test pins are held as follows in each mode:
 
@@ -454,24 +508,25 @@ M9     north-south     1.6         21.6       supply pins
 ====== =============== =========== ========== ============
 
 The pitch is that of one net. The SRAMs' own supply pins are M4 stripes,
-reached from the M5 straps. The grid is the flow's power grid script, and the
-strap positions are those of the final DEF of commit 2d05c09.
+reached from the M5 straps. The grid is the flow's power grid script. The
+strap positions are those of the final DEF of the release run of release
+1.1, and they are unchanged from release 1.0.
 
-The third sign-off run took the power of the sustained workload (the
-testbench run with all twelve ports at line rate) on the final netlist with
-its parasitics, in mode func at the typical corner, over 120.85 us of
+The release run of release 1.1 took the power of the sustained workload
+(the testbench run with all twelve ports at line rate) on the final netlist
+with its parasitics, in mode func at the typical corner, over 120.85 us of
 simulated time:
 
 ============================== ===========
 Figure                         Value
 ============================== ===========
-Total power                    32.77 mW
-Clock network                  4.21 mW
-Sequential cells               10.54 mW
-Combinational cells            5.66 mW
-Macros                         12.35 mW
+Total power                    32.65 mW
+Clock network                  4.03 mW
+Sequential cells               10.59 mW
+Combinational cells            5.68 mW
+Macros                         12.36 mW
 Leakage, of the total          0.28 mW
-Workload energy                3,960 nJ
+Workload energy                3,946 nJ
 ============================== ===========
 
 The activity comes from a simulation without cell delays, so glitch power is
@@ -479,18 +534,18 @@ left out. Sign-off adds 2.5 mW to each FIFO macro and 1 mW to each
 single-port SRAM, as the specification assumes, so the macro figure and the
 total are estimates.
 
-The third sign-off run computed the static IR drop at that power with ideal
+The release run computed the static IR drop at that power with ideal
 supplies on the nine M9 pin straps of each net, along their whole length,
 because the sign-off configuration names no feed points of its own. If the
 chip feeds the straps at only some points, the drop along them is not in
 these figures and must be counted at the chip level.
 
-====== =============== =====================================
+====== =============== ==============================================
 Net    Worst drop      Where
-====== =============== =====================================
-VDD    0.671%, 4.70 mV clkbuf_sram_0 at (166.32, 65.07) um
-VSS    0.597%, 4.18 mV clkbuf_sram_6 at (122.688, 41.58) um
-====== =============== =====================================
+====== =============== ==============================================
+VDD    0.688%, 4.82 mV clkbuf_leaf_90__12083_ at (150.012, 40.23) um
+VSS    0.591%, 4.14 mV clkbuf_leaf_72__12083_ at (149.634, 34.02) um
+====== =============== ==============================================
 
 The limit of 3% per rail is the block's share of the drop, and the chip's own
 drop adds to it. Both figures rest on the assumed SRAM power and are
@@ -510,10 +565,11 @@ The FIFO cell in the GDS holds only pins, supply stripes and obstructions.
 These figures rest on the SRAM views and are estimates:
 
 * every path to or from an SRAM pin, at both corners and in both modes,
-  among them the worst setup path in func at SS (+185.1 ps). The
-  constraints derate the SRAMs' cell delays by 10% instead of 5%.
-* the insertion delay and skew of cl_clk, whose latest pins are FIFO read
-  clocks.
+  among them the worst setup path in func at SS (+152.5 ps) and the worst
+  hold path at FF (+4.8 ps). The constraints derate the SRAMs' cell delays
+  by 10% instead of 5%.
+* the insertion delay and skew of cl_clk, and of scan_clk at FF, whose
+  latest pins are FIFO read clocks.
 * the hold buffers in front of the SRAM pins, and so part of the hold-buffer
   count.
 * the macro power, the total power and the static IR drop.

@@ -17,3 +17,7 @@ clean_signoff,1f2bb3f,signoff,185.1,0,6.2,0,0,10167,40200,SIGNOFF PASS from a fr
 release_v1.0,63881a1,signoff,185.1,0,6.2,0,0,10167,40200,release 1.0: SIGNOFF PASS from a fresh checkout with an empty build folder; 28 checks pass with lock; the same DEF again
 ci_release,1d58c77,ci,,,,,,,,CI in a clean clone 26 min 37 s; mutants 29 of 30 and 20 of 20
 release_v1.0_excerpt,63881a1,signoff,,,,,,,,check lines of the release run in runs/11_release_signoff.txt
+shifter_rewrite,d5f4b12,layout,149.3,0,5.2,4,0,10303,40881,aligner shifters as constant-slice multiplexers; flow to GDS in 5 min 7 s; flow's own final figures; mutant bench builds in 1 min 15 s
+mutants_v1.1,878f8a4,mutants,,,,,,,,mutant check on release 1.1's RTL and bench: 28 of 30 and 20 of 20 in 6 min 22 s; survivors 31 and 32 show at no pin
+release_v1.1,5746356,signoff,152.5,0,4.8,0,0,10227,40875,release 1.1: SIGNOFF PASS from a fresh checkout with an empty build folder; 28 checks pass with lock; 40 min 3 s
+release_v1.0_rebuild,63881a1,layout,,,,,,,,make gds on a fresh checkout of release 1.0 rebuilds its final DEF with the same SHA-256 in 3 min 26 s

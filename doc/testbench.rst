@@ -22,34 +22,32 @@ bench check runs each of them in Verilator.
 Runs
 ----
 
-The times are the simulator's wall time of each run in a bench check run
-alone on commit 7851650 (``signoff run signoff/caracal_frm.toml --only
-design,bench -j 4``), the commit that added the last part of the enable run.
-The total is 32.4 s, inside the 40 s that the sign-off command allows for all
-runs together. The same check on the same files, run just before the
-commit, took 30.9 s, 3.7 s of it for the enable run, since the machine's
-speed varies from hour to hour. On the release commit 63881a1, whose enable run
-ended at 86 us, the clean whole sign-off run took 27.5 s.
+The times are the simulator's wall time of each run in the bench check of
+the clean whole sign-off run of release 1.1, commit 5746356 (``make
+signoff``). The total is 27.8 s, inside the 40 s that the sign-off command
+allows for all runs together. The same runs took 32.4 s in a bench check run
+alone on commit 7851650, since the machine's speed varies from hour to hour.
+On release 1.0, whose enable run ended at 86 us, they took 27.5 s.
 
 =========== ========= ====== ========================================================
 Run         Simulated Time   What it checks
 =========== ========= ====== ========================================================
-workload    121 us    4.8 s  every port at line rate, the throughput figure,
+workload    121 us    3.9 s  every port at line rate, the throughput figure,
                              justifications of both kinds
-hunt        26 us     1.3 s  hunt bound after an enable, FAS at chosen offsets
-oof         97 us     4.5 s  errored FAS rules, found once then missed, LOF timing,
+hunt        26 us     1.2 s  hunt bound after an enable, FAS at chosen offsets
+oof         97 us     3.6 s  errored FAS rules, found once then missed, LOF timing,
                              counters 4 and 5
-overhead    76 us     3.6 s  BIP-8, BEI, BDI, TTI, host counter reads and writes
+overhead    76 us     2.5 s  BIP-8, BEI, BDI, TTI, host counter reads and writes
                              during updates
-rx_reset    75 us     2.5 s  rx_rst_n alone, short and long, access in reset
-cl_reset    43 us     1.8 s  cl_rst_n alone, short and long, flush and restart
+rx_reset    75 us     2.7 s  rx_rst_n alone, short and long, access in reset
+cl_reset    43 us     1.9 s  cl_rst_n alone, short and long, flush and restart
 reg_reset   69 us     2.3 s  reg_rst_n alone, reset values, first access timing
-enable      105 us    5.1 s  enables and disables mid-frame, lone ports, the
+enable      105 us    3.7 s  enables and disables mid-frame, lone ports, the
                              NCO_NOMINAL that a starting port takes, ports
                              enabled again by the copy after a cl reset
-vectors     53 us     2.2 s  reference model frames and expectations
-slot        38 us     2.0 s  slot errors, a hub that starts anywhere
-overlap     66 us     2.5 s  rx and cl resets that overlap and end in either order
+vectors     53 us     1.7 s  reference model frames and expectations
+slot        38 us     1.2 s  slot errors, a hub that starts anywhere
+overlap     66 us     3.0 s  rx and cl resets that overlap and end in either order
 =========== ========= ====== ========================================================
 
 Mutants
@@ -182,5 +180,6 @@ in that window with or without the mutation.
 The mutant check on release 1.1's RTL and bench (commit 878f8a4, ``signoff
 run signoff/caracal_frm.toml --only mutants -j 6``, 6 min 22 s) caught 28 of
 the 30 (93%) and 20 of the 20 control mutants, with the two above as the
-survivors. Before the enable run's last part, on commit d5f4b12, it caught
+survivors, and so did CI and the clean whole sign-off run of release 1.1 on
+commit 5746356. Before the enable run's last part, on commit d5f4b12, it caught
 27 of the 30, with the cl port clear as the third survivor.

@@ -387,9 +387,10 @@ timer, both behind the clock tree and after routing (the flow's clock tree
 and routing settings). The sign-off timer reads the worst hold 0.2 ps under
 the 5 ps that the repair keeps by the layout's timer. That worst path, +4.8 ps
 at FF in both modes, runs from ``u_fifo.write_address_q[2]`` to the FIFO
-SRAM's ``waddr[2]`` in the rx_clk domain (note (e)). The layout's timer does
-not list it among its five worst rx_clk hold paths at FF, the last of which
-has 7.56 ps. Between registers, the worst hold at FF is +4.9 ps in both modes,
+SRAM's ``waddr[2]`` in the rx_clk domain (note (e)). The layout's timer reads
++8.6 ps on it, since its extraction gives the net from the inverter to the
+SRAM pin 32.4 fF against sign-off's 31.1 fF, so that the data arrives 3.5 ps
+later there. Between registers, the worst hold at FF is +4.9 ps in both modes,
 from ``u_egress.g_row[7].phase[21]`` to the scan input of
 ``u_egress.e1_phase[7]`` in the cl_clk domain, where the layout's timer reads
 5.24 ps. The flow's final timing summary gives at least 5.1 ps of hold at FF

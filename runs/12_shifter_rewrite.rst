@@ -173,9 +173,12 @@ the line now runs through six buffers. The check keeps +708 ps.
 The worst hold slack at FF fell from +6.2 to +4.8 ps. At sign-off it is the
 write address bit 2 of the FIFO SRAM u_fifo.u_bank0.u_high, a path of a
 register, an inverter and the SRAM pin, timed through the project's own SRAM
-abstract and so an estimate. The layout's timer does not count that end
-among its five worst at FF (the fifth has +7.6 ps), and its own worst is
-+5.06 ps; we did not trace the difference between the timers there. The next
+abstract and so an estimate. The layout's timer reads +8.6 ps on the same
+path, and its own worst is +5.06 ps elsewhere. The two timers agree on the
+clocks to within 0.7 ps, but at sign-off the data arrives 3.5 ps earlier:
+sign-off's extraction gives the inverter's net to the SRAM pin 31.1 fF
+against 32.4 fF in the layout's, and the register's and the inverter's
+delays come out 1.7 ps shorter each. The next
 end at sign-off, the scan input of u_egress.e1_phase[7], reads +4.9 ps there
 and +5.2 ps in the layout's timer. Hold is met at every corner and mode, but
 the 5 ps that the integration notes offer the chip is 0.2 ps short at

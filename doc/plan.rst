@@ -96,7 +96,10 @@ frm_align keeps each port's previous word and bit offset. The window of a
 word is {previous, current}, 256 bits, previous first, and the aligned word
 at offset o is window bits 255-o down to 128-o. The shifter has two stages,
 16-bit steps then 1-bit steps, with its selects registered and copied per
-group of 16 bits, since each select fans out over 128 slices.
+group of 16 bits, since each select fans out over 128 slices. Each group is
+a multiplexer of constant slices driven by its own select copy, eight slices
+of the window in the first stage and sixteen of the first stage's result in
+the second.
 
 frm_hunt compares the FAS with the window at the HUNT_OFFSETS offsets of the
 port's current group, offsets g*HUNT_OFFSETS to (g+1)*HUNT_OFFSETS-1. The

@@ -78,10 +78,12 @@ proof)::
    PASS  mutants      2 of 2 items passed, 382 s
    ci: 3 passed, 0 failed
 
-That run is the CI figure of release 1.1. It is longer than the 6 min 37 s
-of commit 0a71f09 because the layout half runs ``test_equiv`` again, and
-because the machine ran slower that hour (the same mutant check took 382 s
-against 302 s).
+CI ran again on commit feb20bd, which adds only documents and run records,
+in a clean clone with an empty HOME, and passed in 10 min 37 s with the same
+mutant result. The first of the two is the CI figure of release 1.1.
+Both are longer than the 6 min 37 s of commit 0a71f09, because the layout
+half runs ``test_equiv`` again and because the machine ran slower that hour
+(the same mutant check took 382 s in each, against 302 s).
 
 Mutants
 -------

@@ -21,3 +21,5 @@ shifter_rewrite,d5f4b12,layout,149.3,0,5.2,4,0,10303,40881,aligner shifters as c
 mutants_v1.1,878f8a4,mutants,,,,,,,,mutant check on release 1.1's RTL and bench: 28 of 30 and 20 of 20 in 6 min 22 s; survivors 31 and 32 show at no pin
 release_v1.1,5746356,signoff,152.5,0,4.8,0,0,10227,40875,release 1.1: SIGNOFF PASS from a fresh checkout with an empty build folder; 28 checks pass with lock; 40 min 3 s
 release_v1.0_rebuild,63881a1,layout,,,,,,,,make gds on a fresh checkout of release 1.0 rebuilds its final DEF with the same SHA-256 in 3 min 26 s
+ci_v1.1,5746356,ci,,,,,,,,CI in a clean clone 10 min 3 s; mutants 28 of 30 and 20 of 20; test_equiv restored
+ci_v1.1_docs,feb20bd,ci,,,,,,,,CI in a clean clone 10 min 37 s; mutants 28 of 30 and 20 of 20

@@ -47,7 +47,8 @@ new RTL is proven equal to release 1.0's (`make equiv_frozen` with
 Closed with release 1.1:
 
 - CI's length: `make -j3 ci` now passes in 10 min 3 s on the release commit
-  5746356 in a clean clone with an empty HOME (27 min 28 s before), since the mutant check's bench builds in
+  5746356 and in 10 min 37 s on commit feb20bd, each in a clean clone with
+  an empty HOME (27 min 28 s before), since the mutant check's bench builds in
   about a minute;
 - the mutant survivor of release 1.0, the cl port clear cut to 8 cycles,
   which the enable run now catches.
@@ -86,7 +87,7 @@ in the same run. Targets at SS 0.63 V 100 C with 5% OCV, hold also at FF.
 | Coverage of lines and branches | 90% | 99.3%, 98.7% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% (20 of 20) |
 | Testbench runs together | under 40 s | 27.8 s |
-| CI (`make -j3 ci`) | about 20 minutes | 10 min 3 s on commit 5746356, in a clean clone with an empty HOME |
+| CI (`make -j3 ci`) | about 20 minutes | 10 min 3 s on commit 5746356 and 10 min 37 s on feb20bd, each in a clean clone with an empty HOME |
 
 Release 1.0's figures are in runs/11_clean_signoff.rst, and the run record
 "Aligner shifters rewritten for a quick bench build" compares the two

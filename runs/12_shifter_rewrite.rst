@@ -65,8 +65,8 @@ model code, so the next floor is the bench itself.
 
 CI on commit 0a71f09 passed without running ``test_equiv``: adding
 ``test_equiv_frozen`` had replaced its recipe, and make found nothing to do
-for it. Commit 5746356 restores it (it passes in 1 min 26 s), and the CI
-runs below are of commits after it.
+for it. Commit 5746356 restores it (it passes in 1 min 26 s), and both CI
+runs below have it.
 
 CI on the release commit 5746356, in a clean clone with an empty HOME
 (``.ci/run``), passed in 10 min 3 s with ``test_equiv`` back (131 s for its

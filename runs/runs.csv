@@ -23,3 +23,4 @@ release_v1.1,5746356,signoff,152.5,0,4.8,0,0,10227,40875,release 1.1: SIGNOFF PA
 release_v1.0_rebuild,63881a1,layout,,,,,,,,make gds on a fresh checkout of release 1.0 rebuilds its final DEF with the same SHA-256 in 3 min 26 s
 ci_v1.1,5746356,ci,,,,,,,,CI in a clean clone 10 min 3 s; mutants 28 of 30 and 20 of 20; test_equiv restored
 ci_v1.1_docs,feb20bd,ci,,,,,,,,CI in a clean clone 10 min 37 s; mutants 28 of 30 and 20 of 20
+ci_v1.1_head,8745155,ci,,,,,,,,CI in a clean clone 10 min 24 s; mutants 28 of 30 and 20 of 20

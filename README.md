@@ -29,7 +29,7 @@ a quick bench build").
 
 | Release | Commit | Tag | What it is |
 |---|---|---|---|
-| 1.1 | 5746356 | `v1.1` | the aligner's shifters rewritten, proven equal to 1.0's RTL, laid out again; CI in under 7 minutes |
+| 1.1 | 5746356 | `v1.1` | the aligner's shifters rewritten, proven equal to 1.0's RTL, laid out again; CI in about 10 minutes |
 | 1.0 | 63881a1 | `v1.0` | the first signed-off layout |
 
 Release 1.0 stays buildable from its own commit: `make gds` on a fresh
@@ -47,8 +47,8 @@ new RTL is proven equal to release 1.0's (`make equiv_frozen` with
 Closed with release 1.1:
 
 - CI's length: `make -j3 ci` now passes in 10 min 3 s on the release commit
-  5746356 and in 10 min 37 s on commit feb20bd, each in a clean clone with
-  an empty HOME (27 min 28 s before), since the mutant check's bench builds in
+  5746356, in 10 min 37 s on commit feb20bd and in 10 min 24 s on commit
+  8745155, each in a clean clone with an empty HOME (27 min 28 s before), since the mutant check's bench builds in
   about a minute;
 - the mutant survivor of release 1.0, the cl port clear cut to 8 cycles,
   which the enable run now catches.

@@ -166,6 +166,26 @@ plain bytes:
   64-byte trail trace (G.709, section 15.2). The MFAS of the frame is taken
   after descrambling.
 
+Multiframe alignment is supervised per port, after G.798's multiframe
+alignment process. The full 8-bit MFAS of each in-frame frame is taken after
+descrambling. A port is out of multiframe (OOM) while it is out of frame or
+disabled, and it is OOM when it goes in frame. An OOM port goes in multiframe
+(IM) when two consecutive in-frame frames carry MFAS values in sequence, the
+second being the first plus one, modulo 256. An IM port expects in each frame
+the previous frame's expected value plus one, modulo 256, whatever it
+received, and the first expected value follows the second of the two frames
+that brought it IM. It goes OOM after five consecutive frames whose MFAS
+differs from the expected value, and a frame that matches ends the run. The
+MFAS of the fifth such frame counts as the first of a new pair, so a port
+whose MFAS sequence restarted at another value goes IM again one frame later.
+The multiframe state is cleared, leaving the port OOM, by the port's clear and
+by rx reset. The trail trace and the counters do not depend on it.
+
+For example, an IM port that expects 12 and receives 12, 99, 99, 99, 99, 17
+stays IM, since 17 is the expected value again after four mismatches. Had the
+fifth value been 99 as well, it would have gone OOM with 99 kept, and a
+following 100 would bring it IM again expecting 101 next.
+
 Client streaming bus
 --------------------
 
@@ -217,7 +237,7 @@ included. A write returns csr_rdata of 0. Fields not listed read 0.
 ======== =============== ==== ======== ==================================================
 Address  Name            Type Reset    Fields
 ======== =============== ==== ======== ==================================================
-0x000    ID              RO   46524D01 block identity
+0x000    ID              RO   46524D02 block identity, 02 the revision with OOM
 0x001    PORT_ENABLE     RW   0        11:0 one bit per port
 0x002    LOF_CONFIG      RW   0000FFFF 7:0 LOF_SET, 15:8 LOF_CLEAR, in frames, 0 counts as 1
 0x003    LOOP_CONFIG     RW   00090E03 4:0 LOOP_TARGET words, 12:8 KP_SHIFT, 20:16 KI_SHIFT
@@ -256,6 +276,7 @@ Bit   Name             Meaning
 3     PM_BDI           BDI of the last PM overhead
 4     FIFO_OVERFLOW    a word was dropped at a full FIFO since the port was last cleared
 5     FIFO_UNDERFLOW   a turn found the FIFO empty since the port was last cleared
+6     OOM              the port is out of multiframe (1 while disabled)
 ===== ================ =====================================================================
 
 The status bits are taken into reg_clk through synchronizers, so they follow

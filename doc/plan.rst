@@ -148,6 +148,15 @@ LFSR state, the running BIP-8 and those of the last two frames, the count of
 frames since in-frame (to skip the first two BIP checks), MFAS, the JC votes,
 eight 4-bit pending increments and two pending TTI bytes with their index.
 
+Multiframe alignment takes 13 more context bits, placed ahead of the others
+so that the older fields keep their positions: an IM flag, a flag that an
+MFAS is kept, a 3-bit count of mismatches in a row and an 8-bit value. Out of
+multiframe the value is the last received MFAS, and in multiframe the last
+expected one, so a single comparison with the value plus one serves both
+states. The update runs with the other frame-start updates in t+3, and an
+out-of-frame word clears the flags and the count. The row's inverted IM flag
+leaves as the port's oom level.
+
 SRAM turns. frm_oh counts rounds of the stream (port 11 to port 0). Port p
 has its turn in its own slot in every round r with r mod 4 = 3 - (p mod 4),
 so turns are at least three cycles apart. In its turn a port issues at most
@@ -165,7 +174,7 @@ oh_data, oh_inframe,           position fields, a fixed number of cycles after a
 oh_row, oh_word
 oh_just[1:0]              out  JC vote of the current frame, used in row 3
 sm_bdi[11:0],             out  status levels
-pm_bdi[11:0]
+pm_bdi[11:0], oom[11:0]
 pm_upd_req                out  start a counter read-modify-write now
 pm_upd_addr[7:0]          out  word 16 p + k
 pm_upd_incr[7:0]          out  value to add
@@ -309,7 +318,10 @@ clears. A copy starts after each configuration write, when reg_clk leaves
 reset, and when frm_csr sees rx_clk or cl_clk leave reset. A copy to a domain
 that goes into reset is abandoned and redone when it leaves. The status
 levels of rx_clk and cl_clk, and each domain's reset state, enter reg_clk
-through two-flop synchronizers. Counter and TTI accesses go to frm_host_rx by
+through two-flop synchronizers. The OOM status bit takes the top bits of the
+rx synchronizer, and its previous value and event bit are registers of their
+own beside the arrays of bits 5 to 0, so that those keep their register
+names in the layout's change of function. Counter and TTI accesses go to frm_host_rx by
 a four-phase handshake with held address and data.
 
 Wrappers

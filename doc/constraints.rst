@@ -75,9 +75,9 @@ inputs get a bound instead of a delay.
 Exceptions
 ----------
 
-Every exception has its reason in a comment right above it in the file. We
-use no clock groups between the functional clocks and no false path between
-them, so every crossing keeps a bound.
+Every exception has its reason in a comment right above it in the file. The
+constraints have no clock groups between the functional clocks and no false
+path between them, so every crossing keeps a bound.
 
 ========== =========================================== ====================================================
 File       Exception                                   Reason

@@ -3,7 +3,7 @@ Aligner shifters rewritten for a quick bench build
 
 CI took 26 min 37 s to 27 min 28 s in release 1.0, and the run record
 "Mutant survivors answered, and CI's length" named the floor: the mutant
-check's bench build. We measured that build on CI's own run of commit
+check's bench build. That build was measured on CI's own run of commit
 a3e50ff (``build/ci/mutants/mutants/bench0``) before changing anything.
 Verilator turned the mutant check's netlist into 165.8 MB of C++ in 29
 files. The two largest, the root's eval function and its settle function,
@@ -164,7 +164,7 @@ the ones that func needs at FF for a zero margin fell from 433 to 381, so
 the rise is in buffers that hold the 5 ps margin alone. The chains are
 stitched by location after placement, so the hops themselves are not those of release 1.0, and
 the tree spreads the rx_clk registers over 14.6 ps at FF where it spread
-them over 19.5 ps. We did not trace the rise path by path. The total stays
+them over 19.5 ps. This record does not trace the rise path by path. The total stays
 at 3.19%, against the budget of 8%.
 
 The worst shift setup check, the recovery of rx_rst_n at its synchronizer,
@@ -187,7 +187,7 @@ the 5 ps that the integration notes offer the chip is 0.2 ps short at
 sign-off. It is listed as open in the README.
 
 Two more figures changed without a limit at stake. The same 30 exceptions
-now reach 2,462 endpoints against 2,388, whose cause we did not trace, and
+now reach 2,462 endpoints against 2,388, a cause that this record does not trace, and
 the worst func setup check at FF is now the scan lockup latch
 scan_lockup_3_1 (launched on the rising, opening on the falling edge of
 cl_clk). The views' read-back found the netlist 4.66 ps off the layout

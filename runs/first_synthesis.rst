@@ -20,7 +20,7 @@ from 64 to 128 offsets, not by the thousands that the plan assumed. The unit
 synthesis of the front end gave 10,182, 10,503 and 10,901 cells at 32, 64 and
 128 offsets.
 
-We set HUNT_OFFSETS to 128, the value that comes nearest the planned 51,000
+HUNT_OFFSETS is set to 128, the value that comes nearest the planned 51,000
 placed cells. It also searches every offset in every word, so a port goes in
 frame one frame after the first FAS it can see. The design is about a third
 smaller than the plan's estimate, and no logic is added to reach a size. The

@@ -70,9 +70,10 @@ CTS := $(FLOW_DIR)/6_1_cts.odb
 ROUTE := $(FLOW_DIR)/7_route.odb
 ECO := $(FLOW_DIR)/9_eco.odb
 
-# The layout that is handed off: 8_final, or 9_eco where an ECO round was
-# needed (make FINAL_STAGE=9_eco ...)
-export FINAL_STAGE ?= 8_final
+# The layout that is handed off: 9_2_eco_hold, the change of function on
+# release 1.1's layout (eco.mk), or 8_final or 9_eco of this RTL's own flow
+# (make FINAL_STAGE=8_final ...)
+export FINAL_STAGE ?= 9_2_eco_hold
 FINAL := $(FLOW_DIR)/$(FINAL_STAGE).odb
 
 # Runs one stage: its name, command and log. A failed stage shows the end of
@@ -374,7 +375,8 @@ test_check_floorplan:
 # share, utilization and scan balance. Each runs whatever the others give.
 CHECK_DEF = $(firstword $(wildcard $(FLOW_DIR)/$(FINAL_STAGE).def $(FLOW_DIR)/8_final.def $(FLOW_DIR)/7_route.def $(FLOW_DIR)/6_1_cts.def \
                                    $(FLOW_DIR)/6_detail_place.def))
-CHECK_ARRIVALS = $(firstword $(wildcard $(FLOW_DIR)/reports/$(if $(filter 9_eco,$(FINAL_STAGE)),eco,final)_clock_arrivals.tsv \
+ARRIVALS_STAGE = $(or $(if $(filter 9_eco,$(FINAL_STAGE)),eco),$(if $(filter 9_2_eco_hold,$(FINAL_STAGE)),eco_hold),final)
+CHECK_ARRIVALS = $(firstword $(wildcard $(FLOW_DIR)/reports/$(ARRIVALS_STAGE)_clock_arrivals.tsv \
                                         $(FLOW_DIR)/reports/cts_clock_arrivals.tsv) $(FLOW_DIR)/reports/no_clock_arrivals.tsv)
 CHECK_SETTINGS := flow/settings/outline.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl flow/settings/checks.tcl
 run_check_clocks = python3 scripts/check_clocks.py --arrivals $(1) --settings flow/settings/checks.tcl
@@ -414,6 +416,9 @@ clean_flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/stamps
 
 FORCE:
+
+# Change of function on release 1.1's layout
+include eco.mk
 
 # Netlist checks and the landing checks
 include tools/verify.mk

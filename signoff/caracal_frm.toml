@@ -2,10 +2,22 @@
 include = "signoff/caracal_frm.limits.toml"
 design = "design.json"
 
+# The layout's folder may be given for a partial run on another layout, as
+# the last hold round of the change of function does for its parasitics.
+[vars]
+final = "build/final"
+
 [files]
 synth = "build/synth/caracal_frm.v"
-def = "build/final/caracal_frm.def"
-gds = "build/final/caracal_frm.gds"
+def = "$final/caracal_frm.def"
+gds = "$final/caracal_frm.gds"
+
+# Release 1.2 is a change of function on release 1.1's routed layout, which
+# make rebuilds from that release's own commit as the start.
+[frozen]
+start = "build/flow/9_0_eco_start.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the multiframe supervision's patch adds flops to the tree and scan chains and removes the old read-data and interrupt logic; fill is placed again around the new cells"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,420 @@
+# Change of function on the start layout: the patch's cells are added near
+# their drivers and loads with every start cell locked, joined to their own
+# clock branch and to the nearest scan chain link, and only the nets whose
+# pins changed are routed again.
+
+set stage_input 9_0_eco_start
+set stage_corners {ss ff}
+set stage_after_tree 1
+source flow/load.tcl
+
+# Closing checks of the stage
+set stage eco_function
+if {[info exists ::env(STAGE_HOOK)]} {
+  source $::env(STAGE_HOOK)
+}
+source flow/settings/route.tcl
+source flow/settings/scan.tcl
+source flow/settings/eco.tcl
+source flow/reports.tcl
+source $::env(STEP_HOOKS)
+
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# The start's parasitics are not read: pins that the patch joins to a start
+# net would leave that net's wires to estimates. The start's slack is in its
+# own final report.
+
+# Start cells, as they stand
+remove_fillers
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Names in the patch are those of the netlists; the database escapes the
+# brackets of flattened hierarchy names.
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL" && [string match eco_net_* $name]} {
+    set net [odb::dbNet_create $block $name]
+  }
+  if {$net eq "NULL"} {
+    error "eco: no net $name in the start layout"
+  }
+  return $net
+}
+
+proc patch_iterm {inst_name pin} {
+  set inst [find_inst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $inst_name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $pin on $inst_name"
+  }
+  return $iterm
+}
+
+# Patch
+set patch [open $::env(ECO_PATCH)]
+set removed 0
+set added {}
+set clocks {}
+set reconnected {}
+while {[gets $patch line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  set words [split [string trim $line]]
+  switch [lindex $words 0] {
+    remove_cell {
+      set inst [find_inst [lindex $words 1]]
+      if {$inst eq "NULL"} {
+        error "eco: no cell [lindex $words 1] to remove"
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    add_cell {
+      lassign $words - name master_name
+      # Plain flops become scan flops, as the flow's scan swap makes them
+      if {[regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> kind suffix] &&
+          [dict exists $SCAN_SWAP $kind]} {
+        set master_name "[dict get $SCAN_SWAP $kind]$suffix"
+      }
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "eco: no cell master $master_name"
+      }
+      lappend added [odb::dbInst_create $block $master $name]
+    }
+    connect {
+      lassign $words - name pin net
+      [patch_iterm $name $pin] connect [find_net $net]
+    }
+    reconnect {
+      lassign $words - name pin net
+      set iterm [patch_iterm $name $pin]
+      $iterm disconnect
+      $iterm connect [find_net $net]
+      lappend reconnected $name
+    }
+    clock {
+      lassign $words - name pin source
+      lappend clocks [list $name $pin $source]
+    }
+    default {
+      error "eco: unknown patch line: $line"
+    }
+  }
+}
+close $patch
+puts "eco: $removed cells removed, [llength $added] cells added, [llength $reconnected] pins reconnected"
+
+# Nets left without pins by the removed cells
+foreach net [$block getNets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && ![$net isSpecial]} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# First places: the mean of the placed cells on each cell's signal nets,
+# taken again over the new cells until they settle
+proc signal_neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getMTerm] eq "NULL"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] in {SI SE CLK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst ne $inst} {
+        lappend found $other_inst
+      }
+    }
+  }
+  return $found
+}
+
+set places [dict create]
+foreach inst $added {
+  dict set places [$inst getName] {}
+}
+for {set round 0} {$round < $ECO_PLACE_ROUNDS} {incr round} {
+  foreach inst $added {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach other [signal_neighbours $inst] {
+      set other_name [$other getName]
+      if {[dict exists $places $other_name]} {
+        set place [dict get $places $other_name]
+        if {$place eq ""} {
+          continue
+        }
+        lassign $place x y
+      } else {
+        lassign [$other getLocation] x y
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count > 0} {
+      dict set places [$inst getName] [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+    }
+  }
+}
+foreach inst $added {
+  set place [dict get $places [$inst getName]]
+  if {$place eq ""} {
+    error "eco: [$inst getName] has no placed neighbour"
+  }
+  $inst setLocation {*}$place
+  $inst setPlacementStatus PLACED
+}
+
+# Clock: the new flop takes the nearest leaf buffer, or the gate itself,
+# of its own source's branch. The walk stops at other clock gates, whose
+# branches are their own.
+proc clock_leaf_nets {source_name} {
+  set source [find_inst $source_name]
+  if {$source eq "NULL"} {
+    error "eco: no clock source $source_name"
+  }
+  set output ""
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq ""} {
+    error "eco: clock source $source_name drives no net"
+  }
+  set leaves {}
+  set pending [list $output]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set feeds_flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(BUF|CLKBUF|HB)} $master] && [string match clk* [$load getName]]} {
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} $master]} {
+        set feeds_flops 1
+      }
+    }
+    if {$feeds_flops} {
+      lappend leaves $net
+    }
+  }
+  if {![llength $leaves]} {
+    error "eco: the branch of $source_name clocks no flop"
+  }
+  return $leaves
+}
+
+proc net_driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  error "eco: clock net [$net getName] has no driver"
+}
+
+set branches [dict create]
+foreach entry $clocks {
+  lassign $entry name pin source
+  if {![dict exists $branches $source]} {
+    dict set branches $source [clock_leaf_nets $source]
+  }
+  set inst [find_inst $name]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach net [dict get $branches $source] {
+    lassign [net_driver_place $net] net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  [$inst findITerm $pin] connect $best
+}
+
+# Scan: each new flop goes ahead of the nearest scan flop clocked from the
+# same source, and takes over that flop's scan input and enable.
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    if {[regexp {^(BUF|CLKBUF|HB)} [[$driver getMaster] getName]] && [string match clk* [$driver getName]]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    return [$driver getName]
+  }
+}
+
+set by_source [dict create]
+set new_flops [dict create]
+foreach entry $clocks {
+  dict set new_flops [lindex $entry 0] 1
+}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [dict exists $new_flops [$inst getName]]} {
+    continue
+  }
+  dict lappend by_source [clock_source $inst] $inst
+}
+set stitched 0
+foreach name [lsort [dict keys $new_flops]] {
+  set inst [find_inst $name]
+  set source [clock_source $inst]
+  if {![dict exists $by_source $source]} {
+    error "eco: no scan flop shares the clock of $name ($source)"
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach other [dict get $by_source $source] {
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  set scan_in [$best findITerm SI]
+  set link [$scan_in getNet]
+  $scan_in disconnect
+  [$inst findITerm SI] connect $link
+  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+  set output [[$inst findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "${name}_QN"]
+    [$inst findITerm QN] connect $output
+  }
+  $scan_in connect $output
+  dict lappend by_source $source $inst
+  incr stitched
+}
+puts "eco: [llength $clocks] flops joined to their clock branches, $stitched stitched into the chains"
+
+# Legal places for the new cells alone
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    continue
+  }
+  lassign [dict get $start_cells $name] status x y orient
+  $inst setPlacementStatus $status
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    error "eco: start cell $name moved"
+  }
+}
+check_placement
+global_connect
+
+# Routing of the nets whose pins changed, the rest kept
+global_route -start_incremental
+set touched [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach name $reconnected {
+  foreach iterm [[find_inst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets routed anew"
+global_route -end_incremental -verbose -congestion_report_file $reports/eco_function_congestion.rpt
+
+lassign [split $SIGNAL_LAYERS -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $reports/eco_function_drc.rpt
+
+# Repair on the extracted wires, within the margins of the flow. Start
+# cells stay where and what they are, so the repair sizes the patch's cells
+# and buffers any net.
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+repair_extracted $ROUTED_REPAIR_ROUNDS $ROUTE_SETUP_MARGIN $ECO_FUNCTION_HOLD_MARGIN $::env(RCX_RULES) \
+  $bottom_layer $top_layer
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name]} {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus [lindex [dict get $start_cells $name] 0]
+  }
+}
+detailed_route -check_only -output_drc $reports/eco_function_drc.rpt
+check_antennas -report_file $reports/eco_function_antennas.rpt
+check_placement
+
+write_db $::env(FLOW_DIR)/9_1_eco_function.odb
+write_def $::env(FLOW_DIR)/9_1_eco_function.def

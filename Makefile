@@ -85,8 +85,8 @@ define stage
 endef
 
 .PHONY: all synth floorplan scan_swap global_place scan_stitch place cts route final eco gds picture outline \
-        hold_report views views_check test_views_check check_floorplan test_check_floorplan own_checks \
-        test_own_checks clean_flow FORCE
+        hold_report test_hold_report views views_check test_views_check check_floorplan test_check_floorplan \
+        own_checks test_own_checks clean_flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -215,15 +215,17 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.sha256
 
 gds: $(FINAL_GDS)
 
-# Hold report: the worst hold path through each hold buffer in each sign-off
-# mode at both corners, then the buffers by mode, domain, corner and path group
+# Hold report: the worst hold path through each hold buffer and into each
+# scan input in each sign-off mode at both corners, then the buffers by mode,
+# domain, corner and path group, and the scan hops across clock gates
 HOLD_REPORT := $(FINAL_DIR)/hold_report.rst
 hold_paths = HOLD_MODE_SDC=constraints/$(1).sdc HOLD_PATHS=$(FLOW_DIR)/reports/hold_paths_$(1).tsv \
+  HOLD_HOPS=$(FLOW_DIR)/reports/hold_hops_$(1).tsv \
   $(call run_pnr,flow/hold_report.tcl,$(FLOW_DIR)/logs/hold_paths_$(1).log)
 
 $(FINAL_DIR)/hold_report.sha256: FORCE | $(FINAL) $(FINAL_DEF)
 	@$(STAMP) $@ $(FINAL) $(FLOW_DIR)/$(FINAL_STAGE).spef $(LAYOUT_INPUTS) constraints/func.sdc \
-	  constraints/shift.sdc constraints/clocked_registers.tcl flow/hold_report.tcl flow/reports.tcl \
+	  constraints/shift.sdc constraints/clocked_registers.tcl flow/hold_report.tcl \
 	  flow/settings/checks.tcl scripts/hold_report.py
 
 $(HOLD_REPORT): $(FINAL_DIR)/hold_report.sha256
@@ -231,9 +233,23 @@ $(HOLD_REPORT): $(FINAL_DIR)/hold_report.sha256
 	$(call stage,hold_paths_func,$(call hold_paths,func),$(FLOW_DIR)/logs/hold_paths_func.log)
 	$(call stage,hold_paths_shift,$(call hold_paths,shift),$(FLOW_DIR)/logs/hold_paths_shift.log)
 	python3 scripts/hold_report.py --paths $(FLOW_DIR)/reports/hold_paths_func.tsv \
-	  $(FLOW_DIR)/reports/hold_paths_shift.tsv --def $(FINAL_DEF) --lef $(ALL_LEFS) --out $@
+	  $(FLOW_DIR)/reports/hold_paths_shift.tsv --hops $(FLOW_DIR)/reports/hold_hops_func.tsv \
+	  $(FLOW_DIR)/reports/hold_hops_shift.tsv --def $(FINAL_DEF) --lef $(ALL_LEFS) --out $@
 
 hold_report: $(HOLD_REPORT)
+
+# The report must fail on a hop file without its common_level column, and
+# on one that lists no scan input, each for that reason.
+run_hold_report_case = python3 scripts/hold_report.py --paths tests/cases/hold_paths_one_buffer.tsv \
+  tests/cases/hold_paths_one_buffer.tsv --hops $(1) tests/cases/hold_hops_empty.tsv \
+  --def tests/cases/cells_slvt_hold.def --lef $(ALL_LEFS) --out $(FLOW_DIR)/test_hold_report.rst
+
+test_hold_report:
+	@mkdir -p $(FLOW_DIR)
+	@$(call expect_failure,hold_report_column,$(call run_hold_report_case,tests/cases/hold_hops_no_level.tsv),\
+	  hold_hops_no_level.tsv: no column common_level)
+	@$(call expect_failure,hold_report_hops,$(call run_hold_report_case,tests/cases/hold_hops_empty.tsv),\
+	  hold_hops_empty.tsv: no scan inputs)
 
 # Hand-off views: GDS, abstract, netlist, and a timing model and parasitics
 # for each corner, each corner alone in its session, since with two loaded

@@ -41,6 +41,7 @@ ci_early:
 SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff
-signoff: gds views test_views_check hold_report own_checks test_own_checks xcheck equiv_stitched
+signoff: gds views test_views_check hold_report test_hold_report own_checks test_own_checks xcheck \
+  equiv_stitched
 	$(MAKE) scan_sim SCAN_NETLIST=$(BUILD)/views/$(TOP).v
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the hold report: hold buffers by mode, domain and corner, with their area share, and
-the path groups behind them."""
+"""Writes the hold report: hold buffers by mode, domain and corner, with their area share, the
+path groups behind them, and the scan hops across clock gates."""
 
 import argparse
 import csv
@@ -17,6 +17,9 @@ CORNERS = ("ss", "ff")
 PHYSICAL = ("CORE SPACER", "CORE WELLTAP", "CORE ENDCAP")
 COLUMNS = ("buffer", "area_um2", "corner", "slack_ps", "hold_delay_ps", "clock", "endpoint", "startpoint",
            "start_clock", "launch_ps", "capture_ps", "start_gate", "end_gate")
+HOP_COLUMNS = ("corner", "slack_ps", "hold_delay_ps", "hold_buffers", "hold_buffer_names", "clock", "endpoint",
+               "startpoint", "start_clock", "launch_ps", "capture_ps", "start_gate", "end_gate", "launch_early_ps",
+               "capture_late_ps", "common_pin", "common_level", "common_early_ps", "common_late_ps")
 
 # Path groups, the first that matches a path's ends. The SRAM pins and the
 # registers at the ports are named by their end, since a buffer in front of
@@ -70,6 +73,50 @@ def read_paths(path):
             found["group"] = path_group(found)
         paths.setdefault(row["buffer"], {"area": float(row["area_um2"])})[row["corner"]] = found
     return paths
+
+
+def read_hops(path, buffers):
+    """Every scan input with its worst hold path at each corner, by endpoint."""
+    if not path.is_file():
+        raise LayoutFileError(f"cannot read {path}")
+    with open(path, newline="") as text:
+        reader = csv.DictReader(text, delimiter="\t")
+        missing = [name for name in HOP_COLUMNS if name not in (reader.fieldnames or [])]
+        if missing:
+            raise LayoutFileError(f"{path}: no column {missing[0]}; flow/hold_report.tcl writes it")
+        rows = list(reader)
+    if not rows:
+        raise LayoutFileError(f"{path}: no scan inputs")
+    hops = {}
+    for row in rows:
+        found = None
+        if row["slack_ps"]:
+            names = row["hold_buffer_names"].split()
+            if len(names) != int(row["hold_buffers"]):
+                raise LayoutFileError(f"{path}: {row['endpoint']} lists {len(names)} hold buffers for "
+                                      f"{row['hold_buffers']}")
+            unknown = [name for name in names if name not in buffers]
+            if unknown:
+                raise LayoutFileError(f"{path}: {row['endpoint']} has {unknown[0]}, which is no hold buffer")
+            found = {"slack": float(row["slack_ps"]), "hold_delay": float(row["hold_delay_ps"]),
+                     "buffers": names, "clock": row["clock"], "end": row["endpoint"], "start": row["startpoint"],
+                     "start_gate": row["start_gate"], "end_gate": row["end_gate"], "corner": row["corner"]}
+            found["bare"] = found["slack"] - found["hold_delay"]
+            if row["launch_ps"] and row["capture_ps"]:
+                launch, capture = float(row["launch_ps"]), float(row["capture_ps"])
+                credit = 0.0
+                common = None
+                if row["common_pin"]:
+                    early, late = float(row["common_early_ps"]), float(row["common_late_ps"])
+                    credit = late - early
+                    common = (early + late) / 2
+                found.update({
+                    "launch": launch, "capture": capture, "difference": capture - launch,
+                    "gap": float(row["capture_late_ps"]) - float(row["launch_early_ps"]) - credit,
+                    "common": row["common_pin"], "level": int(row["common_level"]) if row["common_pin"] else None,
+                    "unshared": launch + capture - 2 * common if common is not None else None})
+        hops.setdefault(row["endpoint"], {})[row["corner"]] = found
+    return hops
 
 
 def table(header, rows):
@@ -195,10 +242,181 @@ def path_groups(paths, everything, needed, domain, design):
     return lines
 
 
+def gate_pattern(gate):
+    if not gate:
+        return "free branch"
+    name = re.sub(r"\.u_icg$", "", gate.replace("\\", ""))
+    return re.sub(r"\[\d+\]", "[*]", name)
+
+
+def branch_kind(hop):
+    start, end = hop["start_gate"], hop["end_gate"]
+    if start == end:
+        return "within one branch"
+    if not start:
+        return "free branch to gate"
+    if not end:
+        return "gate to free branch"
+    if gate_pattern(start) == gate_pattern(end):
+        return "one gate, two rows"
+    if gate_pattern(start).split(".")[0] == gate_pattern(end).split(".")[0]:
+        return "two gates of one unit"
+    return "gates of two units"
+
+
+KINDS = ("one gate, two rows", "two gates of one unit", "gates of two units", "free branch to gate",
+         "gate to free branch")
+BINS = (-10, -5, 0, 5, 10, 15, 20, 25)
+
+
+def bin_index(value):
+    for index, edge in enumerate(BINS):
+        if value < edge:
+            return index
+    return len(BINS)
+
+
+def bin_label(index):
+    if index == 0:
+        return f"below {BINS[0]}"
+    if index == len(BINS):
+        return f"{BINS[-1]} and above"
+    return f"{BINS[index - 1]} to {BINS[index]}"
+
+
+def mean(values):
+    values = [value for value in values if value is not None]
+    return f"{statistics.mean(values):.1f}" if values else ""
+
+
+def gate_hops(hops):
+    """The section on scan hops whose two flops sit behind different clock
+    gates: the buffers that each carries and the clock arrivals that ask
+    for them."""
+    asking = {}
+    for end in hops["func"]:
+        found = [hops[mode][end][corner] | {"mode": mode} for mode in MODES for corner in CORNERS
+                 if hops[mode][end].get(corner)]
+        if not found:
+            raise LayoutFileError(f"{end} has no hold path in either mode")
+        asking[end] = min(found, key=lambda hop: (hop["bare"], hop["mode"], hop["corner"]))
+    chained = [hop for hop in asking.values() if "/" in hop["start"]]
+    across = [hop for hop in chained if hop["start_gate"] != hop["end_gate"]]
+    within = [hop for hop in chained if hop["start_gate"] == hop["end_gate"]]
+    for hop in across:
+        if "difference" not in hop:
+            raise LayoutFileError(f"{hop['end']}: a hop across clock gates without clock arrivals")
+    carrying = [hop for hop in across if hop["buffers"]]
+    buffers = {name for hop in across for name in hop["buffers"]}
+    needed = {name for hop in across if hop["bare"] < 0 for name in hop["buffers"]}
+    at = {}
+    for hop in across:
+        key = f"{hop['mode']} {hop['corner'].upper()}"
+        at[key] = at.get(key, 0) + 1
+
+    asked_at = ", ".join(f"{key} for {count}" for key, count in sorted(at.items()))
+    lines = ["", "Scan hops across clock gates", "----------------------------", "",
+             f"A scan hop runs from a flop's output to the scan input (SI) of the next flop in its chain. "
+             f"{len(across)} of the {len(asking)} hops cross clock gates, their two flops sitting behind different "
+             f"gates or one of them on a free branch, and {len(carrying)} of those carry {len(buffers)} hold "
+             f"buffers, {len(needed)} of them needed at a zero margin. The scan flop checks SI in both modes, so "
+             f"each hop is read in the mode and corner where its slack without its hold buffers is lowest, which "
+             f"is the one that asks for them ({asked_at}).", "",
+             "Launch and capture are the clock arrivals at the two flops, midway between early and late, and the "
+             "difference is capture less launch, the skew that the tree builder balances. The check itself "
+             "compares the early launch with the late capture and credits back the early and late difference at "
+             "the last clock pin that both paths share (the common pin). The check gap is what remains, and it "
+             "grows with the tree below the common pin, since the derates work on all of it. Unshared is the "
+             "midway delay from the common pin to the two flops, added up.", ""]
+
+    def row(members):
+        return [str(len(members)), str(sum(1 for hop in members if hop["buffers"])),
+                str(sum(len(hop["buffers"]) for hop in members)),
+                str(sum(len(hop["buffers"]) for hop in members if hop["bare"] < 0)),
+                mean(hop.get("difference") for hop in members), mean(hop.get("gap") for hop in members),
+                mean(hop.get("unshared") for hop in members)]
+
+    header = ["Hops", "With buffers", "Buffers", "Needed", "Difference", "Check gap", "Unshared"]
+    rows = [[kind] + row([hop for hop in across if branch_kind(hop) == kind]) for kind in KINDS]
+    rows = [line for line in rows if line[1] != "0"]
+    rows.append(["all across gates"] + row(across))
+    rows.append(["within one branch"] + row(within))
+    lines += ["By kind of branch at the two ends, with the hops that stay within one branch for comparison "
+              "(mean times in ps):", ""]
+    lines += table(["Branches"] + header, rows)
+
+    levels = sorted({hop["level"] for hop in across if hop.get("level") is not None})
+    rows = []
+    for level in levels:
+        members = [hop for hop in across if hop.get("level") == level]
+        pins = {}
+        for hop in members:
+            pins[hop["common"]] = pins.get(hop["common"], 0) + 1
+        example = max(sorted(pins), key=lambda name: pins[name]).replace("\\", "")
+        rows.append([str(level), example] + row(members))
+    unknown = [hop for hop in across if hop.get("level") is None]
+    if unknown:
+        rows.append(["none", "(different roots)"] + row(unknown))
+    lines += ["", "By the level of the common pin below the domain's root (0 is the root multiplexer), with the "
+              "pin that most of them share:", ""]
+    lines += table(["Level", "Common pin"] + header, rows)
+
+    rows = []
+    for index in range(len(BINS) + 1):
+        cells = [bin_label(index)]
+        for key in ("difference", "gap"):
+            members = [hop for hop in across if bin_index(hop[key]) == index]
+            cells += [str(len(members)), str(sum(1 for hop in members if hop["buffers"])),
+                      str(sum(len(hop["buffers"]) for hop in members))]
+        if any(cell != "0" for cell in cells[1:]):
+            rows.append(cells)
+    lines += ["", "Hops across clock gates by clock arrival difference and by check gap, with the hops that "
+              "carry hold buffers and the buffers on them:", ""]
+    lines += table(["ps", "Difference: hops", "With buffers", "Buffers", "Check gap: hops", "With buffers",
+                    "Buffers"], rows)
+
+    pairs = {}
+    for hop in across:
+        pairs.setdefault((gate_pattern(hop["start_gate"]), gate_pattern(hop["end_gate"])), []).append(hop)
+    order = sorted(pairs, key=lambda pair: (-sum(len(hop["buffers"]) for hop in pairs[pair]), pair))
+    shown = 12
+    rows = [[launch, capture] + row(pairs[(launch, capture)]) for launch, capture in order[:shown]]
+    if len(order) > shown:
+        rest = [hop for pair in order[shown:] for hop in pairs[pair]]
+        rows.append([f"{len(order) - shown} other pairs", ""] + row(rest))
+    lines += ["", "By pair of gates, with row and port indices folded, the pairs with most buffers first:", ""]
+    lines += table(["Launch gate", "Capture gate"] + header, rows)
+
+    lines += ["", "Hops that carry hold buffers", "~~~~~~~~~~~~~~~~~~~~~~~~~~~~", "",
+              "Every hop across clock gates that carries hold buffers, by kind of branch and pair of gates, in "
+              "the mode and corner that ask for them (times in ps). Gates are named without their cell "
+              "(u_icg).", ""]
+
+    def flop(pin):
+        return pin.rsplit("/", 1)[0]
+
+    def gate(name):
+        return re.sub(r"\.u_icg$", "", name.replace("\\", "")) if name else "free"
+
+    ordered = sorted(carrying, key=lambda hop: (KINDS.index(branch_kind(hop)), gate_pattern(hop["start_gate"]),
+                                                gate_pattern(hop["end_gate"]), -len(hop["buffers"]), hop["end"]))
+    rows = [[flop(hop["start"]), flop(hop["end"]), str(len(hop["buffers"])), f"{hop['mode']} {hop['corner'].upper()}",
+             f"{hop['launch']:.1f}", f"{hop['capture']:.1f}", f"{hop['difference']:.1f}", f"{hop['gap']:.1f}",
+             gate(hop["start_gate"]), gate(hop["end_gate"])] for hop in ordered]
+    if rows:
+        lines += table(["Launch flop", "Capture flop", "Buffers", "At", "Launch", "Capture", "Difference",
+                        "Check gap", "Launch gate", "Capture gate"], rows)
+    else:
+        lines += ["None."]
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--paths", type=Path, nargs=2, required=True, metavar=("FUNC", "SHIFT"),
                         help="hold paths through each hold buffer in func and in shift")
+    parser.add_argument("--hops", type=Path, nargs=2, required=True, metavar=("FUNC", "SHIFT"),
+                        help="hold paths into each scan input in func and in shift")
     parser.add_argument("--def", dest="layout", type=Path, required=True, help="the final layout")
     parser.add_argument("--lef", type=Path, nargs="+", required=True)
     parser.add_argument("--limit", type=float, default=0.08, help="largest share of standard-cell area")
@@ -206,13 +424,16 @@ def main():
     args = parser.parse_args()
 
     try:
+        paths = {mode: read_paths(path) for mode, path in zip(MODES, args.paths)}
+        hops = {mode: read_hops(path, paths["func"]) for mode, path in zip(MODES, args.hops)}
         lef = read_lef(args.lef)
         design = read_def(args.layout)
-        paths = {mode: read_paths(path) for mode, path in zip(MODES, args.paths)}
     except (LayoutFileError, KeyError, ValueError, OSError) as error:
         sys.exit(f"hold_report: {error}")
     if set(paths["func"]) != set(paths["shift"]):
         sys.exit("hold_report: the two modes list different hold buffers")
+    if set(hops["func"]) != set(hops["shift"]):
+        sys.exit("hold_report: the two modes list different scan inputs")
 
     cell_area = 0.0
     for component in design.components.values():
@@ -295,6 +516,10 @@ def main():
     lines += table(["Mode", "Corner", "Slack", "Endpoint"], rows)
 
     lines += path_groups(paths, everything, needed, domain, design)
+    try:
+        lines += gate_hops(hops)
+    except (LayoutFileError, KeyError) as error:
+        sys.exit(f"hold_report: {error}")
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines) + "\n")

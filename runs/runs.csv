@@ -24,3 +24,4 @@ release_v1.0_rebuild,63881a1,layout,,,,,,,,make gds on a fresh checkout of relea
 ci_v1.1,5746356,ci,,,,,,,,CI in a clean clone 10 min 3 s; mutants 28 of 30 and 20 of 20; test_equiv restored
 ci_v1.1_docs,feb20bd,ci,,,,,,,,CI in a clean clone 10 min 37 s; mutants 28 of 30 and 20 of 20
 ci_v1.1_head,8745155,ci,,,,,,,,CI in a clean clone 10 min 24 s; mutants 28 of 30 and 20 of 20
+hold_buffers_traced,2ddbb06,hold_report,,,,,,,,hold report with scan hops on the final layouts of releases 1.0 and 1.1: hops across gates 6402 and 6388 carry 1499 and 1951 buffers; mean check gap 10.2 and 11.7 ps; in 1.1 1949 rx_clk hops part at the root multiplexer and carry 1319

@@ -95,7 +95,9 @@ layouts stage by stage and gives the cause of each change. Setup at SS fell
 by 33 ps on the counter SRAM's write path, since the tree now clocks the
 counter and TTI SRAMs about 12 ps after their registers instead of 8 ps
 before, and the hold buffers rose by 567, most of them holding the 5 ps
-margin on scan hops.
+margin on scan hops. The run record "Hold buffers on scan hops across clock
+gates traced" finds the cause in the top of the rx_clk tree and the
+stitching change that would remove most of them.
 
 The outline, derived from the frozen synthesis at 50% starting utilization
 and twice as wide as tall, is a die of 189.00 x 95.58 um with a core of
@@ -153,7 +155,7 @@ Other targets:
 | `make place` | synthesis, floorplan, scan, placement |
 | `make gds` | clock trees, routing, fill, GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes, the hold report, each read back (`make views_check`) |
-| `make hold_report` | hold buffers by mode, domain, corner and path group |
+| `make hold_report` | hold buffers by mode, domain, corner and path group, and every scan hop across clock gates with its buffers and clock arrivals (`test_hold_report` is its failing case) |
 | `make equiv_frozen` | proves the placed netlist against release 1.0's RTL, taken from the repository's history (`test_equiv_frozen` is its failing case) |
 | `scripts/compare_layouts.py` | two layout builds side by side, stage by stage |
 | `make own_checks` | skew, insertion delay, SLVT share, hold buffers, utilization, scan balance |

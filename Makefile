@@ -75,6 +75,7 @@ ECO := $(FLOW_DIR)/9_eco.odb
 # (make FINAL_STAGE=8_final ...)
 export FINAL_STAGE ?= 9_2_eco_hold
 FINAL := $(FLOW_DIR)/$(FINAL_STAGE).odb
+FINAL_SCAN_CHAINS = $(FLOW_DIR)/$(if $(filter 9_2_eco_hold,$(FINAL_STAGE)),eco_scan_chains,scan_chains).tsv
 
 # Runs one stage: its name, command and log. A failed stage shows the end of
 # its log; every stage adds its run time to the log folder's times.txt.

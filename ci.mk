@@ -43,5 +43,5 @@ SIGNOFF_RECORD ?= --record
 .PHONY: signoff
 signoff: gds views test_views_check hold_report test_hold_report own_checks test_own_checks xcheck \
   equiv_stitched
-	$(MAKE) scan_sim SCAN_NETLIST=$(BUILD)/views/$(TOP).v
+	$(MAKE) scan_sim SCAN_NETLIST=$(BUILD)/views/$(TOP).v SCAN_CHAINS=$(FINAL_SCAN_CHAINS)
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD)

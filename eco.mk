@@ -12,6 +12,7 @@ ECO_START_DIR := $(BUILD)/eco_start
 ECO_START_BUILD := $(ECO_START_DIR)/source/build
 ECO_START := $(FLOW_DIR)/9_0_eco_start.odb
 ECO_PATCH := eco/mfas.patch
+ECO_FROZEN := signoff/caracal_frm.eco.toml
 ECO_WORK := $(BUILD)/eco
 ECO_SIGNOFF_PARASITICS := $(ECO_WORK)/signoff_parasitics
 ECO_LIBS := $(SS_LIBS) $(MACRO_LIBS)
@@ -53,24 +54,25 @@ $(ECO_START): $(ECO_START_DIR)/confirmed
 # patch must be the one that the generator writes from them.
 eco_patch_run = python3 scripts/eco_patch.py --start $(ECO_START_BUILD)/flow/8_final.v \
   --old $(ECO_START_BUILD)/synth/caracal_frm.v --new $(NETLIST) --liberty $(ECO_LIBS) \
-  --work $(ECO_WORK)/cones.smt2 --out $(1) \
+  --work $(ECO_WORK)/cones.smt2 --out $(1) --frozen $(2) \
   --label "start=release 1.1, commit $(ECO_START_COMMIT), final DEF SHA-256 $(ECO_START_DEF_SHA256)"
 
 eco_patch: $(ECO_START_DIR)/confirmed $(NETLIST)
 	@mkdir -p $(ECO_WORK)
-	$(call eco_patch_run,$(ECO_PATCH))
+	$(call eco_patch_run,$(ECO_PATCH),$(ECO_FROZEN))
 
 $(ECO_WORK)/inputs.sha256: FORCE | $(ECO_START_DIR)/confirmed $(NETLIST)
 	@$(STAMP) $@ $(NETLIST) $(ECO_START_BUILD)/synth/caracal_frm.v $(ECO_START_BUILD)/flow/8_final.v \
-	  scripts/eco_patch.py $(ECO_PATCH)
+	  scripts/eco_patch.py $(ECO_PATCH) $(ECO_FROZEN)
 
 $(ECO_WORK)/patch_checked: $(ECO_WORK)/inputs.sha256
 	@mkdir -p $(ECO_WORK)
-	$(call eco_patch_run,$(ECO_WORK)/mfas.patch)
-	@cmp -s $(ECO_WORK)/mfas.patch $(ECO_PATCH) || \
-	  { diff $(ECO_PATCH) $(ECO_WORK)/mfas.patch | head -20; \
-	    echo "eco_patch_check: $(ECO_PATCH) is not what the generator writes; run make eco_patch"; exit 1; }
-	@echo "eco_patch_check: $(ECO_PATCH) is the generator's"
+	$(call eco_patch_run,$(ECO_WORK)/mfas.patch,$(ECO_WORK)/frozen.toml)
+	@cmp -s $(ECO_WORK)/mfas.patch $(ECO_PATCH) && cmp -s $(ECO_WORK)/frozen.toml $(ECO_FROZEN) || \
+	  { diff $(ECO_PATCH) $(ECO_WORK)/mfas.patch | head -10; diff $(ECO_FROZEN) $(ECO_WORK)/frozen.toml | head -10; \
+	    echo "eco_patch_check: $(ECO_PATCH) or $(ECO_FROZEN) is not what the generator writes; run make eco_patch"; \
+	    exit 1; }
+	@echo "eco_patch_check: $(ECO_PATCH) and $(ECO_FROZEN) are the generator's"
 	@touch $@
 
 eco_patch_check: $(ECO_WORK)/patch_checked

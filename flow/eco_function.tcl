@@ -103,7 +103,8 @@ while {[gets $patch line] >= 0} {
       if {$master eq "NULL"} {
         error "eco: no cell master $master_name"
       }
-      lappend added [odb::dbInst_create $block $master $name]
+      # Flattened hierarchy names keep the escaped brackets of the start's
+      lappend added [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
     }
     connect {
       lassign $words - name pin net
@@ -274,8 +275,8 @@ foreach entry $clocks {
   [$inst findITerm $pin] connect $best
 }
 
-# Scan: each new flop goes ahead of the nearest scan flop clocked from the
-# same source, and takes over that flop's scan input and enable.
+# Scan. A flop's clock source is the gate or root cell above its leaf
+# buffers.
 proc clock_source {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {1} {
@@ -296,33 +297,92 @@ proc clock_source {inst} {
   }
 }
 
+# Chains as they stand, and the most flops that one may take so that the
+# spread stays within the balance's share of the mean length, less two
+source flow/scan_trace.tcl
+set chain_of [dict create]
+set lengths {}
+set chain 0
+foreach elements [trace_scan_chains $SCAN_CHAINS] {
+  set flops 0
+  foreach entry $elements {
+    lassign $entry kind element
+    if {$kind eq "flop"} {
+      dict set chain_of [$element getName] $chain
+      incr flops
+    }
+  }
+  lappend lengths $flops
+  incr chain
+}
+set chain_flops [expr [join $lengths +]]
+set chain_mean [expr {($chain_flops + [llength $clocks]) / double($SCAN_CHAINS)}]
+set chain_cap [expr {int([tcl::mathfunc::min {*}$lengths] + $SCAN_BALANCE * $chain_mean) - 2}]
+puts "eco: chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, at most $chain_cap after the patch"
+
+# The root of a clock source: the gate's own source, up to the domain's
+proc clock_root {source} {
+  set inst [find_inst $source]
+  if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
+    return [clock_root [clock_source $inst]]
+  }
+  return $source
+}
+
 set by_source [dict create]
+set by_root [dict create]
 set new_flops [dict create]
 foreach entry $clocks {
   dict set new_flops [lindex $entry 0] 1
 }
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]] || [dict exists $new_flops [$inst getName]]} {
+  if {![dict exists $chain_of [$inst getName]]} {
     continue
   }
-  dict lappend by_source [clock_source $inst] $inst
-}
-set stitched 0
-foreach name [lsort [dict keys $new_flops]] {
-  set inst [find_inst $name]
   set source [clock_source $inst]
-  if {![dict exists $by_source $source]} {
-    error "eco: no scan flop shares the clock of $name ($source)"
-  }
-  lassign [$inst getLocation] x y
+  dict lappend by_source $source $inst
+  dict lappend by_root [clock_root $source] $inst
+}
+
+proc nearest_with_room {candidates x y chain_of lengths chain_cap} {
   set best ""
-  foreach other [dict get $by_source $source] {
+  foreach other $candidates {
+    if {[lindex $lengths [dict get $chain_of [$other getName]]] >= $chain_cap} {
+      continue
+    }
     lassign [$other getLocation] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $other
       set best_distance $distance
     }
+  }
+  return $best
+}
+
+# Each new flop goes ahead of the nearest scan flop of its own branch on a
+# chain with room, else of its domain, and takes over that flop's scan
+# input and enable.
+set stitched 0
+set across_gates 0
+foreach name [lsort [dict keys $new_flops]] {
+  set inst [find_inst $name]
+  set source [clock_source $inst]
+  lassign [$inst getLocation] x y
+  set best ""
+  if {[dict exists $by_source $source]} {
+    set best [nearest_with_room [dict get $by_source $source] $x $y $chain_of $lengths $chain_cap]
+  }
+  if {$best eq ""} {
+    set root [clock_root $source]
+    if {![dict exists $by_root $root]} {
+      error "eco: no scan flop in the clock domain of $name ($root)"
+    }
+    set best [nearest_with_room [dict get $by_root $root] $x $y $chain_of $lengths $chain_cap]
+    if {$best eq ""} {
+      error "eco: every chain in the clock domain of $name is full"
+    }
+    incr across_gates
   }
   set scan_in [$best findITerm SI]
   set link [$scan_in getNet]
@@ -335,9 +395,15 @@ foreach name [lsort [dict keys $new_flops]] {
     [$inst findITerm QN] connect $output
   }
   $scan_in connect $output
+  set chain [dict get $chain_of [$best getName]]
+  dict set chain_of [$inst getName] $chain
+  lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
   dict lappend by_source $source $inst
+  dict lappend by_root [clock_root $source] $inst
   incr stitched
 }
+puts "eco: chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops,\
+  $across_gates new flops next to another branch's"
 puts "eco: [llength $clocks] flops joined to their clock branches, $stitched stitched into the chains"
 
 # Legal places for the new cells alone

@@ -85,8 +85,8 @@ define stage
 endef
 
 .PHONY: all synth floorplan scan_swap global_place scan_stitch place cts route final eco gds picture outline \
-        hold_report views views_check test_views_check check_floorplan test_check_floorplan own_checks \
-        test_own_checks clean_flow FORCE
+        hold_report exception_endpoints views views_check test_views_check check_floorplan test_check_floorplan \
+        own_checks test_own_checks clean_flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -234,6 +234,23 @@ $(HOLD_REPORT): $(FINAL_DIR)/hold_report.sha256
 	  $(FLOW_DIR)/reports/hold_paths_shift.tsv --def $(FINAL_DEF) --lef $(ALL_LEFS) --out $@
 
 hold_report: $(HOLD_REPORT)
+
+# Endpoints that each timing exception reaches, by mode, on the final
+# layout's netlist. Another layout or another version of the constraints is
+# named by EXCEPTION_NETLIST and EXCEPTION_SDC_DIR, and the compare command
+# of the script puts two such listings side by side.
+EXCEPTION_NETLIST ?= $(FLOW_DIR)/$(FINAL_STAGE).v
+EXCEPTION_SDC_DIR ?= constraints
+EXCEPTION_DIR ?= $(BUILD)/exceptions
+EXCEPTION_THREADS ?= 2
+
+exception_endpoints:
+	@mkdir -p $(EXCEPTION_DIR)
+	@for mode in func shift; do \
+	  python3 scripts/exception_endpoints.py list --sta $(STA) --threads $(EXCEPTION_THREADS) --top $(TOP) \
+	    --libs $(SS_LIBS) $(MACRO_LIBS) --netlist $(EXCEPTION_NETLIST) --sdc $(EXCEPTION_SDC_DIR)/$$mode.sdc \
+	    --name $$mode --work $(EXCEPTION_DIR) --out $(EXCEPTION_DIR)/$$mode.tsv || exit 1; \
+	done
 
 # Hand-off views: GDS, abstract, netlist, and a timing model and parasitics
 # for each corner, each corner alone in its session, since with two loaded

@@ -156,6 +156,7 @@ Other targets:
 | `make hold_report` | hold buffers by mode, domain, corner and path group |
 | `make equiv_frozen` | proves the placed netlist against release 1.0's RTL, taken from the repository's history (`test_equiv_frozen` is its failing case) |
 | `scripts/compare_layouts.py` | two layout builds side by side, stage by stage |
+| `make exception_endpoints` | the endpoints that each timing exception reaches on the final layout, by mode; `scripts/exception_endpoints.py compare` sets two such listings side by side |
 | `make own_checks` | skew, insertion delay, SLVT share, hold buffers, utilization, scan balance |
 | `make signoff` | the layout to GDS, the views and their read-back, the hold report, the own checks and their failing cases, and the whole sign-off run |
 | `scripts/run_bench.sh` | the testbench runs in Verilator |

@@ -78,7 +78,11 @@ set_false_path -hold -from [get_ports {rx_rst_n cl_rst_n reg_rst_n}]
 
 # Crossings between rx_clk and cl_clk are the FIFO pointers in Gray code,
 # the row toggles and the reset states, each into a synchronizer. The bound
-# of the shorter period keeps a pointer's bits within one update.
+# of the shorter period keeps a pointer's bits within one update. Where a
+# scan chain passes from one domain to the next, its lockup latch drives
+# the next flop's SI, which the kit's scan flop checks whatever SE is. That
+# hop takes the bound of its pair of functional clocks, and the pair
+# follows the order in which the chains visit the domains.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks cl_clk]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks cl_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks cl_clk]
@@ -87,7 +91,9 @@ set_false_path -hold -from [get_clocks cl_clk] -to [get_clocks rx_clk]
 # Crossings with reg_clk carry configuration and host SRAM accesses, held
 # by four-phase handshakes, and status levels into synchronizers. Held data
 # must settle before its request has passed two synchronizer stages, and
-# one period of the faster clock leaves room for that.
+# one period of the faster clock leaves room for that. A scan chain's hop
+# into or out of the reg_clk domain, from a lockup latch to SI, takes the
+# same bound, as between rx_clk and cl_clk.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks reg_clk]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks rx_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks cl_clk] -to [get_clocks reg_clk]

@@ -45,9 +45,13 @@ set_output_delay {*}$scan_clock -max 2000 [get_ports scan_out[*]]
 set_output_delay {*}$scan_clock -min 0 [get_ports scan_out[*]]
 
 # scan_en does not change during a shift. Like a reset it gets a bound
-# with no hold check, which keeps its net to the clock gates short.
-set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
+# with no hold check, which keeps its net to the clock gates short. Both
+# name the gates' test inputs, because without -to the bound also ends at
+# the last buffers of the scan flops' enable tree, which case analysis
+# holds, and their number changes with every layout.
+set clock_gate_tests [get_pins -of_objects [get_cells -hierarchical *.u_icg] -filter "name == SE"]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_en] -to $clock_gate_tests
+set_false_path -hold -from [get_ports scan_en] -to $clock_gate_tests
 
 # The resets are asynchronous and reach only the reset synchronizers. We
 # bound each by one period of its functional clock, as in func.sdc.

@@ -88,14 +88,16 @@ shift      case analysis 1 on SE of every scan flop    the chains shift (see bel
 all three  max delay 941, 1000 and 4000 ps from        asynchronous resets that reach only the reset
            rx_rst_n, cl_rst_n and reg_rst_n, hold cut  synchronizers, bounded by one period of their domain
 func, flow max delay 941 ps both ways between rx_clk   Gray pointers, row toggles and reset states into
-           and cl_clk, hold cut                        synchronizers, bounded by the shorter period
+           and cl_clk, hold cut                        synchronizers, bounded by the shorter period, and
+                                                       the scan chains' lockup hops between the domains
 func, flow max delay 941 ps between rx_clk and         handshake data held while its request passes two
-           reg_clk, 1000 ps between cl_clk and         synchronizer stages, and status into synchronizers
-           reg_clk, both ways, hold cut
+           reg_clk, 1000 ps between cl_clk and         synchronizer stages, status into synchronizers,
+           reg_clk, both ways, hold cut                and the lockup hops into and out of reg_clk
 func       false path to scan_out                      the tester reads scan_out only in shift
 func       max delay 4000 ps from scan_in, hold cut    the tester holds scan_in steady, and SI is checked
                                                        whatever SE is
-shift      max delay 2000 ps from scan_en, hold cut    scan_en does not change during a shift
+shift      max delay 2000 ps from scan_en to the       scan_en does not change during a shift
+           clock gates' SE pins, hold cut
 shift      false paths from line_* and csr_* inputs    the hub and the host are ignored while the chains
            and to client_* and csr_* outputs           shift
 flow       scan_clk logically exclusive with rx_clk,   they meet only in the root multiplexers, which pass
@@ -125,14 +127,21 @@ shift.sdc therefore holds scan_en at 1 on the SE pins of the scan flops only
 (the edge-triggered registers that have an SE pin) and leaves the port and
 the clock gates' test inputs free. A gate with a free test input passes the
 clock in the timer, as the real gate does in shift. scan_en then reaches
-only the gates' test inputs, where it is bounded like a reset.
+only the gates' test inputs, where it is bounded like a reset. The bound
+names those pins with -to. Without it the bound ends wherever the path
+stops, and the timer also takes the last buffers of the scan flops' enable
+tree as endpoints, because case analysis holds all their loads. How many
+there are depends on the buffer tree of each layout (run record "Exception
+endpoints of releases 1.0 and 1.1").
 
 Note that the kit's scan flop has unconditional setup and hold checks on
 both D and SI, beside the checks conditioned on SE. Case analysis on SE
 removes only the conditioned ones. Functional paths therefore stay timed in
 shift against scan_clk, as in a capture cycle, and chain paths stay timed in
-func against the functional clocks. Hold in shift covers the paths between
-domains too, which scan_clk now reaches through trees of different
+func against the functional clocks. Where a chain passes from one domain to
+another, the hop from its lockup latch to the next SI is a crossing in func
+and takes the bound of that pair of clocks. Hold in shift covers the paths
+between domains too, which scan_clk now reaches through trees of different
 insertion delay.
 
 func.sdc and shift.sdc end by sourcing ``constraints/clocked_registers.tcl``,

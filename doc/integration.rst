@@ -478,9 +478,10 @@ reg_clk
 ================== ================================= ==============================================
 
 scan_mode may change only while the clocks are stopped. scan_en reaches every
-scan flop and every clock gate's test input through a buffer tree, and is
-bounded to 2 ns from its pin without a hold check, so it must settle before
-the first shift edge. The resets are held asserted in shift because the reset
+scan flop and every clock gate's test input through a buffer tree. The
+shift constraints bound it to 2 ns from its pin to the clock gates without
+a hold check, and the flow timed it to every scan flop with 2 ns of input
+delay against scan_clk, so it must settle before the first shift edge. The resets are held asserted in shift because the reset
 synchronizers are not in the chains, and this is how the shift was
 simulated. scan_in and scan_out are timed from the mean scan_clk arrival, like
 the other ports. Functional paths stay timed against scan_clk in shift, as in

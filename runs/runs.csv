@@ -24,3 +24,4 @@ release_v1.0_rebuild,63881a1,layout,,,,,,,,make gds on a fresh checkout of relea
 ci_v1.1,5746356,ci,,,,,,,,CI in a clean clone 10 min 3 s; mutants 28 of 30 and 20 of 20; test_equiv restored
 ci_v1.1_docs,feb20bd,ci,,,,,,,,CI in a clean clone 10 min 37 s; mutants 28 of 30 and 20 of 20
 ci_v1.1_head,8745155,ci,,,,,,,,CI in a clean clone 10 min 24 s; mutants 28 of 30 and 20 of 20
+exception_endpoints,400f63d,signoff,,,,,,,,sdc constrained and exceptions on release 1.1's layout with the scan_en bound at the clock gates: 3 pass; excepted endpoints 2462 to 1534 and timed 48759 to 48295; 26 min; early run on its placed DEF passes

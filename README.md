@@ -129,7 +129,7 @@ compares and their tolerances.
 | Mutant survivors | two of 30, both of release 1.1's new draw, and by reasoning neither can show at a pin: port 6's rx copy of the read pointer read wrongly for two cycles after a flush, and a bit of port 4's cleared previous word (testbench notes, section Mutants). |
 | Hold margin | the flow's hold repair keeps 5 ps by the layout's timer. The sign-off timer reads +4.8 ps at FF on the write address pin waddr[2] of the FIFO SRAM u_fifo.u_bank0.u_high, where the layout's timer reads +8.6 ps: sign-off's extraction gives the inverter's net to the SRAM 31.1 fF against 32.4 fF, and the data arrives 3.5 ps earlier (run record "Aligner shifters rewritten for a quick bench build"). Hold is met; the margin that the integration notes offer the chip's flat timing is 0.2 ps short at sign-off on this path, which runs through the project's own SRAM abstract. |
 | Pessimism credit at the lockup latches | OpenSTA's default credits 16 ps of clock reconvergence pessimism to the func check of scan_lockup_3_1 (launched on the rising, opening on the falling edge of cl_clk), the layout's timer 11 ps; the views' read-back times without it (integration notes, section Views). |
-| Exception endpoints | the same 30 exceptions reach 2,462 endpoints in release 1.1 against 2,388 in 1.0; the cause of the difference was not traced. |
+| Exception endpoints | traced: the whole difference between 2,388 (1.0) and 2,462 (1.1) was the scan_en bound in shift, which also ended at the last buffers of the scan flops' enable tree, whose number follows each layout. Commit 400f63d bounds scan_en at the clock gates alone, and both layouts now reach 1,534. The sign-off's sdc, constrained and exceptions checks pass with the new constraints on release 1.1's layout; a whole sign-off has not run with them (run record "Exception endpoints of releases 1.0 and 1.1"). |
 | SRAM views | the FIFO SRAM is the project's own abstract and the kit's fakerams have typical views only, so their timing, power and IR drop are estimates. |
 | Limits | no locked limit was found to misstate the requirements, and no sign-off item needed a `tool:` row. |
 | Timing model derate | the Liberty views' delay arcs carry no on-chip variation, so the chip must derate them by 5% as its own cells (integration notes, section Views). |

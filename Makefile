@@ -236,7 +236,8 @@ $(HOLD_REPORT): $(FINAL_DIR)/hold_report.sha256
 	$(call stage,hold_paths_shift,$(call hold_paths,shift),$(FLOW_DIR)/logs/hold_paths_shift.log)
 	python3 scripts/hold_report.py --paths $(FLOW_DIR)/reports/hold_paths_func.tsv \
 	  $(FLOW_DIR)/reports/hold_paths_shift.tsv --hops $(FLOW_DIR)/reports/hold_hops_func.tsv \
-	  $(FLOW_DIR)/reports/hold_hops_shift.tsv --def $(FINAL_DEF) --lef $(ALL_LEFS) --out $@
+	  $(FLOW_DIR)/reports/hold_hops_shift.tsv --def $(FINAL_DEF) --lef $(ALL_LEFS) --out $@ \
+	  --hops-out $(FINAL_DIR)/hold_hops.tsv
 
 hold_report: $(HOLD_REPORT)
 
@@ -244,7 +245,8 @@ hold_report: $(HOLD_REPORT)
 # on one that lists no scan input, each for that reason.
 run_hold_report_case = python3 scripts/hold_report.py --paths tests/cases/hold_paths_one_buffer.tsv \
   tests/cases/hold_paths_one_buffer.tsv --hops $(1) tests/cases/hold_hops_empty.tsv \
-  --def tests/cases/cells_slvt_hold.def --lef $(ALL_LEFS) --out $(FLOW_DIR)/test_hold_report.rst
+  --def tests/cases/cells_slvt_hold.def --lef $(ALL_LEFS) --out $(FLOW_DIR)/test_hold_report.rst \
+  --hops-out $(FLOW_DIR)/test_hold_hops.tsv
 
 test_hold_report:
 	@mkdir -p $(FLOW_DIR)
@@ -252,6 +254,7 @@ test_hold_report:
 	  hold_hops_no_level.tsv: no column common_level)
 	@$(call expect_failure,hold_report_hops,$(call run_hold_report_case,tests/cases/hold_hops_empty.tsv),\
 	  hold_hops_empty.tsv: no scan inputs)
+
 # Endpoints that each timing exception reaches, by mode, on the final
 # layout's netlist. Another layout or another version of the constraints is
 # named by EXCEPTION_NETLIST and EXCEPTION_SDC_DIR, and the compare command

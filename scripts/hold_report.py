@@ -289,7 +289,7 @@ def mean(values):
     return f"{statistics.mean(values):.1f}" if values else ""
 
 
-def gate_hops(hops):
+def gate_hops(hops, listing):
     """The section on scan hops whose two flops sit behind different clock
     gates: the buffers that each carries and the clock arrivals that ask
     for them."""
@@ -388,9 +388,10 @@ def gate_hops(hops):
     lines += table(["Launch gate", "Capture gate"] + header, rows)
 
     lines += ["", "Hops that carry hold buffers", "~~~~~~~~~~~~~~~~~~~~~~~~~~~~", "",
-              "Every hop across clock gates that carries hold buffers, by kind of branch and pair of gates, in "
-              "the mode and corner that ask for them (times in ps). Gates are named without their cell "
-              "(u_icg).", ""]
+              f"{listing.name}, written with this report, lists every hop across clock gates that carries hold "
+              f"buffers ({len(carrying)}), by kind of branch and pair of gates, in the mode and corner that ask "
+              "for them (times in ps), with the buffers it carries, the launch and capture clock arrivals, their "
+              "difference and the gap that the check sees. Gates are named without their cell (u_icg)."]
 
     def flop(pin):
         return pin.rsplit("/", 1)[0]
@@ -403,11 +404,10 @@ def gate_hops(hops):
     rows = [[flop(hop["start"]), flop(hop["end"]), str(len(hop["buffers"])), f"{hop['mode']} {hop['corner'].upper()}",
              f"{hop['launch']:.1f}", f"{hop['capture']:.1f}", f"{hop['difference']:.1f}", f"{hop['gap']:.1f}",
              gate(hop["start_gate"]), gate(hop["end_gate"])] for hop in ordered]
-    if rows:
-        lines += table(["Launch flop", "Capture flop", "Buffers", "At", "Launch", "Capture", "Difference",
-                        "Check gap", "Launch gate", "Capture gate"], rows)
-    else:
-        lines += ["None."]
+    header = ["launch_flop", "capture_flop", "buffers", "mode_corner", "launch_ps", "capture_ps", "difference_ps",
+              "check_gap_ps", "launch_gate", "capture_gate"]
+    listing.parent.mkdir(parents=True, exist_ok=True)
+    listing.write_text("\n".join(["\t".join(header)] + ["\t".join(row) for row in rows]) + "\n")
     return lines
 
 
@@ -421,6 +421,8 @@ def main():
     parser.add_argument("--lef", type=Path, nargs="+", required=True)
     parser.add_argument("--limit", type=float, default=0.08, help="largest share of standard-cell area")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--hops-out", type=Path, required=True,
+                        help="tab-separated list of the hops across clock gates that carry hold buffers")
     args = parser.parse_args()
 
     try:
@@ -478,8 +480,8 @@ def main():
         "sign-off constraints of each mode at each corner, with the final extracted parasitics. It counts for "
         "a mode and corner when the worst hold path through it would miss there without the hold buffers on "
         "that path, that is when the path's slack less their cell delays is below zero. The rest hold the "
-        "margin that repair was asked to keep, 5 ps behind the clock tree and 5 ps after routing, for the "
-        "flat timing of the chip.",
+        "margin that repair was asked to keep for the flat timing of the chip: 5 ps behind the clock tree and "
+        "after routing, and in the last round of a change of function 6 ps on sign-off's own parasitics.",
         "",
         "By mode and corner",
         "------------------",
@@ -517,7 +519,7 @@ def main():
 
     lines += path_groups(paths, everything, needed, domain, design)
     try:
-        lines += gate_hops(hops)
+        lines += gate_hops(hops, args.hops_out)
     except (LayoutFileError, KeyError) as error:
         sys.exit(f"hold_report: {error}")
 

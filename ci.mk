@@ -35,13 +35,16 @@ ci_early:
 	@mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_detail_place.def -j 6 --out $(CI_DIR)/early
 
-# The whole sign-off: every stage to GDS, the sign-off command and the
-# project's own scripts. It runs outside CI, and records its figures in
-# runs/signoff.csv unless SIGNOFF_RECORD is empty.
+# The whole sign-off: the final layout to GDS, the sign-off command and the
+# project's own scripts, the four-state and scan shift runs on the final
+# netlist, and the stitched equivalence on this RTL's own placed netlist. It
+# runs outside CI, and records its figures in runs/signoff.csv unless
+# SIGNOFF_RECORD is empty.
 SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff
-signoff: gds views test_views_check hold_report test_hold_report own_checks test_own_checks xcheck \
-  equiv_stitched
+signoff: gds views test_views_check hold_report test_hold_report own_checks test_own_checks place
+	$(MAKE) equiv_stitched
+	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/views/$(TOP).v
 	$(MAKE) scan_sim SCAN_NETLIST=$(BUILD)/views/$(TOP).v SCAN_CHAINS=$(FINAL_SCAN_CHAINS)
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD)

@@ -83,7 +83,8 @@
       "+test=enable",
       "+test=vectors",
       "+test=slot",
-      "+test=overlap"
+      "+test=overlap",
+      "+test=multiframe"
     ]
   },
   "spec": "doc/interface.rst",

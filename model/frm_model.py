@@ -28,6 +28,12 @@ JC_POSITIVE = 2
 # Counter index k of the interface specification
 SM_BIP, SM_BEI, PM_BIP, PM_BEI, FAS_ERRORS, OOF_ENTRIES, NJO_COUNT, PJO_COUNT = range(8)
 
+# PORT_STATUS bits
+STATUS_SM_BDI, STATUS_PM_BDI, STATUS_OOM = 2, 3, 6
+
+# Wrong MFAS values in a row that take a port out of multiframe
+MF_ERRORS_OUT = 5
+
 
 # Pseudo-random bytes
 
@@ -103,6 +109,7 @@ class FramePlan:
         self.jc_code_10 = False
         self.bad_jc_byte = None
         self.fas_mask = 0
+        self.mfas_mask = 0
         self.sm_bip_mask = 0
         self.pm_bip_mask = 0
         self.sm_bei = 0
@@ -154,7 +161,7 @@ class PortTx:
         plan = self.plan
         if row == 0:
             values[0:6] = [0xF6, 0xF6, 0xF6, 0x28, 0x28, 0x28]
-            values[6] = self.mfas
+            values[6] = self.mfas ^ plan.mfas_mask
             values[7] = self.tti[0][self.mfas % 64]
             values[8] = self.bip_history[1] ^ plan.sm_bip_mask
             values[9] = (plan.sm_bei << 4) | (plan.sm_bdi << 3) | (values[9] & 7)
@@ -221,6 +228,39 @@ class PortTx:
 
 # Receiver
 
+class Multiframe:
+    """Multiframe alignment of one port, fed with the MFAS of each in-frame frame."""
+
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        self.im = False
+        self.last = None
+        self.errors = 0
+
+    @property
+    def oom(self):
+        return not self.im
+
+    def frame(self, mfas):
+        following = None if self.last is None else (self.last + 1) & 0xFF
+        if not self.im:
+            self.im = mfas == following
+            self.last = mfas
+        elif mfas == following:
+            self.last = following
+            self.errors = 0
+        elif self.errors < MF_ERRORS_OUT - 1:
+            self.last = following
+            self.errors += 1
+        else:
+            # The fifth wrong value is the first of the next pair.
+            self.im = False
+            self.last = mfas
+            self.errors = 0
+
+
 class PortRx:
     """The block's view of one port: hunt, frame state, overhead and demapper."""
 
@@ -251,6 +291,7 @@ class PortRx:
         self.tti = [[0] * 64, [0] * 64]
         self.sm_bdi = 0
         self.pm_bdi = 0
+        self.multiframe = Multiframe()
         self.in_frame_visits = []
 
     def _hunt(self, window):
@@ -303,6 +344,7 @@ class PortRx:
                 self.counters[FAS_ERRORS] += 1
                 if self.fas_misses == 5:
                     self.counters[OOF_ENTRIES] += 1
+                    self.multiframe.clear()
                     self.state = "hunt"
                     self.state_words = 0
                     self.group_words = 0
@@ -348,6 +390,7 @@ class PortRx:
         checked = self.frames_in_frame >= 2
         if row == 0:
             self.mfas = values[6]
+            self.multiframe.frame(self.mfas)
             self.tti[0][self.mfas % 64] = values[7]
             if checked:
                 self.counters[SM_BIP] += bit_count(values[8] ^ self.bip_history[1])
@@ -539,6 +582,7 @@ def vector_plan(sequence):
         plan.jc_code_10 = True
         plan.bad_jc_byte = 2
         plan.fas_mask = 1 << 21
+        plan.mfas_mask = 0x21
         plan.sm_bip_mask, plan.pm_bip_mask = 0x15, 0x80
         plan.sm_bei, plan.pm_bei = 3, 1
         plan.sm_bdi = 1
@@ -588,7 +632,8 @@ def write_vectors(folder):
                         for n in range((len(client) - start) // 16)]
             if receiver.client != expected:
                 raise RuntimeError(f"port {port}: receiver and source disagree on the client stream")
-            status = receiver.sm_bdi << 2 | receiver.pm_bdi << 3
+            status = (receiver.sm_bdi << STATUS_SM_BDI | receiver.pm_bdi << STATUS_PM_BDI
+                      | receiver.multiframe.oom << STATUS_OOM)
             info += [start, len(receiver.client), status]
             info += receiver.counters[:8]
             for layer in range(2):
@@ -605,10 +650,35 @@ def write_vectors(folder):
 
 # Self-check of generator against receiver
 
+def multiframe_check():
+    """MFAS sequences with their OOM state after each frame."""
+    cases = [
+        ("in sequence", [7, 8, 9], [1, 0, 0]),
+        ("wrap", [255, 0, 1], [1, 0, 0]),
+        ("one frame in sequence", [7, 9, 10], [1, 1, 0]),
+        ("four wrong", [11, 12, 99, 99, 99, 99, 17], [1, 0, 0, 0, 0, 0, 0]),
+        ("five wrong", [11, 12, 99, 99, 99, 99, 99, 100, 101], [1, 0, 0, 0, 0, 0, 1, 0, 0]),
+        ("match restarts the count", [1, 2, 50, 50, 5, 60, 60, 60, 60, 10], [1, 0, 0, 0, 0, 0, 0, 0, 0, 0]),
+    ]
+    failures = 0
+    for name, values, expected in cases:
+        multiframe = Multiframe()
+        states = []
+        for value in values:
+            multiframe.frame(value)
+            states.append(int(multiframe.oom))
+        report = f"multiframe {name}: OOM {states}"
+        if states != expected:
+            failures += 1
+            report += f"  MISMATCH, expected {expected}"
+        print(report)
+    return failures
+
+
 def self_check():
     import random
     generator = random.Random(7)
-    failures = 0
+    failures = multiframe_check()
     first_bits = (KEYSTREAM[0] >> 48) & 0xFFFFFFFF
     print(f"first keystream bits {first_bits:08X}")
     if first_bits != 0xFFFF4E91:

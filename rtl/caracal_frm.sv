@@ -236,6 +236,7 @@ module caracal_frm
   logic [1:0]           oh_just;
   logic [PORTS-1:0]     sm_bdi;
   logic [PORTS-1:0]     pm_bdi;
+  logic [PORTS-1:0]     oom;
   logic                 pm_upd_req;
   logic [7:0]           pm_upd_addr;
   logic [7:0]           pm_upd_incr;
@@ -266,6 +267,7 @@ module caracal_frm
     .oh_just(oh_just),
     .sm_bdi(sm_bdi),
     .pm_bdi(pm_bdi),
+    .oom(oom),
     .pm_upd_req(pm_upd_req),
     .pm_upd_addr(pm_upd_addr),
     .pm_upd_incr(pm_upd_incr),
@@ -487,6 +489,7 @@ module caracal_frm
     .lof(lof),
     .sm_bdi(sm_bdi),
     .pm_bdi(pm_bdi),
+    .oom(oom),
     .overflow(overflow),
     .slot_error(slot_error),
     .rx_in_reset(rx_in_reset),

@@ -46,6 +46,7 @@ module frm_csr
   input  logic [PORTS-1:0]    lof,
   input  logic [PORTS-1:0]    sm_bdi,
   input  logic [PORTS-1:0]    pm_bdi,
+  input  logic [PORTS-1:0]    oom,
   input  logic [PORTS-1:0]    overflow,
   input  logic                slot_error,
   input  logic                rx_in_reset,
@@ -74,6 +75,7 @@ module frm_csr
   logic [PORTS-1:0] lof_sync;
   logic [PORTS-1:0] sm_bdi_sync;
   logic [PORTS-1:0] pm_bdi_sync;
+  logic [PORTS-1:0] oom_sync;
   logic [PORTS-1:0] overflow_sync;
   logic             slot_error_sync;
   logic             rx_down;
@@ -83,11 +85,11 @@ module frm_csr
   logic [1:0]       cfg_ack_sync;
   logic [1:0]       cfg_reload_sync;
 
-  frm_sync #(.WIDTH(5 * PORTS + 2)) u_sync_rx (
+  frm_sync #(.WIDTH(6 * PORTS + 2)) u_sync_rx (
     .clk(clk),
     .reset(reset),
-    .d({rx_in_reset, slot_error, overflow, pm_bdi, sm_bdi, lof, oof}),
-    .q({rx_down, slot_error_sync, overflow_sync, pm_bdi_sync, sm_bdi_sync, lof_sync, oof_sync})
+    .d({oom, rx_in_reset, slot_error, overflow, pm_bdi, sm_bdi, lof, oof}),
+    .q({oom_sync, rx_down, slot_error_sync, overflow_sync, pm_bdi_sync, sm_bdi_sync, lof_sync, oof_sync})
   );
 
   frm_sync #(.WIDTH(PORTS + 1)) u_sync_cl (
@@ -322,24 +324,35 @@ module frm_csr
     end
   end
 
-  // Status with change detection
+  // Status with change detection. Bit 6, OOM, has registers of its own
+  // beside the arrays of bits 5 to 0, whose register names the layout's
+  // change of function keeps.
   logic [PORTS-1:0][STATUS_BITS-1:0] port_status;
   logic [PORTS-1:0][STATUS_BITS-1:0] status_previous;
   logic [PORTS-1:0][STATUS_BITS-1:0] port_event;
   logic [PORTS-1:0][STATUS_BITS-1:0] event_set;
   logic [PORTS-1:0][STATUS_BITS-1:0] event_clear;
   logic [PORTS-1:0]                  port_event_any;
+  logic [PORTS-1:0]                  oom_status;
+  logic [PORTS-1:0]                  oom_previous;
+  logic [PORTS-1:0]                  oom_event;
+  logic [PORTS-1:0]                  oom_event_set;
+  logic [PORTS-1:0]                  oom_event_clear;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       port_status[p] = {underflow_sync[p], overflow_sync[p], pm_bdi_sync[p], sm_bdi_sync[p],
                         lof_sync[p], oof_sync[p] || !port_enable[p]};
+      oom_status[p] = oom_sync[p] || !port_enable[p];
       event_set[p] = ready ? (port_status[p] ^ status_previous[p]) : '0;
+      oom_event_set[p] = ready && (oom_status[p] != oom_previous[p]);
       event_clear[p] = '0;
+      oom_event_clear[p] = 1'b0;
       if (local_write && port_event_access && port_index == PORT_BITS'(p)) begin
         event_clear[p] = access_wdata[STATUS_BITS-1:0];
+        oom_event_clear[p] = access_wdata[STATUS_BITS];
       end
-      port_event_any[p] = |port_event[p];
+      port_event_any[p] = |port_event[p] || oom_event[p];
     end
   end
 
@@ -347,11 +360,15 @@ module frm_csr
     if (reset) begin
       status_previous <= '0;
       port_event <= '0;
+      oom_previous <= '0;
+      oom_event <= '0;
     end else begin
       status_previous <= port_status;
+      oom_previous <= oom_status;
       for (int p = 0; p < PORTS; p++) begin
         port_event[p] <= (port_event[p] & ~event_clear[p]) | event_set[p];
       end
+      oom_event <= (oom_event & ~oom_event_clear) | oom_event_set;
     end
   end
 
@@ -417,7 +434,8 @@ module frm_csr
     if (port_status_access || port_event_access) begin
       for (int p = 0; p < PORTS; p++) begin
         if (port_index == PORT_BITS'(p)) begin
-          local_rdata[STATUS_BITS-1:0] = port_status_access ? port_status[p] : port_event[p];
+          local_rdata[STATUS_BITS:0] = port_status_access ? {oom_status[p], port_status[p]}
+                                                          : {oom_event[p], port_event[p]};
         end
       end
     end else begin

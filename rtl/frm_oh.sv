@@ -1,7 +1,10 @@
 // Overhead unit
 //
-// We descramble every in-frame word with its port's keystream, fold it into
-// the running BIP-8 and pick MFAS, the SM and PM overhead and JC out of word 0.
+// Every in-frame word is descrambled with its port's keystream and folded
+// into the running BIP-8, and MFAS, the SM and PM overhead and JC are picked
+// out of word 0. The MFAS sequence of each port is supervised for multiframe
+// alignment (G.798's multiframe alignment process), and a port that is out
+// of multiframe raises its oom level.
 // Errors and events become 4-bit pending increments and pending TTI bytes in
 // the port's context row, and each port drains at most one counter and one
 // TTI byte to the SRAMs in its own slot on every fourth visit. The row is read
@@ -33,6 +36,7 @@ module frm_oh
   output logic [1:0]           oh_just,
   output logic [PORTS-1:0]     sm_bdi,
   output logic [PORTS-1:0]     pm_bdi,
+  output logic [PORTS-1:0]     oom,
 
   output logic                 pm_upd_req,
   output logic [7:0]           pm_upd_addr,
@@ -57,7 +61,20 @@ module frm_oh
   // BIP checks start with the third frame in frame
   localparam logic [1:0] FRAMES_CHECKED = 2'd3;
 
+  // An in-multiframe port goes out of multiframe at this many frames in a
+  // row whose MFAS is not the expected one
+  localparam logic [2:0] MF_ERRORS_OUT = 3'd5;
+
+  // The multiframe fields lead the context, so that the older fields keep
+  // their bit positions in the rows and in the stage copies. mf_value is the
+  // last received MFAS while the port is out of multiframe (valid when
+  // mf_have_last is set), and the last expected MFAS while it is in
+  // multiframe (mf_im), with mf_errors mismatches in a row.
   typedef struct packed {
+    logic                     mf_im;
+    logic                     mf_have_last;
+    logic [2:0]               mf_errors;
+    logic [7:0]               mf_value;
     logic [15:0]              lfsr;
     logic [7:0]               bip_running;
     logic [7:0]               bip_last;
@@ -139,6 +156,7 @@ module frm_oh
     assign row_state[p] = state_q;
     assign sm_bdi[p] = state_q.sm_bdi;
     assign pm_bdi[p] = state_q.pm_bdi;
+    assign oom[p] = ~state_q.mf_im;
   end
 
   // Row read
@@ -410,7 +428,9 @@ module frm_oh
   logic                 s3_oof_entry;
   logic [7:0]           s3_word_bip;
   logic [3:0]           s3_bip_errors;
-  logic [5:0]           s3_mfas;
+  logic [7:0]           s3_mfas;
+  logic [7:0]           s3_mf_next;
+  logic                 s3_mf_in_sequence;
   logic [7:0]           s3_tti_byte;
   logic [3:0]           s3_bei;
   logic                 s3_bdi;
@@ -435,6 +455,8 @@ module frm_oh
       s3_word_bip <= '0;
       s3_bip_errors <= '0;
       s3_mfas <= '0;
+      s3_mf_next <= '0;
+      s3_mf_in_sequence <= 1'b0;
       s3_tti_byte <= '0;
       s3_bei <= '0;
       s3_bdi <= 1'b0;
@@ -456,7 +478,9 @@ module frm_oh
       s3_oof_entry <= s2_oof_entry;
       s3_word_bip <= word_bip;
       s3_bip_errors <= ones_count(received_bip ^ bip_reference);
-      s3_mfas <= 6'(byte_of(oh_data, 6));
+      s3_mfas <= byte_of(oh_data, 6);
+      s3_mf_next <= s2_context.mf_value + 8'd1;
+      s3_mf_in_sequence <= (byte_of(oh_data, 6) == s2_context.mf_value + 8'd1);
       s3_tti_byte <= tti_byte;
       s3_bei <= bei_bdi[4:1];
       s3_bdi <= bei_bdi[0];
@@ -477,6 +501,16 @@ module frm_oh
   assign bei = (s3_bei > 4'd8) ? 4'd0 : s3_bei;
   assign vote = majority(s3_context.jc_row0, s3_context.jc_row1, s3_jc);
 
+  // Multiframe alignment: the MFAS that the frame must carry in multiframe,
+  // and the one that follows the last received MFAS out of multiframe, are
+  // both the stored value plus one. Stage 2 adds and compares, since the
+  // row write-back in t+3 has no time for an 8-bit carry and compare.
+  logic [7:0] mf_next;
+  logic       mf_in_sequence;
+
+  assign mf_next = s3_mf_next;
+  assign mf_in_sequence = s3_mf_in_sequence;
+
   always_comb begin
     next_context = s3_context;
 
@@ -485,11 +519,32 @@ module frm_oh
       next_context.bip_last = s3_context.bip_running;
       next_context.bip_second_last = s3_context.bip_last;
       next_context.frames = (s3_context.frames == FRAMES_CHECKED) ? FRAMES_CHECKED : s3_context.frames + 2'd1;
-      next_context.mfas = s3_mfas;
+      next_context.mfas = s3_mfas[5:0];
       next_context.jc_row0 = s3_jc;
       next_context.sm_bdi = s3_bdi;
     end else if (s3_oof_word) begin
       next_context.frames = '0;
+    end
+
+    // Multiframe alignment, once a frame. In multiframe the expected value
+    // advances whatever was received; the fifth mismatch in a row leaves
+    // multiframe, and its MFAS may be the first of the next pair in sequence.
+    // Out of multiframe, two frames in sequence bring the port in multiframe.
+    // Out of frame, the port is out of multiframe with no MFAS kept.
+    if (s3_frame_start) begin
+      if (s3_context.mf_im && (mf_in_sequence || s3_context.mf_errors != MF_ERRORS_OUT - 3'd1)) begin
+        next_context.mf_value = mf_next;
+        next_context.mf_errors = mf_in_sequence ? 3'd0 : s3_context.mf_errors + 3'd1;
+      end else begin
+        next_context.mf_im = ~s3_context.mf_im & s3_context.mf_have_last & mf_in_sequence;
+        next_context.mf_have_last = 1'b1;
+        next_context.mf_value = s3_mfas;
+        next_context.mf_errors = 3'd0;
+      end
+    end else if (s3_oof_word) begin
+      next_context.mf_im = 1'b0;
+      next_context.mf_have_last = 1'b0;
+      next_context.mf_errors = 3'd0;
     end
 
     if (s3_row1_start) next_context.jc_row1 = s3_jc;
@@ -502,7 +557,7 @@ module frm_oh
     // TTI bytes
     if (s3_frame_start) begin
       next_context.sm_tti_valid = 1'b1;
-      next_context.sm_tti_index = s3_mfas;
+      next_context.sm_tti_index = s3_mfas[5:0];
       next_context.sm_tti_byte = s3_tti_byte;
     end else if (s3_tti_sm_pick) begin
       next_context.sm_tti_valid = 1'b0;

@@ -1,5 +1,5 @@
 # Sign-off configuration of the flat block; the limits come from the locked file.
-include = "signoff/caracal_frm.limits.toml"
+include = ["signoff/caracal_frm.limits.toml", "signoff/caracal_frm.eco.toml"]
 design = "design.json"
 
 # The layout's folder may be given for a partial run on another layout, as

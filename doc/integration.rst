@@ -25,6 +25,36 @@ the flow's own reports and checks on its final layout. Release 1.0 remains
 commit 63881a1 (tag ``v1.0``). It builds from its own commit, and its
 figures are in the integration notes of that commit.
 
+Changes of release 1.2 for the chip
+-----------------------------------
+
+Release 1.2 adds multiframe alignment supervision to every port as a change
+of function on release 1.1's routed layout. The block's pins are those of
+release 1.1: the sign-off's frozen check finds the ports, the pin shapes, the
+pin order, the outline, the placement of every start cell and the clock tree
+unchanged, with the removed cells and added flops listed. What the chip sees:
+
+================== ===================================================================
+Item               Change
+================== ===================================================================
+Pins               none: names, shapes, layers, edges and order as in release 1.1
+PORT_STATUS        bit 6, OOM: the port is out of multiframe, 1 while it is disabled
+                   or out of frame, and after every reset
+PORT_EVENT         bit 6 is set when OOM changes and cleared by writing 1 (W1C)
+IRQ_STATUS         bit p also follows PORT_EVENT bit 6 of port p, under the same mask
+ID                 reads 46524D02 (revision 02)
+Scan chains        the added flops lengthen the chains to @CHAINS@ (tables in Scan)
+Timing at the pins port budgets, clock latency and skew at the pins stay within the
+                   limits of release 1.1 (tables below, from the release run of 1.2)
+Hold margin        at least 5 ps at sign-off in both modes at both corners (Timing and
+                   hold margin)
+================== ===================================================================
+
+Software that compares a whole PORT_STATUS word with an expected value must
+allow for bit 6, since an enabled port that is in frame but not yet in
+multiframe now reads 40 where release 1.1 read 0. The counters, the trail
+trace and the client bus are unchanged.
+
 Views
 -----
 

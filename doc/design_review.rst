@@ -6,7 +6,7 @@ requirements and the plan. Each pass worked concrete cases through it by
 reading and calculation: ordinary operation, limits and errors and mode
 changes, and the budgets. A second review of the plan followed the same rules
 and added the cases numbered DR-14 to DR-18. A review of the routed layout
-added DR-19 and DR-20. Every finding below was checked against the plan, and
+added DR-19 and DR-20, and a review of release 1.1 added DR-21 to DR-24. Every finding below was checked against the plan, and
 the plan and the interface specification now carry the fix. The last column
 names the bench run (``+test=NAME``) or flow run that covers it.
 
@@ -119,6 +119,26 @@ names the bench run (``+test=NAME``) or flow run that covers it.
      - The hold report counts 1,080 rx_clk hold buffers at FF in func against 74 on cl_clk, without naming where they go.
      - The report names the path groups by mode, domain and corner: scan hops across clock gates, line input registers, FIFO SRAM write pins, counter and TTI SRAM pins, synchronizer first stages.
      - ``make hold_report``
+   * - DR-21
+     - minor
+     - The flow's hold repair keeps 5 ps by the layout's timer, and the integration notes offer the chip 5 ps, but sign-off reads +4.8 ps at FF on the FIFO SRAM's waddr[2], since its extraction gives that net 31.1 fF against 32.4 fF.
+     - The change of function's last hold round times on sign-off's own parasitics of the patched layout, at 6 ps.
+     - release run of release 1.2 (slack at sign-off, both modes and corners)
+   * - DR-22
+     - minor
+     - The same 30 exceptions reach 2,462 endpoints in release 1.1 against 2,388 in 1.0, with no cause given.
+     - Listed by exception: the shift bound on scan_en also ended at the last buffers of the scan enable tree, whose number follows the layout. The bound now ends at the clock gates' test inputs alone.
+     - ``make exception_endpoints``; run record "Exception endpoints of releases 1.0 and 1.1"
+   * - DR-23
+     - minor
+     - Hold buffers rose from 2,424 to 2,991 on an RTL proven equal, and the rise was not traced.
+     - The hold report lists every scan hop across clock gates with its buffers and clock arrival difference. The rise sits on hops that part at the top of the rx_clk tree; stitching each domain branch by branch would remove most of them, in the next layout from synthesis.
+     - ``make hold_report``; run record "Hold buffers on scan hops across clock gates traced"
+   * - DR-24
+     - minor
+     - Five places in the documents and run records say that "we" measured, set or did not trace something.
+     - They state what was run and what it gave.
+     - reading of doc/ and runs/
 
 Not taken up: the sign-off cell ceiling, locked at twice the planned size,
 was raised as too loose. It stays, because it bounds the synthesized count

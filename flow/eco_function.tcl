@@ -1,7 +1,7 @@
 # Change of function on the start layout: the patch's cells are added near
-# their drivers and loads with every start cell locked, joined to their own
-# clock branch and to the nearest scan chain link, and only the nets whose
-# pins changed are routed again.
+# their drivers and loads with every start cell locked, then, from their legal
+# places, joined to their own clock branch and to the nearest scan chain
+# link, and only the nets whose pins changed are routed again.
 
 set stage_input 9_0_eco_start
 set stage_corners {ss ff}
@@ -196,9 +196,103 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
-# Clock: the new flop takes the nearest leaf buffer, or the gate itself,
-# of its own source's branch. The walk stops at other clock gates, whose
-# branches are their own.
+# Legal places for the new cells alone
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    continue
+  }
+  lassign [dict get $start_cells $name] status x y orient
+  $inst setPlacementStatus $status
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    error "eco: start cell $name moved"
+  }
+}
+check_placement
+
+# Place of a net's driver
+proc net_driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  error "eco: clock net [$net getName] has no driver"
+}
+
+# A new load on a start net that the start layout buffers takes the nearest
+# buffered copy of that net, as the start's own loads do; joined to the
+# driver itself, such a load slows every path of the net (a reset
+# synchronizer's output drove the register port's outputs 125 ps later).
+# Hold buffers' outputs are no copies, since they are delayed on purpose.
+proc buffered_copies {net} {
+  set copies [list $net]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {![regexp {^BUFx} [[$load getMaster] getName]] || [string match hold* [$load getName]]} {
+        continue
+      }
+      set out [[$load findITerm Y] getNet]
+      if {$out ne "NULL" && [lsearch -exact $copies $out] < 0} {
+        lappend copies $out
+        lappend pending $out
+      }
+    }
+  }
+  return $copies
+}
+
+set rehooked 0
+set copies_of [dict create]
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL" ||
+        [string match eco_net_* [$net getName]]} {
+      continue
+    }
+    if {![dict exists $copies_of [$net getName]]} {
+      dict set copies_of [$net getName] [buffered_copies $net]
+    }
+    set copies [dict get $copies_of [$net getName]]
+    if {[llength $copies] < 2} {
+      continue
+    }
+    set best ""
+    foreach copy $copies {
+      lassign [net_driver_place $copy] copy_x copy_y
+      set distance [expr {abs($copy_x - $x) + abs($copy_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr rehooked
+    }
+  }
+}
+puts "eco: $rehooked new loads moved to the nearest buffered copy of their start net"
+
+# Clock: the new flop takes the leaf buffer, or the gate itself, of its own
+# source's branch that is nearest its legal place. The walk stops at other
+# clock gates, whose branches are their own.
 proc clock_leaf_nets {source_name} {
   set source [find_inst $source_name]
   if {$source eq "NULL"} {
@@ -245,14 +339,6 @@ proc clock_leaf_nets {source_name} {
   return $leaves
 }
 
-proc net_driver_place {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
-  }
-  error "eco: clock net [$net getName] has no driver"
-}
 
 set branches [dict create]
 foreach entry $clocks {
@@ -406,25 +492,6 @@ puts "eco: chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}
   $across_gates new flops next to another branch's"
 puts "eco: [llength $clocks] flops joined to their clock branches, $stitched stitched into the chains"
 
-# Legal places for the new cells alone
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_cells $name]} {
-    continue
-  }
-  lassign [dict get $start_cells $name] status x y orient
-  $inst setPlacementStatus $status
-  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-    error "eco: start cell $name moved"
-  }
-}
-check_placement
 global_connect
 
 # Routing of the nets whose pins changed, the rest kept

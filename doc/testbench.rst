@@ -15,6 +15,15 @@ expected counter, TTI and BDI values come from the traffic sources' own
 record of what they sent. The vectors run replays frames and expectations
 written by the reference model.
 
+The bench also keeps each port's multiframe state, fed with the MFAS that
+the source sent in every frame that the port took in frame, and cleared
+where the port goes out of frame, is disabled or meets an rx reset. Every
+PORT_STATUS read compares OOM with it. Every PORT_EVENT read compares bit 6
+with it too, which must be set after a change of OOM and clear once the
+bench has written the bit back. A change needs a few tens of nanoseconds to
+pass the overhead pipeline and the synchronizer, so a read within 200 ns of
+one leaves OOM out.
+
 Every run ends with BENCH PASS or BENCH FAIL, and a watchdog stops a run
 that hangs. The runs are listed in design.json, and the sign-off command's
 bench check runs each of them in Verilator.
@@ -23,32 +32,207 @@ Runs
 ----
 
 The times are the simulator's wall time of each run in the bench check of
-the clean whole sign-off run of release 1.1, commit 5746356 (``make
-signoff``). The total is 27.8 s, inside the 40 s that the sign-off command
-allows for all runs together. The same runs took 32.4 s in a bench check run
-alone on commit 7851650, since the machine's speed varies from hour to hour.
-On release 1.0, whose enable run ended at 86 us, they took 27.5 s.
+``signoff run signoff/caracal_frm.toml --only lock,design,bench,coverage -j
+4`` on commit 378fb04, with the RTL of ID revision 02 uncommitted beside it.
+The total is 28.1 s, inside the 40 s that the sign-off command allows for
+all runs together. The machine's speed varies from hour to hour. The same
+check on commit 8736f81, whose runs simulate the same times, took 46.1 s in
+all at a load average of 17 on 15 cores, where every run went at about 19.5
+us a second against 33 in the first. The clean whole sign-off run of release
+1.1, commit 5746356, took 27.8 s for the eleven runs before multiframe.
+The coverage check of both runs found 99.3% of the RTL's lines and 98.7% of
+its branches reached, against 90%, and none of the points left out lies in
+the multiframe logic.
 
 =========== ========= ====== ========================================================
 Run         Simulated Time   What it checks
 =========== ========= ====== ========================================================
-workload    121 us    3.9 s  every port at line rate, the throughput figure,
+workload    121 us    3.8 s  every port at line rate, the throughput figure,
                              justifications of both kinds
-hunt        26 us     1.2 s  hunt bound after an enable, FAS at chosen offsets
-oof         97 us     3.6 s  errored FAS rules, found once then missed, LOF timing,
+hunt        26 us     0.8 s  hunt bound after an enable, FAS at chosen offsets
+oof         97 us     2.8 s  errored FAS rules, found once then missed, LOF timing,
                              counters 4 and 5
-overhead    76 us     2.5 s  BIP-8, BEI, BDI, TTI, host counter reads and writes
+overhead    76 us     2.8 s  BIP-8, BEI, BDI, TTI, host counter reads and writes
                              during updates
-rx_reset    75 us     2.7 s  rx_rst_n alone, short and long, access in reset
-cl_reset    43 us     1.9 s  cl_rst_n alone, short and long, flush and restart
-reg_reset   69 us     2.3 s  reg_rst_n alone, reset values, first access timing
-enable      105 us    3.7 s  enables and disables mid-frame, lone ports, the
+rx_reset    75 us     2.5 s  rx_rst_n alone, short and long, access in reset
+cl_reset    43 us     1.3 s  cl_rst_n alone, short and long, flush and restart
+reg_reset   69 us     2.1 s  reg_rst_n alone, reset values, first access timing
+enable      105 us    3.1 s  enables and disables mid-frame, lone ports, the
                              NCO_NOMINAL that a starting port takes, ports
                              enabled again by the copy after a cl reset
-vectors     53 us     1.7 s  reference model frames and expectations
+vectors     53 us     1.6 s  reference model frames and expectations
 slot        38 us     1.2 s  slot errors, a hub that starts anywhere
-overlap     66 us     3.0 s  rx and cl resets that overlap and end in either order
+overlap     66 us     2.0 s  rx and cl resets that overlap and end in either order
+multiframe  138 us    4.2 s  MFAS supervision, a case on each port, OOM events and
+                             the interrupt, each reset alone with a PORT_STATUS
+                             read just after it
 =========== ========= ====== ========================================================
+
+Multiframe alignment
+--------------------
+
+The multiframe run gives each port a case of its own. The twelve sources
+keep one frame phase and the ports are enabled together, so that each sees
+its first FAS in frame 1 and goes in frame with frame 2. The bench reads
+PORT_STATUS and PORT_EVENT of every port at word 600 of each frame, more than
+4 us from the frame starts at which OOM can change, and writes bit 6 of
+PORT_EVENT back after each read. OOM, OOF and the event bit must then read
+exactly as the table gives, with the event set where OOM differs from the
+frame before. The bench's own multiframe state must agree with the table as
+well, which guards the expectations that the other runs take from it.
+
+==== ============================================================ =========
+Port MFAS sent                                                    OOM in
+                                                                  frames
+                                                                  1 to 9
+==== ============================================================ =========
+0    from 253 up, so 255 and 0 in frames 2 and 3                  110000000
+1    in sequence, bit 4 inverted in frames 4 to 7                 110000000
+2    in sequence until frame 3, then 200 up from frame 4          110000010
+3    in sequence, bit 7 inverted in frames 4 to 8                 110000011
+4    in sequence, bit 0 inverted in frames 4, 5 and 7 to 9        110000000
+5    110 in every frame                                           111111111
+6    in sequence, with an errored FAS in frames 3 to 7            110000111
+7    in sequence, disabled after the reads of frame 3 and enabled 110111000
+     after those of frame 4
+8    in sequence, for the event and interrupt checks              110000000
+9    from 251 up, so 255 and 0 in frames 4 and 5                  110000000
+10   99 in frames 4 to 7, then the expected value again           110000000
+11   99 in frames 4 to 8, then 100 and up                         110000010
+==== ============================================================ =========
+
+Every port reads OOM while it hunts (frame 1) and in the frame in which it
+goes in frame (frame 2), and IM once the second MFAS in sequence has arrived
+(frame 3). The cases then take the rules one at a time:
+
+* Ports 1 and 10 receive four wrong values and stay IM. Port 10 receives 99
+  four times, as in the example of the interface specification.
+* Port 3 receives five and goes OOM with frame 8. Frame 9 follows the
+  original sequence but not the fifth wrong value, so one frame in sequence
+  does not bring the port back.
+* Ports 2 and 11 also receive five, but as a sequence that restarted at
+  another value. The fifth value counts as the first of a pair, so both are
+  IM again one frame later.
+* Port 4 receives five wrong values in six frames with a right one among
+  them, and stays IM.
+* Ports 0 and 9 meet the wrap from 255 to 0, port 0 in the pair that brings
+  it IM and port 9 while it is IM.
+* Port 5 stays OOM while in frame.
+* Port 6 goes out of frame with frame 7. It reads OOM while out of frame
+  (frames 7 and 8) and when it is in frame again (frame 9).
+* Port 7 reads OOM while disabled. Its multiframe state was cleared with the
+  port, so it must also read OOM in the read that follows the enabling write
+  at once, before the rx domain takes the copy. It is in frame again with
+  frame 6 and IM with frame 7.
+
+After the reads of frame 3, ports 0 and 8 keep the event of their IM entry.
+Writing 3F to PORT_EVENT of both must leave bit 6 set. With IRQ_MASK at port
+8 alone, csr_irq must be 1 and IRQ_STATUS must show ports 0 and 8. Writing 40
+to port 8 must clear its event, IRQ_STATUS bit 8 and csr_irq, while port 0's
+event stays pending behind the mask. Port 0 alone unmasked sets csr_irq
+again, and writing 40 to it clears it. From then on only port 2 is unmasked,
+and csr_irq must be 1 at the reads of frames 8 and 9, where port 2 changes,
+and 0 at every other read.
+
+The run ends with each reset alone in mid-traffic, after the reads of frame
+9, with ports 3 and 5 OOM and the others IM. The first access after each
+reset is a read of PORT_STATUS of port 8, which was IM, presented in the
+first reg_clk cycle after the pin rises.
+
+========= ====== ======================== ==========================================
+Reset     Width  First PORT_STATUS read   Then
+                 of port 8, mask 5F
+========= ====== ======================== ==========================================
+cl_rst_n  37 ns  00                       every port's OOM and OOF as in frame 9,
+                                          and no OOM event
+rx_rst_n  100 ns 41                       an OOM event on every port that was IM,
+                                          OOF in frame 10, in frame and OOM in
+                                          frame 11, IM in frame 12 but port 5
+reg_rst_n 6 ns   41, four cycles after    every port OOF and OOM, with no OOM event
+                 the request
+========= ====== ======================== ==========================================
+
+The mask leaves FIFO_UNDERFLOW out, because the interface specification does
+not say whether a reset clears it. A cl reset reaches neither the overhead
+unit nor the status of rx_clk, so port 8 stays in frame and IM. An rx reset
+clears the multiframe state with the rest of each port's rx state. It lasts
+more than 25 reg_clk cycles here, long enough for every level to pass the
+synchronizer, so OOF and OOM must read 1 in the first cycle. LOF, the BDI
+bits and FIFO_OVERFLOW are 0 throughout the run, so that read checks only
+that the reset sets none of them. The rx_reset run keeps its counter read as
+the first access, since after its short reset of 1.3 ns a first read may
+find OOM either way, the new level being at most a few nanoseconds old.
+After the reg reset, OOF and OOM must read 1 at the first access because
+PORT_ENABLE is back at 0, whatever the synchronizers, which have just left
+their reset, carry then. The copy that follows then clears every port in
+rx_clk, and the OOM that this brings must raise no event, since the status
+was 1 already.
+
+The reference model supervises MFAS as well. Frame 3 of the vectors carries
+its MFAS with bits 5 and 0 inverted. A port that goes in frame with frame 1
+is IM by frame 2 and takes frame 3 as one wrong value, so its PORT_STATUS
+ends with OOM at 0. One that goes in frame with frame 2 finds frames 2 and 3
+out of sequence and ends with OOM at 1. The TTI bytes of frame 3 land at the
+index of the MFAS as received, which the TTI words of the vectors check.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each new check was seen to fail on a scratch copy of the RTL with one rule
+broken, and none of these copies is committed. A copy was built from the
+worktree's root with tb/caracal_frm_tb.f, its rtl/ paths pointing at the
+copy, and run as the bench check runs it::
+
+    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module caracal_frm_tb \
+        -f COPY/bench.f --Mdir COPY/obj -o bench -j 4 --output-groups 4 --output-split-cfuncs 1000
+    COPY/obj/bench +test=multiframe +period_ns=0.941
+
+The bench was that of commit 8736f81. Each row gives the rule as the copy
+broke it and the first checks that failed, in the multiframe run unless
+another run is named.
+
+=========================================== ==================================================
+Rule broken in the copy                     Checks that failed
+=========================================== ==================================================
+OOM at the fourth wrong MFAS in a row       frame 7: port 1 reads OOM, and csr_irq is set by
+(MF_ERRORS_OUT of 4)                        port 2
+a matching MFAS leaves the count of wrong   frame 9: port 4 reads OOM, with an OOM event
+values as it was
+in sequence compared in 9 bits, so no wrap  frame 3: port 0 reads OOM without an event, and
+                                            the interrupt check misses port 0's event
+the port clear leaves the IM flag           port 7 reads OOM 0 right after it is enabled
+                                            again, and has an OOM event in frame 5
+no OOM event                                frame 3: no event on any port; hunt and workload:
+                                            PORT_EVENT reads without bit 6
+csr_irq without IRQ_MASK                    csr_irq is set with port 0's event masked, and in
+                                            frames 4 to 7
+out-of-frame words leave the multiframe     frame 7: port 6 reads OOF without OOM; oof: port 2
+state                                       reads OOM 0 after it went out of frame
+the fifth wrong MFAS is not kept            frame 9: ports 2 and 11 read OOM, and csr_irq is 0
+OOM not forced while disabled               reg reset: the first read of port 8 gives 01, and
+                                            the ports that were IM have an OOM event
+OOM event also in the settling cycles after frame 1: every port has an OOM event from the
+a reg reset                                 power-up reset, and so do all after the reg reset
+W1C of PORT_EVENT clears bit 6 with bit 5   port 8 has no OOM event after a write of 3F
+IM after any two frames in frame            frame 3: port 5 reads IM; frame 9: port 3 reads
+                                            IM after one frame in sequence
+the rx reset leaves the IM flag             rx reset: the first read of port 8 gives 01
+OOM also set while cl_clk is in reset       cl reset: the first read of port 8 gives 40, and
+                                            the repeated reads find OOM events
+in sequence taken as equal, without the     frame 3: every port but 5 reads OOM; vectors:
+increment                                   ports 3 and 8 read OOM, 04 expected
+=========================================== ==================================================
+
+The model's own check was seen to fail the same way. A copy of
+model/frm_model.py with MF_ERRORS_OUT at 4 printed MISMATCH for the cases of
+four wrong values, five wrong values and a match inside a run, and
+``python3 COPY/frm_model.py check`` exited with 1.
+
+The reads after the rx reset failed too, at port 5 in frame 12 in the copy
+that goes IM after any two frames, and at port 4's event in frame 10 in the
+copy whose count is not restarted. In the vectors run both ports go in frame
+with frame 1, so the expectations for frame 2, with OOM at 1, are written
+but not used.
 
 Mutants
 -------
@@ -183,3 +367,20 @@ the 30 (93%) and 20 of the 20 control mutants, with the two above as the
 survivors, and so did CI and the clean whole sign-off run of release 1.1 on
 commit 5746356. Before the enable run's last part, on commit d5f4b12, it caught
 27 of the 30, with the cl port clear as the third survivor.
+
+Draw of revision 02
+~~~~~~~~~~~~~~~~~~~
+
+The RTL of ID revision 02, with multiframe alignment, brings one mutant of
+its own into the draw: the settling condition of the OOM event stuck at 0.
+The workload run catches it, since each port then goes IM without the event
+that the run's PORT_EVENT reads expect. The rest of the draw is that of
+release 1.1.
+
+The mutant check on commit 8736f81, with that RTL uncommitted beside it
+(``signoff run signoff/caracal_frm.toml --only mutants -j 4``, 710 s at a
+load average of about 19), caught 28 of the 30 (93%) and 20 of the 20
+control mutants, against bars of 85% and 70%. The same check on commit
+378fb04 gave the same figures in 473 s. The two survivors are those of
+release 1.1 above, and the reasoning given there still holds, since neither
+the read pointer's copy nor the aligner's previous word changed.

@@ -35,14 +35,22 @@ The times are the simulator's wall time of each run in the bench check of
 ``signoff run signoff/caracal_frm.toml --only lock,design,bench,coverage -j
 4`` on commit 378fb04, with the RTL of ID revision 02 uncommitted beside it.
 The total is 28.1 s, inside the 40 s that the sign-off command allows for
-all runs together. The machine's speed varies from hour to hour. The same
-check on commit 8736f81, whose runs simulate the same times, took 46.1 s in
-all at a load average of 17 on 15 cores, where every run went at about 19.5
-us a second against 33 in the first. The clean whole sign-off run of release
-1.1, commit 5746356, took 27.8 s for the eleven runs before multiframe.
-The coverage check of both runs found 99.3% of the RTL's lines and 98.7% of
-its branches reached, against 90%, and none of the points left out lies in
-the multiframe logic.
+all runs together. The clean whole sign-off run of release 1.1, commit
+5746356, took 27.8 s for the eleven runs before multiframe. The machine's
+speed varies with the other work on it, and the same check on the later
+commits, whose runs simulate the same times, went slower:
+
+======= ============================ ============= =====================
+Commit  Load average at the end      Runs together Simulated per second
+======= ============================ ============= =====================
+378fb04 9.9                          28.1 s        33 us
+8736f81 17.4                         46.1 s        19.5 us
+54fbbff 16.2                         40.7 s        22 us
+======= ============================ ============= =====================
+
+The coverage check of each of these runs found 99.3% of the RTL's lines and
+98.7% of its branches reached, against 90%, and none of the points left out
+lies in the multiframe logic.
 
 =========== ========= ====== ========================================================
 Run         Simulated Time   What it checks

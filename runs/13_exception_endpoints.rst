@@ -9,8 +9,8 @@ and runs/12_release_signoff.txt)::
    1.0  figures: ... timed_endpoints=48722 exceptions=30 excepted_endpoints=2388 ...
    1.1  figures: ... timed_endpoints=48759 exceptions=30 excepted_endpoints=2462 ...
 
-We listed the endpoints of every exception on both final layouts, compared
-them by name, and traced each difference to the layout. One exception
+The endpoints of every exception were listed on both final layouts,
+compared by name, and each difference was traced to the layout. One exception
 reached pins it was not written for and is corrected, and the reasons of
 the crossing bounds now name every kind of path they cover.
 
@@ -202,7 +202,7 @@ count did not.
 What the exceptions were written for
 ------------------------------------
 
-We read the reason above each exception and compared it with the kinds of
+The reason above each exception was read and compared with the kinds of
 endpoint above.
 
 The scan_en bound was written to keep the net to the clock gates short, and

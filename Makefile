@@ -221,6 +221,7 @@ gds: $(FINAL_GDS)
 # scan input in each sign-off mode at both corners, then the buffers by mode,
 # domain, corner and path group, and the scan hops across clock gates
 HOLD_REPORT := $(FINAL_DIR)/hold_report.rst
+HOLD_REPORT_SOURCE ?= commit $(shell git rev-parse --short=7 HEAD 2>/dev/null || echo unknown)
 hold_paths = HOLD_MODE_SDC=constraints/$(1).sdc HOLD_PATHS=$(FLOW_DIR)/reports/hold_paths_$(1).tsv \
   HOLD_HOPS=$(FLOW_DIR)/reports/hold_hops_$(1).tsv \
   $(call run_pnr,flow/hold_report.tcl,$(FLOW_DIR)/logs/hold_paths_$(1).log)
@@ -237,7 +238,7 @@ $(HOLD_REPORT): $(FINAL_DIR)/hold_report.sha256
 	python3 scripts/hold_report.py --paths $(FLOW_DIR)/reports/hold_paths_func.tsv \
 	  $(FLOW_DIR)/reports/hold_paths_shift.tsv --hops $(FLOW_DIR)/reports/hold_hops_func.tsv \
 	  $(FLOW_DIR)/reports/hold_hops_shift.tsv --def $(FINAL_DEF) --lef $(ALL_LEFS) --out $@ \
-	  --hops-out $(FINAL_DIR)/hold_hops.tsv
+	  --hops-out $(FINAL_DIR)/hold_hops.tsv --source "$(HOLD_REPORT_SOURCE)"
 
 hold_report: $(HOLD_REPORT)
 
@@ -246,7 +247,7 @@ hold_report: $(HOLD_REPORT)
 run_hold_report_case = python3 scripts/hold_report.py --paths tests/cases/hold_paths_one_buffer.tsv \
   tests/cases/hold_paths_one_buffer.tsv --hops $(1) tests/cases/hold_hops_empty.tsv \
   --def tests/cases/cells_slvt_hold.def --lef $(ALL_LEFS) --out $(FLOW_DIR)/test_hold_report.rst \
-  --hops-out $(FLOW_DIR)/test_hold_hops.tsv
+  --hops-out $(FLOW_DIR)/test_hold_hops.tsv --source "a bad input"
 
 test_hold_report:
 	@mkdir -p $(FLOW_DIR)

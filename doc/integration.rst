@@ -8,31 +8,34 @@ own register port, resets and scan on the west edge. These notes are for the
 chip integration team. The block's pins and registers are specified in the
 interface specification, and its design in the plan.
 
-The block is signed off. Release 1.2 is commit f8bce9c. It adds multiframe
+The block is signed off. Release 1.2 is commit 4534dfe. It adds multiframe
 alignment supervision to every port as a change of function on the routed
 layout of release 1.1 (commit 5746356). Its make rules rebuild release 1.1's
 routed database from that release's own commit, and in the release run the
 rebuilt final DEF had the SHA-256 of release 1.1's (e85305c4...). A
 generated patch is then applied with every start cell locked. It adds 254
 flops and 825 gates, removes 211 start cells and reconnects 13 start
-register pins. A last hold round, timed on the sign-off command's own
-parasitics of the patched layout with a margin of 6 ps, added 41 hold
+register pins. The added cells are legalized before they are joined to the
+clock tree and the scan chains, so each added flop takes the clock leaf
+nearest its legal place. A new load on a start net that the start layout
+buffers is joined to the nearest buffered copy of that net, which moved 10
+loads in the release run. A last hold round, timed on the sign-off command's
+own parasitics of the patched layout with a margin of 6 ps, added 27 hold
 buffers. The outline, the pins, the power grid, and the place and clock of
 every start cell stay as in release 1.1, but every figure that depends on
 the layout has moved with the added cells. The release run of release 1.2 on
-commit f8bce9c was a clean whole sign-off (``make signoff THREADS=8`` in a
+commit 4534dfe was a clean whole sign-off (``make signoff THREADS=8`` in a
 fresh clone) and ended with this verdict::
 
-    SIGNOFF PASS caracal_frm: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS caracal_frm: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The frozen check, which holds the layout to release 1.1's, passed. The lock
-check found no locked copy of the limits beside the fresh clone and compared
-nothing, where release 1.1's release run passed it. Unless a table says
-otherwise, the figures below come from that run or from the flow's own
-reports and checks on its final layout. Release 1.1 remains commit 5746356
-and release 1.0 commit 63881a1 (tag ``v1.0``). Each builds from its own
-commit. The figures of release 1.1 are those of these notes at commit
-a7239dd, and those of release 1.0 are in the notes of its own commit.
+The frozen check, which holds the layout to release 1.1's, passed, and so
+did the lock check, which compares the limits with their locked copy.
+Unless a table says otherwise, the figures below come from that run or from
+the flow's own reports and checks on its final layout. Release 1.1 remains
+commit 5746356 and release 1.0 commit 63881a1 (tag ``v1.0``). Each builds
+from its own commit. The figures of release 1.1 are those of these notes at
+commit a7239dd, and those of release 1.0 are in the notes of its own commit.
 
 Changes of release 1.2 for the chip
 -----------------------------------
@@ -133,14 +136,14 @@ release runs of releases 1.1 and 1.2 did not measure this again.
 Figure (ps)           Ports                 SS      SS      FF      FF      Largest    Tolerance
                                             layout  model   layout  model   difference
 ===================== ===================== ======= ======= ======= ======= ========== =========
-Setup slack           line inputs (133)     575.41  575.41  573.63  573.63  0.00       1
-Hold slack            line inputs (133)     -172.29 -172.29 -119.67 -119.67 0.01       1
-Setup slack           register inputs (46)  1754.16 1754.16 1875.87 1875.87 0.01       1
-Hold slack            register inputs (46)  -101.03 -101.03 -76.55  -76.55  0.01       1
-Late clock-to-output  client outputs (133)  472.31  472.78  253.00  253.06  0.47       2
-Early clock-to-output client outputs (133)  329.60  329.55  185.79  185.68  0.57       2
-Late clock-to-output  register outputs (34) 608.12  608.65  309.66  309.97  0.54       2
-Early clock-to-output register outputs (34) 308.73  308.73  164.39  164.26  0.31       2
+Setup slack           line inputs (133)     575.36  575.36  573.60  573.60  0.01       1
+Hold slack            line inputs (133)     -172.20 -172.20 -119.61 -119.61 0.01       1
+Setup slack           register inputs (46)  1754.44 1754.44 1876.03 1876.03 0.01       1
+Hold slack            register inputs (46)  -101.25 -101.25 -76.69  -76.69  0.01       1
+Late clock-to-output  client outputs (133)  472.53  472.99  253.12  253.17  0.46       2
+Early clock-to-output client outputs (133)  329.58  329.54  186.21  186.10  0.56       2
+Late clock-to-output  register outputs (34) 533.56  533.68  273.79  274.09  0.55       2
+Early clock-to-output register outputs (34) 309.76  309.77  164.77  164.77  0.30       2
 ===================== ===================== ======= ======= ======= ======= ========== =========
 
 Each figure is the worst over the ports, and the difference is the largest
@@ -150,21 +153,25 @@ so only rounding is left. The outputs are held to 2 ps because their loads
 (4 fF and 10 fF) and the ports' own wires fall between the model's table
 points. The resets and ``scan_in`` are not compared. Their bounds ignore
 the clock latency, which Liberty can't state, so the model gives them up to
-213 ps more slack than the layout (130 ps at FF), and the chip must time
+213 ps more slack than the layout (129 ps at FF), and the chip must time
 them flat.
 
-The late clock-to-output of the register port outputs is 125 ps longer at
-SS than in release 1.1 (483.24 ps) and 60 ps longer at FF (249.60 ps), while
-the early one is unchanged. The latest path to each of these outputs starts
-at the reg_clk reset synchronizer (``u_rst_reg.reset``), whose output gates
-every register port output through a buffer and an inverter. The patch hangs
-two large inverters and an AO32 of the new reg_clk logic on that
-synchronizer's output, whose flop is a DFFASRHQNx1, so the flop is slower.
-At 608 ps from the clock edge at the pin, the outputs still use less than a
-third of the 2 ns that the register port's budget leaves the block.
+The late clock-to-output of the register port outputs is 50 ps longer at
+SS than in release 1.1 (483.24 ps) and 24 ps longer at FF (249.60 ps), while
+the early one is at most 2.1 ps longer. The latest path to each of these
+outputs starts at the reg_clk reset synchronizer (``u_rst_reg.reset``),
+whose output gates every register port output through a buffer
+(``rebuffer1824``, a BUFx2) and an inverter (``rebuffer1831``). The patch
+adds two large inverters and an AO32 of the new reg_clk logic on the
+synchronizer's output. They are joined to that buffer's output, its nearest
+buffered copy, so the synchronizer's flop drives the same load as in release
+1.1. The buffer now drives three more cells, and its slower edge also slows
+the inverter after it. At 534 ps from the clock edge at the pin, the outputs
+still use less than a third of the 2 ns that the register port's budget
+leaves the block.
 
 The netlist is read by OpenSTA with each corner's SPEF and each mode's SDC.
-It links 44,402 cells and 42,658 nets. The SPEF has the 42,477 nets with
+It links 44,388 cells and 42,644 nets. The SPEF has the 42,463 nets with
 two ends or more. Of the 181 drivers without parasitics, which drive
 nothing, 179 are full adder carry outputs (CON) and two are inverters that
 timing repair left without a load (``rebuffer2306`` and ``rebuffer2308``). Both SDCs read
@@ -177,9 +184,9 @@ Mode  Corner Setup slack, Setup slack, Hold slack, Hold slack,
              layout (ps)  netlist (ps) layout (ps) netlist (ps)
 ===== ====== ============ ============ =========== ============
 func  SS     149.64       150.65       22.50       22.52
-func  FF     397.49       397.15       6.22        6.21
-shift SS     705.36       705.48       22.50       22.52
-shift FF     826.51       826.49       6.22        6.21
+func  FF     397.47       397.14       6.30        6.29
+shift SS     700.75       700.86       22.50       22.52
+shift FF     824.41       824.44       6.30        6.29
 ===== ====== ============ ============ =========== ============
 
 The layout session and the netlist session both time with
@@ -188,7 +195,7 @@ pessimism to a check between opposite clock edges. This matters at FF in
 func, where the worst setup check is the scan lockup latch
 ``scan_lockup_3_1``. Its data is launched on the rising edge of cl_clk and
 the latch opens on the falling edge. Without the credit the two timers give
-397.49 ps and 397.15 ps, as in the table. On the layout of commit d5f4b12,
+397.47 ps and 397.14 ps, as in the table. On the layout of commit d5f4b12,
 where this was first seen, the layout's timer credited 11.0 ps of pessimism
 to that check and OpenSTA, in its default mode ``same_pin``, 16.0 ps. The
 sign-off timing of releases 1.1 and 1.2 credits the same 16.0 ps there
@@ -196,16 +203,17 @@ sign-off timing of releases 1.1 and 1.2 credits the same 16.0 ps there
 ``same_transition`` too. With OpenSTA's default it must expect up to 16 ps
 more setup slack at the lockup latches than the figures in this table.
 
-Every figure passed in the release run of release 1.2, and the GDS and model
-checks failed on their bad inputs, as they must. That run wrote the views in
-53 s (18 s for the SS session, 19 s for the FF session and 8 s for each SDC)
-and took the flat layout's figures in 17 s. The read-back sessions were not
-timed. On the layout of release 1.0 ``make views`` took about 4 min with the
-layout up to date (4 min 10 s and 3 min 55 s in two runs), of which 25 s for
-the layout's figures and 3.5 min for the read-back, most of it the four
-netlist sessions, and ``make test_views_check`` took 15 s. The hold report
-is only checked to be present, and neither the LEF's obstructions nor the
-parasitics' values are compared with the layout beyond the slack.
+Every figure passed in the release run of release 1.2 on commit 4534dfe, and
+the GDS and model checks failed on their bad inputs, as they must. That run
+wrote the views in 45 s (17 s for the SS session, 15 s for the FF session,
+7 s for the func SDC and 6 s for the shift SDC) and took the flat layout's
+figures in 17 s. The read-back sessions were not timed. On the layout of
+release 1.0 ``make views`` took about 4 min with the layout up to date
+(4 min 10 s and 3 min 55 s in two runs), of which 25 s for the layout's
+figures and 3.5 min for the read-back, most of it the four netlist sessions,
+and ``make test_views_check`` took 15 s. The hold report is only checked to
+be present, and neither the LEF's obstructions nor the parasitics' values
+are compared with the layout beyond the slack.
 
 Outline
 -------
@@ -222,16 +230,16 @@ Die                              189.00 x 95.58 um, 18,064.6 um2
 Core                             186.84 x 93.42 um, 17,454.6 um2
 Core inset from the die edge     1.08 um on every side
 Rows                             346 rows of 3,460 sites (asap7sc7p5t)
-Placed cells                     41,784
-Standard cells, macros           7,388.1 um2, 2,995.1 um2 (59.9% of the core)
+Placed cells                     41,770
+Standard cells, macros           7,387.1 um2, 2,995.1 um2 (59.9% of the core)
 ================================ ==============================================
 
-Die, core, placed cells and areas are from the release run of release 1.2,
-and the core's share counts the tap cells (76 um2) too. The final DEF of
-that run has 909 placed cells more than release 1.1's, which are the
-patch's 254 flops and 825 gates and the 41 hold buffers of the last round,
-less the 211 start cells that the patch removes. Rows, sites and the inset
-are the flow's outline and floorplan settings.
+Die, core, placed cells and areas are from the release run of release 1.2
+on commit 4534dfe, and the core's share counts the tap cells (76 um2) too.
+The final DEF of that run has 895 placed cells more than release 1.1's,
+which are the patch's 254 flops and 825 gates and the 27 hold buffers of the
+last round, less the 211 start cells that the patch removes. Rows, sites and
+the inset are the flow's outline and floorplan settings.
 
 The six SRAMs stand in a row along the north edge, with the TTI and counter
 SRAMs in the north-west corner above the west pins (the plan, section
@@ -339,37 +347,47 @@ scan_clk     10000 ps      west, M4    shift mode only, every register
 The trees of rx_clk, cl_clk and reg_clk each start at a clock multiplexer,
 placed beside the domain's clock pin, which passes scan_clk instead when
 scan_mode is 1. The project's clock check measured the trees in the release
-run of release 1.2, from the clock arrivals that the last hold round of the
-change reports on the final layout. Insertion delay is the latest arrival at
-any register or SRAM clock pin, counted from the block's clock pin, and skew
-is the spread between the earliest and the latest.
+run of release 1.2 on commit 4534dfe, from the clock arrivals that the last
+hold round of the change reports on the final layout. Insertion delay is the
+latest arrival at any register or SRAM clock pin, counted from the block's
+clock pin, and skew is the spread between the earliest and the latest.
 
 ========== ====== ===== ============== ========= ======
 Clock      Corner Pins  Insertion (ps) Skew (ps) Limit
 ========== ====== ===== ============== ========= ======
-rx_clk     SS     9113  253.6 (b)      25.1 (b)  80
-rx_clk     FF     9113  149.5 (b)      15.9 (b)  80
+rx_clk     SS     9113  248.9 (c)      20.5 (c)  80
+rx_clk     FF     9113  148.6 (c)      15.1 (c)  80
 cl_clk     SS     2226  237.7 (a)      32.3 (a)  80
-cl_clk     FF     2226  150.4 (a)      25.3 (a)  80
-reg_clk    SS     656   169.5 (b)      26.2 (b)  80
-reg_clk    FF     656   102.5 (b)      16.5 (b)  80
-scan_clk   SS     11995 329.1 (b)      49.6 (b)  80
-scan_clk   FF     11995 196.7 (a)      27.4 (a)  80
+cl_clk     FF     2226  150.4 (a)      25.4 (a)  80
+reg_clk    SS     656   168.1 (b)      24.6 (b)  80
+reg_clk    FF     656   101.7 (b)      15.5 (b)  80
+scan_clk   SS     11995 324.5 (c)      44.7 (c)  80
+scan_clk   FF     11995 196.7 (a)      27.3 (a)  80
 ========== ====== ===== ============== ========= ======
 
 (a) The latest pin is a FIFO SRAM's read clock (``u_fifo.u_bank1.u_low``),
 whose load comes from the project's own abstract, so these figures are
 estimates.
 
-(b) The latest pin is a flop that the patch added (``u_oh.s3_context[123]``
-on rx_clk and scan_clk, ``u_csr.oom_previous[9]`` on reg_clk). Each added flop
-takes the nearest leaf buffer, or clock gate, of its own branch, and the tree
-is not balanced again, so skew grew from release 1.1's 17.8 ps to 25.1 ps on
-rx_clk, from 15.1 ps to 26.2 ps on reg_clk and from 41.9 ps to 49.6 ps on
-scan_clk (all at SS). The earliest pins are those of release 1.1, and
-cl_clk, which gained no flop, keeps its latest pin. ``u_oh.s3_context[123]``
-also has the worst clock slew of the sign-off run, 51.7 ps at TT against the
-limit of 60 ps, where release 1.1's worst was 30.8 ps.
+(b) The latest pin is a flop that the patch added (``u_csr.oom_previous[8]``).
+Each added flop takes the leaf buffer, or clock gate, of its own branch that
+is nearest its legal place, and the tree is not balanced again. This flop's
+leaf buffer took 33 of the 48 added reg_clk flops and now drives 77 scan
+flops.
+
+(c) The latest pin is a flop of release 1.1 that the added flops have made
+later. At SS it is ``u_oh.g_row[0].state_q[88]``, which shares its leaf
+buffer with 10 added flops and arrives 6.6 ps later than in release 1.1
+(248.9 ps on rx_clk, 324.5 ps on scan_clk). At FF the latest rx_clk pin is
+the one of release 1.1 (``u_fifo.write_data_q[77]``), now 0.7 ps later.
+
+The earliest pins are those of release 1.1, and cl_clk, which gained no
+flop, keeps its latest pin. Skew grew from release 1.1's 17.8 ps to 20.5 ps
+on rx_clk, from 15.1 ps to 24.6 ps on reg_clk and from 41.9 ps to 44.7 ps on
+scan_clk (all at SS). The worst clock slew of the sign-off run is 46.3 ps
+at TT against the limit of 60 ps, where release 1.1's worst was 30.8 ps. It
+is at ``u_csr.oom_event[9]``, another added flop on the leaf buffer of note
+(b).
 
 The specification limits the skew of each domain to 80 ps and the insertion
 delay of rx_clk and cl_clk to 350 ps. reg_clk and scan_clk have no insertion
@@ -385,23 +403,23 @@ side of the interface (the hub's for rx_clk and cl_clk, the host's for
 reg_clk, and those that drive and read the chains for scan_clk) by the mean
 arrival below, at each corner. The chip's tree builder can take each block
 clock pin as a sink with this much delay of its own behind it. The sign-off
-clock check of the release run of release 1.2 measured:
+clock check of the release run of release 1.2 on commit 4534dfe measured:
 
 ========== ====== ================= ===================== ========
 Clock      Corner Mean arrival (ps) Port registers off    Limit
                                     the mean (ps)         (ps)
 ========== ====== ================= ===================== ========
-rx_clk     SS     238.4             9.8                   47.05
-rx_clk     FF     140.9             6.5                   47.05
-cl_clk     SS     219.8             7.3                   50
-cl_clk     FF     135.6             3.5                   50
-reg_clk    SS     158.2             3.7                   200
-reg_clk    FF     95.8              3.1                   200
-scan_clk   SS     310.0             17.2                  500
-scan_clk   FF     185.2             8.2                   500
+rx_clk     SS     238.3             9.5                   47.05
+rx_clk     FF     140.8             6.3                   47.05
+cl_clk     SS     219.7             7.3                   50
+cl_clk     FF     135.5             3.4                   50
+reg_clk    SS     158.1             3.5                   200
+reg_clk    FF     95.8              3.0                   200
+scan_clk   SS     309.9             15.2                  500
+scan_clk   FF     185.2             6.4                   500
 ========== ====== ================= ===================== ========
 
-The added flops move the mean arrival by at most 1.8 ps from release 1.1's
+The added flops move the mean arrival by at most 1.7 ps from release 1.1's
 (reg_clk at SS). From SS to FF the block's mean arrival falls by 97.5 ps on
 rx_clk and by 84.2 ps on cl_clk. A chip tree that scales differently between
 the corners leaves the difference as skew on the hub interface, so the
@@ -420,16 +438,16 @@ give the exceptions and their reasons.
 Timing and hold margin
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The release run of release 1.2 timed both modes with extracted parasitics
-and 5% OCV:
+The release run of release 1.2 on commit 4534dfe timed both modes with
+extracted parasitics and 5% OCV:
 
 ====== ====== ============================ ===============
 Mode   Corner Worst setup or recovery (ps) Worst hold (ps)
 ====== ====== ============================ ===============
 func   SS     +152.5 (b)                   +22.5
-func   FF     +414.2 (c)                   +6.0 (e)
-shift  SS     +708.6 (d)                   +22.5
-shift  FF     +827.7 (d)                   +6.0 (e)
+func   FF     +414.2 (c)                   +6.1 (e)
+shift  SS     +702.9 (d)                   +22.5
+shift  FF     +825.1 (d)                   +6.1 (e)
 ====== ====== ============================ ===============
 
 (b) The path ends on a data pin of the counter SRAM (``u_pm_ram.u_ram``), so
@@ -438,13 +456,13 @@ this figure is an estimate.
 (c) This is the scan lockup latch ``scan_lockup_3_1``, whose data is launched
 on the rising edge of cl_clk and which opens on the falling edge. Sign-off
 credits 16.0 ps of clock reconvergence pessimism to this check. Without the
-credit the layout reads 397.49 ps (Read-back of the views).
+credit the layout reads 397.47 ps (Read-back of the views).
 
 (d) This is the recovery check of rx_rst_n at its synchronizer. Every setup
 path in shift has more slack.
 
-(e) This is the scan hop from ``u_oh.g_row[10].state_q[101]`` to the scan
-input of ``u_oh.g_row[9].state_q[101]``, between two context rows of the
+(e) This is the scan hop from ``u_oh.g_row[9].state_q[5]`` to the scan
+input of ``u_oh.g_row[10].state_q[5]``, between two context rows of the
 overhead unit in the rx_clk domain. The path touches no SRAM, so this figure
 is not an estimate.
 
@@ -462,19 +480,19 @@ The last hold round of the change of function therefore times the patched
 layout on sign-off's own parasitics, one SPEF per corner, and repairs every
 hold path under 6 ps. That is the 5 ps offered to the chip and 1 ps for the
 nets that the round routes anew. Before the round those parasitics gave the
-patched layout 0.0 ps of hold at FF on rx_clk, since the repair of the patch
-stage mends misses only. The round found 39 endpoints under the margin and
-added 41 hold buffers, whose 81 nets were routed anew. The sign-off run then
-read at least 6.0 ps of hold in both modes at both corners. The worst path,
-+6.0 ps at FF in both modes, is the scan hop of note (e), and 16 endpoints
-of each mode read less than 7 ps at FF. The layout's timer does not list
-that hop among its five worst rx_clk hold paths at FF, the last of which has
-6.62 ps, and the flow's final timing summary gives at least 6.2 ps of hold
-at FF in every domain. The FIFO SRAM path of release 1.1 now reads +31.5 ps
-at sign-off.
+patched layout 4.1 ps of hold at FF on reg_clk and 4.7 ps on rx_clk, since
+the repair of the patch stage mends misses only. The round found 24
+endpoints under the margin and added 27 hold buffers, whose 51 nets were
+routed anew. The sign-off run then read at least 6.1 ps of hold in both
+modes at both corners. The worst path, +6.1 ps at FF in both modes, is the
+scan hop of note (e), and 14 endpoints of each mode read less than 7 ps at
+FF. The layout's timer reads 6.63 ps on that hop, the fifth of its worst
+rx_clk hold paths at FF, and the flow's final timing summary gives at least
+6.3 ps of hold at FF in every domain. The FIFO SRAM path of release 1.1 now
+reads +19.2 ps at sign-off.
 
-The final layout holds 3,032 hold buffers (3.16% of standard-cell area), the
-2,991 of release 1.1 and the 41 of the last round. Of these, 1,610 (1.59%)
+The final layout holds 3,018 hold buffers (3.15% of standard-cell area), the
+2,991 of release 1.1 and the 27 of the last round. Of these, 1,611 (1.59%)
 hold the margin alone (the hold report, section By mode and corner, of the
 final layout of the release run). Should the chip's flat timing find a hold
 miss inside the block, the flow's ECO stage can repair it on the final
@@ -522,7 +540,8 @@ placed, clocked from the tree that the chain leaves. The stitch places each
 latch as a DLLx1, and the repair after the clock tree may size it up
 (``scan_lockup_3_1`` is a DLLx2 in releases 1.1 and 1.2). The chains of
 release 1.2 are those of release 1.1 with the patch's flops stitched in, as
-the last hold round of the release run of release 1.2 lists them:
+the last hold round of the release run of release 1.2 on commit 4534dfe
+lists them:
 
 ======== ===== ============================ ============================= =============
 Chains   Flops Domains, from scan_in        Lockup latches                scan_out
@@ -531,9 +550,9 @@ Chains   Flops Domains, from scan_in        Lockup latches                scan_o
 3        781   cl_clk 20, then reg_clk 653, ``scan_lockup_3_1`` (cl_clk), inverted
                then rx_clk 108              ``scan_lockup_3_2`` (reg_clk)
 4, 5     733   rx_clk                                                     inverted
-6        782   rx_clk                                                     as shifted in
+6        752   rx_clk                                                     as shifted in
 7, 8     804   rx_clk                                                     as shifted in
-9        748   rx_clk                                                     as shifted in
+9        778   rx_clk                                                     as shifted in
 10       733   rx_clk                                                     inverted
 11 to 15 732   rx_clk                                                     as shifted in
 ======== ===== ============================ ============================= =============
@@ -541,7 +560,7 @@ Chains   Flops Domains, from scan_in        Lockup latches                scan_o
 Each added flop is stitched in ahead of the nearest scan flop of its own
 clock branch, on a chain that still has room within the balance limit. The
 48 added reg_clk flops went into chain 3, and the 206 added rx_clk flops into
-chains 6 to 9 (49, 71, 71 and 15). No chain gained a domain boundary, so both
+chains 6 to 9 (19, 71, 71 and 45). No chain gained a domain boundary, so both
 lockup latches still sit in chain 3, as in release 1.1. The 11,977 scan
 flops are balanced within 9.6%, close to the limit of 10%.
 
@@ -607,21 +626,21 @@ strap positions are those of the final DEF of the release run of release
 1.2, whose supply nets are the same as in release 1.1's final DEF, and
 they are unchanged from release 1.0.
 
-The release run of release 1.2 took the power of the sustained workload
-(the testbench run with all twelve ports at line rate) on the final netlist
-with its parasitics, in mode func at the typical corner, over 120.85 us of
-simulated time:
+The release run of release 1.2 on commit 4534dfe took the power of the
+sustained workload (the testbench run with all twelve ports at line rate)
+on the final netlist with its parasitics, in mode func at the typical
+corner, over 120.85 us of simulated time:
 
 ============================== ===========
 Figure                         Value
 ============================== ===========
-Total power                    33.01 mW
-Clock network                  4.07 mW
+Total power                    33.00 mW
+Clock network                  4.06 mW
 Sequential cells               10.75 mW
-Combinational cells            5.83 mW
+Combinational cells            5.82 mW
 Macros                         12.36 mW
 Leakage, of the total          0.28 mW
-Workload energy                3,989 nJ
+Workload energy                3,988 nJ
 ============================== ===========
 
 The activity comes from a simulation without cell delays, so glitch power is
@@ -661,7 +680,7 @@ These figures rest on the SRAM views and are estimates:
 
 * every path to or from an SRAM pin, at both corners and in both modes,
   among them the worst setup path in func at SS (+152.5 ps) and the worst
-  hold path to an SRAM pin at FF (+8.2 ps, at ``raddr[3]`` of the FIFO SRAM
+  hold path to an SRAM pin at FF (+7.9 ps, at ``raddr[3]`` of the FIFO SRAM
   ``u_fifo.u_bank0.u_low``, in both modes). The constraints derate the
   SRAMs' cell delays by 10% instead of 5%.
 * the insertion delay and skew of cl_clk, and of scan_clk at FF, whose

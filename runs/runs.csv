@@ -26,3 +26,6 @@ ci_v1.1_docs,feb20bd,ci,,,,,,,,CI in a clean clone 10 min 37 s; mutants 28 of 30
 ci_v1.1_head,8745155,ci,,,,,,,,CI in a clean clone 10 min 24 s; mutants 28 of 30 and 20 of 20
 hold_buffers_traced,2ddbb06,hold_report,,,,,,,,hold report with scan hops on the final layouts of releases 1.0 and 1.1: hops across gates 6402 and 6388 carry 1499 and 1951 buffers; mean check gap 10.2 and 11.7 ps; in 1.1 1949 rx_clk hops part at the root multiplexer and carry 1319
 exception_endpoints,400f63d,signoff,,,,,,,,sdc constrained and exceptions on release 1.1's layout with the scan_en bound at the clock gates: 3 pass; excepted endpoints 2462 to 1534 and timed 48759 to 48295; 26 min; early run on its placed DEF passes
+release_v1.0_rebuild12,63881a1,layout,,,,,,,,make gds on a fresh checkout in a clean environment: final DEF SHA-256 9b15cdc0 as in release 1.0's release run; 274 s at four threads
+eco_v1.2_first,f8bce9c,signoff,152.5,,6.0,,0,7388.1,41784,change of function on release 1.1's layout; SIGNOFF PASS 29 passed; clock leaves and scan links chosen before legalization: clock slew 51.7 ps and rx_clk skew 25.1 ps; register port outputs 125 ps later through the reg_clk reset synchronizer
+release_v1.2,4534dfe,signoff,152.5,,6.1,,0,7387.1,41770,release run in a fresh clone: SIGNOFF PASS 29 passed with frozen; 57 min 41 s; cells added 1106 removed 211 moved 0; nets rerouted 2008; hold buffers 3018; skew rx 20.5 reg 24.6 ps; clock slew 46.3 ps; bench 39.5 s

@@ -21,8 +21,9 @@ The block is **signed off**. Release 1.2 is commit 4534dfe, tagged `v1.2`:
 multiframe alignment supervision per port (PORT_STATUS and PORT_EVENT bit 6,
 OOM), built as a change of function on release 1.1's routed layout. A clean
 whole sign-off run on it (`make signoff`, from a fresh checkout with an
-empty build folder and an empty HOME) gave **SIGNOFF PASS, with 29 checks passed (lock and frozen included) and antenna, rebuilt, levels, faults and record not applicable**, in 58
-minutes. Every own script passed in the same run: the scan shift and
+empty build folder and an empty HOME) gave **SIGNOFF PASS**, with 29
+checks passed (lock and frozen included) and antenna, rebuilt, levels,
+faults and record not applicable, in 58 minutes. Every own script passed in the same run: the scan shift and
 four-state runs on the final netlist, skew, insertion delay, SLVT share, hold
 buffers, utilization, scan balance, the equivalence of this RTL's own
 stitched netlist and the read-back of every hand-off view (run record
@@ -58,10 +59,12 @@ patched:
    825 gates to add, 13 start register pins to reconnect, and the 211 start
    cells that then drive nothing to remove. make checks that the committed
    patch is the generator's.
-3. `flow/eco_function.tcl` applies it with every start cell locked, joins the
-   new flops to the nearest leaf buffer or gate of their own clock branch
-   and to the nearest scan flop of that branch on a chain with room, routes
-   only the changed nets, and repairs within the patch.
+3. `flow/eco_function.tcl` applies it with every start cell locked and
+   legalizes the new cells; from their legal places it joins new loads to
+   the nearest buffered copy of their start net, new flops to the nearest
+   leaf buffer or gate of their own clock branch and to the nearest scan
+   flop of that branch on a chain with room, then routes only the changed
+   nets and repairs within the patch.
 4. `flow/eco_hold.tcl` makes the last hold round on sign-off's own
    parasitics of the patched layout, at 6 ps, then fills.
 
@@ -219,7 +222,8 @@ Other targets:
 | `python3 model/frm_model.py check` | the reference model's self-check |
 
 Tools that the project needs: the sign-off command `signoff`, Verilator 5,
-OpenROAD, KLayout, Python 3 and GNU make, and the synthesis, layout,
+OpenROAD, KLayout, the SMT solver z3 (for `make eco_patch`), Python 3 and
+GNU make, and the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 which also gives their versions and which tool runs each step. Runs leave
 everything under `build/`.

@@ -51,7 +51,8 @@ Item               Change
 ================== ===================================================================
 Pins               none: names, shapes, layers, edges and order as in release 1.1
 PORT_STATUS        bit 6, OOM: the port is out of multiframe, 1 while it is disabled
-                   or out of frame, and after every reset
+                   or out of frame, and after an rx or reg reset (a cl reset alone
+                   leaves it)
 PORT_EVENT         bit 6 is set when OOM changes and cleared by writing 1 (W1C)
 IRQ_STATUS         bit p also follows PORT_EVENT bit 6 of port p, under the same mask
 ID                 reads 46524D02 (revision 02)

@@ -30,3 +30,4 @@ release_v1.0_rebuild12,63881a1,layout,,,,,,,,make gds on a fresh checkout in a c
 eco_v1.2_first,f8bce9c,signoff,152.5,,6.0,,0,7388.1,41784,change of function on release 1.1's layout; SIGNOFF PASS 29 passed; clock leaves and scan links chosen before legalization: clock slew 51.7 ps and rx_clk skew 25.1 ps; register port outputs 125 ps later through the reg_clk reset synchronizer
 release_v1.2,4534dfe,signoff,152.5,,6.1,,0,7387.1,41770,release run in a fresh clone: SIGNOFF PASS 29 passed with frozen; 57 min 41 s; cells added 1106 removed 211 moved 0; nets rerouted 2008; hold buffers 3018; skew rx 20.5 reg 24.6 ps; clock slew 46.3 ps; bench 39.5 s
 ci_v1.2,4f824bb,ci,,,,,,,,CI in a clean clone with an empty HOME 9 min 41 s; twelve bench runs; mutants 28 of 30 and 20 of 20
+ci_v1.2_docs,77bfb7c,ci,,,,,,,,CI in a clean clone with an empty HOME 8 min 48 s; mutants 28 of 30 and 20 of 20

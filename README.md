@@ -134,7 +134,7 @@ in the same run. Targets at SS 0.63 V 100 C with 5% OCV, hold also at FF.
 | Coverage of lines and branches | 90% | 99.3%, 98.7% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% (20 of 20) |
 | Testbench runs together | under 40 s | 39.5 s in the release run, 38.7 s on an otherwise idle machine (see Open items) |
-| CI (`make -j3 ci`) | about 20 minutes | 9 min 41 s on commit 4f824bb, in a clean clone with an empty HOME |
+| CI (`make -j3 ci`) | about 20 minutes | 9 min 41 s on commit 4f824bb and 8 min 48 s on commit 77bfb7c, each in a clean clone with an empty HOME |
 
 The run record "Functional ECO: multiframe alignment supervision" compares
 release 1.2 with release 1.1 check by check. Setup is release 1.1's path and

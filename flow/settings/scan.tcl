@@ -3,6 +3,11 @@
 set SCAN_CHAINS 16
 set SCAN_BALANCE 0.10
 
+# Each branch's tour is shortened by 2-opt moves up to this many flops long,
+# in at most this many passes
+set SCAN_TOUR_WINDOW 40
+set SCAN_TOUR_PASSES 3
+
 # Plain flop, scan flop of the same drive; both store the complement on QN
 set SCAN_SWAP {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 

@@ -87,8 +87,8 @@ define stage
 endef
 
 .PHONY: all synth floorplan scan_swap global_place scan_stitch place cts route final eco gds picture outline \
-        hold_report test_hold_report exception_endpoints views views_check test_views_check check_floorplan \
-        test_check_floorplan own_checks test_own_checks clean_flow FORCE
+        hold_report test_hold_report power_report test_power_report exception_endpoints views views_check \
+        test_views_check check_floorplan test_check_floorplan own_checks test_own_checks clean_flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -255,6 +255,25 @@ test_hold_report:
 	  hold_hops_no_level.tsv: no column common_level)
 	@$(call expect_failure,hold_report_hops,$(call run_hold_report_case,tests/cases/hold_hops_empty.tsv),\
 	  hold_hops_empty.tsv: no scan inputs)
+
+# Power by group from the files of a sign-off power run (POWER_RUN, the
+# folder that the power check leaves) and the final DEF of its layout
+POWER_DEF ?= $(FINAL_DEF)
+POWER_OUT ?= $(FINAL_DIR)/power_report.rst
+POWER_SOURCE ?= $(notdir $(abspath $(POWER_RUN)))
+run_power_report = python3 scripts/power_report.py --run $(1) --def $(2) --lef $(ALL_LEFS) \
+  --settings flow/settings/checks.tcl --limits signoff/$(TOP).limits.toml --out $(3) $(4)
+
+power_report:
+	@test -n "$(POWER_RUN)" || { echo "power_report: POWER_RUN must name the folder of a sign-off power run"; exit 1; }
+	$(call run_power_report,$(POWER_RUN),$(POWER_DEF),$(POWER_OUT),--source "$(POWER_SOURCE)")
+
+# The report must fail on a power table without its total_w column.
+test_power_report:
+	@mkdir -p $(FLOW_DIR)
+	@$(call expect_failure,power_report_column,$(call run_power_report,tests/cases,tests/cases/cells_slvt_hold.def,\
+	  $(FLOW_DIR)/test_power_report.rst,--instances tests/cases/power_instances_no_total.tsv),\
+	  power_instances_no_total.tsv: no column total_w)
 
 # Endpoints that each timing exception reaches, by mode, on the final
 # layout's netlist. Another layout or another version of the constraints is

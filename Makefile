@@ -86,8 +86,8 @@ define stage
 	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(dir $(3))times.txt
 endef
 
-.PHONY: all synth floorplan scan_swap global_place scan_stitch place cts route final eco gds picture outline \
-        hold_report test_hold_report power_report test_power_report exception_endpoints views views_check \
+.PHONY: all synth floorplan scan_swap global_place scan_stitch place cts route hold_round final eco gds picture \
+        outline hold_report test_hold_report power_report test_power_report exception_endpoints views views_check \
         test_views_check check_floorplan test_check_floorplan own_checks test_own_checks clean_flow FORCE
 .DELETE_ON_ERROR:
 
@@ -100,6 +100,7 @@ scan_stitch: $(SCAN_STITCH)
 place: $(DETAIL_PLACE)
 cts: $(CTS)
 route: $(ROUTE)
+hold_round: $(HOLD_ROUND)
 final: $(FLOW_DIR)/8_final.odb
 eco: $(ECO)
 
@@ -177,9 +178,35 @@ $(FLOW_DIR)/stamps/route.sha256: FORCE | $(CTS)
 $(ROUTE): $(FLOW_DIR)/stamps/route.sha256
 	$(call stage,route,$(call run_pnr,flow/route.tcl,$(FLOW_DIR)/logs/7_route.log),$(FLOW_DIR)/logs/7_route.log)
 
+# Sign-off's own parasitics of the routed layout, for the last hold round
+HOLD_ROUND := $(FLOW_DIR)/7_1_hold_round.odb
+HOLD_ROUND_WORK := $(BUILD)/hold_round
+HOLD_ROUND_PARASITICS := $(HOLD_ROUND_WORK)/parasitics
+
+$(HOLD_ROUND_PARASITICS)/SS.spef: $(ROUTE)
+	@rm -rf $(HOLD_ROUND_WORK) && mkdir -p $(HOLD_ROUND_WORK)/input
+	cp $(FLOW_DIR)/7_route.def $(HOLD_ROUND_WORK)/input/$(TOP).def
+	@start=$$(date +%s); signoff run $(SIGNOFF_CONFIG) --only parasitics -j 6 -D final=$(HOLD_ROUND_WORK)/input \
+	  --out $(HOLD_ROUND_WORK)/signoff_run > $(HOLD_ROUND_WORK)/signoff_parasitics.log 2>&1; \
+	  echo "hold_round_parasitics $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/logs/times.txt
+	@test -s $(HOLD_ROUND_WORK)/signoff_run/parasitics/SS.spef -a -s $(HOLD_ROUND_WORK)/signoff_run/parasitics/FF.spef || \
+	  { tail -20 $(HOLD_ROUND_WORK)/signoff_parasitics.log; echo "hold_round: sign-off wrote no parasitics"; exit 1; }
+	mkdir -p $(HOLD_ROUND_PARASITICS)
+	cp $(HOLD_ROUND_WORK)/signoff_run/parasitics/SS.spef $(HOLD_ROUND_WORK)/signoff_run/parasitics/FF.spef \
+	  $(HOLD_ROUND_PARASITICS)/
+
+# Last hold round on those parasitics
+$(FLOW_DIR)/stamps/hold_round.sha256: FORCE | $(HOLD_ROUND_PARASITICS)/SS.spef
+	@$(STAMP) $@ $(ROUTE) $(HOLD_ROUND_PARASITICS)/SS.spef $(HOLD_ROUND_PARASITICS)/FF.spef $(LAYOUT_INPUTS) \
+	  flow/hold_round.tcl flow/reports.tcl flow/settings/route.tcl --value "ff_libs=$(FF_LIBS)"
+
+$(HOLD_ROUND): $(FLOW_DIR)/stamps/hold_round.sha256
+	$(call stage,hold_round,HOLD_ROUND_PARASITICS=$(HOLD_ROUND_PARASITICS) \
+	  $(call run_pnr,flow/hold_round.tcl,$(FLOW_DIR)/logs/7_1_hold_round.log),$(FLOW_DIR)/logs/7_1_hold_round.log)
+
 # Fillers, extraction and the final timing report
-$(FLOW_DIR)/stamps/final.sha256: FORCE | $(ROUTE)
-	@$(STAMP) $@ $(ROUTE) $(LAYOUT_INPUTS) flow/final.tcl flow/reports.tcl flow/settings/route.tcl \
+$(FLOW_DIR)/stamps/final.sha256: FORCE | $(HOLD_ROUND)
+	@$(STAMP) $@ $(HOLD_ROUND) $(LAYOUT_INPUTS) flow/final.tcl flow/reports.tcl flow/settings/route.tcl \
 	  --value "ff_libs=$(FF_LIBS)"
 
 $(FLOW_DIR)/8_final.odb: $(FLOW_DIR)/stamps/final.sha256

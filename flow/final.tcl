@@ -1,7 +1,7 @@
 # Filler cells, the final database, and the final timing report with
 # extracted parasitics at the slow and the fast corner
 
-set stage_input 7_route
+set stage_input 7_1_hold_round
 set stage_corners {ss ff}
 set stage_after_tree 1
 source flow/load.tcl

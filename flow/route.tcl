@@ -39,10 +39,8 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $reports/route_drc.rpt
 check_antennas -report_file $reports/route_antennas.rpt
 
-# Repair on extracted wires, with routing again where cells change. This
-# one also pads ends that meet hold narrowly, which guards the gap between
-# the flow's extraction and sign-off's.
-repair_extracted $ROUTED_REPAIR_ROUNDS $ROUTE_SETUP_MARGIN $ROUTE_HOLD_MARGIN $::env(RCX_RULES) \
+# Repair on extracted wires, with routing again where cells change
+repair_extracted $ROUTED_REPAIR_ROUNDS $ROUTE_SETUP_MARGIN $ROUTED_HOLD_MARGIN $::env(RCX_RULES) \
   $bottom_layer $top_layer
 detailed_route -check_only -output_drc $reports/route_drc.rpt
 check_antennas -report_file $reports/route_antennas.rpt

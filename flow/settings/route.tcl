@@ -4,11 +4,19 @@
 # detailed router, as the kit's own flow does
 set ROUTE_LAYER_ADJUSTMENT 0.25
 
-# Repair at global route and on the routed, extracted design (ps), with the
-# hold margin of the clock tree stage
+# Repair at global route and on the routed, extracted design (ps). Hold
+# repair there mends misses alone: just under zero, the repair on extracted
+# wires pads no end that meets hold narrowly, and the last round keeps the
+# margin on sign-off's own parasitics.
 set ROUTE_SETUP_MARGIN 5
-set ROUTE_HOLD_MARGIN 5
+set ROUTE_HOLD_MARGIN 2
+set ROUTED_HOLD_MARGIN -0.01
 set ROUTED_REPAIR_ROUNDS 3
+
+# Hold margin of the last round, on sign-off's parasitics (ps): the 5 ps
+# that the integration notes offer the chip, and 1 ps for the nets that the
+# round routes anew, which sign-off extracts again
+set HOLD_ROUND_MARGIN 6
 
 # Filler cells of every flavour, largest first; no decaps, since those
 # added after routing can break spacing to the wires

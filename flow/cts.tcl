@@ -80,32 +80,70 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
-# Each SRAM clock pin gets a buffer of its own beside a leaf buffer near it,
-# on the same parent net, so that the SRAM is clocked with the registers
-# around it. Only leaves whose input sees the clock within a window of the
-# leaves' median are taken, since some stand a level higher than the rest.
-# The new buffer stands by the leaf, not by the pin, to keep the parent net
-# as short as the tree left it.
+# Every buffer of a root's tree, at all levels, followed through buffers only
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [$iterm getInst]
+    lappend found $buffer {*}[tree_buffers [[$buffer findITerm Y] getNet]]
+  }
+  return $found
+}
+
+# Each SRAM clock pin gets a buffer of its own beside a tree buffer near it,
+# on the same parent net. A read clock is taken beside a leaf buffer whose
+# input sees the clock within a window of the leaves' median, so that the
+# SRAM is clocked with the registers around it; some leaves stand a level
+# higher than the rest. A write clock is taken beside a tree buffer at any
+# level whose input sees the clock the set time before that median, since
+# the SRAM's hold time on its write pins is longer than any register's and
+# its write pins are launched by registers clocked at the median. The new
+# buffer stands by the tree buffer, not by the pin, to keep the parent net as
+# short as the tree left it.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set sram_master [[ord::get_db] findMaster $CTS_SRAM_BUFFER]
 set index 0
 foreach found $sram_pins {
   lassign $found iterm root clock
-  set arrivals {}
+  set leaf_arrivals {}
   foreach leaf [leaf_buffers $root] {
-    set pin [get_pins [$leaf getName]/A]
-    dict set arrivals $leaf [dict get [clock_rise_arrivals $pin ss] $clock]
+    lappend leaf_arrivals [dict get [clock_rise_arrivals [get_pins [$leaf getName]/A] ss] $clock]
   }
-  set sorted [lsort -real [dict values $arrivals]]
+  set sorted [lsort -real $leaf_arrivals]
   set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  set early 0
+  if {[[$iterm getMTerm] getName] in $CTS_SRAM_EARLY_PINS} {
+    set early [dict get $CTS_SRAM_EARLY $clock]
+  }
+  set target [expr {$median - $early}]
+  set arrivals {}
+  foreach buffer [expr {$early > 0 ? [tree_buffers $root] : [leaf_buffers $root]}] {
+    dict set arrivals $buffer [dict get [clock_rise_arrivals [get_pins [$buffer getName]/A] ss] $clock]
+  }
+
+  # Without a buffer in the window, the window moves to the closest arrival
+  set closest ""
+  foreach arrival [dict values $arrivals] {
+    if {$closest eq "" || abs($arrival - $target) < abs($closest - $target)} {
+      set closest $arrival
+    }
+  }
+  if {abs($closest - $target) > $CTS_SRAM_WINDOW} {
+    puts [format "cts: no tree buffer within %.0f ps of %.1f ps for %s, aiming at %.1f ps" \
+      $CTS_SRAM_WINDOW $target [[$iterm getInst] getName] $closest]
+    set target $closest
+  }
 
   set pin [$iterm getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set nearest ""
   dict for {leaf arrival} $arrivals {
-    if {abs($arrival - $median) > $CTS_SRAM_WINDOW} {
+    if {abs($arrival - $target) > $CTS_SRAM_WINDOW} {
       continue
     }
     set box [$leaf getBBox]
@@ -116,7 +154,7 @@ foreach found $sram_pins {
     }
   }
   if {$nearest eq ""} {
-    error "cts: no leaf buffer on [$root getName] for [[$iterm getInst] getName]"
+    error "cts: no tree buffer on [$root getName] for [[$iterm getInst] getName] within $CTS_SRAM_WINDOW ps of $target ps"
   }
   set buffer [odb::dbInst_create $block $sram_master clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
@@ -128,9 +166,9 @@ foreach found $sram_pins {
   $buffer setLocation [$box xMax] [$box yMin]
   $buffer setPlacementStatus PLACED
   set_dont_touch [list clkbuf_sram_$index clknet_sram_$index]
-  puts [format "cts: %s/%s beside %s, %.1f um away, its input at %.1f ps (median %.1f ps)" \
+  puts [format "cts: %s/%s beside %s, %.1f um away, its input at %.1f ps (leaves' median %.1f ps, aim %.1f ps)" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$nearest getName] [expr {double($best) / $dbu}] \
-    [dict get $arrivals $nearest] $median]
+    [dict get $arrivals $nearest] $median $target]
   incr index
 }
 global_connect
@@ -143,11 +181,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_slack_summary $reports/cts_slack_before_repair.txt $stage_corners {rx_clk cl_clk reg_clk scan_clk}
 
-# Setup first, then hold at both corners. Hold repair mends the ends that
-# miss the margin and pads no others: wires on placement estimates are
-# shorter than routed ones, and padding here left two buffers in three
-# unneeded at the end. The cells that it adds are listed.
+# Setup first, then power recovery on the slack left, then hold at both
+# corners. Hold repair mends the ends that miss the margin and pads no
+# others: wires on placement estimates are shorter than routed ones, and
+# padding here left two buffers in three unneeded at the end. The cells
+# that it adds are listed.
 repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -recover_power $RECOVER_POWER_PERCENT -setup_margin $RECOVER_SETUP_MARGIN
 set after_setup [lmap inst [$block getInsts] {$inst getName}]
 repair_missed_hold $HOLD_MARGIN
 set known [dict create]

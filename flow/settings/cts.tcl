@@ -14,13 +14,25 @@ set CTS_SRAM_BUFFER BUFx12_ASAP7_75t_L
 # much of the median of the leaves (ps)
 set CTS_SRAM_WINDOW 10
 
+# A FIFO SRAM's write clock comes this much before that median at the slow
+# corner (ps), for the SRAM's 50 ps hold time on its write pins, which its
+# write registers launch at the median; read clocks come at the median
+set CTS_SRAM_EARLY {rx_clk 40 cl_clk 0 reg_clk 0}
+set CTS_SRAM_EARLY_PINS {wclk}
+
 # Skew the tree may spend, with room left for routing, and the slew that it
 # aims at on register clock pins at the slow corner (ps)
 set CTS_MAX_SKEW 50
 set CTS_MAX_SLEW 40
 
-# Margins of the repair behind the tree (ps). The block is timed flat in
-# the chip, where hold inside a block reads some 5 ps worse than alone, so
-# it keeps that much hold slack of its own.
+# Margins of the repair behind the tree (ps). Hold repair mends misses
+# alone here, since placement's wires are shorter than routed ones; the
+# margin that the chip is offered is kept by the last round after routing.
 set SETUP_MARGIN 10
-set HOLD_MARGIN 5
+set HOLD_MARGIN 0
+
+# Setup slack that power recovery leaves on the placed tree (ps). Slack
+# above it goes to smaller and slower cells. Placement's estimates read
+# some 50 ps worse than the routed and extracted design at the slow corner.
+set RECOVER_POWER_PERCENT 100
+set RECOVER_SETUP_MARGIN 40

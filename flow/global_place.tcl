@@ -12,7 +12,10 @@ if {[info exists ::env(STAGE_HOOK)]} {
 source flow/settings/place.tcl
 
 buffer_ports -buffer_cell $PORT_BUFFER
-global_placement -timing_driven -density $PLACE_DENSITY
+# The placer's timing repairs stay virtual: kept, they added 2,000 buffers
+# (170 um2) to a design with 150 ps of setup slack after routing, and the
+# repairs behind the tree add what timing needs.
+global_placement -timing_driven -density $PLACE_DENSITY -keep_resize_below_overflow $PLACE_KEEP_RESIZE
 global_connect
 
 # Every supply pin must be on its net, and every endpoint timed by the

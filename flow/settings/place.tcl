@@ -1,6 +1,7 @@
 # Placement settings
 
 set PLACE_DENSITY 0.62
+set PLACE_KEEP_RESIZE 0
 set PORT_BUFFER BUFx2_ASAP7_75t_R
 
 # Timing of the placed design: 5% on-chip variation and the setup uncertainty

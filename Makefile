@@ -70,10 +70,10 @@ CTS := $(FLOW_DIR)/6_1_cts.odb
 ROUTE := $(FLOW_DIR)/7_route.odb
 ECO := $(FLOW_DIR)/9_eco.odb
 
-# The layout that is handed off: 9_2_eco_hold, the change of function on
-# release 1.1's layout (eco.mk), or 8_final or 9_eco of this RTL's own flow
-# (make FINAL_STAGE=8_final ...)
-export FINAL_STAGE ?= 9_2_eco_hold
+# The layout that is handed off: 8_final of this RTL's own flow, or 9_eco
+# behind it, or 9_2_eco_hold, a change of function on an earlier release's
+# layout (eco.mk; make FINAL_STAGE=9_2_eco_hold ...)
+export FINAL_STAGE ?= 8_final
 FINAL := $(FLOW_DIR)/$(FINAL_STAGE).odb
 FINAL_SCAN_CHAINS = $(FLOW_DIR)/$(if $(filter 9_2_eco_hold,$(FINAL_STAGE)),eco_scan_chains,scan_chains).tsv
 
@@ -500,8 +500,9 @@ clean_flow:
 
 FORCE:
 
-# Change of function on release 1.1's layout
+# Change of function on release 1.1's layout, and release 1.2's footprint
 include eco.mk
+include footprint.mk
 
 # Netlist checks and the landing checks
 include tools/verify.mk

@@ -37,13 +37,13 @@ ci_early:
 
 # The whole sign-off: the final layout to GDS, the sign-off command and the
 # project's own scripts, the four-state and scan shift runs on the final
-# netlist, and the stitched equivalence on this RTL's own placed netlist. It
-# runs outside CI, and records its figures in runs/signoff.csv unless
-# SIGNOFF_RECORD is empty.
+# netlist, the stitched equivalence on this RTL's own placed netlist, and
+# release 1.2's final DEF for the frozen footprint. It runs outside CI, and
+# records its figures in runs/signoff.csv unless SIGNOFF_RECORD is empty.
 SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff
-signoff: gds views test_views_check hold_report test_hold_report own_checks test_own_checks place
+signoff: gds views test_views_check hold_report test_hold_report own_checks test_own_checks place footprint test_footprint
 	$(MAKE) equiv_stitched
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/views/$(TOP).v
 	$(MAKE) scan_sim SCAN_NETLIST=$(BUILD)/views/$(TOP).v SCAN_CHAINS=$(FINAL_SCAN_CHAINS)

@@ -1,9 +1,9 @@
 # Sign-off configuration of the flat block; the limits come from the locked file.
-include = ["signoff/caracal_frm.limits.toml", "signoff/caracal_frm.eco.toml"]
+include = ["signoff/caracal_frm.limits.toml"]
 design = "design.json"
 
 # The layout's folder may be given for a partial run on another layout, as
-# the last hold round of the change of function does for its parasitics.
+# the last hold round of a change of function does for its parasitics.
 [vars]
 final = "build/final"
 
@@ -12,12 +12,13 @@ synth = "build/synth/caracal_frm.v"
 def = "$final/caracal_frm.def"
 gds = "$final/caracal_frm.gds"
 
-# Release 1.2 is a change of function on release 1.1's routed layout, which
-# make rebuilds from that release's own commit as the start.
+# Release 1.3 is a new layout of release 1.2's function in release 1.2's
+# footprint. make rebuilds release 1.2's final DEF from that release's own
+# commit as the start (footprint.mk).
 [frozen]
-start = "build/flow/9_0_eco_start.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the multiframe supervision's patch adds flops to the tree and scan chains and removes the old read-data and interrupt logic; fill is placed again around the new cells"
+start = "build/flow/footprint_release_1.2.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the layout is new from synthesis, for power and area; the chip holds release 1.2's abstract, so ports, pin shapes, pin order and outline stay release 1.2's"
 
 [[mode]]
 name = "func"

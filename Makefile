@@ -88,7 +88,7 @@ endef
 
 .PHONY: all synth floorplan scan_swap global_place scan_stitch place cts route final eco gds picture outline \
         hold_report test_hold_report exception_endpoints views views_check test_views_check check_floorplan \
-        test_check_floorplan own_checks test_own_checks clean_flow FORCE
+        test_check_floorplan own_checks test_own_checks register_activity test_register_activity clean_flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -439,6 +439,27 @@ test_own_checks:
 	  $(call run_check_cells,tests/cases/cells_slvt_hold.def,tests/cases/cells_netlist.v),\
 	  FAIL +SLVT share.*FAIL +hold buffers.*FAIL +starting utilization)
 	@$(call expect_failure,check_scan,$(call run_check_scan,tests/cases/scan_unbalanced.def),FAIL +scan balance)
+
+# Clock and output activity of every register on a free clock branch, from a
+# power run of the sign-off command on the layout in FLOW_DIR
+ACTIVITY_RUN ?= $(BUILD)/signoff/$(TOP)
+run_register_activity = python3 scripts/register_activity.py --instances $(1) --activity $(2) \
+  --scan-cells $(3) --netlist $(4)
+
+register_activity:
+	@$(call run_register_activity,$(ACTIVITY_RUN)/power/instances.tsv,$(ACTIVITY_RUN)/activity/activity.tcl,\
+	  $(FLOW_DIR)/scan_cells.tsv,$(FLOW_DIR)/4_global_place.v)
+
+# The table must fail on a power file without internal power, with that
+# reason on one line.
+test_register_activity:
+	@mkdir -p $(FLOW_DIR)
+	@$(call expect_failure,register_activity,\
+	  $(call run_register_activity,tests/cases/register_activity_no_internal.tsv,tests/cases/register_activity.tcl,\
+	    tests/cases/register_activity_cells.tsv,tests/cases/cells_netlist.v),\
+	  ^register_activity: .*register_activity_no_internal.tsv has no column internal_w $$)
+	@test $$(wc -l < $(FLOW_DIR)/test_register_activity.log) -eq 1 || \
+	  { cat $(FLOW_DIR)/test_register_activity.log; echo "register_activity gave more than one line"; exit 1; }
 
 # Runs a check that must fail, and looks for the lines that must say why.
 define expect_failure

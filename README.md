@@ -217,6 +217,7 @@ Other targets:
 | `scripts/eco_touched.py` | the nets, wire length and cells that a change on a routed layout touched |
 | `make exception_endpoints` | the endpoints that each timing exception reaches on the final layout, by mode; `scripts/exception_endpoints.py compare` sets two such listings side by side |
 | `make own_checks` | skew, insertion delay, SLVT share, hold buffers, utilization, scan balance |
+| `make register_activity` | each register on a free clock branch with its bits, clock and output toggle rates, the share of cycles in which it can hold and its internal power, by unit, from a power run of the sign-off command (`ACTIVITY_RUN`, default build/signoff/caracal_frm) on the layout in the build folder (`test_register_activity` is its failing case) |
 | `make signoff` | the final layout to GDS, the views and their read-back, the hold report, the own checks and their failing cases, the four-state and scan shift runs on the final netlist, and the whole sign-off run |
 | `scripts/run_bench.sh` | the testbench runs in Verilator |
 | `python3 model/frm_model.py check` | the reference model's self-check |

@@ -57,6 +57,15 @@ the FIFO flush runs. The port number and the port's enable are sampled once
 at slot entry and travel with the word, so a write-back never depends on the
 slot of the cycle in which it happens.
 
+Registers that hold in almost every cycle have clock gates too: the hunt's
+registered FAS matches, the SRAM wrappers' request, read word, clear and
+host read registers, the host access registers at both ends, the
+configuration copies and port clears of both sinks, and the register block's
+configuration, held copies and access registers. Each gate opens during the
+domain's reset and in every cycle in which its registers can change, so the
+registers load on every gated edge. Synchronizers and the handshake
+registers stay on the free clock.
+
 A port's clear runs for 16 cycles after its enable changes in a domain. It
 writes the reset value into every row of the port in that domain and wins
 over any write-back, so words that were in flight when the enable changed

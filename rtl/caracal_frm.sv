@@ -115,6 +115,7 @@ module caracal_frm
   frm_cfg_sink u_cfg_rx (
     .clk(rx_domain_clk),
     .reset(rx_reset),
+    .scan_en(scan_en),
     .cfg_req(rx_cfg_req),
     .cfg_data(rx_cfg_data),
     .cfg_ack(rx_cfg_ack),
@@ -132,6 +133,7 @@ module caracal_frm
   frm_cfg_sink u_cfg_cl (
     .clk(cl_domain_clk),
     .reset(cl_reset),
+    .scan_en(scan_en),
     .cfg_req(cl_cfg_req),
     .cfg_data(cl_cfg_data),
     .cfg_ack(cl_cfg_ack),
@@ -338,6 +340,7 @@ module caracal_frm
   frm_host_rx u_host_rx (
     .clk(rx_domain_clk),
     .reset(rx_reset),
+    .scan_en(scan_en),
     .host_req(host_req),
     .host_we(host_we),
     .host_sel(host_sel),
@@ -463,6 +466,7 @@ module caracal_frm
   frm_csr u_csr (
     .clk(reg_domain_clk),
     .reset(reg_reset),
+    .scan_en(scan_en),
     .csr_req(csr_req),
     .csr_we(csr_we),
     .csr_addr(csr_addr),

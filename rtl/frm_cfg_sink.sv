@@ -9,6 +9,7 @@ module frm_cfg_sink
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
 
   input  logic                cfg_req,
   input  logic [CFG_BITS-1:0] cfg_data,
@@ -41,6 +42,7 @@ module frm_cfg_sink
   // stages before we capture it.
   logic                capture;
   logic [CFG_BITS-1:0] config_value;
+  logic                config_clk;
 
   assign capture = req_sync && !cfg_ack;
 
@@ -48,15 +50,30 @@ module frm_cfg_sink
     if (reset) begin
       cfg_ack <= 1'b0;
       cfg_reload <= 1'b1;
-      config_value <= CFG_RESET;
     end else begin
       if (capture) begin
         cfg_ack <= 1'b1;
         cfg_reload <= 1'b0;
-        config_value <= cfg_data;
       end else if (!req_sync) begin
         cfg_ack <= 1'b0;
       end
+    end
+  end
+
+  // The gate opens only for reset and capture, so the copy loads on every
+  // edge of its clock.
+  frm_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(reset || capture),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (reset) begin
+      config_value <= CFG_RESET;
+    end else begin
+      config_value <= cfg_data;
     end
   end
 
@@ -71,12 +88,23 @@ module frm_cfg_sink
   // Port clears
   // One counter serves every port. A capture that changes more enables
   // while a clear runs restarts it, which only lengthens the earlier clear.
+  // Their gate opens from a capture until the clears have fallen.
   logic [PORTS-1:0]            enable_change;
   logic [CLEAR_COUNT_BITS-1:0] clear_count;
+  logic                        clear_enable;
+  logic                        clear_clk;
 
   assign enable_change = capture ? (cfg_data[CFG_PORT_ENABLE_LSB +: PORTS] ^ port_enable) : '0;
+  assign clear_enable = reset || capture || (clear_count != '0) || (port_clear != '0);
 
-  always_ff @(posedge clk) begin
+  frm_clock_gate u_clear_gate (
+    .clk(clk),
+    .enable(clear_enable),
+    .test_enable(scan_en),
+    .gated_clk(clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
     if (reset) begin
       port_clear <= '0;
       clear_count <= '0;

@@ -12,6 +12,7 @@ module frm_csr
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
 
   // Register port
   input  logic                csr_req,
@@ -138,15 +139,25 @@ module frm_csr
   logic [11:0]   access_addr;
   logic [31:0]   access_wdata;
   logic          access_start;
+  logic          access_clk;
 
   assign access_start = (access_state == ACCESS_IDLE) && !ack_reg && csr_req;
 
-  always_ff @(posedge clk) begin
+  // Registers behind a clock gate in this block load on every edge of the
+  // gated clock, which runs only for reset and for their load.
+  frm_clock_gate u_access_gate (
+    .clk(clk),
+    .enable(reset || access_start),
+    .test_enable(scan_en),
+    .gated_clk(access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (reset) begin
       access_we <= 1'b0;
       access_addr <= '0;
       access_wdata <= '0;
-    end else if (access_start) begin
+    end else begin
       access_we <= csr_we;
       access_addr <= csr_addr;
       access_wdata <= csr_wdata;
@@ -182,13 +193,21 @@ module frm_csr
   logic [23:0]      nco_nominal;
   logic [PORTS:0]   irq_mask;
   logic             config_write;
+  logic             config_clk;
 
   assign config_write = local_write && (access_addr == ADDR_PORT_ENABLE
                                         || access_addr == ADDR_LOF_CONFIG
                                         || access_addr == ADDR_LOOP_CONFIG
                                         || access_addr == ADDR_NCO_NOMINAL);
 
-  always_ff @(posedge clk) begin
+  frm_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(reset || local_write),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (reset) begin
       port_enable <= '0;
       lof_set <= LOF_CONFIG_RESET[7:0];
@@ -198,7 +217,7 @@ module frm_csr
       ki_shift <= LOOP_CONFIG_RESET[20:16];
       nco_nominal <= NCO_NOMINAL_RESET[23:0];
       irq_mask <= '0;
-    end else if (local_write) begin
+    end else begin
       case (access_addr)
         ADDR_PORT_ENABLE: begin
           port_enable <= access_wdata[PORTS-1:0];
@@ -238,6 +257,7 @@ module frm_csr
   logic [1:0]               cfg_abandon;
   logic [1:0]               cfg_done;
   logic                     config_busy;
+  logic                     held_clk;
 
   assign config_value = {nco_nominal, ki_shift, kp_shift, loop_target, lof_clear, lof_set, port_enable};
   assign domain_down = {cl_down, rx_down};
@@ -256,12 +276,10 @@ module frm_csr
       cfg_req <= '0;
       cfg_release <= '1;
       cfg_pending <= '1;
-      cfg_held <= {2{CFG_RESET}};
     end else begin
       for (int d = 0; d < 2; d++) begin
         if (cfg_start[d]) begin
           cfg_req[d] <= 1'b1;
-          cfg_held[d] <= config_value;
         end else if (cfg_abandon[d] || cfg_done[d]) begin
           cfg_req[d] <= 1'b0;
         end
@@ -273,6 +291,24 @@ module frm_csr
         end
 
         cfg_pending[d] <= (cfg_pending[d] && !cfg_start[d]) || config_write || cfg_abandon[d];
+      end
+    end
+  end
+
+  // Held copies
+  frm_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(reset || (cfg_start != '0)),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (reset) begin
+      cfg_held <= {2{CFG_RESET}};
+    end else begin
+      for (int d = 0; d < 2; d++) begin
+        if (cfg_start[d]) cfg_held[d] <= config_value;
       end
     end
   end
@@ -290,6 +326,7 @@ module frm_csr
   logic host_start;
   logic host_done;
   logic sram_abort;
+  logic host_clk;
 
   assign host_start = (access_state == ACCESS_SRAM) && !rx_down && !host_req && !host_release
                       && !host_ack_sync && ready;
@@ -301,17 +338,9 @@ module frm_csr
     if (reset) begin
       host_req <= 1'b0;
       host_release <= 1'b1;
-      host_we <= 1'b0;
-      host_sel <= 1'b0;
-      host_addr <= '0;
-      host_wdata <= '0;
     end else begin
       if (host_start) begin
         host_req <= 1'b1;
-        host_we <= access_we;
-        host_sel <= tti_access;
-        host_addr <= tti_access ? access_addr[8:1] : access_addr[7:0];
-        host_wdata <= access_wdata;
       end else if (host_done || sram_abort) begin
         host_req <= 1'b0;
       end
@@ -321,6 +350,28 @@ module frm_csr
       end else if (ready && !host_ack_sync) begin
         host_release <= 1'b0;
       end
+    end
+  end
+
+  // Held access
+  frm_clock_gate u_host_gate (
+    .clk(clk),
+    .enable(reset || host_start),
+    .test_enable(scan_en),
+    .gated_clk(host_clk)
+  );
+
+  always_ff @(posedge host_clk) begin
+    if (reset) begin
+      host_we <= 1'b0;
+      host_sel <= 1'b0;
+      host_addr <= '0;
+      host_wdata <= '0;
+    end else begin
+      host_we <= access_we;
+      host_sel <= tti_access;
+      host_addr <= tti_access ? access_addr[8:1] : access_addr[7:0];
+      host_wdata <= access_wdata;
     end
   end
 

@@ -10,6 +10,7 @@
 module frm_host_rx (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        host_req,
   input  logic        host_we,
@@ -68,24 +69,40 @@ module frm_host_rx (
   logic [7:0]  access_addr;
   logic [31:0] access_wdata;
   logic        access_done;
+  logic        access_clk;
 
   assign access_done = access_tti ? tti_host_done : pm_host_done;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       busy <= 1'b0;
+    end else if (request_rise) begin
+      busy <= 1'b1;
+    end else if (busy && access_done) begin
+      busy <= 1'b0;
+    end
+  end
+
+  // The access and read data registers load on every edge of their gated
+  // clocks, which run only for reset and for their load.
+  frm_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (reset | request_rise),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    if (reset) begin
       access_we <= 1'b0;
       access_tti <= 1'b0;
       access_addr <= '0;
       access_wdata <= '0;
-    end else if (request_rise) begin
-      busy <= 1'b1;
+    end else begin
       access_we <= host_we;
       access_tti <= host_sel;
       access_addr <= host_addr;
       access_wdata <= host_wdata;
-    end else if (busy && access_done) begin
-      busy <= 1'b0;
     end
   end
 
@@ -100,25 +117,40 @@ module frm_host_rx (
   assign tti_host_addr = access_addr;
   assign tti_host_wdata = '0;
 
-  // Acknowledge and read data
+  // Acknowledge
+  logic access_end;
+  logic rdata_clk;
+
+  assign access_end = busy & access_done;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       host_ack <= 1'b0;
+    end else if (!request) begin
+      host_ack <= 1'b0;
+    end else if (access_end) begin
+      host_ack <= 1'b1;
+    end
+  end
+
+  // Read data
+  frm_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (reset | access_end),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (reset) begin
       host_rdata <= '0;
     end else begin
-      if (!request) begin
-        host_ack <= 1'b0;
-      end else if (busy && access_done) begin
-        host_ack <= 1'b1;
-      end
-      if (busy && access_done) begin
-        if (access_we) begin
-          host_rdata <= '0;
-        end else if (access_tti) begin
-          host_rdata <= tti_host_rdata;
-        end else begin
-          host_rdata <= {32'd0, pm_host_rdata};
-        end
+      if (access_we) begin
+        host_rdata <= '0;
+      end else if (access_tti) begin
+        host_rdata <= tti_host_rdata;
+      end else begin
+        host_rdata <= {32'd0, pm_host_rdata};
       end
     end
   end

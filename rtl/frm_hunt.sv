@@ -259,17 +259,37 @@ module frm_hunt
   always_ff @(posedge clk) begin
     if (reset) begin
       s2 <= CARRIED_RESET;
-      s2_fas_at <= '0;
     end else begin
       s2 <= carried;
+    end
+  end
+
+  // The match bits are zero on almost every word, so their register is
+  // clocked only while a match enters or leaves it. first_found is the OR of
+  // the registered bits.
+  logic                  first_found;
+  logic [INDEX_BITS-1:0] first_index;
+  logic                  match_enable;
+  logic                  match_clk;
+
+  assign match_enable = reset || (fas_at != '0) || first_found;
+
+  frm_clock_gate u_match_gate (
+    .clk(clk),
+    .enable(match_enable),
+    .test_enable(scan_en),
+    .gated_clk(match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
+    if (reset) begin
+      s2_fas_at <= '0;
+    end else begin
       s2_fas_at <= fas_at;
     end
   end
 
   // First match
-  logic                  first_found;
-  logic [INDEX_BITS-1:0] first_index;
-
   frm_hunt_first #(
     .WIDTH(HUNT_OFFSETS)
   ) u_first (

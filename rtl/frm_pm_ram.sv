@@ -24,13 +24,23 @@ module frm_pm_ram (
 );
 
   // Clearing after reset
+  // The registers behind each clock gate here load without a condition of
+  // their own, because their gate opens only for reset and their load.
   logic [7:0] clear_addr;
+  logic       clear_clk;
 
-  always_ff @(posedge clk) begin
+  frm_clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (reset | clearing),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
     if (reset) begin
       clearing <= 1'b1;
       clear_addr <= '0;
-    end else if (clearing) begin
+    end else begin
       clear_addr <= clear_addr + 8'd1;
       if (clear_addr == 8'hFF) clearing <= 1'b0;
     end
@@ -44,6 +54,8 @@ module frm_pm_ram (
   logic [7:0]  update_incr;
   logic [31:0] update_data;
   logic [31:0] ram_rdata;
+  logic        request_clk;
+  logic        read_clk;
 
   assign update_start = upd_req & ~clearing;
 
@@ -51,23 +63,50 @@ module frm_pm_ram (
     if (reset) begin
       update_read <= 1'b0;
       update_write <= 1'b0;
-      update_addr <= '0;
-      update_incr <= '0;
-      update_data <= '0;
     end else begin
       update_read <= update_start;
       update_write <= update_read;
-      if (update_start) begin
-        update_addr <= upd_addr;
-        update_incr <= upd_incr;
-      end
-      if (update_read) update_data <= ram_rdata;
+    end
+  end
+
+  // Request and read word registers
+  frm_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (reset | update_start),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (reset) begin
+      update_addr <= '0;
+      update_incr <= '0;
+    end else begin
+      update_addr <= upd_addr;
+      update_incr <= upd_incr;
+    end
+  end
+
+  frm_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (reset | update_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (reset) begin
+      update_data <= '0;
+    end else begin
+      update_data <= ram_rdata;
     end
   end
 
   // Host access
   logic host_start;
   logic host_busy;
+  logic host_read;
+  logic host_clk;
 
   assign host_start = host_valid & ~host_busy & ~host_done & ~clearing
                     & ~upd_req & ~update_read & ~update_write;
@@ -76,11 +115,26 @@ module frm_pm_ram (
     if (reset) begin
       host_busy <= 1'b0;
       host_done <= 1'b0;
-      host_rdata <= '0;
     end else begin
       host_busy <= host_start;
       host_done <= host_busy;
-      if (host_busy && !host_we) host_rdata <= ram_rdata;
+    end
+  end
+
+  assign host_read = host_busy & ~host_we;
+
+  frm_clock_gate u_host_gate (
+    .clk         (clk),
+    .enable      (reset | host_read),
+    .test_enable (scan_en),
+    .gated_clk   (host_clk)
+  );
+
+  always_ff @(posedge host_clk) begin
+    if (reset) begin
+      host_rdata <= '0;
+    end else begin
+      host_rdata <= ram_rdata;
     end
   end
 

@@ -8,7 +8,7 @@ CI_DIR := $(BUILD)/ci
 # Mutant runs at a time. The layout half holds eight threads while they run.
 MUTANT_JOBS ?= 8
 
-.PHONY: ci ci_function ci_mutants ci_layout ci_equiv ci_early ci_netlist_checks
+.PHONY: ci ci_function ci_mutants ci_layout ci_equiv ci_early ci_netlist_checks ci_script_tests
 
 ci: ci_mutants ci_function ci_layout
 	@echo "ci: 3 passed, 0 failed"
@@ -25,7 +25,10 @@ ci_mutants:
 # Flow to detailed placement, then equivalence, floorplan and scan targets,
 # the netlist checks and the early sign-off of the constraints
 ci_layout: place
-	$(MAKE) ci_equiv check_floorplan test_check_floorplan ci_netlist_checks ci_early
+	$(MAKE) ci_equiv check_floorplan test_check_floorplan ci_netlist_checks ci_early ci_script_tests
+
+# Failing cases of the report scripts and of the footprint's SHA-256 check
+ci_script_tests: test_power_report test_register_activity test_footprint
 
 ci_equiv: equiv test_equiv
 
@@ -48,3 +51,16 @@ signoff: gds views test_views_check hold_report test_hold_report own_checks test
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/views/$(TOP).v
 	$(MAKE) scan_sim SCAN_NETLIST=$(BUILD)/views/$(TOP).v SCAN_CHAINS=$(FINAL_SCAN_CHAINS)
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD)
+	$(MAKE) equiv_release_1.2 power_report POWER_RUN=$(BUILD)/signoff/$(TOP) \
+	  POWER_SOURCE="the final layout, $(HOLD_REPORT_SOURCE)"
+
+# The final netlist against release 1.2's synthesized netlist, by the
+# sign-off command's equivalence check, which takes a clock gate for the
+# enable that it replaces. With release 1.2's own proof of that netlist
+# against its RTL, this shows this RTL equal to release 1.2's. The
+# equivalence checker of the netlist proofs found no difference and no
+# proof here (equiv_frozen with FROZEN_COMMIT=4534dfe ends without an answer).
+.PHONY: equiv_release_1.2
+equiv_release_1.2: $(FOOTPRINT_DEF) $(FINAL_DEF)
+	signoff run $(SIGNOFF_CONFIG) --only equiv -j 4 -D synth=$(FOOTPRINT_BUILD)/synth/$(TOP).v \
+	  --out $(BUILD)/equiv_release_1.2

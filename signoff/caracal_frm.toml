@@ -3,12 +3,14 @@ include = ["signoff/caracal_frm.limits.toml"]
 design = "design.json"
 
 # The layout's folder may be given for a partial run on another layout, as
-# the last hold round of a change of function does for its parasitics.
+# the last hold round does for its parasitics, and the synthesized netlist
+# for an equivalence run against another release's.
 [vars]
 final = "build/final"
+synth = "build/synth/caracal_frm.v"
 
 [files]
-synth = "build/synth/caracal_frm.v"
+synth = "$synth"
 def = "$final/caracal_frm.def"
 gds = "$final/caracal_frm.gds"
 

@@ -6,7 +6,9 @@ requirements and the plan. Each pass worked concrete cases through it by
 reading and calculation: ordinary operation, limits and errors and mode
 changes, and the budgets. A second review of the plan followed the same rules
 and added the cases numbered DR-14 to DR-18. A review of the routed layout
-added DR-19 and DR-20, and a review of release 1.1 added DR-21 to DR-24. Every finding below was checked against the plan, and
+added DR-19 and DR-20, a review of release 1.1 added DR-21 to DR-24, and a
+review of release 1.2 added DR-25 to DR-28. Every finding below was checked
+against the plan, and
 the plan and the interface specification now carry the fix. The last column
 names the bench run (``+test=NAME``) or flow run that covers it.
 
@@ -139,6 +141,26 @@ names the bench run (``+test=NAME``) or flow run that covers it.
      - Five places in the documents and run records say that "we" measured, set or did not trace something.
      - They state what was run and what it gave.
      - reading of doc/ and runs/
+   * - DR-25
+     - minor
+     - The worst clock slew rose from 30.8 to 46.3 ps at TT (limit 60) at leaves that took the change of function's flops, and rx_clk and reg_clk skew rose by 2.7 and 9.5 ps.
+     - Release 1.3 builds the tree for the whole netlist. Its slew aim of 52 ps at SS, for 0.31 mW less on the workload, gives 37.7 ps at TT. rx_clk skew, 49.4 ps at SS, comes from the FIFO SRAM write clocks, which lead the registers by design.
+     - release run of release 1.3 (clocks); run record "Power and area recovery"
+   * - DR-26
+     - minor
+     - The register port's late clock-to-output rose from 483.2 to 533.6 ps at SS, since patch cells loaded the reset synchronizer's repair buffer.
+     - The new layout gives 619.7 ps at SS: the reg_clk reset synchronizer's flop gates every output through two slew repair buffers. The outputs keep 1.56 ns of slack, and the integration notes' port timing is rebuilt from the new figure.
+     - views' read-back in the release run of release 1.3; README, open items
+   * - DR-27
+     - minor
+     - Two scan chains held 804 flops against 732, 9.6% apart, so the next change of function had no room.
+     - Release 1.3 stitches the chains anew, 748 and 749 flops (0.1%). One chain can take 74 more flops before the 10% bar.
+     - own scan balance check and scan shift run in the release run of release 1.3
+   * - DR-28
+     - minor
+     - The twelve testbench runs took 39.5 s in the release run against the 40 s bar, and the testbench is locked.
+     - The release run records the bench's time with the machine's load: 25.9 s beside the other sign-off checks, with nothing else on the machine. The bench, its data and its bar were not edited.
+     - bench check in the release run of release 1.3 (rtl_simulation_s)
 
 Not taken up: the sign-off cell ceiling, locked at twice the planned size,
 was raised as too loose. It stays, because it bounds the synthesized count

@@ -392,3 +392,26 @@ control mutants, against bars of 85% and 70%. The same check on commit
 378fb04 gave the same figures in 473 s. The two survivors are those of
 release 1.1 above, and the reasoning given there still holds, since neither
 the read pointer's copy nor the aligner's previous word changed.
+
+Draw of release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 puts registers that hold in almost every cycle behind clock
+gates, and its enables bring new mutants into the draw. The testbench is
+locked for this release, so no check was added. The mutant check in the
+release run on commit fd54574 caught 28 of the 30 (93%) and 19 of the 20
+control mutants (95%), against bars of 85% and 70%. Three mutants of the
+draw were proved equivalent, among them a clock gate's enable stuck at 1,
+which only opens the gate more often (``u_cfg_rx.clear_enable``), and one
+was set aside, since it only changes the TTI SRAM's enable while the SRAM is
+idle. The two survivors of the whole draw are those of release 1.1 above.
+
+The survivor in control logic is ``u_tti_ram.clear_addr[4]`` inverted. After
+a reset the TTI SRAM wrapper writes zero into all 256 words, counting
+``clear_addr`` from 0 to 255, and the host and the overhead unit wait until
+``clearing`` falls. With bit 4 inverted the wrapper visits the same 256
+words in another order, and the count that ends the clear still reaches 255
+after 256 cycles, so every word is zero when ``clearing`` falls. No run
+reads the SRAM during the clear, and none can tell the order. A check for it
+would need a read of the SRAM's words during the clear, which the interface
+specification does not offer.

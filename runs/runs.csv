@@ -31,3 +31,17 @@ eco_v1.2_first,f8bce9c,signoff,152.5,,6.0,,0,7388.1,41784,change of function on 
 release_v1.2,4534dfe,signoff,152.5,,6.1,,0,7387.1,41770,release run in a fresh clone: SIGNOFF PASS 29 passed with frozen; 57 min 41 s; cells added 1106 removed 211 moved 0; nets rerouted 2008; hold buffers 3018; skew rx 20.5 reg 24.6 ps; clock slew 46.3 ps; bench 39.5 s
 ci_v1.2,4f824bb,ci,,,,,,,,CI in a clean clone with an empty HOME 9 min 41 s; twelve bench runs; mutants 28 of 30 and 20 of 20
 ci_v1.2_docs,77bfb7c,ci,,,,,,,,CI in a clean clone with an empty HOME 8 min 48 s; mutants 28 of 30 and 20 of 20
+power_L0,597446c,layout,155.3,,5.1,,,7308.4,,release 1.1's flow on release 1.2's RTL from synthesis (FINAL_STAGE=8_final); hold buffers 2176
+power_L1,8e7951e,layout,147.0,,8.8,,,7248.9,,scan stitch by clock branch; hold buffers 1533; scan hops across gates carry 57; power 33.031 mW (sign-off power check)
+power_L2,8e7951e,layout,144.0,,9.1,,,7228.2,,FIFO SRAM write clocks 40 ps early (working tree); hold buffers 1286; FIFO SRAM write pins 475 to 218; rx_clk skew SS 21.8 to 42.5 ps
+power_L3,8e7951e,layout,10.0,,5.8,,,7163.4,,last hold round on sign-off parasitics and power recovery at 40 ps (working tree); hold buffers 605; no power figure (folder rebuilt before the power run)
+power_L4,8e7951e,layout,60.7,,6.0,,,7140.4,,placer's repairs virtual and write clocks 55 ps early (working tree); hold buffers 504; scan_clk skew SS 67.3 ps; power 32.773 mW
+power_L5,8e7951e,layout,65.1,,4.5,,,7151.1,,L4 with BUFx6f and BUFx8 in the tree; 590 rx_clk tree buffers; hold buffers 553; power 32.822 mW
+power_L6,98d95f9,layout,64.6,,6.0,,,7145.1,,L4 with write clocks 40 ps early; hold buffers 534; power 32.775 mW
+power_L7,98d95f9,layout,160.5,,5.5,,,7159.7,,L6 without power recovery; hold buffers 513; power 32.806 mW
+power_L8,69dc006,layout,64.9,,6.6,,,7145.9,,L6 with slew aim 52 ps; clock network 4.21 to 3.90 mW; hold buffers 505; power 32.442 mW
+power_L9,98d95f9,layout,,,,,,,,L6 with clusters of 40 sinks and 100 um; stopped at the tree with 34 clock pins over the slew limit
+power_L10,eb015a9,layout,34.7,,5.8,,,7136.1,,L8 with clock gates on 836 register bits; hold buffers 637; power 31.508 mW; sign-off equiv against release 1.2's synthesized netlist passes (54 s)
+rebuild_v1.2,4534dfe,layout,,,,,,,,make gds on an archive of 4534dfe in a clean environment: final DEF SHA-256 f85dd330 as in release 1.2's release run; 489 s at eight threads
+rebuild_v1.0_13,63881a1,layout,,,,,,,,make gds on an archive of 63881a1 in a clean environment: final DEF SHA-256 9b15cdc0 as in release 1.0's release run; 184 s at four threads
+release_v1.3,fd54574,signoff,40.3,,5.8,,0,7136.1,38059,release run in a fresh clone: SIGNOFF PASS 29 passed with lock and frozen; 46 min 4 s; power 31.508 mW; hold buffers 637; clock slew 37.7 ps; skew rx 49.4 cl 36.5 reg 11.4 scan 59.0 ps; bench 25.9 s; equiv against release 1.2's synthesized netlist passes

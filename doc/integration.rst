@@ -8,66 +8,87 @@ own register port, resets and scan on the west edge. These notes are for the
 chip integration team. The block's pins and registers are specified in the
 interface specification, and its design in the plan.
 
-The block is signed off. Release 1.2 is commit 4534dfe. It adds multiframe
-alignment supervision to every port as a change of function on the routed
-layout of release 1.1 (commit 5746356). Its make rules rebuild release 1.1's
-routed database from that release's own commit, and in the release run the
-rebuilt final DEF had the SHA-256 of release 1.1's (e85305c4...). A
-generated patch is then applied with every start cell locked. It adds 254
-flops and 825 gates, removes 211 start cells and reconnects 13 start
-register pins. The added cells are legalized before they are joined to the
-clock tree and the scan chains, so each added flop takes the clock leaf
-nearest its legal place. A new load on a start net that the start layout
-buffers is joined to the nearest buffered copy of that net, which moved 10
-loads in the release run. A last hold round, timed on the sign-off command's
-own parasitics of the patched layout with a margin of 6 ps, added 27 hold
-buffers. The outline, the pins, the power grid, and the place and clock of
-every start cell stay as in release 1.1, but every figure that depends on
-the layout has moved with the added cells. The release run of release 1.2 on
-commit 4534dfe was a clean whole sign-off (``make signoff THREADS=8`` in a
-fresh clone) and ended with this verdict::
+The block is signed off. Release 1.3 is commit fd54574, tagged ``v1.3``. It
+is a new layout, made from synthesis, of release 1.2's function in release
+1.2's footprint, and it takes less power and area. Its RTL (commit 0dab2e3)
+puts 836 register bits behind 19 new instances of the clock gate wrapper.
+Each gate is open during reset and in every cycle in which its registers can
+change, and the function is that of release 1.2. The sign-off command's
+equivalence check proved the final netlist equal to release 1.2's synthesized
+netlist (``make equiv_release_1.2``), and release 1.2's own release run had
+proved that netlist equal to its RTL. The layout differs from release 1.2's
+in these ways:
+
+* The scan chains are stitched branch by branch, so the flops behind one
+  clock gate sit together in a chain.
+* The FIFO SRAM write clocks arrive 40 ps before the median of the rx_clk
+  leaves at SS, for the SRAM's hold time on its write pins.
+* A last hold round times the routed layout on the sign-off command's own
+  parasitics and buffers the ends under 6 ps.
+* The placer's timing repairs stay virtual, and power recovery runs behind
+  the clock tree.
+* The clock tree aims at a slew of 52 ps at SS.
+
+The sign-off's frozen check holds the ports, pins, pin order and outline to
+release 1.2's final DEF. make rebuilds that DEF from commit 4534dfe and
+confirms it by the SHA-256 of release 1.2's release run (f85dd330...,
+``make footprint``). The release run of release 1.3 on commit fd54574 was a
+clean whole sign-off (``make signoff THREADS=8`` in a fresh clone with an
+empty build folder and an empty HOME) and ended with this verdict::
 
     SIGNOFF PASS caracal_frm: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The frozen check, which holds the layout to release 1.1's, passed, and so
-did the lock check, which compares the limits with their locked copy.
-Unless a table says otherwise, the figures below come from that run or from
-the flow's own reports and checks on its final layout. Release 1.1 remains
-commit 5746356 and release 1.0 commit 63881a1 (tag ``v1.0``). Each builds
-from its own commit. The figures of release 1.1 are those of these notes at
-commit a7239dd, and those of release 1.0 are in the notes of its own commit.
+The frozen check passed with no change to the ports, pins, pin order or
+outline, and so did the lock check, which compares the limits with their
+locked copy. In the same run the equivalence with release 1.2's synthesized
+netlist passed 6 of 6 items, and every own script passed: the clock, cell,
+floorplan and scan checks, the equivalence of the stitched netlist, the
+four-state and scan shift runs on the final netlist, and the read-back of
+every view. Unless a table says otherwise, the figures below come from that
+run or from the flow's own reports and checks on its final layout.
 
-Changes of release 1.2 for the chip
+Each earlier release builds from its own commit, and its final DEF has the
+SHA-256 of its release run:
+
+======= ======= =========== ==================================================
+Release Commit  Final DEF   How it is built
+======= ======= =========== ==================================================
+1.2     4534dfe f85dd330... change of function on release 1.1's routed layout,
+                            which its make rebuilds from commit 5746356 first
+1.1     5746356 e85305c4... from synthesis
+1.0     63881a1 9b15cdc0... from synthesis
+======= ======= =========== ==================================================
+
+The figures of release 1.2 are those of these notes at commit d9c9262, those
+of release 1.1 are at commit a7239dd, and those of release 1.0 are in the
+notes of its own commit.
+
+Changes of release 1.3 for the chip
 -----------------------------------
 
-Release 1.2 adds multiframe alignment supervision to every port as a change
-of function on release 1.1's routed layout. The block's pins are those of
-release 1.1: the sign-off's frozen check finds the ports, the pin shapes, the
-pin order, the outline, the placement of every start cell and the clock tree
-unchanged, with the removed cells and added flops listed. What the chip sees:
+Release 1.3 keeps the block's pins, registers and function, and everything
+that depends on the layout is new. What the chip sees:
 
-================== ===================================================================
-Item               Change
-================== ===================================================================
-Pins               none: names, shapes, layers, edges and order as in release 1.1
-PORT_STATUS        bit 6, OOM: the port is out of multiframe, 1 while it is disabled
-                   or out of frame, and after an rx or reg reset (a cl reset alone
-                   leaves it)
-PORT_EVENT         bit 6 is set when OOM changes and cleared by writing 1 (W1C)
-IRQ_STATUS         bit p also follows PORT_EVENT bit 6 of port p, under the same mask
-ID                 reads 46524D02 (revision 02)
-Scan chains        the added flops lengthen the chains to 732 to 804 flops (tables in
-                   Scan)
-Timing at the pins port budgets, clock latency and skew at the pins stay within the
-                   limits of release 1.1 (tables below, from the release run of 1.2)
-Hold margin        at least 5 ps at sign-off in both modes at both corners (Timing and
-                   hold margin)
-================== ===================================================================
+====================== ==============================================================
+Item                   Change
+====================== ==============================================================
+Pins                   none: names, shapes, layers, edges and order as in release
+                       1.2 (the frozen check)
+Registers and function none, and ID still reads 46524D02
+Scan chains            new order and lengths, 748 or 749 flops in each chain, with
+                       lockup latches in chains 2 and 3 (Scan). A test program must
+                       take the new chain order.
+Timing views           new, with new clock latency, skew, port timing and
+                       clock-to-output (Read-back of the views, Clocks)
+Power                  31.51 mW in the workload against release 1.2's
+                       33.00 mW (Power)
+Hold margin            at least 5 ps at sign-off in both modes at both corners,
+                       +5.8 ps at worst (Timing and hold margin)
+====================== ==============================================================
 
-Software that compares a whole PORT_STATUS word with an expected value must
-allow for bit 6, since an enabled port that is in frame but not yet in
-multiframe now reads 40 where release 1.1 read 0. The counters, the trail
-trace and the client bus are unchanged.
+Software written for release 1.2 runs unchanged. The register port outputs
+now leave later after the reg_clk edge, but still within a third of their
+2 ns budget (Read-back of the views).
 
 Views
 -----
@@ -131,20 +152,20 @@ negative, so none of them is a sign-off figure. Note that the model's delay
 arcs carry no on-chip variation while its checks do, so the chip must derate
 the block's arcs by 5% as it derates its own cells. On the layout of release
 1.0 the clock-to-output came out 21 ps short at SS without that derate. The
-release runs of releases 1.1 and 1.2 did not measure this again.
+release runs of releases 1.1 to 1.3 did not measure this again.
 
 ===================== ===================== ======= ======= ======= ======= ========== =========
 Figure (ps)           Ports                 SS      SS      FF      FF      Largest    Tolerance
                                             layout  model   layout  model   difference
 ===================== ===================== ======= ======= ======= ======= ========== =========
-Setup slack           line inputs (133)     575.36  575.36  573.60  573.60  0.01       1
-Hold slack            line inputs (133)     -172.20 -172.20 -119.61 -119.61 0.01       1
-Setup slack           register inputs (46)  1754.44 1754.44 1876.03 1876.03 0.01       1
-Hold slack            register inputs (46)  -101.25 -101.25 -76.69  -76.69  0.01       1
-Late clock-to-output  client outputs (133)  472.53  472.99  253.12  253.17  0.46       2
-Early clock-to-output client outputs (133)  329.58  329.54  186.21  186.10  0.56       2
-Late clock-to-output  register outputs (34) 533.56  533.68  273.79  274.09  0.55       2
-Early clock-to-output register outputs (34) 309.76  309.77  164.77  164.77  0.30       2
+Setup slack           line inputs (133)     593.27  593.27  581.40  581.41  0.01       1
+Hold slack            line inputs (133)     -189.76 -189.76 -125.76 -125.76 0.01       1
+Setup slack           register inputs (46)  1977.17 1977.17 1985.23 1985.23 0.01       1
+Hold slack            register inputs (46)  -134.83 -134.83 -96.00  -96.00  0.00       1
+Late clock-to-output  client outputs (133)  448.48  448.75  238.59  238.74  0.40       2
+Early clock-to-output client outputs (133)  311.19  311.18  173.20  173.15  0.56       2
+Late clock-to-output  register outputs (34) 619.67  619.74  317.36  317.46  0.55       2
+Early clock-to-output register outputs (34) 344.64  344.41  184.80  184.74  0.33       2
 ===================== ===================== ======= ======= ======= ======= ========== =========
 
 Each figure is the worst over the ports, and the difference is the largest
@@ -153,62 +174,66 @@ checks carry the block's own paths to 0.01 ps at the same zero input slew,
 so only rounding is left. The outputs are held to 2 ps because their loads
 (4 fF and 10 fF) and the ports' own wires fall between the model's table
 points. The resets and ``scan_in`` are not compared. Their bounds ignore
-the clock latency, which Liberty can't state, so the model gives them up to
-213 ps more slack than the layout (129 ps at FF), and the chip must time
-them flat.
+the clock latency, which Liberty can't state, so the model and the layout
+differ on them by up to 220 ps at SS and 133 ps at FF, and the chip must
+time them flat.
 
-The late clock-to-output of the register port outputs is 50 ps longer at
-SS than in release 1.1 (483.24 ps) and 24 ps longer at FF (249.60 ps), while
-the early one is at most 2.1 ps longer. The latest path to each of these
-outputs starts at the reg_clk reset synchronizer (``u_rst_reg.reset``),
-whose output gates every register port output through a buffer
-(``rebuffer1824``, a BUFx2) and an inverter (``rebuffer1831``). The patch
-adds two large inverters and an AO32 of the new reg_clk logic on the
-synchronizer's output. They are joined to that buffer's output, its nearest
-buffered copy, so the synchronizer's flop drives the same load as in release
-1.1. The buffer now drives three more cells, and its slower edge also slows
-the inverter after it. At 534 ps from the clock edge at the pin, the outputs
-still use less than a third of the 2 ns that the register port's budget
-leaves the block.
+The late clock-to-output of the register port outputs is 619.7 ps at SS and
+317.4 ps at FF, against 533.6 ps and 273.8 ps in release 1.2 and 483.2 ps
+and 249.6 ps in release 1.1. The early one is 344.6 ps at SS, against
+309.8 ps in release 1.2. The latest paths to these outputs still start at
+the reg_clk reset synchronizer (``u_rst_reg.reset``), whose output gates
+every register port output, and two things make them later. First, the
+reg_clk tree now reaches the synchronizer through four buffers below the
+clock multiplexer where release 1.2's had two, so its clock comes at
+196.5 ps after the pin at SS instead of 156.9 ps (the flow's final clock
+arrivals of both layouts). Second, the synchronizer's output now reaches the
+output gates through an inverter and two slew repair buffers
+(``load_slew9872``, a BUFx2, then ``load_slew9876``, a BUFx8 that drives 37
+gates), which take 172 ps at SS in the flow's final timing report, where
+release 1.2 had one buffer and one inverter. At 620 ps from the clock edge
+at the pin, the outputs still use less than a third of the 2 ns that the
+register port's budget leaves the block.
 
 The netlist is read by OpenSTA with each corner's SPEF and each mode's SDC.
-It links 44,388 cells and 42,644 nets. The SPEF has the 42,463 nets with
-two ends or more. Of the 181 drivers without parasitics, which drive
-nothing, 179 are full adder carry outputs (CON) and two are inverters that
-timing repair left without a load (``rebuffer2306`` and ``rebuffer2308``). Both SDCs read
-at both corners with no message beyond the kit's own, and the worst slack
-agrees with the layout's to within 2 ps, since OpenSTA reduces the same
-parasitics in its own way:
+It links 40,677 cells and 38,932 nets. The SPEF has the 38,753 nets with
+two ends or more. The 179 drivers without parasitics drive nothing, and
+every one of them is a full adder carry output (CON). Both SDCs read at both
+corners with no message beyond the kit's own, and the worst slack agrees
+with the layout's to within 2 ps, since OpenSTA reduces the same parasitics
+in its own way:
 
 ===== ====== ============ ============ =========== ============
 Mode  Corner Setup slack, Setup slack, Hold slack, Hold slack,
              layout (ps)  netlist (ps) layout (ps) netlist (ps)
 ===== ====== ============ ============ =========== ============
-func  SS     149.64       150.65       22.50       22.52
-func  FF     397.47       397.14       6.30        6.29
-shift SS     700.75       700.86       22.50       22.52
-shift FF     824.41       824.44       6.30        6.29
+func  SS     34.69        34.74        24.27       24.25
+func  FF     391.50       391.14       5.78        5.82
+shift SS     828.65       828.62       24.27       24.25
+shift FF     885.85       885.84       5.78        5.82
 ===== ====== ============ ============ =========== ============
 
 The layout session and the netlist session both time with
 ``sta_crpr_mode same_transition``, so neither credits clock reconvergence
 pessimism to a check between opposite clock edges. This matters at FF in
 func, where the worst setup check is the scan lockup latch
-``scan_lockup_3_1``. Its data is launched on the rising edge of cl_clk and
-the latch opens on the falling edge. Without the credit the two timers give
-397.47 ps and 397.14 ps, as in the table. On the layout of commit d5f4b12,
-where this was first seen, the layout's timer credited 11.0 ps of pessimism
-to that check and OpenSTA, in its default mode ``same_pin``, 16.0 ps. The
-sign-off timing of releases 1.1 and 1.2 credits the same 16.0 ps there
-(Timing and hold margin). The chip should time the block with
-``same_transition`` too. With OpenSTA's default it must expect up to 16 ps
-more setup slack at the lockup latches than the figures in this table.
+``scan_lockup_2_1``. Its data is launched on the rising edge of cl_clk (by
+``u_cfg_cl.port_clear[2]``, the flop before it in chain 2) and the latch
+opens on the falling edge. Without the credit the two timers give 391.50 ps
+and 391.14 ps, as in the table. The sign-off timing credits 23.8 ps of
+pessimism to this check and reads 415.4 ps (Timing and hold margin). This
+was first seen on the layout of
+commit d5f4b12, at a lockup latch of the same kind, where the layout's timer
+credited 11.0 ps to the check and OpenSTA, in its default mode ``same_pin``,
+16.0 ps. The chip should time the block with ``same_transition`` too. With
+OpenSTA's default it must expect up to 24 ps more setup slack at the lockup
+latches than the figures in this table.
 
-Every figure passed in the release run of release 1.2 on commit 4534dfe, and
+Every figure passed in the release run of release 1.3 on commit fd54574, and
 the GDS and model checks failed on their bad inputs, as they must. That run
-wrote the views in 45 s (17 s for the SS session, 15 s for the FF session,
-7 s for the func SDC and 6 s for the shift SDC) and took the flat layout's
-figures in 17 s. The read-back sessions were not timed. On the layout of
+wrote the views in 26 s (8 s for the SS session, 9 s for the FF session,
+5 s for the func SDC and 4 s for the shift SDC) and took the flat layout's
+figures in 12 s. The read-back sessions were not timed. On the layout of
 release 1.0 ``make views`` took about 4 min with the layout up to date
 (4 min 10 s and 3 min 55 s in two runs), of which 25 s for the layout's
 figures and 3.5 min for the read-back, most of it the four netlist sessions,
@@ -222,6 +247,7 @@ Outline
 The outline is twice as wide as it is tall and is fixed. It was derived with
 commit 2ce1f26 from the synthesized netlist of the frozen RTL (5,746.5 um2 of
 standard cells and 2,995.1 um2 of macros) at 50.1% starting utilization. The
+synthesized netlist of release 1.3 starts at 50.6% in the same core. The
 die's lower left corner is the origin of every coordinate below.
 
 ================================ ==============================================
@@ -231,16 +257,17 @@ Die                              189.00 x 95.58 um, 18,064.6 um2
 Core                             186.84 x 93.42 um, 17,454.6 um2
 Core inset from the die edge     1.08 um on every side
 Rows                             346 rows of 3,460 sites (asap7sc7p5t)
-Placed cells                     41,770
-Standard cells, macros           7,387.1 um2, 2,995.1 um2 (59.9% of the core)
+Placed cells                     38,059
+Standard cells, macros           7,136.1 um2, 2,995.1 um2 (58.5% of the core)
 ================================ ==============================================
 
-Die, core, placed cells and areas are from the release run of release 1.2
-on commit 4534dfe, and the core's share counts the tap cells (76 um2) too.
-The final DEF of that run has 895 placed cells more than release 1.1's,
-which are the patch's 254 flops and 825 gates and the 27 hold buffers of the
-last round, less the 211 start cells that the patch removes. Rows, sites and
-the inset are the flow's outline and floorplan settings.
+Die, core, placed cells and areas are from the release run of release 1.3
+on commit fd54574. Placed cells leave out fill, tap cells and macros, and the
+core's share counts the tap cells (76 um2) too. The final DEF of that run
+has 3,711 placed cells fewer than release 1.2's 41,770, mostly because it
+holds 637 hold buffers where release 1.2 held 3,018. Its six macros stand
+exactly where release 1.2's do. Rows, sites and the inset are the flow's
+outline and floorplan settings.
 
 The six SRAMs stand in a row along the north edge, with the TTI and counter
 SRAMs in the north-west corner above the west pins (the plan, section
@@ -264,7 +291,7 @@ A south pin is a 0.024 x 0.084 um M5 rectangle from y = 0, and a west pin a
 0.084 x 0.024 um M4 rectangle from x = 0. Every pin centre lies on a track
 of its layer (pitch 0.048 um, offset 0.012 um). The positions here and in
 the tables below are those of the final DEF of the release run of release
-1.2, whose pins are exactly those of release 1.1's final DEF. The floorplan
+1.3, whose pins are exactly those of release 1.2's final DEF. The floorplan
 fixes them, and they are unchanged from release 1.0.
 
 South edge and the hub
@@ -348,47 +375,56 @@ scan_clk     10000 ps      west, M4    shift mode only, every register
 The trees of rx_clk, cl_clk and reg_clk each start at a clock multiplexer,
 placed beside the domain's clock pin, which passes scan_clk instead when
 scan_mode is 1. The project's clock check measured the trees in the release
-run of release 1.2 on commit 4534dfe, from the clock arrivals that the last
-hold round of the change reports on the final layout. Insertion delay is the
-latest arrival at any register or SRAM clock pin, counted from the block's
-clock pin, and skew is the spread between the earliest and the latest.
+run of release 1.3 on commit fd54574, from the flow's final clock arrivals.
+Insertion delay is the latest arrival at any register or SRAM clock pin,
+counted from the block's clock pin, and skew is the spread between the
+earliest and the latest.
 
 ========== ====== ===== ============== ========= ======
 Clock      Corner Pins  Insertion (ps) Skew (ps) Limit
 ========== ====== ===== ============== ========= ======
-rx_clk     SS     9113  248.9 (c)      20.5 (c)  80
-rx_clk     FF     9113  148.6 (c)      15.1 (c)  80
-cl_clk     SS     2226  237.7 (a)      32.3 (a)  80
-cl_clk     FF     2226  150.4 (a)      25.4 (a)  80
-reg_clk    SS     656   168.1 (b)      24.6 (b)  80
-reg_clk    FF     656   101.7 (b)      15.5 (b)  80
-scan_clk   SS     11995 324.5 (c)      44.7 (c)  80
-scan_clk   FF     11995 196.7 (a)      27.3 (a)  80
+rx_clk     SS     9113  255.3 (c)      49.4 (a)  80
+rx_clk     FF     9113  151.8 (c)      28.7 (a)  80
+cl_clk     SS     2226  231.8 (b)      36.5 (b)  80
+cl_clk     FF     2226  149.8 (b)      32.1 (b)  80
+reg_clk    SS     656   197.1          11.4      80
+reg_clk    FF     656   118.9          8.8       80
+scan_clk   SS     11995 330.7 (c)      59.0 (d)  80
+scan_clk   FF     11995 199.3 (c)      33.6 (d)  80
 ========== ====== ===== ============== ========= ======
 
-(a) The latest pin is a FIFO SRAM's read clock (``u_fifo.u_bank1.u_low``),
+(a) The earliest rx_clk pins are the FIFO SRAM write clocks, by design. The
+clock tree hangs each of them beside a buffer whose input sees the clock
+40 ps before the median of the rx_clk leaves at SS, because the SRAM asks
+50 ps of hold on its write pins. The earliest is ``u_fifo.u_bank1.u_high``
+(205.8 ps at SS, 123.0 ps at FF), so the rx_clk skew is measured from it.
+Release 1.2, whose SRAM clocks all hung within 10 ps of that median, had
+20.5 ps of rx_clk skew at SS.
+
+(b) The latest pin is a FIFO SRAM's read clock (``u_fifo.u_bank1.u_low``),
 whose load comes from the project's own abstract, so these figures are
 estimates.
 
-(b) The latest pin is a flop that the patch added (``u_csr.oom_previous[8]``).
-Each added flop takes the leaf buffer, or clock gate, of its own branch that
-is nearest its legal place, and the tree is not balanced again. This flop's
-leaf buffer took 33 of the 48 added reg_clk flops and now drives 77 scan
-flops.
+(c) The latest pin is a flop of the overhead unit at SS
+(``u_oh.tti_upd_addr[6]``) and one of the demapper at FF
+(``u_demap.g_row[5].residue[89]``).
 
-(c) The latest pin is a flop of release 1.1 that the added flops have made
-later. At SS it is ``u_oh.g_row[0].state_q[88]``, which shares its leaf
-buffer with 10 added flops and arrives 6.6 ps later than in release 1.1
-(248.9 ps on rx_clk, 324.5 ps on scan_clk). At FF the latest rx_clk pin is
-the one of release 1.1 (``u_fifo.write_data_q[77]``), now 0.7 ps later.
+(d) The earliest scan_clk pin is a flop of the cl_clk tree
+(``u_egress.g_row[5].running``) and the latest that of note (c), so the
+scan_clk skew spans two trees. It is 59.0 ps at SS against 44.7 ps in
+release 1.2.
 
-The earliest pins are those of release 1.1, and cl_clk, which gained no
-flop, keeps its latest pin. Skew grew from release 1.1's 17.8 ps to 20.5 ps
-on rx_clk, from 15.1 ps to 24.6 ps on reg_clk and from 41.9 ps to 44.7 ps on
-scan_clk (all at SS). The worst clock slew of the sign-off run is 46.3 ps
-at TT against the limit of 60 ps, where release 1.1's worst was 30.8 ps. It
-is at ``u_csr.oom_event[9]``, another added flop on the leaf buffer of note
-(b).
+The reg_clk tree is deeper than in release 1.2 and better balanced, with
+11.4 ps of skew at SS where release 1.2 had 24.6 ps. Its earliest pin is the
+lockup latch ``scan_lockup_3_1``.
+
+The worst clock slew of the sign-off run is 37.7 ps at TT, at
+``u_oh.s1_context[115]``, against the limit of 60 ps. Release 1.2's worst
+was 46.3 ps, at a leaf buffer that had taken flops of its change of
+function, and release 1.1's 30.8 ps. The tree now aims at a slew of 52 ps at
+SS where release 1.1's aimed at 40 ps, because the larger aim took power off
+the clock network (the run record "Power and area recovery", section Clock
+tree).
 
 The specification limits the skew of each domain to 80 ps and the insertion
 delay of rx_clk and cl_clk to 350 ps. reg_clk and scan_clk have no insertion
@@ -404,28 +440,30 @@ side of the interface (the hub's for rx_clk and cl_clk, the host's for
 reg_clk, and those that drive and read the chains for scan_clk) by the mean
 arrival below, at each corner. The chip's tree builder can take each block
 clock pin as a sink with this much delay of its own behind it. The sign-off
-clock check of the release run of release 1.2 on commit 4534dfe measured:
+clock check of the release run of release 1.3 on commit fd54574 measured:
 
 ========== ====== ================= ===================== ========
 Clock      Corner Mean arrival (ps) Port registers off    Limit
                                     the mean (ps)         (ps)
 ========== ====== ================= ===================== ========
-rx_clk     SS     238.3             9.5                   47.05
-rx_clk     FF     140.8             6.3                   47.05
-cl_clk     SS     219.7             7.3                   50
-cl_clk     FF     135.5             3.4                   50
-reg_clk    SS     158.1             3.5                   200
-reg_clk    FF     95.8              3.0                   200
-scan_clk   SS     309.9             15.2                  500
-scan_clk   FF     185.2             6.4                   500
+rx_clk     SS     244.3             7.2                   47.05
+rx_clk     FF     142.3             4.1                   47.05
+cl_clk     SS     208.8             3.3                   50
+cl_clk     FF     127.2             3.2                   50
+reg_clk    SS     194.7             5.4                   200
+reg_clk    FF     116.3             4.0                   200
+scan_clk   SS     314.0             31.9                  500
+scan_clk   FF     188.1             11.8                  500
 ========== ====== ================= ===================== ========
 
-The added flops move the mean arrival by at most 1.7 ps from release 1.1's
-(reg_clk at SS). From SS to FF the block's mean arrival falls by 97.5 ps on
-rx_clk and by 84.2 ps on cl_clk. A chip tree that scales differently between
-the corners leaves the difference as skew on the hub interface, so the
-chip's tree must be balanced at both corners. Both instances are the same
-layout and need the same latencies.
+Against release 1.2 the mean arrival at SS moved by +6.0 ps on rx_clk,
+-10.9 ps on cl_clk, +36.6 ps on reg_clk and +4.1 ps on scan_clk, so a chip
+tree balanced for release 1.2 must be balanced again to this table. From SS
+to FF the block's mean arrival falls by 102.0 ps on rx_clk and by 81.6 ps on
+cl_clk. A chip tree that scales differently between the corners leaves the
+difference as skew on the hub interface, so the chip's tree must be balanced
+at both corners. Both instances are the same layout and need the same
+latencies.
 
 Port timing
 ~~~~~~~~~~~
@@ -439,65 +477,70 @@ give the exceptions and their reasons.
 Timing and hold margin
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The release run of release 1.2 on commit 4534dfe timed both modes with
+The release run of release 1.3 on commit fd54574 timed both modes with
 extracted parasitics and 5% OCV:
 
 ====== ====== ============================ ===============
 Mode   Corner Worst setup or recovery (ps) Worst hold (ps)
 ====== ====== ============================ ===============
-func   SS     +152.5 (b)                   +22.5
-func   FF     +414.2 (c)                   +6.1 (e)
-shift  SS     +702.9 (d)                   +22.5
-shift  FF     +825.1 (d)                   +6.1 (e)
+func   SS     +40.3 (a)                    +23.4
+func   FF     +415.4 (b)                   +5.8 (d)
+shift  SS     +828.8 (c)                   +17.2 (e)
+shift  FF     +885.8 (c)                   +6.1 (f)
 ====== ====== ============================ ===============
 
-(b) The path ends on a data pin of the counter SRAM (``u_pm_ram.u_ram``), so
-this figure is an estimate.
+(a) The path ends on a write data pin of the counter SRAM
+(``u_pm_ram.u_ram``), so this figure is an estimate. The worst path between
+registers has 65.7 ps, in the egress unit.
 
-(c) This is the scan lockup latch ``scan_lockup_3_1``, whose data is launched
+(b) This is the scan lockup latch ``scan_lockup_2_1``, whose data is launched
 on the rising edge of cl_clk and which opens on the falling edge. Sign-off
-credits 16.0 ps of clock reconvergence pessimism to this check. Without the
-credit the layout reads 397.47 ps (Read-back of the views).
+credits 23.8 ps of clock reconvergence pessimism to this check. Without the
+credit the layout reads 391.50 ps (Read-back of the views).
 
-(d) This is the recovery check of rx_rst_n at its synchronizer. Every setup
+(c) This is the recovery check of rx_rst_n at its synchronizer. Every setup
 path in shift has more slack.
 
-(e) This is the scan hop from ``u_oh.g_row[9].state_q[5]`` to the scan
-input of ``u_oh.g_row[10].state_q[5]``, between two context rows of the
-overhead unit in the rx_clk domain. The path touches no SRAM, so this figure
-is not an estimate.
+(d) This is the hold check of the register port input ``csr_req`` at
+``u_csr.access_state[0]``, with the constraints' minimum input delay of 0 ps
+from the mean reg_clk arrival (Port timing).
+
+(e) This is the scan input ``scan_in[9]`` at the first flop of chain 9
+(``u_oh.g_row[2].state_q[118]``).
+
+(f) This is the scan hop from ``u_demap.dm_data[9]`` to the scan input of
+``u_demap.dm_data[22]``, inside the demapper in the rx_clk domain. The path
+touches no SRAM, so this figure is not an estimate.
 
 The chip is timed flat, and a hold path inside the block may then read
 somewhat worse than in the block's own sign-off, since the chip extracts the
 boundary nets and brings its own clock arrival to the pins. To leave room for
-that, the block's hold repair keeps 5 ps of hold slack by the layout's own
-timer, both behind the clock tree and after routing (the flow's clock tree
-and routing settings). In release 1.1 the sign-off timer read the worst hold
-0.2 ps under that margin (+4.8 ps at ``waddr[2]`` of the FIFO SRAM
-``u_fifo.u_bank0.u_high``), because its extraction differs from the
-layout's.
-
-The last hold round of the change of function therefore times the patched
-layout on sign-off's own parasitics, one SPEF per corner, and repairs every
+that, the block offers the chip 5 ps of hold slack at sign-off. Hold repair
+behind the clock tree and after routing now mends misses alone, and a last
+hold round (the flow's routing settings) times the routed layout on the
+sign-off command's own parasitics, one SPEF per corner, and repairs every
 hold path under 6 ps. That is the 5 ps offered to the chip and 1 ps for the
-nets that the round routes anew. Before the round those parasitics gave the
-patched layout 4.1 ps of hold at FF on reg_clk and 4.7 ps on rx_clk, since
-the repair of the patch stage mends misses only. The round found 24
-endpoints under the margin and added 27 hold buffers, whose 51 nets were
-routed anew. The sign-off run then read at least 6.1 ps of hold in both
-modes at both corners. The worst path, +6.1 ps at FF in both modes, is the
-scan hop of note (e), and 14 endpoints of each mode read less than 7 ps at
-FF. The layout's timer reads 6.63 ps on that hop, the fifth of its worst
-rx_clk hold paths at FF, and the flow's final timing summary gives at least
-6.3 ps of hold at FF in every domain. The FIFO SRAM path of release 1.1 now
-reads +19.2 ps at sign-off.
+nets that the round routes anew.
 
-The final layout holds 3,018 hold buffers (3.15% of standard-cell area), the
-2,991 of release 1.1 and the 27 of the last round. Of these, 1,611 (1.59%)
-hold the margin alone (the hold report, section By mode and corner, of the
-final layout of the release run). Should the chip's flat timing find a hold
-miss inside the block, the flow's ECO stage can repair it on the final
-layout with a larger hold margin.
+Before the round those parasitics gave the routed layout 0.2 ps of hold at
+FF on rx_clk, 2.6 ps on cl_clk and 1.6 ps on scan_clk. The round found 88
+endpoints under the margin and added 100 hold buffers, whose 192 nets were
+routed anew. The sign-off run then read at least 5.8 ps of hold in both
+modes at both corners, and 25 endpoints of each mode read less than 7 ps at
+FF. The layout's timer reads at least 5.78 ps at FF in both modes, and the
+flow's final timing summary gives at least 5.8 ps of hold at FF in every
+domain. The FIFO SRAM path that limited release 1.1 (``waddr[2]`` of
+``u_fifo.u_bank0.u_high``) now reads +40.2 ps at sign-off, since the write
+clocks come early.
+
+The final layout holds 637 hold buffers (0.73% of standard-cell area), where
+release 1.2 held 3,018 (3.15%). Of these, 78 (0.08%) hold the margin alone
+(the hold report, section By mode and corner, of the final layout of the
+release run). In func, 248 of them sit at the line input registers and 117
+at the counter and TTI SRAM pins, and only 14 on scan hops across clock
+gates, since the chains are stitched branch by branch (Scan). Should the
+chip's flat timing find a hold miss inside the block, the flow's ECO stage
+can repair it on the final layout with a larger hold margin.
 
 Resets
 ------
@@ -538,41 +581,40 @@ The block has full scan in 16 chains, scan_in[i] to scan_out[i]. Every flop
 is in a chain except the reset synchronizers. A chain follows a clock domain,
 and where it passes from one domain's tree to another's a lockup latch is
 placed, clocked from the tree that the chain leaves. The stitch places each
-latch as a DLLx1, and the repair after the clock tree may size it up
-(``scan_lockup_3_1`` is a DLLx2 in releases 1.1 and 1.2). The chains of
-release 1.2 are those of release 1.1 with the patch's flops stitched in, as
-the last hold round of the release run of release 1.2 on commit 4534dfe
-lists them:
+latch as a DLLx1, and the repair after the clock tree may size it up (both
+are DLLx1 in release 1.3). The chains of release 1.3, as the stitch of the
+release run on commit fd54574 lists them:
 
 ======== ===== ============================ ============================= =============
 Chains   Flops Domains, from scan_in        Lockup latches                scan_out
 ======== ===== ============================ ============================= =============
-0 to 2   733   cl_clk                                                     inverted
-3        781   cl_clk 20, then reg_clk 653, ``scan_lockup_3_1`` (cl_clk), inverted
-               then rx_clk 108              ``scan_lockup_3_2`` (reg_clk)
-4, 5     733   rx_clk                                                     inverted
-6        752   rx_clk                                                     as shifted in
-7, 8     804   rx_clk                                                     as shifted in
-9        778   rx_clk                                                     as shifted in
-10       733   rx_clk                                                     inverted
-11 to 15 732   rx_clk                                                     as shifted in
+0, 1     749   cl_clk                                                     inverted
+2        749   cl_clk 721, then reg_clk 28  ``scan_lockup_2_1`` (cl_clk)  inverted
+3        749   reg_clk 625, then rx_clk 124 ``scan_lockup_3_1`` (reg_clk) inverted
+4 to 8   749   rx_clk                                                     inverted
+9 to 15  748   rx_clk                                                     as shifted in
 ======== ===== ============================ ============================= =============
 
-Each added flop is stitched in ahead of the nearest scan flop of its own
-clock branch, on a chain that still has room within the balance limit. The
-48 added reg_clk flops went into chain 3, and the 206 added rx_clk flops into
-chains 6 to 9 (19, 71, 71 and 45). No chain gained a domain boundary, so both
-lockup latches still sit in chain 3, as in release 1.1. The 11,977 scan
-flops are balanced within 9.6%, close to the limit of 10%.
+The stitch takes each domain one clock branch at a time, that is the flops
+behind one clock gate or those on a free branch, and tours each branch by
+nearest neighbour. A chain therefore passes from one branch to another on
+only 131 of the 11,977 hops, which keeps hold buffers off the scan hops
+across clock gates (the hold report, section Scan hops across clock gates).
+The 11,977 scan flops are balanced within 0.1%, at 748 or 749 flops a chain,
+and the stitch's plan puts 29.9 mm of wire in the chains.
+
+The order of the flops in every chain differs from release 1.2's, and so do
+the chain lengths and the places of the lockup latches, so test patterns of
+release 1.2 do not apply. A test program must take the chain order of
+release 1.3, and its patterns must be generated again from the final
+netlist.
 
 Every scan flop of the kit has only an inverting output, so a bit is
 inverted once per flop, and the lockup latches don't invert. A chain with an
 odd number of flops therefore returns the complement of what was shifted in,
-and a chain with an even number returns it unchanged. Chains 6 to 9 now have
-an even number of flops and return the data unchanged, where release 1.1's
-returned its complement, so test patterns must be generated again for
-release 1.2. The scan shift simulation of the routed netlist of the release
-run passed on every chain.
+and a chain with an even number returns it unchanged, as in the table. The
+scan shift simulation of the routed netlist of the release run passed on
+every chain.
 
 The test pins are held as follows in each mode:
 
@@ -624,30 +666,43 @@ M9     north-south     1.6         21.6       supply pins
 The pitch is that of one net. The SRAMs' own supply pins are M4 stripes,
 reached from the M5 straps. The grid is the flow's power grid script. The
 strap positions are those of the final DEF of the release run of release
-1.2, whose supply nets are the same as in release 1.1's final DEF, and
+1.3, whose supply nets are the same as in release 1.2's final DEF, and
 they are unchanged from release 1.0.
 
-The release run of release 1.2 on commit 4534dfe took the power of the
+The release run of release 1.3 on commit fd54574 took the power of the
 sustained workload (the testbench run with all twelve ports at line rate)
 on the final netlist with its parasitics, in mode func at the typical
 corner, over 120.85 us of simulated time:
 
-============================== ===========
-Figure                         Value
-============================== ===========
-Total power                    33.00 mW
-Clock network                  4.06 mW
-Sequential cells               10.75 mW
-Combinational cells            5.82 mW
-Macros                         12.36 mW
-Leakage, of the total          0.28 mW
-Workload energy                3,988 nJ
-============================== ===========
+============================== ============ ============
+Figure                         Release 1.3  Release 1.2
+============================== ============ ============
+Total power                    31.51 mW     33.00 mW
+Clock network                  3.69 mW      4.06 mW
+Sequential cells               9.99 mW      10.75 mW
+Combinational cells            5.46 mW      5.82 mW
+Macros                         12.36 mW     12.36 mW
+Leakage, of the total          0.27 mW      0.28 mW
+Workload energy                3,808 nJ     3,988 nJ
+============================== ============ ============
 
-The activity comes from a simulation without cell delays, so glitch power is
-left out. Sign-off adds 2.5 mW to each FIFO macro and 1 mW to each
-single-port SRAM, as the specification assumes, so the macro figure and the
-total are estimates.
+The macro figure holds 12.00 mW of assumed SRAM power. Sign-off adds 2.5 mW
+to each FIFO macro and 1 mW to each single-port SRAM, as the specification
+assumes, so the macro figure and the total are estimates. The activity comes
+from a simulation without cell delays, so glitch power is left out.
+
+The report "Power of the final layout, commit fd54574", which
+``make power_report`` writes beside the final layout, breaks these figures
+down by clock domain and tree level, by unit and branch, and by kind of
+buffer. Release 1.2's are in "Power of the final layout of release 1.2,
+commit 4534dfe". The sequential cells fell by 0.76 mW. The units whose
+registers the new clock gates hold (the counter and TTI SRAM wrappers, the
+host access, the configuration copies, the register block and the hunt) take
+0.84 mW less, and the other units a little more. The clock network fell by
+0.37 mW, most of it in the rx_clk leaf buffers (1.75 mW against 2.08 mW).
+In the combinational cells, the placer's rebuffered nets take 0.05 mW
+against 0.77 mW and the hold buffers 0.14 mW against 0.35 mW, while the slew
+repair buffers now take 0.52 mW against 0.01 mW.
 
 The release run computed the static IR drop at that power with ideal
 supplies on the nine M9 pin straps of each net, along their whole length,
@@ -658,11 +713,12 @@ these figures and must be counted at the chip level.
 ====== =============== ==============================================
 Net    Worst drop      Where
 ====== =============== ==============================================
-VDD    0.690%, 4.83 mV clkbuf_leaf_90__12083_ at (150.012, 40.23) um
-VSS    0.592%, 4.15 mV clkbuf_leaf_72__12083_ at (149.634, 34.02) um
+VDD    0.736%, 5.15 mV ``_45097_`` at (127.116, 33.21) um
+VSS    0.683%, 4.78 mV ``clkbuf_sram_6`` at (127.116, 33.48) um
 ====== =============== ==============================================
 
-The limit of 3% per rail is the block's share of the drop, and the chip's own
+Release 1.2 read 0.690% (4.83 mV) on VDD and 0.592% (4.15 mV) on VSS. The
+limit of 3% per rail is the block's share of the drop, and the chip's own
 drop adds to it. Both figures rest on the assumed SRAM power and are
 estimates.
 
@@ -680,12 +736,14 @@ The FIFO cell in the GDS holds only pins, supply stripes and obstructions.
 These figures rest on the SRAM views and are estimates:
 
 * every path to or from an SRAM pin, at both corners and in both modes,
-  among them the worst setup path in func at SS (+152.5 ps) and the worst
-  hold path to an SRAM pin at FF (+7.9 ps, at ``raddr[3]`` of the FIFO SRAM
-  ``u_fifo.u_bank0.u_low``, in both modes). The constraints derate the
-  SRAMs' cell delays by 10% instead of 5%.
-* the insertion delay and skew of cl_clk, and of scan_clk at FF, whose
-  latest pins are FIFO read clocks.
+  among them the worst setup path in func at SS (+40.3 ps, at ``wd_in[31]``
+  of the counter SRAM ``u_pm_ram.u_ram``) and the worst hold path to an SRAM
+  pin at FF (+6.2 ps, at ``wdata[4]`` of the FIFO SRAM
+  ``u_fifo.u_bank0.u_low``, in both modes). The constraints derate the SRAMs'
+  cell delays by 10% instead of 5%.
+* the insertion delay and skew of cl_clk, whose latest pins are FIFO read
+  clocks, and the skew of rx_clk, whose earliest pins are the FIFO write
+  clocks.
 * the hold buffers in front of the SRAM pins, and so part of the hold-buffer
   count.
 * the macro power, the total power and the static IR drop.
@@ -705,12 +763,14 @@ fakerams, and the following must be done again:
    moves the FIFO pins off the M5 tracks.
 #. The 10% SRAM derate comes out of the constraints of both modes and of the
    flow, once the views have slow and fast corners.
-#. ``make signoff`` then rebuilds the layout, the hand-off views and the hold
-   report, and runs the project's clock, floorplan and scan checks, the scan
-   shift simulation on the routed netlist and the whole sign-off. Power and
-   IR drop need the memories' own power in place of the specification's
-   assumed 2.5 mW and 1 mW, and DRC and LVS then see the memories' layouts.
-   Note that the ``make signoff`` of release 1.2 starts from release 1.1's
-   layout, rebuilt from commit 5746356 with that commit's SRAM views, so the
-   real memories need a layout made anew from the synthesis of this RTL.
+#. The FIFO SRAM write clocks are set 40 ps early at SS for the abstract's
+   50 ps hold time on the write pins (the flow's clock tree settings). That
+   figure is set again from the real memory's hold time.
+#. ``make signoff`` then lays the block out again from synthesis, writes the
+   hand-off views and the hold report, and runs the project's clock,
+   floorplan and scan checks, the scan shift simulation on the routed
+   netlist and the whole sign-off. Its frozen check holds the pins and the
+   outline to release 1.2's final DEF. Power and IR drop need the memories'
+   own power in place of the specification's assumed 2.5 mW and 1 mW, and
+   DRC and LVS then see the memories' layouts.
 #. These notes take the figures of that run.

@@ -39,8 +39,8 @@ empty build folder and an empty HOME) and ended with this verdict::
     SIGNOFF PASS caracal_frm: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The frozen check passed with no change to the ports, pins, pin order or
-outline, and so did the lock check, which compares the limits with their
-locked copy. In the same run the equivalence with release 1.2's synthesized
+outline, and so did the lock check, which compares the limits and the
+testbench with their locked copies. In the same run the equivalence with release 1.2's synthesized
 netlist passed 6 of 6 items, and every own script passed: the clock, cell,
 floorplan and scan checks, the equivalence of the stitched netlist, the
 four-state and scan shift runs on the final netlist, and the read-back of

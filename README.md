@@ -12,142 +12,118 @@ shift.
 ![Final layout](doc/layout.png)
 
 The picture is drawn from the final DEF by `make picture` (scripts/picture.tcl).
-It shows the layout of release 1.2, drawn from the final DEF of its release
-run on commit 4534dfe.
+It shows the layout of release 1.3, drawn from the final DEF of its release
+run on commit fd54574.
 
 ## Status
 
-The block is **signed off**. Release 1.2 is commit 4534dfe, tagged `v1.2`:
-multiframe alignment supervision per port (PORT_STATUS and PORT_EVENT bit 6,
-OOM), built as a change of function on release 1.1's routed layout. A clean
-whole sign-off run on it (`make signoff`, from a fresh checkout with an
-empty build folder and an empty HOME) gave **SIGNOFF PASS**, with 29
-checks passed (lock and frozen included) and antenna, rebuilt, levels,
-faults and record not applicable, in 58 minutes. Every own script passed in the same run: the scan shift and
-four-state runs on the final netlist, skew, insertion delay, SLVT share, hold
-buffers, utilization, scan balance, the equivalence of this RTL's own
-stitched netlist and the read-back of every hand-off view (run record
-"Functional ECO: multiframe alignment supervision").
+The block is **signed off**. Release 1.3 is commit fd54574, tagged `v1.3`:
+release 1.2's function laid out again from synthesis in release 1.2's
+footprint, for less power and area. A clean whole sign-off run on it
+(`make signoff`, from a fresh checkout with an empty build folder and an
+empty HOME) gave **SIGNOFF PASS**, with 29 checks passed (lock, with
+the locked testbench, and frozen included) and antenna, rebuilt, levels, faults and record not applicable, in
+46 minutes. Every own script passed in the same run: the scan shift
+and four-state runs on the final netlist, skew, insertion delay, SLVT share,
+hold buffers, utilization, scan balance, the equivalence of this RTL's own
+stitched netlist, the equivalence of the final netlist with release 1.2's
+synthesized netlist, and the read-back of every hand-off view (run record
+"Power and area recovery").
 
 | Release | Commit | Tag | What it is |
 |---|---|---|---|
+| 1.3 | fd54574 | `v1.3` | release 1.2's function from synthesis in release 1.2's footprint: less power and area, fewer hold buffers |
 | 1.2 | 4534dfe | `v1.2` | multiframe alignment supervision, a change of function on release 1.1's routed layout |
 | 1.1 | 5746356 | `v1.1` | the aligner's shifters rewritten, proven equal to 1.0's RTL, laid out again; CI in about 10 minutes |
 | 1.0 | 63881a1 | `v1.0` | the first signed-off layout |
 
-Releases 1.1 and 1.0 stay buildable from their own commits. The release run
-of 1.2 rebuilt release 1.1's routed layout from commit 5746356 as its start
-(`make eco_start`), and its final DEF had the SHA-256 of release 1.1's
-release run (e85305c4...); the rule stops the change on any other. `make gds`
-on a fresh checkout of 63881a1 rebuilt release 1.0's final DEF with the
-SHA-256 of its release run (9b15cdc0...), in 4 min 34 s at four threads.
+Releases 1.2, 1.1 and 1.0 stay buildable from their own commits, each to
+the final DEF of its release run:
 
-### The change of function
+| Release | Final DEF SHA-256 | Rebuilt by |
+|---|---|---|
+| 1.2 | f85dd330... | `make footprint` in every release run of 1.3 (510 s at eight threads in the release run), from commit 4534dfe in a clean environment |
+| 1.1 | e85305c4... | release 1.2's own `make eco_start`, under the rebuild of 1.2 |
+| 1.0 | 9b15cdc0... | `make gds` on a fresh checkout of 63881a1 (184 s at four threads) |
 
-The interface specification gained multiframe alignment supervision after
-G.798's multiframe alignment process (section Overhead) and the OOM status
-bit (section Register port), and the reference model and testbench took the
-change before the RTL (commit c0becda, which gives the specification change
-as its reason for changing the frozen RTL). The layout is release 1.1's,
-patched:
+### Release 1.3: power and area
 
-1. `make eco_start` rebuilds release 1.1's routed database from commit
-   5746356 and confirms it by its DEF's SHA-256.
-2. `scripts/eco_patch.py` compares the synthesized netlists of release 1.1's
-   RTL and this RTL register by register (structure first, then an SMT
-   solver for cones that differ) and writes eco/mfas.patch: 254 flops and
-   825 gates to add, 13 start register pins to reconnect, and the 211 start
-   cells that then drive nothing to remove. make checks that the committed
-   patch is the generator's.
-3. `flow/eco_function.tcl` applies it with every start cell locked and
-   legalizes the new cells; from their legal places it joins new loads to
-   the nearest buffered copy of their start net, new flops to the nearest
-   leaf buffer or gate of their own clock branch and to the nearest scan
-   flop of that branch on a chain with room, then routes only the changed
-   nets and repairs within the patch.
-4. `flow/eco_hold.tcl` makes the last hold round on sign-off's own
-   parasitics of the patched layout, at 6 ps, then fills.
+The three targets of this release, against release 1.2's release run, both
+from the sign-off command's figures and the hold report:
 
-The sign-off's frozen check, with release 1.1's database as its start, finds
-ports, pins, pin order, outline, placement and clock tree unchanged apart
-from the listed removed cells and added flops:
+| Figure | Release 1.2 | Target | Release 1.3 |
+|---|---|---|---|
+| Workload power (power_mw, TT, func) | 33.00 mW | at most 32.0 mW | 31.51 mW |
+| Standard-cell area (cell_area_um2) | 7,387.1 um2 | at most 7,240 um2 | 7,136.1 um2 |
+| Hold buffers, both modes and corners | 3,018 | at most 1,500 | 637, with hold at sign-off +5.8 ps worst at FF |
 
-| Frozen check figure | Release 1.2 |
-|---|---|
-| cells_added | 1,106 (254 flops and 825 gates of the patch, 27 hold buffers) |
-| cells_removed | 211 |
-| cells_resized | 0 |
-| cells_moved | 0 |
-| nets_rerouted | 2,008 |
+What changed, in the order of the run record's layouts:
 
-The change touched 4.21% of the nets and 9.87% of the signal
-wire length (`scripts/eco_touched.py` on the start and final DEFs of the
-release run).
+1. Scan chains are stitched branch by branch: all flops behind one clock
+   gate, or on a domain's free branch, follow each other, so a chain passes
+   between branches on 131 hops of 11,977 (scripts/scan_chains.py). The
+   hold buffers on scan hops across clock gates fell from 1,958 in release
+   1.2 to 14.
+2. The FIFO SRAMs' write clocks come 40 ps (SS) before the leaves' median,
+   for the SRAMs' 50 ps hold time on their write pins.
+3. Hold repair before routing mends misses alone, and a last round
+   (`make hold_round`) times the routed layout on the sign-off command's own
+   parasitics and buffers the ends under 6 ps.
+4. Timing-driven placement keeps its repairs virtual, which dropped some
+   1,800 rebuffer cells, and power recovery behind the tree gives setup
+   slack beyond 40 ps to smaller cells.
+5. The clock tree aims at a slew of 52 ps at SS in place of 40 ps, which
+   took 0.31 mW off the tree on the workload.
+6. The RTL puts 836 register bits that hold in almost every cycle of the
+   workload behind 19 new clock gates (commit 0dab2e3), with the register
+   activity table of the power report as its reason. The sign-off command's
+   equivalence check proved the final netlist equal to release 1.2's
+   synthesized netlist (`make equiv_release_1.2`), and the locked testbench
+   passed.
 
-Closed with release 1.2:
-
-- the change of function, with its own testbench run (twelve runs, 39.5 s
-  together), coverage and mutant bar on the new draw;
-- the findings of the release 1.1 review: the hold margin at sign-off, now
-  +6.1 ps at FF since the last hold round reads sign-off's parasitics;
-  the exception endpoints, traced to the shift bound on scan_en, which now
-  ends at the clock gates alone (run record "Exception endpoints of releases
-  1.0 and 1.1"); the rise of hold buffers, traced to the top of the rx_clk
-  tree, with every scan hop across clock gates in the hold report (run
-  record "Hold buffers on scan hops across clock gates traced"); and the
-  wording of five statements in the documents.
-
-Closed with release 1.1: CI's length (about 10 minutes since the mutant
-check's bench builds in about a minute) and the mutant survivor of release
-1.0. Closed with release 1.0: every check of the sign-off command, the
-planned size, the locked limits, the hand-off views and integration notes,
-and the two findings of the layout review (design review DR-19 and DR-20).
-
-The check lines of the release runs are in runs/11_release_signoff.txt
-(1.0), runs/12_release_signoff.txt (1.1) and runs/14_release_signoff.txt
-(1.2).
+The frozen check holds ports, pin shapes, pin order and outline to release
+1.2's final DEF, which make rebuilds from commit 4534dfe and confirms by its
+SHA-256, so the abstract that chip integration holds stays valid. Power by
+group before and after is in doc/power_report_1.2.rst and
+doc/power_report.rst, both written by `make power_report`.
 
 ## Targets and results
 
 Every figure in this table comes from the clean whole sign-off run of
-release 1.2 on commit 4534dfe (`make signoff`, which records its figures in
+release 1.3 on commit fd54574 (`make signoff`, which records its figures in
 runs/signoff.csv): the sign-off command's figures, and the skew, insertion,
 SLVT, hold-buffer, utilization and scan figures of the project's own checks
 in the same run. Targets at SS 0.63 V 100 C with 5% OCV, hold also at FF.
+The three targets of release 1.3 are in the table above.
 
 | Target | Requirement | Measured |
 |---|---|---|
-| rx_clk, cl_clk, reg_clk | 941, 1000, 4000 ps | setup slack +152.5 ps (func SS); in shift the worst is the rx_rst_n recovery check, +702.9 ps (SS) |
+| rx_clk, cl_clk, reg_clk | 941, 1000, 4000 ps | setup slack +40.3 ps (func SS, into the counter SRAM's write data); in shift the worst is the rx_rst_n recovery check, +828.9 ps (SS) |
 | Setup and hold uncertainty | 30 ps, 10 ps | in both modes' SDC (sign-off sdc check passes) |
-| Hold, both modes, SS and FF | met | +6.1 ps worst (FF), +22.5 ps at SS |
-| Hold buffers | under 8% of standard-cell area | 3,018 buffers, 3.15% (hold report, by mode, domain, corner and path group, with every scan hop across clock gates) |
-| Clock skew per domain | within 80 ps | rx_clk 20.5, cl_clk 32.3, reg_clk 24.6, scan_clk 44.7 ps (SS) |
-| Insertion delay, rx_clk and cl_clk | at most 350 ps | 249 ps, 238 ps (SS) |
-| Line input, client output, register port | 380 ps, 400 ps, 2.0 ns from the mean arrival | port registers within 10 ps of the mean (limit 47 ps) |
-| SLVT share | at most 25% of cells | 0.5% |
-| Static IR drop | within 3% per rail | 0.69% (4.8 mV), an estimate on the SRAMs' assumed power |
-| Scan | 16 chains within 10% | 732 to 804 flops, 9.6%, shift run passes on the final netlist |
-| Outline | 2:1 at 50% starting utilization, die at most 18,065 um2 | 189.00 x 95.58 um, 18,064.6 um2, unchanged from release 1.1 |
+| Hold, both modes, SS and FF | met | +5.8 ps worst (func FF), +6.1 ps in shift at FF, +17.2 ps at SS |
+| Hold buffers | under 8% of standard-cell area | 637 buffers, 0.73% (hold report, by mode, domain, corner and path group, with every scan hop across clock gates) |
+| Clock skew per domain | within 80 ps | rx_clk 49.4, cl_clk 36.5, reg_clk 11.4, scan_clk 59.0 ps (SS); the FIFO SRAM write clocks are the earliest rx_clk pins by design |
+| Insertion delay, rx_clk and cl_clk | at most 350 ps | 255 ps, 232 ps (SS) |
+| Line input, client output, register port | 380 ps, 400 ps, 2.0 ns from the mean arrival | port registers within 8 ps of the mean (limit 47 ps) |
+| Clock slew | at most 60 ps at TT | 37.7 ps |
+| SLVT share | at most 25% of cells | 0.2% |
+| Static IR drop | within 3% per rail | 0.74% (5.2 mV), an estimate on the SRAMs' assumed power |
+| Scan | 16 chains within 10% | 748 to 749 flops, 0.1%, shift run passes on the final netlist |
+| Outline | 2:1 at 50% starting utilization, die at most 18,065 um2 | 189.00 x 95.58 um, 18,064.6 um2, release 1.2's (frozen check) |
 | Client payload, all ports at line rate | at least 123.0 Gb/s | 123.78 Gb/s (workload run) |
-| Placed cells | about 40,000 planned, at most 80,000 | 41,770 |
+| Placed cells | about 40,000 planned, at most 80,000 | 38,059 |
 | DRC, LVS, routing, crossings | clean | pass, 0 router violations |
 | Coverage of lines and branches | 90% | 99.3%, 98.7% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% (20 of 20) |
-| Testbench runs together | under 40 s | 39.5 s in the release run, 38.7 s on an otherwise idle machine (see Open items) |
-| CI (`make -j3 ci`) | about 20 minutes | 9 min 41 s on commit 4f824bb and 8 min 48 s on commit 77bfb7c, each in a clean clone with an empty HOME |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20) |
+| Testbench runs together | under 40 s | 25.9 s in the release run, beside the other checks |
+| CI (`make -j3 ci`) | about 20 minutes | @@CI@@ |
 
-The run record "Functional ECO: multiframe alignment supervision" compares
-release 1.2 with release 1.1 check by check. Setup is release 1.1's path and
-figure, since no path of the patch comes within 149 ps of it. Hold at FF rose
-from +4.8 to +6.1 ps, because the last hold round timed on sign-off's own
-parasitics. Skew rose by 2.7 ps (rx_clk) and 9.5 ps (reg_clk), and the worst
-clock slew from 30.8 to 46.3 ps (limit 60), at leaf buffers that took new
-flops. Release
-1.1's figures are in runs/12_shifter_rewrite.rst and release 1.0's in
-runs/11_clean_signoff.rst. The run record "Hold buffers on scan hops across
-clock gates traced" finds the cause of release 1.1's rise in hold buffers in
-the top of the rx_clk tree, and the stitching change that would remove most
-of them in the next layout from synthesis.
+The run record "Power and area recovery" compares release 1.3 with release
+1.2 check by check, and gives each layout of this release with the change
+that it tried and its power. Setup slack went to power and area: power
+recovery behind the tree leaves 40 ps on placement's estimates. Release
+1.2's figures are in runs/14_functional_eco.rst, release 1.1's in
+runs/12_shifter_rewrite.rst and release 1.0's in runs/11_clean_signoff.rst.
 
 The outline, derived from the frozen synthesis at 50% starting utilization
 and twice as wide as tall, is a die of 189.00 x 95.58 um with a core of
@@ -178,12 +154,12 @@ compares and their tolerances.
 
 | Item | State |
 |---|---|
-| Mutant survivors | two of 30, the same two as in release 1.1's draw, and by reasoning neither can show at a pin: port 6's rx copy of the read pointer read wrongly for two cycles after a flush, and a bit of port 4's cleared previous word (testbench notes, section Mutants). |
-| Hold buffers on scan hops | most of the 1,950 hold buffers on scan hops across clock gates would go if each domain were stitched branch by branch (run record "Hold buffers on scan hops across clock gates traced"). That restitches about 6,400 scan nets, so it waits for the next layout from synthesis; the share, 3.15%, is within the 8% budget meanwhile. |
-| Register port clock-to-output | the register port's outputs leave 533.6 ps after the clock at SS, 50 ps later than in release 1.1, since three patch cells load the reg_clk reset synchronizer's first repair buffer, which gates every output; they keep over 1.5 ns of slack against their 2.0 ns budget (integration notes, section Port timing). |
-| Room in the scan chains | the change of function filled chains 7 and 8 to the most that the 10% balance allows (804 flops against 732), so a later patch with flops near the overhead unit must rebalance the chains. |
-| Testbench time | the twelve runs took 38.7 s (`signoff run ... --only bench -j 4` on commit 6871dc8, whose RTL and bench are release 1.2's) on an otherwise idle machine, and the sign-off command measured 39.5 s in the release run, with the layout checks running beside it (testbench notes, section Runs). |
-| Pessimism credit at the lockup latches | OpenSTA's default credits 16 ps of clock reconvergence pessimism to the func check of scan_lockup_3_1 (launched on the rising, opening on the falling edge of cl_clk), the layout's timer 11 ps; the views' read-back times without it (integration notes, section Views). |
+| Proof against release 1.2's RTL | the project's netlist proof (`make equiv_frozen FROZEN_COMMIT=4534dfe`) ends without an answer, with the 19 new clock gates among the registers that it cannot pair, also with its key that takes a clock gate for an enable. The sign-off command's equivalence check, which takes a clock gate for the enable that it replaces, proved the final netlist equal to release 1.2's synthesized netlist (`make equiv_release_1.2`, part of `make signoff`). |
+| Mutant survivors | three: the two of release 1.2's draw, which by reasoning cannot show at a pin (testbench notes, section Mutants), and in control logic `u_tti_ram.clear_addr[4]` inverted, which changes only the order in which the TTI SRAM is cleared after reset. The testbench is locked for release 1.3, so no check was added; the bars (85% and 70%) are met. |
+| Flops that still hold | 1,632 flops clock at full rate while they hold in the workload (1.60 mW of internal power): the FIFO's read pointer copies, free registers of the egress rows and of the overhead unit, and the register block's status registers (power report, section Registers clocked while they hold). |
+| Excepted endpoints | 1,595 against release 1.2's 1,558; the 19 new clock gates' test inputs account for 19 under the shift bound on scan_en, and the other 18 were not traced. |
+| Register port clock-to-output | 619.7 ps late at SS (release 1.2: 533.6 ps, release 1.1: 483.2 ps), 317.4 ps at FF, by the views' read-back. Every output is gated by the reg_clk reset synchronizer's flop, which the tree clocks at 212 ps and whose output reaches the 37 output gates through an inverter and two slew repair buffers (185 ps). The outputs keep 1.56 ns of slack against their 2.0 ns budget; a buffer tree on that net is left for a later layout (integration notes, section Read-back of the views). |
+| Pessimism credit at the lockup latches | OpenSTA's default credits clock reconvergence pessimism to the func check of the cl_clk lockup latch, the layout's timer less; the views' read-back times without it (integration notes, section Views). |
 | SRAM views | the FIFO SRAM is the project's own abstract and the kit's fakerams have typical views only, so their timing, power and IR drop are estimates. |
 | Limits | no locked limit was found to misstate the requirements, and no sign-off item needed a `tool:` row. |
 | Timing model derate | the Liberty views' delay arcs carry no on-chip variation, so the chip must derate them by 5% as its own cells (integration notes, section Views). |
@@ -194,31 +170,34 @@ The test command, which CI runs through `.ci/run`:
 
     make -j3 ci
 
-It runs the sign-off command's function checks (lock, design, the eleven
+It runs the sign-off command's function checks (lock, design, the twelve
 testbench runs, coverage), its mutant check beside them, then the flow from
-RTL to detailed placement, the equivalence proof of the placed netlist against the RTL, the floorplan and
-scan checks, the scan shift and four-state runs, and the early sign-off of
-the constraints on the placed design.
+RTL to detailed placement, the equivalence proof of the placed netlist
+against the RTL, the floorplan and scan checks, the scan shift and
+four-state runs, the early sign-off of the constraints on the placed design,
+and the failing cases of the power report, the register activity table and
+the footprint's SHA-256 check.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan, placement of this RTL's own flow |
-| `make gds` | the final layout, release 1.2's change of function on release 1.1's layout, and its GDS (`make gds FINAL_STAGE=8_final` lays this RTL out from synthesis instead) |
-| `make eco_start` | release 1.1's routed layout rebuilt from commit 5746356 and confirmed by its final DEF's SHA-256 |
-| `make eco_patch` | eco/mfas.patch and the frozen check's list, written from the synthesized netlists (`eco_patch_check`, part of the layout's make, stops on a difference) |
-| `make eco_function`, `make eco_hold` | the patch applied to the start layout, then the last hold round on sign-off's parasitics |
+| `make gds` | the final layout of this RTL from synthesis (8_final), with the last hold round on sign-off's parasitics (`make hold_round`), and its GDS |
+| `make footprint` | release 1.2's final DEF rebuilt from commit 4534dfe and confirmed by its SHA-256, the frozen check's start (`test_footprint` is its failing case) |
+| `make eco_start`, `eco_patch`, `eco_function`, `eco_hold` | the stages of release 1.2's change of function on release 1.1's layout, kept for a later change of function (`make gds FINAL_STAGE=9_2_eco_hold`); they start from commit 5746356 |
+| `make power_report` | power by group, clock tree level, unit and branch, and the flops clocked while they hold, from a sign-off power run (`POWER_RUN`; `test_power_report` is its failing case) |
+| `make equiv_release_1.2` | the sign-off command's equivalence check of the final layout against release 1.2's synthesized netlist, from the footprint's rebuild |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes, the hold report, each read back (`make views_check`) |
 | `make hold_report` | hold buffers by mode, domain, corner and path group, and every scan hop across clock gates with its buffers and clock arrivals (`test_hold_report` is its failing case) |
-| `make equiv_frozen` | compares the placed netlist with release 1.0's RTL, taken from the repository's history (`test_equiv_frozen` is its failing case); it proved release 1.1's RTL equal to 1.0's, and was not run for release 1.2, whose RTL changes the function |
+| `make equiv_frozen` | compares the placed netlist with an earlier release's RTL, taken from the repository's history (`FROZEN_COMMIT`, release 1.0's by default; `test_equiv_frozen` is its failing case); it proved release 1.1's RTL equal to 1.0's, and ends without an answer against release 1.2's RTL for release 1.3's clock gates |
 | `scripts/compare_layouts.py` | two layout builds side by side, stage by stage |
 | `scripts/compare_signoff.py` | two sign-off reports side by side: slack by kind, mode and corner, and the figures |
 | `scripts/eco_touched.py` | the nets, wire length and cells that a change on a routed layout touched |
 | `make exception_endpoints` | the endpoints that each timing exception reaches on the final layout, by mode; `scripts/exception_endpoints.py compare` sets two such listings side by side |
 | `make own_checks` | skew, insertion delay, SLVT share, hold buffers, utilization, scan balance |
 | `make register_activity` | each register on a free clock branch with its bits, clock and output toggle rates, the share of cycles in which it can hold and its internal power, by unit, from a power run of the sign-off command (`ACTIVITY_RUN`, default build/signoff/caracal_frm) on the layout in the build folder (`test_register_activity` is its failing case) |
-| `make signoff` | the final layout to GDS, the views and their read-back, the hold report, the own checks and their failing cases, the four-state and scan shift runs on the final netlist, and the whole sign-off run |
+| `make signoff` | the final layout to GDS, the views and their read-back, the hold report, the own checks and their failing cases, release 1.2's footprint, the four-state and scan shift runs on the final netlist, the whole sign-off run, then the equivalence with release 1.2's netlist and the power report |
 | `scripts/run_bench.sh` | the testbench runs in Verilator |
 | `python3 model/frm_model.py check` | the reference model's self-check |
 
@@ -238,11 +217,11 @@ everything under `build/`.
 | model/ | reference model of the receive path (Python) |
 | macros/ | generator and views of the two-clock FIFO SRAM abstract |
 | constraints/ | SDC for the flow and for each sign-off mode |
-| flow/ | layout stages and their settings, by stage, and the stages of the change of function |
+| flow/ | layout stages and their settings, by stage, and the stages of a change of function |
 | eco/ | the functional patch of release 1.2, written by scripts/eco_patch.py |
 | scripts/ | floorplan, pins, scan, GDS, checks and reports |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
-| signoff/ | sign-off configuration, locked limits, the frozen check's list of release 1.2 |
-| doc/ | specification: plan, interface, constraints, design review, testbench notes, integration notes, hold report |
+| signoff/ | sign-off configuration, locked limits, and the frozen check's list of release 1.2's change of function, which eco_patch writes |
+| doc/ | specification: plan, interface, constraints, design review, testbench notes, integration notes, hold report, power reports of releases 1.2 and 1.3 |
 | runs/ | run table and records of the runs that decided something |
 | tests/ | own test inputs (cases) and the scan and four-state benches |

@@ -408,6 +408,14 @@ own constraints leave scan_mode and scan_en free and time both modes' clocks
 together, so that hold repair sees every shift path through the clock gates.
 Only the sign-off constraints of each mode hold them by case analysis.
 
+Each domain's tree is built from its root multiplexer for its registers
+alone, at a slew of 52 ps at SS on the register clock pins. The FIFO SRAMs'
+clock pins are hung on the trees afterwards: a read clock beside a leaf that
+sees the clock at the leaves' median, and a write clock 40 ps earlier, for
+the SRAMs' 50 ps hold time on their write pins, whose registers are clocked
+at the median. The write clocks are then the earliest rx_clk pins, and the
+80 ps skew budget holds them.
+
 Resets and crossings
 --------------------
 
@@ -457,7 +465,10 @@ Scan
 
 Scan flops replace the functional flops after the floorplan. Sixteen chains
 are stitched by location after the first global placement and balanced within
-10%. A chain follows its clock domain, and a lockup latch sits wherever a chain
+10%. Each domain is stitched one clock branch at a time (the flops behind one
+clock gate, or on the free branch), so that a chain seldom passes from one
+branch to another, and a scan hop's two flops share their clock path down to
+the gate or a leaf. A chain follows its clock domain, and a lockup latch sits wherever a chain
 passes from one domain's tree to another's: in shift mode scan_clk drives the
 1 GHz trees, with up to 350 ps of insertion delay, and the short reg_clk tree
 alike. No chain ends on the first stage of a synchronizer, and the reset

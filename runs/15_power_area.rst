@@ -235,6 +235,38 @@ Excepted endpoints                          1,558        1,595
 Testbench runs together (s)                 39.5         25.9
 =========================================== ============ ============
 
+Power by unit, from the two power reports (mW; sequential cells with their
+free and gated branches, combinational cells with unnamed logic counted with
+the unit that it loads):
+
+================ ========== ========== ============= =============
+Unit or group    Sequential Sequential Combinational Combinational
+                 1.2        1.3        1.2           1.3
+================ ========== ========== ============= =============
+u_align          2.65       2.70       1.66          1.77
+u_oh             1.98       2.02       1.00          0.92
+u_demap          1.61       1.61       0.66          0.67
+u_fifo           1.37       1.38       0.43          0.47
+u_egress         1.06       1.04       0.38          0.39
+u_hunt           0.63       0.47       0.26          0.24
+u_line_in        0.62       0.61       0.10          0.09
+u_tti_ram        0.20       0.01       0.00          0.01
+u_csr            0.20       0.12       0.00          0.00
+u_host_rx        0.15       0.01       0.00          0.00
+u_pm_ram         0.13       0.01       0.00          0.00
+u_cfg_cl, cfg_rx 0.15       0.01       0.00          0.00
+hold buffers                           0.35          0.14
+placer's buffers                       0.77          0.05
+slew repair                            0.01          0.52
+port buffers                           0.20          0.20
+================ ========== ========== ============= =============
+
+The units whose registers took the new gates lost about 0.83 mW of sequential
+power. Of the 0.72 mW that the placer's buffers took in release 1.2, the
+slew repair before the tree put 0.51 mW back, so virtual placement repairs
+saved about 0.2 mW in all; u_align's logic and flops, which drive longer
+nets without those buffers, took about 0.16 mW more.
+
 Hold buffers by path group, mode func, all buffers by their path at FF
 (hold report, section By path group):
 

@@ -345,6 +345,12 @@ Not done or not met
 - Excepted endpoints rose from 1,558 to 1,595. The 19 new clock gates add
   19 test-enable endpoints under the shift bound on scan_en; the other 18
   were not traced.
+- Clock gates stay where global placement puts them; no rule that places
+  them by their registers was tried, and no root buffer below the
+  multiplexers was added, since all scan hops across clock gates now carry
+  14 buffers together.
+- Slew repair before the tree took back most of what the placer's virtual
+  repairs saved (0.51 of 0.72 mW); its buffers were not traced further.
 - 1,632 flops still clock at full rate while they hold (1.60 mW of internal
   power): the FIFO's read pointer copies (508), the egress rows' free
   registers (308), the overhead unit's free registers (251) and the

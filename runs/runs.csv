@@ -45,3 +45,4 @@ power_L10,eb015a9,layout,34.7,,5.8,,,7136.1,,L8 with clock gates on 836 register
 rebuild_v1.2,4534dfe,layout,,,,,,,,make gds on an archive of 4534dfe in a clean environment: final DEF SHA-256 f85dd330 as in release 1.2's release run; 489 s at eight threads
 rebuild_v1.0_13,63881a1,layout,,,,,,,,make gds on an archive of 63881a1 in a clean environment: final DEF SHA-256 9b15cdc0 as in release 1.0's release run; 184 s at four threads
 release_v1.3,fd54574,signoff,40.3,,5.8,,0,7136.1,38059,release run in a fresh clone: SIGNOFF PASS 29 passed with lock and frozen; 46 min 4 s; power 31.508 mW; hold buffers 637; clock slew 37.7 ps; skew rx 49.4 cl 36.5 reg 11.4 scan 59.0 ps; bench 25.9 s; equiv against release 1.2's synthesized netlist passes
+ci_v1.3,440e7bc,ci,,,,,,,,CI in a clean clone with an empty HOME 5 min 27 s; twelve bench runs; mutants 28 of 30 and 19 of 20; failing cases of the power report and register activity table and footprint check

@@ -116,7 +116,7 @@ The three targets of release 1.3 are in the table above.
 | Coverage of lines and branches | 90% | 99.3%, 98.7% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20) |
 | Testbench runs together | under 40 s | 25.9 s in the release run, beside the other checks |
-| CI (`make -j3 ci`) | about 20 minutes | @@CI@@ |
+| CI (`make -j3 ci`) | about 20 minutes | 5 min 27 s on commit 440e7bc, in a clean clone with an empty HOME |
 
 The run record "Power and area recovery" compares release 1.3 with release
 1.2 check by check, and gives each layout of this release with the change

@@ -18,8 +18,8 @@ Release 1.2 measured
 ``make footprint`` rebuilt release 1.2's final DEF from commit 4534dfe in
 489 s at eight threads, with the SHA-256 of its release run (f85dd330...).
 The sign-off command's power check, with that commit's configuration, ran on
-it, and ``make power_report`` broke its result down
-(doc/power_report_1.2.rst):
+it, and ``make power_report`` broke its result down (power report "Power of
+the final layout of release 1.2, commit 4534dfe"):
 
 ============================================ =========
 Group (typical corner, workload, mW)         Release 1.2

@@ -70,7 +70,7 @@ What changed, in the order of the run record's layouts:
    (`make hold_round`) times the routed layout on the sign-off command's own
    parasitics and buffers the ends under 6 ps.
 4. Timing-driven placement keeps its repairs virtual, which dropped some
-   1,800 rebuffer cells, and power recovery behind the tree gives setup
+   1,900 rebuffer cells, and power recovery behind the tree gives setup
    slack beyond 40 ps to smaller cells.
 5. The clock tree aims at a slew of 52 ps at SS in place of 40 ps, which
    took 0.31 mW off the tree on the workload.
@@ -84,8 +84,9 @@ What changed, in the order of the run record's layouts:
 The frozen check holds ports, pin shapes, pin order and outline to release
 1.2's final DEF, which make rebuilds from commit 4534dfe and confirms by its
 SHA-256, so the abstract that chip integration holds stays valid. Power by
-group before and after is in doc/power_report_1.2.rst and
-doc/power_report.rst, both written by `make power_report`.
+group before and after is in the power reports "Power of the final layout of
+release 1.2, commit 4534dfe" and "Power of the final layout, commit
+fd54574" in doc/, both written by `make power_report`.
 
 ## Targets and results
 
@@ -122,8 +123,9 @@ The run record "Power and area recovery" compares release 1.3 with release
 1.2 check by check, and gives each layout of this release with the change
 that it tried and its power. Setup slack went to power and area: power
 recovery behind the tree leaves 40 ps on placement's estimates. Release
-1.2's figures are in runs/14_functional_eco.rst, release 1.1's in
-runs/12_shifter_rewrite.rst and release 1.0's in runs/11_clean_signoff.rst.
+1.2's figures are in the run record "Functional ECO: multiframe alignment
+supervision", release 1.1's in "Aligner shifters rewritten for a quick bench
+build" and release 1.0's in "Clean whole sign-off".
 
 The outline, derived from the frozen synthesis at 50% starting utilization
 and twice as wide as tall, is a die of 189.00 x 95.58 um with a core of

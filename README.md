@@ -160,7 +160,7 @@ compares and their tolerances.
 | Mutant survivors | three: the two of release 1.2's draw, which by reasoning cannot show at a pin (testbench notes, section Mutants), and in control logic `u_tti_ram.clear_addr[4]` inverted, which changes only the order in which the TTI SRAM is cleared after reset. The testbench is locked for release 1.3, so no check was added; the bars (85% and 70%) are met. |
 | Flops that still hold | 1,632 flops clock at full rate while they hold in the workload (1.60 mW of internal power): the FIFO's read pointer copies, free registers of the egress rows and of the overhead unit, and the register block's status registers (power report, section Registers clocked while they hold). |
 | Excepted endpoints | 1,595 against release 1.2's 1,558; the 19 new clock gates' test inputs account for 19 under the shift bound on scan_en, and the other 18 were not traced. |
-| Register port clock-to-output | 619.7 ps late at SS (release 1.2: 533.6 ps, release 1.1: 483.2 ps), 317.4 ps at FF, by the views' read-back. Every output is gated by the reg_clk reset synchronizer's flop, which the tree clocks at 212 ps and whose output reaches the 37 output gates through an inverter and two slew repair buffers (185 ps). The outputs keep 1.56 ns of slack against their 2.0 ns budget; a buffer tree on that net is left for a later layout (integration notes, section Read-back of the views). |
+| Register port clock-to-output | 619.7 ps late at SS (release 1.2: 533.6 ps, release 1.1: 483.2 ps), 317.4 ps at FF, by the views' read-back. Every output is gated by the reg_clk reset synchronizer's flop, clocked 212 ps after the reg_clk pin in a timing run of the views, whose output reaches the output gates through an inverter and two slew repair buffers, the second driving 37 gates (185 ps). The outputs keep 1.56 ns of slack against their 2.0 ns budget; a buffer tree on that net is left for a later layout (integration notes, section Read-back of the views). |
 | Pessimism credit at the lockup latches | OpenSTA's default credits clock reconvergence pessimism to the func check of the cl_clk lockup latch, the layout's timer less; the views' read-back times without it (integration notes, section Views). |
 | SRAM views | the FIFO SRAM is the project's own abstract and the kit's fakerams have typical views only, so their timing, power and IR drop are estimates. |
 | Limits | no locked limit was found to misstate the requirements, and no sign-off item needed a `tool:` row. |

@@ -88,6 +88,20 @@ group before and after is in the power reports "Power of the final layout of
 release 1.2, commit 4534dfe" and "Power of the final layout, commit
 fd54574" in doc/, both written by `make power_report`.
 
+Closed with release 1.3, all by its release run on commit fd54574: the
+three targets above; the findings of the release 1.2 review on clock slew
+(37.7 ps at TT, with the slew aim of 52 ps as its reason), register port
+clock-to-output (the new figure and its path, see Open items), scan balance
+(748 to 749 flops, so one chain can take 74 more flops before the 10% bar)
+and bench time (25.9 s, with the machine's load in the run record); and the
+hold buffers on scan hops across clock gates, which release 1.2 left open
+(14 against 1,958). Closed with release 1.2: the change of function and the
+findings of the release 1.1 review. Closed with release 1.1: CI's length and
+the mutant survivor of release 1.0. Closed with release 1.0: every check of
+the sign-off command, the planned size, the locked limits, the hand-off
+views and integration notes. What stays open is in the table Open items
+below, each row with the run that gives its figure.
+
 ## Targets and results
 
 Every figure in this table comes from the clean whole sign-off run of

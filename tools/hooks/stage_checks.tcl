@@ -12,7 +12,7 @@
 # no corner, which the timer notes (STA-1556); they then take the slow one.
 switch $stage {
   floorplan - scan_swap { check_run {power_grid timed} }
-  global_place - scan_stitch { check_run {timed} }
+  global_place - scan_stitch - spares { check_run {timed} }
   cts { check_run -allow STA-1556 {placement power_grid timed clocked limits} }
   route - hold_round - final - eco - eco_function - eco_hold {
     check_run -allow STA-1556 {placement power_grid timed clocked limits routed route_violations antennas}

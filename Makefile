@@ -65,6 +65,7 @@ FLOORPLAN := $(FLOW_DIR)/2_floorplan.odb
 SCAN_SWAP := $(FLOW_DIR)/3_scan_swap.odb
 GLOBAL_PLACE := $(FLOW_DIR)/4_global_place.odb
 SCAN_STITCH := $(FLOW_DIR)/5_scan_stitch.odb
+SPARES := $(FLOW_DIR)/5_1_spares.odb
 DETAIL_PLACE := $(FLOW_DIR)/6_detail_place.odb
 CTS := $(FLOW_DIR)/6_1_cts.odb
 ROUTE := $(FLOW_DIR)/7_route.odb
@@ -86,7 +87,7 @@ define stage
 	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(dir $(3))times.txt
 endef
 
-.PHONY: all synth floorplan scan_swap global_place scan_stitch place cts route hold_round final eco gds picture \
+.PHONY: all synth floorplan scan_swap global_place scan_stitch spares place cts route hold_round final eco gds picture \
         outline hold_report test_hold_report power_report test_power_report register_activity test_register_activity \
         exception_endpoints views views_check test_views_check check_floorplan test_check_floorplan own_checks \
         test_own_checks clean_flow FORCE
@@ -98,6 +99,7 @@ floorplan: $(FLOORPLAN)
 scan_swap: $(SCAN_SWAP)
 global_place: $(GLOBAL_PLACE)
 scan_stitch: $(SCAN_STITCH)
+spares: $(SPARES)
 place: $(DETAIL_PLACE)
 cts: $(CTS)
 route: $(ROUTE)
@@ -155,9 +157,16 @@ $(SCAN_STITCH): $(FLOW_DIR)/stamps/scan_stitch.sha256
 	  --out $(FLOW_DIR)/scan_chains.tsv > $(FLOW_DIR)/reports/scan_chains.rpt
 	$(call stage,scan_stitch,$(call run_pnr,flow/scan_stitch.tcl,$(FLOW_DIR)/logs/5_scan_stitch.log),$(FLOW_DIR)/logs/5_scan_stitch.log)
 
+# Spare cells, fixed in place
+$(FLOW_DIR)/stamps/spares.sha256: FORCE | $(SCAN_STITCH)
+	@$(STAMP) $@ $(SCAN_STITCH) $(LAYOUT_INPUTS) flow/spares.tcl flow/settings/spares.tcl
+
+$(SPARES): $(FLOW_DIR)/stamps/spares.sha256
+	$(call stage,spares,$(call run_pnr,flow/spares.tcl,$(FLOW_DIR)/logs/5_1_spares.log),$(FLOW_DIR)/logs/5_1_spares.log)
+
 # Detailed placement and the placed-timing report
-$(FLOW_DIR)/stamps/detail_place.sha256: FORCE | $(SCAN_STITCH)
-	@$(STAMP) $@ $(SCAN_STITCH) $(LAYOUT_INPUTS) flow/detail_place.tcl flow/settings/place.tcl
+$(FLOW_DIR)/stamps/detail_place.sha256: FORCE | $(SPARES)
+	@$(STAMP) $@ $(SPARES) $(LAYOUT_INPUTS) flow/detail_place.tcl flow/settings/place.tcl
 
 $(DETAIL_PLACE): $(FLOW_DIR)/stamps/detail_place.sha256
 	$(call stage,detail_place,$(call run_pnr,flow/detail_place.tcl,$(FLOW_DIR)/logs/6_detail_place.log),$(FLOW_DIR)/logs/6_detail_place.log)

@@ -1,7 +1,7 @@
 # Detailed placement after the scan chains are in: repair of slew, load and
 # fanout, legal places, and the placed timing at the slow corner.
 
-set stage_input 5_scan_stitch
+set stage_input 5_1_spares
 source flow/load.tcl
 
 # Closing checks of the stage

@@ -25,7 +25,7 @@ write_slack_summary $reports/hold_round_slack_before.txt $stage_corners {rx_clk 
 # Standing cells locked
 set standing [dict create]
 foreach inst [$block getInsts] {
-  dict set standing [$inst getName] [$inst getPlacementStatus]
+  dict set standing [$inst getName] [list [$inst getPlacementStatus] [$inst isDoNotTouch]]
   $inst setDoNotTouch 1
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -36,8 +36,9 @@ repair_missed_hold $HOLD_ROUND_MARGIN
 detailed_placement
 foreach inst [$block getInsts] {
   if {[dict exists $standing [$inst getName]]} {
-    $inst setDoNotTouch 0
-    $inst setPlacementStatus [dict get $standing [$inst getName]]
+    lassign [dict get $standing [$inst getName]] status dont_touch
+    $inst setDoNotTouch $dont_touch
+    $inst setPlacementStatus $status
   }
 }
 check_placement

@@ -296,12 +296,16 @@ power_report:
 	@test -n "$(POWER_RUN)" || { echo "power_report: POWER_RUN must name the folder of a sign-off power run"; exit 1; }
 	$(call run_power_report,$(POWER_RUN),$(POWER_DEF),$(POWER_OUT),--source "$(POWER_SOURCE)")
 
-# The report must fail on a power table without its total_w column.
+# The report must fail on a power table without its total_w column, and on
+# a slew repair buffer whose input net has no driver.
 test_power_report:
 	@mkdir -p $(FLOW_DIR)
 	@$(call expect_failure,power_report_column,$(call run_power_report,tests/cases,tests/cases/cells_slvt_hold.def,\
 	  $(FLOW_DIR)/test_power_report.rst,--instances tests/cases/power_instances_no_total.tsv),\
 	  power_instances_no_total.tsv: no column total_w)
+	@$(call expect_failure,power_report_root,$(call run_power_report,tests/cases,tests/cases/power_slew_no_driver.def,\
+	  $(FLOW_DIR)/test_power_report.rst,--instances tests/cases/power_slew_no_driver.tsv),\
+	  load_slew1: net floating above it has no driver)
 
 # Endpoints that each timing exception reaches, by mode, on the final
 # layout's netlist. Another layout or another version of the constraints is

@@ -43,6 +43,9 @@ REPAIR_KINDS = (
     ("load_slew", "slew repair"),
 )
 PORT_BUFFERS = ("input", "output", "scan_in_", "scan_out_")
+TRACED_KINDS = ("rebuffered nets", "remapped gates", "port buffers")
+RESET_PINS = ("RESETN", "SETN")
+LARGEST_NETS = 30
 
 
 def milliwatts(watts):
@@ -377,6 +380,100 @@ def load_units(netlist, combinational):
     return {name: "output ports" if unit == "ports" else unit for name, unit in resolved.items()}
 
 
+# Repair buffers by root net
+
+def root_net(netlist, name):
+    """The net above a repair buffer, through every buffer and inverter
+    between them."""
+    passed = set()
+    instance = name
+    while True:
+        inputs = netlist.connected(instance, "INPUT")
+        if len(inputs) != 1:
+            raise LayoutFileError(f"{name}: {instance} has {len(inputs)} connected inputs, so its root net is unknown")
+        net = netlist.net_of[(instance, inputs[0])]
+        if net not in netlist.driver:
+            raise LayoutFileError(f"{name}: net {net} above it has no driver, so it has no root net")
+        driver = netlist.driver[net][0]
+        if driver == "PIN" or not netlist.is_buffer(driver):
+            return net
+        if driver in passed:
+            raise LayoutFileError(f"{name}: the buffers above it form a loop through {driver}")
+        passed.add(driver)
+        instance = driver
+
+
+def buffer_tree(netlist, net):
+    """The pins that a net reaches through buffers and inverters, and the
+    most buffers on the way to any of them."""
+    depth = 0
+    loads = []
+    frontier = [(net, 0)]
+    visited = {net}
+    while frontier:
+        net, level = frontier.pop()
+        for instance, pin in netlist.loads[net]:
+            if instance != "PIN" and netlist.is_buffer(instance):
+                below = netlist.net_of[(instance, netlist.connected(instance, "OUTPUT")[0])]
+                if below not in visited:
+                    visited.add(below)
+                    frontier.append((below, level + 1))
+                continue
+            loads.append((instance, pin))
+            depth = max(depth, level)
+    return depth, loads
+
+
+def load_role(netlist, instance, pin):
+    if instance == "PIN":
+        return "other"
+    if netlist.is_macro(instance):
+        return "SRAM control"
+    if netlist.is_clock_gate(instance):
+        return "clock-gate enable"
+    if netlist.is_sequential(instance):
+        if pin == "SE":
+            return "scan enable"
+        return "reset" if pin in RESET_PINS else "other"
+    return "data select"
+
+
+def signal_kind(netlist, driver, loads):
+    instance, pin = driver
+    if instance.startswith("u_rst_") or (instance == "PIN" and "rst" in pin):
+        return "reset"
+    if instance == "PIN" and pin == "scan_en":
+        return "scan enable"
+    votes = Counter(load_role(netlist, *load) for load in loads)
+    return most(votes) if votes else "other"
+
+
+class RootNet:
+    def __init__(self, netlist, net):
+        self.net = net
+        self.driver = netlist.driver[net]
+        self.depth, self.loads = buffer_tree(netlist, net)
+        self.kind = signal_kind(netlist, self.driver, self.loads)
+        instance, pin = self.driver
+        self.driver_name = pin if instance == "PIN" else instance
+        self.cell = "port" if instance == "PIN" else netlist.masters[instance]
+
+
+def trace_repairs(netlist, names, hold_pattern):
+    """The root net above every buffer and inverter of the repair groups."""
+    roots = {}
+    nets = {}
+    for name in sorted(names):
+        kind = combinational_kind(name, hold_pattern)
+        if kind not in TRACED_KINDS + ("slew repair",) or not netlist.is_buffer(name):
+            continue
+        net = root_net(netlist, name)
+        if net not in nets:
+            nets[net] = RootNet(netlist, net)
+        roots[name] = nets[net]
+    return roots
+
+
 # Report
 
 class Layout:
@@ -384,11 +481,7 @@ class Layout:
         run = Path(args.run)
         self.run = run
         self.instances = read_instances(Path(args.instances) if args.instances else run / "power" / "instances.tsv")
-        self.figures, self.status = read_figures(run / "report.json")
-        self.activity = read_activity(run / "activity" / "activity.tcl")
-        self.signoff_groups = read_groups(run / "power" / "clocks.log")
         self.hold_pattern = re.compile(setting(read_settings(args.settings), "HOLD_BUFFER_NAME"))
-        self.macro_mw = read_macro_power(Path(args.limits))
 
         design = read_def(args.def_file)
         absent = [name for name in self.instances if name not in design.components]
@@ -398,6 +491,15 @@ class Layout:
         self.unlisted = [name for name in design.components if name not in self.instances]
         netlist = Netlist(design, read_lef(args.lef))
         self.netlist = netlist
+
+        # Repair buffers are traced ahead of the run's other files, so a
+        # rootless buffer fails on the DEF and power table alone.
+        self.roots = trace_repairs(netlist, self.instances, self.hold_pattern)
+
+        self.figures, self.status = read_figures(run / "report.json")
+        self.activity = read_activity(run / "activity" / "activity.tcl")
+        self.signoff_groups = read_groups(run / "power" / "clocks.log")
+        self.macro_mw = read_macro_power(Path(args.limits))
 
         self.trees = {}
         self.clock = {}
@@ -573,6 +675,75 @@ def combinational_cells(layout):
     return lines + table(["Group", "Count", "Leakage", "Share"], rows)
 
 
+def literal(name):
+    return f"``{name}``"
+
+
+def slew_repair(layout):
+    netlist = layout.netlist
+    members = defaultdict(list)
+    for name in layout.combinational:
+        members[combinational_kind(name, layout.hold_pattern)].append(name)
+
+    lines = section("Slew repair buffers by net",
+                    "Every buffer of the slew repair in detailed placement (load_slew*) is followed up through "
+                    "buffers and inverters to its root net, the net that a logic gate, a flop, a clock gate, an "
+                    "SRAM or a port drives. The final loads are the pins that the root net reaches through "
+                    "buffers and inverters, and the depth is the most of those on the way to any final load. "
+                    "The units of the final loads are found as for the combinational cells above. The kind is "
+                    "reset for a reset synchronizer (u_rst_*) or reset port as driver, scan enable for the "
+                    "scan_en port, and otherwise what most final loads are: SE pins of flops (scan enable), "
+                    "reset pins of flops (reset), clock gate pins (clock-gate enable), SRAM pins (SRAM "
+                    "control), inputs of logic gates (data select) or anything else (other). Rows are in order "
+                    "of the power of the repair buffers under each net.")
+    by_net = defaultdict(list)
+    for name in members["slew repair"]:
+        if name not in layout.roots:
+            raise LayoutFileError(f"{name} ({netlist.masters[name]}) is in the slew repair but is no buffer or inverter")
+        by_net[layout.roots[name].net].append(name)
+    order = sorted(by_net, key=lambda net: (-layout.sum(by_net[net])[3], net))
+    cell_units = load_units(netlist, layout.combinational)
+
+    rows = []
+    for net in order[:LARGEST_NETS]:
+        root = next(layout.roots[name] for name in by_net[net])
+        units = Counter("ports" if instance == "PIN" else cell_units.get(instance) or unit_of(instance)
+                        for instance, _ in root.loads)
+        rows.append([literal(net), literal(root.driver_name), root.cell, root.kind, most(units), len(units),
+                     len(by_net[net]), root.depth, len(root.loads),
+                     *(milliwatts(value) for value in layout.sum(by_net[net]))])
+    others = [name for net in order[LARGEST_NETS:] for name in by_net[net]]
+    if others:
+        rows.append([f"all others ({len(order) - LARGEST_NETS} nets)", "", "", "", "", "", len(others), "", "",
+                     *(milliwatts(value) for value in layout.sum(others))])
+    rows.append([f"all ({len(order)} nets)", "", "", "", "", "", len(members["slew repair"]), "", "",
+                 *(milliwatts(value) for value in layout.sum(members["slew repair"]))])
+    lines += table(["Root net", "Driver", "Cell", "Kind", "Main unit", "Units", "Buffers", "Depth", "Loads",
+                    "Internal", "Switching", "Leakage", "Total"], rows)
+
+    lines += ["", "The slew repair and the other repair groups, traced in the same way, by the kind of their "
+              "root nets. Gates of these groups that are not buffers or inverters are not traced.", ""]
+    rows = []
+    for group in ("slew repair",) + TRACED_KINDS:
+        kinds = defaultdict(list)
+        for name in members[group]:
+            kinds[layout.roots[name].kind if name in layout.roots else None].append(name)
+        for kind in sorted(kinds, key=lambda kind: (kind is None, kind or "")):
+            names = kinds[kind]
+            if kind is None:
+                rows.append([group, "gates, not traced", "", len(names), "", "",
+                             *(milliwatts(value) for value in layout.sum(names))])
+                continue
+            roots = {layout.roots[name].net: layout.roots[name] for name in names}
+            rows.append([group, kind, len(roots), len(names), max(root.depth for root in roots.values()),
+                         sum(len(root.loads) for root in roots.values()),
+                         *(milliwatts(value) for value in layout.sum(names))])
+        rows.append([group, "all", "", len(members[group]), "", "",
+                     *(milliwatts(value) for value in layout.sum(members[group]))])
+    return lines + table(["Group", "Kind", "Root nets", "Cells", "Depth", "Loads", "Internal", "Switching",
+                          "Leakage", "Total"], rows)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, help="folder of a sign-off power run")
@@ -598,6 +769,7 @@ def main():
         lines += sequential_cells(layout)
         lines += holding_registers(layout)
         lines += combinational_cells(layout)
+        lines += slew_repair(layout)
     except (LayoutFileError, OSError, tomllib.TOMLDecodeError) as error:
         print(f"power_report: {error}")
         return 1

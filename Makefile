@@ -89,7 +89,7 @@ endef
 .PHONY: all synth floorplan scan_swap global_place scan_stitch place cts route hold_round final eco gds picture \
         outline hold_report test_hold_report power_report test_power_report register_activity test_register_activity \
         exception_endpoints views views_check test_views_check check_floorplan test_check_floorplan own_checks \
-        test_own_checks clean_flow FORCE
+        test_own_checks spare_map spare_query test_spare_cells clean_flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -302,6 +302,49 @@ test_power_report:
 	@$(call expect_failure,power_report_column,$(call run_power_report,tests/cases,tests/cases/cells_slvt_hold.def,\
 	  $(FLOW_DIR)/test_power_report.rst,--instances tests/cases/power_instances_no_total.tsv),\
 	  power_instances_no_total.tsv: no column total_w)
+
+# Spare cells of a layout: the free ones near a place (SPARE_AT="X Y" in um)
+# or an instance (SPARE_CELL), of the kinds in SPARE_KIND and within
+# SPARE_WITHIN um, and a map of all of them by group and region
+SPARE_DEF ?= $(FINAL_DEF)
+SPARE_MAP := $(FINAL_DIR)/spare_map.rst
+SPARE_SOURCE ?= $(SPARE_DEF), commit $(shell git rev-parse --short=7 HEAD 2>/dev/null || echo unknown)
+run_spare_cells = python3 scripts/spare_cells.py $(1) --def $(2) --lef $(ALL_LEFS) $(3)
+
+spare_map:
+	$(call run_spare_cells,map,$(SPARE_DEF),--out $(SPARE_MAP) --source "$(SPARE_SOURCE)")
+
+spare_query:
+	@test -n "$(SPARE_AT)$(SPARE_CELL)" || { echo "spare_query: SPARE_AT (X Y in um) or SPARE_CELL must name a place"; exit 1; }
+	@$(call run_spare_cells,near,$(SPARE_DEF),$(if $(SPARE_AT),--at $(SPARE_AT)) $(if $(SPARE_CELL),--cell '$(SPARE_CELL)') \
+	  $(addprefix --kind ,$(SPARE_KIND)) $(if $(SPARE_WITHIN),--within $(SPARE_WITHIN)))
+
+# On the small case, the query must give spare_g01_nand2_0 first for a NAND2
+# near (60, 3), and must stop on a kind whose only spare is used, on a NOR2
+# spare that is a NAND2 cell, and on an instance that the layout lacks. The
+# map must stop on that NOR2 spare too, and pass once its master is mended.
+SPARE_CASE := tests/cases/spare_cells.def
+
+test_spare_cells:
+	@mkdir -p $(FLOW_DIR)
+	@$(call run_spare_cells,near,$(SPARE_CASE),--at 60 3 --kind nand2) > $(FLOW_DIR)/test_spare_query.log 2>&1 && \
+	  sed -n 3p $(FLOW_DIR)/test_spare_query.log | grep -q "^spare_g01_nand2_0 " || \
+	  { cat $(FLOW_DIR)/test_spare_query.log; echo "spare_query did not give spare_g01_nand2_0 first"; exit 1; }
+	@echo "spare_query gave the nearest free NAND2 spare"
+	@$(call expect_failure,spare_used_kind,$(call run_spare_cells,near,$(SPARE_CASE),--at 60 3 --kind xor2),\
+	  ^spare_cells: no free spare of xor2: all 1 spares of xor2 are used $$)
+	@$(call expect_failure,spare_kind_master,$(call run_spare_cells,near,$(SPARE_CASE),--cell u_oh.bip_reg --kind nor2),\
+	  ^spare_cells: spare_g01_nor2_0 is a nor2 spare. but its master NAND2xp33_ASAP7_75t_R is no NOR2x. cell $$)
+	@$(call expect_failure,spare_missing_cell,$(call run_spare_cells,near,$(SPARE_CASE),--cell u_oh.bip_ref),\
+	  ^spare_cells: $(SPARE_CASE) has no instance u_oh.bip_ref $$)
+	@$(call expect_failure,spare_map_master,$(call run_spare_cells,map,$(SPARE_CASE),\
+	  --out $(FLOW_DIR)/test_spare_map.rst --source "a bad input"),^spare_cells: spare_g01_nor2_0 is a nor2 spare)
+	@sed 's/spare_g01_nor2_0 NAND2xp33_/spare_g01_nor2_0 NOR2xp33_/' $(SPARE_CASE) > $(FLOW_DIR)/test_spare_cells.def
+	@$(call run_spare_cells,map,$(FLOW_DIR)/test_spare_cells.def,--out $(FLOW_DIR)/test_spare_map.rst \
+	  --source "the mended case") > $(FLOW_DIR)/test_spare_map.log 2>&1 && \
+	  grep -q "^g12  .* u_hunt " $(FLOW_DIR)/test_spare_map.rst || \
+	  { cat $(FLOW_DIR)/test_spare_map.log; echo "spare_map failed on the mended case"; exit 1; }
+	@echo "spare_map passed on the mended case"
 
 # Endpoints that each timing exception reaches, by mode, on the final
 # layout's netlist. Another layout or another version of the constraints is

@@ -89,7 +89,8 @@ endef
 .PHONY: all synth floorplan scan_swap global_place scan_stitch place cts route hold_round final eco gds picture \
         outline hold_report test_hold_report power_report test_power_report register_activity test_register_activity \
         exception_endpoints views views_check test_views_check check_floorplan test_check_floorplan own_checks \
-        test_own_checks spare_map spare_query test_spare_cells clean_flow FORCE
+        test_own_checks spare_map spare_query spare_picture test_spare_cells \
+        clean_flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -318,6 +319,12 @@ spare_query:
 	@test -n "$(SPARE_AT)$(SPARE_CELL)" || { echo "spare_query: SPARE_AT (X Y in um) or SPARE_CELL must name a place"; exit 1; }
 	@$(call run_spare_cells,near,$(SPARE_DEF),$(if $(SPARE_AT),--at $(SPARE_AT)) $(if $(SPARE_CELL),--cell '$(SPARE_CELL)') \
 	  $(addprefix --kind ,$(SPARE_KIND)) $(if $(SPARE_WITHIN),--within $(SPARE_WITHIN)))
+
+# Picture of the cells with every spare group marked in red
+SPARE_PICTURE ?= $(FINAL_DIR)/spare_map.png
+
+spare_picture:
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(SPARE_DEF) --lef $(ALL_LEFS) --width 800 --out $(SPARE_PICTURE)
 
 # On the small case, the query must give spare_g01_nand2_0 first for a NAND2
 # near (60, 3), and must stop on a kind whose only spare is used, on a NOR2

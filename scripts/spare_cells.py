@@ -45,6 +45,7 @@ class Layout:
         self.path = path
         self.lef = lef
         self.units = 1000.0
+        self.die = None
         self.rows = []          # x, y, count x, count y, step x, step y, site
         self.blockages = []     # x0, y0, x1, y1
         self.components = {}    # name: (master, x, y, orient)
@@ -104,6 +105,9 @@ class Layout:
                     self.blockages.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
         elif words[:1] == ["UNITS"]:
             self.units = float(words[3])
+        elif words[:1] == ["DIEAREA"]:
+            corners = [float(value) * scale for value in re.findall(r"-?\d+", record)]
+            self.die = (min(corners[0::2]), min(corners[1::2]), max(corners[0::2]), max(corners[1::2]))
         elif words[:1] == ["ROW"]:
             site = self.lef.sites.get(words[2])
             if not site:

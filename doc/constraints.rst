@@ -79,31 +79,50 @@ Every exception has its reason in a comment right above it in the file. The
 constraints have no clock groups between the functional clocks and no false
 path between them, so every crossing keeps a bound.
 
-========== =========================================== ====================================================
-File       Exception                                   Reason
-========== =========================================== ====================================================
-func       case analysis 0 on scan_mode and scan_en    test pins are tied low in functional operation
-shift      case analysis 1 on scan_mode                selects scan_clk at every domain root
-shift      case analysis 1 on SE of every scan flop    the chains shift (see below for the clock gates)
-all three  max delay 941, 1000 and 4000 ps from        asynchronous resets that reach only the reset
+========== =========================================== ==================================================== ====================
+File       Exception                                   Reason                                               Endpoints
+========== =========================================== ==================================================== ====================
+func       case analysis 0 on scan_mode and scan_en    test pins are tied low in functional operation       none
+shift      case analysis 1 on scan_mode                selects scan_clk at every domain root                none
+shift      case analysis 1 on SE of every scan flop    the chains shift (see below for the clock gates)     none
+all three  max delay 941, 1000 and 4000 ps from        asynchronous resets that reach only the reset        2, 2, 2, hold cut 6
            rx_rst_n, cl_rst_n and reg_rst_n, hold cut  synchronizers, bounded by one period of their domain
-func, flow max delay 941 ps both ways between rx_clk   Gray pointers, row toggles and reset states into
+func, flow max delay 941 ps both ways between rx_clk   Gray pointers, row toggles and reset states into     86, 74
            and cl_clk, hold cut                        synchronizers, bounded by the shorter period, and
                                                        the scan chains' lockup hops between the domains
-func, flow max delay 941 ps between rx_clk and         handshake data held while its request passes two
-           reg_clk, 1000 ps between cl_clk and         synchronizer stages, status into synchronizers,
-           reg_clk, both ways, hold cut                and the lockup hops into and out of reg_clk
-func       false path to scan_out                      the tester reads scan_out only in shift
-func       max delay 4000 ps from scan_in, hold cut    the tester holds scan_in steady, and SI is checked
+func, flow max delay 941 ps between rx_clk and         handshake data held while its request passes two     122, 89, 18, 68
+           reg_clk, 1000 ps between cl_clk and         synchronizer stages, status into synchronizers,      (flow 109, 89, 16,
+           reg_clk, both ways, hold cut                and the lockup hops into and out of reg_clk          68)
+func       false path to scan_out                      the tester reads scan_out only in shift              16
+func       max delay 4000 ps from scan_in, hold cut    the tester holds scan_in steady, and SI is checked   16
                                                        whatever SE is
-shift      max delay 2000 ps from scan_en to the       scan_en does not change during a shift
+shift      max delay 2000 ps from scan_en to the       scan_en does not change during a shift               131
            clock gates' SE pins, hold cut
-shift      false paths from line_* and csr_* inputs    the hub and the host are ignored while the chains
+shift      false paths from line_* and csr_* inputs    the hub and the host are ignored while the chains    180, 167
            and to client_* and csr_* outputs           shift
-flow       scan_clk logically exclusive with rx_clk,   they meet only in the root multiplexers, which pass
+flow       scan_clk logically exclusive with rx_clk,   they meet only in the root multiplexers, which pass  none
            cl_clk and reg_clk                          one or the other
-flow       false path from scan_mode                   changes only while the clocks are stopped
-========== =========================================== ====================================================
+flow       false path from scan_mode                   changes only while the clocks are stopped            none
+========== =========================================== ==================================================== ====================
+
+The last column gives the endpoints that each exception reaches on the final
+netlist of release 1.3, in the order of the exceptions in the row, and a
+hold cut reaches the same pins as its bound. They add up to 974 in func and
+621 in shift, the 1,595 excepted endpoints of its sign-off run (run record
+"Excepted endpoints of release 1.3"). A case analysis selects no path, and
+neither does the false path from scan_mode, which has no input delay.
+
+The bounds from rx_clk and cl_clk to reg_clk also end at 15 of the scan_out
+ports in func, because scan_out has its delay against reg_clk there. The
+false path to scan_out outranks them, so they change no check, but the count
+follows the domain of the last flop of each chain. Three false paths lie
+inside one clock: the one to scan_out, at the chain that ends in reg_clk,
+and the two on the hub and host ports in shift, within scan_clk. No testbench
+assertion covers them. The false paths from the hub and host inputs are
+proven by the structure: their registers are scan flops whose SE is held at
+1 in shift, so they never load from D, and the one gate enable among the
+endpoints belongs to a gate whose test input is high. The other two rest on
+how the chip uses the block's outputs in each mode.
 
 The crossing bounds are set_max_delay with -ignore_clock_latency, so they
 count the data path alone. A write pointer, for example, changes at most

@@ -522,7 +522,7 @@ clean_flow:
 
 FORCE:
 
-# Change of function on release 1.1's layout, and release 1.2's footprint
+# Change of function on release 1.1's layout, and the rebuilds of earlier releases
 include eco.mk
 include footprint.mk
 

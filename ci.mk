@@ -27,8 +27,8 @@ ci_mutants:
 ci_layout: place
 	$(MAKE) ci_equiv check_floorplan test_check_floorplan ci_netlist_checks ci_early ci_script_tests
 
-# Failing cases of the report scripts and of the footprint's SHA-256 check
-ci_script_tests: test_power_report test_register_activity test_footprint
+# Failing cases of the report scripts and of the release rebuild's checks
+ci_script_tests: test_power_report test_register_activity test_footprint test_release_def
 
 ci_equiv: equiv test_equiv
 
@@ -41,26 +41,24 @@ ci_early:
 # The whole sign-off: the final layout to GDS, the sign-off command and the
 # project's own scripts, the four-state and scan shift runs on the final
 # netlist, the stitched equivalence on this RTL's own placed netlist, and
-# release 1.2's final DEF for the frozen footprint. It runs outside CI, and
+# release 1.3's final DEF for the frozen footprint. It runs outside CI, and
 # records its figures in runs/signoff.csv unless SIGNOFF_RECORD is empty.
 SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff
-signoff: gds views test_views_check hold_report test_hold_report own_checks test_own_checks place footprint test_footprint
+signoff: gds views test_views_check hold_report test_hold_report own_checks test_own_checks place footprint test_footprint \
+  test_release_def
 	$(MAKE) equiv_stitched
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/views/$(TOP).v
 	$(MAKE) scan_sim SCAN_NETLIST=$(BUILD)/views/$(TOP).v SCAN_CHAINS=$(FINAL_SCAN_CHAINS)
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD)
-	$(MAKE) equiv_release_1.2 power_report POWER_RUN=$(BUILD)/signoff/$(TOP) \
+	$(MAKE) equiv_release_$(FOOTPRINT_RELEASE) power_report POWER_RUN=$(BUILD)/signoff/$(TOP) \
 	  POWER_SOURCE="the final layout, $(HOLD_REPORT_SOURCE)"
 
-# The final netlist against release 1.2's synthesized netlist, by the
-# sign-off command's equivalence check, which takes a clock gate for the
-# enable that it replaces. With release 1.2's own proof of that netlist
-# against its RTL, this shows this RTL equal to release 1.2's. The
-# equivalence checker of the netlist proofs found no difference and no
-# proof here (equiv_frozen with FROZEN_COMMIT=4534dfe ends without an answer).
-.PHONY: equiv_release_1.2
-equiv_release_1.2: $(FOOTPRINT_DEF) $(FINAL_DEF)
+# The final netlist against release 1.3's synthesized netlist from its
+# rebuild, by the sign-off command's equivalence check, which takes a clock
+# gate for the enable that it replaces.
+.PHONY: equiv_release_$(FOOTPRINT_RELEASE)
+equiv_release_$(FOOTPRINT_RELEASE): $(FOOTPRINT_DEF) $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) --only equiv -j 4 -D synth=$(FOOTPRINT_BUILD)/synth/$(TOP).v \
-	  --out $(BUILD)/equiv_release_1.2
+	  --out $(BUILD)/equiv_release_$(FOOTPRINT_RELEASE)

@@ -1,53 +1,90 @@
-# Release 1.2's layout, whose footprint this layout keeps, included by the
-# Makefile
-#
-# Release 1.2's final DEF is rebuilt from that release's own files in the
-# repository's history, in a clean environment, and confirmed by the SHA-256
-# of its release run. Its flow rebuilds release 1.1 in turn (eco.mk of that
-# commit), from the same history. The sign-off's frozen check holds ports,
-# pins, pin order and outline of this layout to that DEF.
+# Earlier releases rebuilt from their own commits, and the footprint that this layout keeps
 
-FOOTPRINT_COMMIT := 4534dfe
-FOOTPRINT_DEF_SHA256 := f85dd33081a82e7e1cfffcad2ea3a60426fe0b74b723693cd6713e2d9397fdb3
-FOOTPRINT_DIR := $(BUILD)/footprint
-FOOTPRINT_BUILD := $(FOOTPRINT_DIR)/source/build
-FOOTPRINT_DEF := $(FLOW_DIR)/footprint_release_1.2.def
+# Release list
+# Every release is rebuilt by its own make target and at the thread count of
+# its release run, so that the final DEF repeats to the SHA-256 of that run.
+RELEASES := releases.tsv
+release_field = $(shell awk -F'\t' 'NR > 1 && $$1 == "$(1)" { print $$$(2) }' $(RELEASES))
+release_commit = $(call release_field,$(1),2)
+release_sha256 = $(call release_field,$(1),3)
+release_threads = $(call release_field,$(1),4)
+release_target = $(call release_field,$(1),5)
+release_names := $(shell awk -F'\t' 'NR > 1 { print $$1 }' $(RELEASES))
+release_dir = $(BUILD)/release_$(1)
+release_build = $(BUILD)/release_$(1)/source/build
+
+# Footprint release
+# The sign-off's frozen check starts from this release's final DEF
+# (signoff/caracal_frm.toml names the copy in FLOW_DIR).
+FOOTPRINT_RELEASE := 1.3
+FOOTPRINT_BUILD := $(call release_build,$(FOOTPRINT_RELEASE))
+FOOTPRINT_DEF := $(FLOW_DIR)/footprint_release_$(FOOTPRINT_RELEASE).def
 GIT_DIR_ABS := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
 
-.PHONY: footprint test_footprint
+.PHONY: footprint release_def test_footprint test_release_def
+
+# The stamps of a rebuild are kept, or make would take them for intermediate
+# files of the pattern rules below, delete them, and rebuild every time.
+.PRECIOUS: $(BUILD)/release_%/inputs.sha256 $(BUILD)/release_%/rebuilt $(BUILD)/release_%/confirmed
 
 footprint: $(FOOTPRINT_DEF)
 
-$(FOOTPRINT_DIR)/inputs.sha256: FORCE
-	@$(STAMP) $@ --value "commit=$(FOOTPRINT_COMMIT)"
+release_def:
+	@test -n "$(RELEASE)" || { echo "release_def: RELEASE must name one of $(release_names) ($(RELEASES))"; exit 1; }
+	@$(MAKE) --no-print-directory $(call release_dir,$(RELEASE))/confirmed
 
-$(FOOTPRINT_DIR)/rebuilt: $(FOOTPRINT_DIR)/inputs.sha256
-	@test -n "$(GIT_DIR_ABS)" || { echo "footprint: no repository here to read commit $(FOOTPRINT_COMMIT) from"; exit 1; }
-	@rm -rf $(FOOTPRINT_DIR)/source && mkdir -p $(FOOTPRINT_DIR)/source
-	@git archive $(FOOTPRINT_COMMIT) | tar -x -C $(FOOTPRINT_DIR)/source || \
-	  { echo "footprint: cannot read commit $(FOOTPRINT_COMMIT)"; exit 1; }
-	@echo "footprint: release 1.2 (commit $(FOOTPRINT_COMMIT)) rebuilt in $(FOOTPRINT_DIR)/source"
-	@start=$$(date +%s); cd $(FOOTPRINT_DIR)/source && \
+# Rebuild
+$(BUILD)/release_%/inputs.sha256: FORCE
+	@test -n "$(call release_commit,$*)" || \
+	  { echo "release_def: release $* is not in $(RELEASES), which lists $(release_names)"; exit 1; }
+	@$(STAMP) $@ --value "commit=$(call release_commit,$*)" --value "threads=$(call release_threads,$*)" \
+	  --value "target=$(call release_target,$*)"
+
+# The release's flow runs in a clean environment, so that nothing of this
+# checkout's settings reaches it. GIT_DIR lets release 1.2 rebuild release
+# 1.1 in turn, from the same history. The call is plain make, not $(MAKE), so
+# that make -n prints the rebuild without starting it.
+$(BUILD)/release_%/rebuilt: $(BUILD)/release_%/inputs.sha256
+	@test -n "$(GIT_DIR_ABS)" || { echo "release_def: no repository here to read release $*'s commit from"; exit 1; }
+	@rm -rf $(call release_dir,$*)/source $(call release_dir,$*)/source.tar
+	@mkdir -p $(call release_dir,$*)/source
+	@git archive --output=$(call release_dir,$*)/source.tar $(call release_commit,$*) && \
+	  tar -x -f $(call release_dir,$*)/source.tar -C $(call release_dir,$*)/source || \
+	  { echo "release_def: cannot read commit $(call release_commit,$*) of release $*"; exit 1; }
+	@echo "release_def: release $* (commit $(call release_commit,$*)), make $(call release_target,$*)" \
+	  "at $(call release_threads,$*) threads in $(call release_dir,$*)/source"
+	@start=$$(date +%s); cd $(call release_dir,$*)/source && \
 	  env -i PATH="$$PATH" HOME="$$HOME" GIT_DIR="$(GIT_DIR_ABS)" FLOW_HOME="$$FLOW_HOME" PDK_ROOT="$$PDK_ROOT" \
-	  PYTHON_EXE="$(PYTHON_EXE)" $(MAKE) gds THREADS=$(THREADS) > ../rebuild.log 2>&1 || \
-	  { tail -20 ../rebuild.log; exit 1; }; \
-	  echo "footprint $$(( $$(date +%s) - start )) s" >> ../times.txt
+	  PYTHON_EXE="$(PYTHON_EXE)" make $(call release_target,$*) THREADS=$(call release_threads,$*) \
+	  > ../rebuild.log 2>&1 || { tail -20 ../rebuild.log; exit 1; }; \
+	  echo "release_$* $$(( $$(date +%s) - start )) s at $(call release_threads,$*) threads" | tee -a ../times.txt
 	@touch $@
 
-# A rebuilt DEF that differs from the release run's stops the layout.
-footprint_check = ( sha=$$(sha256sum $(1) | cut -d' ' -f1); \
-  if [ "$$sha" != "$(2)" ]; then \
-    echo "footprint: the rebuilt DEF has SHA-256 $$sha, not release 1.2's $(2)"; exit 1; \
-  fi; echo "footprint: the rebuilt final DEF is release 1.2's ($$sha)" )
+# SHA-256 check
+# A rebuilt DEF that differs from the release run's stops whatever builds on it.
+release_check = ( sha=$$(sha256sum $(1) | cut -d' ' -f1); \
+  if [ "$$sha" != "$(3)" ]; then \
+    echo "release_def: the rebuilt DEF has SHA-256 $$sha, not release $(2)'s $(3)"; exit 1; \
+  fi; echo "release_def: the rebuilt final DEF is release $(2)'s ($$sha)" )
 
-$(FOOTPRINT_DEF): $(FOOTPRINT_DIR)/rebuilt
-	@$(call footprint_check,$(FOOTPRINT_BUILD)/final/caracal_frm.def,$(FOOTPRINT_DEF_SHA256))
+$(BUILD)/release_%/confirmed: $(BUILD)/release_%/rebuilt FORCE
+	@$(call release_check,$(call release_build,$*)/final/$(TOP).def,$*,$(call release_sha256,$*))
+	@touch $@
+
+$(FOOTPRINT_DEF): $(call release_dir,$(FOOTPRINT_RELEASE))/confirmed
 	@mkdir -p $(FLOW_DIR)
-	cp $(FOOTPRINT_BUILD)/final/caracal_frm.def $@
+	cp $(FOOTPRINT_BUILD)/final/$(TOP).def $@
 
-# The check must stop on a DEF that is not release 1.2's, for that reason.
+# Failing cases
+# The check must stop on a DEF that is not the footprint release's, and
+# release_def on a release that the list does not hold, each for that reason.
 test_footprint:
 	@mkdir -p $(FLOW_DIR)
 	@$(call expect_failure,footprint_check,\
-	  $(call footprint_check,tests/cases/floorplan_pin_moved.def,$(FOOTPRINT_DEF_SHA256)),\
-	  footprint: the rebuilt DEF has SHA-256 [0-9a-f]{64}, not release 1.2's $(FOOTPRINT_DEF_SHA256))
+	  $(call release_check,tests/cases/floorplan_pin_moved.def,$(FOOTPRINT_RELEASE),$(call release_sha256,$(FOOTPRINT_RELEASE))),\
+	  release_def: the rebuilt DEF has SHA-256 [0-9a-f]{64}, not release $(FOOTPRINT_RELEASE)'s [0-9a-f]{64})
+
+test_release_def:
+	@mkdir -p $(FLOW_DIR)
+	@$(call expect_failure,release_unknown,env -u MAKEFLAGS make --no-print-directory release_def RELEASE=0.9 BUILD=$(BUILD),\
+	  release_def: release 0\.9 is not in $(RELEASES), which lists 1\.0 1\.1)

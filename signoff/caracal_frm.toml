@@ -14,11 +14,11 @@ synth = "$synth"
 def = "$final/caracal_frm.def"
 gds = "$final/caracal_frm.gds"
 
-# Release 1.3 is a new layout of release 1.2's function in release 1.2's
-# footprint. make rebuilds release 1.2's final DEF from that release's own
+# Release 1.4 is a new layout of release 1.3's function in release 1.3's
+# footprint. make rebuilds release 1.3's final DEF from that release's own
 # commit as the start (footprint.mk).
 [frozen]
-start = "build/flow/footprint_release_1.2.def"
+start = "build/flow/footprint_release_1.3.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the layout is new from synthesis, for power and area; the chip holds release 1.2's abstract, so ports, pin shapes, pin order and outline stay release 1.2's"
 

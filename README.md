@@ -17,7 +17,7 @@ run on commit fd54574.
 
 ## Status
 
-The block is **signed off**. Release 1.3 is commit fd54574, tagged `v1.3`:
+The block is **signed off**. Release 1.3 is commit fd54574:
 release 1.2's function laid out again from synthesis in release 1.2's
 footprint, for less power and area. A clean whole sign-off run on it
 (`make signoff`, from a fresh checkout with an empty build folder and an
@@ -30,21 +30,32 @@ stitched netlist, the equivalence of the final netlist with release 1.2's
 synthesized netlist, and the read-back of every hand-off view (run record
 "Power and area recovery").
 
-| Release | Commit | Tag | What it is |
-|---|---|---|---|
-| 1.3 | fd54574 | `v1.3` | release 1.2's function from synthesis in release 1.2's footprint: less power and area, fewer hold buffers |
-| 1.2 | 4534dfe | `v1.2` | multiframe alignment supervision, a change of function on release 1.1's routed layout |
-| 1.1 | 5746356 | `v1.1` | the aligner's shifters rewritten, proven equal to 1.0's RTL, laid out again; CI in about 10 minutes |
-| 1.0 | 63881a1 | `v1.0` | the first signed-off layout |
-
-Releases 1.2, 1.1 and 1.0 stay buildable from their own commits, each to
-the final DEF of its release run:
-
-| Release | Final DEF SHA-256 | Rebuilt by |
+| Release | Commit | What it is |
 |---|---|---|
-| 1.2 | f85dd330... | `make footprint` in every release run of 1.3 (510 s at eight threads in the release run), from commit 4534dfe in a clean environment |
-| 1.1 | e85305c4... | release 1.2's own `make eco_start`, under the rebuild of 1.2 |
-| 1.0 | 9b15cdc0... | `make gds` on a fresh checkout of 63881a1 (184 s at four threads) |
+| 1.3 | fd54574 | release 1.2's function from synthesis in release 1.2's footprint: less power and area, fewer hold buffers |
+| 1.2 | 4534dfe | multiframe alignment supervision, a change of function on release 1.1's routed layout |
+| 1.1 | 5746356 | the aligner's shifters rewritten, proven equal to 1.0's RTL, laid out again; CI in about 10 minutes |
+| 1.0 | 63881a1 | the first signed-off layout |
+
+Releases are named by their commits, and the repository holds no tags.
+releases.tsv lists each release with its commit, the full SHA-256 of its
+release run's final DEF, the thread count of that run and the make target
+that rebuilds it, which is `gds` for every release so far. `make release_def
+RELEASE=1.2` rebuilds release 1.2 from its own commit in build/release_1.2,
+in a clean environment at that thread count, and stops unless the final DEF
+has that SHA-256. Every release was rebuilt so, one after the other at
+eight threads:
+
+| Release | Final DEF SHA-256 | Rebuilt by | Threads | Time |
+|---|---|---|---|---|
+| 1.3 | e960a1d2... | `make footprint`, the frozen check's start | 8 | 380 s |
+| 1.2 | f85dd330... | `make release_def RELEASE=1.2`, which rebuilds release 1.1 first (`make eco_start` of commit 4534dfe) | 8 | 476 s, of which 186 s for release 1.1 |
+| 1.1 | e85305c4... | `make release_def RELEASE=1.1` | 8 | 141 s |
+| 1.0 | 9b15cdc0... | `make release_def RELEASE=1.0` | 8 | 146 s |
+
+Only the first eight digits of release 1.0's SHA-256 (9b15cdc0) were on
+record, in the run table. The full SHA-256 in releases.tsv is the one that
+this rebuild gave, and it begins with those digits.
 
 ### Release 1.3: power and area
 
@@ -200,10 +211,11 @@ Other targets:
 |---|---|
 | `make place` | synthesis, floorplan, scan, placement of this RTL's own flow |
 | `make gds` | the final layout of this RTL from synthesis (8_final), with the last hold round on sign-off's parasitics (`make hold_round`), and its GDS |
-| `make footprint` | release 1.2's final DEF rebuilt from commit 4534dfe and confirmed by its SHA-256, the frozen check's start (`test_footprint` is its failing case) |
+| `make footprint` | release 1.3's final DEF rebuilt from commit fd54574 and confirmed by its SHA-256, copied to build/flow/footprint_release_1.3.def as the frozen check's start (`test_footprint` is its failing case) |
+| `make release_def RELEASE=1.x` | a release of releases.tsv rebuilt from its own commit in build/release_1.x, at the thread count of its release run, and confirmed by its SHA-256 (`test_release_def` is its failing case, with a release that the list does not hold) |
 | `make eco_start`, `eco_patch`, `eco_function`, `eco_hold` | the stages of release 1.2's change of function on release 1.1's layout, kept for a later change of function (`make gds FINAL_STAGE=9_2_eco_hold`); they start from commit 5746356 |
 | `make power_report` | power by group, clock tree level, unit and branch, and the flops clocked while they hold, from a sign-off power run (`POWER_RUN`; `test_power_report` is its failing case) |
-| `make equiv_release_1.2` | the sign-off command's equivalence check of the final layout against release 1.2's synthesized netlist, from the footprint's rebuild |
+| `make equiv_release_1.3` | the sign-off command's equivalence check of the final layout against release 1.3's synthesized netlist, from the footprint's rebuild |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes, the hold report, each read back (`make views_check`) |
 | `make hold_report` | hold buffers by mode, domain, corner and path group, and every scan hop across clock gates with its buffers and clock arrivals (`test_hold_report` is its failing case) |
 | `make equiv_frozen` | compares the placed netlist with an earlier release's RTL, taken from the repository's history (`FROZEN_COMMIT`, release 1.0's by default; `test_equiv_frozen` is its failing case); it proved release 1.1's RTL equal to 1.0's, and ends without an answer against release 1.2's RTL for release 1.3's clock gates |
@@ -213,7 +225,7 @@ Other targets:
 | `make exception_endpoints` | the endpoints that each timing exception reaches on the final layout, by mode; `scripts/exception_endpoints.py compare` sets two such listings side by side |
 | `make own_checks` | skew, insertion delay, SLVT share, hold buffers, utilization, scan balance |
 | `make register_activity` | each register on a free clock branch with its bits, clock and output toggle rates, the share of cycles in which it can hold and its internal power, by unit, from a power run of the sign-off command (`ACTIVITY_RUN`, default build/signoff/caracal_frm) on the layout in the build folder (`test_register_activity` is its failing case) |
-| `make signoff` | the final layout to GDS, the views and their read-back, the hold report, the own checks and their failing cases, release 1.2's footprint, the four-state and scan shift runs on the final netlist, the whole sign-off run, then the equivalence with release 1.2's netlist and the power report |
+| `make signoff` | the final layout to GDS, the views and their read-back, the hold report, the own checks and their failing cases, release 1.3's footprint, the four-state and scan shift runs on the final netlist, the whole sign-off run, then the equivalence with release 1.3's netlist and the power report |
 | `scripts/run_bench.sh` | the testbench runs in Verilator |
 | `python3 model/frm_model.py check` | the reference model's self-check |
 

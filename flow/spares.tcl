@@ -100,13 +100,12 @@ foreach inst [$block getInsts] {
   lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $vt $unit]
 }
 
-# Sampled row sites, each with its distance to the nearest group so far
+# Row sites of every row at SPARE_SAMPLE, each with its distance to the
+# nearest group so far
 set step [expr {round($SPARE_SAMPLE * $dbu)}]
 set min_run [expr {round($SPARE_MIN_RUN * $dbu)}]
 set pieces {}
 set samples {}
-set row_step [expr {max(1, round($SPARE_SAMPLE * $dbu / $height))}]
-set index 0
 foreach row $rows {
   lassign $row y x_min x_max
   set runs [list [list $x_min $x_max]]
@@ -127,17 +126,14 @@ foreach row $rows {
     }
     set runs $cut
   }
-  set sampled [expr {[incr index] % $row_step == 0}]
   foreach run $runs {
     lassign $run run_x0 run_x1
     if {$run_x1 - $run_x0 < $min_run} {
       continue
     }
     lappend pieces [list $y $run_x0 $run_x1]
-    if {$sampled} {
-      for {set x $run_x0} {$x < $run_x1} {incr x $step} {
-        lappend samples [list $x [expr {$y + $height / 2}]]
-      }
+    for {set x $run_x0} {$x < $run_x1} {incr x $step} {
+      lappend samples [list $x [expr {$y + $height / 2}]]
     }
   }
 }

@@ -60,8 +60,8 @@ workload    121 us    3.8 s  every port at line rate, the throughput figure,
 hunt        26 us     0.8 s  hunt bound after an enable, FAS at chosen offsets
 oof         97 us     2.8 s  errored FAS rules, found once then missed, LOF timing,
                              counters 4 and 5
-overhead    76 us     2.8 s  BIP-8, BEI, BDI, TTI, host counter reads and writes
-                             during updates
+overhead    92 us     2.6 s  BIP-8, BEI, BDI, TTI, host counter reads and writes
+                             during updates, TTI words cleared by an rx reset
 rx_reset    75 us     2.5 s  rx_rst_n alone, short and long, access in reset
 cl_reset    43 us     1.3 s  cl_rst_n alone, short and long, flush and restart
 reg_reset   69 us     2.1 s  reg_rst_n alone, reset values, first access timing
@@ -75,6 +75,10 @@ multiframe  138 us    4.2 s  MFAS supervision, a case on each port, OOM events a
                              the interrupt, each reset alone with a PORT_STATUS
                              read just after it
 =========== ========= ====== ========================================================
+
+The overhead row gives the run with the TTI clear check (section TTI clear
+after an rx reset), from the bench check on commit 56577e7. The check added
+16 us of simulated time, about half a second at the speeds above.
 
 Multiframe alignment
 --------------------
@@ -406,12 +410,105 @@ which only opens the gate more often (``u_cfg_rx.clear_enable``), and one
 was set aside, since it only changes the TTI SRAM's enable while the SRAM is
 idle. The two survivors of the whole draw are those of release 1.1 above.
 
-The survivor in control logic is ``u_tti_ram.clear_addr[4]`` inverted. After
-a reset the TTI SRAM wrapper writes zero into all 256 words, counting
-``clear_addr`` from 0 to 255, and the host and the overhead unit wait until
-``clearing`` falls. With bit 4 inverted the wrapper visits the same 256
-words in another order, and the count that ends the clear still reaches 255
-after 256 cycles, so every word is zero when ``clearing`` falls. No run
-reads the SRAM during the clear, and none can tell the order. A check for it
-would need a read of the SRAM's words during the clear, which the interface
-specification does not offer.
+The survivor in control logic is ``u_tti_ram.clear_addr[4]`` inverted. It
+changes only the order in which the TTI SRAM is cleared after reset, and no
+pin can show it (section TTI clear after an rx reset).
+
+TTI clear after an rx reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a reset of the rx domain the TTI SRAM wrapper writes zero into all
+256 words, counting ``clear_addr`` from 0 to 255, and RX_IN_RESET stays 1
+until ``clearing`` falls. Until release 1.4 no run read a TTI word that had
+held bytes after a reset. The rx_reset run sends no trail trace, so its words
+are zero with or without the clear.
+
+The overhead run now ends with an rx reset of 30 ns, once its own checks
+have passed and every port's trail traces hold the bytes of the frames sent
+(42 of the ports' 384 TTI registers are non-zero on the run's seed). From the
+first reg_clk cycle after the pin rises, the bench reads one TTI register
+over and over, the last in address order that holds bytes. While the SRAMs
+are cleared each read must be acknowledged within three cycles with zero,
+and the first read that reaches the SRAM, which takes longer, must find its
+word zero too. On the RTL the 22nd read is the first to reach it. No access
+meets the reset itself, so the RX_RESET_ACCESS that the reset helper expects
+afterwards must come from these reads. Every TTI register (0x200 to 0x3FF)
+must then read zero, including the 128 registers of the 64 words that no
+port uses. The interface specification (section Resets) gives the set of
+words and the 256 cycles but not the order, so the check asks for no order.
+
+The check was seen to fail on a copy of the RTL whose clear ends after word
+127 (``clear_addr == 8'h7F``). The overhead run fails first at::
+
+    BENCH FAIL 76023.7 ns: tti clear: TTI address 377 read 39000000 during or just after the clear (done 1)
+
+and then at every word of ports 8 to 11 that held bytes. The bench of commit
+7001b4e passes every run on that copy, started from zeros as the bench check
+starts it.
+
+The mutant check draws ``clear_addr[4]`` inverted at the register's output
+(Yosys's ``$dff``, pin Q), so the increment, the end compare and the SRAM
+address all see bit 4 inverted. From the reset value 0, clear cycle k then
+writes word k for odd k and word k XOR 16 for even k:
+
+============ === === === === ===== === === === ===== ===
+Clear cycle  0   1   2   3   ...   16  17  18  ...   255
+============ === === === === ===== === === === ===== ===
+RTL          0   1   2   3   ...   16  17  18  ...   255
+Mutant       16  1   18  3   ...   0   17  2   ...   255
+============ === === === === ===== === === === ===== ===
+
+XOR with 16 keeps a word's parity, so the mutant also writes every word
+exactly once, and word 255, which ends the clear, comes in cycle 255 as on
+the RTL. ``clearing`` therefore falls in the same cycle. While it is 1 the
+SRAM takes nothing but these writes of zero, because no update or host
+access can start and the two read registers load only on an update's or a
+host read's cycle. When it falls both have every word at zero and the same
+state, except ``clear_addr`` itself, which its clock gate holds until the
+next reset loads 0 again, and a reset in the middle of a clear restarts both
+walks. The register port cannot reach the SRAM during the clear either,
+since frm_host_rx ignores a request that rises then and the register domain
+answers at once while RX_IN_RESET is 1. The mutant therefore changes nothing
+at any pin for any inputs, and no test can catch it. The mutant check's
+proof, which starts from zeros, did not decide it within its minute, since
+the two walks differ for 256 cycles before they meet again.
+
+These runs agree with that:
+
+* The new bench on a copy of the RTL with ``clear_addr`` taken from a
+  register through an XOR with 8'h10 passes the overhead run, and its 22nd
+  read is again the first to reach the SRAM.
+* The new bench built on the mutant check's own netlist of the run below,
+  with ``+signoff_mutant=99``, passes all twelve runs.
+* A scratch bench, not committed, drove the wrapper and a copy with the
+  mutation from the same random inputs for 2,000,000 cycles, with 704 resets
+  (53 of them in a clear), updates three or more cycles apart and host reads
+  in any cycle. host_done, host_rdata and ``clearing`` agreed in every cycle,
+  and the SRAMs' words whenever neither was clearing. The same bench found
+  differences in the copy whose clear ends after word 127, and in one that
+  clears with address bit 4 held at 0.
+
+The function and mutant checks before and after the change ran one after the
+other on a worktree of the commit named (``signoff run
+signoff/caracal_frm.toml --only lock,design,bench,coverage -j 4`` and
+``signoff run signoff/caracal_frm.toml --only mutants -j 4``):
+
+============================== ================= =================
+Figure                         Commit 7001b4e    Commit 56577e7
+============================== ================= =================
+Runs passed                    12 of 12          12 of 12
+Simulated, all runs            907 us            923 us
+Wall time, all runs            22.2 s            26.6 s
+Lines reached                  99.3%             99.3%
+Branches reached               98.7%             98.7%
+Mutants caught, all            28 of 30 (93%)    28 of 30 (93%)
+Mutants caught, control        19 of 20 (95%)    19 of 20 (95%)
+Survivors                      3                 3
+Mutant check time              379 s             363 s
+============================== ================= =================
+
+The survivors are the same three, the two of release 1.1 and
+``clear_addr[4]``. The wall time moves with the other work on the machine,
+whose load average was between 6 and 20 during these runs. The overhead run
+took 2.3 s before and 2.6 s after, and the other runs, which did not change,
+took from 0.3 s less to 0.9 s more.

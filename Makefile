@@ -167,7 +167,7 @@ $(SPARES): $(FLOW_DIR)/stamps/spares.sha256
 
 # Detailed placement and the placed-timing report
 $(FLOW_DIR)/stamps/detail_place.sha256: FORCE | $(SPARES)
-	@$(STAMP) $@ $(SPARES) $(LAYOUT_INPUTS) flow/detail_place.tcl flow/settings/place.tcl
+	@$(STAMP) $@ $(SPARES) $(LAYOUT_INPUTS) flow/detail_place.tcl flow/control_nets.tcl flow/settings/place.tcl
 
 $(DETAIL_PLACE): $(FLOW_DIR)/stamps/detail_place.sha256
 	$(call stage,detail_place,$(call run_pnr,flow/detail_place.tcl,$(FLOW_DIR)/logs/6_detail_place.log),$(FLOW_DIR)/logs/6_detail_place.log)

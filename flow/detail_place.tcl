@@ -11,6 +11,7 @@ if {[info exists ::env(STAGE_HOOK)]} {
 }
 source flow/settings/place.tcl
 
+source flow/control_nets.tcl
 estimate_parasitics -placement
 repair_design
 global_connect

@@ -8,3 +8,16 @@ set PORT_BUFFER BUFx2_ASAP7_75t_R
 set TIMING_DERATE 0.05
 set SETUP_UNCERTAINTY 30
 set REPORT_CLOCKS {rx_clk cl_clk reg_clk}
+
+# Trees of the control nets: loads of a leaf buffer, buffers of a branch,
+# and the nets that get one
+set CONTROL_RESET_FLOPS {u_rst_*.reset*}
+set CONTROL_MIN_LOADS 64
+set CONTROL_LEAF_LOADS 40
+set CONTROL_BRANCHES 12
+set CONTROL_LEAF_CELL BUFx4_ASAP7_75t_R
+set CONTROL_BRANCH_CELL BUFx8_ASAP7_75t_R
+set CONTROL_PORT_INVERTER INVx6_ASAP7_75t_R
+set CONTROL_REST_BUFFER BUFx4_ASAP7_75t_R
+set CONTROL_PORT_BUFFER BUFx2_ASAP7_75t_R
+set CONTROL_PORT_LOADS 40

@@ -33,8 +33,9 @@ set CTS_MAX_SLEW 52
 set SETUP_MARGIN 10
 set HOLD_MARGIN 0
 
-# Setup slack that power recovery leaves on the placed tree (ps). Slack
-# above it goes to smaller and slower cells. Placement's estimates read
-# some 50 ps worse than the routed and extracted design at the slow corner.
-set RECOVER_POWER_PERCENT 100
+# Power recovery on the placed tree, and the setup slack that it leaves
+# (ps). It is off: it saved 0.03 mW and 15 um2 for about 90 ps of setup
+# slack, which a later metal-only change of function spends on wires to
+# spare cells.
+set RECOVER_POWER_PERCENT 0
 set RECOVER_SETUP_MARGIN 40

@@ -28,7 +28,7 @@ ci_layout: place
 	$(MAKE) ci_equiv check_floorplan test_check_floorplan ci_netlist_checks ci_early ci_script_tests
 
 # Failing cases of the report scripts and of the release rebuild's checks
-ci_script_tests: test_power_report test_register_activity test_footprint test_release_def
+ci_script_tests: test_power_report test_register_activity test_footprint test_release_def test_spare_cells
 
 ci_equiv: equiv test_equiv
 
@@ -40,15 +40,16 @@ ci_early:
 
 # The whole sign-off: the final layout to GDS, the sign-off command and the
 # project's own scripts, the four-state and scan shift runs on the final
-# netlist, the stitched equivalence on this RTL's own placed netlist, and
-# release 1.3's final DEF for the frozen footprint. It runs outside CI, and
-# records its figures in runs/signoff.csv unless SIGNOFF_RECORD is empty.
+# netlist, the stitched equivalence on this RTL's own placed netlist, the
+# spare map and its picture, and release 1.3's final DEF for the frozen
+# footprint. It runs outside CI, and records its figures in
+# runs/signoff.csv unless SIGNOFF_RECORD is empty.
 SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff
 signoff: gds views test_views_check hold_report test_hold_report own_checks test_own_checks place footprint test_footprint \
   test_release_def
-	$(MAKE) equiv_stitched
+	$(MAKE) equiv_stitched spare_map spare_picture
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/views/$(TOP).v
 	$(MAKE) scan_sim SCAN_NETLIST=$(BUILD)/views/$(TOP).v SCAN_CHAINS=$(FINAL_SCAN_CHAINS)
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD)

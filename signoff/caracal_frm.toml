@@ -20,7 +20,7 @@ gds = "$final/caracal_frm.gds"
 [frozen]
 start = "build/flow/footprint_release_1.3.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the layout is new from synthesis, for power and area; the chip holds release 1.2's abstract, so ports, pin shapes, pin order and outline stay release 1.2's"
+reason = "the layout is new from synthesis, with spare cells and more setup margin; the chip holds the abstract of releases 1.2 and 1.3, whose pins are the same, so ports, pin shapes, pin order and outline stay release 1.3's"
 
 [[mode]]
 name = "func"

@@ -531,3 +531,87 @@ blockage as tall as the macro (6.5 by 25.1 um, 163 um2); below it lie
 ordinary rows, used at about the core's average density from y = 30 um up to
 the band and at 5% below y = 30 um, which the final stage fills with filler
 cells that the picture draws as a dense hatch.
+
+Spare cells
+-----------
+
+From release 1.4 the layout carries spare cells, so that a later fix of
+function can be made in metal alone. The fixes that we expect in this block
+are small: a register's reset value or address decode, an alarm or event
+condition, a counter's enable, a few gates and up to about eight flops in one
+unit. The mix of a group follows from them:
+
+============  =====  =====  ==================================================
+Kind          Basic  Rich   Serves
+============  =====  =====  ==================================================
+inv           2      3      polarity of a decode or an enable
+buf           1      1      a longer wire to a far load
+nand2, nor2   2      3      decode terms, conditions
+aoi22, oai22  1      2      a two-way select, an and-or condition
+xor2          1      2      a counter bit, a compare
+dff           2      4      a new register bit without reset (DFFHQNx1)
+dffr          1      1      a bit with an asynchronous set or reset (DFFASRHQNx1)
+tielo, tiehi  1 each 1 each the group's tie nets
+============  =====  =====  ==================================================
+
+A group gets the rich mix where most standard cells within its reach belong
+to the register block (u_csr), the overhead unit (u_oh) or the hunt (u_hunt).
+These hold the alarm conditions, the register decode and the search
+thresholds, which the interface specification leaves most open to change.
+Cells are taken by query from the kit's libraries: the smallest usable cell
+of each family, at the threshold voltage that most logic cells around the
+group have (RVT everywhere in this layout). The design's registers are scan
+flops with a synchronous reset, so a new bit is a DFFHQNx1 with its reset as
+logic, and the one asynchronous flop of the kit serves a new synchronizer.
+
+Groups stand on a lattice whose Manhattan reach is 17 um: points on a 17 um
+grid where the sum of both indices is even, each covering the square turned
+by 45 degrees around it. Points that fall in a macro are dropped, and the
+stage then adds a group at the sampled row site farthest from any group until
+every sampled site is within 17 um. The stage fails otherwise. The bands in
+front of the SRAM pins stay free of spares, since their hold buffers need the
+band. The cells of a group sit at the free sites nearest its place, within
+three rows, and are fixed there before detailed placement.
+
+Every input is tied through the group's own TIELO cell, the asynchronous set
+and reset of a spare flop through its TIEHI cell, and every output is left
+open. A spare flop's clock pin is tied low too, not put on a clock leaf. On a
+leaf, each spare flop would take about 1.6 uW of internal clock power (the
+figure of a free flop in release 1.3's power report), 0.14 mW for all of
+them, and would load the leaf buffers for nothing. A metal-only change that
+uses one moves its clock pin onto the nearest leaf net, which changes that
+leaf's skew by a few picoseconds. Spare flops are no scan flops and stay out
+of the chains, and the clock tree does not see them. The spare gates and tie
+cells are marked don't-touch, so no repair resizes or removes them. The spare
+flops are not, because the tree builder stops on a don't-touch flop, but
+nothing times them and they stay fixed in place. The constraints' check that
+every register gets a rising clock edge passes over a spare flop whose clock
+is tied low, and over nothing else.
+
+`make spare_query` lists the free spares by kind near a place or a named
+cell, with their Manhattan distance, for the change that uses them, and
+`make spare_map` gives the groups, the count by kind and region, and the
+largest distance from a row site to a group.
+
+Control nets
+------------
+
+Nets of large fan-out that carry control, the scan enable and the outputs of
+the three reset synchronizers, get trees built by place before the slew
+repair runs, instead of the chains that the repair grows on them. Loads are
+split at the median of their longer side until a group has at most 40 loads,
+and each group gets a BUFx4 at its centre. The leaf buffers are then grouped
+twelve to a BUFx8, level by level, until the driver has twelve loads or
+fewer. On a reset, the gates whose outputs drive ports (the register port's
+outputs are forced idle while reg_clk's reset is asserted) get a branch of
+their own: one INVx6 among them, straight from the synchronizer, whose two
+flops are moved beside it, while a BUFx4 beside the flops takes the
+synchronizer's other loads. The port's clock-to-output then passes no tree
+and no long wire, and the branch cells are don't-touch, since the port paths
+have nanoseconds of slack and repair would size them down.
+
+Data selects of large fan-out (the demapper's word counts, the aligner's
+select terms) stay with the timing-driven repair, which buffers them by
+slack. They carry almost all of the slew repair's power (0.51 of 0.52 mW in
+release 1.3's power report), since they switch, while the scan enable and
+the resets are static in the workload.

@@ -15,8 +15,17 @@ foreach net [get_nets *] {
     incr connected
   }
 }
+# Outputs on no net at all, the spare cells' among them, are drivers
+# without parasitics too
+set open_outputs 0
+foreach pin [get_pins -quiet */* -filter "direction == output"] {
+  if {[get_nets -quiet -of_objects $pin] in {{} NULL}} {
+    incr open_outputs
+  }
+}
 set out [open $::env(VIEW_FIGURES).nets w]
 puts $out "cells\t\t[llength [get_cells *]]"
+puts $out "open_outputs\t\t$open_outputs"
 puts $out "nets\t\t[llength [get_nets *]]"
 puts $out "connected_nets\t\t$connected"
 

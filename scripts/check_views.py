@@ -195,17 +195,18 @@ def check_netlist(args):
     counts = read_table(report, nets, "the netlist's nets")
     if counts is not None:
         count = {kind: int(value) for (kind, _), value in counts.items()}
-        if {"cells", "nets", "connected_nets", "unannotated_drivers", "clocks"} - set(count):
+        if {"cells", "nets", "connected_nets", "open_outputs", "unannotated_drivers", "clocks"} - set(count):
             report.line(False, f"the session's counts in {nets} are incomplete")
         else:
-            dangling = count["nets"] - count["connected_nets"]
+            dangling = count["nets"] - count["connected_nets"] + count["open_outputs"]
             report.line(count["cells"] > 0 and spef_nets == count["connected_nets"]
                         and count["unannotated_drivers"] == dangling
                         and count.get("partially_unannotated_drivers", 0) == 0,
                         f"{count['cells']} cells and {count['nets']} nets linked; the SPEF's {spef_nets} nets "
                         f"against {count['connected_nets']} with two ends or more; "
                         f"{count['unannotated_drivers']} drivers without parasitics against {dangling} "
-                        f"that drive nothing, {count.get('partially_unannotated_drivers', 0)} partly annotated")
+                        f"that drive nothing ({count['open_outputs']} on no net), "
+                        f"{count.get('partially_unannotated_drivers', 0)} partly annotated")
             clocks = count["clocks"]
             report.line(clocks > 0, f"constraints read with {clocks} clock{'s' if clocks != 1 else ''}")
 

@@ -8,87 +8,120 @@ own register port, resets and scan on the west edge. These notes are for the
 chip integration team. The block's pins and registers are specified in the
 interface specification, and its design in the plan.
 
-The block is signed off. Release 1.3 is commit fd54574, tagged ``v1.3``. It
-is a new layout, made from synthesis, of release 1.2's function in release
-1.2's footprint, and it takes less power and area. Its RTL (commit 0dab2e3)
-puts 836 register bits behind 19 new instances of the clock gate wrapper.
-Each gate is open during reset and in every cycle in which its registers can
-change, and the function is that of release 1.2. The sign-off command's
-equivalence check proved the final netlist equal to release 1.2's synthesized
-netlist (``make equiv_release_1.2``), and release 1.2's own release run had
-proved that netlist equal to its RTL. The layout differs from release 1.2's
-in these ways:
+The block is signed off. Release 1.4 is commit 8f1657e. It is a new
+layout, made from synthesis, of release 1.3's function in release 1.3's
+footprint, with spare cells for later changes of function in metal alone
+and more setup margin. Its RTL is release 1.3's, unchanged, and the release
+run compares the final netlist with release 1.3's synthesized netlist by the
+sign-off command's equivalence check (``make equiv_release_1.3``). The
+layout differs from release 1.3's in these ways:
 
-* The scan chains are stitched branch by branch, so the flops behind one
-  clock gate sit together in a chain.
-* The FIFO SRAM write clocks arrive 40 ps before the median of the rx_clk
-  leaves at SS, for the SRAM's hold time on its write pins.
-* A last hold round times the routed layout on the sign-off command's own
-  parasitics and buffers the ends under 6 ps.
-* The placer's timing repairs stay virtual, and power recovery runs behind
-  the clock tree.
-* The clock tree aims at a slew of 52 ps at SS.
+* 561 spare cells in 37 groups are placed and fixed before detailed
+  placement, so that every row site is within 17.2 um of a group (Spare
+  cells).
+* Power recovery no longer runs behind the clock tree, which gives the setup
+  margin back.
+* The scan enable and every reset synchronizer net of 64 loads or more get
+  buffer trees built by place. The 34 gates that hold the register port
+  outputs idle during reg_clk's reset take that reset from one INVx6 placed
+  among them and driven straight from the synchronizer, whose two flops
+  stand beside it.
 
 The sign-off's frozen check holds the ports, pins, pin order and outline to
-release 1.2's final DEF. make rebuilds that DEF from commit 4534dfe and
-confirms it by the SHA-256 of release 1.2's release run (f85dd330...,
-``make footprint``). The release run of release 1.3 on commit fd54574 was a
-clean whole sign-off (``make signoff THREADS=8`` in a fresh clone with an
-empty build folder and an empty HOME) and ended with this verdict::
+release 1.3's final DEF. make rebuilds that DEF from commit fd54574 and
+confirms it by the SHA-256 of release 1.3's release run (e960a1d2...,
+``make footprint``). The release run of release 1.4 on commit 8f1657e is a
+whole sign-off (``make signoff THREADS=8``) and ends with this verdict::
 
     SIGNOFF PASS caracal_frm: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The frozen check passed with no change to the ports, pins, pin order or
 outline, and so did the lock check, which compares the limits and the
-testbench with their locked copies. In the same run the equivalence with release 1.2's synthesized
-netlist passed 6 of 6 items, and every own script passed: the clock, cell,
-floorplan and scan checks, the equivalence of the stitched netlist, the
-four-state and scan shift runs on the final netlist, and the read-back of
-every view. Unless a table says otherwise, the figures below come from that
-run or from the flow's own reports and checks on its final layout.
+testbench with their locked copies. The sign-off's own equivalence check
+proved the final netlist equal to its synthesized netlist (6 of 6 items),
+and every own script passed: the clock, cell, floorplan and scan checks, the
+equivalence of the stitched netlist, the four-state and scan shift runs on
+the final netlist, the spare map, and the read-back of every view. The
+equivalence with release 1.3's synthesized netlist runs after the sign-off.
+In the release run of release 1.3 its counterpart, the equivalence with
+release 1.2's synthesized netlist, passed 6 of 6 items. Unless a table says
+otherwise, the figures below come from the release run of release 1.4 or
+from the flow's own reports and checks on its final layout.
 
 Each earlier release builds from its own commit, and its final DEF has the
-SHA-256 of its release run:
+SHA-256 of its release run (releases.tsv gives it in full):
 
 ======= ======= =========== ==================================================
 Release Commit  Final DEF   How it is built
 ======= ======= =========== ==================================================
+1.3     fd54574 e960a1d2... from synthesis, in release 1.2's footprint
 1.2     4534dfe f85dd330... change of function on release 1.1's routed layout,
                             which its make rebuilds from commit 5746356 first
 1.1     5746356 e85305c4... from synthesis
 1.0     63881a1 9b15cdc0... from synthesis
 ======= ======= =========== ==================================================
 
-The figures of release 1.2 are those of these notes at commit d9c9262, those
-of release 1.1 are at commit a7239dd, and those of release 1.0 are in the
-notes of its own commit.
+``make release_def RELEASE=1.x`` rebuilds any of them from its own commit
+and stops unless the final DEF has that SHA-256. The figures of release 1.3
+are those of these notes at commit 440e7bc, those of release 1.2 are at
+commit d9c9262, those of release 1.1 at commit a7239dd, and those of release
+1.0 are in the notes of its own commit.
 
-Changes of release 1.3 for the chip
+Changes of release 1.4 for the chip
 -----------------------------------
 
-Release 1.3 keeps the block's pins, registers and function, and everything
-that depends on the layout is new. What the chip sees:
+Release 1.4 keeps the block's pins, registers, function and scan chains, and
+everything that depends on the layout is new. What the chip sees:
 
 ====================== ==============================================================
 Item                   Change
 ====================== ==============================================================
 Pins                   none: names, shapes, layers, edges and order as in release
-                       1.2 (the frozen check)
+                       1.3 (the frozen check)
 Registers and function none, and ID still reads 46524D02
-Scan chains            new order and lengths, 748 or 749 flops in each chain, with
-                       lockup latches in chains 2 and 3 (Scan). A test program must
-                       take the new chain order.
+Scan chains            none: the same flops in the same order, 748 or 749 in each
+                       chain, with lockup latches in chains 2 and 3 (Scan)
 Timing views           new, with new clock latency, skew, port timing and
                        clock-to-output (Read-back of the views, Clocks)
-Power                  31.51 mW in the workload against release 1.2's
-                       33.00 mW (Power)
+Power                  31.63 mW in the workload against release 1.3's
+                       31.51 mW (Power)
+Setup margin           +106.6 ps at worst in func at SS, against +40.3 ps
+                       (Timing and hold margin)
 Hold margin            at least 5 ps at sign-off in both modes at both corners,
-                       +5.8 ps at worst (Timing and hold margin)
+                       +5.6 ps at worst (Timing and hold margin)
+Spare cells            561 spares in 37 groups, tied off and unclocked (Spare cells)
 ====================== ==============================================================
 
-Software written for release 1.2 runs unchanged. The register port outputs
-now leave later after the reg_clk edge, but still within a third of their
-2 ns budget (Read-back of the views).
+Software written for release 1.3 runs unchanged. The register port outputs
+now leave earlier after the reg_clk edge, 513.5 ps at SS against 619.7 ps
+(Read-back of the views).
+
+Spare cells
+~~~~~~~~~~~
+
+The spares stand in 37 groups spread over the whole core, 22 on a regular
+lattice and 15 more along the core's edges and in the channels beside the
+SRAMs, and none in the bands in front of the SRAM pins. Every row site is
+within 17.2 um (Manhattan) of a group. A group holds inverters, a buffer,
+NAND2, NOR2, AOI22, OAI22 and XOR2 gates, flops without reset and one flop
+with asynchronous set and reset, 13 spares in most groups and 21 in the ten
+groups beside the overhead unit, the hunt and the register block. The 561
+spares and the 74 tie cells of their groups take 86.98 um2.
+
+Every spare input is tied through its group's own TIELO or TIEHI cell and
+every output is left open, so the spares switch nothing and take only their
+leakage. The spare flops' clock pins are tied low, no clock tree reaches
+them, and they are not in the scan chains. The spares are fixed in place,
+and the gates and ties are marked don't-touch.
+
+A later fix of function can then be made by a change of the metal layers
+alone, with the base layers of this release kept. For the chip, such a
+change keeps the outline, the pins and the obstructions, so the LEF stays
+valid and need not be taken again. The GDS, the netlist, the SPEF and the
+Liberty views change with it and must be taken again, and a spare flop that
+such a change puts into use moves a clock leaf's skew by a few picoseconds
+and stays outside the scan chains. ``make spare_map`` lists the groups with
+their free and used spares.
 
 Views
 -----
@@ -152,20 +185,20 @@ negative, so none of them is a sign-off figure. Note that the model's delay
 arcs carry no on-chip variation while its checks do, so the chip must derate
 the block's arcs by 5% as it derates its own cells. On the layout of release
 1.0 the clock-to-output came out 21 ps short at SS without that derate. The
-release runs of releases 1.1 to 1.3 did not measure this again.
+release runs of releases 1.1 to 1.4 did not measure this again.
 
 ===================== ===================== ======= ======= ======= ======= ========== =========
 Figure (ps)           Ports                 SS      SS      FF      FF      Largest    Tolerance
                                             layout  model   layout  model   difference
 ===================== ===================== ======= ======= ======= ======= ========== =========
-Setup slack           line inputs (133)     593.27  593.27  581.40  581.41  0.01       1
-Hold slack            line inputs (133)     -189.76 -189.76 -125.76 -125.76 0.01       1
-Setup slack           register inputs (46)  1977.17 1977.17 1985.23 1985.23 0.01       1
-Hold slack            register inputs (46)  -134.83 -134.83 -96.00  -96.00  0.00       1
-Late clock-to-output  client outputs (133)  448.48  448.75  238.59  238.74  0.40       2
-Early clock-to-output client outputs (133)  311.19  311.18  173.20  173.15  0.56       2
-Late clock-to-output  register outputs (34) 619.67  619.74  317.36  317.46  0.55       2
-Early clock-to-output register outputs (34) 344.64  344.41  184.80  184.74  0.33       2
+Setup slack           line inputs (133)     565.76  565.76  575.25  575.25  0.01       1
+Hold slack            line inputs (133)     -182.56 -182.56 -127.50 -127.49 0.01       1
+Setup slack           register inputs (46)  1972.38 1972.38 1980.93 1980.93 0.01       1
+Hold slack            register inputs (46)  -132.09 -132.09 -94.71  -94.71  0.01       1
+Late clock-to-output  client outputs (133)  463.51  463.64  244.79  244.95  0.45       2
+Early clock-to-output client outputs (133)  325.97  325.96  181.03  181.02  0.32       2
+Late clock-to-output  register outputs (34) 513.45  513.52  269.88  270.05  0.29       2
+Early clock-to-output register outputs (34) 340.41  340.19  181.60  181.49  0.30       2
 ===================== ===================== ======= ======= ======= ======= ========== =========
 
 Each figure is the worst over the ports, and the difference is the largest
@@ -175,30 +208,37 @@ so only rounding is left. The outputs are held to 2 ps because their loads
 (4 fF and 10 fF) and the ports' own wires fall between the model's table
 points. The resets and ``scan_in`` are not compared. Their bounds ignore
 the clock latency, which Liberty can't state, so the model and the layout
-differ on them by up to 220 ps at SS and 133 ps at FF, and the chip must
+differ on them by up to 219 ps at SS and 134 ps at FF, and the chip must
 time them flat.
 
-The late clock-to-output of the register port outputs is 619.7 ps at SS and
-317.4 ps at FF, against 533.6 ps and 273.8 ps in release 1.2 and 483.2 ps
-and 249.6 ps in release 1.1. The early one is 344.6 ps at SS, against
-309.8 ps in release 1.2. The latest paths to these outputs still start at
-the reg_clk reset synchronizer (``u_rst_reg.reset``), whose output gates
-every register port output, and two things make them later. First, the
-reg_clk tree now reaches the synchronizer through four buffers below the
-clock multiplexer where release 1.2's had two, so its clock comes at
-196.5 ps after the pin at SS instead of 156.9 ps (the flow's final clock
-arrivals of both layouts). Second, the synchronizer's output now reaches the
-output gates through an inverter and two slew repair buffers
-(``load_slew9872``, a BUFx2, then ``load_slew9876``, a BUFx8 that drives 37
-gates), which take 172 ps at SS in the flow's final timing report, where
-release 1.2 had one buffer and one inverter. At 620 ps from the clock edge
-at the pin, the outputs still use less than a third of the 2 ns that the
-register port's budget leaves the block.
+The late clock-to-output of the register port outputs is 513.5 ps at SS and
+269.9 ps at FF, against 619.7 ps and 317.4 ps in release 1.3 and 483.2 ps
+and 249.6 ps in release 1.1. The early one is 340.4 ps at SS, against
+344.6 ps in release 1.3. The latest paths to these outputs start at the
+reg_clk reset synchronizer (``u_rst_reg.reset``), whose output gates every
+register port output. In release 1.3 that net reached the 34 output gates
+through an inverter and two slew repair buffers, which took 172 ps at SS.
+Release 1.4 gives the gates a branch of their own, one INVx6 placed among
+them and driven straight from the synchronizer, whose two flops were moved
+beside it, so the reset net now costs a single stage. The branch cells are
+don't-touch, so no repair sizes them down.
+
+The outputs still leave later than in releases 1.1 and 1.2 because of the
+clock. The reg_clk tree reaches the synchronizer 191.6 ps after the pin at
+SS (the flow's final clock arrivals), against 196.5 ps in release 1.3 and
+156.9 ps in release 1.2, through four buffer levels below the clock
+multiplexer where the earlier trees had two. The synchronizer is also the
+kit's only flop with an asynchronous set, which comes in a single drive
+strength. At 514 ps from the clock edge at the pin, the outputs use about a
+quarter of the 2 ns that the register port's budget leaves the block.
 
 The netlist is read by OpenSTA with each corner's SPEF and each mode's SDC.
-It links 40,677 cells and 38,932 nets. The SPEF has the 38,753 nets with
-two ends or more. The 179 drivers without parasitics drive nothing, and
-every one of them is a full adder carry output (CON). Both SDCs read at both
+It links 41,547 cells and 39,241 nets. The SPEF has the 39,062 nets with
+two ends or more. The 740 drivers without parasitics drive nothing: 561 are
+the outputs of the spare cells, which are on no net, and the other 179 are
+full adder carry outputs (CON). The read-back passes only when the drivers
+without parasitics are as many as those that drive nothing, and it counts
+outputs on no net among the latter. Both SDCs read at both
 corners with no message beyond the kit's own, and the worst slack agrees
 with the layout's to within 2 ps, since OpenSTA reduces the same parasitics
 in its own way:
@@ -207,10 +247,10 @@ in its own way:
 Mode  Corner Setup slack, Setup slack, Hold slack, Hold slack,
              layout (ps)  netlist (ps) layout (ps) netlist (ps)
 ===== ====== ============ ============ =========== ============
-func  SS     34.69        34.74        24.27       24.25
-func  FF     391.50       391.14       5.78        5.82
-shift SS     828.65       828.62       24.27       24.25
-shift FF     885.85       885.84       5.78        5.82
+func  SS     101.19       101.69       26.30       26.25
+func  FF     393.50       393.13       5.96        6.03
+shift SS     790.53       790.63       26.30       26.25
+shift FF     866.91       866.93       5.96        6.03
 ===== ====== ============ ============ =========== ============
 
 The layout session and the netlist session both time with
@@ -219,21 +259,22 @@ pessimism to a check between opposite clock edges. This matters at FF in
 func, where the worst setup check is the scan lockup latch
 ``scan_lockup_2_1``. Its data is launched on the rising edge of cl_clk (by
 ``u_cfg_cl.port_clear[2]``, the flop before it in chain 2) and the latch
-opens on the falling edge. Without the credit the two timers give 391.50 ps
-and 391.14 ps, as in the table. The sign-off timing credits 23.8 ps of
-pessimism to this check and reads 415.4 ps (Timing and hold margin). This
+opens on the falling edge. Without the credit the two timers give 393.50 ps
+and 393.13 ps, as in the table. The sign-off timing credits 21.1 ps of
+pessimism to this check and reads 414.6 ps (Timing and hold margin). This
 was first seen on the layout of
 commit d5f4b12, at a lockup latch of the same kind, where the layout's timer
 credited 11.0 ps to the check and OpenSTA, in its default mode ``same_pin``,
 16.0 ps. The chip should time the block with ``same_transition`` too. With
-OpenSTA's default it must expect up to 24 ps more setup slack at the lockup
+OpenSTA's default it must expect up to 21 ps more setup slack at the lockup
 latches than the figures in this table.
 
-Every figure passed in the release run of release 1.3 on commit fd54574, and
+Every figure passed in the release run of release 1.4 on commit 8f1657e, and
 the GDS and model checks failed on their bad inputs, as they must. That run
-wrote the views in 26 s (8 s for the SS session, 9 s for the FF session,
-5 s for the func SDC and 4 s for the shift SDC) and took the flat layout's
-figures in 12 s. The read-back sessions were not timed. On the layout of
+took the flat layout's figures in 10 s. The release run of release 1.3 wrote
+the views in 26 s (8 s for the SS session, 9 s for the FF session, 5 s for
+the func SDC and 4 s for the shift SDC). The read-back sessions were not
+timed. On the layout of
 release 1.0 ``make views`` took about 4 min with the layout up to date
 (4 min 10 s and 3 min 55 s in two runs), of which 25 s for the layout's
 figures and 3.5 min for the read-back, most of it the four netlist sessions,
@@ -247,8 +288,8 @@ Outline
 The outline is twice as wide as it is tall and is fixed. It was derived with
 commit 2ce1f26 from the synthesized netlist of the frozen RTL (5,746.5 um2 of
 standard cells and 2,995.1 um2 of macros) at 50.1% starting utilization. The
-synthesized netlist of release 1.3 starts at 50.6% in the same core. The
-die's lower left corner is the origin of every coordinate below.
+synthesized netlist of releases 1.3 and 1.4 starts at 50.6% in the same
+core. The die's lower left corner is the origin of every coordinate below.
 
 ================================ ==============================================
 Item                             Value
@@ -257,17 +298,18 @@ Die                              189.00 x 95.58 um, 18,064.6 um2
 Core                             186.84 x 93.42 um, 17,454.6 um2
 Core inset from the die edge     1.08 um on every side
 Rows                             346 rows of 3,460 sites (asap7sc7p5t)
-Placed cells                     38,059
-Standard cells, macros           7,136.1 um2, 2,995.1 um2 (58.5% of the core)
+Placed cells                     38,929, of which 635 in the spare groups
+Standard cells, macros           7,246.2 um2, 2,995.1 um2 (59.1% of the core)
 ================================ ==============================================
 
-Die, core, placed cells and areas are from the release run of release 1.3
-on commit fd54574. Placed cells leave out fill, tap cells and macros, and the
-core's share counts the tap cells (76 um2) too. The final DEF of that run
-has 3,711 placed cells fewer than release 1.2's 41,770, mostly because it
-holds 637 hold buffers where release 1.2 held 3,018. Its six macros stand
-exactly where release 1.2's do. Rows, sites and the inset are the flow's
-outline and floorplan settings.
+Die, core, placed cells and areas are from the release run of release 1.4
+on commit 8f1657e. Placed cells leave out fill, tap cells and macros, and the
+core's share counts the tap cells (76 um2) too. The spare groups hold 561
+spares and 74 tie cells, 86.98 um2. Without them the layout has 38,294
+placed cells and 7,159.2 um2 of standard cells, against release 1.3's
+38,059 and 7,136.1 um2. The six macros stand exactly where release 1.3's
+do. Rows, sites and the inset are the flow's outline and floorplan
+settings.
 
 The six SRAMs stand in a row along the north edge, with the TTI and counter
 SRAMs in the north-west corner above the west pins (the plan, section
@@ -291,7 +333,7 @@ A south pin is a 0.024 x 0.084 um M5 rectangle from y = 0, and a west pin a
 0.084 x 0.024 um M4 rectangle from x = 0. Every pin centre lies on a track
 of its layer (pitch 0.048 um, offset 0.012 um). The positions here and in
 the tables below are those of the final DEF of the release run of release
-1.3, whose pins are exactly those of release 1.2's final DEF. The floorplan
+1.4, whose pins are exactly those of release 1.3's final DEF. The floorplan
 fixes them, and they are unchanged from release 1.0.
 
 South edge and the hub
@@ -375,7 +417,7 @@ scan_clk     10000 ps      west, M4    shift mode only, every register
 The trees of rx_clk, cl_clk and reg_clk each start at a clock multiplexer,
 placed beside the domain's clock pin, which passes scan_clk instead when
 scan_mode is 1. The project's clock check measured the trees in the release
-run of release 1.3 on commit fd54574, from the flow's final clock arrivals.
+run of release 1.4 on commit 8f1657e, from the flow's final clock arrivals.
 Insertion delay is the latest arrival at any register or SRAM clock pin,
 counted from the block's clock pin, and skew is the spread between the
 earliest and the latest.
@@ -383,21 +425,21 @@ earliest and the latest.
 ========== ====== ===== ============== ========= ======
 Clock      Corner Pins  Insertion (ps) Skew (ps) Limit
 ========== ====== ===== ============== ========= ======
-rx_clk     SS     9113  255.3 (c)      49.4 (a)  80
-rx_clk     FF     9113  151.8 (c)      28.7 (a)  80
-cl_clk     SS     2226  231.8 (b)      36.5 (b)  80
-cl_clk     FF     2226  149.8 (b)      32.1 (b)  80
-reg_clk    SS     656   197.1          11.4      80
-reg_clk    FF     656   118.9          8.8       80
-scan_clk   SS     11995 330.7 (c)      59.0 (d)  80
-scan_clk   FF     11995 199.3 (c)      33.6 (d)  80
+rx_clk     SS     9113  250.9 (c)      48.7 (a)  80
+rx_clk     FF     9113  153.1 (c)      28.6 (a)  80
+cl_clk     SS     2226  240.6 (b)      24.6 (b)  80
+cl_clk     FF     2226  149.8 (b)      21.5 (b)  80
+reg_clk    SS     656   192.8          9.9       80
+reg_clk    FF     656   116.0          6.9       80
+scan_clk   SS     11995 321.7 (c)      48.7 (d)  80
+scan_clk   FF     11995 199.0 (c)      28.6 (d)  80
 ========== ====== ===== ============== ========= ======
 
 (a) The earliest rx_clk pins are the FIFO SRAM write clocks, by design. The
 clock tree hangs each of them beside a buffer whose input sees the clock
 40 ps before the median of the rx_clk leaves at SS, because the SRAM asks
-50 ps of hold on its write pins. The earliest is ``u_fifo.u_bank1.u_high``
-(205.8 ps at SS, 123.0 ps at FF), so the rx_clk skew is measured from it.
+50 ps of hold on its write pins. The earliest is ``u_fifo.u_bank0.u_high``
+(202.2 ps at SS, 124.4 ps at FF), so the rx_clk skew is measured from it.
 Release 1.2, whose SRAM clocks all hung within 10 ps of that median, had
 20.5 ps of rx_clk skew at SS.
 
@@ -407,21 +449,21 @@ estimates.
 
 (c) The latest pin is a flop of the overhead unit at SS
 (``u_oh.tti_upd_addr[6]``) and one of the demapper at FF
-(``u_demap.g_row[5].residue[89]``).
+(``u_demap.g_row[4].residue[41]``).
 
-(d) The earliest scan_clk pin is a flop of the cl_clk tree
-(``u_egress.g_row[5].running``) and the latest that of note (c), so the
-scan_clk skew spans two trees. It is 59.0 ps at SS against 44.7 ps in
-release 1.2.
+(d) In shift the earliest scan_clk pin is the FIFO SRAM write clock of
+note (a) and the latest that of note (c), both on the rx_clk tree. The
+scan_clk skew is 48.7 ps at SS, against 59.0 ps in release 1.3, whose
+earliest scan_clk pin was a flop of the cl_clk tree.
 
-The reg_clk tree is deeper than in release 1.2 and better balanced, with
-11.4 ps of skew at SS where release 1.2 had 24.6 ps. Its earliest pin is the
-lockup latch ``scan_lockup_3_1``.
+The reg_clk tree has 9.9 ps of skew at SS, against 11.4 ps in release 1.3
+and 24.6 ps in release 1.2. Its earliest pin is the lockup latch
+``scan_lockup_3_1``.
 
-The worst clock slew of the sign-off run is 37.7 ps at TT, at
-``u_oh.s1_context[115]``, against the limit of 60 ps. Release 1.2's worst
-was 46.3 ps, at a leaf buffer that had taken flops of its change of
-function, and release 1.1's 30.8 ps. The tree now aims at a slew of 52 ps at
+The worst clock slew of the sign-off run is 39.2 ps at TT, at
+``u_oh.s1_context[127]``, against the limit of 60 ps. Release 1.3's worst
+was 37.7 ps, release 1.2's 46.3 ps, at a leaf buffer that had taken flops
+of its change of function, and release 1.1's 30.8 ps. The tree now aims at a slew of 52 ps at
 SS where release 1.1's aimed at 40 ps, because the larger aim took power off
 the clock network (the run record "Power and area recovery", section Clock
 tree).
@@ -440,26 +482,26 @@ side of the interface (the hub's for rx_clk and cl_clk, the host's for
 reg_clk, and those that drive and read the chains for scan_clk) by the mean
 arrival below, at each corner. The chip's tree builder can take each block
 clock pin as a sink with this much delay of its own behind it. The sign-off
-clock check of the release run of release 1.3 on commit fd54574 measured:
+clock check of the release run of release 1.4 on commit 8f1657e measured:
 
 ========== ====== ================= ===================== ========
 Clock      Corner Mean arrival (ps) Port registers off    Limit
                                     the mean (ps)         (ps)
 ========== ====== ================= ===================== ========
-rx_clk     SS     244.3             7.2                   47.05
-rx_clk     FF     142.3             4.1                   47.05
-cl_clk     SS     208.8             3.3                   50
-cl_clk     FF     127.2             3.2                   50
-reg_clk    SS     194.7             5.4                   200
-reg_clk    FF     116.3             4.0                   200
-scan_clk   SS     314.0             31.9                  500
-scan_clk   FF     188.1             11.8                  500
+rx_clk     SS     240.5             9.6                   47.05
+rx_clk     FF     144.9             7.6                   47.05
+cl_clk     SS     224.5             5.7                   50
+cl_clk     FF     134.4             4.6                   50
+reg_clk    SS     190.7             3.7                   200
+reg_clk    FF     114.4             2.8                   200
+scan_clk   SS     308.7             13.7                  500
+scan_clk   FF     189.5             8.0                   500
 ========== ====== ================= ===================== ========
 
-Against release 1.2 the mean arrival at SS moved by +6.0 ps on rx_clk,
--10.9 ps on cl_clk, +36.6 ps on reg_clk and +4.1 ps on scan_clk, so a chip
-tree balanced for release 1.2 must be balanced again to this table. From SS
-to FF the block's mean arrival falls by 102.0 ps on rx_clk and by 81.6 ps on
+Against release 1.3 the mean arrival at SS moved by -3.8 ps on rx_clk,
++15.7 ps on cl_clk, -4.0 ps on reg_clk and -5.2 ps on scan_clk, so a chip
+tree balanced for release 1.3 must be balanced again to this table. From SS
+to FF the block's mean arrival falls by 95.6 ps on rx_clk and by 90.1 ps on
 cl_clk. A chip tree that scales differently between the corners leaves the
 difference as skew on the hub interface, so the chip's tree must be balanced
 at both corners. Both instances are the same layout and need the same
@@ -477,40 +519,42 @@ give the exceptions and their reasons.
 Timing and hold margin
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The release run of release 1.3 on commit fd54574 timed both modes with
+The release run of release 1.4 on commit 8f1657e timed both modes with
 extracted parasitics and 5% OCV:
 
 ====== ====== ============================ ===============
 Mode   Corner Worst setup or recovery (ps) Worst hold (ps)
 ====== ====== ============================ ===============
-func   SS     +40.3 (a)                    +23.4
-func   FF     +415.4 (b)                   +5.8 (d)
-shift  SS     +828.8 (c)                   +17.2 (e)
-shift  FF     +885.8 (c)                   +6.1 (f)
+func   SS     +106.6 (a)                   +26.1
+func   FF     +414.6 (b)                   +5.6 (d)
+shift  SS     +792.7 (c)                   +26.1 (e)
+shift  FF     +867.6 (c)                   +6.0 (f)
 ====== ====== ============================ ===============
 
 (a) The path ends on a write data pin of the counter SRAM
 (``u_pm_ram.u_ram``), so this figure is an estimate. The worst path between
-registers has 65.7 ps, in the egress unit.
+registers has 139.7 ps, in the egress unit. Release 1.3 read +40.3 ps on the
+same SRAM path, because power recovery behind the clock tree gave slack
+beyond 40 ps to smaller cells. Release 1.4 leaves that recovery out.
 
 (b) This is the scan lockup latch ``scan_lockup_2_1``, whose data is launched
 on the rising edge of cl_clk and which opens on the falling edge. Sign-off
-credits 23.8 ps of clock reconvergence pessimism to this check. Without the
-credit the layout reads 391.50 ps (Read-back of the views).
+credits 21.1 ps of clock reconvergence pessimism to this check. Without the
+credit the layout reads 393.50 ps (Read-back of the views).
 
 (c) This is the recovery check of rx_rst_n at its synchronizer. Every setup
 path in shift has more slack.
 
-(d) This is the hold check of the register port input ``csr_req`` at
-``u_csr.access_state[0]``, with the constraints' minimum input delay of 0 ps
+(d) This is the hold check of the register port input ``csr_addr[3]`` at
+``u_csr.access_addr[3]``, with the constraints' minimum input delay of 0 ps
 from the mean reg_clk arrival (Port timing).
 
-(e) This is the scan input ``scan_in[9]`` at the first flop of chain 9
-(``u_oh.g_row[2].state_q[118]``).
+(e) This is the scan hop from ``u_align.s2_coarse[108]`` to the scan input
+of ``u_align.s2_coarse[107]``, inside the aligner in the rx_clk domain. The
+same hop is the worst hold path in func at SS.
 
-(f) This is the scan hop from ``u_demap.dm_data[9]`` to the scan input of
-``u_demap.dm_data[22]``, inside the demapper in the rx_clk domain. The path
-touches no SRAM, so this figure is not an estimate.
+(f) This ends on a write data pin of the counter SRAM
+(``u_pm_ram.u_ram``, ``wd_in[29]``), so this figure is an estimate.
 
 The chip is timed flat, and a hold path inside the block may then read
 somewhat worse than in the block's own sign-off, since the chip extracts the
@@ -522,22 +566,22 @@ sign-off command's own parasitics, one SPEF per corner, and repairs every
 hold path under 6 ps. That is the 5 ps offered to the chip and 1 ps for the
 nets that the round routes anew.
 
-Before the round those parasitics gave the routed layout 0.2 ps of hold at
-FF on rx_clk, 2.6 ps on cl_clk and 1.6 ps on scan_clk. The round found 88
-endpoints under the margin and added 100 hold buffers, whose 192 nets were
-routed anew. The sign-off run then read at least 5.8 ps of hold in both
-modes at both corners, and 25 endpoints of each mode read less than 7 ps at
-FF. The layout's timer reads at least 5.78 ps at FF in both modes, and the
-flow's final timing summary gives at least 5.8 ps of hold at FF in every
-domain. The FIFO SRAM path that limited release 1.1 (``waddr[2]`` of
-``u_fifo.u_bank0.u_high``) now reads +40.2 ps at sign-off, since the write
-clocks come early.
+Before the round those parasitics gave the routed layout 2.0 ps of hold at
+FF on rx_clk, 3.0 ps on cl_clk and 2.0 ps on scan_clk. The round found 55
+endpoints under the margin and added 67 hold buffers, whose 126 nets were
+routed anew. The sign-off run then read at least 5.6 ps of hold in both
+modes at both corners, and 21 endpoints in func and 19 in shift read less
+than 7 ps at FF. The layout's timer reads at least 5.96 ps at FF in both
+modes, and the flow's final timing summary gives at least 5.9 ps of hold at
+FF in every domain. The FIFO SRAM path that limited release 1.1
+(``waddr[2]`` of ``u_fifo.u_bank0.u_high``) now reads +46.3 ps at sign-off,
+since the write clocks come early.
 
-The final layout holds 637 hold buffers (0.73% of standard-cell area), where
-release 1.2 held 3,018 (3.15%). Of these, 78 (0.08%) hold the margin alone
+The final layout holds 737 hold buffers (0.81% of standard-cell area), where
+release 1.3 held 637 (0.73%). Of these, 50 (0.05%) hold the margin alone
 (the hold report, section By mode and corner, of the final layout of the
-release run). In func, 248 of them sit at the line input registers and 117
-at the counter and TTI SRAM pins, and only 14 on scan hops across clock
+release run). In func, 316 of them sit at the line input registers and 186
+at the counter and TTI SRAM pins, and only 9 on scan hops across clock
 gates, since the chains are stitched branch by branch (Scan). Should the
 chip's flat timing find a hold miss inside the block, the flow's ECO stage
 can repair it on the final layout with a larger hold margin.
@@ -578,12 +622,13 @@ Scan
 ----
 
 The block has full scan in 16 chains, scan_in[i] to scan_out[i]. Every flop
-is in a chain except the reset synchronizers. A chain follows a clock domain,
-and where it passes from one domain's tree to another's a lockup latch is
-placed, clocked from the tree that the chain leaves. The stitch places each
+is in a chain except the reset synchronizers and the 131 spare flops, which
+are no scan flops and have their clock pins tied low. A chain follows a
+clock domain, and where it passes from one domain's tree to another's a
+lockup latch is placed, clocked from the tree that the chain leaves. The stitch places each
 latch as a DLLx1, and the repair after the clock tree may size it up (both
-are DLLx1 in release 1.3). The chains of release 1.3, as the stitch of the
-release run on commit fd54574 lists them:
+are DLLx1 in release 1.4). The chains of release 1.4, as the stitch of the
+release run on commit 8f1657e lists them:
 
 ======== ===== ============================ ============================= =============
 Chains   Flops Domains, from scan_in        Lockup latches                scan_out
@@ -603,11 +648,12 @@ across clock gates (the hold report, section Scan hops across clock gates).
 The 11,977 scan flops are balanced within 0.1%, at 748 or 749 flops a chain,
 and the stitch's plan puts 29.9 mm of wire in the chains.
 
-The order of the flops in every chain differs from release 1.2's, and so do
-the chain lengths and the places of the lockup latches, so test patterns of
-release 1.2 do not apply. A test program must take the chain order of
-release 1.3, and its patterns must be generated again from the final
-netlist.
+The stitch of release 1.4 lists the same flops in the same order as release
+1.3's, with the lockup latches in the same places, so a test program keeps
+the chain order of release 1.3. The patterns must still be generated again
+from the final netlist of release 1.4, whose gates between the flops are
+laid out anew. A spare flop that a later change in metal puts into use
+stays outside the chains.
 
 Every scan flop of the kit has only an inverting output, so a bit is
 inverted once per flop, and the lockup latches don't invert. A chain with an
@@ -632,12 +678,13 @@ reg_clk
 ================== ================================= ==============================================
 
 scan_mode may change only while the clocks are stopped. scan_en reaches every
-scan flop and every clock gate's test input through a buffer tree. The
-shift constraints bound it to 2 ns from its pin to the clock gates without
-a hold check, and the flow timed it to every scan flop with 2 ns of input
-delay against scan_clk, so it must settle before the first shift edge. The resets are held asserted in shift because the reset
-synchronizers are not in the chains, and this is how the shift was
-simulated. scan_in and scan_out are timed from the mean scan_clk arrival, like
+scan flop and every clock gate's test input through a buffer tree built by
+place, 584 buffers in three levels. The shift constraints bound it to 2 ns
+from its pin to the clock gates without a hold check, and the flow timed it
+to every scan flop with 2 ns of input delay against scan_clk, so it must
+settle before the first shift edge. The resets are held asserted in shift
+because the reset synchronizers are not in the chains, and this is how the
+shift was simulated. scan_in and scan_out are timed from the mean scan_clk arrival, like
 the other ports. Functional paths stay timed against scan_clk in shift, as in
 a capture cycle (the timing constraints, section How shift mode is timed).
 
@@ -666,24 +713,24 @@ M9     north-south     1.6         21.6       supply pins
 The pitch is that of one net. The SRAMs' own supply pins are M4 stripes,
 reached from the M5 straps. The grid is the flow's power grid script. The
 strap positions are those of the final DEF of the release run of release
-1.3, whose supply nets are the same as in release 1.2's final DEF, and
+1.4, whose supply nets are the same as in release 1.3's final DEF, and
 they are unchanged from release 1.0.
 
-The release run of release 1.3 on commit fd54574 took the power of the
+The release run of release 1.4 on commit 8f1657e took the power of the
 sustained workload (the testbench run with all twelve ports at line rate)
 on the final netlist with its parasitics, in mode func at the typical
 corner, over 120.85 us of simulated time:
 
 ============================== ============ ============
-Figure                         Release 1.3  Release 1.2
+Figure                         Release 1.4  Release 1.3
 ============================== ============ ============
-Total power                    31.51 mW     33.00 mW
-Clock network                  3.69 mW      4.06 mW
-Sequential cells               9.99 mW      10.75 mW
-Combinational cells            5.46 mW      5.82 mW
+Total power                    31.63 mW     31.51 mW
+Clock network                  3.73 mW      3.69 mW
+Sequential cells               10.13 mW     9.99 mW
+Combinational cells            5.41 mW      5.46 mW
 Macros                         12.36 mW     12.36 mW
-Leakage, of the total          0.27 mW      0.28 mW
-Workload energy                3,808 nJ     3,988 nJ
+Leakage, of the total          0.27 mW      0.27 mW
+Workload energy                3,823 nJ     3,808 nJ
 ============================== ============ ============
 
 The macro figure holds 12.00 mW of assumed SRAM power. Sign-off adds 2.5 mW
@@ -691,18 +738,14 @@ to each FIFO macro and 1 mW to each single-port SRAM, as the specification
 assumes, so the macro figure and the total are estimates. The activity comes
 from a simulation without cell delays, so glitch power is left out.
 
-The report "Power of the final layout, commit fd54574", which
-``make power_report`` writes beside the final layout, breaks these figures
-down by clock domain and tree level, by unit and branch, and by kind of
-buffer. Release 1.2's are in "Power of the final layout of release 1.2,
-commit 4534dfe". The sequential cells fell by 0.76 mW. The units whose
-registers the new clock gates hold (the counter and TTI SRAM wrappers, the
-host access, the configuration copies, the register block and the hunt) take
-0.84 mW less, and the other units a little more. The clock network fell by
-0.37 mW, most of it in the rx_clk leaf buffers (1.75 mW against 2.08 mW).
-In the combinational cells, the placer's rebuffered nets take 0.05 mW
-against 0.77 mW and the hold buffers 0.14 mW against 0.35 mW, while the slew
-repair buffers now take 0.52 mW against 0.01 mW.
+The spares take only their leakage, since every input is tied and no clock
+reaches them. ``make power_report`` breaks these figures down by clock
+domain and tree level, by unit and branch, and by kind of buffer, and its
+section "Slew repair buffers by net" gives the nets that the slew repair
+buffers serve. Release 1.3's figures are in "Power of the final layout,
+commit fd54574". Against release 1.2, release 1.3's sequential cells fell
+by 0.76 mW, most of it in the units whose registers its new clock gates
+hold, and its slew repair buffers rose to 0.52 mW against 0.01 mW.
 
 The release run computed the static IR drop at that power with ideal
 supplies on the nine M9 pin straps of each net, along their whole length,
@@ -713,11 +756,11 @@ these figures and must be counted at the chip level.
 ====== =============== ==============================================
 Net    Worst drop      Where
 ====== =============== ==============================================
-VDD    0.736%, 5.15 mV ``_45097_`` at (127.116, 33.21) um
-VSS    0.683%, 4.78 mV ``clkbuf_sram_6`` at (127.116, 33.48) um
+VDD    0.766%, 5.36 mV ``clkbuf_sram_0`` at (149.04, 46.71) um
+VSS    0.681%, 4.76 mV ``clkbuf_sram_6`` at (126.9, 37.8) um
 ====== =============== ==============================================
 
-Release 1.2 read 0.690% (4.83 mV) on VDD and 0.592% (4.15 mV) on VSS. The
+Release 1.3 read 0.736% (5.15 mV) on VDD and 0.683% (4.78 mV) on VSS. The
 limit of 3% per rail is the block's share of the drop, and the chip's own
 drop adds to it. Both figures rest on the assumed SRAM power and are
 estimates.
@@ -736,10 +779,9 @@ The FIFO cell in the GDS holds only pins, supply stripes and obstructions.
 These figures rest on the SRAM views and are estimates:
 
 * every path to or from an SRAM pin, at both corners and in both modes,
-  among them the worst setup path in func at SS (+40.3 ps, at ``wd_in[31]``
+  among them the worst setup path in func at SS (+106.6 ps, at ``wd_in[31]``
   of the counter SRAM ``u_pm_ram.u_ram``) and the worst hold path to an SRAM
-  pin at FF (+6.2 ps, at ``wdata[4]`` of the FIFO SRAM
-  ``u_fifo.u_bank0.u_low``, in both modes). The constraints derate the SRAMs'
+  pin at FF (+6.0 ps, at ``wd_in[29]`` of the same SRAM, in both modes). The constraints derate the SRAMs'
   cell delays by 10% instead of 5%.
 * the insertion delay and skew of cl_clk, whose latest pins are FIFO read
   clocks, and the skew of rx_clk, whose earliest pins are the FIFO write
@@ -769,8 +811,9 @@ fakerams, and the following must be done again:
 #. ``make signoff`` then lays the block out again from synthesis, writes the
    hand-off views and the hold report, and runs the project's clock,
    floorplan and scan checks, the scan shift simulation on the routed
-   netlist and the whole sign-off. Its frozen check holds the pins and the
-   outline to release 1.2's final DEF. Power and IR drop need the memories'
+   netlist and the whole sign-off. The spare stage places its groups again
+   around the new macros, and the frozen check holds the pins and the
+   outline to release 1.3's final DEF. Power and IR drop need the memories'
    own power in place of the specification's assumed 2.5 mW and 1 mW, and
    DRC and LVS then see the memories' layouts.
 #. These notes take the figures of that run.

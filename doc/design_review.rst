@@ -6,11 +6,11 @@ requirements and the plan. Each pass worked concrete cases through it by
 reading and calculation: ordinary operation, limits and errors and mode
 changes, and the budgets. A second review of the plan followed the same rules
 and added the cases numbered DR-14 to DR-18. A review of the routed layout
-added DR-19 and DR-20, a review of release 1.1 added DR-21 to DR-24, and a
-review of release 1.2 added DR-25 to DR-28. Every finding below was checked
-against the plan, and
-the plan and the interface specification now carry the fix. The last column
-names the bench run (``+test=NAME``) or flow run that covers it.
+added DR-19 and DR-20, a review of release 1.1 added DR-21 to DR-24, a
+review of release 1.2 added DR-25 to DR-28, and a review of release 1.3
+added R-1.3-A to R-1.3-E. Every finding below was checked against the plan,
+and the plan and the interface specification now carry the fix. The last
+column names the bench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +161,31 @@ names the bench run (``+test=NAME``) or flow run that covers it.
      - The twelve testbench runs took 39.5 s in the release run against the 40 s bar, and the testbench is locked.
      - The release run records the bench's time with the machine's load: 25.9 s beside the other sign-off checks, with nothing else on the machine. The bench, its data and its bar were not edited.
      - bench check in the release run of release 1.3 (rtl_simulation_s)
+   * - R-1.3-A
+     - minor
+     - Release 1.3's worst setup slack in func at SS is +40.3 ps, into the counter SRAM's write data, because power recovery behind the clock tree gave every path's slack beyond 40 ps on placement's estimates to smaller cells. A later change of function or the real SRAM views would start with almost no margin.
+     - Release 1.4 runs no power recovery behind the tree. The worst path is still the counter SRAM wrapper's update into the SRAM's write data, behind the hold buffers that the SRAM's 50 ps hold time asks for, and now has +106.6 ps.
+     - release run of release 1.4 (setup_slack_func_SS_ns); run record "Spare cells and setup margin", section Setup margin
+   * - R-1.3-B
+     - minor
+     - The register port's late clock-to-output rose to 619.7 ps at SS, on a reset net that runs through two slew repair buffers, and the 1,058 slew repair buffers (0.52 mW in the workload) were not traced to the nets they serve.
+     - The power report's section "Slew repair buffers by net" traces them. Data selects of large fan-out carry 0.508 of the 0.522 mW and stay with the repair, since they switch. The scan enable and the reset nets of 64 loads or more get trees built by place, and the 34 gates that force the port idle take reg_clk's reset from one INVx6 among them, straight from the synchronizer. The best of five structures, layout B6 of the run record, gives 528.0 ps there, so the aim of 500 ps is missed. reg_clk's tree reaches the synchronizer at 206.6 ps against 170.4 ps in release 1.1, and the synchronizer's DFFASRHQNx1 comes in a single drive strength. The views' read-back of the release layout gives 513.5 ps, and the outputs keep about 1.5 ns of slack against their 2.0 ns budget.
+     - views' read-back in the release run of release 1.4; run record "Spare cells and setup margin", section Control nets and the register port
+   * - R-1.3-C
+     - minor
+     - The excepted endpoints rose from 1,558 to 1,595 with the same exceptions, and only 19 of the 37 were traced.
+     - All 37 are traced. The test inputs of the 19 new clock gates count twice (+38), under the shift bound on scan_en and under its hold cut. An access gate's enable joins the false path from the host inputs in shift (+1), and scan_out[2] now ends a chain within reg_clk and leaves the cl_clk to reg_clk bound and its hold cut (-2). Every exception reaches what its reason names, so no constraint changed. Three false paths lie inside one clock and no testbench assertion covers them (func:88 to scan_out, shift:70 and shift:71). shift:70 is proven by the structure, and the other two rest on how the chip uses the outputs.
+     - ``make exception_endpoints``; run record "Excepted endpoints of release 1.3"
+   * - R-1.3-D
+     - minor
+     - The mutant ``u_tti_ram.clear_addr[4]`` inverted survived, and no run read back a TTI word that had held bytes before an rx reset.
+     - The overhead run now ends with an rx reset and reads the TTI registers from the first reg_clk cycle after it, each of which must read zero. The mutant only changes the order in which the words are cleared, writing each once and ending in the same cycle, so it shows at no pin and is equivalent. The figures stay at 28 of 30 and 19 of 20.
+     - bench overhead; testbench notes, section TTI clear after an rx reset; mutant check in the release run of release 1.4
+   * - R-1.3-E
+     - minor
+     - Releases were named by git tags, which the repository does not hold, so a release name led to no commit.
+     - releases.tsv and the README name each release by its commit, with the SHA-256 of its release run's final DEF. ``make release_def RELEASE=1.x`` rebuilds a release from its own commit and stops unless the DEF has that SHA-256.
+     - ``make release_def`` for releases 1.0 to 1.2 and ``make footprint`` for release 1.3, each rebuilt to its SHA-256 (README, section Status); ``test_release_def``
 
 Not taken up: the sign-off cell ceiling, locked at twice the planned size,
 was raised as too loose. It stays, because it bounds the synthesized count

@@ -12,26 +12,29 @@ shift.
 ![Final layout](doc/layout.png)
 
 The picture is drawn from the final DEF by `make picture` (scripts/picture.tcl).
-It shows the layout of release 1.3, drawn from the final DEF of its release
-run on commit fd54574.
+It shows the layout of release 1.4, drawn from the final DEF of its release
+run on commit 8f1657e. The spare cells' groups are marked on the same layout
+in [doc/spare_map.png](doc/spare_map.png) (`make spare_picture`).
 
 ## Status
 
-The block is **signed off**. Release 1.3 is commit fd54574:
-release 1.2's function laid out again from synthesis in release 1.2's
-footprint, for less power and area. A clean whole sign-off run on it
-(`make signoff`, from a fresh checkout with an empty build folder and an
-empty HOME) gave **SIGNOFF PASS**, with 29 checks passed (lock, with
-the locked testbench, and frozen included) and antenna, rebuilt, levels, faults and record not applicable, in
-46 minutes. Every own script passed in the same run: the scan shift
-and four-state runs on the final netlist, skew, insertion delay, SLVT share,
-hold buffers, utilization, scan balance, the equivalence of this RTL's own
-stitched netlist, the equivalence of the final netlist with release 1.2's
-synthesized netlist, and the read-back of every hand-off view (run record
-"Power and area recovery").
+The block is **signed off**. Release 1.4 is commit 8f1657e: release 1.3's
+function laid out again from synthesis in release 1.3's footprint, with
+spare cells for a later change of function in metal alone and the setup
+margin back. A clean whole sign-off run on it (`make signoff`, from a fresh
+checkout with an empty build folder and an empty HOME) gave **SIGNOFF
+PASS**, with 29 checks passed (lock and frozen included) and antenna,
+rebuilt, levels, faults and record not applicable, in 41
+minutes. Every own script passed in the same run: the scan shift and
+four-state runs on the final netlist, skew, insertion delay, SLVT share,
+hold buffers, utilization, scan balance, the spare map, the equivalence of
+this RTL's own stitched netlist, the equivalence of the final netlist with
+release 1.3's synthesized netlist, and the read-back of every hand-off view
+(run record "Spare cells and setup margin").
 
 | Release | Commit | What it is |
 |---|---|---|
+| 1.4 | 8f1657e | release 1.3's function from synthesis in release 1.3's footprint: spare cells, setup margin back, trees by place on the control nets |
 | 1.3 | fd54574 | release 1.2's function from synthesis in release 1.2's footprint: less power and area, fewer hold buffers |
 | 1.2 | 4534dfe | multiframe alignment supervision, a change of function on release 1.1's routed layout |
 | 1.1 | 5746356 | the aligner's shifters rewritten, proven equal to 1.0's RTL, laid out again; CI in about 10 minutes |
@@ -53,9 +56,68 @@ eight threads:
 | 1.1 | e85305c4... | `make release_def RELEASE=1.1` | 8 | 141 s |
 | 1.0 | 9b15cdc0... | `make release_def RELEASE=1.0` | 8 | 146 s |
 
+Release 1.4's final DEF has the SHA-256 f57f9d6b... (releases.tsv), the
+same in its release run and in a whole run of the same commit content
+before it, so `make release_def RELEASE=1.4` will rebuild it for the next
+release.
+
 Only the first eight digits of release 1.0's SHA-256 (9b15cdc0) were on
 record, in the run table. The full SHA-256 in releases.tsv is the one that
 this rebuild gave, and it begins with those digits.
+
+### Release 1.4: spare cells and setup margin
+
+The targets of this release, against release 1.3's release run, from the
+sign-off command's figures, the views' read-back, the own checks and the
+spare map of the release run:
+
+| Figure | Release 1.3 | Target | Release 1.4 |
+|---|---|---|---|
+| Setup slack, func at SS | +40.3 ps | at least +100 ps | +106.6 ps |
+| Register port outputs, late clock-to-output at SS | 619.7 ps | at most 500 ps | 513.5 ps, **missed** (Open items) |
+| Workload power (power_mw, TT, func), spares in | 31.51 mW | at most 32.0 mW | 31.63 mW |
+| Standard-cell area without the spares | 7,136.1 um2 | at most 7,240 um2 | 7,159.2 um2, and 86.98 um2 of spares (cell_area_um2 7,246.2) |
+| Hold buffers, both modes and corners | 637 | at most 1,000 | 737, with hold at sign-off +5.6 ps (func) and +6.0 ps (shift) worst at FF |
+| Spare cells | none | 1 to 2% of the standard-cell area, every site within about 25 um | 561 spares and 74 tie cells in 37 groups, 1.2%, every sampled row site within 17.2 um |
+| Footprint | release 1.2's | release 1.3's (SHA-256 e960a1d2...) | frozen check: ports, pins, pin order and outline unchanged |
+| Function | release 1.3's | equal to release 1.3's RTL and synthesized netlist | RTL unchanged; `make equiv_release_1.3` passed, 6 of 6 items |
+
+What changed, in the order of the run record's layouts:
+
+1. Power recovery behind the tree is off. It had saved 0.03 mW and 15 um2
+   for about 90 ps of setup slack in release 1.3, which the next release's
+   metal-only change will spend on wires to the spares.
+2. A new stage, 5_1_spares (flow/spares.tcl), places groups of spare gates
+   and flops on a lattice of 17 um Manhattan reach and adds groups where row
+   sites are still out of reach, clear of the SRAMs' hold buffer bands. Each
+   group takes the smallest usable kit cells of each kind by query, at the
+   threshold voltage of the logic around it, with a larger mix among the
+   register block, the overhead unit and the hunt. Inputs and the spare
+   flops' clocks are tied low through the group's tie cells, outputs are
+   open, and the cells are fixed before detailed placement (plan, section
+   Spare cells). `make spare_query` lists the free spares by kind near a
+   place or a cell, `make spare_map` maps them by group and region.
+3. The scan enable and the reset synchronizers' nets of 64 loads or more get
+   trees built by place before the slew repair (flow/control_nets.tcl). The
+   34 gates that force the register port idle during reg_clk's reset take
+   it from one INVx6 among them, straight from the synchronizer, whose flops
+   stand beside it (plan, section Control nets).
+4. The power report traces the slew repair's buffers to their root nets
+   (section "Slew repair buffers by net"): in release 1.3, 0.508 of their
+   0.522 mW were on data selects of large fan-out, which stay with the
+   timing-driven repair.
+
+Closed with release 1.4, by its release run on commit 8f1657e unless a line
+says otherwise: the setup margin (finding R-1.3-A of the release 1.3
+review), power, area and hold buffers with the spares in, the spare cells
+and their query, the footprint of release 1.3 and the function; the slew
+repair traced by net (R-1.3-B, its tracing half); every excepted endpoint
+traced by exception, with no constraint to correct (R-1.3-C, run record
+"Excepted endpoints of release 1.3"); a sharper test of the TTI clear after
+reset, which shows that the surviving mutant `u_tti_ram.clear_addr[4]`
+changes nothing at any pin (R-1.3-D, testbench notes); and releases named
+by commit, each rebuilt to its SHA-256 (R-1.3-E). The register port target
+of 500 ps was missed after six structures (R-1.3-B): see Open items.
 
 ### Release 1.3: power and area
 
@@ -116,39 +178,38 @@ below, each row with the run that gives its figure.
 ## Targets and results
 
 Every figure in this table comes from the clean whole sign-off run of
-release 1.3 on commit fd54574 (`make signoff`, which records its figures in
+release 1.4 on commit 8f1657e (`make signoff`, which records its figures in
 runs/signoff.csv): the sign-off command's figures, and the skew, insertion,
 SLVT, hold-buffer, utilization and scan figures of the project's own checks
 in the same run. Targets at SS 0.63 V 100 C with 5% OCV, hold also at FF.
-The three targets of release 1.3 are in the table above.
+The targets of release 1.4 are in the table above.
 
 | Target | Requirement | Measured |
 |---|---|---|
-| rx_clk, cl_clk, reg_clk | 941, 1000, 4000 ps | setup slack +40.3 ps (func SS, into the counter SRAM's write data); in shift the worst is the rx_rst_n recovery check, +828.9 ps (SS) |
+| rx_clk, cl_clk, reg_clk | 941, 1000, 4000 ps | setup slack +106.6 ps (func SS, into the counter SRAM's write data); in shift the worst is the rx_rst_n recovery check, +792.7 ps (SS) |
 | Setup and hold uncertainty | 30 ps, 10 ps | in both modes' SDC (sign-off sdc check passes) |
-| Hold, both modes, SS and FF | met | +5.8 ps worst (func FF), +6.1 ps in shift at FF, +17.2 ps at SS |
-| Hold buffers | under 8% of standard-cell area | 637 buffers, 0.73% (hold report, by mode, domain, corner and path group, with every scan hop across clock gates) |
-| Clock skew per domain | within 80 ps | rx_clk 49.4, cl_clk 36.5, reg_clk 11.4, scan_clk 59.0 ps (SS); the FIFO SRAM write clocks are the earliest rx_clk pins by design |
-| Insertion delay, rx_clk and cl_clk | at most 350 ps | 255 ps, 232 ps (SS) |
-| Line input, client output, register port | 380 ps, 400 ps, 2.0 ns from the mean arrival | port registers within 8 ps of the mean (limit 47 ps) |
-| Clock slew | at most 60 ps at TT | 37.7 ps |
+| Hold, both modes, SS and FF | met | +5.6 ps worst (func FF), +6.0 ps in shift at FF, +26.1 ps at SS |
+| Hold buffers | under 8% of standard-cell area | 737 buffers, 0.81% (hold report, by mode, domain, corner and path group, with every scan hop across clock gates) |
+| Clock skew per domain | within 80 ps | rx_clk 48.7, cl_clk 24.6, reg_clk 9.9, scan_clk 48.7 ps (SS); the FIFO SRAM write clocks are the earliest rx_clk pins by design |
+| Insertion delay, rx_clk and cl_clk | at most 350 ps | 251 ps, 241 ps (SS) |
+| Line input, client output, register port | 380 ps, 400 ps, 2.0 ns from the mean arrival | port registers within 9.6 ps of the mean (limit 47 ps) |
+| Clock slew | at most 60 ps at TT | 39.2 ps |
 | SLVT share | at most 25% of cells | 0.2% |
-| Static IR drop | within 3% per rail | 0.74% (5.2 mV), an estimate on the SRAMs' assumed power |
-| Scan | 16 chains within 10% | 748 to 749 flops, 0.1%, shift run passes on the final netlist |
-| Outline | 2:1 at 50% starting utilization, die at most 18,065 um2 | 189.00 x 95.58 um, 18,064.6 um2, release 1.2's (frozen check) |
+| Static IR drop | within 3% per rail | 0.77% (5.4 mV), an estimate on the SRAMs' assumed power |
+| Scan | 16 chains within 10% | 748 to 749 flops, 0.1%, shift run passes on the final netlist; the spare flops are outside the chains |
+| Outline | 2:1 at 50% starting utilization, die at most 18,065 um2 | 189.00 x 95.58 um, 18,064.6 um2, release 1.3's (frozen check) |
 | Client payload, all ports at line rate | at least 123.0 Gb/s | 123.78 Gb/s (workload run) |
-| Placed cells | about 40,000 planned, at most 80,000 | 38,059 |
+| Placed cells | about 40,000 planned, at most 80,000 | 38,929, of which 635 spare and tie cells |
 | DRC, LVS, routing, crossings | clean | pass, 0 router violations |
 | Coverage of lines and branches | 90% | 99.3%, 98.7% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20) |
-| Testbench runs together | under 40 s | 25.9 s in the release run, beside the other checks |
-| CI (`make -j3 ci`) | about 20 minutes | 5 min 27 s on commit 440e7bc, in a clean clone with an empty HOME |
+| Testbench runs together | under 40 s | 22.7 s in the release run, beside the other checks |
+| CI (`make -j3 ci`) | about 20 minutes | CI_FIGURE |
 
-The run record "Power and area recovery" compares release 1.3 with release
-1.2 check by check, and gives each layout of this release with the change
-that it tried and its power. Setup slack went to power and area: power
-recovery behind the tree leaves 40 ps on placement's estimates. Release
-1.2's figures are in the run record "Functional ECO: multiframe alignment
+The run record "Spare cells and setup margin" compares release 1.4 with
+release 1.3 check by check, and gives each layout of this release with the
+change that it tried. Release 1.3's figures are in the run record "Power
+and area recovery", release 1.2's in "Functional ECO: multiframe alignment
 supervision", release 1.1's in "Aligner shifters rewritten for a quick bench
 build" and release 1.0's in "Clean whole sign-off".
 
@@ -181,11 +242,14 @@ compares and their tolerances.
 
 | Item | State |
 |---|---|
-| Proof against release 1.2's RTL | the project's netlist proof (`make equiv_frozen FROZEN_COMMIT=4534dfe`) ends without an answer, with the 19 new clock gates among the registers that it cannot pair, also with its key that takes a clock gate for an enable. The sign-off command's equivalence check, which takes a clock gate for the enable that it replaces, proved the final netlist equal to release 1.2's synthesized netlist (`make equiv_release_1.2`, part of `make signoff`). |
-| Mutant survivors | three: the two of release 1.2's draw, which by reasoning cannot show at a pin (testbench notes, section Mutants), and in control logic `u_tti_ram.clear_addr[4]` inverted, which changes only the order in which the TTI SRAM is cleared after reset. The testbench is locked for release 1.3, so no check was added; the bars (85% and 70%) are met. |
-| Flops that still hold | 1,632 flops clock at full rate while they hold in the workload (1.60 mW of internal power): the FIFO's read pointer copies, free registers of the egress rows and of the overhead unit, and the register block's status registers (power report, section Registers clocked while they hold). |
-| Excepted endpoints | 1,595 against release 1.2's 1,558; the 19 new clock gates' test inputs account for 19 under the shift bound on scan_en, and the other 18 were not traced. |
-| Register port clock-to-output | 619.7 ps late at SS (release 1.2: 533.6 ps, release 1.1: 483.2 ps), 317.4 ps at FF, by the views' read-back. Every output is gated by the reg_clk reset synchronizer's flop, clocked 212 ps after the reg_clk pin in a timing run of the views, whose output reaches the output gates through an inverter and two slew repair buffers, the second driving 37 gates (185 ps). The outputs keep 1.56 ns of slack against their 2.0 ns budget; a buffer tree on that net is left for a later layout (integration notes, section Read-back of the views). |
+| Register port clock-to-output | 513.5 ps late at SS by the views' read-back of release 1.4, against the target of 500 ps (release 1.3: 619.7 ps, release 1.1: 483.2 ps); 270.1 ps at FF. The reset now reaches the 34 output gates through one INVx6 (70 ps) where release 1.3 had an inverter and two slew repair buffers (169 ps). What holds the path above 500 ps is reg_clk's tree, which reaches the reset synchronizer some 36 ps later than in release 1.1 (four buffer levels below the root multiplexer against two), and the kit's only flop with an asynchronous set, which has one drive strength. Six structures were tried (run record "Spare cells and setup margin", section Control nets and the register port). The outputs keep 1.5 ns of slack against their 2.0 ns budget. |
+| Slew repair on data selects | 0.51 mW of the slew repair's buffers in release 1.3 served data selects of large fan-out (the demapper's word counts, the aligner's select terms). They stay with the timing-driven repair, and no structure was designed for them (power report, section Slew repair buffers by net). |
+| Scan enable tree | the tree by place on scan_en holds 584 buffers in three levels, against 323 in nine levels that the repair grew in release 1.3, since halving leaves 512 leaf groups of 21 to 24 loads where 40 are allowed; it is static in both modes. |
+| False paths inside one clock | three have no testbench assertion: the func false path to scan_out at the chain that ends in reg_clk, and the shift false paths on the hub and host ports within scan_clk. The one from the hub and host inputs is proven by structure, the other two rest on how the chip uses the outputs in each mode (constraints, section Exceptions). |
+| Mutant survivors | three, 28 of 30 and 19 of 20 caught: the two of release 1.2's draw and `u_tti_ram.clear_addr[4]` inverted, each shown by reasoning and by runs to change nothing at any pin (testbench notes, section Mutants). |
+| RTL bench from random state | the testbench stops at time 0 on an assertion in frm_fifo.sv when the simulator starts the RTL from random values (`+verilator+rand+reset+1` or `+2`); the sign-off bench starts from zeros and passes. Not traced further. |
+| Flops that still hold | 1.6 mW of internal power in release 1.3 on flops that clock at full rate while they hold (power report, section Registers clocked while they hold). Release 1.4 changes no RTL. |
+| Proof against release 1.2's RTL | the project's netlist proof (`make equiv_frozen FROZEN_COMMIT=4534dfe`) ends without an answer for release 1.3's clock gates; the sign-off command's equivalence check proved release 1.3's final netlist equal to release 1.2's synthesized netlist, and release 1.4's equal to release 1.3's (`make equiv_release_1.3`). Release 1.4 changes no RTL, so no netlist proof against release 1.3's RTL was needed. |
 | Pessimism credit at the lockup latches | OpenSTA's default credits clock reconvergence pessimism to the func check of the cl_clk lockup latch, the layout's timer less; the views' read-back times without it (integration notes, section Views). |
 | SRAM views | the FIFO SRAM is the project's own abstract and the kit's fakerams have typical views only, so their timing, power and IR drop are estimates. |
 | Limits | no locked limit was found to misstate the requirements, and no sign-off item needed a `tool:` row. |
@@ -202,8 +266,8 @@ testbench runs, coverage), its mutant check beside them, then the flow from
 RTL to detailed placement, the equivalence proof of the placed netlist
 against the RTL, the floorplan and scan checks, the scan shift and
 four-state runs, the early sign-off of the constraints on the placed design,
-and the failing cases of the power report, the register activity table and
-the footprint's SHA-256 check.
+and the failing cases of the power report, the register activity table, the
+footprint's SHA-256 check, the release rebuild and the spare query and map.
 
 Other targets:
 
@@ -214,7 +278,9 @@ Other targets:
 | `make footprint` | release 1.3's final DEF rebuilt from commit fd54574 and confirmed by its SHA-256, copied to build/flow/footprint_release_1.3.def as the frozen check's start (`test_footprint` is its failing case) |
 | `make release_def RELEASE=1.x` | a release of releases.tsv rebuilt from its own commit in build/release_1.x, at the thread count of its release run, and confirmed by its SHA-256 (`test_release_def` is its failing case, with a release that the list does not hold) |
 | `make eco_start`, `eco_patch`, `eco_function`, `eco_hold` | the stages of release 1.2's change of function on release 1.1's layout, kept for a later change of function (`make gds FINAL_STAGE=9_2_eco_hold`); they start from commit 5746356 |
-| `make power_report` | power by group, clock tree level, unit and branch, and the flops clocked while they hold, from a sign-off power run (`POWER_RUN`; `test_power_report` is its failing case) |
+| `make spare_query` | the free spare cells near a place (`SPARE_AT="X Y"` in um) or a cell (`SPARE_CELL`), of the kinds in `SPARE_KIND`, within `SPARE_WITHIN` um, nearest first, with their groups' tie nets (`test_spare_cells` is its failing case) |
+| `make spare_map`, `make spare_picture` | the spares by group and region with the farthest row site from a group, and the layout picture with the groups marked |
+| `make power_report` | power by group, clock tree level, unit and branch, the flops clocked while they hold, and the slew repair's buffers by root net, from a sign-off power run (`POWER_RUN`; `test_power_report` is its failing case) |
 | `make equiv_release_1.3` | the sign-off command's equivalence check of the final layout against release 1.3's synthesized netlist, from the footprint's rebuild |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes, the hold report, each read back (`make views_check`) |
 | `make hold_report` | hold buffers by mode, domain, corner and path group, and every scan hop across clock gates with its buffers and clock arrivals (`test_hold_report` is its failing case) |
@@ -225,7 +291,7 @@ Other targets:
 | `make exception_endpoints` | the endpoints that each timing exception reaches on the final layout, by mode; `scripts/exception_endpoints.py compare` sets two such listings side by side |
 | `make own_checks` | skew, insertion delay, SLVT share, hold buffers, utilization, scan balance |
 | `make register_activity` | each register on a free clock branch with its bits, clock and output toggle rates, the share of cycles in which it can hold and its internal power, by unit, from a power run of the sign-off command (`ACTIVITY_RUN`, default build/signoff/caracal_frm) on the layout in the build folder (`test_register_activity` is its failing case) |
-| `make signoff` | the final layout to GDS, the views and their read-back, the hold report, the own checks and their failing cases, release 1.3's footprint, the four-state and scan shift runs on the final netlist, the whole sign-off run, then the equivalence with release 1.3's netlist and the power report |
+| `make signoff` | the final layout to GDS, the views and their read-back, the hold report, the own checks and their failing cases, the spare map and picture, release 1.3's footprint, the four-state and scan shift runs on the final netlist, the whole sign-off run, then the equivalence with release 1.3's netlist and the power report |
 | `scripts/run_bench.sh` | the testbench runs in Verilator |
 | `python3 model/frm_model.py check` | the reference model's self-check |
 
@@ -245,11 +311,12 @@ everything under `build/`.
 | model/ | reference model of the receive path (Python) |
 | macros/ | generator and views of the two-clock FIFO SRAM abstract |
 | constraints/ | SDC for the flow and for each sign-off mode |
-| flow/ | layout stages and their settings, by stage, and the stages of a change of function |
+| flow/ | layout stages and their settings, by stage (spare cells and the control nets' trees among them), and the stages of a change of function |
 | eco/ | the functional patch of release 1.2, written by scripts/eco_patch.py |
 | scripts/ | floorplan, pins, scan, GDS, checks and reports |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/ | sign-off configuration, locked limits, and the frozen check's list of release 1.2's change of function, which eco_patch writes |
-| doc/ | specification: plan, interface, constraints, design review, testbench notes, integration notes, hold report, power reports of releases 1.2 and 1.3 |
+| releases.tsv | every release by commit, with its final DEF's SHA-256, threads and make target |
+| doc/ | specification: plan, interface, constraints, design review, testbench notes, integration notes, hold report, power reports, spare map |
 | runs/ | run table and records of the runs that decided something |
 | tests/ | own test inputs (cases) and the scan and four-state benches |

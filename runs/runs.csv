@@ -46,3 +46,17 @@ rebuild_v1.2,4534dfe,layout,,,,,,,,make gds on an archive of 4534dfe in a clean 
 rebuild_v1.0_13,63881a1,layout,,,,,,,,make gds on an archive of 63881a1 in a clean environment: final DEF SHA-256 9b15cdc0 as in release 1.0's release run; 184 s at four threads
 release_v1.3,fd54574,signoff,40.3,,5.8,,0,7136.1,38059,release run in a fresh clone: SIGNOFF PASS 29 passed with lock and frozen; 46 min 4 s; power 31.508 mW; hold buffers 637; clock slew 37.7 ps; skew rx 49.4 cl 36.5 reg 11.4 scan 59.0 ps; bench 25.9 s; equiv against release 1.2's synthesized netlist passes
 ci_v1.3,440e7bc,ci,,,,,,,,CI in a clean clone with an empty HOME 5 min 27 s; twelve bench runs; mutants 28 of 30 and 19 of 20; failing cases of the power report and register activity table and footprint check
+spares_A,7001b4e,layout,122.5,,,,,,,working tree on release 1.3; release 1.3's netlist and placement with power recovery behind the tree off; flow's final setup at SS
+spares_B1,7001b4e,layout,48.4,,,,,,,working tree on release 1.3; spares at 20 um reach (35 groups) also in the SRAM hold buffer bands; trees by place; port branch INVx3 at the gates' centre
+spares_B2,7001b4e,layout,121.9,,,,,,,working tree on release 1.3; spares out of the bands and row pieces under 2 um at 17 um reach; port branch INVx6 at the gates' centre; register port 544.6 ps
+spares_B3,7001b4e,layout,131.9,,,,,,,working tree on release 1.3; port branch INVx2 beside the synchronizer and a BUFx4 for each 12 gates; register port 557.2 ps; power 31.72 mW (sign-off power check)
+spares_B4,7001b4e,layout,131.9,,,,,,,working tree on release 1.3; B3 with the branch cells don't-touch; register port 529.4 ps
+spares_B5,7001b4e,layout,92.5,,,,,,,working tree on release 1.3; every row sampled (37 groups); INVx4 for each 20 gates from the synchronizer and BUFx4 port buffers; register port 568.5 ps
+spares_B6,7001b4e,layout,101.2,,5.6,,,,,working tree on release 1.3; one INVx6 among the gates and the synchronizer beside it; register port 528.0 ps (513.5 ps by the views); sign-off slack +106.6 ps
+spares_B7,7001b4e,layout,101.2,,,,,,,working tree on release 1.3; B6 without the 34 port buffers; register port 525.9 ps with 162 ps slew at the pins; not kept
+spares_B8,7001b4e,layout,123.4,,,,,,,working tree on release 1.3; B6 with two INVx4; register port 531.0 ps; not kept
+release_v1.4,8f1657e,signoff,106.6,,5.6,,0,7246.2,38929,release run in a fresh clone: SIGNOFF PASS 29 passed with lock and frozen; 2455 s; power 31.631 mW; hold buffers 737; 37 spare groups (561 spares and 74 tie cells; 86.98 um2) within 17.2 um of every row site; register port 513.5 ps; equiv against release 1.3's synthesized netlist passes; final DEF SHA-256 f57f9d6b
+rebuild_v1.3,fd54574,layout,,,,,,,,make footprint in a clean environment: final DEF SHA-256 e960a1d2 as in release 1.3's release run; 380 s at eight threads
+rebuild_v1.2_14,4534dfe,layout,,,,,,,,make release_def RELEASE=1.2: final DEF SHA-256 f85dd330; 476 s at eight threads with its own rebuild of release 1.1
+rebuild_v1.1_14,5746356,layout,,,,,,,,make release_def RELEASE=1.1: final DEF SHA-256 e85305c4; 141 s at eight threads
+rebuild_v1.0_14,63881a1,layout,,,,,,,,make release_def RELEASE=1.0: final DEF SHA-256 begins 9b15cdc0 as on record; full SHA-256 recorded from this rebuild; 146 s at eight threads

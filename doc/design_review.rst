@@ -169,7 +169,7 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
    * - R-1.3-B
      - minor
      - The register port's late clock-to-output rose to 619.7 ps at SS, on a reset net that runs through two slew repair buffers, and the 1,058 slew repair buffers (0.52 mW in the workload) were not traced to the nets they serve.
-     - The power report's section "Slew repair buffers by net" traces them. Data selects of large fan-out carry 0.508 of the 0.522 mW and stay with the repair, since they switch. The scan enable and the reset nets of 64 loads or more get trees built by place, and the 34 gates that force the port idle take reg_clk's reset from one INVx6 among them, straight from the synchronizer. The best of five structures, layout B6 of the run record, gives 528.0 ps there, so the aim of 500 ps is missed. reg_clk's tree reaches the synchronizer at 206.6 ps against 170.4 ps in release 1.1, and the synchronizer's DFFASRHQNx1 comes in a single drive strength. The views' read-back of the release layout gives 513.5 ps, and the outputs keep about 1.5 ns of slack against their 2.0 ns budget.
+     - The power report's section "Slew repair buffers by net" traces them. Data selects of large fan-out carry 0.508 of the 0.522 mW and stay with the repair, since they switch. The scan enable and the reset nets of 64 loads or more get trees built by place, and the 34 gates that force the port idle take reg_clk's reset from one INVx6 among them, straight from the synchronizer. The best of six structures, layout B6 of the run record, gives 528.0 ps there, so the aim of 500 ps is missed. reg_clk's tree reaches the synchronizer at 206.6 ps against 170.4 ps in release 1.1, and the synchronizer's DFFASRHQNx1 comes in a single drive strength. The views' read-back of the release layout gives 513.5 ps, and the outputs keep about 1.5 ns of slack against their 2.0 ns budget.
      - views' read-back in the release run of release 1.4; run record "Spare cells and setup margin", section Control nets and the register port
    * - R-1.3-C
      - minor

@@ -60,3 +60,4 @@ rebuild_v1.3,fd54574,layout,,,,,,,,make footprint in a clean environment: final 
 rebuild_v1.2_14,4534dfe,layout,,,,,,,,make release_def RELEASE=1.2: final DEF SHA-256 f85dd330; 476 s at eight threads with its own rebuild of release 1.1
 rebuild_v1.1_14,5746356,layout,,,,,,,,make release_def RELEASE=1.1: final DEF SHA-256 e85305c4; 141 s at eight threads
 rebuild_v1.0_14,63881a1,layout,,,,,,,,make release_def RELEASE=1.0: final DEF SHA-256 begins 9b15cdc0 as on record; full SHA-256 recorded from this rebuild; 146 s at eight threads
+ci_v1.4,2612055,ci,,,,,,,,CI in a clean clone with an empty HOME 5 min 13 s; twelve bench runs; mutants 28 of 30 and 19 of 20; failing cases of the power report and register activity table and footprint and release rebuild checks and spare query and map

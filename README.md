@@ -242,7 +242,7 @@ compares and their tolerances.
 
 | Item | State |
 |---|---|
-| Register port clock-to-output | 513.5 ps late at SS by the views' read-back of release 1.4, against the target of 500 ps (release 1.3: 619.7 ps, release 1.1: 483.2 ps); 270.1 ps at FF. The reset now reaches the 34 output gates through one INVx6 (70 ps) where release 1.3 had an inverter and two slew repair buffers (169 ps). What holds the path above 500 ps is reg_clk's tree, which reaches the reset synchronizer some 36 ps later than in release 1.1 (four buffer levels below the root multiplexer against two), and the kit's only flop with an asynchronous set, which has one drive strength. Six structures were tried (run record "Spare cells and setup margin", section Control nets and the register port). The outputs keep 1.5 ns of slack against their 2.0 ns budget. |
+| Register port clock-to-output | 513.5 ps late at SS by the views' read-back of release 1.4, against the target of 500 ps (release 1.3: 619.7 ps, release 1.1: 483.2 ps); 270.1 ps at FF. The reset now reaches the 34 output gates through one INVx6 (70 ps) where release 1.3 had an inverter and two slew repair buffers (169 ps). What holds the path above 500 ps is reg_clk's tree, which reaches the reset synchronizer some 36 ps later than in release 1.1 (four buffer levels below the root multiplexer against two), and the kit's only flop with an asynchronous set, which has one drive strength. Six structures were tried (run record "Spare cells and setup margin", section Control nets and the register port). The outputs keep 1.5 ns of slack against their 2.0 ns budget. The miss stands in signoff/pending as a row of the project's own, which the sign-off command does not judge. |
 | Slew repair on data selects | 0.51 mW of the slew repair's buffers in release 1.3 served data selects of large fan-out (the demapper's word counts, the aligner's select terms). They stay with the timing-driven repair, and no structure was designed for them (power report, section Slew repair buffers by net). |
 | Scan enable tree | the tree by place on scan_en holds 584 buffers in three levels, against 323 in nine levels that the repair grew in release 1.3, since halving leaves 512 leaf groups of 21 to 24 loads where 40 are allowed; it is static in both modes. |
 | False paths inside one clock | three have no testbench assertion: the func false path to scan_out at the chain that ends in reg_clk, and the shift false paths on the hub and host ports within scan_clk. The one from the hub and host inputs is proven by structure, the other two rest on how the chip uses the outputs in each mode (constraints, section Exceptions). |

@@ -6,6 +6,10 @@ PNR_TOOL := laypnr
 # Synthesis takes its inputs from the environment, see tools/synth.tcl
 run_synth = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
 
+# A metal-only patch synthesized onto the spare cells' masters alone
+run_patch_synth = PATCH_LIBS="$(PATCH_LIBS)" PATCH_CELLS="$(PATCH_CELLS)" PATCH_RTL=$(1) PATCH_OUT=$(2) \
+  $(SYNTH_TOOL) tools/synth_patch.tcl > $(3) 2>&1
+
 # One layout stage: a script of OpenROAD commands and its log. A stage stops
 # where the tool drops or guesses something, such as a constraint that
 # matches no object, and fails at its end on the checks that the hook names.

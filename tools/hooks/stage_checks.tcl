@@ -14,7 +14,7 @@ switch $stage {
   floorplan - scan_swap { check_run {power_grid timed} }
   global_place - scan_stitch - spares { check_run {timed} }
   cts { check_run -allow STA-1556 {placement power_grid timed clocked limits} }
-  route - hold_round - final - eco - eco_function - eco_hold {
+  route - hold_round - final - eco - eco_function - eco_hold - metal_eco {
     check_run -allow STA-1556 {placement power_grid timed clocked limits routed route_violations antennas}
   }
   hold_report - views { check_run -allow STA-1556,STA-9764 {placement} }

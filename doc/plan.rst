@@ -593,6 +593,69 @@ cell, with their Manhattan distance, for the change that uses them, and
 `make spare_map` gives the groups, the count by kind and region, and the
 largest distance from a row site to a group.
 
+Metal-only change of release 1.5
+--------------------------------
+
+Release 1.5 adds the configuration event (register map revision 03) to
+release 1.4's routed layout in metal alone, so that the chip's base-layer
+masks stay as they are. No cell is added, removed, moved or resized: the new
+logic is made of spare cells, whose inputs leave their tie nets and whose
+outputs get new nets, and only the nets whose pins change are routed again.
+
+The patch comes from the two synthesized netlists, release 1.4's and the new
+RTL's (scripts/metal_patch.py). Registers that only the new RTL has are new
+flops, and their next-state logic is the new netlist's cone, with any node
+that a start net already carries taken from that net. A register whose
+next-state function changed keeps its old input net, and the patch puts a
+term beside it: the new function is the old one or-ed with a term, and-ed
+with one, or xor-ed with one, whichever holds. The term's support is made as
+small as a solver allows, and its other leaves are held at constants. The
+patch's logic is then synthesized onto the spare kinds alone (inv, buf,
+nand2, nor2, aoi22, oai22, xor2) and each cell takes the nearest free spare
+of its kind to a place between its drivers and loads, by the query of
+`make spare_query`. A new register takes a spare dff, since the design's
+registers reset synchronously. A patch input is tapped from the nearest
+buffered copy of its net that drives no further buffer, so that no patch
+pin loads a synchronizer or a tree trunk.
+
+Clocks of the new flops. Each new flop takes its clock from the leaf net of
+reg_clk's tree that clocks the nearest register on the same clock branch in
+the new synthesized netlist: for the two flops of revision 03
+(``u_csr.config_busy_previous`` and ``u_csr.config_done``, both on the
+ungated reg_clk of the register block) that is one of the register block's
+own leaves. We expect the following, to be measured on the patched layout:
+
+=================  =============================================================
+Figure             Expected
+=================  =============================================================
+skew               a leaf of about 20 sinks gains two DFFHQNx1 clock pins (about
+                   1 fF), which moves its arrival by under 1 ps; reg_clk's skew
+                   stays near release 1.4's 9.9 ps at SS
+hold               the new flops' inputs pass at least three patch gates and a
+                   few micrometres of wire from registers on neighbouring leaves,
+                   so hold at FF stays far above the 5 ps margin
+clock power        about 1.6 uW for each flop (a free-running DFFHQNx1 in
+                   release 1.3's power report), 3 uW in all
+=================  =============================================================
+
+The new flops are not scan flops and join no chain, since a spare dff has no
+scan input and a scan multiplexer of spare gates in front of each would cost
+four more spares and a longer chain. Their stuck-at faults
+(D, CLK and QN of both flops) and those of the patch gates that only they
+observe are not reached by the chains. The patch gates into the changed
+registers (``rdata_reg[0]``, ``rdata_reg[12]`` and ``irq_reg``) are observed
+through those scan flops, but ``config_done`` itself cannot be set from the
+chains. The run record lists the gates by the register that observes them.
+
+Register port. The reset synchronizer of reg_clk drives the port's output
+gates through one INVx6 (section Control nets), and its clock arrives through
+four levels of reg_clk's tree. In metal, both of its flops can take their
+clock one level above their leaf (flow/settings/metal.tcl), which brings the
+reset, and so the port's late clock-to-output, earlier by about one leaf
+buffer's delay. The synchronizer's hold into the registers that it resets
+and the removal check at its own asynchronous pins are checked on the
+patched layout.
+
 Control nets
 ------------
 

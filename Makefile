@@ -71,12 +71,14 @@ CTS := $(FLOW_DIR)/6_1_cts.odb
 ROUTE := $(FLOW_DIR)/7_route.odb
 ECO := $(FLOW_DIR)/9_eco.odb
 
-# The layout that is handed off: 8_final of this RTL's own flow, or 9_eco
-# behind it, or 9_2_eco_hold, a change of function on an earlier release's
-# layout (eco.mk; make FINAL_STAGE=9_2_eco_hold ...)
-export FINAL_STAGE ?= 8_final
+# The layout that is handed off: 10_1_metal_eco, the change of function in
+# metal on release 1.4's layout (metal.mk), or 8_final of this RTL's own
+# flow, 9_eco behind it, or 9_2_eco_hold, the change of function of release
+# 1.2 on release 1.1's layout (eco.mk)
+export FINAL_STAGE ?= 10_1_metal_eco
 FINAL := $(FLOW_DIR)/$(FINAL_STAGE).odb
-FINAL_SCAN_CHAINS = $(FLOW_DIR)/$(if $(filter 9_2_eco_hold,$(FINAL_STAGE)),eco_scan_chains,scan_chains).tsv
+FINAL_SCAN_CHAINS = $(FLOW_DIR)/$(or $(if $(filter 9_2_eco_hold,$(FINAL_STAGE)),eco_scan_chains),$\
+  $(if $(filter 10_1_metal_eco,$(FINAL_STAGE)),metal_scan_chains),scan_chains).tsv
 
 # Runs one stage: its name, command and log. A failed stage shows the end of
 # its log; every stage adds its run time to the log folder's times.txt.
@@ -522,7 +524,8 @@ test_check_floorplan:
 # share, utilization and scan balance. Each runs whatever the others give.
 CHECK_DEF = $(firstword $(wildcard $(FLOW_DIR)/$(FINAL_STAGE).def $(FLOW_DIR)/8_final.def $(FLOW_DIR)/7_route.def $(FLOW_DIR)/6_1_cts.def \
                                    $(FLOW_DIR)/6_detail_place.def))
-ARRIVALS_STAGE = $(or $(if $(filter 9_eco,$(FINAL_STAGE)),eco),$(if $(filter 9_2_eco_hold,$(FINAL_STAGE)),eco_hold),final)
+ARRIVALS_STAGE = $(or $(if $(filter 9_eco,$(FINAL_STAGE)),eco),$(if $(filter 9_2_eco_hold,$(FINAL_STAGE)),eco_hold),$\
+  $(if $(filter 10_1_metal_eco,$(FINAL_STAGE)),metal_eco),final)
 CHECK_ARRIVALS = $(firstword $(wildcard $(FLOW_DIR)/reports/$(ARRIVALS_STAGE)_clock_arrivals.tsv \
                                         $(FLOW_DIR)/reports/cts_clock_arrivals.tsv) $(FLOW_DIR)/reports/no_clock_arrivals.tsv)
 CHECK_SETTINGS := flow/settings/outline.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl flow/settings/checks.tcl
@@ -585,9 +588,11 @@ clean_flow:
 
 FORCE:
 
-# Change of function on release 1.1's layout, and the rebuilds of earlier releases
+# Changes of function on release 1.1's and release 1.4's layouts, and the
+# rebuilds of earlier releases
 include eco.mk
 include footprint.mk
+include metal.mk
 
 # Netlist checks and the landing checks
 include tools/verify.mk

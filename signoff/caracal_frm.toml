@@ -14,13 +14,13 @@ synth = "$synth"
 def = "$final/caracal_frm.def"
 gds = "$final/caracal_frm.gds"
 
-# Release 1.4 is a new layout of release 1.3's function in release 1.3's
-# footprint. make rebuilds release 1.3's final DEF from that release's own
-# commit as the start (footprint.mk).
+# Release 1.5 is a change of function in metal alone on release 1.4's
+# routed layout. make rebuilds release 1.4's final DEF from that release's
+# own commit as the start (footprint.mk).
 [frozen]
-start = "build/flow/footprint_release_1.3.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the layout is new from synthesis, with spare cells and more setup margin; the chip holds the abstract of releases 1.2 and 1.3, whose pins are the same, so ports, pin shapes, pin order and outline stay release 1.3's"
+start = "build/flow/footprint_release_1.4.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "the change of function is made in metal alone, from the spare cells of release 1.4, so that the chip's base-layer masks stay as they are; the chip holds the abstract of releases 1.2 to 1.4, whose pins are the same, so ports, pin shapes, pin order and outline stay release 1.4's"
 
 [[mode]]
 name = "func"

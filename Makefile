@@ -333,7 +333,8 @@ spare_query:
 	@$(call run_spare_cells,near,$(SPARE_DEF),$(if $(SPARE_AT),--at $(SPARE_AT)) $(if $(SPARE_CELL),--cell '$(SPARE_CELL)') \
 	  $(addprefix --kind ,$(SPARE_KIND)) $(if $(SPARE_WITHIN),--within $(SPARE_WITHIN)))
 
-# Picture of the cells with every spare group marked in red
+# Picture of the cells with every spare group marked, in red where all of
+# its spares are free and in blue where it gave cells to a change
 SPARE_PICTURE ?= $(FINAL_DIR)/spare_map.png
 
 spare_picture:
@@ -343,7 +344,18 @@ spare_picture:
 # near (60, 3), and must stop on a kind whose only spare is used, on a NOR2
 # spare that is a NAND2 cell, and on an instance that the layout lacks. The
 # map must stop on that NOR2 spare too, and pass once its master is mended.
+# On the case with used spares, the map must hold every line of the expected
+# counts, and the count check must fail once the used flop loses its load.
+# The map must stop on a spare input that is left open, and the picture on a
+# layout without spares.
 SPARE_CASE := tests/cases/spare_cells.def
+SPARE_USED_CASE := tests/cases/spare_used.def
+SPARE_USED_COUNTS := tests/cases/spare_used_counts.txt
+
+# grep exits 1 where every expected line is in the map, and 2 where it cannot read.
+check_spare_counts = ( missing=$$(grep -vxF -f $(1) $(SPARE_USED_COUNTS)); case $$? in 1) ;; \
+  0) echo "spare_map: $(1) lacks these lines of $(SPARE_USED_COUNTS):"; echo "$$missing"; exit 1 ;; \
+  *) echo "spare_map: cannot compare $(1) with $(SPARE_USED_COUNTS)"; exit 1 ;; esac )
 
 test_spare_cells:
 	@mkdir -p $(FLOW_DIR)
@@ -365,6 +377,27 @@ test_spare_cells:
 	  grep -q "^g12  .* u_hunt " $(FLOW_DIR)/test_spare_map.rst || \
 	  { cat $(FLOW_DIR)/test_spare_map.log; echo "spare_map failed on the mended case"; exit 1; }
 	@echo "spare_map passed on the mended case"
+	@$(call run_spare_cells,map,$(SPARE_USED_CASE),--out $(FLOW_DIR)/test_spare_used.rst \
+	  --source "the used case") > $(FLOW_DIR)/test_spare_used.log 2>&1 || \
+	  { cat $(FLOW_DIR)/test_spare_used.log; echo "spare_map failed on the used case"; exit 1; }
+	@$(call check_spare_counts,$(FLOW_DIR)/test_spare_used.rst)
+	@echo "spare_map counted the used spares of the used case"
+	@sed 's/ ( u_csr.done_inv A )//' $(SPARE_USED_CASE) > $(FLOW_DIR)/test_spare_unloaded.def
+	@$(call run_spare_cells,map,$(FLOW_DIR)/test_spare_unloaded.def,--out $(FLOW_DIR)/test_spare_unloaded.rst \
+	  --source "the unloaded case") > $(FLOW_DIR)/test_spare_unloaded.log 2>&1 || \
+	  { cat $(FLOW_DIR)/test_spare_unloaded.log; echo "spare_map failed on the unloaded case"; exit 1; }
+	@$(call expect_failure,spare_map_counts,$(call check_spare_counts,$(FLOW_DIR)/test_spare_unloaded.rst),\
+	  lacks these lines of $(SPARE_USED_COUNTS): g02 +4.9 +2.6 +u_csr +1/0 +0/0 +1/1 +0/0 +0/1 +0/0 )
+	@sed 's/ ( spare_g02_nand2_0 B )//' $(SPARE_USED_CASE) > $(FLOW_DIR)/test_spare_open.def
+	@$(call expect_failure,spare_map_open,$(call run_spare_cells,map,$(FLOW_DIR)/test_spare_open.def,\
+	  --out $(FLOW_DIR)/test_spare_open.rst --source "a bad input"),^spare_cells: spare_g02_nand2_0 input B is on no net $$)
+	@$(PYTHON_EXE) scripts/spare_picture.py --def $(SPARE_USED_CASE) --lef $(ALL_LEFS) --width 400 \
+	  --out $(FLOW_DIR)/test_spare_used.png > $(FLOW_DIR)/test_spare_picture.log 2>&1 && \
+	  grep -q ", 2 of them gave cells (5 used)$$" $(FLOW_DIR)/test_spare_picture.log || \
+	  { cat $(FLOW_DIR)/test_spare_picture.log; echo "spare_picture did not mark the two groups of the used case"; exit 1; }
+	@echo "spare_picture marked the groups that gave cells"
+	@$(call expect_failure,spare_picture_none,$(PYTHON_EXE) scripts/spare_picture.py --def tests/cases/spare_none.def \
+	  --lef $(ALL_LEFS) --out $(FLOW_DIR)/test_spare_none.png,^spare_picture: tests/cases/spare_none.def has no spare cells)
 
 # Endpoints that each timing exception reaches, by mode, on the final
 # layout's netlist. Another layout or another version of the constraints is

@@ -170,6 +170,7 @@ class Spare:
         self.master = master
         self.x, self.y = place
         self.free = False
+        self.pins = {}
 
 
 def find_spares(layout):
@@ -229,12 +230,30 @@ def check_spares(layout, groups, kinds):
                 if pin.use in ("POWER", "GROUND"):
                     continue
                 net = layout.pin_net.get((spare.name, pin.name))
+                spare.pins[pin.name] = net
                 if pin.direction == "INPUT" and net is None:
                     raise LayoutFileError(f"{spare.name} input {pin.name} is on no net")
                 if pin.direction == "INPUT" and net not in tie_nets:
                     spare.free = False
                 if pin.direction != "INPUT" and net is not None and len(layout.nets[net]) > 1:
                     spare.free = False
+
+
+def used_ties(layout, groups):
+    """Tie cells whose net reaches a pin other than their own group's spares."""
+    used = []
+    for label, group in groups.items():
+        own = set(names(group))
+        for tie, name in group["ties"].items():
+            net = f"spare_{label}_{TIES[tie][2]}"
+            others = [f"{instance}/{pin}" for instance, pin in layout.nets.get(net, []) if instance not in own]
+            if others:
+                used.append((label, tie, name, net, others))
+    return used
+
+
+def pin_list(pins):
+    return " ".join(f"{pin}={net or '-'}" for pin, net in sorted(pins.items()))
 
 
 def drivers(layout, net):
@@ -394,6 +413,24 @@ def spare_map(layout, args):
     rows.append(["all", len(groups), *counts(spares)])
     lines += rst_table(["Region", "Groups", *kinds], rows)
 
+    used = [spare for spare in spares if not spare.free]
+    ties = used_ties(layout, groups)
+    lines += ["", "Used spares", "-----------", ""]
+    if used or ties:
+        lines += ["A spare is used when an input is on a net other than its group's tie nets (spare_gNN_lo and "
+                  "spare_gNN_hi), or when its output drives a net with other pins. A tie cell is listed with them "
+                  "when its net reaches a pin outside its group's spares. Places are cell centres in um, and an "
+                  "open pin is shown as a dash.", ""]
+        rows = [[spare.name, spare.kind, spare.master, f"{spare.x:.3f}", f"{spare.y:.3f}", pin_list(spare.pins)]
+                for spare in used]
+        for _, tie, name, net, others in ties:
+            x, y = layout.centre(name)
+            rows.append([name, tie, layout.components[name][0], f"{x:.3f}", f"{y:.3f}",
+                         f"{TIES[tie][1]}={net}, also to {' '.join(others)}"])
+        lines += rst_table(["Instance", "Kind", "Master", "x", "y", "Pins"], sorted(rows))
+    else:
+        lines.append("Every spare and tie cell is free.")
+
     lines += ["", "Reach", "-----", "",
               f"Each standard-cell row is sampled every {SAMPLE_STEP:g} um, with its last site, and sites under "
               f"macros and placement blockages are left out. The largest distance from a sampled site to the "
@@ -407,8 +444,13 @@ def spare_map(layout, args):
 
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print(f"spare_cells: {args.out}, {len(spares)} spares in {len(groups)} groups, {free} free, "
-          f"largest distance {distance:.1f} um at ({far_x:.1f}, {far_y:.1f})")
+    by_kind = Counter(spare.kind for spare in used)
+    used_text = f"{len(used)} used"
+    if used:
+        used_text += f" ({', '.join(f'{kind} {by_kind[kind]}' for kind in kinds if by_kind[kind])})"
+    tie_text = f"{len(ties)} tie cell{'' if len(ties) == 1 else 's'} used"
+    print(f"spare_cells: {args.out}, {len(spares)} spares in {len(groups)} groups, {free} free, {used_text}, "
+          f"{tie_text}, largest distance {distance:.1f} um at ({far_x:.1f}, {far_y:.1f})")
     return 0
 
 

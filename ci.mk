@@ -28,7 +28,8 @@ ci_layout: place
 	$(MAKE) ci_equiv check_floorplan test_check_floorplan ci_netlist_checks ci_early ci_script_tests
 
 # Failing cases of the report scripts and of the release rebuild's checks
-ci_script_tests: test_power_report test_register_activity test_footprint test_release_def test_spare_cells
+ci_script_tests: test_power_report test_register_activity test_footprint test_release_def test_spare_cells \
+  test_metal_patch test_metal_layers
 
 ci_equiv: equiv test_equiv
 
@@ -38,28 +39,19 @@ ci_early:
 	@mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_detail_place.def -j 6 --out $(CI_DIR)/early
 
-# The whole sign-off: the final layout to GDS, the sign-off command and the
-# project's own scripts, the four-state and scan shift runs on the final
-# netlist, the stitched equivalence on this RTL's own placed netlist, the
-# spare map and its picture, and release 1.3's final DEF for the frozen
-# footprint. It runs outside CI, and records its figures in
-# runs/signoff.csv unless SIGNOFF_RECORD is empty.
+# The whole sign-off: the final layout to GDS (the change in metal on
+# release 1.4's rebuilt layout), the sign-off command and the project's own
+# scripts, the four-state and scan shift runs on the final netlist, the
+# stitched equivalence on this RTL's own placed netlist, the spare map and
+# its picture, and the layers that the change touched. It runs outside CI,
+# and records its figures in runs/signoff.csv unless SIGNOFF_RECORD is empty.
 SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff
 signoff: gds views test_views_check hold_report test_hold_report own_checks test_own_checks place footprint test_footprint \
   test_release_def
-	$(MAKE) equiv_stitched spare_map spare_picture
+	$(MAKE) equiv_stitched spare_map spare_picture metal_layers
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/views/$(TOP).v
 	$(MAKE) scan_sim SCAN_NETLIST=$(BUILD)/views/$(TOP).v SCAN_CHAINS=$(FINAL_SCAN_CHAINS)
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD)
-	$(MAKE) equiv_release_$(FOOTPRINT_RELEASE) power_report POWER_RUN=$(BUILD)/signoff/$(TOP) \
-	  POWER_SOURCE="the final layout, $(HOLD_REPORT_SOURCE)"
-
-# The final netlist against release 1.3's synthesized netlist from its
-# rebuild, by the sign-off command's equivalence check, which takes a clock
-# gate for the enable that it replaces.
-.PHONY: equiv_release_$(FOOTPRINT_RELEASE)
-equiv_release_$(FOOTPRINT_RELEASE): $(FOOTPRINT_DEF) $(FINAL_DEF)
-	signoff run $(SIGNOFF_CONFIG) --only equiv -j 4 -D synth=$(FOOTPRINT_BUILD)/synth/$(TOP).v \
-	  --out $(BUILD)/equiv_release_$(FOOTPRINT_RELEASE)
+	$(MAKE) power_report POWER_RUN=$(BUILD)/signoff/$(TOP) POWER_SOURCE="the final layout, $(HOLD_REPORT_SOURCE)"

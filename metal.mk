@@ -20,7 +20,7 @@ PATCH_CELLS := INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_AS
   OAI22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R
 PATCH_LIBS := $(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz,$(SS_LIBS))
 
-.PHONY: metal_start metal_patch metal_patch_check metal_eco
+.PHONY: metal_start metal_patch metal_patch_check metal_eco test_metal_patch metal_layers test_metal_layers
 
 metal_start: $(METAL_START)
 metal_patch_check: $(METAL_WORK)/patch_checked
@@ -74,3 +74,39 @@ $(FLOW_DIR)/stamps/metal_eco.sha256: FORCE | $(METAL_START) $(METAL_WORK)/patch_
 $(METAL_ECO): $(FLOW_DIR)/stamps/metal_eco.sha256
 	$(call stage,metal_eco,METAL_PATCH=$(METAL_PATCH) \
 	  $(call run_pnr,flow/metal_eco.tcl,$(FLOW_DIR)/logs/10_1_metal_eco.log),$(FLOW_DIR)/logs/10_1_metal_eco.log)
+
+# The generator must stop on a new netlist that loses a start register, and
+# on a synthesized patch that uses a cell of no spare kind, each for that reason.
+METAL_CASE_LIBS := $(filter %SIMPLE_RVT_SS_nldm_211120.lib.gz %INVBUF_RVT_SS_nldm_220122.lib.gz \
+  %SEQ_RVT_SS_nldm_220123.lib,$(SS_LIBS))
+
+test_metal_patch:
+	@mkdir -p $(FLOW_DIR)
+	@$(call expect_failure,metal_patch_register,python3 scripts/metal_patch.py functions \
+	  --old tests/cases/metal_old.v --new tests/cases/metal_register_gone.v --start tests/cases/metal_old.v \
+	  --liberty $(METAL_CASE_LIBS) --netlist $(FLOW_DIR)/test_metal_patch.v --summary $(FLOW_DIR)/test_metal_patch.json \
+	  --work $(FLOW_DIR)/test_metal_patch,\
+	  ^metal_patch: 1 registers of the start RTL are gone, first r2 $$)
+	@$(call expect_failure,metal_patch_kind,python3 scripts/metal_patch.py map --summary tests/cases/metal_summary.json \
+	  --patch-netlist tests/cases/metal_patch_and.v --start tests/cases/metal_old.v --start-def tests/cases/spare_cells.def \
+	  --lef $(TECH_LEF) $(SC_LEF) --liberty $(METAL_CASE_LIBS) --out $(FLOW_DIR)/test_metal_patch.patch \
+	  --table $(FLOW_DIR)/test_metal_patch.tsv,\
+	  ^metal_patch: the patch.s synthesis used AND2x2_ASAP7_75t_R .*, which is no spare kind $$)
+
+# Routed shapes by layer against the start: the metal and via layers that
+# the change touched, with the grid and the cells held equal
+METAL_LAYERS := $(FINAL_DIR)/metal_layers.rst
+
+metal_layers: $(FINAL_DEF) $(METAL_START)
+	python3 scripts/metal_layers.py --start $(FLOW_DIR)/10_0_metal_start.def --final $(FINAL_DEF) --out $(METAL_LAYERS) \
+	  --source "$(HOLD_REPORT_SOURCE)"
+
+# The comparison must stop where a cell moved, and on a DEF without its grid.
+test_metal_layers:
+	@mkdir -p $(FLOW_DIR)
+	@$(call expect_failure,metal_layers_moved,python3 scripts/metal_layers.py --start tests/cases/metal_start.def \
+	  --final tests/cases/metal_moved.def --out $(FLOW_DIR)/test_metal_layers.rst --source "a bad input",\
+	  ^metal_layers: layers changed V1. M2. 1 nets. grid unchanged. cells changed metal_layers: the change is not metal-only)
+	@$(call expect_failure,metal_layers_grid,python3 scripts/metal_layers.py --start tests/cases/metal_start.def \
+	  --final tests/cases/spare_used.def --out $(FLOW_DIR)/test_metal_layers.rst --source "a bad input",\
+	  ^metal_layers: tests/cases/spare_used.def: no SPECIALNETS section $$)

@@ -230,6 +230,12 @@ words live in SRAMs on rx_clk and take some tens of reg_clk cycles. While the
 reg domain is in reset, csr_ack, csr_rdata and csr_irq are 0 and csr_req is
 not looked at.
 
+An access to a register of the reg_clk domain is made in the cycle before
+its csr_ack. A read returns the register as it is in that cycle, and a write
+is in force from the cycle of the acknowledge on. csr_irq is registered. It
+is 1 in a cycle when, in the cycle before, some bit was 1 in both IRQ_STATUS
+and IRQ_MASK, and 0 otherwise.
+
 Addresses are word addresses. An address that the map does not list reads 0
 and ignores writes, and so does a write to a read-only register, TTI words
 included. A write returns csr_rdata of 0. Fields not listed read 0.
@@ -237,14 +243,14 @@ included. A write returns csr_rdata of 0. Fields not listed read 0.
 ======== =============== ==== ======== ==================================================
 Address  Name            Type Reset    Fields
 ======== =============== ==== ======== ==================================================
-0x000    ID              RO   46524D02 block identity, 02 the revision with OOM
+0x000    ID              RO   46524D03 block identity, 03 the revision with CONFIG_DONE
 0x001    PORT_ENABLE     RW   0        11:0 one bit per port
 0x002    LOF_CONFIG      RW   0000FFFF 7:0 LOF_SET, 15:8 LOF_CLEAR, in frames, 0 counts as 1
 0x003    LOOP_CONFIG     RW   00090E03 4:0 LOOP_TARGET words, 12:8 KP_SHIFT, 20:16 KI_SHIFT
 0x004    NCO_NOMINAL     RW   00F7873C 23:0 words a round in units of 2^-24
 0x005    CONFIG_STATUS   RO   0        0 a configuration transfer to rx_clk or cl_clk is in progress
 0x008    IRQ_MASK        RW   0        11:0 ports, 12 domain events
-0x009    IRQ_STATUS      RO   0        11:0 port p has a PORT_EVENT bit set, 12 a DOMAIN_STATUS sticky bit is set
+0x009    IRQ_STATUS      RO   0        11:0 port p has a PORT_EVENT bit set, 12 one of DOMAIN_STATUS bits 8 to 12 is set
 0x00A    DOMAIN_STATUS   mix  0        see below
 0x020+p  PORT_STATUS     RO   0        live status of port p, see below
 0x030+p  PORT_EVENT      W1C  0        bit n is set when bit n of PORT_STATUS changes
@@ -263,6 +269,7 @@ Bit   Name             Type Meaning
 9     SLOT_ERROR       W1C  the line bus broke the round robin
 10    RX_RESET_SEEN    W1C  the rx domain went into reset
 11    CL_RESET_SEEN    W1C  the cl domain went into reset
+12    CONFIG_DONE      W1C  a configuration copy ended (section Configuration)
 ===== ================ ==== =========================================================
 
 PORT_STATUS of port p:
@@ -327,6 +334,20 @@ A write during a copy is sent by a second copy after the first ends. The copy
 reaches the two domains at different times, a few cycles apart, but a later
 copy never overtakes an earlier one.
 
+CONFIG_DONE, bit 12 of DOMAIN_STATUS, tells the host that a configuration
+has taken effect in both domains, without polling CONFIG_STATUS. A copy ends
+in the first cycle in which CONFIG_STATUS reads 0 after reading 1, and
+CONFIG_DONE is set in the next cycle, whatever started the copy. It stays set
+until the host writes 1 to it. Like bits 8 to 11, it counts in IRQ_STATUS
+bit 12, and so raises csr_irq when IRQ_MASK bit 12 is 1. CONFIG_STATUS stays
+1 from the start of a copy through a copy that follows it at once, as after
+a write during a copy, so the two end together and set CONFIG_DONE once.
+
+For example, a host writes 1 to CONFIG_DONE and then writes PORT_ENABLE. It
+reads CONFIG_STATUS 1 and CONFIG_DONE 0 for a few reg_clk cycles, then
+CONFIG_STATUS 0, and CONFIG_DONE 1 from the next cycle on. With IRQ_MASK bit
+12 at 1, csr_irq rises one cycle after CONFIG_DONE.
+
 Enabling or disabling a port in a domain clears that port's state in the
 domain. In rx_clk the port goes out of frame and forgets its offset, residue,
 overhead state and pending updates. In cl_clk it stops sending and discards
@@ -334,6 +355,22 @@ any words left in its FIFO. A re-enabled port therefore starts out of frame
 with an empty FIFO, and the first word that it sends is the first complete
 payload word after it goes in frame. Pending counter increments and TTI bytes
 that were not yet written are lost on a clear.
+
+Where the end of a copy meets other requests, the host sees this:
+
+* A write of 1 to CONFIG_DONE that is made in the cycle in which a copy ends
+  leaves the bit set, because the set wins, as it does for bits 8 to 11. Made
+  in a later cycle, the write clears the bit. Made in an earlier cycle, it
+  clears whatever the bit held, and the end of the copy sets it afterwards.
+* A write to a configuration register while CONFIG_DONE is 1 leaves it at 1,
+  and the copy that the write starts sets it again when it ends. A host that
+  wants to see that copy end clears CONFIG_DONE before the write.
+* CONFIG_DONE is 0 while the reg domain is in reset, and after the reset
+  until the copy that follows it ends. That copy sets it (section Resets).
+* The copies that follow a reset of the rx or the cl domain set CONFIG_DONE
+  when they end. CONFIG_STATUS reads 1 from a few reg_clk cycles after such a
+  domain goes into reset until that copy has ended, so no copy ends, and
+  CONFIG_DONE is not set, while either domain is in reset.
 
 Resets
 ------
@@ -348,6 +385,7 @@ alone, while the other domains keep running:
   rx_clk cycles after the reset ends, and RX_IN_RESET stays 1 until then.
   Every FIFO is flushed, in both domains (below). The register domain keeps
   its configuration and sends it to the rx domain once RX_IN_RESET falls.
+  The end of that copy sets CONFIG_DONE.
   Until that copy arrives, about 300 rx_clk cycles (0.3 us) after the reset
   ends, the rx domain holds the reset configuration, so every port is
   disabled and its line words are dropped. An access to the counter or TTI registers while RX_IN_RESET is 1, or
@@ -355,13 +393,16 @@ alone, while the other domains keep running:
   once, reads 0, drops the write and sets RX_RESET_ACCESS.
 * cl_rst_n: the client bus goes idle and every FIFO is flushed. Loop filters
   and NCOs restart from NCO_NOMINAL. The cl domain receives the configuration
-  again when it leaves reset. Ports stay in frame, and each port is running
-  again from its next row start.
+  again when it leaves reset, and the end of that copy sets CONFIG_DONE.
+  Ports stay in frame, and each port is running again from its next row
+  start.
 * reg_rst_n: the registers return to their reset values, and so does the
   configuration that rx_clk and cl_clk use, since the reg domain sends it when
   it leaves reset. With PORT_ENABLE back at 0 every port is disabled, and its
   state is cleared in rx_clk and cl_clk. An access in progress is abandoned
-  without an acknowledge. Counter and TTI contents are kept.
+  without an acknowledge. Counter and TTI contents are kept. CONFIG_DONE is
+  cleared with the other registers, and the copy that follows the reset sets
+  it when it ends, so host software clears it at start, with bits 8 to 11.
 
 FIFO flush. Each domain has a flush request that its reset sets and that is
 cleared by a four-phase handshake with the other domain. While either request

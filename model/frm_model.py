@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reference model of Caracal-FRM: OTU2e source, receiver, rate FIFO loop and vector files."""
+"""Reference model of Caracal-FRM: OTU2e source, receiver, rate FIFO loop, CONFIG_DONE and vector files."""
 
 import argparse
 import sys
@@ -558,6 +558,52 @@ def loop_run(ppm=0.0, idle_rounds=48, rows=160, target=3, kp_shift=14, ki_shift=
     }
 
 
+# CONFIG_DONE, bit 12 of DOMAIN_STATUS, cycle by cycle in reg_clk
+
+def config_done_trace(config_status, clears=(), masked=True, start=0):
+    """CONFIG_DONE and csr_irq in each cycle, from CONFIG_STATUS in each cycle
+    and the cycles in which a write of 1 to bit 12 is made. The reg domain's
+    reset ends before cycle 0, and start is the bit's value in cycle 0."""
+    done = start
+    busy_before = 0
+    irq = 0
+    trace = []
+    for cycle, busy in enumerate(config_status):
+        trace.append((done, irq))
+        irq = int(done and masked)
+        ended = busy_before and not busy
+        done = int(ended or (done and cycle not in clears))
+        busy_before = busy
+    return trace
+
+
+def config_done_check():
+    """The cases of the interface specification, section Configuration."""
+    copy = [0, 1, 1, 1, 1, 0, 0, 0, 0]
+    cases = [
+        ("copy after a write", copy, (), 0, [0, 0, 0, 0, 0, 0, 1, 1, 1]),
+        ("clear before the end", copy, (3,), 0, [0, 0, 0, 0, 0, 0, 1, 1, 1]),
+        ("clear in the cycle of the end", copy, (5,), 0, [0, 0, 0, 0, 0, 0, 1, 1, 1]),
+        ("clear one cycle after the end", copy, (6,), 0, [0, 0, 0, 0, 0, 0, 1, 0, 0]),
+        ("write while set", copy, (), 1, [1, 1, 1, 1, 1, 1, 1, 1, 1]),
+        ("write while set, clear during its copy", copy, (2,), 1, [1, 1, 1, 0, 0, 0, 1, 1, 1]),
+        ("after a reg reset", [1, 1, 1, 0, 0], (), 0, [0, 0, 0, 0, 1]),
+        ("domain held in reset", [1] * 6, (), 0, [0] * 6),
+        ("two copies back to back", [0, 1, 1, 1, 1, 1, 1, 0, 0], (), 0, [0, 0, 0, 0, 0, 0, 0, 0, 1]),
+    ]
+    failures = 0
+    for name, config_status, clears, start, expected in cases:
+        trace = config_done_trace(config_status, clears, start=start)
+        done = [bit for bit, _ in trace]
+        irq = [bit for _, bit in trace]
+        report = f"config done {name}: {done}"
+        if done != expected or irq != [0] + done[:-1]:
+            failures += 1
+            report += f"  MISMATCH, expected {expected} and csr_irq one cycle later"
+        print(report)
+    return failures
+
+
 # Vector files for the testbench
 
 VECTOR_PORTS = [(3, 37, 200), (8, 101, 17)]
@@ -679,6 +725,7 @@ def self_check():
     import random
     generator = random.Random(7)
     failures = multiframe_check()
+    failures += config_done_check()
     first_bits = (KEYSTREAM[0] >> 48) & 0xFFFFFFFF
     print(f"first keystream bits {first_bits:08X}")
     if first_bits != 0xFFFF4E91:
@@ -735,7 +782,7 @@ def main():
     commands.add_parser("rates", help="print the rate arithmetic")
     loop = commands.add_parser("loop", help="simulate the FIFO loop filter")
     loop.add_argument("--rows", type=int, default=160)
-    commands.add_parser("check", help="send frames through the receiver and compare")
+    commands.add_parser("check", help="send frames through the receiver and compare, and check CONFIG_DONE")
     vectors = commands.add_parser("vectors", help="write the testbench vector files")
     vectors.add_argument("--out", type=Path, default=Path(__file__).resolve().parent.parent / "tests" / "cases")
     arguments = parser.parse_args()

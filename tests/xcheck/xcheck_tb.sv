@@ -17,7 +17,7 @@ module xcheck_tb;
   localparam logic [11:0] ADDR_PORT_STATUS = 12'h020;
   localparam logic [11:0] ADDR_COUNTER = 12'h100;
   localparam logic [11:0] ADDR_TTI = 12'h200;
-  localparam logic [31:0] ID_VALUE = 32'h46524D02;
+  localparam logic [31:0] ID_VALUE = 32'h46524D03;
 
   logic rx_clk = 1'b0;
   logic cl_clk = 1'b0;

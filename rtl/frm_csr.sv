@@ -5,7 +5,8 @@
 // configuration is copied into rx_clk and cl_clk by a four-phase handshake
 // each, with the data held in our own registers while the request is high.
 // Status levels of the other domains arrive through synchronizers and feed
-// the event, sticky and interrupt bits.
+// the event, sticky and interrupt bits, and the end of each configuration
+// copy sets a sticky bit of its own.
 
 module frm_csr
   import frm_pkg::*;
@@ -434,9 +435,13 @@ module frm_csr
   logic cl_reset_seen;
   logic [3:0] sticky_clear;
   logic [3:0] sticky_set;
+  logic config_busy_previous;
+  logic config_done;
+  logic config_done_clear;
 
   assign sticky_clear = (local_write && access_addr == ADDR_DOMAIN_STATUS) ? access_wdata[11:8] : 4'h0;
   assign sticky_set[0] = sram_abort;
+  assign config_done_clear = local_write && access_addr == ADDR_DOMAIN_STATUS && access_wdata[12];
 
   // slot_error is a pulse of 16 rx_clk cycles, so a 1 out of its
   // synchronizer is a real error even right after our reset. It is taken
@@ -459,6 +464,8 @@ module frm_csr
       slot_error_seen <= 1'b0;
       rx_reset_seen <= 1'b0;
       cl_reset_seen <= 1'b0;
+      config_busy_previous <= 1'b0;
+      config_done <= 1'b0;
     end else begin
       slot_error_previous <= slot_error_sync;
       rx_down_previous <= rx_down;
@@ -468,13 +475,16 @@ module frm_csr
       slot_error_seen <= (slot_error_seen && !sticky_clear[1]) || sticky_set[1];
       rx_reset_seen <= (rx_reset_seen && !sticky_clear[2]) || sticky_set[2];
       cl_reset_seen <= (cl_reset_seen && !sticky_clear[3]) || sticky_set[3];
+      config_busy_previous <= config_busy;
+      config_done <= (config_done && !config_done_clear) || (config_busy_previous && !config_busy);
     end
   end
 
   // Interrupt
   logic [PORTS:0] irq_status;
 
-  assign irq_status = {rx_reset_access || slot_error_seen || rx_reset_seen || cl_reset_seen, port_event_any};
+  assign irq_status = {rx_reset_access || slot_error_seen || rx_reset_seen || cl_reset_seen || config_done,
+                       port_event_any};
 
   // Read data
   logic [31:0] local_rdata;
@@ -499,7 +509,7 @@ module frm_csr
         ADDR_CONFIG_STATUS: local_rdata[0] = config_busy;
         ADDR_IRQ_MASK: local_rdata[PORTS:0] = irq_mask;
         ADDR_IRQ_STATUS: local_rdata[PORTS:0] = irq_status;
-        ADDR_DOMAIN_STATUS: local_rdata[11:0] = {cl_reset_seen, rx_reset_seen, slot_error_seen,
+        ADDR_DOMAIN_STATUS: local_rdata[12:0] = {config_done, cl_reset_seen, rx_reset_seen, slot_error_seen,
                                                  rx_reset_access, 6'b000000, cl_down, rx_down};
         default: local_rdata = '0;
       endcase

@@ -80,6 +80,10 @@ The overhead row gives the run with the TTI clear check (section TTI clear
 after an rx reset), from the bench check on commit 56577e7. The check added
 16 us of simulated time, about half a second at the speeds above.
 
+Since revision 03 of the register map, eight of the runs open with a check of
+CONFIG_DONE, which adds under 1 us of simulated time to each and 4 us to the
+overhead run (section Configuration event).
+
 Multiframe alignment
 --------------------
 
@@ -245,6 +249,147 @@ that goes IM after any two frames, and at port 4's event in frame 10 in the
 copy whose count is not restarted. In the vectors run both ports go in frame
 with frame 1, so the expectations for frame 2, with OOM at 1, are written
 but not used.
+
+Configuration event
+-------------------
+
+Revision 03 of the register map adds CONFIG_DONE, bit 12 of DOMAIN_STATUS,
+which the end of every configuration copy sets. The design may list twelve
+runs at most and lists twelve, so each check of the bit opens one of the
+runs, right after the power-up and the read of the reset values, while every
+port is still disabled.
+
+========= ======================================================================
+Run       Check of CONFIG_DONE
+========= ======================================================================
+enable    set after the copy of a LOOP_CONFIG write, never while CONFIG_STATUS
+          still reads 1, and still set 40 cycles later
+slot      a write of 1 to bit 12 of DOMAIN_STATUS clears it, and writes of
+          bits 8 to 11, of every bit but 12, and of 1s to other registers do not
+hunt      IRQ_STATUS bit 12 and csr_irq with IRQ_MASK at 1000, no csr_irq with
+          0FFF, and each change of csr_irq that a write causes one cycle after
+          the write's acknowledge
+overhead  a clear that meets the end of a copy, swept over 16 starts
+oof       a configuration write while the bit is 1 leaves it at 1, and the
+          copy of that write sets it again after a clear made during the copy
+reg_reset 1 before reg_rst_n, 0 from the first access after it until the
+          reset's own copy ends, then 1
+rx_reset  CONFIG_STATUS 1 and CONFIG_DONE 0 during rx_rst_n, then 1 once the
+          copy that follows it has ended
+cl_reset  the same for cl_rst_n
+========= ======================================================================
+
+Where the end of a copy is checked, the bench reads DOMAIN_STATUS and
+CONFIG_STATUS in turn. A DOMAIN_STATUS read that comes before a
+CONFIG_STATUS read of 1 was made while the copy was still running, so it must
+find CONFIG_DONE at 0, and the DOMAIN_STATUS read after the first
+CONFIG_STATUS read of 0 must find it at 1. At least one CONFIG_STATUS read
+must see the copy running. The copy of a register write lasts about six
+reg_clk cycles, so one read sees it. After a reg reset two do, and after an
+rx reset eleven, since that copy waits for the SRAM clear.
+
+The host cannot aim a write at one cycle, so the overhead run sweeps the
+clear. It writes LOOP_CONFIG, waits 0 to 15 cycles, writes 1 to CONFIG_DONE
+and reads the bit once the copy is over, 32 times, with IRQ_MASK at 1000 and
+no other interrupt source. csr_irq rises two cycles after the cycle in which
+the copy ends, and a write is made in the cycle before its acknowledge, so
+the bench can tell for each clear whether it came before the end, in its
+cycle (acknowledged one cycle before csr_irq rises) or after it. A clear in or
+before the cycle of the end must leave CONFIG_DONE at 1 with csr_irq still
+set. A later one must leave it at 0, with csr_irq falling one cycle after the
+acknowledge. The check fails unless each of the three cases came at least
+once. On the RTL 12 clears came before the end, 2 in its cycle and 18 after.
+
+The resets of the rx_reset, cl_reset, reg_reset, overhead, enable, overlap
+and multiframe runs, all in mid-traffic, now also expect CONFIG_DONE once the
+copy that follows the reset has ended, and clear it with bits 8 to 11. The cl
+reset helper waits for CONFIG_STATUS to read 0 before it reads DOMAIN_STATUS.
+The slot run clears the bit that the copy of its enable set, so that csr_irq
+follows the slot errors alone.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+The bench of commit a82fa1d was run on release 1.4's RTL (commit 8f1657e)
+from a scratch copy outside the repository, built and run in Verilator as the
+bench check does it. Every run fails first at its first read of ID, which
+gives 46524D02 (``reset values: address 000 read 46524d02, expected
+46524d03``). Each new check then fails at once:
+
+========= ======================================================================
+Run       First failure of the new check on release 1.4's RTL
+========= ======================================================================
+enable    config done after a write: CONFIG_DONE is 0 after the copy ended
+slot      config done set: address 00a read 00000000, expected 00001000
+hunt      irq status after the copy: address 009 read 00000000, expected 00001000
+overhead  config meet: no csr_irq from the copy, attempt 0
+oof       config done before a second write: DOMAIN_STATUS is 00000000
+reg_reset config done before a reg reset: DOMAIN_STATUS is 00000000, then
+          config done after a reg reset: CONFIG_DONE is 0 after the copy ended
+rx_reset  config done after an rx reset: CONFIG_DONE is 0 after the copy ended
+          (DOMAIN_STATUS 00000600)
+cl_reset  config done after a cl reset: CONFIG_DONE is 0 after the copy ended
+          (DOMAIN_STATUS 00000800)
+========= ======================================================================
+
+Release 1.4's RTL has no CONFIG_DONE at all, so these failures show only that
+each check looks at the bit. Each rule of the new logic was also broken in a
+copy of the revision 03 RTL, one at a time, and the run that holds its check
+was simulated until a watchdog of 1.5 to 4 us, past the check. No copy is
+committed.
+
+================================== ========= ===========================================
+Rule broken in frm_csr             Run       First failures
+================================== ========= ===========================================
+the clear wins over a set in the   overhead  no csr_irq from the copy in attempts 6
+same cycle                                   and 22, then 0 clears in the cycle of the
+                                             end
+set when config_busy rises         enable    CONFIG_DONE read 1 before a CONFIG_STATUS
+                                             read of 1
+config_done left out of IRQ_STATUS hunt      irq status after the copy, and csr_irq not
+bit 12                                       set under IRQ_MASK bit 12
+any write to DOMAIN_STATUS clears  slot      config done kept by a clear of bits 8 to 11
+a write of 1 to bit 12 of any      slot      config done kept by writes to other
+register clears                              registers
+config_done without its reset      reg_reset CONFIG_DONE read 1 before a CONFIG_STATUS
+                                             read of 1, after the reset
+================================== ========= ===========================================
+
+In the first copy, a clear in the cycle of the end leaves the bit at 0, so
+csr_irq never rises and the bench finds no end to compare with. Both the
+missing interrupt and the missing clear in the cycle of the end fail the run.
+
+Figures of revision 03
+~~~~~~~~~~~~~~~~~~~~~~
+
+The function and mutant checks ran on the worktree of commit 5619f69, the
+revision 03 RTL (``signoff run signoff/caracal_frm.toml --only
+lock,design,bench,coverage -j 3`` and ``signoff run signoff/caracal_frm.toml
+--only mutants -j 3``). For the times, the same function check ran, without
+the lock check, on an export of commit 54157b0, whose RTL is release 1.4's,
+a few minutes later. The load average was about 8 to 10 during both.
+
+============================== ================= =================
+Figure                         Commit 54157b0    Commit 5619f69
+============================== ================= =================
+Runs passed                    12 of 12          12 of 12
+Simulated, all runs            923 us            927 us
+Wall time, all runs            14.2 s            14.3 s
+Bench check, with its build    92 s              83 s
+Lines reached                  99.3%             99.5%
+Branches reached               98.7%             98.9%
+Mutants caught, all            28 of 30 (93%)    28 of 30 (93%)
+Mutants caught, control        19 of 20 (95%)    19 of 20 (95%)
+Survivors                      3                 3
+Mutant check time                                288 s
+============================== ================= =================
+
+The figures of commit 54157b0's mutant column are those of release 1.4's
+release run. The draw of revision 03 holds no mutant in the new logic, and
+its survivors are the three of release 1.4 (sections Draw of release 1.1 and
+Draw of release 1.3), so the hand-made copies above stand in for mutants of
+CONFIG_DONE. The wall time of the runs is the sign-off command's
+rtl_simulation_s.
 
 Mutants
 -------

@@ -130,6 +130,20 @@ module frm_fifo
   assign rx_flushing = rx_reset || rx_flush_req || cl_ack_seen || cl_req_seen;
   assign cl_flushing = cl_reset || cl_flush_req || rx_ack_seen || rx_req_seen;
 
+`ifndef SYNTHESIS
+  // Assertion enables
+  // The assertions wait for a clock edge in reset. A simulation that starts
+  // from random values sees no falling edge on a reset pin that is already
+  // low at time 0, and rx_reset and cl_reset then keep their random value
+  // until the first clock edge. Assertions that always pass set the flags,
+  // because only assertions may differ between synthesis and simulation.
+  bit rx_reset_seen = 1'b0;
+  bit cl_reset_seen = 1'b0;
+
+  assert property (@(posedge rx_clk) 1'b1) if ($sampled(rx_reset)) rx_reset_seen = 1'b1;
+  assert property (@(posedge cl_clk) 1'b1) if ($sampled(cl_reset)) cl_reset_seen = 1'b1;
+`endif
+
   // Pointer rows and the other side's pointers
   logic [PTR_BITS-1:0]  write_pointer [PORTS];
   logic [PTR_BITS-1:0]  write_gray [PORTS];
@@ -366,11 +380,13 @@ module frm_fifo
 
     assign cl_fill[FILL_BITS*p +: FILL_BITS] = fill;
 
+`ifndef SYNTHESIS
     // Fill within the depth, as seen from either side
-    assert property (@(posedge cl_clk) disable iff (cl_flushing)
+    assert property (@(posedge cl_clk) disable iff (!cl_reset_seen || cl_flushing)
       fill_sum <= (PTR_BITS + 1)'(FIFO_DEPTH));
-    assert property (@(posedge rx_clk) disable iff (rx_flushing)
+    assert property (@(posedge rx_clk) disable iff (!rx_reset_seen || rx_flushing)
       ((wp >= rp_seen) ? wp - rp_seen : wp + PTR_BITS'(FIFO_PTR_MOD) - rp_seen) <= PTR_BITS'(FIFO_DEPTH));
+`endif
   end
 
   // SRAM pins are driven from registers, because the macros sit far from
@@ -492,6 +508,7 @@ module frm_fifo
     end
   end
 
+`ifndef SYNTHESIS
   // Crossing codes step at most one bit per source cycle outside the flush.
   // Entering a flush may jump, and the receiver is then held flushing by the
   // request, which reaches it no later than the jumped pointer.
@@ -513,9 +530,9 @@ module frm_fifo
     assign read_gray_all[PTR_BITS*p +: PTR_BITS] = read_gray[p];
   end
 
-  assert property (@(posedge rx_clk)
+  assert property (@(posedge rx_clk) disable iff (!rx_reset_seen || rx_reset)
     !$past(rx_flushing) |-> single_steps(write_gray_all, $past(write_gray_all)));
-  assert property (@(posedge cl_clk)
+  assert property (@(posedge cl_clk) disable iff (!cl_reset_seen || cl_reset)
     !$past(cl_flushing) |-> single_steps(read_gray_all, $past(read_gray_all)));
 
   // No word written after the row start that starts the port is drained.
@@ -550,15 +567,17 @@ module frm_fifo
   end
 
   /* verilator lint_off TICKCOUNT */
-  assert property (@(posedge rx_clk) disable iff (rx_flushing || cl_flushing)
+  assert property (@(posedge rx_clk)
+    disable iff (!rx_reset_seen || !cl_reset_seen || rx_flushing || cl_flushing)
     row_words_kept($past(row_toggle ^ toggle_last, 36), cl_port_running & ~$past(cl_port_running, 36),
                    write_pointer_all, $past(write_pointer_all, 36), read_pointer_all));
   /* verilator lint_on TICKCOUNT */
 
   // The egress asks only for a word that its fill sample showed
-  assert property (@(posedge cl_clk) disable iff (cl_flushing)
+  assert property (@(posedge cl_clk) disable iff (!cl_reset_seen || cl_flushing)
     rd_req |-> (read_fill != '0));
-  assert property (@(posedge rx_clk) disable iff (rx_reset)
+  assert property (@(posedge rx_clk) disable iff (!rx_reset_seen || rx_reset)
     dm_valid |-> (dm_port < PORT_BITS'(PORTS)));
+`endif
 
 endmodule

@@ -512,3 +512,154 @@ The survivors are the same three, the two of release 1.1 and
 whose load average was between 6 and 20 during these runs. The overhead run
 took 2.3 s before and 2.6 s after, and the other runs, which did not change,
 took from 0.3 s less to 0.9 s more.
+
+Start from random values
+------------------------
+
+The bench check starts every variable at zero. To see whether reset alone
+brings the block to a known state, the runs were also started from random
+values, with the bench itself (clocks, pins and models) started as before,
+so rx_rst_n, cl_rst_n and reg_rst_n are low from time 0. Two ways were used:
+
+* Verilator, on a build like that of scripts/run_bench.sh, run with
+  ``+verilator+rand+reset+2 +verilator+seed+N``.
+* The simulator, with the block (every instance of caracal_frm) started from
+  random two-state values under seed N. It reports a failed assertion and
+  goes on, so one run shows every failure.
+
+On the RTL of release 1.4 every seed stopped at time 0 on an assertion of
+frm_fifo.sv. The line numbers below are those of release 1.4.
+
+===== ========================================= ================ ====================
+Line  Assertion                                 Verilator        Simulator
+===== ========================================= ================ ====================
+518   read pointer codes step one bit (cl_clk)  time 0           0.1 ns and 1.1 ns
+516   write pointer codes step one bit (rx_clk) time 0           0.3 ns
+370   fill within the depth (cl_clk)            time 0           not seen
+===== ========================================= ================ ====================
+
+Cause
+~~~~~
+
+frm_reset_sync sets its two flops on a falling edge of the pin, and a pin
+that is low from time 0 gives the simulators no edge. rx_reset and cl_reset
+therefore keep their random start value until the first clock edge of their
+domain, where the clocked branch of the synchronizer sets them. Until then
+every register of the domain is random, cl_flushing among them, and an
+assertion that samples at the first edge, or looks back to the cycle before
+it, checks random values. In the hardware the kit's DFFASRHQNx1 sets while
+its pin is low, so reset holds from power-up, and no check looks at a cycle
+before it.
+
+The simulator's run at seed 1 shows it. Before the first cl_clk edge
+cl_reset, cl_flush_req, rx_req_seen and rx_ack_seen are all 0, so
+cl_flushing is 0. At the edge, port 4's read pointer row takes a step from
+its random state, and its Gray code goes from 000100 to 111110, while
+cl_reset and cl_flushing rise. At the second edge, 1.1 ns, the check of line
+518 finds ``$past(cl_flushing)`` at 0 and a step of four bits in port 4's
+code, and fails. The same edge loads every port's code with that of
+PTR_FIRST (001110), since cl_flushing now opens the row clock gates. At the
+first edge of each clock the checks with ``$past`` also see no previous cycle
+at all.
+
+Verilator also clocks both domains once at time 0, before the bench's first
+edges. A scratch copy of release 1.4's frm_fifo.sv with a print on every
+clock edge showed rising edges
+of rx_clk and cl_clk at 0 ps, where the assertions then ran on the random
+start state itself (cl_reset was 1 at seed 1 and 0 at seed 2). Verilator
+takes ``disable iff`` on the values before the edge, so the fill check of
+line 370 failed there too, although it is off while cl_flushing is 1.
+
+This is a fault of the assertions, not of the design. Every register that
+they read is set within the first clock edges of reset: the pointer rows
+through the clock gates that rx_flushing and cl_flushing open, the rest
+directly. Every run below that got past time 0 ended with BENCH PASS, so
+the bench found no register that reset leaves unset and that reaches a pin.
+Nothing is left for a change in metal.
+
+Change
+~~~~~~
+
+The assertions of frm_fifo.sv now wait for a clock edge in reset. Two flags,
+rx_reset_seen and cl_reset_seen, start at 0 and are set by the first edge of
+their clock at which the domain's reset is 1. Every assertion of the FIFO is
+off until its flag is set, and the two single-step checks are also off while
+their domain is in reset, as the other assertions of the RTL are. The flags,
+the assertions and the functions that they call stand under
+``ifndef SYNTHESIS``.
+
+Each flag is set in the pass action of an assertion that always holds. A
+first form set them in a plain ``always`` block, and the sign-off command's
+design check failed it, because the RTL may hide only assertions from
+synthesis. The committed form passes that check (14 of 14 items). No
+synthesized logic changed, which synthesis of the RTL before and after
+confirms:
+
+================ ============== ==============
+Figure           Release 1.4    Corrected
+================ ============== ==============
+Netlist SHA-256  cc89ae91...    cc89ae91...
+Cells            35,287         35,287
+Registers        11,983         11,983
+================ ============== ==============
+
+Seeds
+~~~~~
+
+In Verilator a failed assertion stops the run, so each seed shows only its
+first failure. Every failure in this table came at time 0.
+
+==================== ========================================= =======================================
+Verilator runs       Release 1.4                               Corrected
+==================== ========================================= =======================================
+hunt, seeds 1 to 100 none passed, stopped by frm_fifo.sv:518   58 passed, stopped by
+                     (76), frm_fifo.sv:370 (21) and            frm_demap.sv:197 (19),
+                     frm_egress.sv:440 (3)                     frm_tti_ram.sv:202 (9),
+                                                               frm_pm_ram.sv:188 (5),
+                                                               frm_host_rx.sv:159 (4),
+                                                               frm_egress.sv:440 (3),
+                                                               frm_demap.sv:189 (1) and
+                                                               frm_hunt.sv:450 (1)
+all twelve runs,     none of 120 passed, seeds 1, 3, 4, 6, 7   108 of 120 passed, seed 8 stopped
+seeds 1 to 10        and 10 stopped by line 518 and the others every run by frm_pm_ram.sv:188
+                     by line 370
+all twelve runs,     12 of 12 passed                           12 of 12 passed
+zero start
+==================== ========================================= =======================================
+
+The sign-off command's bench and coverage checks pass on the corrected RTL,
+with 99.3% of lines and 98.7% of branches reached as before.
+
+The simulator goes on after a failed assertion, and takes ``disable iff`` on
+the values after the edge, where the reset is already 1. The assertions of
+the other units therefore pass in it, and only those of the FIFO failed
+before the change.
+
+==================================== ========================================
+Runs in the simulator                Result
+==================================== ========================================
+hunt, seeds 1 to 5, release 1.4      line 518 at 0.1 ns on every seed (seed 1
+                                     also line 516 at 0.3 ns and line 518 at
+                                     1.1 ns), then BENCH PASS
+all twelve runs, seeds 1 and 2,      24 of 24 BENCH PASS, no failed assertion
+corrected
+==================================== ========================================
+
+The corrected single-step check was seen to fail on a scratch copy of
+frm_fifo.sv, not committed, in which port 3's write pointer code has bit 0
+inverted at every write. The hunt run stopped on the rx_clk single-step
+check at 16.9 us, once the port wrote, and at no earlier time: in Verilator
+from zeros and from seeds 1, 2 and 4, and in the simulator from seed 1.
+
+The assertions that still stop Verilator are those of the other units, each
+under ``disable iff (reset)``. They meet the same random reset at the edge at
+time 0 and need the same correction, which is not made here. A scratch copy
+of the bench, not committed, that starts the three reset pins high and pulls
+them low at 0.05 ns gives every synchronizer its falling edge. With the
+corrected FIFO it passed the hunt run on all of seeds 1 to 100 and all
+twelve runs on seeds 1 to 8 (96 of 96), seed 8 included.
+
+Until the other assertions, or the bench, are corrected, a start from random
+values does not pass reliably in Verilator, so it is not part of CI. A
+Verilator build of the bench takes about 3 minutes on two threads, and the
+hunt run then 0.6 s per seed (6 s in the simulator).

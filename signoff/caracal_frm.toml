@@ -30,6 +30,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The limits give the hub and host ports budgets in func alone. In shift
+# their outputs are timed against scan_clk with the budget of scan_out
+# (timing constraints, section Ports), and their inputs have a false path.
+[[timing.port]]
+name = ["client_*", "csr_ack", "csr_rdata*", "csr_irq"]
+modes = ["shift"]
+output_ns = [0.0, 2.000]
+
 [[macro]]
 name = "sram_1r1w_128x64"
 lef = "macros/sram_1r1w_128x64.lef"

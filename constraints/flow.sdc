@@ -65,6 +65,12 @@ set_input_delay {*}$scan_clock -min 0 $scan_inputs
 set_output_delay {*}$scan_clock -max 2000 [get_ports scan_out[*]]
 set_output_delay {*}$scan_clock -min 0 [get_ports scan_out[*]]
 
+# The hub and host outputs also carry the shift budget against scan_clk,
+# so that hold repair sees what sign-off times in shift.
+set hub_and_host_outputs [get_ports {client_* csr_ack csr_rdata[*] csr_irq}]
+set_output_delay {*}$scan_clock -max 2000 -add_delay $hub_and_host_outputs
+set_output_delay {*}$scan_clock -min 0 -add_delay $hub_and_host_outputs
+
 # scan_mode changes only while the clocks are stopped, and its paths into
 # the root multiplexers are false.
 set_false_path -from [get_ports scan_mode]

@@ -82,8 +82,9 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks cl_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks cl_clk]
 
-# The tester reads scan_out only while the chains shift, and its paths are
-# false here. The delay is only there because every output needs one.
+# Paths to scan_out are false here. Its only clock is scan_clk, which
+# reaches no register in func, and the same paths are timed in shift. The
+# delay is only there because every output needs one.
 set_output_delay -clock reg_clk 0 [get_ports scan_out[*]]
 set_false_path -to [get_ports scan_out[*]]
 

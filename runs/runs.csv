@@ -61,3 +61,5 @@ rebuild_v1.2_14,4534dfe,layout,,,,,,,,make release_def RELEASE=1.2: final DEF SH
 rebuild_v1.1_14,5746356,layout,,,,,,,,make release_def RELEASE=1.1: final DEF SHA-256 e85305c4; 141 s at eight threads
 rebuild_v1.0_14,63881a1,layout,,,,,,,,make release_def RELEASE=1.0: final DEF SHA-256 begins 9b15cdc0 as on record; full SHA-256 recorded from this rebuild; 146 s at eight threads
 ci_v1.4,2612055,ci,,,,,,,,CI in a clean clone with an empty HOME 5 min 13 s; twelve bench runs; mutants 28 of 30 and 19 of 20; failing cases of the power report and register activity table and footprint and release rebuild checks and spare query and map
+exc_shift_inputs_timed,54157b0,signoff,106.6,,-0.4,,,,,release 1.4's final DEF with the hub and host ports timed in shift against the scan ports' 2 ns budget: hold at FF misses 0.41 ps at u_csr.access_addr[3] and 0.34 ps at u_csr.access_wdata[5]; the inputs keep their false path
+exc_shift_outputs_timed,369c126,signoff,106.6,,5.6,,,,,release 1.4's final DEF with the hub and host outputs timed in shift: slack clocks constrained exceptions and sdc pass; outputs +7659.5 ps setup at SS and +45.0 ps hold at FF; excepted endpoints 1595 to 1428 and timed 49368 to 49535

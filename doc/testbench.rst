@@ -663,8 +663,8 @@ Start from random values
 
 The bench check starts every variable at zero. To see whether reset alone
 brings the block to a known state, the runs were also started from random
-values, with the bench itself (clocks, pins and models) started as before,
-so rx_rst_n, cl_rst_n and reg_rst_n are low from time 0. Two ways were used:
+values, with the bench itself (clocks, pins and models) started as in the
+bench check. Two ways were used:
 
 * Verilator, on a build like that of scripts/run_bench.sh, run with
   ``+verilator+rand+reset+2 +verilator+seed+N``.
@@ -672,8 +672,10 @@ so rx_rst_n, cl_rst_n and reg_rst_n are low from time 0. Two ways were used:
   random two-state values under seed N. It reports a failed assertion and
   goes on, so one run shows every failure.
 
-On the RTL of release 1.4 every seed stopped at time 0 on an assertion of
-frm_fifo.sv. The line numbers below are those of release 1.4.
+On the RTL of release 1.4, with the bench of that release, which held
+rx_rst_n, cl_rst_n and reg_rst_n low from time 0, every seed stopped at time
+0 on an assertion of frm_fifo.sv. The line numbers below are those of
+release 1.4.
 
 ===== ========================================= ================ ====================
 Line  Assertion                                 Verilator        Simulator
@@ -748,16 +750,48 @@ Cells            35,287         35,287
 Registers        11,983         11,983
 ================ ============== ==============
 
+Reset pins of the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the FIFO corrected, assertions of other units still stopped Verilator
+on some seeds (frm_demap.sv, frm_tti_ram.sv, frm_pm_ram.sv, frm_host_rx.sv,
+frm_egress.sv and frm_hunt.sv, table below). They meet the same random
+reset, and here the fault is in the bench. It held the three reset pins low
+from time 0, as the chip does from power-up, but a simulator sets
+frm_reset_sync's flops only on a falling edge of the pin, where the kit's
+DFFASRHQNx1 sets while the pin is low.
+
+The bench now starts rx_rst_n, cl_rst_n and reg_rst_n at 1 and pulls them
+low at 0.05 ns, before the first clock edge (cl_clk at 0.1 ns, rx_clk at
+0.3 ns, reg_clk at 1.7 ns). Every synchronizer sets at 0.05 ns, so each
+domain is in reset at its first clock edge, as in the hardware. The
+power-up sequence releases the pins from 20.3 ns on, and the reset tests
+drive them later still, so the rest of the bench runs as before. No RTL
+changed.
+
+A scratch copy of the bench, not committed, with a print on the first clock
+edges shows the difference in Verilator at seed 8, where rx_reset and
+cl_reset start at 0. With the pins low from time 0, cl_reset is still 0 at
+the first cl_clk edge (0.1 ns), and the run stops on frm_pm_ram.sv:188.
+With the corrected pins, rx_reset rises at 0.05 ns, and the first edges of
+both domains find rx_reset and cl_reset at 1.
+
+The four-state X check (tests/xcheck/xcheck_tb.sv) also holds its pins low
+from time 0, and is left so. There every register starts at X, and a
+synchronizer without its edge stays X until the first clock edge sets it,
+which is the pessimistic start that the check wants. Its checks begin only
+once the pins rise, after eight cycles of each clock.
+
 Seeds
 ~~~~~
 
 In Verilator a failed assertion stops the run, so each seed shows only its
 first failure. Every failure in this table came at time 0.
 
-==================== ========================================= =======================================
-Verilator runs       Release 1.4                               Corrected
-==================== ========================================= =======================================
-hunt, seeds 1 to 100 none passed, stopped by frm_fifo.sv:518   58 passed, stopped by
+==================== ========================================= ================================== ==================
+Verilator runs       Release 1.4                               FIFO corrected                     Bench corrected
+==================== ========================================= ================================== ==================
+hunt, seeds 1 to 100 none passed, stopped by frm_fifo.sv:518   58 passed, stopped by              100 passed
                      (76), frm_fifo.sv:370 (21) and            frm_demap.sv:197 (19),
                      frm_egress.sv:440 (3)                     frm_tti_ram.sv:202 (9),
                                                                frm_pm_ram.sv:188 (5),
@@ -765,15 +799,33 @@ hunt, seeds 1 to 100 none passed, stopped by frm_fifo.sv:518   58 passed, stoppe
                                                                frm_egress.sv:440 (3),
                                                                frm_demap.sv:189 (1) and
                                                                frm_hunt.sv:450 (1)
-all twelve runs,     none of 120 passed, seeds 1, 3, 4, 6, 7   108 of 120 passed, seed 8 stopped
+all twelve runs,     none of 120 passed, seeds 1, 3, 4, 6, 7   108 of 120 passed, seed 8 stopped  120 of 120 passed
 seeds 1 to 10        and 10 stopped by line 518 and the others every run by frm_pm_ram.sv:188
                      by line 370
-all twelve runs,     12 of 12 passed                           12 of 12 passed
+all twelve runs,     not run                                   not run                            120 of 120 passed
+seeds 11 to 20
+all twelve runs,     12 of 12 passed                           12 of 12 passed                    12 of 12 passed
 zero start
-==================== ========================================= =======================================
+==================== ========================================= ================================== ==================
 
 The sign-off command's bench and coverage checks pass on the corrected RTL,
-with 99.3% of lines and 98.7% of branches reached as before.
+with 99.3% of lines and 98.7% of branches reached as before. They pass on
+the corrected bench too, with the same figures as the bench before the
+change on the same RTL (revision 03, whose new lines moved the coverage
+figures):
+
+============================== ======================= =======================
+Sign-off function checks       Bench before            Bench corrected
+============================== ======================= =======================
+Bench runs                     12 of 12 passed         12 of 12 passed
+Lines                          99.5% (1,322 of 1,329)  99.5% (1,322 of 1,329)
+Branches                       98.9% (460 of 465)      98.9% (460 of 465)
+Client payload                 123.78 Gb/s             123.78 Gb/s
+Simulation time of the runs    16.4 s                  14.4 s
+============================== ======================= =======================
+
+The lines and branches left uncovered are the same. The simulation time is
+the bench check's own figure, taken while other runs loaded the machine.
 
 The simulator goes on after a failed assertion, and takes ``disable iff`` on
 the values after the edge, where the reset is already 1. The assertions of
@@ -787,7 +839,10 @@ hunt, seeds 1 to 5, release 1.4      line 518 at 0.1 ns on every seed (seed 1
                                      also line 516 at 0.3 ns and line 518 at
                                      1.1 ns), then BENCH PASS
 all twelve runs, seeds 1 and 2,      24 of 24 BENCH PASS, no failed assertion
-corrected
+FIFO corrected
+all twelve runs, seeds 1 and 2,      24 of 24 BENCH PASS, no failed assertion
+bench corrected
+hunt, seeds 3 to 12, bench corrected 10 of 10 BENCH PASS, no failed assertion
 ==================================== ========================================
 
 The corrected single-step check was seen to fail on a scratch copy of
@@ -796,15 +851,11 @@ inverted at every write. The hunt run stopped on the rx_clk single-step
 check at 16.9 us, once the port wrote, and at no earlier time: in Verilator
 from zeros and from seeds 1, 2 and 4, and in the simulator from seed 1.
 
-The assertions that still stop Verilator are those of the other units, each
-under ``disable iff (reset)``. They meet the same random reset at the edge at
-time 0 and need the same correction, which is not made here. A scratch copy
-of the bench, not committed, that starts the three reset pins high and pulls
-them low at 0.05 ns gives every synchronizer its falling edge. With the
-corrected FIFO it passed the hunt run on all of seeds 1 to 100 and all
-twelve runs on seeds 1 to 8 (96 of 96), seed 8 included.
-
-Until the other assertions, or the bench, are corrected, a start from random
-values does not pass reliably in Verilator, so it is not part of CI. A
-Verilator build of the bench takes about 3 minutes on two threads, and the
-hunt run then 0.6 s per seed (6 s in the simulator).
+A start from random values is not part of CI. In Verilator it now passes
+on every seed tried, but CI has no Verilator build of the bench (the
+sign-off command builds its own), and one takes about 3 minutes on three
+threads, against 0.6 s for the hunt run itself. The simulator's random
+start takes 6.5 s for the hunt run, compile included, and passed every seed
+tried, but it takes ``disable iff`` after the edge. It passed the other
+units' assertions before the bench was corrected, so it would not have
+shown this fault.

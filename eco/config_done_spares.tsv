@@ -47,5 +47,5 @@ _061_	NOR2x1	spare_g35_nor2_1	22.7	78.4	27.3	19.8
 _075_	NAND2x1	spare_g36_nand2_1	18.3	93.8	24.1	18.0
 u_csr.config_busy_previous	DFFHQNx1	spare_g24_dff_0	29.1	46.8	0.3	0.5
 u_csr.config_done	DFFHQNx1	spare_g24_dff_1	29.1	47.4	9.0	40.1
-# clock of u_csr.config_busy_previous: clknet_leaf_2__12336_, the net of u_csr.u_host_gate.u_icg, 10.3 um from its spare
-# clock of u_csr.config_done: clknet_leaf_2__12336_, the net of u_csr.u_host_gate.u_icg, 10.9 um from its spare
+# clock of u_csr.config_busy_previous: clknet_leaf_5__12336_, the net of u_csr.host_req$_SDFFE_PP0P_, 11.5 um from its spare
+# clock of u_csr.config_done: clknet_leaf_5__12336_, the net of u_csr.host_req$_SDFFE_PP0P_, 12.1 um from its spare

@@ -27,6 +27,7 @@ KIND_OF_MASTER = {
     "XOR2x2_ASAP7_75t_R": "xor2",
 }
 FLOP_KIND = "dff"
+FLOP = re.compile(r"^(DFF|SDF)")
 RANDOM_COFACTORS = 6
 MATCH_TRIES = 3
 
@@ -575,14 +576,16 @@ def command_functions(args):
                       for endpoint in endpoints],
         "clock_peers": {},
     }
-    # Registers of the new netlist on each added register's clock net, whose
-    # start twins give the layout's leaf net for it
+    # Flops of the new netlist on each added register's clock net, whose
+    # start twins give the layout's leaf net for it. Clock gates on the same
+    # net are left out, since the tree clocks them from above the leaves.
     for endpoint in summary["endpoints"]:
         net = endpoint["clock_net"]
         if net is None:
             continue
         peers = sorted({name.split("$", 1)[0] for name, pin in new.loads.get(net, [])
-                        if pin == "CLK" and name.split("$", 1)[0] not in added})
+                        if pin == "CLK" and name.split("$", 1)[0] not in added
+                        and FLOP.match(new.netlist.cells[name][0])})
         summary["clock_peers"][endpoint["register"]] = peers
     Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
     for endpoint in summary["endpoints"]:
@@ -793,7 +796,7 @@ def command_map(args):
         best = None
         for peer in peers:
             name = start.registers.get(peer)
-            if name is None:
+            if name is None or not FLOP.match(start.design.netlist.cells[name][0]):
                 continue
             net = start.design.netlist.cells[name][1].get("CLK")
             x, y = start.place(name)

@@ -8,7 +8,8 @@ changes, and the budgets. A second review of the plan followed the same rules
 and added the cases numbered DR-14 to DR-18. A review of the routed layout
 added DR-19 and DR-20, a review of release 1.1 added DR-21 to DR-24, a
 review of release 1.2 added DR-25 to DR-28, and a review of release 1.3
-added R-1.3-A to R-1.3-E. Every finding below was checked against the plan,
+added R-1.3-A to R-1.3-E, and a review of release 1.4 added R-1.4-A to
+R-1.4-E. Every finding below was checked against the plan,
 and the plan and the interface specification now carry the fix. The last
 column names the bench run (``+test=NAME``) or flow run that covers it.
 
@@ -186,6 +187,31 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
      - Releases were named by git tags, which the repository does not hold, so a release name led to no commit.
      - releases.tsv and the README name each release by its commit, with the SHA-256 of its release run's final DEF. ``make release_def RELEASE=1.x`` rebuilds a release from its own commit and stops unless the DEF has that SHA-256.
      - ``make release_def`` for releases 1.0 to 1.2 and ``make footprint`` for release 1.3, each rebuilt to its SHA-256 (README, section Status); ``test_release_def``
+   * - R-1.4-A
+     - minor
+     - The register port's late clock-to-output stayed at 513.5 ps at SS against the 500 ps aim after six structures, held by reg_clk's tree above the reset synchronizer and its single-drive flop.
+     - Release 1.5 takes the synchronizer's two flops one level up reg_clk's tree in metal (flow/settings/metal.tcl), so the reset, and the port's outputs with it, leaves about one leaf buffer earlier: «port ss» at SS by the views' read-back. Hold from the synchronizer stays positive at FF («hold sync» into its own second stage, «hold cfg» into the register block), and its removal and recovery checks do not move, since the constraints bound the reset's release without clock latency and make its removal false.
+     - views' read-back in the release run of release 1.5; run record "Metal-only change: configuration event", section Register port
+   * - R-1.4-B
+     - minor
+     - The tree by place on scan_en holds 584 buffers in three levels where the repair had 323, because halving leaves 512 leaf groups of 21 to 24 loads where 40 are allowed.
+     - Not changed in release 1.5, whose base layers are frozen. A tree sized by load count would take about half the buffers, and it is listed for the next new layout with this figure.
+     - README, Open items
+   * - R-1.4-C
+     - minor
+     - The testbench stopped at time 0 on an assertion of frm_fifo.sv when the RTL started from random values.
+     - The bench held the three reset pins low from time 0, so the synchronizers' asynchronous set saw no edge and every domain kept its random values until its first clock edge, where assertions sampled them. The FIFO's assertions now wait for a clock edge in reset, and the bench's reset pins start high and fall at 0.05 ns. No register that reset leaves unset reaches a pin, so nothing was needed in metal. In Verilator all twelve runs pass from random values on seeds 1 to 20 (240 of 240), and the hunt run on seeds 1 to 100.
+     - testbench notes, section Start from random values; bench check in the release run of release 1.5
+   * - R-1.4-D
+     - minor
+     - The spare map's picture cut off the groups on the east and south edges and their labels.
+     - The picture has a margin round the die and a legend strip, and labels at the east edge stand to the left of their group. Groups that gave cells to a change and the used spares are drawn in their own colour.
+     - doc/spare_map.png of the release run of release 1.5; ``make test_spare_cells``
+   * - R-1.4-E
+     - minor
+     - Two false paths inside one clock, func to scan_out and shift on the hub and host outputs, rested on how the chip uses the outputs, which is neither a proof nor a testbench assertion.
+     - The hub and host outputs are timed in shift against scan_out's 2 ns budget, from the mean scan_clk arrival. The false path to scan_out in func stays with a proof: scan_clk, its only clock, reaches no register in func, and the same path is timed in shift. The false path from the hub and host inputs in shift stays with its proof by structure, which was checked: every register that they reach is a scan flop whose SE is held at 1, and the one clock gate enable among them has its test input on scan_en.
+     - constraints notes, section False paths inside one clock; run record "Hub and host ports in shift"; slack and sdc checks in the release run of release 1.5
 
 Not taken up: the sign-off cell ceiling, locked at twice the planned size,
 was raised as too loose. It stays, because it bounds the synthesized count

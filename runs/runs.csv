@@ -63,3 +63,11 @@ rebuild_v1.0_14,63881a1,layout,,,,,,,,make release_def RELEASE=1.0: final DEF SH
 ci_v1.4,2612055,ci,,,,,,,,CI in a clean clone with an empty HOME 5 min 13 s; twelve bench runs; mutants 28 of 30 and 19 of 20; failing cases of the power report and register activity table and footprint and release rebuild checks and spare query and map
 exc_shift_inputs_timed,54157b0,signoff,106.6,,-0.4,,,,,release 1.4's final DEF with the hub and host ports timed in shift against the scan ports' 2 ns budget: hold at FF misses 0.41 ps at u_csr.access_addr[3] and 0.34 ps at u_csr.access_wdata[5]; the inputs keep their false path
 exc_shift_outputs_timed,369c126,signoff,106.6,,5.6,,,,,release 1.4's final DEF with the hub and host outputs timed in shift: slack clocks constrained exceptions and sdc pass; outputs +7659.5 ps setup at SS and +45.0 ps hold at FF; excepted endpoints 1595 to 1428 and timed 49368 to 49535
+metal_M1,54157b0,layout,,,,,0,,,working tree on release 1.4 with revision 03's RTL; first metal patch (49 gates) on release 1.4's rebuilt layout; reset tapped at the synchronizer's output; 3431 um routed on 94 nets; limit check fails: 7 pins at 346.9 ps slew against 320 ps
+metal_M2,54157b0,signoff,106.5,,5.6,,0,,,working tree; taps at buffer leaves only; new flops' cones cut at 7 proven start nets (39 gates); 2649 um on 79 nets; frozen with base layers and equiv pass; register port 528.5 ps by OpenSTA on sign-off parasitics
+metal_M3,54157b0,signoff,106.5,,5.4,,0,,,working tree; M2 with the reg_clk reset synchronizer one level up its tree; 2767 um on 81 nets; register port 490.4 ps by OpenSTA
+metal_M4,54157b0,signoff,106.5,,5.5,,0,,,working tree; spares taken one node at a time with the others' places following (estimate 1589 um); 2462 um; frozen and equiv pass
+metal_probe,9e2eee8,signoff,106.6,,5.5,,0,7246.2,38929,whole sign-off of M4 in a fresh clone without recording: SIGNOFF PASS 30 passed; 1652 s; register port 476.1 ps by the views
+release_v1.5_r1,ec0c24c,signoff,106.6,,5.5,,0,7246.2,38929,release run in a fresh clone: SIGNOFF PASS 29 passed; 1583 s; 42 gates and 2 flops; register port 475.4 ps; new flops clocked from a clock gate's net 29 ps early; not the release
+release_v1.5,6f21fd4,signoff,106.6,,5.6,,0,7246.2,38929,release run in a fresh clone: SIGNOFF PASS 29 passed with lock and frozen base layers; 1563 s; cells added removed resized moved 0; 84 nets rerouted; layers V1-V6 and M2-M7; power 31.632 mW; register port 475.4 ps; skew reg 36.0 scan 55.8 ps; bench 14.5 s; final DEF SHA-256 12f52f08
+ci_exc_rand,5804580,ci,,,,,,,,CI in a clean clone with an empty HOME 3 min 33 s

@@ -12,28 +12,34 @@ shift.
 ![Final layout](doc/layout.png)
 
 The picture is drawn from the final DEF by `make picture` (scripts/picture.tcl).
-It shows the layout of release 1.4, drawn from the final DEF of its release
-run on commit 8f1657e. The spare cells' groups are marked on the same layout
-in [doc/spare_map.png](doc/spare_map.png) (`make spare_picture`).
+It shows the layout of release 1.5, drawn from the final DEF of its release
+run on commit 6f21fd4. The spare cells' groups are marked on the same layout
+in [doc/spare_map.png](doc/spare_map.png) (`make spare_picture`), those that
+gave cells to release 1.5's change in blue.
 
 ## Status
 
-The block is **signed off**. Release 1.4 is commit 8f1657e: release 1.3's
-function laid out again from synthesis in release 1.3's footprint, with
-spare cells for a later change of function in metal alone and the setup
-margin back. A clean whole sign-off run on it (`make signoff`, from a fresh
-checkout with an empty build folder and an empty HOME) gave **SIGNOFF
-PASS**, with 29 checks passed (lock and frozen included) and antenna,
-rebuilt, levels, faults and record not applicable, in 41
-minutes. Every own script passed in the same run: the scan shift and
+The block is **signed off**. Release 1.5 is commit 6f21fd4: revision 03 of
+the register map (the CONFIG_DONE event in DOMAIN_STATUS bit 12, and ID
+46524D03), made in metal alone on release 1.4's routed layout from its
+spare cells, so that the chip's base-layer masks stay as they are. A clean
+whole sign-off run on it (`make signoff`, from a fresh checkout with an
+empty build folder and an empty HOME) gave **SIGNOFF PASS**, with 29 checks
+passed and antenna, rebuilt, levels, faults and record not applicable, in
+26 minutes. The lock passed, the frozen check held base layers, ports, pins,
+pin order and outline to release 1.4's rebuilt final DEF with no cell
+added, removed, resized or moved, and the sign-off command's equivalence
+check proved the final netlist equal to this RTL's synthesized netlist.
+Every own script passed in the same run: the patch's check against its
+generator, the layers that the change touched, the scan shift and
 four-state runs on the final netlist, skew, insertion delay, SLVT share,
-hold buffers, utilization, scan balance, the spare map, the equivalence of
-this RTL's own stitched netlist, the equivalence of the final netlist with
-release 1.3's synthesized netlist, and the read-back of every hand-off view
-(run record "Spare cells and setup margin").
+hold buffers, utilization, scan balance, the spare map and picture, the
+equivalence of this RTL's own stitched netlist, and the read-back of every
+hand-off view (run record "Metal-only change: configuration event").
 
 | Release | Commit | What it is |
 |---|---|---|
+| 1.5 | 6f21fd4 | revision 03 (CONFIG_DONE), a change of function in metal alone on release 1.4's routed layout from its spare cells; the register port's reset synchronizer one level up its clock tree |
 | 1.4 | 8f1657e | release 1.3's function from synthesis in release 1.3's footprint: spare cells, setup margin back, trees by place on the control nets |
 | 1.3 | fd54574 | release 1.2's function from synthesis in release 1.2's footprint: less power and area, fewer hold buffers |
 | 1.2 | 4534dfe | multiframe alignment supervision, a change of function on release 1.1's routed layout |
@@ -64,6 +70,57 @@ release.
 Only the first eight digits of release 1.0's SHA-256 (9b15cdc0) were on
 record, in the run table. The full SHA-256 in releases.tsv is the one that
 this rebuild gave, and it begins with those digits.
+
+### Release 1.5: configuration event in metal
+
+The targets of this release, against release 1.4's release run, from the
+sign-off command's figures, the views' read-back, the own checks and the
+spare map of the release run on commit 6f21fd4:
+
+| Figure | Release 1.4 | Target | Release 1.5 |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in both modes at both corners, with the lock, frozen base layers and the equivalence with the new RTL | SIGNOFF PASS, 29 checks; equivalence 6 of 6 items against this RTL's synthesized netlist |
+| Base layers | | unchanged: no cell added, removed, resized or moved | frozen check with base_layers, ports, pins, pin order and outline: 0 changes; cells added, removed, resized and moved 0; 84 nets rerouted |
+| Function | revision 02 | revision 03: ID 46524D03, CONFIG_DONE in DOMAIN_STATUS bit 12, counted in IRQ_STATUS bit 12 | the bench's new checks each fail on release 1.4's RTL and pass on this one, on the final netlist and in the sign-off's gate simulation (testbench notes) |
+| Setup slack, func at SS | +106.6 ps | at least +50 ps | +106.6 ps |
+| Hold at FF, func and shift | +5.6 ps, +6.0 ps | at least +5 ps | +5.6 ps, +5.8 ps |
+| Register port outputs, late clock-to-output at SS | 513.5 ps | at most 500 ps, or listed at its figure | 475.4 ps, met (247.0 ps at FF) |
+| Skew per domain at SS, reg_clk with the new flops | 9.9 ps (reg_clk) | within 80 ps | rx_clk 48.7, cl_clk 24.6, reg_clk 36.0, scan_clk 55.8 ps; the new flops 0.3 ps after their leaf's register, and reg_clk's skew set by the reset synchronizer one level up |
+| Spare cells | 561 free | a map of the used and free spares, and a picture that marks the used ones | 44 used in 10 groups (8 INV, 19 NAND2, 14 NOR2, 1 OAI22, 2 DFF), 517 free (doc/spare_map.rst, doc/spare_map.png) |
+| Masks | | metal and via layers only | V1 to V6 and M2 to M7 changed (doc/metal_layers.rst); M1, M8, M9, the power grid, cells and fill unchanged |
+
+What changed:
+
+1. The interface specification, the reference model and the testbench
+   first: revision 03, with a test for each case where the event meets
+   other requests (a clear in the cycle where a copy ends, a configuration
+   write while the bit is set, reg_clk's reset, and the copies that each
+   reset starts), each seen to fail on release 1.4's RTL. Then the RTL:
+   two registers of the register block, ``config_busy_previous`` and
+   ``config_done``.
+2. `make metal_patch` (scripts/metal_patch.py) finds what the new RTL adds
+   against release 1.4's synthesized netlist, proves the rest unchanged,
+   synthesizes the patch onto the spare kinds alone and lays each cell onto
+   the nearest free spare of its kind. The patch is committed with its
+   spare table (eco/), and the flow stops if it is not the generator's.
+3. The stage 10_1_metal_eco (flow/metal_eco.tcl) wires the patch on release
+   1.4's rebuilt routed database, takes the reg_clk reset synchronizer's two
+   flops one level up their clock tree, fails on any cell added, removed,
+   moved or resized, and routes only the changed nets. It is the layout
+   that is handed off.
+4. The hub and host outputs are timed in shift against a 2 ns budget, and
+   the two false paths left inside one clock have their proofs in the
+   constraints notes (R-1.4-E).
+5. The testbench's reset pins fall at 0.05 ns, so that the synchronizers
+   see the edge that sets them, and the FIFO's assertions wait for a clock
+   edge in reset: the bench now passes from random start values (R-1.4-C).
+
+Closed with release 1.5, by its release run on commit 6f21fd4 unless a line
+says otherwise: the change of function in metal, its sign-off with frozen
+base layers, the register port's 500 ps target (R-1.4-A), the random start
+(R-1.4-C), the spare picture (R-1.4-D) and the false paths inside one clock
+(R-1.4-E). The scan enable tree (R-1.4-B) waits for the next new layout:
+see Open items.
 
 ### Release 1.4: spare cells and setup margin
 
@@ -178,37 +235,38 @@ below, each row with the run that gives its figure.
 ## Targets and results
 
 Every figure in this table comes from the clean whole sign-off run of
-release 1.4 on commit 8f1657e (`make signoff`, which records its figures in
+release 1.5 on commit 6f21fd4 (`make signoff`, which records its figures in
 runs/signoff.csv): the sign-off command's figures, and the skew, insertion,
 SLVT, hold-buffer, utilization and scan figures of the project's own checks
 in the same run. Targets at SS 0.63 V 100 C with 5% OCV, hold also at FF.
-The targets of release 1.4 are in the table above.
+The targets of release 1.5 are in the table above.
 
 | Target | Requirement | Measured |
 |---|---|---|
-| rx_clk, cl_clk, reg_clk | 941, 1000, 4000 ps | setup slack +106.6 ps (func SS, into the counter SRAM's write data); in shift the worst is the rx_rst_n recovery check, +792.7 ps (SS) |
+| rx_clk, cl_clk, reg_clk | 941, 1000, 4000 ps | setup slack +106.6 ps (func SS, into the counter SRAM's write data); in shift the worst is the rx_rst_n recovery check, +791.3 ps (SS) |
 | Setup and hold uncertainty | 30 ps, 10 ps | in both modes' SDC (sign-off sdc check passes) |
-| Hold, both modes, SS and FF | met | +5.6 ps worst (func FF), +6.0 ps in shift at FF, +26.1 ps at SS |
+| Hold, both modes, SS and FF | met | +5.6 ps worst (func FF), +5.8 ps in shift at FF, +26.0 ps at SS |
 | Hold buffers | under 8% of standard-cell area | 737 buffers, 0.81% (hold report, by mode, domain, corner and path group, with every scan hop across clock gates) |
-| Clock skew per domain | within 80 ps | rx_clk 48.7, cl_clk 24.6, reg_clk 9.9, scan_clk 48.7 ps (SS); the FIFO SRAM write clocks are the earliest rx_clk pins by design |
+| Clock skew per domain | within 80 ps | rx_clk 48.7, cl_clk 24.6, reg_clk 36.0, scan_clk 55.8 ps (SS); the FIFO SRAM write clocks are the earliest rx_clk pins by design, and the reg_clk reset synchronizer the earliest reg_clk and scan_clk pins |
 | Insertion delay, rx_clk and cl_clk | at most 350 ps | 251 ps, 241 ps (SS) |
-| Line input, client output, register port | 380 ps, 400 ps, 2.0 ns from the mean arrival | port registers within 9.6 ps of the mean (limit 47 ps) |
+| Line input, client output, register port | 380 ps, 400 ps, 2.0 ns from the mean arrival | port registers within 9.8 ps (rx_clk), 5.8 ps (cl_clk) and 31.4 ps (reg_clk, at the reset synchronizer) of the mean (limits 47, 50 and 200 ps); register port outputs 475.4 ps late clock-to-output at SS |
 | Clock slew | at most 60 ps at TT | 39.2 ps |
 | SLVT share | at most 25% of cells | 0.2% |
 | Static IR drop | within 3% per rail | 0.77% (5.4 mV), an estimate on the SRAMs' assumed power |
-| Scan | 16 chains within 10% | 748 to 749 flops, 0.1%, shift run passes on the final netlist; the spare flops are outside the chains |
-| Outline | 2:1 at 50% starting utilization, die at most 18,065 um2 | 189.00 x 95.58 um, 18,064.6 um2, release 1.3's (frozen check) |
+| Scan | 16 chains within 10% | 748 to 749 flops, 0.1%, shift run passes on the final netlist; the spare flops, the two new flops among them, are outside the chains |
+| Outline | 2:1 at 50% starting utilization, die at most 18,065 um2 | 189.00 x 95.58 um, 18,064.6 um2, release 1.4's (frozen check) |
 | Client payload, all ports at line rate | at least 123.0 Gb/s | 123.78 Gb/s (workload run) |
-| Placed cells | about 40,000 planned, at most 80,000 | 38,929, of which 635 spare and tie cells |
+| Placed cells | about 40,000 planned, at most 80,000 | 38,929, of which 635 spare and tie cells (44 spares in use) |
 | DRC, LVS, routing, crossings | clean | pass, 0 router violations |
-| Coverage of lines and branches | 90% | 99.3%, 98.7% |
+| Coverage of lines and branches | 90% | 99.5%, 98.9% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20) |
-| Testbench runs together | under 40 s | 22.7 s in the release run, beside the other checks |
-| CI (`make -j3 ci`) | about 20 minutes | 5 min 13 s on commit 2612055, in a clean clone with an empty HOME |
+| Testbench runs together | under 40 s | 14.5 s in the release run, beside the other checks |
+| CI (`make -j3 ci`) | about 20 minutes | «ci» |
 
-The run record "Spare cells and setup margin" compares release 1.4 with
-release 1.3 check by check, and gives each layout of this release with the
-change that it tried. Release 1.3's figures are in the run record "Power
+The run record "Metal-only change: configuration event" compares release
+1.5 with release 1.4 check by check, and gives the patch cell by cell and
+each layout of this release. Release 1.4's figures are in the run record
+"Spare cells and setup margin", release 1.3's in "Power
 and area recovery", release 1.2's in "Functional ECO: multiframe alignment
 supervision", release 1.1's in "Aligner shifters rewritten for a quick bench
 build" and release 1.0's in "Clean whole sign-off".
@@ -242,14 +300,16 @@ compares and their tolerances.
 
 | Item | State |
 |---|---|
-| Register port clock-to-output | 513.5 ps late at SS by the views' read-back of release 1.4, against the target of 500 ps (release 1.3: 619.7 ps, release 1.1: 483.2 ps); 270.1 ps at FF. The reset now reaches the 34 output gates through one INVx6 (70 ps) where release 1.3 had an inverter and two slew repair buffers (169 ps). What holds the path above 500 ps is reg_clk's tree, which reaches the reset synchronizer some 36 ps later than in release 1.1 (four buffer levels below the root multiplexer against two), and the kit's only flop with an asynchronous set, which has one drive strength. Six structures were tried (run record "Spare cells and setup margin", section Control nets and the register port). The outputs keep 1.5 ns of slack against their 2.0 ns budget. The miss stands in signoff/pending as a row of the project's own, which the sign-off command does not judge. |
+| Register port clock-to-output | met in release 1.5: 475.4 ps late at SS by the views' read-back (release 1.4: 513.5 ps, release 1.1: 483.2 ps), 247.0 ps at FF, against the target of 500 ps, with the reg_clk reset synchronizer one level up its clock tree in metal (run record "Metal-only change: configuration event", section Register port). The row in signoff/pending, a row of the project's own that the sign-off command does not judge, carries this release's figure. |
+| New flops out of the chains | the two flops of revision 03 are spare DFFHQNx1 without scan. Their pins' stuck-at faults and those of the 12 patch gates that only they observe are not reached by the chains, and the patch gates that need CONFIG_DONE at 1 can't be set from them either (plan, section Metal-only change of release 1.5). |
+| Masks of a re-spin | the change touched V1 to V6 and M2 to M7 (doc/metal_layers.rst): a re-spin cuts those metal and via masks, and no base layer. |
+| Scan enable tree | the tree by place on scan_en holds 584 buffers in three levels, against 323 in nine levels that the repair grew in release 1.3, since halving leaves 512 leaf groups of 21 to 24 loads where 40 are allowed; a tree sized by load count would take about half. Release 1.5 freezes the base layers, so this waits for the next new layout (R-1.4-B). |
 | Slew repair on data selects | 0.51 mW of the slew repair's buffers in release 1.3 served data selects of large fan-out (the demapper's word counts, the aligner's select terms). They stay with the timing-driven repair, and no structure was designed for them (power report, section Slew repair buffers by net). |
-| Scan enable tree | the tree by place on scan_en holds 584 buffers in three levels, against 323 in nine levels that the repair grew in release 1.3, since halving leaves 512 leaf groups of 21 to 24 loads where 40 are allowed; it is static in both modes. |
-| False paths inside one clock | three have no testbench assertion: the func false path to scan_out at the chain that ends in reg_clk, and the shift false paths on the hub and host ports within scan_clk. The one from the hub and host inputs is proven by structure, the other two rest on how the chip uses the outputs in each mode (constraints, section Exceptions). |
-| Mutant survivors | three, 28 of 30 and 19 of 20 caught: the two of release 1.2's draw and `u_tti_ram.clear_addr[4]` inverted, each shown by reasoning and by runs to change nothing at any pin (testbench notes, section Mutants). |
-| RTL bench from random state | the testbench stops at time 0 on an assertion in frm_fifo.sv when the simulator starts the RTL from random values (`+verilator+rand+reset+1` or `+2`); the sign-off bench starts from zeros and passes. Not traced further. |
-| Flops that still hold | 1.6 mW of internal power in release 1.3 on flops that clock at full rate while they hold (power report, section Registers clocked while they hold). Release 1.4 changes no RTL. |
-| Proof against release 1.2's RTL | the project's netlist proof (`make equiv_frozen FROZEN_COMMIT=4534dfe`) ends without an answer for release 1.3's clock gates; the sign-off command's equivalence check proved release 1.3's final netlist equal to release 1.2's synthesized netlist, and release 1.4's equal to release 1.3's (`make equiv_release_1.3`). Release 1.4 changes no RTL, so no netlist proof against release 1.3's RTL was needed. |
+| Shift inputs of the hub and host | their false path stays with its proof by structure (constraints notes, section False paths inside one clock). Timing them against scan_in's budget missed hold at FF by 0.41 ps on release 1.4's layout, which a later layout's hold repair can mend (run record "Hub and host ports in shift"). |
+| Mutant survivors | three, 28 of 30 and 19 of 20 caught: the two of release 1.2's draw and `u_tti_ram.clear_addr[4]` inverted, each shown by reasoning and by runs to change nothing at any pin (testbench notes, section Mutants). The draw holds no mutant in revision 03's logic; six rules of it broken by hand were each caught by the bench (testbench notes). |
+| Random start in CI | the bench passes from random values in Verilator on every seed tried, but a Verilator build of it takes about 3 minutes, so CI does not run it (testbench notes, section Start from random values). |
+| Flops that still hold | 1.6 mW of internal power in release 1.3 on flops that clock at full rate while they hold (power report, section Registers clocked while they hold). Releases 1.4 and 1.5 keep that RTL. |
+| Proof against an earlier release's RTL | the project's netlist proof (`make equiv_frozen FROZEN_COMMIT=4534dfe`) ends without an answer for release 1.3's clock gates. For release 1.5 the sign-off command's equivalence check proves the final netlist equal to this RTL's synthesized netlist, which the metal patch was made from. |
 | Pessimism credit at the lockup latches | OpenSTA's default credits clock reconvergence pessimism to the func check of the cl_clk lockup latch, the layout's timer less; the views' read-back times without it (integration notes, section Views). |
 | SRAM views | the FIFO SRAM is the project's own abstract and the kit's fakerams have typical views only, so their timing, power and IR drop are estimates. |
 | Limits | no locked limit was found to misstate the requirements, and no sign-off item needed a `tool:` row. |
@@ -267,21 +327,23 @@ RTL to detailed placement, the equivalence proof of the placed netlist
 against the RTL, the floorplan and scan checks, the scan shift and
 four-state runs, the early sign-off of the constraints on the placed design,
 and the failing cases of the power report, the register activity table, the
-footprint's SHA-256 check, the release rebuild and the spare query and map.
+footprint's SHA-256 check, the release rebuild, the spare query, map and
+picture, the metal patch's generator and the layer comparison.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan, placement of this RTL's own flow |
-| `make gds` | the final layout of this RTL from synthesis (8_final), with the last hold round on sign-off's parasitics (`make hold_round`), and its GDS |
-| `make footprint` | release 1.3's final DEF rebuilt from commit fd54574 and confirmed by its SHA-256, copied to build/flow/footprint_release_1.3.def as the frozen check's start (`test_footprint` is its failing case) |
+| `make gds` | the final layout and its GDS: release 1.4's layout rebuilt and changed in metal (10_1_metal_eco); `make gds FINAL_STAGE=8_final` lays this RTL out from synthesis instead, with the last hold round on sign-off's parasitics (`make hold_round`) |
+| `make metal_start`, `metal_patch`, `metal_patch_check`, `metal_eco` | release 1.4's routed database rebuilt as the start; the patch of this RTL against release 1.4's synthesized netlist, synthesized onto the spare kinds and laid onto spares (eco/config_done.patch and its spare table); the check that the committed patch is the generator's; the stage that wires and routes it (`test_metal_patch` is the generator's failing case) |
+| `make metal_layers` | the routed shapes of the final DEF against the start by layer, and whether the power grid and the cells stayed the same (doc/metal_layers.rst; `test_metal_layers` is its failing case) |
+| `make footprint` | release 1.4's final DEF rebuilt from commit 8f1657e and confirmed by its SHA-256, copied to build/flow/footprint_release_1.4.def as the frozen check's start (`test_footprint` is its failing case) |
 | `make release_def RELEASE=1.x` | a release of releases.tsv rebuilt from its own commit in build/release_1.x, at the thread count of its release run, and confirmed by its SHA-256 (`test_release_def` is its failing case, with a release that the list does not hold) |
 | `make eco_start`, `eco_patch`, `eco_function`, `eco_hold` | the stages of release 1.2's change of function on release 1.1's layout, kept for a later change of function (`make gds FINAL_STAGE=9_2_eco_hold`); they start from commit 5746356 |
 | `make spare_query` | the free spare cells near a place (`SPARE_AT="X Y"` in um) or a cell (`SPARE_CELL`), of the kinds in `SPARE_KIND`, within `SPARE_WITHIN` um, nearest first, with their groups' tie nets (`test_spare_cells` is its failing case) |
-| `make spare_map`, `make spare_picture` | the spares by group and region with the farthest row site from a group, and the layout picture with the groups marked |
+| `make spare_map`, `make spare_picture` | the spares by group and region, free and used, with every used spare's pins and the farthest row site from a group, and the layout picture with the groups marked and the used spares drawn in their own colour |
 | `make power_report` | power by group, clock tree level, unit and branch, the flops clocked while they hold, and the slew repair's buffers by root net, from a sign-off power run (`POWER_RUN`; `test_power_report` is its failing case) |
-| `make equiv_release_1.3` | the sign-off command's equivalence check of the final layout against release 1.3's synthesized netlist, from the footprint's rebuild |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes, the hold report, each read back (`make views_check`) |
 | `make hold_report` | hold buffers by mode, domain, corner and path group, and every scan hop across clock gates with its buffers and clock arrivals (`test_hold_report` is its failing case) |
 | `make equiv_frozen` | compares the placed netlist with an earlier release's RTL, taken from the repository's history (`FROZEN_COMMIT`, release 1.0's by default; `test_equiv_frozen` is its failing case); it proved release 1.1's RTL equal to 1.0's, and ends without an answer against release 1.2's RTL for release 1.3's clock gates |
@@ -291,12 +353,12 @@ Other targets:
 | `make exception_endpoints` | the endpoints that each timing exception reaches on the final layout, by mode; `scripts/exception_endpoints.py compare` sets two such listings side by side |
 | `make own_checks` | skew, insertion delay, SLVT share, hold buffers, utilization, scan balance |
 | `make register_activity` | each register on a free clock branch with its bits, clock and output toggle rates, the share of cycles in which it can hold and its internal power, by unit, from a power run of the sign-off command (`ACTIVITY_RUN`, default build/signoff/caracal_frm) on the layout in the build folder (`test_register_activity` is its failing case) |
-| `make signoff` | the final layout to GDS, the views and their read-back, the hold report, the own checks and their failing cases, the spare map and picture, release 1.3's footprint, the four-state and scan shift runs on the final netlist, the whole sign-off run, then the equivalence with release 1.3's netlist and the power report |
+| `make signoff` | the final layout to GDS, the views and their read-back, the hold report, the own checks and their failing cases, the spare map and picture, the layers that the change touched, release 1.4's footprint, the four-state and scan shift runs on the final netlist, the whole sign-off run, then the power report |
 | `scripts/run_bench.sh` | the testbench runs in Verilator |
 | `python3 model/frm_model.py check` | the reference model's self-check |
 
 Tools that the project needs: the sign-off command `signoff`, Verilator 5,
-OpenROAD, KLayout, the SMT solver z3 (for `make eco_patch`), Python 3 and
+OpenROAD, KLayout, the SMT solver z3 (for `make eco_patch` and `metal_patch`), Python 3 and
 GNU make, and the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 which also gives their versions and which tool runs each step. Runs leave
@@ -311,12 +373,12 @@ everything under `build/`.
 | model/ | reference model of the receive path (Python) |
 | macros/ | generator and views of the two-clock FIFO SRAM abstract |
 | constraints/ | SDC for the flow and for each sign-off mode |
-| flow/ | layout stages and their settings, by stage (spare cells and the control nets' trees among them), and the stages of a change of function |
-| eco/ | the functional patch of release 1.2, written by scripts/eco_patch.py |
+| flow/ | layout stages and their settings, by stage (spare cells and the control nets' trees among them), and the stages of a change of function and of a change in metal |
+| eco/ | the functional patch of release 1.2 (scripts/eco_patch.py) and the metal patch of release 1.5 with its spare table (scripts/metal_patch.py) |
 | scripts/ | floorplan, pins, scan, GDS, checks and reports |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/ | sign-off configuration, locked limits, and the frozen check's list of release 1.2's change of function, which eco_patch writes |
 | releases.tsv | every release by commit, with its final DEF's SHA-256, threads and make target |
-| doc/ | specification: plan, interface, constraints, design review, testbench notes, integration notes, hold report, power reports, spare map |
+| doc/ | specification: plan, interface, constraints, design review, testbench notes, integration notes, hold report, power reports, spare map, the layers of the metal change |
 | runs/ | run table and records of the runs that decided something |
 | tests/ | own test inputs (cases) and the scan and four-state benches |

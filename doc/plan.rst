@@ -541,18 +541,18 @@ are small: a register's reset value or address decode, an alarm or event
 condition, a counter's enable, a few gates and up to about eight flops in one
 unit. The mix of a group follows from them:
 
-============  =====  =====  ==================================================
-Kind          Basic  Rich   Serves
-============  =====  =====  ==================================================
-inv           2      3      polarity of a decode or an enable
-buf           1      1      a longer wire to a far load
-nand2, nor2   2      3      decode terms, conditions
-aoi22, oai22  1      2      a two-way select, an and-or condition
-xor2          1      2      a counter bit, a compare
-dff           2      4      a new register bit without reset (DFFHQNx1)
-dffr          1      1      a bit with an asynchronous set or reset (DFFASRHQNx1)
-tielo, tiehi  1 each 1 each the group's tie nets
-============  =====  =====  ==================================================
+============  ======  ======  ====================================================
+Kind          Basic   Rich    Serves
+============  ======  ======  ====================================================
+inv           2       3       polarity of a decode or an enable
+buf           1       1       a longer wire to a far load
+nand2, nor2   2       3       decode terms, conditions
+aoi22, oai22  1       2       a two-way select, an and-or condition
+xor2          1       2       a counter bit, a compare
+dff           2       4       a new register bit without reset (DFFHQNx1)
+dffr          1       1       a bit with an asynchronous set or reset (DFFASRHQNx1)
+tielo, tiehi  1 each  1 each  the group's tie nets
+============  ======  ======  ====================================================
 
 A group gets the rich mix where most standard cells within its reach belong
 to the register block (u_csr), the overhead unit (u_oh) or the hunt (u_hunt).

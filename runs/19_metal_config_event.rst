@@ -151,22 +151,21 @@ the router's report and the sign-off command's partial checks (frozen,
 equivalence, slack, clocks), and the port on OpenSTA with the sign-off
 command's SS parasitics, which reads about 15 ps above the views' figure.
 
-====  ===================================================================  ======  ========  ======  ========
-Run   Change                                                               Spares  Wire      Hold    Port
-                                                                                   (um)      FF      (ps)
-====  ===================================================================  ======  ========  ======  ========
-M1    first patch: 49 gates, first places by averaging, the reset tapped   51      3,431     not     not
-      at the synchronizer's own output                                                       timed   timed
-M2    taps only at the leaves of a buffered net; cones of the new flops    41      2,649     +5.57   528.5
-      cut at proven start nets (39 gates)
-M3    M2 with the synchronizer one level up                                41      2,767     +5.42   490.4
-M4    spares taken one node at a time, the others' places following        41      2,462     +5.46   490.3
+====  =====================================================================  ======  =====  ======  =============
+Run   Change                                                                 Spares  Wire   Hold    Port (ps)
+                                                                                     (um)   FF
+====  =====================================================================  ======  =====  ======  =============
+M1    first patch: 49 gates, first places by averaging, the reset tapped at  51      3,431  not     not timed
+      the synchronizer's own output                                                         timed
+M2    taps only at the leaves of a buffered net; cones of the new flops cut  41      2,649  +5.57   528.5
+      at proven start nets (39 gates)
+M3    M2 with the synchronizer one level up                                  41      2,767  +5.42   490.4
+M4    spares taken one node at a time, the others' places following          41      2,462  +5.46   490.3
       (probe run on 9e2eee8)
-R1    M4 on the constraints with the shift output budget (42 gates),       44      2,328     +5.52   475.4
-      release run on ec0c24c                                                                         (views)
-R2    R1 with the new flops on a register leaf, release run on 6f21fd4    44      2,301     +5.65   475.4
-                                                                                                     (views)
-====  ===================================================================  ======  ========  ======  ========
+R1    M4 on the constraints with the shift output budget (42 gates),         44      2,328  +5.52   475.4 (views)
+      release run on ec0c24c
+R2    R1 with the new flops on a register leaf, release run on 6f21fd4       44      2,301  +5.65   475.4 (views)
+====  =====================================================================  ======  =====  ======  =============
 
 M1 failed the stage's limit check: the synchronizer's output net, its port
 inverter, its other buffer and four patch pins were at 346.9 ps of slew

@@ -19,7 +19,7 @@ Start
 The start is release 1.4's routed database, rebuilt from commit 8f1657e by
 ``make release_def RELEASE=1.4`` (through ``make metal_start``) and
 confirmed by its final DEF's SHA-256 f57f9d6b... (releases.tsv). The
-release run rebuilt it in 4 minutes at eight threads. The frozen check
+release run rebuilt it in 211 s at eight threads. The frozen check
 compares the final layout with that DEF.
 
 The patch
@@ -73,8 +73,8 @@ g36    18.3, 94.0  1 NAND2                       24.1        18      rdata_reg
 
 The wire is the sum of the spare table's estimates for the group's cells,
 1,405 um in all; the router laid 2,301 um on the 84 nets that it routed
-again. The patch's anchors, the register block's access registers (near 6, 44 um),
-its copy registers (near 31, 28 um) and the read data registers of bits 0
+again. The patch's anchors, the register block's access registers (near
+6, 44 um), its copy registers (near 31, 28 um) and the read data registers of bits 0
 and 12 (18.7, 52.6 and 23.8, 32.7 um), lie 30 um apart, and the rich group
 beside the access registers (g18) holds three NAND2 and three NOR2. So
 later cells take spares up to 39.6 um from their first places, in ten
@@ -104,8 +104,7 @@ skew of 36.0 ps comes from the reset synchronizer, which takes its clock one
 level up the tree (below), and not from the new flops. The arrivals are the
 flow's final clock arrivals at SS, the hold figures come from OpenSTA on the
 sign-off command's FF parasitics of the release run, and the power from its
-workload run. The clock power is
-below the plan's estimate because that estimate took a free-running flop at
+workload run. The clock power is below the plan's estimate because that estimate took a free-running flop at
 rx_clk, while reg_clk runs at a quarter of its rate.
 
 The new flops are not scan flops. Of the 42 patch gates, 12 are observed

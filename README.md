@@ -81,7 +81,7 @@ spare map of the release run on commit 6f21fd4:
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS in both modes at both corners, with the lock, frozen base layers and the equivalence with the new RTL | SIGNOFF PASS, 29 checks; equivalence 6 of 6 items against this RTL's synthesized netlist |
 | Base layers | | unchanged: no cell added, removed, resized or moved | frozen check with base_layers, ports, pins, pin order and outline: 0 changes; cells added, removed, resized and moved 0; 84 nets rerouted |
-| Function | revision 02 | revision 03: ID 46524D03, CONFIG_DONE in DOMAIN_STATUS bit 12, counted in IRQ_STATUS bit 12 | the bench's new checks each fail on release 1.4's RTL and pass on this one, on the final netlist and in the sign-off's gate simulation (testbench notes) |
+| Function | revision 02 | revision 03: ID 46524D03, CONFIG_DONE in DOMAIN_STATUS bit 12, counted in IRQ_STATUS bit 12 | the bench's new checks each fail on release 1.4's RTL and pass on this one and in the sign-off's gate simulation of the final netlist, 24 of 24 items (testbench notes) |
 | Setup slack, func at SS | +106.6 ps | at least +50 ps | +106.6 ps |
 | Hold at FF, func and shift | +5.6 ps, +6.0 ps | at least +5 ps | +5.6 ps, +5.8 ps |
 | Register port outputs, late clock-to-output at SS | 513.5 ps | at most 500 ps, or listed at its figure | 475.4 ps, met (247.0 ps at FF) |
@@ -96,8 +96,8 @@ What changed:
    other requests (a clear in the cycle where a copy ends, a configuration
    write while the bit is set, reg_clk's reset, and the copies that each
    reset starts), each seen to fail on release 1.4's RTL. Then the RTL:
-   two registers of the register block, ``config_busy_previous`` and
-   ``config_done``.
+   two registers of the register block, `config_busy_previous` and
+   `config_done`.
 2. `make metal_patch` (scripts/metal_patch.py) finds what the new RTL adds
    against release 1.4's synthesized netlist, proves the rest unchanged,
    synthesizes the patch onto the spare kinds alone and lays each cell onto

@@ -8,51 +8,50 @@ own register port, resets and scan on the west edge. These notes are for the
 chip integration team. The block's pins and registers are specified in the
 interface specification, and its design in the plan.
 
-The block is signed off. Release 1.4 is commit 8f1657e. It is a new
-layout, made from synthesis, of release 1.3's function in release 1.3's
-footprint, with spare cells for later changes of function in metal alone
-and more setup margin. Its RTL is release 1.3's, unchanged, and the
-sign-off command's equivalence check proved the final netlist equal to
-release 1.3's synthesized netlist (``make equiv_release_1.3``, 6 of 6 items
-in the release run). The
-layout differs from release 1.3's in these ways:
+The block is signed off. Release 1.5 is commit 6f21fd4. It is release 1.4's
+routed layout with a change of function made in metal alone from its spare
+cells: revision 03 of the register map, which adds the CONFIG_DONE event in
+DOMAIN_STATUS bit 12 and reads 46524D03 in ID. The same change clocks the two
+flops of the reg_clk reset synchronizer from one level higher up reg_clk's
+tree, which brings the register port's late clock-to-output under 500 ps at
+SS. No cell was added, removed, moved or resized, so the base-layer masks
+are those of release 1.4.
 
-* 561 spare cells in 37 groups are placed and fixed before detailed
-  placement, so that every row site is within 17.2 um of a group (Spare
-  cells).
-* Power recovery no longer runs behind the clock tree, which gives the setup
-  margin back.
-* The scan enable and every reset synchronizer net of 64 loads or more get
-  buffer trees built by place. The 34 gates that hold the register port
-  outputs idle during reg_clk's reset take that reset from one INVx6 placed
-  among them and driven straight from the synchronizer, whose two flops
-  stand beside it.
+Release 1.4 (commit 8f1657e) was a new layout of release 1.3's function in
+release 1.3's footprint, with 561 spare cells for changes such as this one,
+the setup margin regained and buffer trees built by place on the control
+nets.
 
-The sign-off's frozen check holds the ports, pins, pin order and outline to
-release 1.3's final DEF. make rebuilds that DEF from commit fd54574 and
-confirms it by the SHA-256 of release 1.3's release run (e960a1d2...,
-``make footprint``). The release run of release 1.4 on commit 8f1657e was a
-clean whole sign-off (``make signoff THREADS=8`` in a fresh clone with an
-empty build folder and an empty HOME) and ended with this verdict::
+The release run of release 1.5 on commit 6f21fd4 was a clean whole sign-off
+(``make signoff THREADS=8`` in a fresh clone with an empty build folder). It
+took 1,563 s and ended with this verdict::
 
     SIGNOFF PASS caracal_frm: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The frozen check passed with no change to the ports, pins, pin order or
-outline, and so did the lock check, which compares the limits with their
-locked copy. The sign-off's own equivalence check
-proved the final netlist equal to its synthesized netlist (6 of 6 items),
-and every own script passed: the clock, cell, floorplan and scan checks, the
-equivalence of the stitched netlist, the four-state and scan shift runs on
-the final netlist, the spare map, and the read-back of every view. Unless a table says
-otherwise, the figures below come from the release run of release 1.4 or
-from the flow's own reports and checks on its final layout.
+The frozen check held the base layers, ports, pins, pin order and outline to
+release 1.4's final DEF, which make rebuilt in the same run from commit
+8f1657e (211 s at eight threads) and confirmed by the SHA-256 of release
+1.4's release run (f57f9d6b...). It counted 0 cells added, 0 removed, 0
+resized and 0 moved, and 84 nets routed again. The lock check passed, and
+the sign-off command's equivalence check proved the final netlist equal to
+the synthesized netlist of this RTL (6 of 6 items). Every own script passed
+in the same run: the patch's check against its generator, the layers that
+the change touched, the clock, cell, floorplan and scan checks, the
+equivalence of this RTL's own stitched netlist, the four-state and scan
+shift runs on the final netlist, the spare map and the read-back of every
+view. Unless a table says otherwise, the figures below come from the release
+run of release 1.5 or from the flow's own reports on its final layout.
 
-Each earlier release builds from its own commit, and its final DEF has the
-SHA-256 of its release run (releases.tsv gives it in full):
+Each release builds from its own commit, and its final DEF has the SHA-256
+of its release run (releases.tsv gives it in full):
 
 ======= ======= =========== ==================================================
 Release Commit  Final DEF   How it is built
 ======= ======= =========== ==================================================
+1.5     6f21fd4 12f52f08... change of function in metal alone on release
+                            1.4's routed layout, which its make rebuilds from
+                            commit 8f1657e first
+1.4     8f1657e f57f9d6b... from synthesis, in release 1.3's footprint
 1.3     fd54574 e960a1d2... from synthesis, in release 1.2's footprint
 1.2     4534dfe f85dd330... change of function on release 1.1's routed layout,
                             which its make rebuilds from commit 5746356 first
@@ -60,40 +59,71 @@ Release Commit  Final DEF   How it is built
 1.0     63881a1 9b15cdc0... from synthesis
 ======= ======= =========== ==================================================
 
-``make release_def RELEASE=1.x`` rebuilds any of them from its own commit
-and stops unless the final DEF has that SHA-256. The figures of release 1.3
-are those of these notes at commit 440e7bc, those of release 1.2 are at
-commit d9c9262, those of release 1.1 at commit a7239dd, and those of release
-1.0 are in the notes of its own commit.
+The final DEF of release 1.5 has the SHA-256
+12f52f08c31364af9b6ac794513854ffe89480b4016a5705e6a9d6c4cfbe8f2e.
+``make release_def RELEASE=1.x`` rebuilds a release from its own commit and
+stops unless the final DEF has that SHA-256. Releases 1.0 to 1.4 have been
+rebuilt so, and release 1.5 not yet. The figures of release 1.4 are those of
+these notes at commit ac455b2, those of release 1.3 at commit 440e7bc, those
+of release 1.2 at commit d9c9262, those of release 1.1 at commit a7239dd,
+and those of release 1.0 are in the notes of its own commit.
 
-Changes of release 1.4 for the chip
+Changes of release 1.5 for the chip
 -----------------------------------
 
-Release 1.4 keeps the block's pins, registers, function and scan chains, and
-everything that depends on the layout is new. What the chip sees:
+Release 1.5 keeps the block's outline, pins, obstructions and scan chains.
+Its function and its metal change. What the chip sees:
 
 ====================== ==============================================================
 Item                   Change
 ====================== ==============================================================
 Pins                   none: names, shapes, layers, edges and order as in release
-                       1.3 (the frozen check)
-Registers and function none, and ID still reads 46524D02
-Scan chains            none: the same flops in the same order, 748 or 749 in each
-                       chain, with lockup latches in chains 2 and 3 (Scan)
-Timing views           new, with new clock latency, skew, port timing and
-                       clock-to-output (Read-back of the views, Clocks)
-Power                  31.63 mW in the workload against release 1.3's
-                       31.51 mW (Power)
-Setup margin           +106.6 ps at worst in func at SS, against +40.3 ps
+                       1.4 (the frozen check)
+LEF                    none: the abstract of the release run is byte for byte that
+                       of release 1.4 (SHA-256 d80582d3...), so release 1.4's
+                       abstract stays valid
+Registers and function revision 03: ID reads 46524D03, and DOMAIN_STATUS bit 12
+                       (CONFIG_DONE, W1C) is set when a configuration copy ends and
+                       counts in IRQ_STATUS bit 12 under IRQ_MASK bit 12
+Masks                  V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7, on 84
+                       nets. The base layers, M1, M8, M9, the power grid, the cells
+                       and the fill are those of release 1.4
+Scan chains            none: release 1.4's chains. The two new flops are not scan
+                       flops and stay outside them (Scan)
+GDS and timing views   new: take the GDS, Liberty, netlist, SPEF and SDC again. The
+                       register port's late clock-to-output is 475.5 ps at SS
+                       against 513.5 ps (Read-back of the views)
+Clocks                 reg_clk skew 36.0 ps at SS against 9.9 ps, from the reset
+                       synchronizer, and every mean arrival within 0.2 ps of
+                       release 1.4's (Clocks)
+Power                  31.63 mW in the workload, unchanged from release 1.4 (Power)
+Setup margin           +106.6 ps at worst in func at SS, unchanged from release 1.4
                        (Timing and hold margin)
 Hold margin            at least 5 ps at sign-off in both modes at both corners,
-                       +5.6 ps at worst (Timing and hold margin)
-Spare cells            561 spares in 37 groups, tied off and unclocked (Spare cells)
+                       +5.6 ps at worst, unchanged from release 1.4 (Timing and
+                       hold margin)
+Spare cells            44 of the 561 spares used by the change, 517 free (Spare
+                       cells)
 ====================== ==============================================================
 
-Software written for release 1.3 runs unchanged. The register port outputs
-now leave earlier after the reg_clk edge, 513.5 ps at SS against 619.7 ps
-(Read-back of the views).
+The masks are those of the metal layers report of the release run, which
+compares the routed shapes of the final DEF with those of release 1.4's
+rebuilt final DEF. A re-spin from release 1.4 therefore cuts these twelve
+masks again and no base layer.
+
+Software written for release 1.4 runs unchanged, with two differences that a
+driver can see. ID reads 46524D03 where it read 46524D02. And every
+configuration copy now sets CONFIG_DONE when it ends, the copies that follow
+a reset of any domain included, so a driver that sets IRQ_MASK bit 12 for
+the other domain events will also see csr_irq after each copy until it
+writes 1 to CONFIG_DONE (interface specification, sections Register port
+and Configuration).
+
+Of the timing views, the functional SDC as resolved on the layout is the
+same file as release 1.4's. The shift SDC differs, because the hub and host
+outputs are now timed in shift (Port timing). The register port outputs
+leave earlier after the reg_clk edge, and the reg_clk tree reaches the
+synchronizer earlier (Read-back of the views, Clocks).
 
 Spare cells
 ~~~~~~~~~~~
@@ -107,20 +137,48 @@ with asynchronous set and reset, 13 spares in most groups and 21 in the ten
 groups beside the overhead unit, the hunt and the register block. The 561
 spares and the 74 tie cells of their groups take 86.98 um2.
 
-Every spare input is tied through its group's own TIELO or TIEHI cell and
-every output is left open, so the spares switch nothing and take only their
-leakage. The spare flops' clock pins are tied low, no clock tree reaches
-them, and they are not in the scan chains. The spares are fixed in place,
-and the gates and ties are marked don't-touch.
+Release 1.5's change uses 44 of them: 8 INV, 19 NAND2, 14 NOR2, 1 OAI22 and
+2 DFF, from ten groups in the west of the core near the register block. No
+tie cell is used, and the other 517 spares are free. The spare map of the
+release run lists them:
 
-A later fix of function can then be made by a change of the metal layers
-alone, with the base layers of this release kept. For the chip, such a
-change keeps the outline, the pins and the obstructions, so the LEF stays
-valid and need not be taken again. The GDS, the netlist, the SPEF and the
-Liberty views change with it and must be taken again, and a spare flop that
-such a change puts into use moves a clock leaf's skew by a few picoseconds
-and stays outside the scan chains. ``make spare_map`` lists the groups with
-their free and used spares.
+===== =========== ============================================
+Group Centre (um) Spares used
+===== =========== ============================================
+g05   9.6, 9.6    2 NAND2
+g11   1.9, 26.6   2 NAND2, 1 NOR2
+g12   26.6, 26.6  2 INV, 2 NAND2, 2 NOR2
+g13   60.5, 26.6  1 NAND2
+g18   9.5, 43.6   3 NAND2, 3 NOR2
+g19   43.6, 43.6  2 INV, 2 NAND2, 2 NOR2
+g24   29.1, 47.1  2 INV, 2 NAND2, 2 NOR2, 1 OAI22, 2 DFF
+g25   23.8, 60.7  2 INV, 2 NAND2, 2 NOR2
+g35   22.1, 78.7  2 NAND2, 2 NOR2
+g36   18.3, 94.0  1 NAND2
+===== =========== ============================================
+
+The two used flops, ``spare_g24_dff_0`` (``u_csr.config_busy_previous``)
+and ``spare_g24_dff_1`` (``u_csr.config_done``), take their clock from
+``clknet_leaf_5__12336_``, the reg_clk leaf of ``u_csr.host_req``. Their
+clock arrives 193.8 ps after the pin at SS and 115.7 ps at FF, within
+0.3 ps of that register's. Their hold at FF is at least 44.9 ps at
+sign-off. Like the patch gates, they stay in the fixed places of the spares
+that they were, so no cell moved.
+
+Every free spare's inputs are tied through its group's own TIELO or TIEHI
+cell and its output is left open, so it switches nothing and takes only its
+leakage. The free spare flops' clock pins are tied low, no clock tree
+reaches them, and they are not in the scan chains. The spares are fixed in
+place, and the gates and ties are marked don't-touch.
+
+A further fix of function can be made in metal in the same way from the 517
+free spares, with the base layers of release 1.4 kept. As in release 1.5,
+such a change keeps the outline, the pins and the obstructions, so the LEF
+stays valid, while the GDS, the netlist, the SPEF and the Liberty views
+change and must be taken again. A spare flop that such a change puts into
+use stays outside the scan chains. ``make spare_map`` lists the groups with
+their free and used spares, and ``make spare_picture`` marks the used ones
+on the layout.
 
 Views
 -----
@@ -184,20 +242,20 @@ negative, so none of them is a sign-off figure. Note that the model's delay
 arcs carry no on-chip variation while its checks do, so the chip must derate
 the block's arcs by 5% as it derates its own cells. On the layout of release
 1.0 the clock-to-output came out 21 ps short at SS without that derate. The
-release runs of releases 1.1 to 1.4 did not measure this again.
+release runs of releases 1.1 to 1.5 did not measure this again.
 
 ===================== ===================== ======= ======= ======= ======= ========== =========
 Figure (ps)           Ports                 SS      SS      FF      FF      Largest    Tolerance
                                             layout  model   layout  model   difference
 ===================== ===================== ======= ======= ======= ======= ========== =========
-Setup slack           line inputs (133)     565.76  565.76  575.25  575.25  0.01       1
-Hold slack            line inputs (133)     -182.56 -182.56 -127.50 -127.49 0.01       1
-Setup slack           register inputs (46)  1972.38 1972.38 1980.93 1980.93 0.01       1
-Hold slack            register inputs (46)  -132.09 -132.09 -94.71  -94.71  0.01       1
+Setup slack           line inputs (133)     565.78  565.78  575.26  575.26  0.00       1
+Hold slack            line inputs (133)     -182.56 -182.56 -127.51 -127.51 0.01       1
+Setup slack           register inputs (46)  1972.29 1972.29 1980.87 1980.87 0.01       1
+Hold slack            register inputs (46)  -132.14 -132.14 -94.73  -94.74  0.01       1
 Late clock-to-output  client outputs (133)  463.51  463.64  244.79  244.95  0.45       2
 Early clock-to-output client outputs (133)  325.97  325.96  181.03  181.02  0.32       2
-Late clock-to-output  register outputs (34) 513.45  513.52  269.88  270.05  0.29       2
-Early clock-to-output register outputs (34) 340.41  340.19  181.60  181.49  0.30       2
+Late clock-to-output  register outputs (34) 475.43  475.49  247.00  247.18  0.18       2
+Early clock-to-output register outputs (34) 343.61  343.38  183.32  183.21  0.33       2
 ===================== ===================== ======= ======= ======= ======= ========== =========
 
 Each figure is the worst over the ports, and the difference is the largest
@@ -210,46 +268,57 @@ the clock latency, which Liberty can't state, so the model and the layout
 differ on them by up to 219 ps at SS and 134 ps at FF, and the chip must
 time them flat.
 
-The late clock-to-output of the register port outputs is 513.5 ps at SS and
-269.9 ps at FF, against 619.7 ps and 317.4 ps in release 1.3 and 483.2 ps
-and 249.6 ps in release 1.1. The early one is 340.4 ps at SS, against
-344.6 ps in release 1.3. The latest paths to these outputs start at the
-reg_clk reset synchronizer (``u_rst_reg.reset``), whose output gates every
-register port output. In release 1.3 that net reached the 34 output gates
-through an inverter and two slew repair buffers, which took 172 ps at SS.
-Release 1.4 gives the gates a branch of their own, one INVx6 placed among
-them and driven straight from the synchronizer, whose two flops were moved
-beside it, so the reset net now costs a single stage. The branch cells are
-don't-touch, so no repair sizes them down.
+The late clock-to-output of the register port outputs is 475.5 ps at SS and
+247.2 ps at FF in the model (475.4 ps and 247.0 ps on the layout), against
+513.5 ps and 270.1 ps in release 1.4 and 483.2 ps and 249.6 ps in release
+1.1. The early one is 343.6 ps at SS on the layout, against 340.4 ps in
+release 1.4. The line and client figures and the register inputs are
+unchanged from release 1.4 to within 0.1 ps.
 
-The outputs still leave later than in releases 1.1 and 1.2 because of the
-clock. The reg_clk tree reaches the synchronizer 191.6 ps after the pin at
-SS (the flow's final clock arrivals), against 196.5 ps in release 1.3 and
-156.9 ps in release 1.2, through four buffer levels below the clock
-multiplexer where the earlier trees had two. The synchronizer is also the
-kit's only flop with an asynchronous set, which comes in a single drive
-strength. At 514 ps from the clock edge at the pin, the outputs use about a
-quarter of the 2 ns that the register port's budget leaves the block.
+The latest paths to the register port outputs start at the reg_clk reset
+synchronizer (``u_rst_reg.reset``), whose output gates every register port
+output. Since release 1.4 it reaches the 34 output gates through one INVx6
+placed among them, with the synchronizer's two flops beside it, so the reset
+net costs a single stage. What was left was the clock. In release 1.4 the
+reg_clk tree reached the synchronizer through four buffer levels below the
+clock multiplexer, 191.6 ps after the pin at SS (the flow's final clock
+arrivals). Release 1.5 connects the clock pins of both flops in metal to
+``clknet_3_0__f__12336_``, the net one level above their leaf buffer
+(``clknet_leaf_5__12336_``). The tree now reaches them 159.5 ps after the pin
+at SS and 95.4 ps at FF, against 191.6 ps and 114.9 ps. The clock thus
+arrives 32.1 ps earlier at SS, about one leaf buffer's delay, and the
+outputs leave 38.0 ps earlier. No cell moved for this.
+
+The synchronizer is now the earliest reg_clk pin, 31.3 ps before the mean
+reg_clk arrival at SS (Clocks). Its hold into the registers that it resets
+is at least 69.9 ps at FF at sign-off (``u_csr.irq_reg``), against 129.5 ps
+in release 1.4, and the hold from its first flop to its second is 19.5 ps at
+FF against 19.0 ps. Its asynchronous set takes reg_rst_n, whose release is
+bounded ignoring the clock latency and which has no removal check (the
+timing constraints), so neither check moves with the clock. At 475 ps from
+the clock edge at the pin, the outputs use under a quarter of the 2 ns that
+the register port's budget leaves the block.
 
 The netlist is read by OpenSTA with each corner's SPEF and each mode's SDC.
-It links 41,547 cells and 39,241 nets. The SPEF has the 39,062 nets with
-two ends or more. The 740 drivers without parasitics drive nothing: 561 are
-the outputs of the spare cells, which are on no net, and the other 179 are
-full adder carry outputs (CON). The read-back passes only when the drivers
+It links 41,547 cells and 39,285 nets. The SPEF has the 39,106 nets with two
+ends or more. The 696 drivers without parasitics drive nothing: 517 are the
+outputs of the free spare cells, which are on no net, and the other 179 are
+full adder carry outputs (CON). Release 1.4's netlist linked the same cells
+and 39,241 nets, with 740 such drivers, since the 44 spares that the change
+uses now drive nets of their own. The read-back passes only when the drivers
 without parasitics are as many as those that drive nothing, and it counts
-outputs on no net among the latter. Both SDCs read at both
-corners with no message beyond the kit's own, and the worst slack agrees
-with the layout's to within 2 ps, since OpenSTA reduces the same parasitics
-in its own way:
+outputs on no net among the latter. Both SDCs read at both corners with no
+message beyond the kit's own, and the worst slack agrees with the layout's
+to within 2 ps, since OpenSTA reduces the same parasitics in its own way:
 
 ===== ====== ============ ============ =========== ============
 Mode  Corner Setup slack, Setup slack, Hold slack, Hold slack,
              layout (ps)  netlist (ps) layout (ps) netlist (ps)
 ===== ====== ============ ============ =========== ============
-func  SS     101.19       101.69       26.30       26.25
-func  FF     393.50       393.13       5.96        6.03
-shift SS     790.53       790.63       26.30       26.25
-shift FF     866.91       866.93       5.96        6.03
+func  SS     101.15       101.66       26.30       26.25
+func  FF     393.49       393.12       5.96        6.03
+shift SS     789.02       789.13       26.30       26.25
+shift FF     866.26       866.28       5.96        6.03
 ===== ====== ============ ============ =========== ============
 
 The layout session and the netlist session both time with
@@ -258,8 +327,8 @@ pessimism to a check between opposite clock edges. This matters at FF in
 func, where the worst setup check is the scan lockup latch
 ``scan_lockup_2_1``. Its data is launched on the rising edge of cl_clk (by
 ``u_cfg_cl.port_clear[2]``, the flop before it in chain 2) and the latch
-opens on the falling edge. Without the credit the two timers give 393.50 ps
-and 393.13 ps, as in the table. The sign-off timing credits 21.1 ps of
+opens on the falling edge. Without the credit the two timers give 393.49 ps
+and 393.12 ps, as in the table. The sign-off timing credits 21.1 ps of
 pessimism to this check and reads 414.6 ps (Timing and hold margin). This
 was first seen on the layout of
 commit d5f4b12, at a lockup latch of the same kind, where the layout's timer
@@ -268,12 +337,11 @@ credited 11.0 ps to the check and OpenSTA, in its default mode ``same_pin``,
 OpenSTA's default it must expect up to 21 ps more setup slack at the lockup
 latches than the figures in this table.
 
-Every figure passed in the release run of release 1.4 on commit 8f1657e, and
+Every figure passed in the release run of release 1.5 on commit 6f21fd4, and
 the GDS and model checks failed on their bad inputs, as they must. That run
-took the flat layout's figures in 10 s. The release run of release 1.3 wrote
-the views in 26 s (8 s for the SS session, 9 s for the FF session, 5 s for
-the func SDC and 4 s for the shift SDC). The read-back sessions were not
-timed. On the layout of
+wrote the views in 17 s (6 s for the SS session, 6 s for the FF session, 3 s
+for the func SDC and 2 s for the shift SDC) and took the flat layout's
+figures in 7 s. The read-back sessions were not timed. On the layout of
 release 1.0 ``make views`` took about 4 min with the layout up to date
 (4 min 10 s and 3 min 55 s in two runs), of which 25 s for the layout's
 figures and 3.5 min for the read-back, most of it the four netlist sessions,
@@ -285,10 +353,11 @@ Outline
 -------
 
 The outline is twice as wide as it is tall and is fixed. It was derived with
-commit 2ce1f26 from the synthesized netlist of the frozen RTL (5,746.5 um2 of
-standard cells and 2,995.1 um2 of macros) at 50.1% starting utilization. The
-synthesized netlist of releases 1.3 and 1.4 starts at 50.6% in the same
-core. The die's lower left corner is the origin of every coordinate below.
+commit 2ce1f26 from the synthesized netlist of the frozen RTL (5,746.5 um2
+of standard cells and 2,995.1 um2 of macros) at 50.1% starting utilization.
+The synthesized netlist of releases 1.3 and 1.4 starts at 50.6% in the same
+core, and that of release 1.5's RTL, which is not laid out, at 50.7%. The
+die's lower left corner is the origin of every coordinate below.
 
 ================================ ==============================================
 Item                             Value
@@ -301,13 +370,14 @@ Placed cells                     38,929, of which 635 in the spare groups
 Standard cells, macros           7,246.2 um2, 2,995.1 um2 (59.1% of the core)
 ================================ ==============================================
 
-Die, core, placed cells and areas are from the release run of release 1.4
-on commit 8f1657e. Placed cells leave out fill, tap cells and macros, and the
-core's share counts the tap cells (76 um2) too. The spare groups hold 561
-spares and 74 tie cells, 86.98 um2. Without them the layout has 38,294
-placed cells and 7,159.2 um2 of standard cells, against release 1.3's
-38,059 and 7,136.1 um2. The six macros stand exactly where release 1.3's
-do. Rows, sites and the inset are the flow's outline and floorplan
+Die, core, placed cells and areas are from the release run of release 1.5 on
+commit 6f21fd4, and are those of release 1.4, since the change only wires
+spares that were already placed. Placed cells leave out fill, tap cells and
+macros, and the core's share counts the tap cells (76 um2) too. The spare
+groups hold 561 spares and 74 tie cells, 86.98 um2. Without them the layout
+has 38,294 placed cells and 7,159.2 um2 of standard cells, against release
+1.3's 38,059 and 7,136.1 um2. The six macros stand exactly where release
+1.3's do. Rows, sites and the inset are the flow's outline and floorplan
 settings.
 
 The six SRAMs stand in a row along the north edge, with the TTI and counter
@@ -332,7 +402,7 @@ A south pin is a 0.024 x 0.084 um M5 rectangle from y = 0, and a west pin a
 0.084 x 0.024 um M4 rectangle from x = 0. Every pin centre lies on a track
 of its layer (pitch 0.048 um, offset 0.012 um). The positions here and in
 the tables below are those of the final DEF of the release run of release
-1.4, whose pins are exactly those of release 1.3's final DEF. The floorplan
+1.5, whose pins are exactly those of release 1.4's final DEF. The floorplan
 fixes them, and they are unchanged from release 1.0.
 
 South edge and the hub
@@ -416,10 +486,10 @@ scan_clk     10000 ps      west, M4    shift mode only, every register
 The trees of rx_clk, cl_clk and reg_clk each start at a clock multiplexer,
 placed beside the domain's clock pin, which passes scan_clk instead when
 scan_mode is 1. The project's clock check measured the trees in the release
-run of release 1.4 on commit 8f1657e, from the flow's final clock arrivals.
-Insertion delay is the latest arrival at any register or SRAM clock pin,
-counted from the block's clock pin, and skew is the spread between the
-earliest and the latest.
+run of release 1.5 on commit 6f21fd4, from the clock arrivals of the flow's
+metal stage on the final layout. Insertion delay is the latest arrival at
+any register or SRAM clock pin, counted from the block's clock pin, and skew
+is the spread between the earliest and the latest.
 
 ========== ====== ===== ============== ========= ======
 Clock      Corner Pins  Insertion (ps) Skew (ps) Limit
@@ -428,17 +498,17 @@ rx_clk     SS     9113  250.9 (c)      48.7 (a)  80
 rx_clk     FF     9113  153.1 (c)      28.6 (a)  80
 cl_clk     SS     2226  240.6 (b)      24.6 (b)  80
 cl_clk     FF     2226  149.8 (b)      21.5 (b)  80
-reg_clk    SS     656   192.8          9.9       80
-reg_clk    FF     656   116.0          6.9       80
-scan_clk   SS     11995 321.7 (c)      48.7 (d)  80
-scan_clk   FF     11995 199.0 (c)      28.6 (d)  80
+reg_clk    SS     658   195.5 (e)      36.0 (e)  80
+reg_clk    FF     658   116.6 (e)      21.2 (e)  80
+scan_clk   SS     11997 321.8 (c)      55.8 (d)  80
+scan_clk   FF     11997 199.0 (c)      34.6 (d)  80
 ========== ====== ===== ============== ========= ======
 
 (a) The earliest rx_clk pins are the FIFO SRAM write clocks, by design. The
 clock tree hangs each of them beside a buffer whose input sees the clock
 40 ps before the median of the rx_clk leaves at SS, because the SRAM asks
 50 ps of hold on its write pins. The earliest is ``u_fifo.u_bank0.u_high``
-(202.2 ps at SS, 124.4 ps at FF), so the rx_clk skew is measured from it.
+(202.2 ps at SS, 124.5 ps at FF), so the rx_clk skew is measured from it.
 Release 1.2, whose SRAM clocks all hung within 10 ps of that median, had
 20.5 ps of rx_clk skew at SS.
 
@@ -450,22 +520,32 @@ estimates.
 (``u_oh.tti_upd_addr[6]``) and one of the demapper at FF
 (``u_demap.g_row[4].residue[41]``).
 
-(d) In shift the earliest scan_clk pin is the FIFO SRAM write clock of
-note (a) and the latest that of note (c), both on the rx_clk tree. The
-scan_clk skew is 48.7 ps at SS, against 59.0 ps in release 1.3, whose
-earliest scan_clk pin was a flop of the cl_clk tree.
+(d) In shift the earliest scan_clk pin is the reg_clk reset synchronizer of
+note (e) (266.0 ps at SS, 164.4 ps at FF) and the latest that of note (c).
+The scan_clk skew is 55.8 ps at SS, against 48.7 ps in release 1.4, whose
+earliest scan_clk pin was the FIFO SRAM write clock of note (a).
 
-The reg_clk tree has 9.9 ps of skew at SS, against 11.4 ps in release 1.3
-and 24.6 ps in release 1.2. Its earliest pin is the lockup latch
-``scan_lockup_3_1``.
+(e) The earliest reg_clk pins are the two flops of the reset synchronizer
+(``u_rst_reg``), which release 1.5 clocks one level above their leaf to
+bring the register port outputs earlier (Read-back of the views). They see
+the clock at 159.5 ps at SS and 95.4 ps at FF. Their load on
+``clknet_3_0__f__12336_`` also delays the 48 other clock pins below that
+net's two leaf buffers by 2.6 to 3.6 ps at SS, and the latest pin is now one
+of them (``u_csr.u_sync_handshake.q[0]``, 195.5 ps at SS, 116.6 ps at FF).
+
+The reg_clk tree has 36.0 ps of skew at SS, against 9.9 ps in release 1.4.
+Without the synchronizer it would have 12.5 ps, from the lockup latch
+``scan_lockup_3_1`` (183.0 ps) to the latest pin. The two new flops of
+revision 03 see the clock at 193.8 ps at SS, beside the other flops of their
+leaf, so they add no skew of their own.
 
 The worst clock slew of the sign-off run is 39.2 ps at TT, at
-``u_oh.s1_context[127]``, against the limit of 60 ps. Release 1.3's worst
-was 37.7 ps, release 1.2's 46.3 ps, at a leaf buffer that had taken flops
-of its change of function, and release 1.1's 30.8 ps. The tree now aims at a slew of 52 ps at
-SS where release 1.1's aimed at 40 ps, because the larger aim took power off
-the clock network (the run record "Power and area recovery", section Clock
-tree).
+``u_oh.s1_context[127]``, against the limit of 60 ps, unchanged from release
+1.4. Release 1.3's worst was 37.7 ps, release 1.2's 46.3 ps, at a leaf
+buffer that had taken flops of its change of function, and release 1.1's
+30.8 ps. The tree now aims at a slew of 52 ps at SS where release 1.1's
+aimed at 40 ps, because the larger aim took power off the clock network (the
+run record "Power and area recovery", section Clock tree).
 
 The specification limits the skew of each domain to 80 ps and the insertion
 delay of rx_clk and cl_clk to 350 ps. reg_clk and scan_clk have no insertion
@@ -481,30 +561,32 @@ side of the interface (the hub's for rx_clk and cl_clk, the host's for
 reg_clk, and those that drive and read the chains for scan_clk) by the mean
 arrival below, at each corner. The chip's tree builder can take each block
 clock pin as a sink with this much delay of its own behind it. The sign-off
-clock check of the release run of release 1.4 on commit 8f1657e measured:
+clock check of the release run of release 1.5 on commit 6f21fd4 measured:
 
 ========== ====== ================= ===================== ========
 Clock      Corner Mean arrival (ps) Port registers off    Limit
                                     the mean (ps)         (ps)
 ========== ====== ================= ===================== ========
-rx_clk     SS     240.5             9.6                   47.05
-rx_clk     FF     144.9             7.6                   47.05
-cl_clk     SS     224.5             5.7                   50
+rx_clk     SS     240.5             9.7                   47.05
+rx_clk     FF     144.9             7.7                   47.05
+cl_clk     SS     224.5             5.8                   50
 cl_clk     FF     134.4             4.6                   50
-reg_clk    SS     190.7             3.7                   200
-reg_clk    FF     114.4             2.8                   200
-scan_clk   SS     308.7             13.7                  500
-scan_clk   FF     189.5             8.0                   500
+reg_clk    SS     190.8             31.3                  200
+reg_clk    FF     114.4             18.9                  200
+scan_clk   SS     308.8             39.7                  500
+scan_clk   FF     189.6             22.5                  500
 ========== ====== ================= ===================== ========
 
-Against release 1.3 the mean arrival at SS moved by -3.8 ps on rx_clk,
-+15.7 ps on cl_clk, -4.0 ps on reg_clk and -5.2 ps on scan_clk, so a chip
-tree balanced for release 1.3 must be balanced again to this table. From SS
-to FF the block's mean arrival falls by 95.6 ps on rx_clk and by 90.1 ps on
-cl_clk. A chip tree that scales differently between the corners leaves the
-difference as skew on the hub interface, so the chip's tree must be balanced
-at both corners. Both instances are the same layout and need the same
-latencies.
+Against release 1.4 every mean arrival moved by less than 0.2 ps at both
+corners, so a chip tree balanced for release 1.4 stays balanced. On reg_clk
+and scan_clk the port register furthest from the mean is now the reg_clk
+reset synchronizer, which is clocked early on purpose (Clocks). Its input is
+reg_rst_n, whose bound ignores the clock latency, so its offset does not
+enter the register port's budget. From SS to FF the block's mean arrival
+falls by 95.6 ps on rx_clk and by 90.1 ps on cl_clk. A chip tree that scales
+differently between the corners leaves the difference as skew on the hub
+interface, so the chip's tree must be balanced at both corners. Both
+instances are the same layout and need the same latencies.
 
 Port timing
 ~~~~~~~~~~~
@@ -515,10 +597,20 @@ counted from the mean arrival. The hub drives with BUFx4 and loads 4 fF, and
 every other port is driven by BUFx2 and loads 10 fF. The timing constraints
 give the exceptions and their reasons.
 
+Since release 1.5 the hub and host outputs (client_*, csr_ack, csr_rdata
+and csr_irq) are timed in shift against scan_clk, with 2 ns of output delay
+and a minimum of 0 as at scan_out, because the hub's and the host's
+registers can take them on the test clock in a capture cycle. The chip
+keeps the rest of the 10 ns period for its wires, its skew and the receiving
+register. The sign-off run read +7,698.3 ps of setup slack on them at SS
+(``csr_rdata[11]``) and +44.9 ps of hold slack at FF (``client_data[6]``).
+The hub and host inputs stay untimed in shift, with a false path whose
+proof is in the timing constraints (section False paths inside one clock).
+
 Timing and hold margin
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The release run of release 1.4 on commit 8f1657e timed both modes with
+The release run of release 1.5 on commit 6f21fd4 timed both modes with
 extracted parasitics and 5% OCV:
 
 ====== ====== ============================ ===============
@@ -526,20 +618,21 @@ Mode   Corner Worst setup or recovery (ps) Worst hold (ps)
 ====== ====== ============================ ===============
 func   SS     +106.6 (a)                   +26.1
 func   FF     +414.6 (b)                   +5.6 (d)
-shift  SS     +792.7 (c)                   +26.1 (e)
-shift  FF     +867.6 (c)                   +6.0 (f)
+shift  SS     +791.3 (c)                   +26.0 (e)
+shift  FF     +867.0 (c)                   +5.8 (f)
 ====== ====== ============================ ===============
 
 (a) The path ends on a write data pin of the counter SRAM
 (``u_pm_ram.u_ram``), so this figure is an estimate. The worst path between
-registers has 139.7 ps, in the egress unit. Release 1.3 read +40.3 ps on the
-same SRAM path, because power recovery behind the clock tree gave slack
-beyond 40 ps to smaller cells. Release 1.4 leaves that recovery out.
+registers has 139.7 ps, in the egress unit. Both are unchanged from release
+1.4. Release 1.3 read +40.3 ps on the same SRAM path, because power recovery
+behind the clock tree gave slack beyond 40 ps to smaller cells, and release
+1.4 left that recovery out.
 
 (b) This is the scan lockup latch ``scan_lockup_2_1``, whose data is launched
 on the rising edge of cl_clk and which opens on the falling edge. Sign-off
 credits 21.1 ps of clock reconvergence pessimism to this check. Without the
-credit the layout reads 393.50 ps (Read-back of the views).
+credit the layout reads 393.49 ps (Read-back of the views).
 
 (c) This is the recovery check of rx_rst_n at its synchronizer. Every setup
 path in shift has more slack.
@@ -548,42 +641,43 @@ path in shift has more slack.
 ``u_csr.access_addr[3]``, with the constraints' minimum input delay of 0 ps
 from the mean reg_clk arrival (Port timing).
 
-(e) This is the scan hop from ``u_align.s2_coarse[108]`` to the scan input
-of ``u_align.s2_coarse[107]``, inside the aligner in the rx_clk domain. The
-same hop is the worst hold path in func at SS.
+(e) This is the path from ``scan_in[9]`` to the scan input of
+``u_oh.g_row[2].state_q[118]``, the first flop of chain 9, with the
+constraints' minimum input delay of 0 ps from the mean scan_clk arrival.
+The worst hold path in func at SS is the scan hop from
+``u_align.s2_coarse[108]`` to the scan input of
+``u_align.s2_coarse[107]``, inside the aligner, at +26.1 ps in both modes.
 
 (f) This ends on a write data pin of the counter SRAM
-(``u_pm_ram.u_ram``, ``wd_in[29]``), so this figure is an estimate.
+(``u_pm_ram.u_ram``, ``wd_in[29]``), so this figure is an estimate. It
+read +6.0 ps in release 1.4.
 
 The chip is timed flat, and a hold path inside the block may then read
 somewhat worse than in the block's own sign-off, since the chip extracts the
 boundary nets and brings its own clock arrival to the pins. To leave room for
-that, the block offers the chip 5 ps of hold slack at sign-off. Hold repair
-behind the clock tree and after routing now mends misses alone, and a last
-hold round (the flow's routing settings) times the routed layout on the
-sign-off command's own parasitics, one SPEF per corner, and repairs every
-hold path under 6 ps. That is the 5 ps offered to the chip and 1 ps for the
-nets that the round routes anew.
+that, the block offers the chip 5 ps of hold slack at sign-off. Release
+1.4's layout got that margin from a last hold round on the sign-off
+command's own parasitics, which repaired every hold path under 6 ps (the
+5 ps offered and 1 ps for the nets that the round routed anew).
 
-Before the round those parasitics gave the routed layout 2.0 ps of hold at
-FF on rx_clk, 3.0 ps on cl_clk and 2.0 ps on scan_clk. The round found 55
-endpoints under the margin and added 67 hold buffers, whose 126 nets were
-routed anew. The sign-off run then read at least 5.6 ps of hold in both
-modes at both corners, and 21 endpoints in func and 19 in shift read less
-than 7 ps at FF. The layout's timer reads at least 5.96 ps at FF in both
-modes, and the flow's final timing summary gives at least 5.9 ps of hold at
-FF in every domain. The FIFO SRAM path that limited release 1.1
-(``waddr[2]`` of ``u_fifo.u_bank0.u_high``) now reads +46.3 ps at sign-off,
-since the write clocks come early.
+Release 1.5 adds no hold buffer, and no path called for a spare buffer. The
+sign-off run read at least 5.6 ps of hold in both modes at both corners,
+and 20 endpoints in func and 19 in shift read less than 7 ps at FF, against
+21 and 19 in release 1.4. The layout's timer reads at least 5.96 ps at FF in
+both modes, and the metal stage's timing summary gives at least 6.0 ps of
+hold at FF in every domain. The paths into the two new flops hold at least
+44.9 ps at FF. The FIFO SRAM path that limited release 1.1 (``waddr[2]`` of
+``u_fifo.u_bank0.u_high``) reads +46.3 ps at sign-off, since the write
+clocks come early.
 
-The final layout holds 737 hold buffers (0.81% of standard-cell area), where
-release 1.3 held 637 (0.73%). Of these, 50 (0.05%) hold the margin alone
-(the hold report, section By mode and corner, of the final layout of the
-release run). In func, 316 of them sit at the line input registers and 186
-at the counter and TTI SRAM pins, and only 9 on scan hops across clock
-gates, since the chains are stitched branch by branch (Scan). Should the
-chip's flat timing find a hold miss inside the block, the flow's ECO stage
-can repair it on the final layout with a larger hold margin.
+The final layout holds 737 hold buffers (0.81% of standard-cell area), as
+release 1.4 did, where release 1.3 held 637 (0.73%). Of these, 50 (0.05%)
+hold the margin alone (the hold report, section By mode and corner, of the
+final layout of the release run). In func, 316 of them sit at the line input
+registers and 186 at the counter and TTI SRAM pins, and only 9 on scan hops
+across clock gates, since the chains are stitched branch by branch (Scan).
+Should the chip's flat timing find a hold miss inside the block, the flow's
+ECO stage can repair it on the final layout with a larger hold margin.
 
 Resets
 ------
@@ -614,20 +708,22 @@ reg_rst_n  every register and the configuration, so every     counter and TTI co
 
 A counter or TTI access that meets an rx reset is answered at once and
 flagged, and one in progress at a reg reset is dropped without an
-acknowledge. The interface specification, section Resets, gives the full
-behaviour and the cycle counts.
+acknowledge. The configuration copy that follows a reset of any domain sets
+CONFIG_DONE when it ends. The interface specification, section Resets,
+gives the full behaviour and the cycle counts.
 
 Scan
 ----
 
 The block has full scan in 16 chains, scan_in[i] to scan_out[i]. Every flop
 is in a chain except the reset synchronizers and the 131 spare flops, which
-are no scan flops and have their clock pins tied low. A chain follows a
-clock domain, and where it passes from one domain's tree to another's a
-lockup latch is placed, clocked from the tree that the chain leaves. The stitch places each
-latch as a DLLx1, and the repair after the clock tree may size it up (both
-are DLLx1 in release 1.4). The chains of release 1.4, as the stitch of the
-release run on commit 8f1657e lists them:
+are not scan flops. Of the spare flops, 129 are free and have their clock
+pins tied low, and two hold the registers of revision 03 (Scan faults left
+out). A chain follows a clock domain, and where it passes from one domain's
+tree to another's a lockup latch is placed, clocked from the tree that the
+chain leaves. The stitch places each latch as a DLLx1, and the repair after
+the clock tree may size it up (both are DLLx1). Release 1.5 keeps the chains
+of release 1.4, as the stitch of release 1.4's layout lists them:
 
 ======== ===== ============================ ============================= =============
 Chains   Flops Domains, from scan_in        Lockup latches                scan_out
@@ -647,19 +743,19 @@ across clock gates (the hold report, section Scan hops across clock gates).
 The 11,977 scan flops are balanced within 0.1%, at 748 or 749 flops a chain,
 and the stitch's plan puts 29.9 mm of wire in the chains.
 
-The stitch of release 1.4 lists the same flops in the same order as release
-1.3's, with the lockup latches in the same places, so a test program keeps
-the chain order of release 1.3. The patterns must still be generated again
-from the final netlist of release 1.4, whose gates between the flops are
-laid out anew. A spare flop that a later change in metal puts into use
-stays outside the chains.
+Release 1.5 moves no flop and no latch, and release 1.4's chains are
+release 1.3's, with the same flops in the same order and the lockup latches
+in the same places, so a test program keeps the chain order of release 1.3.
+The patterns must still be generated again from the final netlist of
+release 1.5, because the logic in front of ``u_csr.rdata_reg[0]``,
+``u_csr.rdata_reg[12]`` and ``u_csr.irq_reg`` has changed.
 
 Every scan flop of the kit has only an inverting output, so a bit is
 inverted once per flop, and the lockup latches don't invert. A chain with an
 odd number of flops therefore returns the complement of what was shifted in,
 and a chain with an even number returns it unchanged, as in the table. The
-scan shift simulation of the routed netlist of the release run passed on
-every chain.
+scan shift simulation of the final netlist of the release run passed on
+every chain, with release 1.4's chain list.
 
 The test pins are held as follows in each mode:
 
@@ -671,21 +767,44 @@ scan_en            0                                 1, steady for the whole shi
 scan_clk           reaches no register               up to 100 MHz, drives every domain
 scan_in            held steady                       2 ns input delay against scan_clk
 scan_out           not read                          2 ns output delay against scan_clk
+hub and host       as in operation                   outputs: 2 ns output delay against scan_clk,
+pins                                                 inputs: not timed
 resets             as in operation                   held asserted
 rx_clk, cl_clk,    running                           may run, and reach no register
 reg_clk
 ================== ================================= ==============================================
 
-scan_mode may change only while the clocks are stopped. scan_en reaches every
-scan flop and every clock gate's test input through a buffer tree built by
-place, 584 buffers in three levels. The shift constraints bound it to 2 ns
-from its pin to the clock gates without a hold check, and the flow timed it
-to every scan flop with 2 ns of input delay against scan_clk, so it must
-settle before the first shift edge. The resets are held asserted in shift
-because the reset synchronizers are not in the chains, and this is how the
-shift was simulated. scan_in and scan_out are timed from the mean scan_clk arrival, like
-the other ports. Functional paths stay timed against scan_clk in shift, as in
-a capture cycle (the timing constraints, section How shift mode is timed).
+scan_mode may change only while the clocks are stopped. scan_en reaches
+every scan flop and every clock gate's test input through a buffer tree
+built by place, 584 buffers in three levels. The shift constraints bound it
+to 2 ns from its pin to the clock gates without a hold check, and the flow
+timed it to every scan flop with 2 ns of input delay against scan_clk, so it
+must settle before the first shift edge. The resets are held asserted in
+shift because the reset synchronizers are not in the chains, and this is how
+the shift was simulated. scan_in, scan_out and the hub and host outputs are
+timed from the mean scan_clk arrival, like the other ports (Port timing).
+Functional paths stay timed against scan_clk in shift, as in a capture cycle
+(the timing constraints, section How shift mode is timed).
+
+Scan faults left out
+~~~~~~~~~~~~~~~~~~~~
+
+The two flops of revision 03 (``u_csr.config_busy_previous`` and
+``u_csr.config_done``) are spare DFFHQNx1 cells, which have no scan input,
+so they stay outside the chains. A scan multiplexer of spare gates in
+front of each would have cost four more spares and a longer chain. The
+chains therefore reach none of these stuck-at faults:
+
+* D, CLK and QN of both flops.
+* The 12 patch gates that only these flops observe (the end of a copy and
+  the set and clear terms of CONFIG_DONE).
+
+The other 30 patch gates are observed through the scan flops
+``u_csr.rdata_reg[0]``, ``u_csr.rdata_reg[12]`` and ``u_csr.irq_reg``, but
+those of their faults that need CONFIG_DONE at 1 can't be set from the
+chains either, since ``u_csr.config_done`` can't be loaded by a shift. The
+count of 12 and 30 is taken from the final DEF of the release run, by
+following each patch gate's output to the registers that it reaches.
 
 Power
 -----
@@ -712,24 +831,24 @@ M9     north-south     1.6         21.6       supply pins
 The pitch is that of one net. The SRAMs' own supply pins are M4 stripes,
 reached from the M5 straps. The grid is the flow's power grid script. The
 strap positions are those of the final DEF of the release run of release
-1.4, whose supply nets are the same as in release 1.3's final DEF, and
+1.5, whose power grid is that of release 1.4 (the metal layers report), and
 they are unchanged from release 1.0.
 
-The release run of release 1.4 on commit 8f1657e took the power of the
+The release run of release 1.5 on commit 6f21fd4 took the power of the
 sustained workload (the testbench run with all twelve ports at line rate)
 on the final netlist with its parasitics, in mode func at the typical
 corner, over 120.85 us of simulated time:
 
 ============================== ============ ============
-Figure                         Release 1.4  Release 1.3
+Figure                         Release 1.5  Release 1.4
 ============================== ============ ============
-Total power                    31.63 mW     31.51 mW
-Clock network                  3.73 mW      3.69 mW
-Sequential cells               10.13 mW     9.99 mW
-Combinational cells            5.41 mW      5.46 mW
+Total power                    31.63 mW     31.63 mW
+Clock network                  3.73 mW      3.73 mW
+Sequential cells               10.13 mW     10.13 mW
+Combinational cells            5.41 mW      5.41 mW
 Macros                         12.36 mW     12.36 mW
 Leakage, of the total          0.27 mW      0.27 mW
-Workload energy                3,823 nJ     3,808 nJ
+Workload energy                3,823 nJ     3,823 nJ
 ============================== ============ ============
 
 The macro figure holds 12.00 mW of assumed SRAM power. Sign-off adds 2.5 mW
@@ -737,13 +856,16 @@ to each FIFO macro and 1 mW to each single-port SRAM, as the specification
 assumes, so the macro figure and the total are estimates. The activity comes
 from a simulation without cell delays, so glitch power is left out.
 
-The spares take only their leakage, since every input is tied and no clock
-reaches them. ``make power_report`` breaks these figures down by clock
-domain and tree level, by unit and branch, and by kind of buffer, and its
-section "Slew repair buffers by net" gives the nets that the slew repair
-buffers serve. Its report of this release, "Power of the final layout,
-commit 8f1657e", puts 0.51 mW on slew repair buffers, 0.49 mW of it on data
-selects of large fan-out, against 0.52 mW in release 1.3.
+The change of release 1.5 adds 1.8 uW to the total (31.6324 mW against
+31.6306 mW), of which 0.9 uW in the clock network and 0.6 uW in the two new
+flops, which the workload clocks on every reg_clk edge. Release 1.3 read
+31.51 mW. The free spares take only their leakage, since every input is
+tied and no clock reaches them. ``make power_report`` breaks these figures
+down by clock domain and tree level, by unit and branch, and by kind of
+buffer, and its section "Slew repair buffers by net" gives the nets that
+the slew repair buffers serve. Its report of this release, "Power of the
+final layout, commit 6f21fd4", puts 0.51 mW on slew repair buffers, 0.49 mW
+of it on data selects of large fan-out, unchanged from release 1.4.
 
 The release run computed the static IR drop at that power with ideal
 supplies on the nine M9 pin straps of each net, along their whole length,
@@ -758,10 +880,10 @@ VDD    0.766%, 5.36 mV ``clkbuf_sram_0`` at (149.04, 46.71) um
 VSS    0.681%, 4.76 mV ``clkbuf_sram_6`` at (126.9, 37.8) um
 ====== =============== ==============================================
 
-Release 1.3 read 0.736% (5.15 mV) on VDD and 0.683% (4.78 mV) on VSS. The
-limit of 3% per rail is the block's share of the drop, and the chip's own
-drop adds to it. Both figures rest on the assumed SRAM power and are
-estimates.
+Both are unchanged from release 1.4. Release 1.3 read 0.736% (5.15 mV) on
+VDD and 0.683% (4.78 mV) on VSS. The limit of 3% per rail is the block's
+share of the drop, and the chip's own drop adds to it. Both figures rest on
+the assumed SRAM power and are estimates.
 
 SRAM views and estimates
 ------------------------
@@ -779,8 +901,8 @@ These figures rest on the SRAM views and are estimates:
 * every path to or from an SRAM pin, at both corners and in both modes,
   among them the worst setup path in func at SS (+106.6 ps, at ``wd_in[31]``
   of the counter SRAM ``u_pm_ram.u_ram``) and the worst hold path to an SRAM
-  pin at FF (+6.0 ps, at ``wd_in[29]`` of the same SRAM, in both modes). The constraints derate the SRAMs'
-  cell delays by 10% instead of 5%.
+  pin at FF (+5.8 ps, at ``wd_in[29]`` of the same SRAM, in both modes).
+  The constraints derate the SRAMs' cell delays by 10% instead of 5%.
 * the insertion delay and skew of cl_clk, whose latest pins are FIFO read
   clocks, and the skew of rx_clk, whose earliest pins are the FIFO write
   clocks.
@@ -811,7 +933,7 @@ fakerams, and the following must be done again:
    floorplan and scan checks, the scan shift simulation on the routed
    netlist and the whole sign-off. The spare stage places its groups again
    around the new macros, and the frozen check holds the pins and the
-   outline to release 1.3's final DEF. Power and IR drop need the memories'
-   own power in place of the specification's assumed 2.5 mW and 1 mW, and
-   DRC and LVS then see the memories' layouts.
+   outline to the final DEF of the last release. Power and IR drop need
+   the memories' own power in place of the specification's assumed 2.5 mW
+   and 1 mW, and DRC and LVS then see the memories' layouts.
 #. These notes take the figures of that run.

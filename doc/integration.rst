@@ -23,8 +23,8 @@ the setup margin regained and buffer trees built by place on the control
 nets.
 
 The release run of release 1.5 on commit 6f21fd4 was a clean whole sign-off
-(``make signoff THREADS=8`` in a fresh clone with an empty build folder). It
-took 1,563 s and ended with this verdict::
+(``make signoff THREADS=8`` in a fresh clone with an empty build folder and
+an empty HOME). It took 1,563 s and ended with this verdict::
 
     SIGNOFF PASS caracal_frm: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
@@ -62,8 +62,8 @@ Release Commit  Final DEF   How it is built
 The final DEF of release 1.5 has the SHA-256
 12f52f08c31364af9b6ac794513854ffe89480b4016a5705e6a9d6c4cfbe8f2e.
 ``make release_def RELEASE=1.x`` rebuilds a release from its own commit and
-stops unless the final DEF has that SHA-256. Releases 1.0 to 1.4 have been
-rebuilt so, and release 1.5 not yet. The figures of release 1.4 are those of
+stops unless the final DEF has that SHA-256. Every release, 1.5 included,
+was rebuilt so after release 1.5's release run. The figures of release 1.4 are those of
 these notes at commit ac455b2, those of release 1.3 at commit 440e7bc, those
 of release 1.2 at commit d9c9262, those of release 1.1 at commit a7239dd,
 and those of release 1.0 are in the notes of its own commit.

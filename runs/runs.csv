@@ -71,3 +71,8 @@ metal_probe,9e2eee8,signoff,106.6,,5.5,,0,7246.2,38929,whole sign-off of M4 in a
 release_v1.5_r1,ec0c24c,signoff,106.6,,5.5,,0,7246.2,38929,release run in a fresh clone: SIGNOFF PASS 29 passed; 1583 s; 42 gates and 2 flops; register port 475.4 ps; new flops clocked from a clock gate's net 29 ps early; not the release
 release_v1.5,6f21fd4,signoff,106.6,,5.6,,0,7246.2,38929,release run in a fresh clone: SIGNOFF PASS 29 passed with lock and frozen base layers; 1563 s; cells added removed resized moved 0; 84 nets rerouted; layers V1-V6 and M2-M7; power 31.632 mW; register port 475.4 ps; skew reg 36.0 scan 55.8 ps; bench 14.5 s; final DEF SHA-256 12f52f08
 ci_exc_rand,5804580,ci,,,,,,,,CI in a clean clone with an empty HOME 3 min 33 s
+rebuild_v1.5_15,6f21fd4,layout,,,,,,,,make release_def RELEASE=1.5: final DEF SHA-256 12f52f08 as in its release run; 288 s at eight threads with release 1.4 rebuilt first
+rebuild_v1.3_15,fd54574,layout,,,,,,,,make release_def RELEASE=1.3: final DEF SHA-256 e960a1d2; 198 s at eight threads
+rebuild_v1.2_15,4534dfe,layout,,,,,,,,make release_def RELEASE=1.2: final DEF SHA-256 f85dd330; 266 s at eight threads of which 92 s for release 1.1
+rebuild_v1.1_15,5746356,layout,,,,,,,,make release_def RELEASE=1.1: final DEF SHA-256 e85305c4; 91 s at eight threads
+rebuild_v1.0_15,63881a1,layout,,,,,,,,make release_def RELEASE=1.0: final DEF SHA-256 9b15cdc0; 88 s at eight threads

@@ -52,20 +52,20 @@ release run's final DEF, the thread count of that run and the make target
 that rebuilds it, which is `gds` for every release so far. `make release_def
 RELEASE=1.2` rebuilds release 1.2 from its own commit in build/release_1.2,
 in a clean environment at that thread count, and stops unless the final DEF
-has that SHA-256. Every release was rebuilt so, one after the other at
-eight threads:
+has that SHA-256. Every release was rebuilt so after release 1.5's release
+run, one after the other at eight threads, on the machine alone:
 
 | Release | Final DEF SHA-256 | Rebuilt by | Threads | Time |
 |---|---|---|---|---|
-| 1.3 | e960a1d2... | `make footprint`, the frozen check's start | 8 | 380 s |
-| 1.2 | f85dd330... | `make release_def RELEASE=1.2`, which rebuilds release 1.1 first (`make eco_start` of commit 4534dfe) | 8 | 476 s, of which 186 s for release 1.1 |
-| 1.1 | e85305c4... | `make release_def RELEASE=1.1` | 8 | 141 s |
-| 1.0 | 9b15cdc0... | `make release_def RELEASE=1.0` | 8 | 146 s |
+| 1.5 | 12f52f08... | `make release_def RELEASE=1.5`, which rebuilds release 1.4 first (`make metal_start` of commit 6f21fd4) | 8 | 288 s |
+| 1.4 | f57f9d6b... | `make footprint` and `make metal_start` in release 1.5's release run, the frozen check's start | 8 | 211 s |
+| 1.3 | e960a1d2... | `make release_def RELEASE=1.3` | 8 | 198 s |
+| 1.2 | f85dd330... | `make release_def RELEASE=1.2`, which rebuilds release 1.1 first (`make eco_start` of commit 4534dfe) | 8 | 266 s, of which 92 s for release 1.1 |
+| 1.1 | e85305c4... | `make release_def RELEASE=1.1` | 8 | 91 s |
+| 1.0 | 9b15cdc0... | `make release_def RELEASE=1.0` | 8 | 88 s |
 
-Release 1.4's final DEF has the SHA-256 f57f9d6b... (releases.tsv), the
-same in its release run and in a whole run of the same commit content
-before it, so `make release_def RELEASE=1.4` will rebuild it for the next
-release.
+Release 1.5's final DEF has the SHA-256 12f52f08... (releases.tsv), the same
+in its release run and in the rebuild above.
 
 Only the first eight digits of release 1.0's SHA-256 (9b15cdc0) were on
 record, in the run table. The full SHA-256 in releases.tsv is the one that

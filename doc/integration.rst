@@ -72,7 +72,7 @@ Changes of release 1.5 for the chip
 -----------------------------------
 
 Release 1.5 keeps the block's outline, pins, obstructions and scan chains.
-Its function and its metal change. What the chip sees:
+Its function and its metal layers change. What the chip sees:
 
 ====================== ==============================================================
 Item                   Change

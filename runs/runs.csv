@@ -76,3 +76,4 @@ rebuild_v1.3_15,fd54574,layout,,,,,,,,make release_def RELEASE=1.3: final DEF SH
 rebuild_v1.2_15,4534dfe,layout,,,,,,,,make release_def RELEASE=1.2: final DEF SHA-256 f85dd330; 266 s at eight threads of which 92 s for release 1.1
 rebuild_v1.1_15,5746356,layout,,,,,,,,make release_def RELEASE=1.1: final DEF SHA-256 e85305c4; 91 s at eight threads
 rebuild_v1.0_15,63881a1,layout,,,,,,,,make release_def RELEASE=1.0: final DEF SHA-256 9b15cdc0; 88 s at eight threads
+ci_v1.5,bd01ca7,ci,,,,,,,,CI in a clean clone with an empty HOME 3 min 29 s; twelve bench runs; mutants 28 of 30 and 19 of 20; failing cases of the reports and rebuild checks and spare tools and the metal patch generator and layer comparison

@@ -261,7 +261,7 @@ The targets of release 1.5 are in the table above.
 | Coverage of lines and branches | 90% | 99.5%, 98.9% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20) |
 | Testbench runs together | under 40 s | 14.5 s in the release run, beside the other checks |
-| CI (`make -j3 ci`) | about 20 minutes | «ci» |
+| CI (`make -j3 ci`) | about 20 minutes | 3 min 29 s on commit bd01ca7, in a clean clone with an empty HOME |
 
 The run record "Metal-only change: configuration event" compares release
 1.5 with release 1.4 check by check, and gives the patch cell by cell and

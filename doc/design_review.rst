@@ -190,7 +190,7 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
    * - R-1.4-A
      - minor
      - The register port's late clock-to-output stayed at 513.5 ps at SS against the 500 ps aim after six structures, held by reg_clk's tree above the reset synchronizer and its single-drive flop.
-     - Release 1.5 takes the synchronizer's two flops one level up reg_clk's tree in metal (flow/settings/metal.tcl), so the reset, and the port's outputs with it, leaves about one leaf buffer earlier: «port ss» at SS by the views' read-back. Hold from the synchronizer stays positive at FF («hold sync» into its own second stage, «hold cfg» into the register block), and its removal and recovery checks do not move, since the constraints bound the reset's release without clock latency and make its removal false.
+     - Release 1.5 takes the synchronizer's two flops one level up reg_clk's tree in metal (flow/settings/metal.tcl), so the reset, and the port's outputs with it, leaves about one leaf buffer earlier: 475.4 ps at SS by the views' read-back (247.0 ps at FF). Hold from the synchronizer stays positive at FF (19.5 ps into its own second stage, 66.9 ps into the register block), and its removal and recovery checks do not move, since the constraints bound the reset's release without clock latency and make its removal false.
      - views' read-back in the release run of release 1.5; run record "Metal-only change: configuration event", section Register port
    * - R-1.4-B
      - minor

@@ -22,9 +22,9 @@ ci_mutants:
 	@mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(MUTANT_JOBS) --out $(CI_DIR)/mutants
 
-# Flow to detailed placement, then equivalence, floorplan and scan targets,
+# Flow through the clock tree, then equivalence, floorplan and scan targets,
 # the netlist checks and the early sign-off of the constraints
-ci_layout: place
+ci_layout: place cts
 	$(MAKE) ci_equiv check_floorplan test_check_floorplan ci_netlist_checks ci_early ci_script_tests
 
 # Failing cases of the report scripts and of the release rebuild's checks

@@ -44,8 +44,8 @@ set_input_delay {*}$line_clock -min 0 [get_ports line_*]
 
 # Client bus
 set client_clock [at_mean_arrival cl_clk]
-set_output_delay {*}$client_clock -max 400 [get_ports client_*]
-set_output_delay {*}$client_clock -min 0 [get_ports client_*]
+set_output_delay {*}$client_clock -max 400 -add_delay [get_ports client_*]
+set_output_delay {*}$client_clock -min 0 -add_delay [get_ports client_*]
 
 # Register port
 set csr_clock [at_mean_arrival reg_clk]
@@ -53,8 +53,8 @@ set csr_inputs [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*]}]
 set csr_outputs [get_ports {csr_ack csr_rdata[*] csr_irq}]
 set_input_delay {*}$csr_clock -max 2000 $csr_inputs
 set_input_delay {*}$csr_clock -min 0 $csr_inputs
-set_output_delay {*}$csr_clock -max 2000 $csr_outputs
-set_output_delay {*}$csr_clock -min 0 $csr_outputs
+set_output_delay {*}$csr_clock -max 2000 -add_delay $csr_outputs
+set_output_delay {*}$csr_clock -min 0 -add_delay $csr_outputs
 
 # Scan port. scan_en is timed like scan_in, because the tester drives both
 # from scan_clk and the flow must build a tree for it to every scan flop.
@@ -66,7 +66,9 @@ set_output_delay {*}$scan_clock -max 2000 [get_ports scan_out[*]]
 set_output_delay {*}$scan_clock -min 0 [get_ports scan_out[*]]
 
 # The hub and host outputs also carry the shift budget against scan_clk,
-# so that hold repair sees what sign-off times in shift.
+# so that hold repair sees what sign-off times in shift. Their delays are
+# all added, since the clock tree stage reads these constraints a second
+# time, where a plain delay would replace the other clock's.
 set hub_and_host_outputs [get_ports {client_* csr_ack csr_rdata[*] csr_irq}]
 set_output_delay {*}$scan_clock -max 2000 -add_delay $hub_and_host_outputs
 set_output_delay {*}$scan_clock -min 0 -add_delay $hub_and_host_outputs

@@ -39,6 +39,12 @@ PLACE_LIBS := $(SS_LIBS)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 
+# rx_clk's period in the flow's constraints. The release layout is built at
+# 941 ps; a speed grade's trial sets another in its own build folder.
+RX_CLK_PERIOD_PS ?= 941
+PERIOD_VALUE := --value rx_clk_period_ps=$(RX_CLK_PERIOD_PS)
+export RX_CLK_PERIOD_PS
+
 # Design
 RTL_FILES ?= rtl/frm_pkg.sv $(filter-out rtl/frm_pkg.sv,$(sort $(wildcard rtl/*.sv))) macros/sram_1r1w_128x64.sv
 BLACKBOXES := sram_1r1w_128x64
@@ -113,7 +119,7 @@ eco: $(ECO)
 # Synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(FLOW_SDC) $(SYNTH_LIBS) $(MACRO_LIBS) $(SC_LEF) tools/synth.tcl tools/tools.mk \
-	  --value "dont_use=$(DONT_USE)" --value "blackboxes=$(BLACKBOXES)"
+	  --value "dont_use=$(DONT_USE)" --value "blackboxes=$(BLACKBOXES)" $(PERIOD_VALUE)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call stage,synth,$(call run_synth,$(SYNTH_DIR)/synth.log),$(SYNTH_DIR)/synth.log)
@@ -125,7 +131,7 @@ outline: $(NETLIST)
 
 # Floorplan: outline, macros, pins, taps and power grid
 $(FLOW_DIR)/stamps/floorplan.sha256: FORCE | $(NETLIST)
-	@$(STAMP) $@ $(NETLIST) $(LAYOUT_INPUTS) $(MACRO_LEFS) $(MACRO_LIBS) \
+	@$(STAMP) $(PERIOD_VALUE) $@ $(NETLIST) $(LAYOUT_INPUTS) $(MACRO_LEFS) $(MACRO_LIBS) \
 	  flow/floorplan.tcl flow/grid.tcl scripts/floorplan.py scripts/layout_files.py
 
 $(FLOORPLAN): $(FLOW_DIR)/stamps/floorplan.sha256
@@ -138,21 +144,21 @@ $(FLOORPLAN): $(FLOW_DIR)/stamps/floorplan.sha256
 
 # Scan flops in place of the plain ones
 $(FLOW_DIR)/stamps/scan_swap.sha256: FORCE | $(FLOORPLAN)
-	@$(STAMP) $@ $(FLOORPLAN) $(LAYOUT_INPUTS) flow/scan_swap.tcl flow/settings/scan.tcl
+	@$(STAMP) $(PERIOD_VALUE) $@ $(FLOORPLAN) $(LAYOUT_INPUTS) flow/scan_swap.tcl flow/settings/scan.tcl
 
 $(SCAN_SWAP): $(FLOW_DIR)/stamps/scan_swap.sha256
 	$(call stage,scan_swap,$(call run_pnr,flow/scan_swap.tcl,$(FLOW_DIR)/logs/3_scan_swap.log),$(FLOW_DIR)/logs/3_scan_swap.log)
 
 # First global placement, which also lists the scan flops for the stitcher
 $(FLOW_DIR)/stamps/global_place.sha256: FORCE | $(SCAN_SWAP)
-	@$(STAMP) $@ $(SCAN_SWAP) $(LAYOUT_INPUTS) flow/global_place.tcl flow/settings/place.tcl
+	@$(STAMP) $(PERIOD_VALUE) $@ $(SCAN_SWAP) $(LAYOUT_INPUTS) flow/global_place.tcl flow/settings/place.tcl
 
 $(GLOBAL_PLACE): $(FLOW_DIR)/stamps/global_place.sha256
 	$(call stage,global_place,$(call run_pnr,flow/global_place.tcl,$(FLOW_DIR)/logs/4_global_place.log),$(FLOW_DIR)/logs/4_global_place.log)
 
 # Scan chains by location
 $(FLOW_DIR)/stamps/scan_stitch.sha256: FORCE | $(GLOBAL_PLACE)
-	@$(STAMP) $@ $(GLOBAL_PLACE) $(FLOW_DIR)/scan_cells.tsv $(LAYOUT_INPUTS) flow/scan_stitch.tcl \
+	@$(STAMP) $(PERIOD_VALUE) $@ $(GLOBAL_PLACE) $(FLOW_DIR)/scan_cells.tsv $(LAYOUT_INPUTS) flow/scan_stitch.tcl \
 	  flow/settings/scan.tcl scripts/scan_chains.py
 
 $(SCAN_STITCH): $(FLOW_DIR)/stamps/scan_stitch.sha256
@@ -162,14 +168,14 @@ $(SCAN_STITCH): $(FLOW_DIR)/stamps/scan_stitch.sha256
 
 # Spare cells, fixed in place
 $(FLOW_DIR)/stamps/spares.sha256: FORCE | $(SCAN_STITCH)
-	@$(STAMP) $@ $(SCAN_STITCH) $(LAYOUT_INPUTS) flow/spares.tcl flow/settings/spares.tcl
+	@$(STAMP) $(PERIOD_VALUE) $@ $(SCAN_STITCH) $(LAYOUT_INPUTS) flow/spares.tcl flow/settings/spares.tcl
 
 $(SPARES): $(FLOW_DIR)/stamps/spares.sha256
 	$(call stage,spares,$(call run_pnr,flow/spares.tcl,$(FLOW_DIR)/logs/5_1_spares.log),$(FLOW_DIR)/logs/5_1_spares.log)
 
 # Detailed placement and the placed-timing report
 $(FLOW_DIR)/stamps/detail_place.sha256: FORCE | $(SPARES)
-	@$(STAMP) $@ $(SPARES) $(LAYOUT_INPUTS) flow/detail_place.tcl flow/control_nets.tcl flow/settings/place.tcl
+	@$(STAMP) $(PERIOD_VALUE) $@ $(SPARES) $(LAYOUT_INPUTS) flow/detail_place.tcl flow/control_nets.tcl flow/settings/place.tcl
 
 $(DETAIL_PLACE): $(FLOW_DIR)/stamps/detail_place.sha256
 	$(call stage,detail_place,$(call run_pnr,flow/detail_place.tcl,$(FLOW_DIR)/logs/6_detail_place.log),$(FLOW_DIR)/logs/6_detail_place.log)
@@ -177,7 +183,7 @@ $(DETAIL_PLACE): $(FLOW_DIR)/stamps/detail_place.sha256
 # Clock trees and repair at both corners. The fast corner's libraries are
 # the kit's and are stamped by name.
 $(FLOW_DIR)/stamps/cts.sha256: FORCE | $(DETAIL_PLACE)
-	@$(STAMP) $@ $(DETAIL_PLACE) $(LAYOUT_INPUTS) flow/cts.tcl flow/reports.tcl flow/settings/cts.tcl \
+	@$(STAMP) $(PERIOD_VALUE) $@ $(DETAIL_PLACE) $(LAYOUT_INPUTS) flow/cts.tcl flow/reports.tcl flow/settings/cts.tcl \
 	  --value "ff_libs=$(FF_LIBS)"
 
 $(CTS): $(FLOW_DIR)/stamps/cts.sha256
@@ -185,7 +191,7 @@ $(CTS): $(FLOW_DIR)/stamps/cts.sha256
 
 # Global and detailed routing with repair
 $(FLOW_DIR)/stamps/route.sha256: FORCE | $(CTS)
-	@$(STAMP) $@ $(CTS) $(LAYOUT_INPUTS) flow/route.tcl flow/reports.tcl flow/settings/route.tcl \
+	@$(STAMP) $(PERIOD_VALUE) $@ $(CTS) $(LAYOUT_INPUTS) flow/route.tcl flow/reports.tcl flow/settings/route.tcl \
 	  --value "ff_libs=$(FF_LIBS)"
 
 $(ROUTE): $(FLOW_DIR)/stamps/route.sha256
@@ -210,7 +216,7 @@ $(HOLD_ROUND_PARASITICS)/SS.spef: $(ROUTE)
 
 # Last hold round on those parasitics
 $(FLOW_DIR)/stamps/hold_round.sha256: FORCE | $(HOLD_ROUND_PARASITICS)/SS.spef
-	@$(STAMP) $@ $(ROUTE) $(HOLD_ROUND_PARASITICS)/SS.spef $(HOLD_ROUND_PARASITICS)/FF.spef $(LAYOUT_INPUTS) \
+	@$(STAMP) $(PERIOD_VALUE) $@ $(ROUTE) $(HOLD_ROUND_PARASITICS)/SS.spef $(HOLD_ROUND_PARASITICS)/FF.spef $(LAYOUT_INPUTS) \
 	  flow/hold_round.tcl flow/reports.tcl flow/settings/route.tcl --value "ff_libs=$(FF_LIBS)"
 
 $(HOLD_ROUND): $(FLOW_DIR)/stamps/hold_round.sha256
@@ -219,7 +225,7 @@ $(HOLD_ROUND): $(FLOW_DIR)/stamps/hold_round.sha256
 
 # Fillers, extraction and the final timing report
 $(FLOW_DIR)/stamps/final.sha256: FORCE | $(HOLD_ROUND)
-	@$(STAMP) $@ $(HOLD_ROUND) $(LAYOUT_INPUTS) flow/final.tcl flow/reports.tcl flow/settings/route.tcl \
+	@$(STAMP) $(PERIOD_VALUE) $@ $(HOLD_ROUND) $(LAYOUT_INPUTS) flow/final.tcl flow/reports.tcl flow/settings/route.tcl \
 	  --value "ff_libs=$(FF_LIBS)"
 
 $(FLOW_DIR)/8_final.odb: $(FLOW_DIR)/stamps/final.sha256
@@ -227,7 +233,7 @@ $(FLOW_DIR)/8_final.odb: $(FLOW_DIR)/stamps/final.sha256
 
 # ECO round on the final layout, only where its report still fails
 $(FLOW_DIR)/stamps/eco.sha256: FORCE | $(FLOW_DIR)/8_final.odb
-	@$(STAMP) $@ $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(LAYOUT_INPUTS) flow/eco.tcl flow/reports.tcl \
+	@$(STAMP) $(PERIOD_VALUE) $@ $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(LAYOUT_INPUTS) flow/eco.tcl flow/reports.tcl \
 	  flow/settings/route.tcl --value "ff_libs=$(FF_LIBS)"
 
 $(ECO): $(FLOW_DIR)/stamps/eco.sha256
@@ -267,7 +273,7 @@ hold_paths = HOLD_MODE_SDC=constraints/$(1).sdc HOLD_PATHS=$(FLOW_DIR)/reports/h
   $(call run_pnr,flow/hold_report.tcl,$(FLOW_DIR)/logs/hold_paths_$(1).log)
 
 $(FINAL_DIR)/hold_report.sha256: FORCE | $(FINAL) $(FINAL_DEF)
-	@$(STAMP) $@ $(FINAL) $(FLOW_DIR)/$(FINAL_STAGE).spef $(LAYOUT_INPUTS) constraints/func.sdc \
+	@$(STAMP) $(PERIOD_VALUE) $@ $(FINAL) $(FLOW_DIR)/$(FINAL_STAGE).spef $(LAYOUT_INPUTS) constraints/func.sdc \
 	  constraints/shift.sdc constraints/clocked_registers.tcl flow/hold_report.tcl \
 	  flow/settings/checks.tcl scripts/hold_report.py
 
@@ -432,7 +438,7 @@ view_env = FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR)
 model_sdc = sed '/^set_driving_cell/d' constraints/func.sdc > $(1)/func.sdc; cp constraints/clocked_registers.tcl $(1)/
 
 $(VIEWS_DIR)/views.sha256: FORCE | $(FINAL) $(FINAL_GDS)
-	@$(STAMP) $@ $(FINAL) $(FINAL_GDS) $(LAYOUT_INPUTS) constraints/func.sdc constraints/shift.sdc \
+	@$(STAMP) $(PERIOD_VALUE) $@ $(FINAL) $(FINAL_GDS) $(LAYOUT_INPUTS) constraints/func.sdc constraints/shift.sdc \
 	  constraints/clocked_registers.tcl flow/views.tcl flow/views_sdc.tcl flow/settings/route.tcl
 
 $(VIEWS_LEF): $(VIEWS_DIR)/views.sha256

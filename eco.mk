@@ -79,7 +79,7 @@ eco_patch_check: $(ECO_WORK)/patch_checked
 
 # Patch applied, placed, routed and repaired on the flow's extraction
 $(FLOW_DIR)/stamps/eco_function.sha256: FORCE | $(ECO_START) $(ECO_WORK)/patch_checked
-	@$(STAMP) $@ $(ECO_START) $(ECO_PATCH) $(LAYOUT_INPUTS) flow/eco_function.tcl \
+	@$(STAMP) $(PERIOD_VALUE) $@ $(ECO_START) $(ECO_PATCH) $(LAYOUT_INPUTS) flow/eco_function.tcl \
 	  flow/reports.tcl flow/settings/route.tcl flow/settings/scan.tcl flow/settings/eco.tcl --value "ff_libs=$(FF_LIBS)"
 
 $(FLOW_DIR)/9_1_eco_function.odb: $(FLOW_DIR)/stamps/eco_function.sha256
@@ -99,7 +99,7 @@ $(ECO_SIGNOFF_PARASITICS)/SS.spef: $(FLOW_DIR)/9_1_eco_function.odb
 	cp $(ECO_WORK)/signoff_run/parasitics/SS.spef $(ECO_WORK)/signoff_run/parasitics/FF.spef $(ECO_SIGNOFF_PARASITICS)/
 
 $(FLOW_DIR)/stamps/eco_hold.sha256: FORCE | $(ECO_SIGNOFF_PARASITICS)/SS.spef
-	@$(STAMP) $@ $(FLOW_DIR)/9_1_eco_function.odb $(ECO_SIGNOFF_PARASITICS)/SS.spef $(ECO_SIGNOFF_PARASITICS)/FF.spef \
+	@$(STAMP) $(PERIOD_VALUE) $@ $(FLOW_DIR)/9_1_eco_function.odb $(ECO_SIGNOFF_PARASITICS)/SS.spef $(ECO_SIGNOFF_PARASITICS)/FF.spef \
 	  $(LAYOUT_INPUTS) flow/eco_hold.tcl flow/reports.tcl flow/settings/route.tcl flow/settings/scan.tcl \
 	  flow/settings/eco.tcl --value "ff_libs=$(FF_LIBS)"
 

@@ -68,7 +68,7 @@ $(METAL_WORK)/patch_checked: $(METAL_WORK)/inputs.sha256
 
 # The patch wired and routed on the start layout
 $(FLOW_DIR)/stamps/metal_eco.sha256: FORCE | $(METAL_START) $(METAL_WORK)/patch_checked
-	@$(STAMP) $@ $(METAL_START) $(METAL_PATCH) $(LAYOUT_INPUTS) flow/metal_eco.tcl flow/reports.tcl \
+	@$(STAMP) $(PERIOD_VALUE) $@ $(METAL_START) $(METAL_PATCH) $(LAYOUT_INPUTS) flow/metal_eco.tcl flow/reports.tcl \
 	  flow/settings/route.tcl flow/settings/metal.tcl --value "ff_libs=$(FF_LIBS)"
 
 $(METAL_ECO): $(FLOW_DIR)/stamps/metal_eco.sha256

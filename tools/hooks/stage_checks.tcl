@@ -18,5 +18,6 @@ switch $stage {
     check_run -allow STA-1556 {placement power_grid timed clocked limits routed route_violations antennas}
   }
   hold_report - views { check_run -allow STA-1556,STA-9764 {placement} }
+  grade_endpoints { check_run -allow STA-1556 {placement timed} }
   default { check_run {placement power_grid timed} }
 }

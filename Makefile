@@ -632,6 +632,7 @@ FORCE:
 include eco.mk
 include footprint.mk
 include metal.mk
+include grade.mk
 
 # Netlist checks and the landing checks
 include tools/verify.mk

@@ -29,7 +29,7 @@ ci_layout: place cts
 
 # Failing cases of the report scripts and of the release rebuild's checks
 ci_script_tests: test_power_report test_register_activity test_footprint test_release_def test_spare_cells \
-  test_metal_patch test_metal_layers
+  test_metal_patch test_metal_layers test_grade_classes
 
 ci_equiv: equiv test_equiv
 

@@ -118,7 +118,7 @@ def main():
         sys.exit("grade_classes: give --endpoints or --signoff-sta")
     if args.endpoints:
         rows = read_placed(args.endpoints)
-        source = f"placed endpoints {args.endpoints}, rx_clk at {args.period:.0f} ps"
+        source = f"endpoints {args.endpoints}, rx_clk at {args.period:.0f} ps"
     else:
         rows = read_signoff(args.signoff_sta, args.release_period, args.period)
         source = (f"sign-off setup slacks {args.signoff_sta} at {args.release_period:.0f} ps, "

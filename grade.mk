@@ -10,7 +10,7 @@ GRADE_STAGE ?= 6_detail_place
 GRADE_BUILD ?= $(BUILD)/grade_$(GRADE_PERIOD_PS)
 GRADE_DIR = $(FLOW_DIR)/grade_$(GRADE_STAGE)
 
-.PHONY: grade_place grade_tree grade_endpoints grade_classes test_grade_classes
+.PHONY: grade_place grade_tree grade_release grade_endpoints grade_classes test_grade_classes
 
 grade_place:
 	$(MAKE) --no-print-directory grade_endpoints BUILD=$(GRADE_BUILD) RX_CLK_PERIOD_PS=$(GRADE_PERIOD_PS)
@@ -24,6 +24,14 @@ grade_place:
 grade_tree:
 	$(MAKE) --no-print-directory grade_endpoints grade_classes GRADE_STAGE=6_1_cts BUILD=$(GRADE_BUILD) \
 	  RX_CLK_PERIOD_PS=$(GRADE_PERIOD_PS)
+
+# A sign-off run's setup slacks at SS in func, with rx_clk's paths moved
+# to the grade's period
+GRADE_SIGNOFF_RUN ?= $(BUILD)/signoff/$(TOP)
+
+grade_release:
+	python3 scripts/grade_classes.py --signoff-sta $(GRADE_SIGNOFF_RUN)/timing/func/SS/sta.tsv \
+	  --period $(GRADE_PERIOD_PS) --margin $(GRADE_MARGIN_PS) --out $(BUILD)/grade_release_$(GRADE_PERIOD_PS).txt
 
 grade_endpoints: $(FLOW_DIR)/$(GRADE_STAGE).odb
 	@mkdir -p $(GRADE_DIR)

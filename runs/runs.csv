@@ -77,3 +77,8 @@ rebuild_v1.2_15,4534dfe,layout,,,,,,,,make release_def RELEASE=1.2: final DEF SH
 rebuild_v1.1_15,5746356,layout,,,,,,,,make release_def RELEASE=1.1: final DEF SHA-256 e85305c4; 91 s at eight threads
 rebuild_v1.0_15,63881a1,layout,,,,,,,,make release_def RELEASE=1.0: final DEF SHA-256 9b15cdc0; 88 s at eight threads
 ci_v1.5,bd01ca7,ci,,,,,,,,CI in a clean clone with an empty HOME 3 min 29 s; twelve bench runs; mutants 28 of 30 and 19 of 20; failing cases of the reports and rebuild checks and spare tools and the metal patch generator and layer comparison
+grade800_synth,6df655c,synthesis,-140.2,-7324.9,,,,8822.7,35582,rx_clk at 800 ps (make grade_place); ideal clocks and fan-out wires; 941 ps: -85.3 ps and 35725 cells; run record Line clock at 1.25 GHz: first placement
+grade800_place,6df655c,placement,-13.1,,,,,6895.0,40487,rx_clk at 800 ps; 17 rx_clk endpoints below 0 and 143 below +50 (reset fan-out 71; FIFO write side 60; overhead unit 12); starting utilization 50.7%; area is the movable cells'
+grade941_place,6df655c,placement,18.3,,,,,6895.9,40649,the same flow at 941 ps for comparison; 0 below 0 and 16 below +50
+grade800_final,6df655c,final,61.1,,5.6,,0,7229.4,39156,look ahead to the final stage at 800 ps in the flow's own timing; 603 hold buffers; worst the hunt's clock gate enable then the BIP-8 error count and the counter SRAM write data
+grade941_final,6df655c,final,116.7,,3.8,,0,7261.0,39298,the same flow at 941 ps without the ECO stage; 696 hold buffers

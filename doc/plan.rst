@@ -416,6 +416,19 @@ the SRAMs' 50 ps hold time on their write pins, whose registers are clocked
 at the median. The write clocks are then the earliest rx_clk pins, and the
 80 ps skew budget holds them.
 
+Release 1.5 clocks reg_clk's reset synchronizer one level up its tree, a
+change made in metal on a tree that was not built for it. The next new
+layout plans it in the tree: the synchronizer's two flops get their own
+leaf at that early arrival, and hold from them into the register block
+and into their own second stage is repaired with the rest, so that the
+register port's clock-to-output holds its 500 ps target by design.
+
+The next grade runs rx_clk at up to 1.25 GHz (800 ps) with the same line
+rate in nanoseconds, so the hub fills 83.2% of a port's slots and every
+other clock stays as it is. The flow takes rx_clk's period from
+RX_CLK_PERIOD_PS, 941 ps for the release layout. The run record "Line
+clock at 1.25 GHz: first placement" measures today's RTL at 800 ps.
+
 Resets and crossings
 --------------------
 
@@ -592,6 +605,17 @@ is tied low, and over nothing else.
 cell, with their Manhattan distance, for the change that uses them, and
 `make spare_map` gives the groups, the count by kind and region, and the
 largest distance from a row site to a group.
+
+From the next new layout, the 1.25 GHz grade's, the spare flops are scan
+flops (SDFHx1) with SI and SE tied low through the group's TIELO, in place
+of DFFHQNx1. A metal change can then stitch a new flop into a chain: its SI
+is taken from a chain flop nearby, its SE from the scan enable tree, and
+the next flop's SI from its output, and the chain's length and lockup
+latches are checked again on the patched layout. Release 1.5's two new
+flops are DFFHQNx1 outside the chains, so their pins' faults and those of
+the 12 patch gates observed only through them are not reached. Each spare
+flop grows from 0.29 to 0.36 um2, which is about 7 um2 for the 94 spare
+flops of release 1.4's mix.
 
 Metal-only change of release 1.5
 --------------------------------

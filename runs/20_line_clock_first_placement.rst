@@ -263,6 +263,24 @@ the SRAM's write pins fit inside the cycle with the +50 ps of SG-4 on top.
 An extra cycle is not open to it: three of every twelve SRAM turns are
 three cycles apart, so a write at T+3 would meet the next turn's read.
 
+Found on the way
+----------------
+
+The first look ahead stopped in the clock tree stage at 800 ps, and
+``make cts`` on commit fb46838, release 1.5's documents, stopped the same way
+at 941 ps, on the stage's second read of the flow's constraints::
+
+   [ERROR STA-9738] constraints/flow.sdc line 47, set_output_delay: with no -add_delay it
+     ousts the delay for clock scan_clk, first at client_valid.
+
+Since the hub and host outputs got their shift budget against scan_clk
+(commit aa44713), a plain delay against cl_clk or reg_clk on a second read
+replaced the scan_clk one. The release layout did not show it, since
+release 1.5 starts from release 1.4's routed layout, and CI ran the flow to
+placement only. Commit edecf7a adds every delay of those outputs, which
+reads the same on a first read (the synthesized netlist keeps its SHA-256),
+and CI now builds the clock tree too.
+
 What these runs show
 --------------------
 

@@ -74,7 +74,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=hunt",
+      "+period_ns=0.800 +test=line_rate",
+      "+test=hunt+slot",
       "+test=oof",
       "+test=overhead",
       "+test=rx_reset",
@@ -82,7 +83,6 @@
       "+test=reg_reset",
       "+test=enable",
       "+test=vectors",
-      "+test=slot",
       "+test=overlap",
       "+test=multiframe"
     ]

@@ -421,6 +421,29 @@ class PortRx:
             del self.residue[:WORD_BYTES]
 
 
+# Hub fill rule of the testbench. Round r is idle when floor((r + 1) q) >
+# floor(r q), with q = 1 - (47/48) (P / 941 ps), so every port keeps the line
+# rate that it has at 941 ps with one idle round in 48.
+
+REFERENCE_PERIOD_PS = 941
+
+
+def idle_numerator(period_ps):
+    return 48 * REFERENCE_PERIOD_PS - 47 * period_ps
+
+
+def round_idle(round_index, period_ps):
+    numerator = idle_numerator(period_ps)
+    denominator = 48 * REFERENCE_PERIOD_PS
+    return (round_index + 1) * numerator // denominator > round_index * numerator // denominator
+
+
+def hub_rates(period_ps):
+    busy = 1 - idle_numerator(period_ps) / (48 * REFERENCE_PERIOD_PS)
+    port_bps = 128 * busy / (PORTS * period_ps * 1e-12)
+    return busy, port_bps, PORTS * port_bps * 237 / ROW_WORDS
+
+
 # Rate arithmetic
 
 def rates(rx_period_ns=0.941, slot_fill=0.979):
@@ -435,6 +458,7 @@ def rates(rx_period_ns=0.941, slot_fill=0.979):
     egress_cap = 128 / 12e-9
     nominal = client_bps / 128 * 12e-9 * 2 ** 24
     bench = rx_hz * (47 / 48) * 128 * 237 / ROW_WORDS
+    grade_fill, grade_port, grade_payload = hub_rates(800)
     lines = [
         ("OTU2e line rate", f"{line_bps / 1e9:.4f} Gb/s"),
         ("frame period", f"{frame_us:.3f} us"),
@@ -446,13 +470,15 @@ def rates(rx_period_ns=0.941, slot_fill=0.979):
         ("NCO_NOMINAL for 10.3125 Gb/s", f"{nominal:.0f} (0x{round(nominal):06X})"),
         ("NCO_NOMINAL reset value", f"{0xF7873C} (0x{0xF7873C:06X}), {(0xF7873C / nominal - 1) * 1e6:+.0f} ppm"),
         ("bench, 0.941 ns, one idle round in 48", f"{bench / 1e9:.3f} Gb/s"),
+        ("bench, 0.800 ns, fill rule", f"{grade_fill * 100:.2f} % fill, {grade_port / 1e9:.4f} Gb/s a port, "
+                                       f"{grade_payload / 1e9:.3f} Gb/s"),
     ]
     return lines
 
 
 # Rate FIFO and loop filter
 
-def loop_run(ppm=0.0, idle_rounds=48, rows=160, target=3, kp_shift=14, ki_shift=9,
+def loop_run(ppm=0.0, fill_rule=True, rows=160, target=3, kp_shift=14, ki_shift=9,
              nominal=0xF7873C, rx_period=0.941, cl_period=1.000, start_fill=0):
     """Cycle model of one port's FIFO between the line slots and its NCO.
 
@@ -460,6 +486,7 @@ def loop_run(ppm=0.0, idle_rounds=48, rows=160, target=3, kp_shift=14, ki_shift=
     cl_clk for the write pointer and the row toggle, and a pipeline of eight
     rx_clk cycles from the line pins to the FIFO write.
     """
+    period_ps = round(rx_period * 1000)
     rx_period = rx_period * (1 - ppm * 1e-6)
     pipeline_ns = 8 * rx_period
     sync_ns = 2.5 * cl_period
@@ -471,7 +498,7 @@ def loop_run(ppm=0.0, idle_rounds=48, rows=160, target=3, kp_shift=14, ki_shift=
         slot_time = rx_cycle * rx_period
         round_index = rx_cycle // PORTS
         rx_cycle += PORTS
-        if idle_rounds and round_index % idle_rounds == idle_rounds - 1:
+        if fill_rule and round_idle(round_index, period_ps):
             continue
         row, word = divmod(position, ROW_WORDS)
         arrival = slot_time + pipeline_ns + sync_ns
@@ -721,11 +748,33 @@ def multiframe_check():
     return failures
 
 
+def fill_rule_check():
+    """The hub's rule against one idle round in 48 at 941 ps, and its rate at
+    800 ps against that at 941 ps."""
+    failures = 0
+    rounds = 48 * 941
+    idle = [r for r in range(rounds) if round_idle(r, 941)]
+    report = f"fill rule 941 ps: {len(idle)} idle rounds of {rounds}"
+    if idle != [r for r in range(rounds) if r % 48 == 47]:
+        failures += 1
+        report += "  MISMATCH, expected one in 48"
+    print(report)
+    rounds = 2823 * 4
+    idle = sum(round_idle(r, 800) for r in range(rounds))
+    report = f"fill rule 800 ps: {idle} idle rounds of {rounds}, {hub_rates(800)[1] / 1e9:.4f} Gb/s a port"
+    if idle * 2823 != 473 * rounds or abs(hub_rates(800)[1] / hub_rates(941)[1] - 1) > 1e-12:
+        failures += 1
+        report += "  MISMATCH, expected 473 in 2823 and the rate of 941 ps"
+    print(report)
+    return failures
+
+
 def self_check():
     import random
     generator = random.Random(7)
     failures = multiframe_check()
     failures += config_done_check()
+    failures += fill_rule_check()
     first_bits = (KEYSTREAM[0] >> 48) & 0xFFFFFFFF
     print(f"first keystream bits {first_bits:08X}")
     if first_bits != 0xFFFF4E91:
@@ -794,7 +843,9 @@ def main():
         print(f"{'case':28s} {'settled':>8s} {'fill':>7s} {'late':>7s} {'under':>5s} {'over':>5s}  first samples")
         cases = [("0 ppm, 47/48 fill", {}), ("+100 ppm", {"ppm": 100}), ("-100 ppm", {"ppm": -100}),
                  ("+1000 ppm", {"ppm": 1000}), ("-1000 ppm", {"ppm": -1000}), ("+5000 ppm", {"ppm": 5000}),
-                 ("100% fill", {"idle_rounds": 0}), ("0 ppm, start at fill 3", {"start_fill": 3})]
+                 ("100% fill", {"fill_rule": False}), ("0 ppm, start at fill 3", {"start_fill": 3}),
+                 ("0 ppm, rx_clk 800 ps", {"rx_period": 0.800}),
+                 ("+100 ppm, rx_clk 800 ps", {"ppm": 100, "rx_period": 0.800})]
         for name, options in cases:
             result = loop_run(rows=arguments.rows, **options)
             print(f"{name:28s} {result['settled_frames']:7.2f}f "

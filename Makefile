@@ -627,6 +627,9 @@ include eco.mk
 include footprint.mk
 include metal.mk
 
+# The testbench's line clock arithmetic
+include bench.mk
+
 # Netlist checks and the landing checks
 include tools/verify.mk
 include ci.mk

@@ -27,9 +27,10 @@ ci_mutants:
 ci_layout: place
 	$(MAKE) ci_equiv check_floorplan test_check_floorplan ci_netlist_checks ci_early ci_script_tests
 
-# Failing cases of the report scripts and of the release rebuild's checks
+# Failing cases of the report scripts, of the release rebuild's checks and
+# of the testbench's line clock check
 ci_script_tests: test_power_report test_register_activity test_footprint test_release_def test_spare_cells \
-  test_metal_patch test_metal_layers
+  test_metal_patch test_metal_layers test_line_clock
 
 ci_equiv: equiv test_equiv
 

@@ -1,0 +1,38 @@
+# Hub fill rule and rx_clk counts of the testbench, from the bench's own
+# report at several rx_clk periods, against an exact computation in Python.
+# It builds the bench in Verilator (about three minutes), so it stays out of
+# CI; its failing case runs there.
+
+LINE_CLOCK_DIR := $(BUILD)/line_clock
+LINE_CLOCK_BENCH := $(LINE_CLOCK_DIR)/obj/bench
+LINE_CLOCK_PERIODS ?= 0.941 0.800 0.850
+LINE_CLOCK_ROUNDS ?= 12000
+BENCH_JOBS ?= 4
+BENCH_SOURCES := tb/caracal_frm_tb.f $(wildcard tb/*.sv tb/models/*.sv rtl/*.sv) macros/sram_1r1w_128x64.sv
+
+run_check_line_clock = python3 scripts/check_line_clock.py $(1)
+
+.PHONY: line_clock_check test_line_clock
+
+$(LINE_CLOCK_BENCH): $(BENCH_SOURCES)
+	@mkdir -p $(LINE_CLOCK_DIR)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module caracal_frm_tb -f tb/caracal_frm_tb.f \
+	  --Mdir $(LINE_CLOCK_DIR)/obj -o bench -j $(BENCH_JOBS) > $(LINE_CLOCK_DIR)/build.log 2>&1 || \
+	  { tail -n 20 $(LINE_CLOCK_DIR)/build.log; echo "line_clock_check: the bench did not build"; exit 1; }
+
+line_clock_check: $(LINE_CLOCK_BENCH)
+	@for period in $(LINE_CLOCK_PERIODS); do \
+	  $(LINE_CLOCK_BENCH) +line_clock_report=$(LINE_CLOCK_ROUNDS) +period_ns=$$period \
+	    > $(LINE_CLOCK_DIR)/report_$$period.txt 2>&1 || \
+	    { cat $(LINE_CLOCK_DIR)/report_$$period.txt; echo "line_clock_check: no report at $$period ns"; exit 1; }; \
+	done
+	@$(call run_check_line_clock,$(addprefix $(LINE_CLOCK_DIR)/report_,$(addsuffix .txt,$(LINE_CLOCK_PERIODS))))
+
+# The check must fail on the report of a bench that keeps one idle round in
+# six at 800 ps and counts its frames and waits in the cycles of 941 ps.
+test_line_clock:
+	@mkdir -p $(FLOW_DIR)
+	@$(call expect_failure,line_clock,\
+	  $(call run_check_line_clock,tests/cases/line_clock_941.txt tests/cases/line_clock_whole_rounds.txt),\
+	  FAIL +idle rounds at 800 ps: 666 of 4000 where the rule gives 670.*FAIL +row starts at 800 ps.*\
+	  FAIL +frame cycles at 800 ps: 12500.*FAIL +count vectors_drain at 800 ps: 2000 cycles)

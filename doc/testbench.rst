@@ -4,7 +4,8 @@ Caracal-FRM testbench
 The top-level testbench drives the block only at its pins and checks it
 against the interface specification. A traffic source per port builds OTU2e
 frames from a seeded byte stream, scrambles them and hands them to a hub
-model that keeps the twelve-slot round robin with one idle round in 48. A
+model that keeps the twelve-slot round robin and leaves one round in 48 idle
+at an rx_clk of 941 ps (section Line clock for other periods). A
 client checker follows every port's payload stream byte by byte, and knows
 where each frame's first payload word lies, so that a port that starts or
 restarts must do so exactly at a frame start. A host model drives the
@@ -31,58 +32,315 @@ bench check runs each of them in Verilator.
 Runs
 ----
 
-The times are the simulator's wall time of each run in the bench check of
-``signoff run signoff/caracal_frm.toml --only lock,design,bench,coverage -j
-4`` on commit 378fb04, with the RTL of ID revision 02 uncommitted beside it.
-The total is 28.1 s, inside the 40 s that the sign-off command allows for
-all runs together. The clean whole sign-off run of release 1.1, commit
-5746356, took 27.8 s for the eleven runs before multiframe. The machine's
-speed varies with the other work on it, and the same check on the later
-commits, whose runs simulate the same times, went slower:
+A run holds one test, or two with a full reset between them. The table gives
+the runs of design.json as the bench check of ``signoff run
+signoff/caracal_frm.toml --only lock,design,bench,coverage -j 4`` ran them on
+commit 98bfe9a, with the simulated time and the simulator's wall time of
+each. Together they took 20.9 s of the 40 s that the sign-off command
+allows, for 1,048 us of simulated time.
 
-======= ============================ ============= =====================
-Commit  Load average at the end      Runs together Simulated per second
-======= ============================ ============= =====================
-378fb04 9.9                          28.1 s        33 us
-8736f81 17.4                         46.1 s        19.5 us
-54fbbff 16.2                         40.7 s        22 us
-======= ============================ ============= =====================
+============================== ========= ====== ================================================
+Run                            Simulated Time   What it checks
+============================== ========= ====== ================================================
+test=workload                  121 us    2.5 s  every port at line rate, the throughput figure,
+                                                justifications of both kinds
+period_ns=0.800,test=line_rate 121 us    2.4 s  the workload at an rx_clk of 800 ps (section Line
+                                                clock)
+test=hunt+slot                 64 us     1.3 s  hunt bound after an enable, FAS at chosen
+                                                offsets, then after a full reset slot errors and
+                                                a hub that starts anywhere
+test=oof                       97 us     2.0 s  errored FAS rules, found once then missed, LOF
+                                                timing, counters 4 and 5
+test=overhead                  96 us     1.9 s  BIP-8, BEI, BDI, TTI, host counter reads and
+                                                writes during updates, TTI words cleared by an
+                                                rx reset
+test=rx_reset                  75 us     1.6 s  rx_rst_n alone, short and long, access in reset
+test=cl_reset                  43 us     0.8 s  cl_rst_n alone, short and long, flush and restart
+test=reg_reset                 69 us     1.4 s  reg_rst_n alone, reset values, first access
+                                                timing
+test=enable                    105 us    2.0 s  enables and disables mid-frame, lone ports, the
+                                                NCO_NOMINAL that a starting port takes, ports
+                                                enabled again by the copy after a cl reset
+test=vectors                   53 us     1.0 s  reference model frames and expectations
+test=overlap                   66 us     1.3 s  rx and cl resets that overlap and end in either
+                                                order
+test=multiframe                138 us    2.7 s  MFAS supervision, a case on each port, OOM events
+                                                and the interrupt, each reset alone with a
+                                                PORT_STATUS read just after it
+============================== ========= ====== ================================================
 
-The coverage check of each of these runs found 99.3% of the RTL's lines and
-98.7% of its branches reached, against 90%, and none of the points left out
-lies in the multiframe logic.
-
-=========== ========= ====== ========================================================
-Run         Simulated Time   What it checks
-=========== ========= ====== ========================================================
-workload    121 us    3.8 s  every port at line rate, the throughput figure,
-                             justifications of both kinds
-hunt        26 us     0.8 s  hunt bound after an enable, FAS at chosen offsets
-oof         97 us     2.8 s  errored FAS rules, found once then missed, LOF timing,
-                             counters 4 and 5
-overhead    92 us     2.6 s  BIP-8, BEI, BDI, TTI, host counter reads and writes
-                             during updates, TTI words cleared by an rx reset
-rx_reset    75 us     2.5 s  rx_rst_n alone, short and long, access in reset
-cl_reset    43 us     1.3 s  cl_rst_n alone, short and long, flush and restart
-reg_reset   69 us     2.1 s  reg_rst_n alone, reset values, first access timing
-enable      105 us    3.1 s  enables and disables mid-frame, lone ports, the
-                             NCO_NOMINAL that a starting port takes, ports
-                             enabled again by the copy after a cl reset
-vectors     53 us     1.6 s  reference model frames and expectations
-slot        38 us     1.2 s  slot errors, a hub that starts anywhere
-overlap     66 us     2.0 s  rx and cl resets that overlap and end in either order
-multiframe  138 us    4.2 s  MFAS supervision, a case on each port, OOM events and
-                             the interrupt, each reset alone with a PORT_STATUS
-                             read just after it
-=========== ========= ====== ========================================================
-
-The overhead row gives the run with the TTI clear check (section TTI clear
-after an rx reset), from the bench check on commit 56577e7. The check added
-16 us of simulated time, about half a second at the speeds above.
-
-Since revision 03 of the register map, eight of the runs open with a check of
+The overhead run checks the TTI clear after an rx reset too (section TTI
+clear after an rx reset). Eight of the tests open with a check of
 CONFIG_DONE, which adds under 1 us of simulated time to each and 4 us to the
 overhead run (section Configuration event).
+
+The wall time moves with the other work on the machine, whose load average
+was about 6 during this check. Earlier bench checks of twelve runs of about
+920 us took between 14.2 s and 46.1 s together, at load averages between
+about 6 and 20.
+
+The same check found 99.5% of the RTL's lines (1,322 of 1,329) and 98.9% of
+its branches (460 of 465) reached, the same counts as with the bench of
+release 1.5, and bench_client_gbps at 123.78 from the workload run, with
+123.78 at 941 ps and 800 ps as the smallest and largest figures of the runs.
+``signoff run signoff/caracal_frm.toml --only mutants -j 6`` on the same
+commit caught 28 of 30 mutants and 19 of 20 in control logic, with the three
+survivors of release 1.5 (section Draw of release 1.3), in 183 s.
+
+Line clock
+----------
+
+The hub model leaves a share of the rounds idle that depends on the rx_clk
+period, so that every port carries the same line rate in nanoseconds at any
+period. Round r, twelve rx_clk cycles from the hub's start, is idle when
+
+    floor((r + 1) q) > floor(r q), with q = 1 - (47/48) (P / 941 ps)
+
+for an rx_clk period P. The bench computes it in integers, with P in whole
+picoseconds, as q = (45168 - 47 P) / 45168. At 941 ps q is exactly 1/48, and
+the idle rounds are 47, 95, 143 and on, as the hub always had them, so the
+stimulus at 941 ps is unchanged. At any other period the idle rounds are
+spread as evenly as whole rounds allow.
+
+==================== ========= ========= =============== ======== ==============
+rx_clk and idle      q         Slot fill Port line rate  OTU2e    Client payload
+rounds                                                   +ppm
+==================== ========= ========= =============== ======== ==============
+941 ps, the rule     1/48      97.92%    11.0993 Gb/s    +322     123.79 Gb/s
+800 ps, the rule     473/2823  83.24%    11.0993 Gb/s    +322     123.79 Gb/s
+800 ps, one in 5     1/5       80.00%    10.6667 Gb/s    -38,669  118.96 Gb/s
+800 ps, one in 6     1/6       83.33%    11.1111 Gb/s    +1,386   123.92 Gb/s
+==================== ========= ========= =============== ======== ==============
+
+The rates are those of the hub, against OTU2e's 11.0957 Gb/s, and the client
+payload is 237 of every 255 line words of all twelve ports. The bench runs
+the line 322 ppm fast at either period, as it always has at 941 ps. A whole
+number of rounds does not fit 800 ps (Design review, SG-3). One idle round in
+5 carries too little, 118.96 Gb/s against the 123.0 Gb/s of the workload's
+check. One in 6 carries enough, but a row of 255 words then takes exactly 306
+rounds, so each row of a port starts at the same place in the idle pattern,
+and a port whose row starts meet an idle round always meets it. The enable
+test's search for a row start with two busy rounds after it then fails from
+1,128 of 2,822 start phases. With the rule, the pattern at 800 ps repeats
+every 2,823 rounds with 473 idle ones, and the row starts move through it.
+
+Counts of rx_clk cycles
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything in the bench that waits a number of rx_clk cycles follows the
+period, so that a test means the same in nanoseconds at either clock. A frame
+is 1020 busy rounds of every port, floor(12240 / (1 - q)) cycles, and the
+waits for lock, the LOF and clear checks of the oof test and the waits of the
+vectors and multiframe tests are given in frames. Every other count is
+written for 941 ps and taken as round(n x 941 / P) cycles, which is exactly n
+at 941 ps. The watchdog counts nanoseconds and needs no change.
+
+====================================== ========= ========= ==============
+Count                                  941 ps    800 ps    800 ps in ns
+====================================== ========= ========= ==============
+Frame                                  12,500    14,703    11,762.4
+Lock wait of three frames              37,500    44,109    35,287.2
+Poll step of the lock waits            100       118       94.4
+Step of the sources' stop              50        59        47.2
+Drain after the sources stop           600       706       564.8
+Drain of the vectors test              2,000     2,353     1,882.4
+Search for a row start (enable)        6,120     7,199     5,759.2
+Watchdog                               500 us    500 us    500,000
+====================================== ========= ========= ==============
+
+At 941 ps a frame is 11,762.5 ns, and each other count lasts within half a
+cycle of its time there. Counts that measure the design's own cycles stay as
+they are: the 40 cycles after a slot error, the 24 quiet cycles after an rx
+reset and the single cycles that align a reset with a clock edge.
+
+The three periods can be set by plusarg, in nanoseconds, and the bench takes
+them in whole picoseconds, the simulator's precision:
+
+================ ======== ========================================
+Plusarg          Default  Clock
+================ ======== ========================================
++period_ns=      0.941    rx_clk, high for the longer half (471 ps)
++cl_period_ns=   1.000    cl_clk
++reg_period_ns=  4.000    reg_clk
+================ ======== ========================================
+
+Each run prints its periods first (``clocks: rx_clk 941 ps, cl_clk 1000 ps,
+reg_clk 4000 ps``). Where a plusarg comes twice the bench takes the first,
+as $value$plusargs does. The sign-off command appends +period_ns=0.941 to
+every run, so the run ``+period_ns=0.800 +test=line_rate`` is started as
+``bench +period_ns=0.800 +test=line_rate +period_ns=0.941``, and its log
+begins with ``clocks: rx_clk 800 ps``.
+
+line_rate is the workload test at whatever rx_clk the run gives. The power
+check takes its activity from the run whose name contains workload, which
+must run at the period of the SDC, so the run at 800 ps carries another name.
+Both print ``FIGURE client_gbps``. bench_client_gbps comes from the workload
+run at 941 ps, and bench_min_client_gbps and bench_max_client_gbps cover
+both.
+
+Two tests in one run
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command takes twelve runs at most, and the workload at 800 ps
+made thirteen (Design review, SG-2). The two shortest tests, hunt (26 us)
+and slot (38 us), now share the run ``+test=hunt+slot``. After hunt the bench
+stops its sources and monitors, waits for the first moment at which all three
+clocks have the phase that they had at time 0 (a multiple of 3.764 us at
+941 ps, 4 us at 800 ps), sets the sources, the client checker and the host
+back to their start state, and lets the three reset pins fall 0.05 ns later,
+as at time 0. Slot then starts with the power-up, exactly as in a run of its
+own, and the error count carries over, so a failure of either fails the run.
+
+A scratch copy of the bench of commit 02a6a29, not committed, hashed the
+line bus, the client bus and the register port at every rising edge of their
+clocks. The slot part of the run ``+test=hunt+slot`` gave the same three
+hashes and the same 40,363 rx_clk edges as ``+test=slot`` alone, so its pins
+see the same values in every cycle. Every other test of the new bench gave
+the same hashes at 941 ps as the bench of commit fb46838, so the stimulus at
+941 ps is unchanged.
+
+Each test now runs in a process of its own, which the run selection starts
+after the power-up. A first form ran the tests of a run in a loop of one
+process, and the C++ that Verilator made of it, with every test in one
+function, compiled for about 12 minutes against 3 for the bench before. In
+processes of their own the tests compile as many small functions, and the
+bench builds in under a minute. The sign-off command's bench check took 56 s
+with its build, against 83 to 92 s before, and its mutant check 183 s. A
+process keeps its test in one ``if`` statement, because Verilator's output
+splitting cuts a process at its outer statements and then loses the join of
+a fork.
+
+Check of the line clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make line_clock_check`` builds the bench, runs it with
+``+line_clock_report=12000`` at 941, 800 and 850 ps, and holds what it prints
+to an exact computation in Python with fractions (scripts/check_line_clock.py).
+It checks q, every idle round of the first 12,000 against the rule, one idle
+round in 48 at 941 ps, the port rate of the printed rounds against 941 ps and
+the client payload against 123.0 Gb/s, that every start phase finds a row
+start with two busy rounds after it within three rows, and that the frame and
+every other count last as long as at 941 ps, where they must be today's
+counts. It passed all 43 items on commit 98bfe9a. The build takes about a
+minute, so the check runs outside CI. ``make test_line_clock``, in CI's
+script tests, runs it on a report at 941 ps from the bench and on a made-up
+report of a bench that keeps one idle round in 6 at 800 ps and counts in the
+cycles of 941 ps, and the check must fail for those reasons:
+
+.. code-block:: text
+
+    FAIL  idle rounds at 800 ps: 666 of 4000 where the rule gives 670, first difference at round 190
+    FAIL  row starts at 800 ps: 1128 of 2822 start phases find no row start with two busy rounds after it in 3 rows
+    FAIL  frame cycles at 800 ps: 12500, 14703.63 for 1020 busy rounds
+    FAIL  count vectors_drain at 800 ps: 2000 cycles, 2000 at 941 ps, 1600.0 ns against 1882.0 ns
+
+The rule holds at the periods checked, not at every one. At 820 ps, for
+example, 508 of 9,728 start phases find no such row start within three rows.
+
+Whole bench at 800 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+Every test ran once at 800 ps and once at 941 ps on the RTL of release 1.5,
+with the bench of commit 98bfe9a as ``make line_clock_check`` builds it, in
+runs of the form ``bench +test=oof +fill_report +period_ns=0.800``. Every
+test passed at 800 ps but slot, which fails one check (below). hunt+slot
+fails the same way.
+
++fill_report prints two figures that the block keeps inside. Neither the
+FIFO fill nor the NCO increment can be read at the pins or through a
+register, so the bench gives what the pins show:
+
+* Words between the pins. For each port in frame, the bench counts the
+  payload words that its source has put on the line bus and that have not yet
+  left on the client bus, and keeps the largest count. Besides the FIFO's
+  words, the count holds those in the pipeline, the demapper's residue and the
+  word that the bit offset has only partly sent, so the FIFO's own peak lies
+  a few words below it. The FIFO holds 21 words.
+* Mean increment. Over the workload's window of eight frames, a port's words
+  per client round, times 2^24, is the mean of the increments that its loop
+  gave its NCO. One word more or less in the 7,841.7 rounds of the window
+  moves it by 2,140.
+
+========== ======= ======= ========= ===================================================
+Test       941 ps  800 ps  Simulated Most words between the pins at 800 ps, ports 0 to 11
+                           at 800 ps (941 ps where it differs)
+========== ======= ======= ========= ===================================================
+workload   pass    pass    121 us    22 in every port (23 in port 4)
+line_rate  pass    pass    121 us    22 in every port (23 in port 4)
+hunt       pass    pass    26 us     21 21 21 21 20 20 17 17 16 16 21 21
+                                     (22 22 21 21 22 22 17 17 17 17 21 21)
+oof        pass    pass    97 us     22 in ports 0 to 3, the others disabled
+overhead   pass    pass    95 us     22 in every port
+rx_reset   pass    pass    75 us     21 to 22 (20 to 22)
+cl_reset   pass    pass    43 us     21 to 22
+reg_reset  pass    pass    69 us     13 14 13 12 11 11 9 9 8 7 6 7
+                                     (13 14 13 11 12 11 10 9 9 8 7 7)
+enable     pass    pass    108 us    22 21 22 22 22 18 18 18 18 18 18 19
+                                     (22 21 21 21 22 19 19 19 19 19 19 19)
+vectors    pass    pass    53 us     not counted, the ports replay vectors
+slot       pass    FAIL    38 us     21 to 22 in ports 0 to 10 (21), port 11 disabled
+overlap    pass    pass    66 us     21 21 20 20 18 18 18 17 17 15 8 15
+                                     (21 22 21 20 19 18 19 17 16 16 9 15)
+multiframe pass    pass    138 us    22, and 24 in port 11 (25)
+========== ======= ======= ========= ===================================================
+
+The workload gave a client payload of 123.781 Gb/s at 941 ps and
+123.782 Gb/s at 800 ps, and neither FIFO_OVERFLOW nor FIFO_UNDERFLOW in its
+window at either clock. The mean increments of the twelve ports lay between
+16,221,833 and 16,228,251 (F78689 to F79F9B) at 941 ps and between
+16,219,693 and 16,226,112 (F77E2D to F79740) at 800 ps, one word apart at
+most, around the 16,225,387 (F7946B) that the hub's line rate gives. Both
+clocks settle on the same increments, as they must with the same line rate in
+nanoseconds, and so do the words between the pins, within a word. Port 11 of
+the multiframe test reads higher at both clocks, and the tests that stop
+ports or start them late read lower.
+
+Finding: the start-up slot error is lost at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot test fails at 800 ps at its first check, which reads the
+DOMAIN_STATUS that the power-up left::
+
+    BENCH FAIL 567.7 ns: slot: no slot error from a hub whose round robin does not start at slot 0
+    BENCH FAIL 1 errors in test slot
+
+The power-up releases rx_rst_n 0.1 ns after an rx_clk edge with the hub
+sending slot 3, cl_rst_n 2.9 ns later and reg_rst_n 8.2 ns after rx_rst_n.
+The block's slot count then meets a wrong slot, and frm_line_in holds
+slot_error for 16 rx_clk cycles (ERROR_HOLD_COUNT of 15). frm_csr takes it
+through its two-flop synchronizer without the settle count, as its comment
+says, so that an error of the starting line bus is recorded. A scratch copy
+of the bench, not committed, printed the signals inside the block:
+
+=================================== ============ ============
+Event                               941 ps       800 ps
+=================================== ============ ============
+rx_rst_n rises                      21.10 ns     20.40 ns
+slot_error rises                    24.77 ns     23.50 ns
+reg_rst_n rises                     29.30 ns     28.60 ns
+register domain leaves reset        33.70 ns     33.70 ns
+slot_error falls                    39.82 ns     36.30 ns
+first sample of the synchronizer    37.70 ns     37.70 ns
+SLOT_ERROR set                      45.70 ns     never
+=================================== ============ ============
+
+The pulse lasts 15.06 ns at 941 ps and 12.80 ns at 800 ps. At 941 ps it is
+still high 2.1 ns after the first reg_clk edge at which the synchronizer
+leaves reset. At 800 ps it has fallen 1.4 ns before that edge. The line's
+timing in nanoseconds is the same at both clocks, but the hold is a count of
+rx_clk cycles, so the design catches a start-up slot error at 941 ps by a
+margin of 2.1 ns and misses it at 800 ps. In normal operation the pulse
+still spans more than three reg_clk cycles at 800 ps, and the slot test's
+jump and glitch both set SLOT_ERROR at that clock.
+
+The RTL and the slot test are left as they are. A fix belongs to the design.
+A longer hold would do for this power-up: at 800 ps, 18 cycles reach the
+first sample by 0.2 ns and 20 cycles by 1.8 ns, near today's margin at
+941 ps. A slot error kept as a level until the register domain has taken it
+would not depend on the clocks or on the order in which the resets end.
+The interface specification says that every separate slot error sets
+SLOT_ERROR, but not whether one that comes while the register domain is in
+reset must be recorded, and a fix should start there.
 
 Multiframe alignment
 --------------------

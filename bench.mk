@@ -1,7 +1,4 @@
-# Hub fill rule and rx_clk counts of the testbench, from the bench's own
-# report at several rx_clk periods, against an exact computation in Python.
-# It builds the bench in Verilator (about three minutes), so it stays out of
-# CI; its failing case runs there.
+# Check of the testbench's line clock
 
 LINE_CLOCK_DIR := $(BUILD)/line_clock
 LINE_CLOCK_BENCH := $(LINE_CLOCK_DIR)/obj/bench
@@ -20,6 +17,9 @@ $(LINE_CLOCK_BENCH): $(BENCH_SOURCES)
 	  --Mdir $(LINE_CLOCK_DIR)/obj -o bench -j $(BENCH_JOBS) > $(LINE_CLOCK_DIR)/build.log 2>&1 || \
 	  { tail -n 20 $(LINE_CLOCK_DIR)/build.log; echo "line_clock_check: the bench did not build"; exit 1; }
 
+# The hub's idle rounds and the rx_clk counts, as the bench prints them at
+# each period, against an exact computation. The bench's build takes about a
+# minute, so the check stays out of CI, and its failing case runs there.
 line_clock_check: $(LINE_CLOCK_BENCH)
 	@for period in $(LINE_CLOCK_PERIODS); do \
 	  $(LINE_CLOCK_BENCH) +line_clock_report=$(LINE_CLOCK_ROUNDS) +period_ns=$$period \

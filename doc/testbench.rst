@@ -35,36 +35,36 @@ Runs
 A run holds one test, or two with a full reset between them. The table gives
 the runs of design.json as the bench check of ``signoff run
 signoff/caracal_frm.toml --only lock,design,bench,coverage -j 4`` ran them on
-commit 98bfe9a, with the simulated time and the simulator's wall time of
-each. Together they took 20.9 s of the 40 s that the sign-off command
+commit 26dbc88, with the simulated time and the simulator's wall time of
+each. Together they took 22.0 s of the 40 s that the sign-off command
 allows, for 1,048 us of simulated time.
 
 ============================== ========= ====== ================================================
 Run                            Simulated Time   What it checks
 ============================== ========= ====== ================================================
-test=workload                  121 us    2.5 s  every port at line rate, the throughput figure,
+test=workload                  121 us    2.6 s  every port at line rate, the throughput figure,
                                                 justifications of both kinds
-period_ns=0.800,test=line_rate 121 us    2.4 s  the workload at an rx_clk of 800 ps (section Line
+period_ns=0.800,test=line_rate 121 us    2.6 s  the workload at an rx_clk of 800 ps (section Line
                                                 clock)
-test=hunt+slot                 64 us     1.3 s  hunt bound after an enable, FAS at chosen
+test=hunt+slot                 64 us     1.4 s  hunt bound after an enable, FAS at chosen
                                                 offsets, then after a full reset slot errors and
                                                 a hub that starts anywhere
-test=oof                       97 us     2.0 s  errored FAS rules, found once then missed, LOF
+test=oof                       97 us     2.1 s  errored FAS rules, found once then missed, LOF
                                                 timing, counters 4 and 5
-test=overhead                  96 us     1.9 s  BIP-8, BEI, BDI, TTI, host counter reads and
+test=overhead                  96 us     2.1 s  BIP-8, BEI, BDI, TTI, host counter reads and
                                                 writes during updates, TTI words cleared by an
                                                 rx reset
 test=rx_reset                  75 us     1.6 s  rx_rst_n alone, short and long, access in reset
-test=cl_reset                  43 us     0.8 s  cl_rst_n alone, short and long, flush and restart
+test=cl_reset                  43 us     1.0 s  cl_rst_n alone, short and long, flush and restart
 test=reg_reset                 69 us     1.4 s  reg_rst_n alone, reset values, first access
                                                 timing
-test=enable                    105 us    2.0 s  enables and disables mid-frame, lone ports, the
+test=enable                    105 us    2.1 s  enables and disables mid-frame, lone ports, the
                                                 NCO_NOMINAL that a starting port takes, ports
                                                 enabled again by the copy after a cl reset
 test=vectors                   53 us     1.0 s  reference model frames and expectations
 test=overlap                   66 us     1.3 s  rx and cl resets that overlap and end in either
                                                 order
-test=multiframe                138 us    2.7 s  MFAS supervision, a case on each port, OOM events
+test=multiframe                138 us    2.8 s  MFAS supervision, a case on each port, OOM events
                                                 and the interrupt, each reset alone with a
                                                 PORT_STATUS read just after it
 ============================== ========= ====== ================================================
@@ -75,7 +75,7 @@ CONFIG_DONE, which adds under 1 us of simulated time to each and 4 us to the
 overhead run (section Configuration event).
 
 The wall time moves with the other work on the machine, whose load average
-was about 6 during this check. Earlier bench checks of twelve runs of about
+was about 6 to 7 during this check. Earlier bench checks of twelve runs of about
 920 us took between 14.2 s and 46.1 s together, at load averages between
 about 6 and 20.
 
@@ -85,7 +85,9 @@ release 1.5, and bench_client_gbps at 123.78 from the workload run, with
 123.78 at 941 ps and 800 ps as the smallest and largest figures of the runs.
 ``signoff run signoff/caracal_frm.toml --only mutants -j 6`` on the same
 commit caught 28 of 30 mutants and 19 of 20 in control logic, with the three
-survivors of release 1.5 (section Draw of release 1.3), in 183 s.
+survivors of release 1.5 (section Draw of release 1.3), in 183 s. Commit
+98bfe9a, whose bench differs only in two comments, gave the same figures,
+with 20.9 s for the runs.
 
 Line clock
 ----------
@@ -204,8 +206,9 @@ after the power-up. A first form ran the tests of a run in a loop of one
 process, and the C++ that Verilator made of it, with every test in one
 function, compiled for about 12 minutes against 3 for the bench before. In
 processes of their own the tests compile as many small functions, and the
-bench builds in under a minute. The sign-off command's bench check took 56 s
-with its build, against 83 to 92 s before, and its mutant check 183 s. A
+bench builds in under a minute. The sign-off command's bench check took 56 to
+59 s with its build, against 83 to 92 s before, and its mutant check 183 s
+against 288 to 379 s. A
 process keeps its test in one ``if`` statement, because Verilator's output
 splitting cuts a process at its outer statements and then loses the join of
 a fork.

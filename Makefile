@@ -634,6 +634,9 @@ include footprint.mk
 include metal.mk
 include grade.mk
 
+# The testbench's line clock arithmetic
+include bench.mk
+
 # Netlist checks and the landing checks
 include tools/verify.mk
 include ci.mk

@@ -137,6 +137,11 @@ define sim_run
 	fi
 endef
 
+# The top-level testbench on the RTL, with plusargs, for the project's own
+# checks of what it prints. The sign-off command runs the same bench in
+# Verilator.
+bench_run = $(SIM_TOOL) sim -f tb/caracal_frm_tb.f --top caracal_frm_tb --timescale 1ns/1ps --threads 4 $(1)
+
 # Scan shift
 SCAN_NETLIST ?= $(FLOW_DIR)/6_detail_place.v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.tsv

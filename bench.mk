@@ -1,28 +1,19 @@
 # Check of the testbench's line clock
 
 LINE_CLOCK_DIR := $(BUILD)/line_clock
-LINE_CLOCK_BENCH := $(LINE_CLOCK_DIR)/obj/bench
 LINE_CLOCK_PERIODS ?= 0.941 0.800 0.850
 LINE_CLOCK_ROUNDS ?= 12000
-BENCH_JOBS ?= 4
-BENCH_SOURCES := tb/caracal_frm_tb.f $(wildcard tb/*.sv tb/models/*.sv rtl/*.sv) macros/sram_1r1w_128x64.sv
 
 run_check_line_clock = python3 scripts/check_line_clock.py $(1)
 
 .PHONY: line_clock_check test_line_clock
 
-$(LINE_CLOCK_BENCH): $(BENCH_SOURCES)
-	@mkdir -p $(LINE_CLOCK_DIR)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module caracal_frm_tb -f tb/caracal_frm_tb.f \
-	  --Mdir $(LINE_CLOCK_DIR)/obj -o bench -j $(BENCH_JOBS) > $(LINE_CLOCK_DIR)/build.log 2>&1 || \
-	  { tail -n 20 $(LINE_CLOCK_DIR)/build.log; echo "line_clock_check: the bench did not build"; exit 1; }
-
 # The hub's idle rounds and the rx_clk counts, as the bench prints them at
-# each period, against an exact computation. The bench's build takes about a
-# minute, so the check stays out of CI, and its failing case runs there.
-line_clock_check: $(LINE_CLOCK_BENCH)
+# each period in the simulator, against an exact computation
+line_clock_check:
+	@mkdir -p $(LINE_CLOCK_DIR)
 	@for period in $(LINE_CLOCK_PERIODS); do \
-	  $(LINE_CLOCK_BENCH) +line_clock_report=$(LINE_CLOCK_ROUNDS) +period_ns=$$period \
+	  $(call bench_run,+line_clock_report=$(LINE_CLOCK_ROUNDS) +period_ns=$$period) \
 	    > $(LINE_CLOCK_DIR)/report_$$period.txt 2>&1 || \
 	    { cat $(LINE_CLOCK_DIR)/report_$$period.txt; echo "line_clock_check: no report at $$period ns"; exit 1; }; \
 	done

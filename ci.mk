@@ -27,10 +27,10 @@ ci_mutants:
 ci_layout: place cts
 	$(MAKE) ci_equiv check_floorplan test_check_floorplan ci_netlist_checks ci_early ci_script_tests
 
-# Failing cases of the report scripts, of the release rebuild's checks, of
-# the testbench's line clock check and of the speed grade's classes
+# Failing cases of the report scripts, the release rebuild's checks and the
+# speed grade's classes, and the testbench's line clock check with its own
 ci_script_tests: test_power_report test_register_activity test_footprint test_release_def test_spare_cells \
-  test_metal_patch test_metal_layers test_line_clock test_grade_classes
+  test_metal_patch test_metal_layers line_clock_check test_line_clock test_grade_classes
 
 ci_equiv: equiv test_equiv
 

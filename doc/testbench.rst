@@ -216,7 +216,7 @@ a fork.
 Check of the line clock
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make line_clock_check`` builds the bench, runs it with
+``make line_clock_check`` runs the bench in the simulator with
 ``+line_clock_report=12000`` at 941, 800 and 850 ps, and holds what it prints
 to an exact computation in Python with fractions (scripts/check_line_clock.py).
 It checks q, every idle round of the first 12,000 against the rule, one idle
@@ -224,8 +224,9 @@ round in 48 at 941 ps, the port rate of the printed rounds against 941 ps and
 the client payload against 123.0 Gb/s, that every start phase finds a row
 start with two busy rounds after it within three rows, and that the frame and
 every other count last as long as at 941 ps, where they must be today's
-counts. It passed all 43 items on commit 98bfe9a. The build takes about a
-minute, so the check runs outside CI. ``make test_line_clock``, in CI's
+counts. It passed all 43 items on commit 98bfe9a with the bench built by
+Verilator, and again in the simulator, where the three runs take under a
+second, so CI runs it. ``make test_line_clock``, also in CI's
 script tests, runs it on a report at 941 ps from the bench and on a made-up
 report of a bench that keeps one idle round in 6 at 800 ps and counts in the
 cycles of 941 ps, and the check must fail for those reasons:
@@ -244,7 +245,7 @@ Whole bench at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~
 
 Every test ran once at 800 ps and once at 941 ps on the RTL of release 1.5,
-with the bench of commit 98bfe9a as ``make line_clock_check`` builds it, in
+with the bench of commit 98bfe9a built by Verilator, in
 runs of the form ``bench +test=oof +fill_report +period_ns=0.800``. Every
 test passed at 800 ps but slot, which fails one check (below). hunt+slot
 fails the same way.
@@ -335,6 +336,9 @@ rx_clk cycles, so the design catches a start-up slot error at 941 ps by a
 margin of 2.1 ns and misses it at 800 ps. In normal operation the pulse
 still spans more than three reg_clk cycles at 800 ps, and the slot test's
 jump and glitch both set SLOT_ERROR at that clock.
+
+The simulator gives the same first failure at 800 ps, at 567.7 ns, and
+BENCH PASS for the slot test at 941 ps.
 
 The RTL and the slot test are left as they are. A fix belongs to the design.
 A longer hold would do for this power-up: at 800 ps, 18 cycles reach the

@@ -8,8 +8,10 @@ changes, and the budgets. A second review of the plan followed the same rules
 and added the cases numbered DR-14 to DR-18. A review of the routed layout
 added DR-19 and DR-20, a review of release 1.1 added DR-21 to DR-24, a
 review of release 1.2 added DR-25 to DR-28, and a review of release 1.3
-added R-1.3-A to R-1.3-E, and a review of release 1.4 added R-1.4-A to
-R-1.4-E. Every finding below was checked against the plan,
+added R-1.3-A to R-1.3-E, a review of release 1.4 added R-1.4-A to
+R-1.4-E, a review of release 1.5 added R-1.5-A to R-1.5-C, and a review of
+the plan for the 1.25 GHz grade added SG-1 to SG-5. A row marked open waits
+for the run that its last column names. Every finding below was checked against the plan,
 and the plan and the interface specification now carry the fix. The last
 column names the bench run (``+test=NAME``) or flow run that covers it.
 
@@ -212,6 +214,46 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
      - Two false paths inside one clock, func to scan_out and shift on the hub and host outputs, rested on how the chip uses the outputs, which is neither a proof nor a testbench assertion.
      - The hub and host outputs are timed in shift against scan_out's 2 ns budget, from the mean scan_clk arrival. The false path to scan_out in func stays with a proof: scan_clk, its only clock, reaches no register in func, and the same path is timed in shift. The false path from the hub and host inputs in shift stays with its proof by structure, which was checked: every register that they reach is a scan flop whose SE is held at 1, and the one clock gate enable among them has its test input on scan_en.
      - constraints notes, section False paths inside one clock; run record "Hub and host ports in shift"; slack and sdc checks in the release run of release 1.5
+   * - R-1.5-A
+     - minor
+     - The spare flops are DFFHQNx1, so revision 03's two flops and the 12 patch gates observed only through them are out of the scan chains, and a later metal change can't stitch a new flop into a chain either.
+     - The next new layout's spare flops are SDFHx1 with SI and SE tied low, so that a metal change can take SI from a chain flop nearby and SE from the scan enable tree (plan, section Spare cells). Release 1.5 keeps its two flops outside the chains.
+     - open: the grade's layout, its spare map and scan chain check
+   * - R-1.5-B
+     - minor
+     - signoff/pending kept a row for the register port's clock-to-output, which release 1.5 met at 475.4 ps.
+     - The row is dropped, since a pending row names an open item. The README's open items keep the figure.
+     - signoff/pending removed; README, Open items
+   * - R-1.5-C
+     - minor
+     - reg_clk's reset synchronizer was clocked one level up its tree in metal, on a tree that did not plan that early clock.
+     - The next new layout plans the synchronizer's own leaf at that arrival and repairs hold from it with the rest (plan, section Clocks and modes). Nothing changes in release 1.5.
+     - open: the grade's layout, its clock tree and the views' read-back of the register port
+   * - SG-1
+     - serious
+     - At 800 ps the counter update cannot take an extra cycle. It reads at T, registers the read data at T+1 and writes at T+2, and three of every twelve SRAM turns are three cycles apart, so a write at T+3 would meet the next turn's read. Release 1.5's adder and OR tree into the counter SRAM's write data, 739 ps of logic at sign-off, would miss by 34.4 ps.
+     - The adder fits the cycle as a carry select on the registered read data: the low byte's sum and carry, and the upper 24 bits plus one beside it, the carry choosing. The turn timing stays. The first placement at 800 ps measures the path as synthesized for 800 ps.
+     - run record "Line clock at 1.25 GHz: first placement" (placement, +55.7 ps; after routing in the flow, +74.1 ps); open until the grade's release run
+   * - SG-2
+     - serious
+     - The sign-off command appends rx_clk's period to every bench run and allows twelve runs, which today's bench uses up. At the grade's 800 ps every run would drive the line at 13.05 Gb/s a port against a client side that reads at most 10.67 Gb/s, and a second workload run would be taken for the power workload.
+     - The bench takes every period from plusargs and the first match wins, two short tests share one run, and the workload runs at 941 ps and, under a name without "workload", at 800 ps (testbench notes, section Line clock).
+     - bench check in CI; open until the grade's ``[power] workload`` names the 800 ps run in its release run
+   * - SG-3
+     - serious
+     - A whole-round idle rule fails at 800 ps: one idle round in 5 gives 119 Gb/s, under the 123.0 Gb/s goal, and one in 6 repeats every 306 rounds, exactly a row, so the enable test's search for a row start without an idle round fails for a third of start phases.
+     - The hub model marks round r idle when floor((r+1)q) > floor(rq), with q = 1 - (47/48)(P/941 ps), in integer arithmetic. At 941 ps this is the one idle round in 48 of today.
+     - the fill rule's own check and its failing case in CI; the bench run at 800 ps (testbench notes, section Line clock)
+   * - SG-4
+     - serious
+     - A metal-only change of the grade's layout needs setup margin for the wires to spares, so a grade closed at +0 ps could not take one.
+     - The grade keeps the +50 ps target at SS in func.
+     - run record "Line clock at 1.25 GHz: first placement" (+61.1 ps in the flow's final timing on today's RTL); open until the grade's release run
+   * - SG-5
+     - minor
+     - The frozen outline holds the starting utilization within the own check's 50% +-2%, which leaves about 227 um2 of synthesized area above release 1.5's. This bar binds before the 7,600 um2 cell area target.
+     - The grade's RTL changes are sized against that bar. The 800 ps synthesis of today's RTL starts at 50.7%.
+     - run record "Line clock at 1.25 GHz: first placement" (check_floorplan at 800 ps); open until the grade's layout
 
 Not taken up: the sign-off cell ceiling, locked at twice the planned size,
 was raised as too loose. It stays, because it bounds the synthesized count

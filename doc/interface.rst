@@ -58,7 +58,8 @@ round robin, port 0 to port 11, and line_slot carries the port number in
 every cycle, whether or not line_valid is set. A port's words arrive in its
 own slots only, in the order in which the line bits were received, with bit
 127 first. line_valid is 0 in a slot that has no word for that port. At line
-rate the hub fills 97.9% of the slots.
+rate the hub fills 97.9% of the slots. The next grade takes rx_clk up to
+1.25 GHz with the same line rate, and the hub then fills 83.2% of them.
 
 The block keeps its own slot count, which starts at 0 in the first cycle after
 the rx domain leaves reset. A cycle whose line_slot differs from that count is

@@ -71,6 +71,53 @@ Only the first eight digits of release 1.0's SHA-256 (9b15cdc0) were on
 record, in the run table. The full SHA-256 in releases.tsv is the one that
 this rebuild gave, and it begins with those digits.
 
+### Toward the 1.25 GHz grade
+
+The block's next grade runs rx_clk at up to 1.25 GHz (800 ps) with the same
+line rate in nanoseconds, so the hub fills 83.2% of a port's slots. It is not
+a release yet: the RTL, the release layout, its constraints and settings and
+the locked limits (941 ps) are as in release 1.5. Two pieces of it have
+landed.
+
+The testbench runs at any line clock (testbench notes, section Line clock).
+Every period comes from a plusarg, the first match winning, the hub marks
+its idle rounds by an exact rule that gives today's one round in 48 at
+941 ps, and every count of rx_clk cycles follows the period. Hunt and slot
+share one run, so that the workload runs at 941 ps (`+test=workload`) and at
+800 ps (`+period_ns=0.800 +test=line_rate`) within the twelve runs. At
+941 ps the stimulus is today's, cycle for cycle. The sign-off command's
+function checks on the new bench (commit 26dbc88) gave 12 of 12 runs,
+123.78 Gb/s from the workload and 123.782 Gb/s at 800 ps, coverage 99.5% and
+98.9%, mutants 28 of 30 and 19 of 20, and 22.0 s for the runs. Run whole at
+800 ps, every test passes but slot, which shows a design fault (Open items).
+
+The flow takes rx_clk's period from `RX_CLK_PERIOD_PS`, and `make
+grade_place` synthesizes and places today's RTL at 800 ps in a build folder
+of its own (run record "Line clock at 1.25 GHz: first placement", commit
+6df655c). Synthesis keeps the size, 50.7% starting utilization in the frozen
+outline. At placement 17 rx_clk endpoints miss, worst -13.1 ps, in the reset
+fan-out and the FIFO write side. Taken on through the tree and routing as a
+look ahead, the flow's own final report gives +61.1 ps at SS. Release 1.5's
+sign-off slacks moved to 800 ps miss at the counter SRAM's write data,
+-34.4 ps. The run record gives the change that each class calls for, none
+of which is applied yet, and the design review lists the grade's cases
+SG-1 to SG-5.
+
+| Grade target | Target | Today's RTL at 800 ps | Where from |
+|---|---|---|---|
+| Setup, func at SS | at least +50 ps | -13.1 ps at placement; +61.1 ps in the flow's final report | first placement and its look ahead |
+| Hold at FF, both modes | at least +5 ps | +5.6 ps in the flow's final report | look ahead |
+| Hold buffers | at most 1,000 | 603 | look ahead, own check |
+| Power, workload at 800 ps | at most 35.0 mW | about 33.1 mW, estimated from release 1.5's power report | first placement, section Clock network power |
+| Cell area with spares | at most 7,600 um2 | 7,229.4 um2 | look ahead, own check |
+| Starting utilization in the frozen outline | 50% +-2% | 50.7% | floorplan check at 800 ps |
+| Client payload at 941 and 800 ps | at least 123.0 Gb/s | 123.78 and 123.782 Gb/s | bench check on commit 26dbc88 |
+
+The clock tree stage of this RTL's own flow had stopped on its second read
+of the flow constraints since the shift budgets of release 1.5. The release
+layout, made in metal on release 1.4's, did not show it. The look ahead found
+it, commit edecf7a mends it, and CI now builds the clock tree.
+
 ### Release 1.5: configuration event in metal
 
 The targets of this release, against release 1.4's release run, from the
@@ -300,7 +347,10 @@ compares and their tolerances.
 
 | Item | State |
 |---|---|
-| Register port clock-to-output | met in release 1.5: 475.4 ps late at SS by the views' read-back (release 1.4: 513.5 ps, release 1.1: 483.2 ps), 247.0 ps at FF, against the target of 500 ps, with the reg_clk reset synchronizer one level up its clock tree in metal (run record "Metal-only change: configuration event", section Register port). The row in signoff/pending, a row of the project's own that the sign-off command does not judge, carries this release's figure. |
+| Start-up slot error at 800 ps | found by the whole bench at 800 ps on release 1.5's RTL: the slot test fails, since frm_line_in holds slot_error for 16 rx_clk cycles, 12.8 ns at 800 ps, which ends 1.4 ns before the register domain's synchronizer first samples it after power-up (15.06 ns and 2.1 ns to spare at 941 ps). The interface specification does not say whether an error during the register domain's reset must be recorded. The RTL and the test stay as they are until the grade's release (testbench notes, section Finding: the start-up slot error is lost at 800 ps; commit 26dbc88). |
+| Setup at 800 ps | today's RTL misses at placement at 800 ps (-13.1 ps, 17 endpoints), and the flow's look ahead reaches +61.1 ps, 11 ps above the grade's +50 ps, held by the hunt's clock gate enable, the BIP-8 error count and the counter update. The changes of the run record "Line clock at 1.25 GHz: first placement" (a carry select in the counter update among them, SG-1) are not applied, and no sign-off run at 800 ps was made (commit 6df655c). |
+| Fill rule at other periods | the hub's idle rule was checked at 941, 800 and 850 ps. At 820 ps, 508 of 9,728 start phases find no row start with two busy rounds after it within three rows, so the enable test could fail there (testbench notes, section Check of the line clock). |
+| Grade's review cases | SG-1 to SG-5 and R-1.5-A, R-1.5-C stay open until the grade's layout and release run (design review). |
 | New flops out of the chains | the two flops of revision 03 are spare DFFHQNx1 without scan. Their pins' stuck-at faults and those of the 12 patch gates that only they observe are not reached by the chains, and the patch gates that need CONFIG_DONE at 1 can't be set from them either (plan, section Metal-only change of release 1.5). |
 | Masks of a re-spin | the change touched V1 to V6 and M2 to M7 (doc/metal_layers.rst): a re-spin cuts those metal and via masks, and no base layer. |
 | Scan enable tree | the tree by place on scan_en holds 584 buffers in three levels, against 323 in nine levels that the repair grew in release 1.3, since halving leaves 512 leaf groups of 21 to 24 loads where 40 are allowed; a tree sized by load count would take about half. Release 1.5 freezes the base layers, so this waits for the next new layout (R-1.4-B). |
@@ -312,7 +362,7 @@ compares and their tolerances.
 | Proof against an earlier release's RTL | the project's netlist proof (`make equiv_frozen FROZEN_COMMIT=4534dfe`) ends without an answer for release 1.3's clock gates. For release 1.5 the sign-off command's equivalence check proves the final netlist equal to this RTL's synthesized netlist, which the metal patch was made from. |
 | Pessimism credit at the lockup latches | OpenSTA's default credits clock reconvergence pessimism to the func check of the cl_clk lockup latch, the layout's timer less; the views' read-back times without it (integration notes, section Views). |
 | SRAM views | the FIFO SRAM is the project's own abstract and the kit's fakerams have typical views only, so their timing, power and IR drop are estimates. |
-| Limits | no locked limit was found to misstate the requirements, and no sign-off item needed a `tool:` row. |
+| Limits | no locked limit was found to misstate the requirements, and no sign-off item needed a `tool:` row. The pending list is gone: its one row, a row of the project's own for the register port's clock-to-output, was met in release 1.5 at 475.4 ps (R-1.5-B). |
 | Timing model derate | the Liberty views' delay arcs carry no on-chip variation, so the chip must derate them by 5% as its own cells (integration notes, section Views). |
 
 ## Building and testing
@@ -323,18 +373,22 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command's function checks (lock, design, the twelve
 testbench runs, coverage), its mutant check beside them, then the flow from
-RTL to detailed placement, the equivalence proof of the placed netlist
+RTL through the clock tree, the equivalence proof of the placed netlist
 against the RTL, the floorplan and scan checks, the scan shift and
 four-state runs, the early sign-off of the constraints on the placed design,
-and the failing cases of the power report, the register activity table, the
-footprint's SHA-256 check, the release rebuild, the spare query, map and
-picture, the metal patch's generator and the layer comparison.
+the testbench's line clock check, and the failing cases of the power report,
+the register activity table, the footprint's SHA-256 check, the release
+rebuild, the spare query, map and picture, the metal patch's generator, the
+layer comparison, the line clock check and the speed grade's classes.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make place` | synthesis, floorplan, scan, placement of this RTL's own flow |
+| `make place` | synthesis, floorplan, scan, placement of this RTL's own flow; `RX_CLK_PERIOD_PS` sets rx_clk's period in the flow's constraints (941 by default) |
+| `make grade_place`, `grade_tree` | synthesis and placement at `GRADE_PERIOD_PS` (800 by default) in build/grade_800, the endpoints within 200 ps of failing with the worst path of each register group, the floorplan check, and the endpoints below the grade's +50 ps by class and unit; `grade_tree` the same behind the clock tree (`test_grade_classes` is the classes' failing case) |
+| `make grade_release` | a sign-off run's setup slacks at SS in func (`GRADE_SIGNOFF_RUN`), with rx_clk's paths moved to the grade's period, by class and unit |
+| `make line_clock_check` | the testbench's idle rounds and rx_clk counts at 941, 800 and 850 ps in the simulator, against an exact computation (`test_line_clock` is its failing case) |
 | `make gds` | the final layout and its GDS: release 1.4's layout rebuilt and changed in metal (10_1_metal_eco); `make gds FINAL_STAGE=8_final` lays this RTL out from synthesis instead, with the last hold round on sign-off's parasitics (`make hold_round`) |
 | `make metal_start`, `metal_patch`, `metal_patch_check`, `metal_eco` | release 1.4's routed database rebuilt as the start; the patch of this RTL against release 1.4's synthesized netlist, synthesized onto the spare kinds and laid onto spares (eco/config_done.patch and its spare table); the check that the committed patch is the generator's; the stage that wires and routes it (`test_metal_patch` is the generator's failing case) |
 | `make metal_layers` | the routed shapes of the final DEF against the start by layer, and whether the power grid and the cells stayed the same (doc/metal_layers.rst; `test_metal_layers` is its failing case) |

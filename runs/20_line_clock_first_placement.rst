@@ -163,7 +163,7 @@ sign-off command +106.6 ps.
 Figure                            941 ps       800 ps
 ================================= ============ ============
 rx_clk setup, SS, after the tree  +158.0 ps    +62.5 ps
-rx_clk setup, SS, global route    not taken    +45.6 ps
+rx_clk setup, SS, global route    +147.8 ps    +45.6 ps
 rx_clk setup, SS, final           +116.7 ps    +61.1 ps
 Hold, FF, final (rx_clk, scan)    +3.8, +6.2   +6.2, +5.6
 Hold buffers                      696          603

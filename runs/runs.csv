@@ -82,3 +82,5 @@ grade800_place,6df655c,placement,-13.1,,,,,6895.0,40487,rx_clk at 800 ps; 17 rx_
 grade941_place,6df655c,placement,18.3,,,,,6895.9,40649,the same flow at 941 ps for comparison; 0 below 0 and 16 below +50
 grade800_final,6df655c,final,61.1,,5.6,,0,7229.4,39156,look ahead to the final stage at 800 ps in the flow's own timing; 603 hold buffers; worst the hunt's clock gate enable then the BIP-8 error count and the counter SRAM write data
 grade941_final,6df655c,final,116.7,,3.8,,0,7261.0,39298,the same flow at 941 ps without the ECO stage; 696 hold buffers
+rebuild_releases_26,00eaccd,layout,,,,,,,,make release_def for releases 1.5 (with 1.4) 1.3 1.2 (with 1.1) and 1.0 in a clean clone: each final DEF at its SHA-256 of releases.tsv; 280 210 284 and 90 s at eight threads
+ci_grade_bench,b23c8a9,ci,,,,,,,,CI in a clean clone with an empty HOME 3 min 21 s; twelve bench runs with line_rate at 800 ps and hunt+slot; bench_client_gbps 123.781 (min 123.781 max 123.782); coverage 99.5% and 98.9%; mutants 28 of 30 and 19 of 20; flow through the clock tree; line clock check and the failing cases

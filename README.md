@@ -65,7 +65,10 @@ run, one after the other at eight threads, on the machine alone:
 | 1.0 | 9b15cdc0... | `make release_def RELEASE=1.0` | 8 | 88 s |
 
 Release 1.5's final DEF has the SHA-256 12f52f08... (releases.tsv), the same
-in its release run and in the rebuild above.
+in its release run and in the rebuild above. After the work toward the
+1.25 GHz grade, a clean clone of commit 00eaccd rebuilt releases 1.5 (with
+1.4), 1.3, 1.2 (with 1.1) and 1.0 to the same SHA-256s, in 280, 210, 284 and
+90 s at eight threads.
 
 Only the first eight digits of release 1.0's SHA-256 (9b15cdc0) were on
 record, in the run table. The full SHA-256 in releases.tsv is the one that
@@ -308,7 +311,7 @@ The targets of release 1.5 are in the table above.
 | Coverage of lines and branches | 90% | 99.5%, 98.9% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20) |
 | Testbench runs together | under 40 s | 14.5 s in the release run, beside the other checks |
-| CI (`make -j3 ci`) | about 20 minutes | 3 min 29 s on commit bd01ca7, in a clean clone with an empty HOME |
+| CI (`make -j3 ci`) | about 20 minutes | 3 min 21 s on commit b23c8a9, in a clean clone with an empty HOME, with the new bench's twelve runs, the line clock check and the clock tree stage |
 
 The run record "Metal-only change: configuration event" compares release
 1.5 with release 1.4 check by check, and gives the patch cell by cell and

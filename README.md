@@ -116,6 +116,11 @@ SG-1 to SG-5.
 | Starting utilization in the frozen outline | 50% +-2% | 50.7% | floorplan check at 800 ps |
 | Client payload at 941 and 800 ps | at least 123.0 Gb/s | 123.78 and 123.782 Gb/s | bench check on commit 26dbc88 |
 
+A clean whole sign-off of commit b23c8a9, with the new bench, gave SIGNOFF
+PASS with 30 checks passed in 1,619 s. Its final DEF has release 1.5's
+SHA-256, and every figure is the release run's but bench_max_client_gbps,
+123.782 from the 800 ps run, and 20.4 s for the runs (runs/20_grade_bench_signoff.txt).
+
 The clock tree stage of this RTL's own flow had stopped on its second read
 of the flow constraints since the shift budgets of release 1.5. The release
 layout, made in metal on release 1.4's, did not show it. The look ahead found

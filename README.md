@@ -126,6 +126,18 @@ of the flow constraints since the shift budgets of release 1.5. The release
 layout, made in metal on release 1.4's, did not show it. The look ahead found
 it, commit edecf7a mends it, and CI now builds the clock tree.
 
+Closed with this work: the bench at any line clock and its check (bench
+check on commit 26dbc88, line clock check in CI), the first placement at
+800 ps (run record on commit 6df655c), the clock tree stage of the flow
+(edecf7a), the review findings R-1.5-B (pending row dropped) and SG-3 (the
+fill rule), and the plan entries of R-1.5-A and R-1.5-C. Open: the start-up
+slot error at 800 ps, the setup margin at 800 ps with none of the run
+record's changes applied, the fill rule at periods other than those
+checked, and SG-1, SG-2, SG-4, SG-5, R-1.5-A and R-1.5-C until the grade's
+layout and release run (Open items). The release 1.5 figures below, the
+layout picture and doc/spare_map.png are those of release 1.5's release run
+on 6f21fd4; the whole sign-off of b23c8a9 repeated its final DEF.
+
 ### Release 1.5: configuration event in metal
 
 The targets of this release, against release 1.4's release run, from the

@@ -40,8 +40,9 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 
 # rx_clk's period in the flow's constraints. The release layout is built at
-# 941 ps; a speed grade's trial sets another in its own build folder.
-RX_CLK_PERIOD_PS ?= 941
+# 800 ps, the grade of 1.25 GHz; a trial at another period uses a build folder
+# of its own.
+RX_CLK_PERIOD_PS ?= 800
 PERIOD_VALUE := --value rx_clk_period_ps=$(RX_CLK_PERIOD_PS)
 export RX_CLK_PERIOD_PS
 

@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "rx_clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "cl_clk",
@@ -74,7 +74,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+period_ns=0.800 +test=line_rate",
+      "+period_ns=0.941 +test=line_rate",
       "+test=hunt+slot",
       "+test=oof",
       "+test=overhead",

@@ -6,9 +6,9 @@
 # func.sdc and shift.sdc.
 
 # Clocks
-# rx_clk's period is the flow's RX_CLK_PERIOD_PS, 941 ps unless a speed
-# grade's run sets another.
-set rx_period 941
+# rx_clk's period is the flow's RX_CLK_PERIOD_PS, 800 ps unless a run
+# at another line clock sets it.
+set rx_period 800
 if {[info exists ::env(RX_CLK_PERIOD_PS)]} {
   set rx_period $::env(RX_CLK_PERIOD_PS)
 }

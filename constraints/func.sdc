@@ -1,7 +1,7 @@
 # Functional mode of caracal_frm, for sign-off (ps, fF)
 
 # Clocks
-create_clock -name rx_clk -period 941 [get_ports rx_clk]
+create_clock -name rx_clk -period 800 [get_ports rx_clk]
 create_clock -name cl_clk -period 1000 [get_ports cl_clk]
 create_clock -name reg_clk -period 4000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -50,7 +50,7 @@ set_output_delay {*}$csr_clock -min 0 $csr_outputs
 
 # The resets are asynchronous and reach only the reset synchronizers. We
 # bound each by one period of its domain to keep the reset nets short.
-set_max_delay 941 -ignore_clock_latency -from [get_ports rx_rst_n]
+set_max_delay 800 -ignore_clock_latency -from [get_ports rx_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports cl_rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports {rx_rst_n cl_rst_n reg_rst_n}]
@@ -62,8 +62,8 @@ set_false_path -hold -from [get_ports {rx_rst_n cl_rst_n reg_rst_n}]
 # the next flop's SI, which the kit's scan flop checks whatever SE is. That
 # hop carries no data here and takes the bound of its pair of clocks, and
 # the pair follows the order in which the chains visit the domains.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks cl_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks cl_clk] -to [get_clocks rx_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks cl_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks cl_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks cl_clk]
 set_false_path -hold -from [get_clocks cl_clk] -to [get_clocks rx_clk]
 
@@ -73,8 +73,8 @@ set_false_path -hold -from [get_clocks cl_clk] -to [get_clocks rx_clk]
 # one period of the faster clock leaves room for that. A scan chain's hop
 # into or out of the reg_clk domain, from a lockup latch to SI, takes the
 # same bound, as between rx_clk and cl_clk.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks reg_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks rx_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks reg_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks rx_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks cl_clk] -to [get_clocks reg_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks cl_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks reg_clk]

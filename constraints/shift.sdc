@@ -55,7 +55,7 @@ set_false_path -hold -from [get_ports scan_en] -to $clock_gate_tests
 
 # The resets are asynchronous and reach only the reset synchronizers. We
 # bound each by one period of its functional clock, as in func.sdc.
-set_max_delay 941 -ignore_clock_latency -from [get_ports rx_rst_n]
+set_max_delay 800 -ignore_clock_latency -from [get_ports rx_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports cl_rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports {rx_rst_n cl_rst_n reg_rst_n}]

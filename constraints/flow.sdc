@@ -43,10 +43,31 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 
+# The clock tree stage reads these constraints again once the tree stands.
+# Every port delay below is added to the others of its port, so that one
+# clock's does not oust another's, and the first read's delays, which
+# count from the ideal clocks, must be taken off before the second read.
+set port_clocks {
+  input  {line_*}                                  {rx_clk scan_clk}
+  input  {csr_req csr_we csr_addr[*] csr_wdata[*]} {reg_clk scan_clk}
+  input  {scan_in[*] scan_en}                      {scan_clk}
+  output {client_*}                                {cl_clk scan_clk}
+  output {csr_ack csr_rdata[*] csr_irq}            {reg_clk scan_clk}
+  output {scan_out[*]}                             {scan_clk}
+}
+if {[info exists ::flow_port_delays_read]} {
+  foreach {direction ports clocks} $port_clocks {
+    foreach clock $clocks {
+      unset_${direction}_delay -clock [get_clocks $clock] [get_ports $ports]
+    }
+  }
+}
+set ::flow_port_delays_read 1
+
 # Line bus
 set line_clock [at_mean_arrival rx_clk]
-set_input_delay {*}$line_clock -max 380 [get_ports line_*]
-set_input_delay {*}$line_clock -min 0 [get_ports line_*]
+set_input_delay {*}$line_clock -max 380 -add_delay [get_ports line_*]
+set_input_delay {*}$line_clock -min 0 -add_delay [get_ports line_*]
 
 # Client bus
 set client_clock [at_mean_arrival cl_clk]
@@ -57,8 +78,8 @@ set_output_delay {*}$client_clock -min 0 -add_delay [get_ports client_*]
 set csr_clock [at_mean_arrival reg_clk]
 set csr_inputs [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*]}]
 set csr_outputs [get_ports {csr_ack csr_rdata[*] csr_irq}]
-set_input_delay {*}$csr_clock -max 2000 $csr_inputs
-set_input_delay {*}$csr_clock -min 0 $csr_inputs
+set_input_delay {*}$csr_clock -max 2000 -add_delay $csr_inputs
+set_input_delay {*}$csr_clock -min 0 -add_delay $csr_inputs
 set_output_delay {*}$csr_clock -max 2000 -add_delay $csr_outputs
 set_output_delay {*}$csr_clock -min 0 -add_delay $csr_outputs
 
@@ -71,11 +92,12 @@ set_input_delay {*}$scan_clock -min 0 $scan_inputs
 set_output_delay {*}$scan_clock -max 2000 [get_ports scan_out[*]]
 set_output_delay {*}$scan_clock -min 0 [get_ports scan_out[*]]
 
-# The hub and host outputs also carry the shift budget against scan_clk,
-# so that hold repair sees what sign-off times in shift. Their delays are
-# all added, since the clock tree stage reads these constraints a second
-# time, where a plain delay would replace the other clock's.
+# The hub and host ports also carry the shift budgets against scan_clk,
+# so that hold repair sees what sign-off times in shift.
+set hub_and_host_inputs [get_ports {line_* csr_req csr_we csr_addr[*] csr_wdata[*]}]
 set hub_and_host_outputs [get_ports {client_* csr_ack csr_rdata[*] csr_irq}]
+set_input_delay {*}$scan_clock -max 2000 -add_delay $hub_and_host_inputs
+set_input_delay {*}$scan_clock -min 0 -add_delay $hub_and_host_inputs
 set_output_delay {*}$scan_clock -max 2000 -add_delay $hub_and_host_outputs
 set_output_delay {*}$scan_clock -min 0 -add_delay $hub_and_host_outputs
 

@@ -64,16 +64,12 @@ set_false_path -hold -from [get_ports {rx_rst_n cl_rst_n reg_rst_n}]
 set hub_and_host_inputs [get_ports {line_* csr_req csr_we csr_addr[*] csr_wdata[*]}]
 set hub_and_host_outputs [get_ports {client_* csr_ack csr_rdata[*] csr_irq}]
 
-# The outputs get the budget of scan_out, because the hub's and the host's
-# registers can take them on the chip's test clock in a capture cycle.
+# The hub's and the host's registers run on the chip's test clock in a
+# capture cycle, so the outputs get the budget of scan_out and the inputs
+# that of scan_in.
 set_output_delay {*}$scan_clock -max 2000 $hub_and_host_outputs
 set_output_delay {*}$scan_clock -min 0 $hub_and_host_outputs
-
-# Paths from the inputs are false. Every register that they reach is a scan
-# flop with SE held at 1, and the one clock gate enable among them belongs
-# to a gate whose test input is on scan_en. The delay is only there because
-# every input needs one.
-set_input_delay -clock scan_clk 0 $hub_and_host_inputs
-set_false_path -from $hub_and_host_inputs
+set_input_delay {*}$scan_clock -max 2000 $hub_and_host_inputs
+set_input_delay {*}$scan_clock -min 0 $hub_and_host_inputs
 
 source [file join [file dirname [info script]] clocked_registers.tcl]

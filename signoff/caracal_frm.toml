@@ -14,13 +14,13 @@ synth = "$synth"
 def = "$final/caracal_frm.def"
 gds = "$final/caracal_frm.gds"
 
-# Release 1.5 is a change of function in metal alone on release 1.4's
-# routed layout. make rebuilds release 1.4's final DEF from that release's
-# own commit as the start (footprint.mk).
+# Release 1.6 is a new layout, synthesized at 800 ps, of release 1.5's
+# function in release 1.5's footprint. make rebuilds release 1.5's final DEF
+# from that release's own commit as the start (footprint.mk).
 [frozen]
-start = "build/flow/footprint_release_1.4.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "the change of function is made in metal alone, from the spare cells of release 1.4, so that the chip's base-layer masks stay as they are; the chip holds the abstract of releases 1.2 to 1.4, whose pins are the same, so ports, pin shapes, pin order and outline stay release 1.4's"
+start = "build/flow/footprint_release_1.5.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the layout is new from synthesis, for rx_clk at 800 ps; the chip holds the abstract of releases 1.2 to 1.5, whose pins are the same, so ports, pin shapes, pin order and outline stay release 1.5's"
 
 [[mode]]
 name = "func"
@@ -31,8 +31,13 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # The limits give the hub and host ports budgets in func alone. In shift
-# their outputs are timed against scan_clk with the budget of scan_out
-# (timing constraints, section Ports), and their inputs have a false path.
+# they are timed against scan_clk with the budgets of scan_in and scan_out
+# (timing constraints, section Ports).
+[[timing.port]]
+name = ["line_*", "csr_req", "csr_we", "csr_addr*", "csr_wdata*"]
+modes = ["shift"]
+input_ns = [0.0, 2.000]
+
 [[timing.port]]
 name = ["client_*", "csr_ack", "csr_rdata*", "csr_irq"]
 modes = ["shift"]

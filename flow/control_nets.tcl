@@ -1,7 +1,7 @@
 # Control nets of large fan-out (scan_en and the reset synchronizers'
 # outputs) get trees built by place, before the slew repair can grow its own
-# chains on them. Loads are split at the median of their longer side until a
-# group is small enough for one buffer, level by level up to the driver. On
+# chains on them. Loads are split across their longer side into as few
+# groups as one buffer each can drive, level by level up to the driver. On
 # a reset, the gates that drive output ports get a branch of their own
 # straight from the synchronizer, an inverter among the gates with the
 # synchronizer beside it, so that the port's clock-to-output passes no tree
@@ -55,10 +55,17 @@ proc cone {net {inverted 0}} {
   return $nets
 }
 
-# Groups of at most limit items {iterm x y}, split at the median of the
-# longer side
+# Groups of at most limit items {iterm x y}, as few as the count allows.
+# Each cut across the longer side divides the items in proportion to the
+# groups that each side gets, so groups come out nearly full, where halving
+# at the median left most leaves at a little over half their load.
 proc split_groups {items limit} {
-  if {[llength $items] <= $limit} {
+  set count [expr {([llength $items] + $limit - 1) / $limit}]
+  return [split_into $items $count]
+}
+
+proc split_into {items count} {
+  if {$count <= 1} {
     return [list $items]
   }
   set xs [lmap item $items {lindex $item 1}]
@@ -66,9 +73,10 @@ proc split_groups {items limit} {
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-            [split_groups [lrange $sorted $half end] $limit]]
+  set first [expr {$count / 2}]
+  set cut [expr {round(double([llength $sorted]) * $first / $count)}]
+  return [concat [split_into [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+            [split_into [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
 proc new_buffer {master name x y} {
@@ -144,16 +152,71 @@ proc drives_port {inst} {
   return 0
 }
 
-set control_report [open $::env(FLOW_DIR)/reports/control_nets.rpt w]
-puts $control_report "net                          root                              loads  buffers  levels"
+proc matching_insts {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
 
-# Reset synchronizers: their outputs' buffer cones, the port branch first
-set reset_flops {}
-foreach inst [$block getInsts] {
-  if {[string match $CONTROL_RESET_FLOPS [$inst getName]]} {
-    lappend reset_flops $inst
+proc centre_of {places} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / double([llength $places]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / double([llength $places]))}]
+  return [list $x $y]
+}
+
+proc move_to {inst place} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {[lindex $place 0] - [$master getWidth] / 2}] [expr {[lindex $place 1] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+set control_report [open $::env(FLOW_DIR)/reports/control_nets.rpt w]
+
+# Each unit's registered copy of the rx reset stands at the centre of the
+# registers that it resets, and the synchronizer at the centre of its
+# copies, so that no reset net crosses more of the die than its loads span.
+set copy_places {}
+foreach copy [matching_insts $CONTROL_RESET_COPIES] {
+  set out [[$copy findITerm QN] getNet]
+  set places {}
+  foreach item [cone $out] {
+    foreach iterm [loads_of [lindex $item 0]] {
+      if {![is_buffer [$iterm getInst]]} {
+        lappend places [place_of $iterm]
+      }
+    }
+  }
+  if {![llength $places]} {
+    error "control_nets: reset copy [$copy getName] drives no register"
+  }
+  set place [centre_of $places]
+  move_to $copy $place
+  lappend copy_places $place
+  puts $control_report [format "reset copy %-40s %5d loads, at (%.1f, %.1f)" [$copy getName] [llength $places] \
+    [expr {double([lindex $place 0]) / $dbu}] [expr {double([lindex $place 1]) / $dbu}]]
+}
+if {[llength $copy_places]} {
+  set place [centre_of $copy_places]
+  foreach sync_flop [matching_insts $CONTROL_RESET_SOURCE] {
+    move_to $sync_flop $place
+    puts $control_report [format "reset synchronizer %-32s at (%.1f, %.1f)" [$sync_flop getName] \
+      [expr {double([lindex $place 0]) / $dbu}] [expr {double([lindex $place 1]) / $dbu}]]
   }
 }
+
+puts $control_report "net                          root                              loads  buffers  levels"
+
+# Reset synchronizers and copies: their outputs' buffer cones, the port
+# branch of a synchronizer first
+set synchronizers [matching_insts $CONTROL_RESET_FLOPS]
+set reset_flops [concat $synchronizers [matching_insts $CONTROL_RESET_COPIES]]
 foreach flop $reset_flops {
   set out [[$flop findITerm QN] getNet]
   if {$out eq "NULL"} {
@@ -161,7 +224,7 @@ foreach flop $reset_flops {
   }
   set branches {}
   set port_pins [dict create 0 {} 1 {}]
-  foreach item [lrange [cone $out] 1 end] {
+  foreach item [expr {$flop in $synchronizers ? [lrange [cone $out] 1 end] : {}}] {
     lassign $item net inverted
     foreach iterm [loads_of $net] {
       if {![is_buffer [$iterm getInst]] && [drives_port [$iterm getInst]]} {

@@ -57,6 +57,24 @@ foreach found $sram_pins {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins off the root nets"
 
+# The register port's reset synchronizer leaves its root net too, and gets
+# a leaf of its own at an early arrival below
+set early_pins {}
+foreach {domain port} $CLOCK_ROOTS {
+  set root [[[$block findInst u_clkmux_${domain}.u_clock_and_or] findITerm Y] getNet]
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $CTS_EARLY_REGISTERS $port]
+        && [string match [dict get $CTS_EARLY_REGISTERS $port] [$inst getName]]} {
+      lappend early_pins [list $iterm $root $port]
+    }
+  }
+}
+foreach found $early_pins {
+  [lindex $found 0] disconnect
+}
+puts "cts: [llength $early_pins] early register clock pins off the root nets"
+
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
   {*}[clock_tree_bounds $CTS_MAX_SKEW $CTS_MAX_SLEW]
 
@@ -169,6 +187,68 @@ foreach found $sram_pins {
   puts [format "cts: %s/%s beside %s, %.1f um away, its input at %.1f ps (leaves' median %.1f ps, aim %.1f ps)" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$nearest getName] [expr {double($best) / $dbu}] \
     [dict get $arrivals $nearest] $median $target]
+  incr index
+}
+
+# The early registers of each domain share one buffer beside the tree
+# buffer nearest them whose input sees the clock the set time before the
+# leaves' median, so that they are clocked about one leaf buffer ahead of
+# the registers that they drive.
+set early_by_root [dict create]
+foreach found $early_pins {
+  lassign $found iterm root clock
+  dict lappend early_by_root $root [list $iterm $clock]
+}
+set index 0
+dict for {root found} $early_by_root {
+  set clock [lindex $found 0 1]
+  set leaf_arrivals {}
+  foreach leaf [leaf_buffers $root] {
+    lappend leaf_arrivals [dict get [clock_rise_arrivals [get_pins [$leaf getName]/A] ss] $clock]
+  }
+  set sorted [lsort -real $leaf_arrivals]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  set target [expr {$median - [dict get $CTS_EARLY_REGISTER_PS $clock]}]
+  set xs {}
+  set ys {}
+  foreach item $found {
+    set box [[lindex $item 0] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set pin_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set nearest ""
+  foreach buffer [tree_buffers $root] {
+    set arrival [dict get [clock_rise_arrivals [get_pins [$buffer getName]/A] ss] $clock]
+    if {abs($arrival - $target) > $CTS_EARLY_WINDOW} {
+      continue
+    }
+    set box [$buffer getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $buffer
+      set best $distance
+      set nearest_arrival $arrival
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no tree buffer on [$root getName] within $CTS_EARLY_WINDOW ps of $target ps for the early registers"
+  }
+  set buffer [odb::dbInst_create $block $sram_master clkbuf_early_$index]
+  set net [odb::dbNet_create $block clknet_early_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach item $found {
+    [lindex $item 0] connect $net
+  }
+  set box [$nearest getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [list clkbuf_early_$index clknet_early_$index]
+  puts [format "cts: %d early register clock pins of %s beside %s, %.1f um away, its input at %.1f ps (leaves' median %.1f ps, aim %.1f ps)" \
+    [llength $found] $clock [$nearest getName] [expr {double($best) / $dbu}] $nearest_arrival $median $target]
   incr index
 }
 global_connect

@@ -20,6 +20,7 @@ from layout_files import LayoutFileError, read_def, read_lef, read_settings, set
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 EDGE_TOLERANCE = 0.3  # one row, for "flush" and "on the edge"
 ITEMS = ("outline", "utilization", "macros", "keepouts", "pins", "layers", "taps", "chains")
+SPARE_FLOP = re.compile(r"spare_g\d+_dff_\d+")
 
 
 class Report:
@@ -359,7 +360,10 @@ def trace_chains(report, design, settings, lef):
                     found += next_elements(out, seen)
         return found
 
-    scan_flops = {name for name, component in design.components.items() if component.master.startswith("SDF")}
+    # Spare flops are scan flops with SI and SE tied, outside the chains
+    # until a metal change stitches one in
+    scan_flops = {name for name, component in design.components.items()
+                  if component.master.startswith("SDF") and not SPARE_FLOP.fullmatch(name)}
     on_chain = set()
     problems = []
     lengths = []

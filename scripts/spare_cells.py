@@ -21,7 +21,7 @@ KINDS = {
     "aoi22": r"AOI22x",
     "oai22": r"OAI22x",
     "xor2": r"XOR2x",
-    "dff": r"DFF[HL]Q",
+    "dff": r"(DFF[HL]Q|SDFH)",
     "dffr": r"DFFASR",
 }
 TIES = {"tielo": ("TIELO", "L", "lo"), "tiehi": ("TIEHI", "H", "hi")}

@@ -20,6 +20,15 @@ set CTS_SRAM_WINDOW 10
 set CTS_SRAM_EARLY {rx_clk 40 cl_clk 0 reg_clk 0}
 set CTS_SRAM_EARLY_PINS {wclk}
 
+# Registers clocked early by a leaf of their own, by clock, and how far
+# before the leaves' median the input of that leaf sees the clock at the
+# slow corner (ps). The register port's reset synchronizer drives every
+# port output through one inverter, so its clock arrival is the outputs'
+# clock-to-output; one leaf buffer's delay early keeps them within 500 ps.
+set CTS_EARLY_REGISTERS {reg_clk u_rst_reg.*}
+set CTS_EARLY_REGISTER_PS {reg_clk 32}
+set CTS_EARLY_WINDOW 12
+
 # Skew the tree may spend, with room left for routing, and the slew that it
 # aims at on register clock pins at the slow corner (ps). A 52 ps aim, in
 # place of 40, took 0.31 mW off the tree's own power on the workload with
@@ -27,10 +36,13 @@ set CTS_SRAM_EARLY_PINS {wclk}
 set CTS_MAX_SKEW 50
 set CTS_MAX_SLEW 52
 
-# Margins of the repair behind the tree (ps). Hold repair mends misses
-# alone here, since placement's wires are shorter than routed ones; the
-# margin that the chip is offered is kept by the last round after routing.
-set SETUP_MARGIN 10
+# Margins of the repair behind the tree (ps). Setup repair aims at the
+# 50 ps that a metal-only change may spend on wires to spares: at 10 ps it
+# left the cl_clk loop filter's adder at +45.8 ps after routing at 800 ps.
+# Hold repair mends misses alone here, since placement's wires are shorter
+# than routed ones; the margin that the chip is offered is kept by the last
+# round after routing.
+set SETUP_MARGIN 60
 set HOLD_MARGIN 0
 
 # Power recovery on the placed tree, and the setup slack that it leaves

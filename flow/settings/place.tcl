@@ -12,6 +12,11 @@ set REPORT_CLOCKS {rx_clk cl_clk reg_clk}
 # Trees of the control nets: loads of a leaf buffer, buffers of a branch,
 # and the nets that get one
 set CONTROL_RESET_FLOPS {u_rst_*.reset*}
+
+# Registered copies of the rx reset, one in each unit, and the flops of the
+# synchronizer that drives them
+set CONTROL_RESET_COPIES {}
+set CONTROL_RESET_SOURCE {u_rst_rx.*}
 set CONTROL_MIN_LOADS 64
 set CONTROL_LEAF_LOADS 40
 set CONTROL_BRANCHES 12

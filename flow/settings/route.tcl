@@ -4,11 +4,12 @@
 # detailed router, as the kit's own flow does
 set ROUTE_LAYER_ADJUSTMENT 0.25
 
-# Repair at global route and on the routed, extracted design (ps). Hold
-# repair there mends misses alone: just under zero, the repair on extracted
-# wires pads no end that meets hold narrowly, and the last round keeps the
-# margin on sign-off's own parasitics.
-set ROUTE_SETUP_MARGIN 5
+# Repair at global route and on the routed, extracted design (ps). Setup
+# repair there keeps the 50 ps for wires to spares. Hold repair mends misses
+# alone: just under zero, the repair on extracted wires pads no end that
+# meets hold narrowly, and the last round keeps the margin on sign-off's own
+# parasitics.
+set ROUTE_SETUP_MARGIN 50
 set ROUTE_HOLD_MARGIN 2
 set ROUTED_HOLD_MARGIN -0.01
 set ROUTED_REPAIR_ROUNDS 3

@@ -78,11 +78,11 @@ CTS := $(FLOW_DIR)/6_1_cts.odb
 ROUTE := $(FLOW_DIR)/7_route.odb
 ECO := $(FLOW_DIR)/9_eco.odb
 
-# The layout that is handed off: 10_1_metal_eco, the change of function in
-# metal on release 1.4's layout (metal.mk), or 8_final of this RTL's own
-# flow, 9_eco behind it, or 9_2_eco_hold, the change of function of release
-# 1.2 on release 1.1's layout (eco.mk)
-export FINAL_STAGE ?= 10_1_metal_eco
+# The layout that is handed off: 8_final of this RTL's own flow, or 9_eco
+# behind it. Earlier releases handed off 10_1_metal_eco, a change of function
+# in metal on release 1.4's layout (metal.mk), and 9_2_eco_hold, the change
+# of function of release 1.2 on release 1.1's layout (eco.mk).
+export FINAL_STAGE ?= 8_final
 FINAL := $(FLOW_DIR)/$(FINAL_STAGE).odb
 FINAL_SCAN_CHAINS = $(FLOW_DIR)/$(or $(if $(filter 9_2_eco_hold,$(FINAL_STAGE)),eco_scan_chains),$\
   $(if $(filter 10_1_metal_eco,$(FINAL_STAGE)),metal_scan_chains),scan_chains).tsv

@@ -16,7 +16,7 @@ release_build = $(BUILD)/release_$(1)/source/build
 # Footprint release
 # The sign-off's frozen check starts from this release's final DEF
 # (signoff/caracal_frm.toml names the copy in FLOW_DIR).
-FOOTPRINT_RELEASE := 1.4
+FOOTPRINT_RELEASE := 1.5
 FOOTPRINT_BUILD := $(call release_build,$(FOOTPRINT_RELEASE))
 FOOTPRINT_DEF := $(FLOW_DIR)/footprint_release_$(FOOTPRINT_RELEASE).def
 GIT_DIR_ABS := $(shell git rev-parse --absolute-git-dir 2>/dev/null)

@@ -291,8 +291,41 @@ The status bits are taken into reg_clk through synchronizers, so they follow
 the line by a few reg_clk cycles. A change shorter than two reg_clk cycles can
 be missed. Changes in the three reg_clk cycles after reg_rst_n rises set no
 PORT_EVENT bit, and a status that is already present then raises no event.
-A slot error holds its status for 16 rx_clk cycles, so every separate slot
-error sets SLOT_ERROR.
+A slot error reaches SLOT_ERROR by a four-phase handshake. The rx domain
+raises a request, keeps it high until it sees the register domain's
+acknowledge, and then waits for the acknowledge to fall before it raises
+another. The register domain sets SLOT_ERROR when the synchronized request
+rises, and its acknowledge follows the synchronized request. No slot error
+is lost to the ratio of the clocks.
+
+=============================================== ==================================
+Step                                            Time
+=============================================== ==================================
+errored word at the line pins to request high   2 rx_clk cycles
+request high to SLOT_ERROR set                  2 to 3 reg_clk cycles (the third
+                                                reg_clk edge after the request)
+request high to next request possible           at most 6 reg_clk and 7 rx_clk
+                                                cycles (30 ns at 4 ns and 800 ps)
+=============================================== ==================================
+
+Slot errors that come while a handshake is in progress, from its request
+until its acknowledge is seen low in rx_clk, raise one more event once it
+ends. Any number of them raise one event. A burst of slot errors therefore
+sets SLOT_ERROR at its first error and can set it once more, within 9
+reg_clk and 7 rx_clk cycles of the first request, so a host that clears
+SLOT_ERROR right after a burst can find it set again.
+
+While the register domain is in reset its acknowledge is held at 0 and the
+request stays high. SLOT_ERROR is then set at the fifth reg_clk edge after
+reg_rst_n rises, two edges for the reset synchronizer and three for the
+handshake, so a read of DOMAIN_STATUS in the first cycles after the reset
+can still show it clear. A request that is still high when the register
+domain leaves reset is recorded then, also one that was recorded before the
+reset. An rx reset clears the
+request and any pending event, so a slot error that the register domain has
+not yet taken when rx_rst_n falls is not recorded. The reset sets
+RX_RESET_SEEN instead. The slot count restarts at 0 after the reset, so a
+hub that is not at slot 0 then gives a new slot error.
 
 Counters. Each port has sixteen 32-bit words in the counter SRAM, at
 w = 16 p + k. They count up, wrap at 2^32, and are cleared when the rx domain

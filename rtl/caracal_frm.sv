@@ -153,7 +153,8 @@ module caracal_frm
   logic                 lin_valid;
   logic [PORT_BITS-1:0] lin_port;
   logic [WORD_BITS-1:0] lin_data;
-  logic                 slot_error;
+  logic                 slot_error_req;
+  logic                 slot_error_ack;
 
   frm_line_in u_line_in (
     .clk(rx_domain_clk),
@@ -165,7 +166,8 @@ module caracal_frm
     .lin_valid(lin_valid),
     .lin_port(lin_port),
     .lin_data(lin_data),
-    .slot_error(slot_error)
+    .slot_error_req(slot_error_req),
+    .slot_error_ack(slot_error_ack)
   );
 
   // Aligner and hunter
@@ -495,7 +497,8 @@ module caracal_frm
     .pm_bdi(pm_bdi),
     .oom(oom),
     .overflow(overflow),
-    .slot_error(slot_error),
+    .slot_error_req(slot_error_req),
+    .slot_error_ack(slot_error_ack),
     .rx_in_reset(rx_in_reset),
     .underflow(underflow),
     .cl_in_reset(cl_reset)

@@ -6,7 +6,8 @@
 // each, with the data held in our own registers while the request is high.
 // Status levels of the other domains arrive through synchronizers and feed
 // the event, sticky and interrupt bits, and the end of each configuration
-// copy sets a sticky bit of its own.
+// copy sets a sticky bit of its own. A slot error comes as a four-phase
+// request, which we acknowledge when we record it.
 
 module frm_csr
   import frm_pkg::*;
@@ -50,7 +51,8 @@ module frm_csr
   input  logic [PORTS-1:0]    pm_bdi,
   input  logic [PORTS-1:0]    oom,
   input  logic [PORTS-1:0]    overflow,
-  input  logic                slot_error,
+  input  logic                slot_error_req,
+  output logic                slot_error_ack,
   input  logic                rx_in_reset,
 
   // Status levels of cl_clk
@@ -79,7 +81,7 @@ module frm_csr
   logic [PORTS-1:0] pm_bdi_sync;
   logic [PORTS-1:0] oom_sync;
   logic [PORTS-1:0] overflow_sync;
-  logic             slot_error_sync;
+  logic             slot_error_req_sync;
   logic             rx_down;
   logic [PORTS-1:0] underflow_sync;
   logic             cl_down;
@@ -90,8 +92,8 @@ module frm_csr
   frm_sync #(.WIDTH(6 * PORTS + 2)) u_sync_rx (
     .clk(clk),
     .reset(reset),
-    .d({oom, rx_in_reset, slot_error, overflow, pm_bdi, sm_bdi, lof, oof}),
-    .q({oom_sync, rx_down, slot_error_sync, overflow_sync, pm_bdi_sync, sm_bdi_sync, lof_sync, oof_sync})
+    .d({oom, rx_in_reset, slot_error_req, overflow, pm_bdi, sm_bdi, lof, oof}),
+    .q({oom_sync, rx_down, slot_error_req_sync, overflow_sync, pm_bdi_sync, sm_bdi_sync, lof_sync, oof_sync})
   );
 
   frm_sync #(.WIDTH(PORTS + 1)) u_sync_cl (
@@ -425,7 +427,7 @@ module frm_csr
   end
 
   // Domain status
-  logic slot_error_previous;
+  logic slot_error_take;
   logic rx_down_previous;
   logic cl_down_previous;
   logic [1:0] reload_previous;
@@ -443,11 +445,12 @@ module frm_csr
   assign sticky_set[0] = sram_abort;
   assign config_done_clear = local_write && access_addr == ADDR_DOMAIN_STATUS && access_wdata[12];
 
-  // slot_error is a pulse of 16 rx_clk cycles, so a 1 out of its
-  // synchronizer is a real error even right after our reset. It is taken
-  // without waiting for the settle count, which would outlast the pulse of
-  // an error that the line bus makes as it starts up.
-  assign sticky_set[1] = slot_error_sync && !slot_error_previous;
+  // The acknowledge follows the synchronized slot error request, and the
+  // request's rising edge records the error. The request is held until our
+  // acknowledge, so a 1 out of its synchronizer is a real error even right
+  // after our reset and needs no settle count.
+  assign slot_error_take = slot_error_req_sync && !slot_error_ack;
+  assign sticky_set[1] = slot_error_take;
 
   assign sticky_set[2] = ready && ((rx_down && !rx_down_previous)
                                    || (cfg_reload_sync[0] && !reload_previous[0]));
@@ -456,7 +459,7 @@ module frm_csr
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      slot_error_previous <= 1'b0;
+      slot_error_ack <= 1'b0;
       rx_down_previous <= 1'b0;
       cl_down_previous <= 1'b0;
       reload_previous <= '0;
@@ -467,7 +470,7 @@ module frm_csr
       config_busy_previous <= 1'b0;
       config_done <= 1'b0;
     end else begin
-      slot_error_previous <= slot_error_sync;
+      slot_error_ack <= slot_error_req_sync;
       rx_down_previous <= rx_down;
       cl_down_previous <= cl_down;
       reload_previous <= cfg_reload_sync;

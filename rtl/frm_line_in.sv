@@ -1,4 +1,4 @@
-// Line port registers and slot check against the round robin
+// Line port registers, slot check against the round robin and the slot error handshake
 
 module frm_line_in
   import frm_pkg::*;
@@ -14,12 +14,12 @@ module frm_line_in
   output logic                  lin_valid,
   output logic [PORT_BITS-1:0]  lin_port,
   output logic [WORD_BITS-1:0]  lin_data,
-  output logic                  slot_error
+  output logic                  slot_error_req,
+  input  logic                  slot_error_ack
 );
 
   localparam logic [PORT_BITS-1:0] LAST_SLOT = PORT_BITS'(PORTS - 1);
   localparam logic [3:0] BLANK_CYCLES = 4'(PORTS);
-  localparam logic [3:0] ERROR_HOLD_COUNT = 4'd15;
 
   // Pin registers
   logic                 pin_live;
@@ -77,23 +77,51 @@ module frm_line_in
     end
   end
 
-  // Slot error pulse
-  // The pulse lasts 16 cycles after the last error, restarted by each new
-  // one, so that the register domain's synchronizer at 250 MHz sees a
-  // rising edge for every separate episode.
-  logic [3:0] error_hold;
+  // Slot error handshake
+  // The request stays high until the register domain acknowledges it, so
+  // an error is kept however slow reg_clk is or however late its reset
+  // ends. Errors while a handshake runs leave one more event pending.
+  // After our reset the acknowledge is trusted only once its synchronizer
+  // has settled, because a short rx reset can leave it high on the reg side.
+  logic slot_error_ack_sync;
+  logic slot_error_ack_ready;
+  logic slot_error_release;
+  logic slot_error_pending;
+  logic slot_error_start;
+  logic slot_error_done;
+
+  frm_sync u_slot_error_ack_sync (
+    .clk(clk),
+    .reset(reset),
+    .d(slot_error_ack),
+    .q(slot_error_ack_sync)
+  );
+
+  assign slot_error_start = (slot_mismatch || slot_error_pending) && !slot_error_req && !slot_error_release;
+  assign slot_error_done = slot_error_req && slot_error_ack_sync;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      error_hold <= 4'd0;
-      slot_error <= 1'b0;
-    end else if (slot_mismatch) begin
-      error_hold <= ERROR_HOLD_COUNT;
-      slot_error <= 1'b1;
-    end else if (error_hold != 4'd0) begin
-      error_hold <= error_hold - 4'd1;
+      slot_error_ack_ready <= 1'b0;
+      slot_error_req <= 1'b0;
+      slot_error_release <= 1'b1;
+      slot_error_pending <= 1'b0;
     end else begin
-      slot_error <= 1'b0;
+      slot_error_ack_ready <= pin_live;
+
+      if (slot_error_start) begin
+        slot_error_req <= 1'b1;
+      end else if (slot_error_done) begin
+        slot_error_req <= 1'b0;
+      end
+
+      if (slot_error_done) begin
+        slot_error_release <= 1'b1;
+      end else if (slot_error_ack_ready && !slot_error_ack_sync) begin
+        slot_error_release <= 1'b0;
+      end
+
+      slot_error_pending <= (slot_error_pending || slot_mismatch) && !slot_error_start;
     end
   end
 

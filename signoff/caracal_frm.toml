@@ -72,7 +72,7 @@ reason = "the last flop of each scan chain drives scan_out, which the tester rea
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rx_in_reset", "u_cfg_cl.cfg_ack", "u_cfg_cl.cfg_reload", "u_cfg_rx.cfg_ack", "u_cfg_rx.cfg_reload", "u_csr.cfg_req", "u_csr.host_req", "u_demap.row_toggle", "u_egress.underflow", "u_fifo.cl_flush_ack", "u_fifo.cl_flush_req", "u_fifo.overflow", "u_fifo.rx_flush_ack", "u_fifo.rx_flush_req", "u_host_rx.host_ack", "u_line_in.slot_error", "u_hunt.g_row[*].state", "u_oh.g_row[*].state_q", "u_fifo.g_port[*].wp_gray", "u_fifo.g_port[*].rp_gray"]
+from = ["rx_in_reset", "u_cfg_cl.cfg_ack", "u_cfg_cl.cfg_reload", "u_cfg_rx.cfg_ack", "u_cfg_rx.cfg_reload", "u_csr.cfg_req", "u_csr.host_req", "u_demap.row_toggle", "u_egress.underflow", "u_fifo.cl_flush_ack", "u_fifo.cl_flush_req", "u_fifo.overflow", "u_fifo.rx_flush_ack", "u_fifo.rx_flush_req", "u_host_rx.host_ack", "u_csr.slot_error_ack", "u_line_in.slot_error_req", "u_hunt.g_row[*].state", "u_oh.g_row[*].state_q", "u_fifo.g_port[*].wp_gray", "u_fifo.g_port[*].rp_gray"]
 gated_by = ["u_fifo.rx_flush_req", "u_fifo.cl_flush_req", "u_fifo.u_cl_handshake_sync.q", "u_fifo.u_rx_handshake_sync.q"]
 reason = "status levels, four-phase handshakes, row toggles and Gray-coded FIFO pointers, each bit from one register through a two-flop synchronizer; the FIFO flush clears the pointer synchronizers"
 

@@ -349,6 +349,45 @@ The interface specification says that every separate slot error sets
 SLOT_ERROR, but not whether one that comes while the register domain is in
 reset must be recorded, and a fix should start there.
 
+Slot error handshake
+~~~~~~~~~~~~~~~~~~~~
+
+Commit 0de4161 passes the slot error to the register domain by a four-phase
+handshake (interface specification, section Register port), so the start-up
+error no longer depends on the clocks or on the order of the resets. The run
+``+test=hunt+slot`` was repeated in the simulator at both rx_clk periods,
+once with the bench's reg_clk of 4 ns and once with ``+reg_period_ns=8.0``.
+Every run ended in BENCH PASS, and each log begins with its clocks, for
+example::
+
+    clocks: rx_clk 800 ps, cl_clk 1000 ps, reg_clk 8000 ps
+    BENCH PASS
+
+A scratch module, not committed, printed the handshake at the first
+power-up of each run. The slot part's power-up gives the same times from
+its own start.
+
+====== ======= ====== ============== ============ ========== ==============
+rx_clk reg_clk Result slot_error_req Register     SLOT_ERROR slot_error_ack
+                      rises          domain       set        falls
+                                     leaves reset
+====== ======= ====== ============== ============ ========== ==============
+800 ps 4 ns    pass   25.10 ns       33.70 ns     45.70 ns   57.70 ns
+941 ps 4 ns    pass   26.65 ns       33.70 ns     45.70 ns   57.70 ns
+800 ps 8 ns    pass   25.10 ns       41.70 ns     65.70 ns   89.70 ns
+941 ps 8 ns    pass   26.65 ns       41.70 ns     65.70 ns   89.70 ns
+====== ======= ====== ============== ============ ========== ==============
+
+SLOT_ERROR is now set at the third reg_clk edge after the register domain
+leaves reset, whatever the rx_clk period. The request is high for 22.4 ns
+at 800 ps and 4 ns, against the 12.8 ns pulse that was lost before. With
+reg_clk at 8 ns it stays high for 42.4 ns and is still taken. The glitch of
+the slot test gives two slot errors in a row, and the second now raises a
+second event about 24 ns after the first, while SLOT_ERROR is still set.
+
+On the same commit every other test, and slot and hunt alone, passed in the
+simulator at 800 ps and at 941 ps with reg_clk at 4 ns.
+
 Multiframe alignment
 --------------------
 

@@ -202,7 +202,9 @@ and writes the merged or summed word in the cycle after. A host access takes
 one SRAM cycle in which no update starts or is in flight. After rx_reset the
 wrapper writes zero to all 256 words, one a cycle, and raises ``clearing``
 meanwhile. The SRAM clock is gated with its chip enable, since the kit
-charges its clock energy on every edge.
+charges its clock energy on every edge. The counter sum is a carry select on
+the registered read data: the low byte's carry picks either the upper 24 bits
+or their increment, which is formed beside the low byte's adder.
 
 ========================= ==== ======================================================
 Signal                    Dir  Meaning

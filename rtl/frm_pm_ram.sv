@@ -138,6 +138,18 @@ module frm_pm_ram (
     end
   end
 
+  // Counter sum
+  // The carry out of the low byte selects the upper 24 bits or their
+  // increment, so the upper carry chain runs beside the low byte's adder
+  // and leaves the write cycle's path.
+  logic [8:0]  low_sum;
+  logic [23:0] high_incremented;
+  logic [31:0] update_sum;
+
+  assign low_sum = {1'b0, update_data[7:0]} + {1'b0, update_incr};
+  assign high_incremented = update_data[31:8] + 24'd1;
+  assign update_sum = {low_sum[8] ? high_incremented : update_data[31:8], low_sum[7:0]};
+
   // SRAM port
   logic        ram_enable;
   logic        ram_write;
@@ -160,7 +172,7 @@ module frm_pm_ram (
     if (clearing) begin
       ram_wdata = '0;
     end else if (update_write) begin
-      ram_wdata = update_data + {24'd0, update_incr};
+      ram_wdata = update_sum;
     end else begin
       ram_wdata = host_wdata;
     end

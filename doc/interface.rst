@@ -109,14 +109,15 @@ at the same place in two consecutive frames. A port that finds the FAS once
 and misses it one frame later searches again.
 
 The block searches HUNT_OFFSETS of the 128 bit offsets in each word, a group
-at a time, and the lowest matching offset wins. A hunting port keeps a group
-for 1020 of its words (one frame), so that the FAS is tested at every offset
-within 128 / HUNT_OFFSETS frames. A port therefore reaches IF at most
-128 / HUNT_OFFSETS frames after the first FAS that it could see, the last of
-them being the confirming frame. HUNT_OFFSETS is a parameter of the block, set
-at 128, so every offset is searched in every word and a port goes in frame one
-frame after the first FAS. At 64 it takes up to two frames, and at 32 up to
-four.
+at a time, and the lowest matching offset wins. The offset of a match is in
+force from the port's next word, at any rx_clk up to 1.25 GHz. A hunting port
+keeps a group for 1020 of its words (one frame), so that the FAS is tested at
+every offset within 128 / HUNT_OFFSETS frames. A port therefore reaches IF at
+most 128 / HUNT_OFFSETS frames after the first FAS that it could see, the last
+of them being the confirming frame. HUNT_OFFSETS is a parameter of the block,
+set at 128, so every offset is searched in every word and a port goes in frame
+one frame after the first FAS. At 64 it takes up to two frames, and at 32 up
+to four.
 
 Loss of frame (LOF) is declared when a port has been OOF for LOF_SET frames
 in a row and cleared when it has been IF for LOF_CLEAR frames in a row (G.798,

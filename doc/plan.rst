@@ -119,7 +119,10 @@ word 1 of the frame. frm_hunt writes the new offset into frm_align's row
 (the row's second writer) and keeps the frame position (row 0 to 3, word 0 to
 254), the frame state (hunting, found once, in frame), the errored-FAS count
 and the LOF timers. In frame and after the first find it checks the FAS only
-in word 0, on the aligned word bits 127:80.
+in word 0, on the aligned word bits 127:80. The registered matches are kept
+for valid words of hunting ports only. Their clock gate opens on registered
+flags, in the cycle of such a word and in the cycle after it, so the
+compares do not reach the gate's enable.
 
 ========================= ==== ======================================================
 Signal                    Dir  Meaning

@@ -264,15 +264,33 @@ module frm_hunt
     end
   end
 
-  // The match bits are zero on almost every word, so their register is
-  // clocked only while a match enters or leaves it. first_found is the OR of
-  // the registered bits.
+  // Match register
+  // Only a hunting port's valid word can use a match, so the register keeps
+  // the matches of those words alone and is zero after any other word. Its
+  // gate then opens on two registered flags, for such a word and the cycle
+  // after it, which keeps the compare bank out of the gate's enable.
+  // first_found is the OR of the registered bits.
+  logic                  hunt_word;
+  logic                  s1_hunt_word;
+  logic                  match_open;
   logic                  first_found;
   logic [INDEX_BITS-1:0] first_index;
   logic                  match_enable;
   logic                  match_clk;
 
-  assign match_enable = reset || (fas_at != '0) || first_found;
+  assign hunt_word = lin_valid && row_read.oof && !row_read.found;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s1_hunt_word <= 1'b0;
+      match_open <= 1'b0;
+    end else begin
+      s1_hunt_word <= hunt_word;
+      match_open <= hunt_word || s1_hunt_word;
+    end
+  end
+
+  assign match_enable = reset || match_open;
 
   frm_clock_gate u_match_gate (
     .clk(clk),
@@ -285,7 +303,7 @@ module frm_hunt
     if (reset) begin
       s2_fas_at <= '0;
     end else begin
-      s2_fas_at <= fas_at;
+      s2_fas_at <= fas_at & {HUNT_OFFSETS{s1_hunt_word}};
     end
   end
 

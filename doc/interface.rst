@@ -146,7 +146,10 @@ keystream bit. The first 32 keystream bits are FFFF then 4E91 in hexadecimal,
 so MFAS is descrambled by inverting it.
 
 The block descrambles every word of an in-frame port and then works on the
-plain bytes:
+plain bytes. The overhead state of a port is written back at most four
+rx_clk cycles after the port's word, which leaves eight cycles before the
+port's next word can arrive, so every word sees the results of the one
+before.
 
 * BIP-8 is the XOR of the bytes of columns 15 to 3824 of all four rows of a
   frame, the OPU2e area. The SM BIP-8 and the PM BIP-8 of frame i+2 each carry

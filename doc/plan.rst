@@ -159,6 +159,11 @@ advance it by 128 bits. Both are fixed XOR networks. The context holds the
 LFSR state, the running BIP-8 and those of the last two frames, the count of
 frames since in-frame (to skip the first two BIP checks), MFAS, the JC votes,
 eight 4-bit pending increments and two pending TTI bytes with their index.
+The context is written back in t+3, except the two BIP-8 pending counts.
+The difference of the received and the expected BIP-8 sits in a stage 3
+register, its ones are counted and added to the pending counts in t+3, and
+the counts pass through a stage 4 register to the row in t+4. They have a
+clock gate of their own in each row, so a row of frm_oh has two gates.
 
 Multiframe alignment takes 13 more context bits, placed ahead of the others
 so that the older fields keep their positions: an IM flag, a flag that an
@@ -364,7 +369,8 @@ Unit             Row read   Row written   Output
 frm_line_in      none       none          lin_* two cycles after the pins
 frm_align        t          t (previous)  aln_data at t+5
 frm_hunt         t          t+4           aln_* at t+5, offset written at t+4
-frm_oh           t          t+3           oh_* at t+2, SRAM turns at t+2
+frm_oh           t          t+3,          oh_* at t+2, SRAM turns at t+2
+                            t+4 (BIP-8)
 frm_demap        t          t+2           dm_* at t+3, row toggle at t+2
 frm_fifo, write  d          d             SRAM write at d+1
 frm_fifo, read   c          c             rd_* at c+3

@@ -8,8 +8,8 @@
 // Errors and events become 4-bit pending increments and pending TTI bytes in
 // the port's context row, and each port drains at most one counter and one
 // TTI byte to the SRAMs in its own slot on every fourth visit. The row is read
-// when the word enters (t) and written back at the end of t+3, and oh_* leave
-// in t+2.
+// when the word enters (t) and written back at the end of t+3, its BIP-8
+// pending counts at the end of t+4, and oh_* leave in t+2.
 module frm_oh
   import frm_pkg::*;
 (
@@ -129,20 +129,41 @@ module frm_oh
 
   logic                 s3_write;
   logic [PORT_BITS-1:0] s3_port;
+  logic                 s4_write;
+  logic [PORT_BITS-1:0] s4_port;
+  logic [3:0]           s4_sm_bip_pending;
+  logic [3:0]           s4_pm_bip_pending;
 
   // Context rows
+  // The two BIP-8 pending counts of a row have a clock gate of their own and
+  // are written back one cycle after the rest of the row, so that counting
+  // the ones of the BIP-8 difference has a cycle to itself. Their copies in
+  // state_q are never read.
   for (genvar p = 0; p < PORTS; p++) begin : g_row
     logic row_enable;
     logic row_clk;
+    logic bip_enable;
+    logic bip_clk;
     context_t state_q;
+    logic [3:0] sm_bip_pending;
+    logic [3:0] pm_bip_pending;
+    context_t row_value;
 
     assign row_enable = reset | port_clear[p] | (s3_write & (s3_port == PORT_BITS'(p)));
+    assign bip_enable = reset | port_clear[p] | (s4_write & (s4_port == PORT_BITS'(p)));
 
     frm_clock_gate u_gate (
       .clk         (clk),
       .enable      (row_enable),
       .test_enable (scan_en),
       .gated_clk   (row_clk)
+    );
+
+    frm_clock_gate u_bip_gate (
+      .clk         (clk),
+      .enable      (bip_enable),
+      .test_enable (scan_en),
+      .gated_clk   (bip_clk)
     );
 
     always_ff @(posedge row_clk) begin
@@ -153,7 +174,24 @@ module frm_oh
       end
     end
 
-    assign row_state[p] = state_q;
+    always_ff @(posedge bip_clk) begin
+      if (reset || port_clear[p]) begin
+        sm_bip_pending <= '0;
+        pm_bip_pending <= '0;
+      end else begin
+        sm_bip_pending <= s4_sm_bip_pending;
+        pm_bip_pending <= s4_pm_bip_pending;
+      end
+    end
+
+    always_comb begin
+      row_value = state_q;
+      row_value.pending[SM_BIP_COUNTER] = sm_bip_pending;
+      row_value.pending[PM_BIP_COUNTER] = pm_bip_pending;
+    end
+
+    assign row_state[p] = row_value;
+
     assign sm_bdi[p] = state_q.sm_bdi;
     assign pm_bdi[p] = state_q.pm_bdi;
     assign oom[p] = ~state_q.mf_im;
@@ -427,7 +465,7 @@ module frm_oh
   logic                 s3_fas_error;
   logic                 s3_oof_entry;
   logic [7:0]           s3_word_bip;
-  logic [3:0]           s3_bip_errors;
+  logic [7:0]           s3_bip_difference;
   logic [7:0]           s3_mfas;
   logic [7:0]           s3_mf_next;
   logic                 s3_mf_in_sequence;
@@ -453,7 +491,7 @@ module frm_oh
       s3_fas_error <= 1'b0;
       s3_oof_entry <= 1'b0;
       s3_word_bip <= '0;
-      s3_bip_errors <= '0;
+      s3_bip_difference <= '0;
       s3_mfas <= '0;
       s3_mf_next <= '0;
       s3_mf_in_sequence <= 1'b0;
@@ -477,7 +515,7 @@ module frm_oh
       s3_fas_error <= s2_fas_error;
       s3_oof_entry <= s2_oof_entry;
       s3_word_bip <= word_bip;
-      s3_bip_errors <= ones_count(received_bip ^ bip_reference);
+      s3_bip_difference <= received_bip ^ bip_reference;
       s3_mfas <= byte_of(oh_data, 6);
       s3_mf_next <= s2_context.mf_value + 8'd1;
       s3_mf_in_sequence <= (byte_of(oh_data, 6) == s2_context.mf_value + 8'd1);
@@ -494,11 +532,13 @@ module frm_oh
 
   // Context update and increments
   logic [3:0]                 bei;
+  logic [3:0]                 bip_errors;
   logic [1:0]                 vote;
   context_t                   next_context;
   logic [COUNTERS-1:0][3:0]   increment;
 
   assign bei = (s3_bei > 4'd8) ? 4'd0 : s3_bei;
+  assign bip_errors = ones_count(s3_bip_difference);
   assign vote = majority(s3_context.jc_row0, s3_context.jc_row1, s3_jc);
 
   // Multiframe alignment: the MFAS that the frame must carry in multiframe,
@@ -576,9 +616,9 @@ module frm_oh
     end
 
     increment = '0;
-    increment[SM_BIP_COUNTER] = s3_sm_check ? s3_bip_errors : 4'd0;
+    increment[SM_BIP_COUNTER] = s3_sm_check ? bip_errors : 4'd0;
     increment[SM_BEI_COUNTER] = s3_frame_start ? bei : 4'd0;
-    increment[PM_BIP_COUNTER] = s3_pm_check ? s3_bip_errors : 4'd0;
+    increment[PM_BIP_COUNTER] = s3_pm_check ? bip_errors : 4'd0;
     increment[PM_BEI_COUNTER] = s3_pm_overhead ? bei : 4'd0;
     increment[FAS_ERROR_COUNTER] = {3'd0, s3_fas_error};
     increment[OOF_ENTRY_COUNTER] = {3'd0, s3_oof_entry};
@@ -591,6 +631,21 @@ module frm_oh
     write_row = next_context;
     for (int k = 0; k < COUNTERS; k++) begin
       write_row.pending[k] = saturating_sum(next_context.pending[k], increment[k]);
+    end
+  end
+
+  // Stage 4: BIP-8 pending counts
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s4_write <= 1'b0;
+      s4_port <= '0;
+      s4_sm_bip_pending <= '0;
+      s4_pm_bip_pending <= '0;
+    end else begin
+      s4_write <= s3_write;
+      s4_port <= s3_port;
+      s4_sm_bip_pending <= write_row.pending[SM_BIP_COUNTER];
+      s4_pm_bip_pending <= write_row.pending[PM_BIP_COUNTER];
     end
   end
 

@@ -209,8 +209,10 @@ port's FIFO near LOOP_TARGET words at the start of every row. A port can send
 at most one word a round, 10.67 Gb/s, which is 3.4% above the OTU2e payload
 rate.
 
-Each port has a 21-word FIFO. A word that arrives for a full FIFO is dropped
-and sets the port's FIFO_OVERFLOW status. A turn in which the NCO asks for a
+Each port has a 21-word FIFO. A payload word is written into it one rx_clk
+cycle after the demapper completes the word, at any rx_clk up to 1.25 GHz.
+A word that arrives for a full FIFO is dropped and sets the port's
+FIFO_OVERFLOW status. A turn in which the NCO asks for a
 word of an empty FIFO of a running port sends nothing and sets FIFO_UNDERFLOW.
 A port is running from its first row start after it goes in frame, and stops
 when it is disabled or its FIFO is flushed. It starts with the NCO_NOMINAL in

@@ -252,6 +252,7 @@ oh_*                      in   from frm_oh
 port_clear[11:0]          in   rx port clear
 dm_valid, dm_port[3:0],   out  a complete payload word
 dm_data[127:0]
+dm_port_onehot[11:0]      out  dm_port as one bit a port, registered beside it
 row_toggle[11:0]          out  per-port row toggle, rx_clk levels
 ========================= ==== ======================================================
 
@@ -266,7 +267,11 @@ Gray code of length 42: value i is the 6-bit reflected Gray code of i + 11,
 which changes one bit from 41 back to 0 as well.
 
 The rx side writes dm_* words and drops one whose FIFO is full, setting the
-port's overflow bit. The cl side reads on rd_req and returns the word two
+port's overflow bit. Each pointer row steps its own pointer and Gray code,
+and dm_port_onehot opens the row's clock gate, so no port select lies in
+front of the increment. The address, wrap, hold and full bits of the port
+are selected with dm_port_onehot, an AND-OR of registers with no decode of
+dm_port. The cl side reads on rd_req and returns the word two
 cycles later. While a port is not running in cl_clk (disabled, cleared, after
 a reset or flush, or waiting for its first row start), its read pointer steps
 one word a round until it equals the synchronized write pointer, which

@@ -380,6 +380,7 @@ module caracal_frm
   // Demapper
   logic                 dm_valid;
   logic [PORT_BITS-1:0] dm_port;
+  logic [PORTS-1:0]     dm_port_onehot;
   logic [WORD_BITS-1:0] dm_data;
   logic [PORTS-1:0]     row_toggle;
 
@@ -397,6 +398,7 @@ module caracal_frm
     .oh_just(oh_just),
     .dm_valid(dm_valid),
     .dm_port(dm_port),
+    .dm_port_onehot(dm_port_onehot),
     .dm_data(dm_data),
     .row_toggle(row_toggle)
   );
@@ -420,6 +422,7 @@ module caracal_frm
     .scan_en(scan_en),
     .dm_valid(dm_valid),
     .dm_port(dm_port),
+    .dm_port_onehot(dm_port_onehot),
     .dm_data(dm_data),
     .row_toggle(row_toggle),
     .rx_port_clear(rx_port_clear),

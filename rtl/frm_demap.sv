@@ -21,6 +21,7 @@ module frm_demap
 
   output logic                 dm_valid,
   output logic [PORT_BITS-1:0] dm_port,
+  output logic [PORTS-1:0]     dm_port_onehot,
   output logic [WORD_BITS-1:0] dm_data,
   output logic [PORTS-1:0]     row_toggle
 );
@@ -141,6 +142,18 @@ module frm_demap
       dm_valid <= s2_valid && s2_total[4] && !port_clear[s2_port];
       dm_port <= s2_port;
       dm_data <= s2_merged[MERGE_BITS-1 -: WORD_BITS];
+    end
+  end
+
+  // One-hot copy of dm_port, so the FIFO picks the port's row with AND-OR
+  // terms of registers instead of a decode of dm_port
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dm_port_onehot <= PORTS'(1);
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        dm_port_onehot[p] <= (s2_port == PORT_BITS'(p));
+      end
     end
   end
 

@@ -14,6 +14,7 @@ module frm_fifo
 
   input  logic                 dm_valid,
   input  logic [PORT_BITS-1:0] dm_port,
+  input  logic [PORTS-1:0]     dm_port_onehot,
   input  logic [WORD_BITS-1:0] dm_data,
   input  logic [PORTS-1:0]     row_toggle,
   input  logic [PORTS-1:0]     rx_port_clear,
@@ -160,8 +161,8 @@ module frm_fifo
   logic             write_allowed;
   logic             write;
 
-  assign write_allowed = dm_valid && !rx_flushing && !write_hold[dm_port];
-  assign write = write_allowed && !full[dm_port];
+  assign write_allowed = dm_valid && !rx_flushing && !(|(write_hold & dm_port_onehot));
+  assign write = write_allowed && !(|(full & dm_port_onehot));
 
   // After a flush, a port's writes resume at its next row start, the same
   // row start at which the egress starts reading it again. The settle count
@@ -186,19 +187,25 @@ module frm_fifo
   end
 
   // rx: SRAM write
-  logic [PTR_BITS-1:0]  write_pointer_now;
+  logic [PORTS-1:0]     write_wrap;
   logic [ADDR_BITS-1:0] write_address_now;
-  logic [PTR_BITS-1:0]  write_pointer_next;
-  logic [PTR_BITS-1:0]  write_gray_next;
+  logic [ADDR_BITS-1:0] write_base;
+  logic                 write_wrap_now;
   logic [ADDR_BITS-1:0] write_address_next;
   logic                 write_bank;
 
-  assign write_pointer_now = write_pointer[dm_port];
-  assign write_address_now = write_address[dm_port];
-  assign write_pointer_next = pointer_next(write_pointer_now);
-  assign write_gray_next = gray_of(write_pointer_next);
-  assign write_address_next = address_next(write_pointer_now, write_address_now, dm_port);
-  assign write_bank = (dm_port >= PORT_BITS'(FIFO_PORTS_PER_BANK));
+  always_comb begin
+    write_address_now = '0;
+    write_base = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      write_address_now |= write_address[p] & {ADDR_BITS{dm_port_onehot[p]}};
+      write_base |= ADDR_BITS'((p % FIFO_PORTS_PER_BANK) * FIFO_DEPTH) & {ADDR_BITS{dm_port_onehot[p]}};
+    end
+  end
+
+  assign write_wrap_now = |(write_wrap & dm_port_onehot);
+  assign write_address_next = write_wrap_now ? write_base : write_address_now + 1'b1;
+  assign write_bank = |dm_port_onehot[PORTS-1:FIFO_PORTS_PER_BANK];
 
   // rx: overflow status
   logic [PORTS-1:0] overflow_set;
@@ -246,13 +253,19 @@ module frm_fifo
     localparam logic [ADDR_BITS-1:0] BASE = ADDR_BITS'((p % FIFO_PORTS_PER_BANK) * FIFO_DEPTH);
 
     // rx: write pointer row
+    // Each row steps its own pointer and Gray code, so no port select lies
+    // in front of the increment. The address steps from the selected row.
     logic                 write_enable;
     logic                 write_clk;
     logic [PTR_BITS-1:0]  wp;
     logic [PTR_BITS-1:0]  wp_gray;
     logic [ADDR_BITS-1:0] wp_address;
+    logic [PTR_BITS-1:0]  wp_next;
 
-    assign write_enable = (write && (dm_port == PORT)) || rx_flushing;
+    assign wp_next = pointer_next(wp);
+    assign write_wrap[p] = (wp == PTR_HALF) || (wp == PTR_LAST);
+
+    assign write_enable = (write && dm_port_onehot[p]) || rx_flushing;
 
     frm_clock_gate u_write_gate (
       .clk        (rx_clk),
@@ -271,8 +284,8 @@ module frm_fifo
         wp_gray <= gray_of(PTR_FIRST);
         wp_address <= BASE;
       end else begin
-        wp <= write_pointer_next;
-        wp_gray <= write_gray_next;
+        wp <= wp_next;
+        wp_gray <= gray_of(wp_next);
         wp_address <= write_address_next;
       end
     end
@@ -311,7 +324,7 @@ module frm_fifo
 
     assign full[p] = is_full;
 
-    assign overflow_set[p] = write_allowed && full[p] && (dm_port == PORT);
+    assign overflow_set[p] = write_allowed && full[p] && dm_port_onehot[p];
 
     // cl: read pointer row
     logic                 read_enable;
@@ -578,6 +591,8 @@ module frm_fifo
     rd_req |-> (read_fill != '0));
   assert property (@(posedge rx_clk) disable iff (!rx_reset_seen || rx_reset)
     dm_valid |-> (dm_port < PORT_BITS'(PORTS)));
+  assert property (@(posedge rx_clk) disable iff (!rx_reset_seen || rx_reset)
+    dm_valid |-> (dm_port_onehot == PORTS'(1) << dm_port));
 `endif
 
 endmodule

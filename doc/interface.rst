@@ -109,14 +109,15 @@ at the same place in two consecutive frames. A port that finds the FAS once
 and misses it one frame later searches again.
 
 The block searches HUNT_OFFSETS of the 128 bit offsets in each word, a group
-at a time, and the lowest matching offset wins. A hunting port keeps a group
-for 1020 of its words (one frame), so that the FAS is tested at every offset
-within 128 / HUNT_OFFSETS frames. A port therefore reaches IF at most
-128 / HUNT_OFFSETS frames after the first FAS that it could see, the last of
-them being the confirming frame. HUNT_OFFSETS is a parameter of the block, set
-at 128, so every offset is searched in every word and a port goes in frame one
-frame after the first FAS. At 64 it takes up to two frames, and at 32 up to
-four.
+at a time, and the lowest matching offset wins. The offset of a match is in
+force from the port's next word, at any rx_clk up to 1.25 GHz. A hunting port
+keeps a group for 1020 of its words (one frame), so that the FAS is tested at
+every offset within 128 / HUNT_OFFSETS frames. A port therefore reaches IF at
+most 128 / HUNT_OFFSETS frames after the first FAS that it could see, the last
+of them being the confirming frame. HUNT_OFFSETS is a parameter of the block,
+set at 128, so every offset is searched in every word and a port goes in frame
+one frame after the first FAS. At 64 it takes up to two frames, and at 32 up
+to four.
 
 Loss of frame (LOF) is declared when a port has been OOF for LOF_SET frames
 in a row and cleared when it has been IF for LOF_CLEAR frames in a row (G.798,
@@ -145,7 +146,10 @@ keystream bit. The first 32 keystream bits are FFFF then 4E91 in hexadecimal,
 so MFAS is descrambled by inverting it.
 
 The block descrambles every word of an in-frame port and then works on the
-plain bytes:
+plain bytes. The overhead state of a port is written back at most four
+rx_clk cycles after the port's word, which leaves eight cycles before the
+port's next word can arrive, so every word sees the results of the one
+before.
 
 * BIP-8 is the XOR of the bytes of columns 15 to 3824 of all four rows of a
   frame, the OPU2e area. The SM BIP-8 and the PM BIP-8 of frame i+2 each carry
@@ -205,8 +209,10 @@ port's FIFO near LOOP_TARGET words at the start of every row. A port can send
 at most one word a round, 10.67 Gb/s, which is 3.4% above the OTU2e payload
 rate.
 
-Each port has a 21-word FIFO. A word that arrives for a full FIFO is dropped
-and sets the port's FIFO_OVERFLOW status. A turn in which the NCO asks for a
+Each port has a 21-word FIFO. A payload word is written into it one rx_clk
+cycle after the demapper completes the word, at any rx_clk up to 1.25 GHz.
+A word that arrives for a full FIFO is dropped and sets the port's
+FIFO_OVERFLOW status. A turn in which the NCO asks for a
 word of an empty FIFO of a running port sends nothing and sets FIFO_UNDERFLOW.
 A port is running from its first row start after it goes in frame, and stops
 when it is disabled or its FIFO is flushed. It starts with the NCO_NOMINAL in
@@ -352,10 +358,12 @@ registers in address order gives the 64 bytes in order. The words are cleared
 when the rx domain leaves reset, and a byte is written once per multiframe.
 
 Ordering on one SRAM word. The overhead unit updates a counter or TTI word by
-a read, and a write two rx_clk cycles later. A host access is never placed
-between the two, so each host access sees the word either before or after an
-update, and a host write is never lost: an update that follows it adds to the
-written value. Which of the two comes first when they meet is free.
+a read, and a write two rx_clk cycles later. The two cycles hold for an
+rx_clk of up to 1.25 GHz too, because the counter's sum is formed within the
+cycle of the write. A host access is never placed between the two, so each
+host access sees the word either before or after an update, and a host write
+is never lost: an update that follows it adds to the written value. Which of
+the two comes first when they meet is free.
 
 Configuration
 -------------

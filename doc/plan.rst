@@ -119,7 +119,10 @@ word 1 of the frame. frm_hunt writes the new offset into frm_align's row
 (the row's second writer) and keeps the frame position (row 0 to 3, word 0 to
 254), the frame state (hunting, found once, in frame), the errored-FAS count
 and the LOF timers. In frame and after the first find it checks the FAS only
-in word 0, on the aligned word bits 127:80.
+in word 0, on the aligned word bits 127:80. The registered matches are kept
+for valid words of hunting ports only. Their clock gate opens on registered
+flags, in the cycle of such a word and in the cycle after it, so the
+compares do not reach the gate's enable.
 
 ========================= ==== ======================================================
 Signal                    Dir  Meaning
@@ -156,6 +159,11 @@ advance it by 128 bits. Both are fixed XOR networks. The context holds the
 LFSR state, the running BIP-8 and those of the last two frames, the count of
 frames since in-frame (to skip the first two BIP checks), MFAS, the JC votes,
 eight 4-bit pending increments and two pending TTI bytes with their index.
+The context is written back in t+3, except the two BIP-8 pending counts.
+The difference of the received and the expected BIP-8 sits in a stage 3
+register, its ones are counted and added to the pending counts in t+3, and
+the counts pass through a stage 4 register to the row in t+4. They have a
+clock gate of their own in each row, so a row of frm_oh has two gates.
 
 Multiframe alignment takes 13 more context bits, placed ahead of the others
 so that the older fields keep their positions: an IM flag, a flag that an
@@ -202,7 +210,9 @@ and writes the merged or summed word in the cycle after. A host access takes
 one SRAM cycle in which no update starts or is in flight. After rx_reset the
 wrapper writes zero to all 256 words, one a cycle, and raises ``clearing``
 meanwhile. The SRAM clock is gated with its chip enable, since the kit
-charges its clock energy on every edge.
+charges its clock energy on every edge. The counter sum is a carry select on
+the registered read data: the low byte's carry picks either the upper 24 bits
+or their increment, which is formed beside the low byte's adder.
 
 ========================= ==== ======================================================
 Signal                    Dir  Meaning
@@ -242,6 +252,7 @@ oh_*                      in   from frm_oh
 port_clear[11:0]          in   rx port clear
 dm_valid, dm_port[3:0],   out  a complete payload word
 dm_data[127:0]
+dm_port_onehot[11:0]      out  dm_port as one bit a port, registered beside it
 row_toggle[11:0]          out  per-port row toggle, rx_clk levels
 ========================= ==== ======================================================
 
@@ -256,7 +267,11 @@ Gray code of length 42: value i is the 6-bit reflected Gray code of i + 11,
 which changes one bit from 41 back to 0 as well.
 
 The rx side writes dm_* words and drops one whose FIFO is full, setting the
-port's overflow bit. The cl side reads on rd_req and returns the word two
+port's overflow bit. Each pointer row steps its own pointer and Gray code,
+and dm_port_onehot opens the row's clock gate, so no port select lies in
+front of the increment. The address, wrap, hold and full bits of the port
+are selected with dm_port_onehot, an AND-OR of registers with no decode of
+dm_port. The cl side reads on rd_req and returns the word two
 cycles later. While a port is not running in cl_clk (disabled, cleared, after
 a reset or flush, or waiting for its first row start), its read pointer steps
 one word a round until it equals the synchronized write pointer, which
@@ -359,7 +374,8 @@ Unit             Row read   Row written   Output
 frm_line_in      none       none          lin_* two cycles after the pins
 frm_align        t          t (previous)  aln_data at t+5
 frm_hunt         t          t+4           aln_* at t+5, offset written at t+4
-frm_oh           t          t+3           oh_* at t+2, SRAM turns at t+2
+frm_oh           t          t+3,          oh_* at t+2, SRAM turns at t+2
+                            t+4 (BIP-8)
 frm_demap        t          t+2           dm_* at t+3, row toggle at t+2
 frm_fifo, write  d          d             SRAM write at d+1
 frm_fifo, read   c          c             rd_* at c+3

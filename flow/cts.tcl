@@ -218,9 +218,25 @@ dict for {root found} $early_by_root {
   }
   set pin_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set nearest ""
+  set arrivals [dict create]
   foreach buffer [tree_buffers $root] {
-    set arrival [dict get [clock_rise_arrivals [get_pins [$buffer getName]/A] ss] $clock]
+    dict set arrivals $buffer [dict get [clock_rise_arrivals [get_pins [$buffer getName]/A] ss] $clock]
+  }
+
+  # Without a buffer in the window, the window moves to the closest arrival
+  set closest ""
+  foreach arrival [dict values $arrivals] {
+    if {$closest eq "" || abs($arrival - $target) < abs($closest - $target)} {
+      set closest $arrival
+    }
+  }
+  if {abs($closest - $target) > $CTS_EARLY_WINDOW} {
+    puts [format "cts: no tree buffer within %.0f ps of %.1f ps for the early registers, aiming at %.1f ps" \
+      $CTS_EARLY_WINDOW $target $closest]
+    set target $closest
+  }
+  set nearest ""
+  dict for {buffer arrival} $arrivals {
     if {abs($arrival - $target) > $CTS_EARLY_WINDOW} {
       continue
     }

@@ -94,11 +94,21 @@ module frm_pm_ram (
     .gated_clk   (read_clk)
   );
 
+  // The low byte's carry is taken with the read word, so that the write
+  // cycle selects the upper bits from a flop. update_incr holds from the
+  // request to the write, since updates come at least three cycles apart.
+  logic        low_carry;
+  logic [8:0]  read_low_sum;
+
+  assign read_low_sum = {1'b0, ram_rdata[7:0]} + {1'b0, update_incr};
+
   always_ff @(posedge read_clk) begin
     if (reset) begin
       update_data <= '0;
+      low_carry <= 1'b0;
     end else begin
       update_data <= ram_rdata;
+      low_carry <= read_low_sum[8];
     end
   end
 
@@ -139,16 +149,16 @@ module frm_pm_ram (
   end
 
   // Counter sum
-  // The carry out of the low byte selects the upper 24 bits or their
-  // increment, so the upper carry chain runs beside the low byte's adder
-  // and leaves the write cycle's path.
-  logic [8:0]  low_sum;
+  // The registered carry out of the low byte selects the upper 24 bits or
+  // their increment, so the upper carry chain runs beside the low byte's
+  // adder and leaves the write cycle's path.
+  logic [7:0]  low_sum;
   logic [23:0] high_incremented;
   logic [31:0] update_sum;
 
-  assign low_sum = {1'b0, update_data[7:0]} + {1'b0, update_incr};
+  assign low_sum = update_data[7:0] + update_incr;
   assign high_incremented = update_data[31:8] + 24'd1;
-  assign update_sum = {low_sum[8] ? high_incremented : update_data[31:8], low_sum[7:0]};
+  assign update_sum = {low_carry ? high_incremented : update_data[31:8], low_sum};
 
   // SRAM port
   logic        ram_enable;

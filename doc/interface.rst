@@ -359,8 +359,9 @@ when the rx domain leaves reset, and a byte is written once per multiframe.
 
 Ordering on one SRAM word. The overhead unit updates a counter or TTI word by
 a read, and a write two rx_clk cycles later. The two cycles hold for an
-rx_clk of up to 1.25 GHz too, because the counter's sum is formed within the
-cycle of the write. A host access is never placed between the two, so each
+rx_clk of up to 1.25 GHz too, because the carry out of the counter's low
+byte is taken with the read word and the rest of the sum is formed within
+the cycle of the write. A host access is never placed between the two, so each
 host access sees the word either before or after an update, and a host write
 is never lost: an update that follows it adds to the written value. Which of
 the two comes first when they meet is free.

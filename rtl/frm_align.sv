@@ -44,8 +44,8 @@ module frm_align
   logic [6:0]           offset_row [PORTS];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_row
-    assign prev_enable[p] = (lin_valid && lin_port == PORT_BITS'(p)) || reset || port_clear[p];
-    assign offset_enable[p] = (offset_write && offset_port == PORT_BITS'(p)) || reset || port_clear[p];
+    assign prev_enable[p] = (lin_valid && lin_port == PORT_BITS'(p)) || port_clear[p];
+    assign offset_enable[p] = (offset_write && offset_port == PORT_BITS'(p)) || port_clear[p];
 
     frm_clock_gate u_prev_gate (
       .clk(clk),
@@ -64,8 +64,11 @@ module frm_align
     logic [WORD_BITS-1:0] prev_word;
     logic [6:0]           offset;
 
+    // The rows need no reset. The rx reset disables every port, and the
+    // port clear that comes with enabling a port empties both rows before
+    // its first word is read.
     always_ff @(posedge prev_clk[p]) begin
-      if (reset || port_clear[p]) begin
+      if (port_clear[p]) begin
         prev_word <= '0;
       end else begin
         prev_word <= lin_data;
@@ -73,7 +76,7 @@ module frm_align
     end
 
     always_ff @(posedge offset_clk[p]) begin
-      if (reset || port_clear[p]) begin
+      if (port_clear[p]) begin
         offset <= '0;
       end else begin
         offset <= offset_value;
@@ -105,18 +108,10 @@ module frm_align
   logic [3:0]   s1_fine_offset;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      s1_window <= '0;
-      s1_fine_offset <= '0;
-      for (int g = 0; g < COARSE_GROUPS; g++) begin
-        s1_coarse_select[g] <= '0;
-      end
-    end else begin
-      s1_window <= {prev_read, lin_data};
-      s1_fine_offset <= offset_read[3:0];
-      for (int g = 0; g < COARSE_GROUPS; g++) begin
-        s1_coarse_select[g] <= offset_read[6:4];
-      end
+    s1_window <= {prev_read, lin_data};
+    s1_fine_offset <= offset_read[3:0];
+    for (int g = 0; g < COARSE_GROUPS; g++) begin
+      s1_coarse_select[g] <= offset_read[6:4];
     end
   end
 
@@ -153,16 +148,9 @@ module frm_align
   logic [3:0]             s2_fine_select [FINE_GROUPS];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      s2_coarse <= '0;
-      for (int g = 0; g < FINE_GROUPS; g++) begin
-        s2_fine_select[g] <= '0;
-      end
-    end else begin
-      s2_coarse <= coarse_shifted;
-      for (int g = 0; g < FINE_GROUPS; g++) begin
-        s2_fine_select[g] <= s1_fine_offset;
-      end
+    s2_coarse <= coarse_shifted;
+    for (int g = 0; g < FINE_GROUPS; g++) begin
+      s2_fine_select[g] <= s1_fine_offset;
     end
   end
 
@@ -201,15 +189,9 @@ module frm_align
   logic [WORD_BITS-1:0] s4_aligned;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      s3_aligned <= '0;
-      s4_aligned <= '0;
-      aln_data <= '0;
-    end else begin
-      s3_aligned <= fine_shifted;
-      s4_aligned <= s3_aligned;
-      aln_data <= s4_aligned;
-    end
+    s3_aligned <= fine_shifted;
+    s4_aligned <= s3_aligned;
+    aln_data <= s4_aligned;
   end
 
   assign align_head = s3_aligned[WORD_BITS-1 -: 48];

@@ -79,21 +79,18 @@ module frm_demap
   always_ff @(posedge clk) begin
     if (reset) begin
       s1_valid <= 1'b0;
-      s1_port <= '0;
-      s1_row_start <= 1'b0;
-      s1_take_data <= '0;
-      s1_take_count <= '0;
-      s1_residue <= '0;
-      s1_count <= '0;
     end else begin
       s1_valid <= oh_valid;
-      s1_port <= oh_port;
-      s1_row_start <= oh_valid && oh_inframe && word_first;
-      s1_take_data <= take_data;
-      s1_take_count <= take_count;
-      s1_residue <= oh_inframe ? residue_row[oh_port] : '0;
-      s1_count <= oh_inframe ? count_row[oh_port] : 4'd0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_port <= oh_port;
+    s1_row_start <= oh_valid && oh_inframe && word_first;
+    s1_take_data <= take_data;
+    s1_take_count <= take_count;
+    s1_residue <= oh_inframe ? residue_row[oh_port] : '0;
+    s1_count <= oh_inframe ? count_row[oh_port] : 4'd0;
   end
 
   // Stage 2: append behind the residue
@@ -110,17 +107,16 @@ module frm_demap
   always_ff @(posedge clk) begin
     if (reset) begin
       s2_valid <= 1'b0;
-      s2_port <= '0;
-      s2_row_start <= 1'b0;
-      s2_merged <= '0;
-      s2_total <= '0;
     end else begin
       s2_valid <= s1_valid;
-      s2_port <= s1_port;
-      s2_row_start <= s1_row_start;
-      s2_merged <= {s1_residue, {WORD_BITS{1'b0}}} | appended;
-      s2_total <= {1'b0, s1_count} + s1_take_count;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_port <= s1_port;
+    s2_row_start <= s1_row_start;
+    s2_merged <= {s1_residue, {WORD_BITS{1'b0}}} | appended;
+    s2_total <= {1'b0, s1_count} + s1_take_count;
   end
 
   // Write-back and output word
@@ -136,24 +132,21 @@ module frm_demap
   always_ff @(posedge clk) begin
     if (reset) begin
       dm_valid <= 1'b0;
-      dm_port <= '0;
-      dm_data <= '0;
     end else begin
       dm_valid <= s2_valid && s2_total[4] && !port_clear[s2_port];
-      dm_port <= s2_port;
-      dm_data <= s2_merged[MERGE_BITS-1 -: WORD_BITS];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    dm_port <= s2_port;
+    dm_data <= s2_merged[MERGE_BITS-1 -: WORD_BITS];
   end
 
   // One-hot copy of dm_port, so the FIFO picks the port's row with AND-OR
   // terms of registers instead of a decode of dm_port
   always_ff @(posedge clk) begin
-    if (reset) begin
-      dm_port_onehot <= PORTS'(1);
-    end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        dm_port_onehot[p] <= (s2_port == PORT_BITS'(p));
-      end
+    for (int p = 0; p < PORTS; p++) begin
+      dm_port_onehot[p] <= (s2_port == PORT_BITS'(p));
     end
   end
 
@@ -161,7 +154,7 @@ module frm_demap
     logic [RESIDUE_BITS-1:0] residue;
     logic [3:0]              count;
 
-    assign row_enable[p] = (s2_valid && (s2_port == PORT_BITS'(p))) || reset || port_clear[p];
+    assign row_enable[p] = (s2_valid && (s2_port == PORT_BITS'(p))) || port_clear[p];
     assign toggle_mask[p] = s2_valid && s2_row_start && (s2_port == PORT_BITS'(p));
 
     frm_clock_gate u_gate (
@@ -171,11 +164,10 @@ module frm_demap
       .gated_clk  (row_clk[p])
     );
 
+    // The rows need no reset. The rx reset disables every port, and the
+    // port clear that comes with enabling a port empties its row.
     always_ff @(posedge row_clk[p]) begin
-      if (reset) begin
-        residue <= '0;
-        count <= '0;
-      end else if (port_clear[p]) begin
+      if (port_clear[p]) begin
         residue <= '0;
         count <= '0;
       end else begin

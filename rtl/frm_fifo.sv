@@ -171,10 +171,8 @@ module frm_fifo
   always_ff @(posedge rx_clk) begin
     if (rx_reset) begin
       settle_count <= '0;
-      toggle_last <= '0;
       write_hold <= '1;
     end else begin
-      toggle_last <= row_toggle;
       if (rx_flushing) begin
         settle_count <= '0;
         write_hold <= '1;
@@ -184,6 +182,10 @@ module frm_fifo
         write_hold <= write_hold & ~(row_toggle ^ toggle_last);
       end
     end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    toggle_last <= row_toggle;
   end
 
   // rx: SRAM write
@@ -418,15 +420,17 @@ module frm_fifo
     if (rx_reset) begin
       bank0_write <= 1'b0;
       bank1_write <= 1'b0;
-      write_address_q <= '0;
     end else begin
       bank0_write <= write && !write_bank;
       bank1_write <= write && write_bank;
-      write_address_q <= write_address_now;
     end
   end
 
-  assign write_data_enable = write || rx_reset;
+  always_ff @(posedge rx_clk) begin
+    write_address_q <= write_address_now;
+  end
+
+  assign write_data_enable = write;
 
   frm_clock_gate u_write_data_gate (
     .clk        (rx_clk),
@@ -436,11 +440,7 @@ module frm_fifo
   );
 
   always_ff @(posedge write_data_clk) begin
-    if (rx_reset) begin
-      write_data_q <= '0;
-    end else begin
-      write_data_q <= dm_data;
-    end
+    write_data_q <= dm_data;
   end
 
   logic                 bank0_read;

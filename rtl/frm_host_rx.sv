@@ -84,26 +84,20 @@ module frm_host_rx (
   end
 
   // The access and read data registers load on every edge of their gated
-  // clocks, which run only for reset and for their load.
+  // clocks, which run only for their load. They are used only while busy
+  // or with the acknowledge, so they need no reset.
   frm_clock_gate u_access_gate (
     .clk         (clk),
-    .enable      (reset | request_rise),
+    .enable      (request_rise),
     .test_enable (scan_en),
     .gated_clk   (access_clk)
   );
 
   always_ff @(posedge access_clk) begin
-    if (reset) begin
-      access_we <= 1'b0;
-      access_tti <= 1'b0;
-      access_addr <= '0;
-      access_wdata <= '0;
-    end else begin
-      access_we <= host_we;
-      access_tti <= host_sel;
-      access_addr <= host_addr;
-      access_wdata <= host_wdata;
-    end
+    access_we <= host_we;
+    access_tti <= host_sel;
+    access_addr <= host_addr;
+    access_wdata <= host_wdata;
   end
 
   // TTI words are read-only from the host, so a TTI write becomes a read
@@ -136,22 +130,18 @@ module frm_host_rx (
   // Read data
   frm_clock_gate u_rdata_gate (
     .clk         (clk),
-    .enable      (reset | access_end),
+    .enable      (access_end),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (reset) begin
+    if (access_we) begin
       host_rdata <= '0;
+    end else if (access_tti) begin
+      host_rdata <= tti_host_rdata;
     end else begin
-      if (access_we) begin
-        host_rdata <= '0;
-      end else if (access_tti) begin
-        host_rdata <= tti_host_rdata;
-      end else begin
-        host_rdata <= {32'd0, pm_host_rdata};
-      end
+      host_rdata <= {32'd0, pm_host_rdata};
     end
   end
 

@@ -123,13 +123,14 @@ module frm_hunt
   always_ff @(posedge clk) begin
     if (reset) begin
       s1_valid <= 1'b0;
-      s1_port <= '0;
-      s1_row <= ROW_RESET;
     end else begin
       s1_valid <= lin_valid;
-      s1_port <= lin_port;
-      s1_row <= row_read;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_port <= lin_port;
+    s1_row <= row_read;
   end
 
   // Group select
@@ -147,17 +148,10 @@ module frm_hunt
     assign group_read = GROUP_BITS'(row_read.run_frames);
 
     always_ff @(posedge clk) begin
-      if (reset) begin
-        for (int g = 0; g < SEARCH_GROUPS; g++) begin
-          s1_group[g] <= '0;
-        end
-        s2_group <= '0;
-      end else begin
-        for (int g = 0; g < SEARCH_GROUPS; g++) begin
-          s1_group[g] <= group_read;
-        end
-        s2_group <= s1_group[0];
+      for (int g = 0; g < SEARCH_GROUPS; g++) begin
+        s1_group[g] <= group_read;
       end
+      s2_group <= s1_group[0];
     end
 
     always_comb begin
@@ -219,8 +213,6 @@ module frm_hunt
     logic [7:0]           run_frames_ahead;
   } carried_t;
 
-  localparam carried_t CARRIED_RESET = '{oof: 1'b1, default: '0};
-
   carried_t                carried;
   carried_t                s2;
   logic [HUNT_OFFSETS-1:0] s2_fas_at;
@@ -256,11 +248,11 @@ module frm_hunt
     end
   end
 
+  // Only the valid bits of stages 2 to 4 are reset
   always_ff @(posedge clk) begin
+    s2 <= carried;
     if (reset) begin
-      s2 <= CARRIED_RESET;
-    end else begin
-      s2 <= carried;
+      s2.valid <= 1'b0;
     end
   end
 
@@ -290,7 +282,7 @@ module frm_hunt
     end
   end
 
-  assign match_enable = reset || match_open;
+  assign match_enable = match_open;
 
   frm_clock_gate u_match_gate (
     .clk(clk),
@@ -300,11 +292,7 @@ module frm_hunt
   );
 
   always_ff @(posedge match_clk) begin
-    if (reset) begin
-      s2_fas_at <= '0;
-    end else begin
-      s2_fas_at <= fas_at & {HUNT_OFFSETS{s1_hunt_word}};
-    end
+    s2_fas_at <= fas_at & {HUNT_OFFSETS{s1_hunt_word}};
   end
 
   // First match
@@ -334,16 +322,12 @@ module frm_hunt
   logic [6:0] s3_hunt_offset;
 
   always_ff @(posedge clk) begin
+    s3 <= s2;
+    s3_lof_ahead <= lof_ahead;
+    s3_hunt_found <= first_found;
+    s3_hunt_offset <= s2_group_base | 7'(first_index);
     if (reset) begin
-      s3 <= CARRIED_RESET;
-      s3_lof_ahead <= 1'b0;
-      s3_hunt_found <= 1'b0;
-      s3_hunt_offset <= '0;
-    end else begin
-      s3 <= s2;
-      s3_lof_ahead <= lof_ahead;
-      s3_hunt_found <= first_found;
-      s3_hunt_offset <= s2_group_base | 7'(first_index);
+      s3.valid <= 1'b0;
     end
   end
 
@@ -355,18 +339,13 @@ module frm_hunt
   logic       s4_head_match;
 
   always_ff @(posedge clk) begin
+    s4 <= s3;
+    s4_lof_ahead <= s3_lof_ahead;
+    s4_hunt_found <= s3_hunt_found;
+    s4_hunt_offset <= s3_hunt_offset;
+    s4_head_match <= (align_head == FAS);
     if (reset) begin
-      s4 <= CARRIED_RESET;
-      s4_lof_ahead <= 1'b0;
-      s4_hunt_found <= 1'b0;
-      s4_hunt_offset <= '0;
-      s4_head_match <= 1'b0;
-    end else begin
-      s4 <= s3;
-      s4_lof_ahead <= s3_lof_ahead;
-      s4_hunt_found <= s3_hunt_found;
-      s4_hunt_offset <= s3_hunt_offset;
-      s4_head_match <= (align_head == FAS);
+      s4.valid <= 1'b0;
     end
   end
 
@@ -443,21 +422,18 @@ module frm_hunt
   always_ff @(posedge clk) begin
     if (reset) begin
       aln_valid <= 1'b0;
-      aln_port <= '0;
-      aln_inframe <= 1'b0;
-      aln_row <= '0;
-      aln_word <= '0;
-      aln_fas_error <= 1'b0;
-      aln_oof_entry <= 1'b0;
     end else begin
       aln_valid <= s4_pass;
-      aln_port <= s4.port;
-      aln_inframe <= s4_pass && !next_row.oof;
-      aln_row <= s4.row;
-      aln_word <= s4.word;
-      aln_fas_error <= s4_pass && fas_errored;
-      aln_oof_entry <= s4_pass && leaving;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    aln_port <= s4.port;
+    aln_inframe <= s4_pass && !next_row.oof;
+    aln_row <= s4.row;
+    aln_word <= s4.word;
+    aln_fas_error <= s4_pass && fas_errored;
+    aln_oof_entry <= s4_pass && leaving;
   end
 
   // Context loop hazard

@@ -31,14 +31,15 @@ module frm_line_in
     if (reset) begin
       pin_live <= 1'b0;
       pin_valid <= 1'b0;
-      pin_slot <= '0;
-      pin_data <= '0;
     end else begin
       pin_live <= 1'b1;
       pin_valid <= line_valid;
-      pin_slot <= line_slot;
-      pin_data <= line_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_slot <= line_slot;
+    pin_data <= line_data;
   end
 
   // Slot check
@@ -129,13 +130,14 @@ module frm_line_in
   always_ff @(posedge clk) begin
     if (reset) begin
       lin_valid <= 1'b0;
-      lin_port <= '0;
-      lin_data <= '0;
     end else begin
       lin_valid <= pin_valid && !slot_mismatch && !blanked && enable_by_slot[slot_count];
-      lin_port <= slot_count;
-      lin_data <= pin_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    lin_port <= slot_count;
+    lin_data <= pin_data;
   end
 
 endmodule

@@ -273,33 +273,25 @@ module frm_oh
   always_ff @(posedge clk) begin
     if (reset) begin
       s1_valid <= 1'b0;
-      s1_port <= '0;
-      s1_data <= '0;
-      s1_inframe <= 1'b0;
-      s1_row <= '0;
-      s1_word <= '0;
-      s1_in_frame_word <= 1'b0;
-      s1_word_zero <= 1'b0;
-      s1_opu_word <= 1'b0;
-      s1_fas_error <= 1'b0;
-      s1_oof_entry <= 1'b0;
       s1_turn <= 1'b0;
-      s1_context <= '0;
     end else begin
       s1_valid <= aln_valid;
-      s1_port <= aln_port;
-      s1_data <= aln_data;
-      s1_inframe <= aln_inframe;
-      s1_row <= aln_row;
-      s1_word <= aln_word;
-      s1_in_frame_word <= in_frame_word;
-      s1_word_zero <= word_zero;
-      s1_opu_word <= opu_word;
-      s1_fas_error <= aln_valid & aln_fas_error;
-      s1_oof_entry <= aln_valid & aln_oof_entry;
       s1_turn <= turn;
-      s1_context <= context_t'(read_bits);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_port <= aln_port;
+    s1_data <= aln_data;
+    s1_inframe <= aln_inframe;
+    s1_row <= aln_row;
+    s1_word <= aln_word;
+    s1_in_frame_word <= in_frame_word;
+    s1_word_zero <= word_zero;
+    s1_opu_word <= opu_word;
+    s1_fas_error <= aln_valid & aln_fas_error;
+    s1_oof_entry <= aln_valid & aln_oof_entry;
+    s1_context <= context_t'(read_bits);
   end
 
   // Descrambling
@@ -365,66 +357,52 @@ module frm_oh
   always_ff @(posedge clk) begin
     if (reset) begin
       oh_valid <= 1'b0;
-      oh_port <= '0;
-      oh_data <= '0;
-      oh_inframe <= 1'b0;
-      oh_row <= '0;
-      oh_word <= '0;
-      oh_just <= '0;
       s2_write <= 1'b0;
-      s2_in_frame_word <= 1'b0;
-      s2_word_zero <= 1'b0;
-      s2_opu_word <= 1'b0;
-      s2_fas_error <= 1'b0;
-      s2_oof_entry <= 1'b0;
-      s2_counter_pick <= '0;
-      s2_tti_sm_pick <= 1'b0;
-      s2_tti_pm_pick <= 1'b0;
-      s2_context <= '0;
     end else begin
       oh_valid <= s1_valid;
-      oh_port <= s1_port;
-      oh_data <= plain_data;
-      oh_inframe <= s1_inframe;
-      oh_row <= s1_row;
-      oh_word <= s1_word;
-      oh_just <= s1_context.just;
       s2_write <= s1_valid | counter_issue | tti_sm_pick | tti_pm_pick;
-      s2_in_frame_word <= s1_in_frame_word;
-      s2_word_zero <= s1_word_zero;
-      s2_opu_word <= s1_opu_word;
-      s2_fas_error <= s1_fas_error;
-      s2_oof_entry <= s1_oof_entry;
-      s2_counter_pick <= counter_pick;
-      s2_tti_sm_pick <= tti_sm_pick;
-      s2_tti_pm_pick <= tti_pm_pick;
-      s2_context <= advanced_context;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    oh_port <= s1_port;
+    oh_data <= plain_data;
+    oh_inframe <= s1_inframe;
+    oh_row <= s1_row;
+    oh_word <= s1_word;
+    oh_just <= s1_context.just;
+    s2_in_frame_word <= s1_in_frame_word;
+    s2_word_zero <= s1_word_zero;
+    s2_opu_word <= s1_opu_word;
+    s2_fas_error <= s1_fas_error;
+    s2_oof_entry <= s1_oof_entry;
+    s2_counter_pick <= counter_pick;
+    s2_tti_sm_pick <= tti_sm_pick;
+    s2_tti_pm_pick <= tti_pm_pick;
+    s2_context <= advanced_context;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pm_upd_req <= 1'b0;
-      pm_upd_addr <= '0;
-      pm_upd_incr <= '0;
       tti_upd_req <= 1'b0;
-      tti_upd_addr <= '0;
-      tti_upd_lane <= '0;
-      tti_upd_byte <= '0;
     end else begin
       pm_upd_req <= counter_issue;
-      pm_upd_addr <= {s1_port, 1'b0, counter_index};
-      pm_upd_incr <= {4'd0, s1_context.pending[counter_index]};
       tti_upd_req <= tti_sm_pick | tti_pm_pick;
-      if (s1_context.sm_tti_valid) begin
-        tti_upd_addr <= {s1_port, 1'b0, s1_context.sm_tti_index[5:3]};
-        tti_upd_lane <= s1_context.sm_tti_index[2:0];
-        tti_upd_byte <= s1_context.sm_tti_byte;
-      end else begin
-        tti_upd_addr <= {s1_port, 1'b1, s1_context.pm_tti_index[5:3]};
-        tti_upd_lane <= s1_context.pm_tti_index[2:0];
-        tti_upd_byte <= s1_context.pm_tti_byte;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pm_upd_addr <= {s1_port, 1'b0, counter_index};
+    pm_upd_incr <= {4'd0, s1_context.pending[counter_index]};
+    if (s1_context.sm_tti_valid) begin
+      tti_upd_addr <= {s1_port, 1'b0, s1_context.sm_tti_index[5:3]};
+      tti_upd_lane <= s1_context.sm_tti_index[2:0];
+      tti_upd_byte <= s1_context.sm_tti_byte;
+    end else begin
+      tti_upd_addr <= {s1_port, 1'b1, s1_context.pm_tti_index[5:3]};
+      tti_upd_lane <= s1_context.pm_tti_index[2:0];
+      tti_upd_byte <= s1_context.pm_tti_byte;
     end
   end
 
@@ -481,53 +459,34 @@ module frm_oh
   always_ff @(posedge clk) begin
     if (reset) begin
       s3_write <= 1'b0;
-      s3_port <= '0;
-      s3_frame_start <= 1'b0;
-      s3_row1_start <= 1'b0;
-      s3_pm_overhead <= 1'b0;
-      s3_oof_word <= 1'b0;
-      s3_sm_check <= 1'b0;
-      s3_pm_check <= 1'b0;
-      s3_fas_error <= 1'b0;
-      s3_oof_entry <= 1'b0;
-      s3_word_bip <= '0;
-      s3_bip_difference <= '0;
-      s3_mfas <= '0;
-      s3_mf_next <= '0;
-      s3_mf_in_sequence <= 1'b0;
-      s3_tti_byte <= '0;
-      s3_bei <= '0;
-      s3_bdi <= 1'b0;
-      s3_jc <= '0;
-      s3_counter_pick <= '0;
-      s3_tti_sm_pick <= 1'b0;
-      s3_tti_pm_pick <= 1'b0;
-      s3_context <= '0;
     end else begin
       s3_write <= s2_write;
-      s3_port <= oh_port;
-      s3_frame_start <= s2_word_zero & s2_row0;
-      s3_row1_start <= s2_word_zero & (oh_row == 2'd1);
-      s3_pm_overhead <= s2_word_zero & s2_row2;
-      s3_oof_word <= oh_valid & ~s2_in_frame_word;
-      s3_sm_check <= s2_word_zero & s2_row0 & (s2_context.frames >= FRAMES_CHECKED - 2'd1);
-      s3_pm_check <= s2_word_zero & s2_row2 & (s2_context.frames == FRAMES_CHECKED);
-      s3_fas_error <= s2_fas_error;
-      s3_oof_entry <= s2_oof_entry;
-      s3_word_bip <= word_bip;
-      s3_bip_difference <= received_bip ^ bip_reference;
-      s3_mfas <= byte_of(oh_data, 6);
-      s3_mf_next <= s2_context.mf_value + 8'd1;
-      s3_mf_in_sequence <= (byte_of(oh_data, 6) == s2_context.mf_value + 8'd1);
-      s3_tti_byte <= tti_byte;
-      s3_bei <= bei_bdi[4:1];
-      s3_bdi <= bei_bdi[0];
-      s3_jc <= 2'(byte_of(oh_data, 15));
-      s3_counter_pick <= s2_counter_pick;
-      s3_tti_sm_pick <= s2_tti_sm_pick;
-      s3_tti_pm_pick <= s2_tti_pm_pick;
-      s3_context <= s2_context;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_port <= oh_port;
+    s3_frame_start <= s2_word_zero & s2_row0;
+    s3_row1_start <= s2_word_zero & (oh_row == 2'd1);
+    s3_pm_overhead <= s2_word_zero & s2_row2;
+    s3_oof_word <= oh_valid & ~s2_in_frame_word;
+    s3_sm_check <= s2_word_zero & s2_row0 & (s2_context.frames >= FRAMES_CHECKED - 2'd1);
+    s3_pm_check <= s2_word_zero & s2_row2 & (s2_context.frames == FRAMES_CHECKED);
+    s3_fas_error <= s2_fas_error;
+    s3_oof_entry <= s2_oof_entry;
+    s3_word_bip <= word_bip;
+    s3_bip_difference <= received_bip ^ bip_reference;
+    s3_mfas <= byte_of(oh_data, 6);
+    s3_mf_next <= s2_context.mf_value + 8'd1;
+    s3_mf_in_sequence <= (byte_of(oh_data, 6) == s2_context.mf_value + 8'd1);
+    s3_tti_byte <= tti_byte;
+    s3_bei <= bei_bdi[4:1];
+    s3_bdi <= bei_bdi[0];
+    s3_jc <= 2'(byte_of(oh_data, 15));
+    s3_counter_pick <= s2_counter_pick;
+    s3_tti_sm_pick <= s2_tti_sm_pick;
+    s3_tti_pm_pick <= s2_tti_pm_pick;
+    s3_context <= s2_context;
   end
 
   // Context update and increments
@@ -635,18 +594,23 @@ module frm_oh
   end
 
   // Stage 4: BIP-8 pending counts
+  // The counts keep their reset although only s4_write uses them. Without
+  // it synthesis builds the saturating sum two gates deeper, and the path
+  // from s3_bip_difference loses about 60 ps at placement at 800 ps.
   always_ff @(posedge clk) begin
     if (reset) begin
       s4_write <= 1'b0;
-      s4_port <= '0;
       s4_sm_bip_pending <= '0;
       s4_pm_bip_pending <= '0;
     end else begin
       s4_write <= s3_write;
-      s4_port <= s3_port;
       s4_sm_bip_pending <= write_row.pending[SM_BIP_COUNTER];
       s4_pm_bip_pending <= write_row.pending[PM_BIP_COUNTER];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_port <= s3_port;
   end
 
   // One read-modify-write takes three cycles on each SRAM

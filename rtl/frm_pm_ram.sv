@@ -25,7 +25,8 @@ module frm_pm_ram (
 
   // Clearing after reset
   // The registers behind each clock gate here load without a condition of
-  // their own, because their gate opens only for reset and their load.
+  // their own, because their gate opens only for their load. The clearing
+  // registers are the only ones with a reset, and their gate opens for it.
   logic [7:0] clear_addr;
   logic       clear_clk;
 
@@ -72,24 +73,19 @@ module frm_pm_ram (
   // Request and read word registers
   frm_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (reset | update_start),
+    .enable      (update_start),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    if (reset) begin
-      update_addr <= '0;
-      update_incr <= '0;
-    end else begin
-      update_addr <= upd_addr;
-      update_incr <= upd_incr;
-    end
+    update_addr <= upd_addr;
+    update_incr <= upd_incr;
   end
 
   frm_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (reset | update_read),
+    .enable      (update_read),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -103,13 +99,8 @@ module frm_pm_ram (
   assign read_low_sum = {1'b0, ram_rdata[7:0]} + {1'b0, update_incr};
 
   always_ff @(posedge read_clk) begin
-    if (reset) begin
-      update_data <= '0;
-      low_carry <= 1'b0;
-    end else begin
-      update_data <= ram_rdata;
-      low_carry <= read_low_sum[8];
-    end
+    update_data <= ram_rdata;
+    low_carry <= read_low_sum[8];
   end
 
   // Host access
@@ -135,17 +126,13 @@ module frm_pm_ram (
 
   frm_clock_gate u_host_gate (
     .clk         (clk),
-    .enable      (reset | host_read),
+    .enable      (host_read),
     .test_enable (scan_en),
     .gated_clk   (host_clk)
   );
 
   always_ff @(posedge host_clk) begin
-    if (reset) begin
-      host_rdata <= '0;
-    end else begin
-      host_rdata <= ram_rdata;
-    end
+    host_rdata <= ram_rdata;
   end
 
   // Counter sum

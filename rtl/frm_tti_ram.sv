@@ -27,7 +27,8 @@ module frm_tti_ram (
 
   // Clearing after reset
   // The registers behind each clock gate here load without a condition of
-  // their own, because their gate opens only for reset and their load.
+  // their own, because their gate opens only for their load. The clearing
+  // registers are the only ones with a reset, and their gate opens for it.
   logic [7:0] clear_addr;
   logic       clear_clk;
 
@@ -76,36 +77,26 @@ module frm_tti_ram (
   // Request and read word registers
   frm_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (reset | update_start),
+    .enable      (update_start),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    if (reset) begin
-      update_addr <= '0;
-      update_lane <= '0;
-      update_byte <= '0;
-    end else begin
-      update_addr <= upd_addr;
-      update_lane <= upd_lane;
-      update_byte <= upd_byte;
-    end
+    update_addr <= upd_addr;
+    update_lane <= upd_lane;
+    update_byte <= upd_byte;
   end
 
   frm_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (reset | update_read),
+    .enable      (update_read),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (reset) begin
-      update_data <= '0;
-    end else begin
-      update_data <= ram_rdata;
-    end
+    update_data <= ram_rdata;
   end
 
   // Lane 0 is the most significant byte
@@ -139,17 +130,13 @@ module frm_tti_ram (
 
   frm_clock_gate u_host_gate (
     .clk         (clk),
-    .enable      (reset | host_read),
+    .enable      (host_read),
     .test_enable (scan_en),
     .gated_clk   (host_clk)
   );
 
   always_ff @(posedge host_clk) begin
-    if (reset) begin
-      host_rdata <= '0;
-    end else begin
-      host_rdata <= ram_rdata;
-    end
+    host_rdata <= ram_rdata;
   end
 
   // SRAM port

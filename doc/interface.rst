@@ -420,8 +420,36 @@ Resets
 
 Each domain has its own reset. A reset is asserted at once and released
 through a synchronizer, so its effect starts with the pin and ends two or
-three cycles of the domain's clock after the pin rises. What each reset does
-alone, while the other domains keep running:
+three cycles of the domain's clock after the pin rises. The rx domain adds
+one register to that path. Its synchronizer drives only a copy of the reset
+in each rx unit that has reset registers (the aligner has none), and each
+unit takes its reset from its own copy, so the rx registers take the reset at
+the second rx_clk edge after rx_rst_n falls and leave it three or four rx_clk
+cycles after the pin rises.
+
+================= ==================================== ==========================
+Copy              Registers reset                      Latency after synchronizer
+================= ==================================== ==========================
+rx_reset_line_in  u_line_in                            1 rx_clk cycle
+rx_reset_hunt     u_hunt                               1 rx_clk cycle
+rx_reset_oh       u_oh                                 1 rx_clk cycle
+rx_reset_tti_ram  u_tti_ram (TTI SRAM clearing)        1 rx_clk cycle
+rx_reset_pm_ram   u_pm_ram (counter SRAM clearing)     1 rx_clk cycle
+rx_reset_host_rx  u_host_rx and rx_in_reset            1 rx_clk cycle
+rx_reset_demap    u_demap                              1 rx_clk cycle
+rx_reset_fifo     u_fifo, rx side (flush request)      1 rx_clk cycle
+rx_reset_cfg      u_cfg_rx (rx configuration copy)     1 rx_clk cycle
+================= ==================================== ==========================
+
+Every copy asserts and releases in the same rx_clk cycle, so the units leave
+reset together, as they did from the synchronizer. RX_IN_RESET, the clearing
+of both SRAMs, the FIFO flush request, the rx configuration sink and the
+register domain's view of the rx reset keep their timing relative to each
+other, and all move one rx_clk cycle later against the pin. Only control
+registers of the rx domain are reset, and a data register that has no reset
+is never seen at a pin or in a register before it is written.
+
+What each reset does alone, while the other domains keep running:
 
 * rx_rst_n: every port goes out of frame and drops its state. The counter and
   TTI SRAMs are cleared by writing zero to all 256 words of each in the 256

@@ -77,6 +77,33 @@ module caracal_frm
     .reset(rx_reset)
   );
 
+  // rx reset copies
+  // Every rx unit takes its reset from a register of its own, placed among
+  // the unit's registers, so that the synchronizer drives only these flops
+  // and each unit's reset tree has a whole cycle. The copies are equal, and
+  // synthesis must keep them apart.
+  logic rx_reset_line_in;
+  logic rx_reset_hunt;
+  logic rx_reset_oh;
+  logic rx_reset_tti_ram;
+  logic rx_reset_pm_ram;
+  logic rx_reset_host_rx;
+  logic rx_reset_demap;
+  logic rx_reset_fifo;
+  logic rx_reset_cfg;
+
+  always_ff @(posedge rx_domain_clk) begin
+    rx_reset_line_in <= rx_reset;
+    rx_reset_hunt <= rx_reset;
+    rx_reset_oh <= rx_reset;
+    rx_reset_tti_ram <= rx_reset;
+    rx_reset_pm_ram <= rx_reset;
+    rx_reset_host_rx <= rx_reset;
+    rx_reset_demap <= rx_reset;
+    rx_reset_fifo <= rx_reset;
+    rx_reset_cfg <= rx_reset;
+  end
+
   frm_reset_sync u_rst_cl (
     .clk(cl_domain_clk),
     .rst_n(cl_rst_n),
@@ -114,7 +141,7 @@ module caracal_frm
   /* verilator lint_off PINCONNECTEMPTY */
   frm_cfg_sink u_cfg_rx (
     .clk(rx_domain_clk),
-    .reset(rx_reset),
+    .reset(rx_reset_cfg),
     .scan_en(scan_en),
     .cfg_req(rx_cfg_req),
     .cfg_data(rx_cfg_data),
@@ -158,7 +185,7 @@ module caracal_frm
 
   frm_line_in u_line_in (
     .clk(rx_domain_clk),
-    .reset(rx_reset),
+    .reset(rx_reset_line_in),
     .line_valid(line_valid),
     .line_slot(line_slot),
     .line_data(line_data),
@@ -187,9 +214,11 @@ module caracal_frm
   logic [PORTS-1:0]     oof;
   logic [PORTS-1:0]     lof;
 
+  // The aligner has no reset register, and its assertion takes the hunt's
+  // copy.
   frm_align u_align (
     .clk(rx_domain_clk),
-    .reset(rx_reset),
+    .reset(rx_reset_hunt),
     .scan_en(scan_en),
     .lin_valid(lin_valid),
     .lin_port(lin_port),
@@ -207,7 +236,7 @@ module caracal_frm
     .HUNT_OFFSETS(HUNT_OFFSETS)
   ) u_hunt (
     .clk(rx_domain_clk),
-    .reset(rx_reset),
+    .reset(rx_reset_hunt),
     .scan_en(scan_en),
     .lin_valid(lin_valid),
     .lin_port(lin_port),
@@ -251,7 +280,7 @@ module caracal_frm
 
   frm_oh u_oh (
     .clk(rx_domain_clk),
-    .reset(rx_reset),
+    .reset(rx_reset_oh),
     .scan_en(scan_en),
     .port_clear(rx_port_clear),
     .aln_valid(aln_valid),
@@ -308,7 +337,7 @@ module caracal_frm
 
   frm_tti_ram u_tti_ram (
     .clk(rx_domain_clk),
-    .reset(rx_reset),
+    .reset(rx_reset_tti_ram),
     .scan_en(scan_en),
     .upd_req(tti_upd_req),
     .upd_addr(tti_upd_addr),
@@ -325,7 +354,7 @@ module caracal_frm
 
   frm_pm_ram u_pm_ram (
     .clk(rx_domain_clk),
-    .reset(rx_reset),
+    .reset(rx_reset_pm_ram),
     .scan_en(scan_en),
     .upd_req(pm_upd_req),
     .upd_addr(pm_upd_addr),
@@ -341,7 +370,7 @@ module caracal_frm
 
   frm_host_rx u_host_rx (
     .clk(rx_domain_clk),
-    .reset(rx_reset),
+    .reset(rx_reset_host_rx),
     .scan_en(scan_en),
     .host_req(host_req),
     .host_we(host_we),
@@ -368,11 +397,12 @@ module caracal_frm
 
   // rx reset state for the register domain
   // It is registered here so that the synchronizer in reg_clk sees one
-  // flop and no logic behind it.
+  // flop and no logic behind it. It shares the copy of the host access
+  // unit, which also faces the register domain.
   logic rx_in_reset;
 
   always_ff @(posedge rx_domain_clk) begin
-    if (rx_reset) begin
+    if (rx_reset_host_rx) begin
       rx_in_reset <= 1'b1;
     end else begin
       rx_in_reset <= tti_clearing || pm_clearing;
@@ -388,7 +418,7 @@ module caracal_frm
 
   frm_demap u_demap (
     .clk(rx_domain_clk),
-    .reset(rx_reset),
+    .reset(rx_reset_demap),
     .scan_en(scan_en),
     .port_clear(rx_port_clear),
     .oh_valid(oh_valid),
@@ -418,7 +448,7 @@ module caracal_frm
 
   frm_fifo u_fifo (
     .rx_clk(rx_domain_clk),
-    .rx_reset(rx_reset),
+    .rx_reset(rx_reset_fifo),
     .cl_clk(cl_domain_clk),
     .cl_reset(cl_reset),
     .scan_en(scan_en),

@@ -169,18 +169,13 @@ module frm_fifo
   // keeps rx from taking a row start that comes before cl has left its own
   // flush, which can end a few cycles after ours.
   always_ff @(posedge rx_clk) begin
-    if (rx_reset) begin
+    if (rx_flushing) begin
       settle_count <= '0;
       write_hold <= '1;
+    end else if (settle_count != '1) begin
+      settle_count <= settle_count + 1'b1;
     end else begin
-      if (rx_flushing) begin
-        settle_count <= '0;
-        write_hold <= '1;
-      end else if (settle_count != '1) begin
-        settle_count <= settle_count + 1'b1;
-      end else begin
-        write_hold <= write_hold & ~(row_toggle ^ toggle_last);
-      end
+      write_hold <= write_hold & ~(row_toggle ^ toggle_last);
     end
   end
 
@@ -276,12 +271,9 @@ module frm_fifo
       .gated_clk  (write_clk)
     );
 
+    // rx_flushing covers rx_reset
     always_ff @(posedge write_clk) begin
-      if (rx_reset) begin
-        wp <= PTR_FIRST;
-        wp_gray <= gray_of(PTR_FIRST);
-        wp_address <= BASE;
-      end else if (rx_flushing) begin
+      if (rx_flushing) begin
         wp <= PTR_FIRST;
         wp_gray <= gray_of(PTR_FIRST);
         wp_address <= BASE;
@@ -312,10 +304,7 @@ module frm_fifo
     assign rp_full_mark = (rp_seen <= PTR_HALF) ? rp_seen + PTR_BITS'(FIFO_DEPTH) : rp_seen - PTR_BITS'(FIFO_DEPTH);
 
     always_ff @(posedge rx_clk) begin
-      if (rx_reset) begin
-        rp_seen <= PTR_FIRST;
-        is_full <= 1'b0;
-      end else if (rx_flushing) begin
+      if (rx_flushing) begin
         rp_seen <= PTR_FIRST;
         is_full <= 1'b0;
       end else begin

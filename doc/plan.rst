@@ -51,7 +51,8 @@ within 11 cycles, so that the port's next word sees the update.
 
 Each context row has its own clock gate. A row's enable is taken at its
 write-back stage: it is set when the stage writes row p for a valid word of
-port p, during the domain's reset, and while the port's clear runs. A row
+port p, during the domain's reset if the row has one, and while the port's
+clear runs. A row
 with two writers ORs both. FIFO pointer rows and egress rows also open while
 the FIFO flush runs. The port number and the port's enable are sampled once
 at slot entry and travel with the word, so a write-back never depends on the
@@ -61,9 +62,9 @@ Registers that hold in almost every cycle have clock gates too: the hunt's
 registered FAS matches, the SRAM wrappers' request, read word, clear and
 host read registers, the host access registers at both ends, the
 configuration copies and port clears of both sinks, and the register block's
-configuration, held copies and access registers. Each gate opens during the
-domain's reset and in every cycle in which its registers can change, so the
-registers load on every gated edge. Synchronizers and the handshake
+configuration, held copies and access registers. Each gate opens in every
+cycle in which its registers can change, and during the domain's reset if
+they have one, so the registers load on every gated edge. Synchronizers and the handshake
 registers stay on the free clock.
 
 A port's clear runs for 16 cycles after its enable changes in a domain. It
@@ -77,8 +78,9 @@ Units
 All ports of the units are single-bit or packed vectors. A per-port vector
 holds port p in bit p, or in bits [W*p +: W] for a field of W bits.
 ``rx_reset``, ``cl_reset`` and ``reg_reset`` are the synchronized,
-active-high resets of each domain, and every register except those of the
-reset synchronizers takes them synchronously.
+active-high resets of each domain, and the registers that have a reset take
+them synchronously. In rx_clk each unit takes a registered copy of
+``rx_reset`` (section rx reset).
 
 frm_line_in (rx_clk)
 ~~~~~~~~~~~~~~~~~~~~
@@ -450,10 +452,10 @@ Resets and crossings
 
 Each domain has an active-low asynchronous reset (rx_rst_n, cl_rst_n,
 reg_rst_n), asserted at once and released through a reset synchronizer on the
-domain's clock. Every other register has a synchronous reset, so that each can
+domain's clock. Every other reset is synchronous, so that each register can
 become an ASAP7 scan flop, which has no asynchronous reset. Clock gates of
-context rows open during the domain's reset, since a row whose gate stayed
-closed would never see its synchronous reset.
+context rows with a reset open during the domain's reset, since a row whose
+gate stayed closed would never see its synchronous reset.
 
 Every signal that crosses between rx_clk, cl_clk and reg_clk is one of these:
 
@@ -488,6 +490,89 @@ Every signal that crosses between rx_clk, cl_clk and reg_clk is one of these:
 A four-phase handshake returns to zero after every transfer and is cleared by
 a reset of either side, so its outcome never depends on how many transfers
 came before. The interface specification gives what each reset alone does.
+
+rx reset
+--------
+
+At 800 ps the rx reset cannot reach every rx register from one
+synchronizer in a cycle. The net spans the block, and at placement 583 ps of
+the cycle pass in its repair buffers and tree before the first gate of logic
+(run record Line clock at 1.25 GHz: first placement, section Worst paths by
+class). We therefore reset only what needs it, and give each unit its own
+copy of the reset.
+
+A register of rx_clk keeps its reset when a pin, a register read or a
+control decision can see its value before it is first written. These are
+valid and request bits, state machines, counters that are read before they
+are written, status, the context rows that hold status or pending work, and
+state that a clock gate's enable reads. Every other register loads without a
+reset. Such registers are the data and the port numbers and flags that travel
+with a reset valid bit, and the SRAM request, read word and host access
+registers, which are used only behind a reset request, busy or acknowledge
+bit.
+
+The aligner's previous word and offset rows and the demapper's residue rows
+have no reset either. The rx reset disables every port, and the port clear
+that comes with enabling a port empties the port's rows before its first word
+is read. A disabled port's rows stay unknown in a four-state run, but they
+are read only for words without a valid bit, and the hunt's match register
+takes its matches only for a hunting port's valid word. The aligner is left
+with no reset register at all.
+
+Registers reached by the rx reset in the synthesized netlist at 800 ps, before
+and after:
+
+============ =============================== =============================== ====== =====
+Unit         Reset kept                      Reset dropped                   Before After
+============ =============================== =============================== ====== =====
+frm_line_in  pin and stream valid, slot and  pin slot and data, lin_port,    281    17
+             blank counts, slot error        lin_data
+             handshake
+frm_align    none                            previous word and offset rows,  2,465  0
+                                             window, shifter selects, stages
+                                             2 to 4, aln_data
+frm_hunt     context rows, valid of stages 1 ports, row copies, position,    764    415
+             to 4, hunting word flags,       LOF and match results, match
+             aln_valid                       register, other aln_* fields
+frm_oh       context rows, SRAM turn         ports, data, word flags,        2,403  1,598
+             counters, valid, turn and write contexts of stages 1 to 3,
+             bits, update requests, BIP-8    update addresses and data,
+             counts of stage 4               other oh_* fields
+frm_tti_ram  clearing, update and host       update address, lane, byte and  160    13
+             sequence                        read word, host read data
+frm_pm_ram   clearing, update and host       update address, increment, read 94     13
+             sequence                        word and low carry, host read
+                                             data
+frm_host_rx  request synchronizer and edge,  access registers, read data     111    5
+             busy, acknowledge
+frm_demap    valid of every stage, row       ports, one-hot port, data,      2,163  15
+             toggles                         residue rows
+frm_fifo     flush handshake, settle count,  row toggle copy, SRAM write     639    492
+(rx side)    write holds, pointer rows,      address and data
+             overflow, bank writes
+frm_cfg_sink every register                  none                            48     48
+(rx)
+top          rx_in_reset                     none                            1      1
+============ =============================== =============================== ====== =====
+
+On the FIFO's rx side the pointer rows, the pointer synchronizers, the
+settle count and the write holds are cleared by the flush alone, which
+includes the reset, so they count among the reset registers. A separate
+reset branch beside the flush's let synthesis fold the flush into the
+pointer logic, where its synchronizer missed the cycle at 800 ps. The
+overhead unit's stage 4 BIP-8 counts keep theirs for a like reason, since
+without it synthesis builds their saturating sum deeper. In all, 9,129 of
+the 9,134 rx registers had a reset before, and 2,617 have one now.
+
+The synchronizer drives nine flops, one copy of the reset in each rx unit
+that has reset registers (interface specification, section Resets), and
+nothing else. Each copy drives only its own unit's registers, with a whole
+cycle, and the layout places it among them. All copies take one cycle, so
+every rx unit leaves reset in the same cycle, one cycle later than from the
+synchronizer. RX_IN_RESET takes the copy of frm_host_rx, so the SRAM
+clearing, RX_IN_RESET and its synchronizer in reg_clk keep their relative
+timing. The copies hold the same value, and synthesis keeps them apart by its
+register policy, which keeps equal registers.
 
 Scan
 ----

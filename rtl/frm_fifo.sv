@@ -169,21 +169,18 @@ module frm_fifo
   // keeps rx from taking a row start that comes before cl has left its own
   // flush, which can end a few cycles after ours.
   always_ff @(posedge rx_clk) begin
-    if (rx_reset) begin
+    if (rx_flushing) begin
       settle_count <= '0;
-      toggle_last <= '0;
       write_hold <= '1;
+    end else if (settle_count != '1) begin
+      settle_count <= settle_count + 1'b1;
     end else begin
-      toggle_last <= row_toggle;
-      if (rx_flushing) begin
-        settle_count <= '0;
-        write_hold <= '1;
-      end else if (settle_count != '1) begin
-        settle_count <= settle_count + 1'b1;
-      end else begin
-        write_hold <= write_hold & ~(row_toggle ^ toggle_last);
-      end
+      write_hold <= write_hold & ~(row_toggle ^ toggle_last);
     end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    toggle_last <= row_toggle;
   end
 
   // rx: SRAM write
@@ -274,12 +271,9 @@ module frm_fifo
       .gated_clk  (write_clk)
     );
 
+    // rx_flushing covers rx_reset
     always_ff @(posedge write_clk) begin
-      if (rx_reset) begin
-        wp <= PTR_FIRST;
-        wp_gray <= gray_of(PTR_FIRST);
-        wp_address <= BASE;
-      end else if (rx_flushing) begin
+      if (rx_flushing) begin
         wp <= PTR_FIRST;
         wp_gray <= gray_of(PTR_FIRST);
         wp_address <= BASE;
@@ -310,10 +304,7 @@ module frm_fifo
     assign rp_full_mark = (rp_seen <= PTR_HALF) ? rp_seen + PTR_BITS'(FIFO_DEPTH) : rp_seen - PTR_BITS'(FIFO_DEPTH);
 
     always_ff @(posedge rx_clk) begin
-      if (rx_reset) begin
-        rp_seen <= PTR_FIRST;
-        is_full <= 1'b0;
-      end else if (rx_flushing) begin
+      if (rx_flushing) begin
         rp_seen <= PTR_FIRST;
         is_full <= 1'b0;
       end else begin
@@ -418,15 +409,17 @@ module frm_fifo
     if (rx_reset) begin
       bank0_write <= 1'b0;
       bank1_write <= 1'b0;
-      write_address_q <= '0;
     end else begin
       bank0_write <= write && !write_bank;
       bank1_write <= write && write_bank;
-      write_address_q <= write_address_now;
     end
   end
 
-  assign write_data_enable = write || rx_reset;
+  always_ff @(posedge rx_clk) begin
+    write_address_q <= write_address_now;
+  end
+
+  assign write_data_enable = write;
 
   frm_clock_gate u_write_data_gate (
     .clk        (rx_clk),
@@ -436,11 +429,7 @@ module frm_fifo
   );
 
   always_ff @(posedge write_data_clk) begin
-    if (rx_reset) begin
-      write_data_q <= '0;
-    end else begin
-      write_data_q <= dm_data;
-    end
+    write_data_q <= dm_data;
   end
 
   logic                 bank0_read;

@@ -40,18 +40,18 @@ ci_early:
 	@mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_detail_place.def -j 6 --out $(CI_DIR)/early
 
-# The whole sign-off: the final layout to GDS (the change in metal on
-# release 1.4's rebuilt layout), the sign-off command and the project's own
+# The whole sign-off: the final layout to GDS, release 1.5's rebuilt final
+# DEF for the frozen check, the sign-off command and the project's own
 # scripts, the four-state and scan shift runs on the final netlist, the
-# stitched equivalence on this RTL's own placed netlist, the spare map and
-# its picture, and the layers that the change touched. It runs outside CI,
-# and records its figures in runs/signoff.csv unless SIGNOFF_RECORD is empty.
+# stitched equivalence on the placed netlist, and the spare map and its
+# picture. It runs outside CI, and records its figures in runs/signoff.csv
+# unless SIGNOFF_RECORD is empty.
 SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff
 signoff: gds views test_views_check hold_report test_hold_report own_checks test_own_checks place footprint test_footprint \
   test_release_def
-	$(MAKE) equiv_stitched spare_map spare_picture metal_layers
+	$(MAKE) equiv_stitched spare_map spare_picture
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/views/$(TOP).v
 	$(MAKE) scan_sim SCAN_NETLIST=$(BUILD)/views/$(TOP).v SCAN_CHAINS=$(FINAL_SCAN_CHAINS)
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD)

@@ -285,7 +285,9 @@ write_slack_summary $reports/cts_slack_before_repair.txt $stage_corners {rx_clk 
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -recover_power $RECOVER_POWER_PERCENT -setup_margin $RECOVER_SETUP_MARGIN
 set after_setup [lmap inst [$block getInsts] {$inst getName}]
+unset_dont_use $HOLD_DELAY_CELLS
 repair_missed_hold $HOLD_MARGIN
+set_dont_use $HOLD_DELAY_CELLS
 set known [dict create]
 foreach name $after_setup {
   dict set known $name 1

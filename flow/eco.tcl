@@ -32,7 +32,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN -skip_last_gasp
+unset_dont_use $HOLD_DELAY_CELLS
 repair_missed_hold $ROUTE_HOLD_MARGIN
+set_dont_use $HOLD_DELAY_CELLS
 detailed_placement
 check_placement
 

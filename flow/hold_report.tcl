@@ -23,7 +23,7 @@ source flow/settings/checks.tcl
 set hold_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[regexp "^${HOLD_BUFFER_NAME}$" [$inst getName]] && [string match BUF* [$master getName]]} {
+  if {[regexp "^${HOLD_BUFFER_NAME}$" [$inst getName]] && [regexp {^(BUF|HB)} [$master getName]]} {
     dict set hold_buffers [$inst getName] [expr {[$master getWidth] * [$master getHeight] / 1e6}]
   }
 }

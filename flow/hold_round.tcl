@@ -32,7 +32,9 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+unset_dont_use $HOLD_DELAY_CELLS
 repair_missed_hold $HOLD_ROUND_MARGIN
+set_dont_use $HOLD_DELAY_CELLS
 detailed_placement
 foreach inst [$block getInsts] {
   if {[dict exists $standing [$inst getName]]} {

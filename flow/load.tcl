@@ -30,4 +30,8 @@ if {[info exists stage_after_tree]} {
 }
 source $::env(SET_RC)
 set_dont_use $::env(PLACE_DONT_USE)
+
+# The kit's hold delay cells are barred with every *xp* cell, and hold
+# repair alone takes them: one gives the delay of two or three BUFx4.
+set HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS

@@ -28,7 +28,9 @@ write_slack_summary $reports/route_slack_global.txt $stage_corners {rx_clk cl_cl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
+unset_dont_use $HOLD_DELAY_CELLS
 repair_missed_hold $ROUTE_HOLD_MARGIN
+set_dont_use $HOLD_DELAY_CELLS
 detailed_placement
 check_placement
 global_route -end_incremental -verbose -congestion_report_file $reports/route_congestion_repaired.rpt

@@ -58,7 +58,7 @@ def main():
             area += size
             if component.master.endswith("_ASAP7_75t_SL"):
                 slvt += 1
-            if hold_name.fullmatch(component.name) and component.master.startswith("BUF"):
+            if hold_name.fullmatch(component.name) and component.master.startswith(("BUF", "HB")):
                 hold_count += 1
                 hold_area += size
         if not cells:

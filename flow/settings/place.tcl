@@ -15,7 +15,7 @@ set CONTROL_RESET_FLOPS {u_rst_*.reset*}
 
 # Registered copies of the rx reset, one in each unit, and the flops of the
 # synchronizer that drives them
-set CONTROL_RESET_COPIES {}
+set CONTROL_RESET_COPIES {rx_reset_*}
 set CONTROL_RESET_SOURCE {u_rst_rx.*}
 set CONTROL_MIN_LOADS 64
 set CONTROL_LEAF_LOADS 40

@@ -209,6 +209,10 @@ close $out
 set out [open $::env(HOLD_HOPS) w]
 puts $out [join [concat corner $fields] "\t"]
 foreach pin [get_pins -of_objects [all_registers -cells -edge_triggered] -filter "name == SI"] {
+  # Spare flops are scan flops with every input tied, on no chain
+  if {[string match spare_* [get_full_name $pin]]} {
+    continue
+  }
   foreach corner $stage_corners {
     set paths [find_timing_paths -to $pin -path_delay min -scenes $corner -group_path_count 1]
     if {[llength $paths]} {

@@ -434,18 +434,23 @@ the SRAMs' 50 ps hold time on their write pins, whose registers are clocked
 at the median. The write clocks are then the earliest rx_clk pins, and the
 80 ps skew budget holds them.
 
-Release 1.5 clocks reg_clk's reset synchronizer one level up its tree, a
-change made in metal on a tree that was not built for it. The next new
-layout plans it in the tree: the synchronizer's two flops get their own
-leaf at that early arrival, and hold from them into the register block
-and into their own second stage is repaired with the rest, so that the
-register port's clock-to-output holds its 500 ps target by design.
+reg_clk's reset synchronizer drives every register port output through one
+inverter, so its clock arrival sets the port's clock-to-output. Release 1.5
+moved it one level up its tree in metal. From release 1.6 the tree plans
+it: the clock tree stage takes the synchronizer's two flops off the root
+net while the tree is built, and then hangs them on a BUFx12 of their own
+beside the tree buffer nearest them whose input sees reg_clk 32 ps
+(CTS_EARLY_REGISTER_PS) before the median of the leaf buffers' inputs at SS,
+or beside the closest arrival when none lies within 12 ps. Hold from them
+into the register block and into their own second stage is repaired with
+the rest.
 
-The next grade runs rx_clk at up to 1.25 GHz (800 ps) with the same line
-rate in nanoseconds, so the hub fills 83.2% of a port's slots and every
+Release 1.6 is the grade for rx_clk up to 1.25 GHz (800 ps) with the same
+line rate in nanoseconds, so the hub fills 83.2% of a port's slots and every
 other clock stays as it is. The flow takes rx_clk's period from
-RX_CLK_PERIOD_PS, 941 ps for the release layout. The run record "Line
-clock at 1.25 GHz: first placement" measures today's RTL at 800 ps.
+RX_CLK_PERIOD_PS, 800 ps for the release layout. The run records "Line
+clock at 1.25 GHz: first placement" and "Release 1.6: line clock at
+1.25 GHz" give the measurements.
 
 Resets and crossings
 --------------------
@@ -694,8 +699,8 @@ leaf, each spare flop would take about 1.6 uW of internal clock power (the
 figure of a free flop in release 1.3's power report), 0.14 mW for all of
 them, and would load the leaf buffers for nothing. A metal-only change that
 uses one moves its clock pin onto the nearest leaf net, which changes that
-leaf's skew by a few picoseconds. Spare flops are no scan flops and stay out
-of the chains, and the clock tree does not see them. The spare gates and tie
+leaf's skew by a few picoseconds. Spare flops stay out of the chains until a
+change stitches one in, and the clock tree does not see them. The spare gates and tie
 cells are marked don't-touch, so no repair resizes or removes them. The spare
 flops are not, because the tree builder stops on a don't-touch flop, but
 nothing times them and they stay fixed in place. The constraints' check that
@@ -707,16 +712,17 @@ cell, with their Manhattan distance, for the change that uses them, and
 `make spare_map` gives the groups, the count by kind and region, and the
 largest distance from a row site to a group.
 
-From the next new layout, the 1.25 GHz grade's, the spare flops are scan
-flops (SDFHx1) with SI and SE tied low through the group's TIELO, in place
-of DFFHQNx1. A metal change can then stitch a new flop into a chain: its SI
-is taken from a chain flop nearby, its SE from the scan enable tree, and
-the next flop's SI from its output, and the chain's length and lockup
-latches are checked again on the patched layout. Release 1.5's two new
-flops are DFFHQNx1 outside the chains, so their pins' faults and those of
-the 12 patch gates observed only through them are not reached. Each spare
-flop grows from 0.29 to 0.36 um2, which is about 7 um2 for the 94 spare
-flops of release 1.4's mix.
+From release 1.6 the plain spare flops are scan flops (SDFHx1) with SI and
+SE tied low through the group's TIELO, in place of DFFHQNx1, while the
+spare flops with an asynchronous reset stay DFFASRHQNx1, since the kit has
+no scan flop with one. A metal change can then stitch a new flop into a
+chain: its SI is taken from a chain flop nearby, its SE from the scan
+enable tree, and the next flop's SI from its output, and the chain's length
+and lockup latches are checked again on the patched layout. The chain check
+and the hold report leave spare flops out until then. Each spare flop grows
+from 0.29 to 0.36 um2, which is about 7 um2 for the 94 spare flops of the
+mix. Release 1.5's two new flops were DFFHQNx1 outside the chains; release
+1.6 synthesizes them with the rest, and they are in the chains.
 
 Metal-only change of release 1.5
 --------------------------------
@@ -785,18 +791,28 @@ Control nets
 ------------
 
 Nets of large fan-out that carry control, the scan enable and the outputs of
-the three reset synchronizers, get trees built by place before the slew
-repair runs, instead of the chains that the repair grows on them. Loads are
-split at the median of their longer side until a group has at most 40 loads,
-and each group gets a BUFx4 at its centre. The leaf buffers are then grouped
-twelve to a BUFx8, level by level, until the driver has twelve loads or
-fewer. On a reset, the gates whose outputs drive ports (the register port's
-outputs are forced idle while reg_clk's reset is asserted) get a branch of
-their own: one INVx6 among them, straight from the synchronizer, whose two
-flops are moved beside it, while a BUFx4 beside the flops takes the
-synchronizer's other loads. The port's clock-to-output then passes no tree
-and no long wire, and the branch cells are don't-touch, since the port paths
-have nanoseconds of slack and repair would size them down.
+the reset synchronizers and of the rx reset's copies, get trees built by
+place before the slew repair runs, instead of the chains that the repair
+grows on them. The loads of a net are cut across their longer side into as
+few groups as a leaf of 40 loads allows, each cut dividing them in
+proportion to the groups on either side, and each group gets a BUFx4 at its
+centre. The leaf buffers are then grouped twelve to a BUFx8, level by level,
+until the driver has twelve loads or fewer. Halving at the median, as up to
+release 1.5, left most leaves at a little over 20 loads: scan_en's tree of
+about 12,100 loads took 584 buffers, and by count it takes 333. On a reset,
+the gates whose outputs drive ports (the register port's outputs are forced
+idle while reg_clk's reset is asserted) get a branch of their own: one INVx6
+among them, straight from the synchronizer, whose two flops are moved beside
+it, while a BUFx4 beside the flops takes the synchronizer's other loads. The
+port's clock-to-output then passes no tree and no long wire, and the branch
+cells are don't-touch, since the port paths have nanoseconds of slack and
+repair would size them down.
+
+The rx reset's copies (section rx reset) are placed at the centre of the
+gates and registers that each resets, and the rx synchronizer's two flops at
+the centre of the copies, before the trees are built. The long reset net
+then runs once from the middle of the block to nine flops, and each copy
+reaches only its own unit's registers, with a whole cycle.
 
 Data selects of large fan-out (the demapper's word counts, the aligner's
 select terms) stay with the timing-driven repair, which buffers them by

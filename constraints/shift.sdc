@@ -13,8 +13,14 @@ set_case_analysis 1 [get_ports scan_mode]
 # The timer passes no rising edge through the kit's gate whose test input
 # is held at 1, which would leave every gated register unclocked, while a
 # gate with a free test input passes the clock as the real one does in
-# shift. Before scan insertion no register has a scan enable.
-set scan_enables [get_pins -quiet -of_objects [all_registers -cells -edge_triggered] -filter "name == SE"]
+# shift. Before scan insertion no register has a scan enable. Spare scan
+# flops have SE tied low and are left out.
+set scan_enables {}
+foreach pin [get_pins -quiet -of_objects [all_registers -cells -edge_triggered] -filter "name == SE"] {
+  if {![string match spare_* [get_full_name $pin]]} {
+    lappend scan_enables $pin
+  }
+}
 if {[llength $scan_enables]} {
   set_case_analysis 1 $scan_enables
 }

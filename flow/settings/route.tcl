@@ -15,9 +15,11 @@ set ROUTED_HOLD_MARGIN -0.01
 set ROUTED_REPAIR_ROUNDS 3
 
 # Hold margin of the last round, on sign-off's parasitics (ps): the 5 ps
-# that the integration notes offer the chip, and 1 ps for the nets that the
-# round routes anew, which sign-off extracts again
-set HOLD_ROUND_MARGIN 6
+# that the integration notes offer the chip, 1 ps for the nets that the
+# round routes anew, which sign-off extracts again, and 4 ps for the
+# scan_in paths, which sign-off timed 4 ps worse than this session at 800 ps
+# (scan_in[11] to u_hunt.s2_fas_at[49], +2.3 ps in shift at FF)
+set HOLD_ROUND_MARGIN 10
 
 # Filler cells of every flavour, largest first; no decaps, since those
 # added after routing can break spacing to the wires

@@ -15,7 +15,7 @@ Clocks
 ============ ========= =========== ====== ======= ======
 Clock        Port      Period (ps) func   shift   flow
 ============ ========= =========== ====== ======= ======
-rx_clk       rx_clk    941         yes            yes
+rx_clk       rx_clk    800         yes            yes
 cl_clk       cl_clk    1000        yes            yes
 reg_clk      reg_clk   4000        yes            yes
 scan_clk     scan_clk  10000               yes    yes
@@ -55,6 +55,8 @@ line_valid, line_slot, line_data       rx_clk   in   380      0        func, flo
 client_valid, client_port, client_data cl_clk   out  400      0        func, flow
 csr_req, csr_we, csr_addr, csr_wdata   reg_clk  in   2000     0        func, flow
 csr_ack, csr_rdata, csr_irq            reg_clk  out  2000     0        func, flow
+line_valid, line_slot, line_data       scan_clk in   2000     0        shift, flow
+csr_req, csr_we, csr_addr, csr_wdata   scan_clk in   2000     0        shift, flow
 client_*, csr_ack, csr_rdata, csr_irq  scan_clk out  2000     0        shift, flow
 scan_in                                scan_clk in   2000     0        shift, flow
 scan_out                               scan_clk out  2000     0        shift, flow
@@ -69,10 +71,9 @@ every other port                         BUFx2_ASAP7_75t_R  10 fF
 ======================================== ================== =====
 
 The driver applies to inputs and the load to outputs. Sign-off counts a port
-without a delay as unconstrained in every mode, so the ports that a mode
-does not time (scan_out in func, the hub and host inputs in shift) keep a
-delay of 0 with a false path on it, and the asynchronous inputs get a bound
-instead of a delay.
+without a delay as unconstrained in every mode, so scan_out, which func does
+not time, keeps a delay of 0 with a false path on it, and the asynchronous
+inputs get a bound instead of a delay.
 
 In shift, scan_clk clocks every register, and the hub and host outputs
 change on its edges just as scan_out does. The registers that take them
@@ -83,10 +84,11 @@ of a capture cycle, and the chip can time that only against a bound from
 the block. We give the outputs the budget that the locked limits set for
 scan_out: 2 ns of output delay and a minimum of 0, from the mean scan_clk
 arrival. Of the 10 ns period the chip then keeps 2 ns for its wires, its
-skew and the receiving register, as at scan_out. flow.sdc carries the same
-budget, so that hold repair sees it. On the final layout of release 1.4 the
-outputs meet it with +7,659.5 ps of setup slack at SS (csr_rdata[11]) and
-+45.0 ps of hold slack at FF (client_data[6]).
+skew and the receiving register, as at scan_out. The inputs are the same
+case the other way round: in a capture cycle, with scan_en at 0, the port
+registers load from D what the hub and the host launched on scan_clk, so
+they get the budget of scan_in, 2 ns and a minimum of 0. flow.sdc carries
+both budgets, so that the layout's own hold repair meets them at FF.
 
 Exceptions
 ----------
@@ -101,40 +103,39 @@ File       Exception                                   Reason                   
 func       case analysis 0 on scan_mode and scan_en    test pins are tied low in functional operation       none
 shift      case analysis 1 on scan_mode                selects scan_clk at every domain root                none
 shift      case analysis 1 on SE of every scan flop    the chains shift (see below for the clock gates)     none
-all three  max delay 941, 1000 and 4000 ps from        asynchronous resets that reach only the reset        2, 2, 2, hold cut 6
+all three  max delay 800, 1000 and 4000 ps from        asynchronous resets that reach only the reset        2, 2, 2, hold cut 6
            rx_rst_n, cl_rst_n and reg_rst_n, hold cut  synchronizers, bounded by one period of their domain
-func, flow max delay 941 ps both ways between rx_clk   Gray pointers, row toggles and reset states into     86, 74
+func, flow max delay 800 ps both ways between rx_clk   Gray pointers, row toggles and reset states into     86, 75
            and cl_clk, hold cut                        synchronizers, bounded by the shorter period, and
                                                        the scan chains' lockup hops between the domains
-func, flow max delay 941 ps between rx_clk and         handshake data held while its request passes two     122, 89, 18, 68
-           reg_clk, 1000 ps between cl_clk and         synchronizer stages, status into synchronizers,      (flow 109, 89, 16,
-           reg_clk, both ways, hold cut                and the lockup hops into and out of reg_clk          68)
+func, flow max delay 800 ps between rx_clk and         handshake data held while its request passes two     122, 89, 18, 69
+           reg_clk, 1000 ps between cl_clk and         synchronizer stages, status into synchronizers,
+           reg_clk, both ways, hold cut                and the lockup hops into and out of reg_clk
 func       false path to scan_out                      proof: its only clock is scan_clk, which reaches     16
                                                        no register in func, and the same paths are timed
                                                        in shift (see below)
 func       max delay 4000 ps from scan_in, hold cut    the tester holds scan_in steady, and SI is checked   16
                                                        whatever SE is
-shift      max delay 2000 ps from scan_en to the       scan_en does not change during a shift               131
+shift      max delay 2000 ps from scan_en to the       scan_en does not change during a shift               143
            clock gates' SE pins, hold cut
-shift      false path from line_* and csr_* inputs     proof: every register that they reach is a scan      180
-                                                       flop with SE held at 1, and the one gate enable
-                                                       is behind a test input on scan_en (see below)
-shift      output delay 2000 ps on client_* and csr_*  timed against budget 2 ns because the hub's and the  none
-           outputs, in place of a false path           host's registers can take them on scan_clk in a
-                                                       capture cycle (see Ports)
+shift      delays of 2000 ps on the hub and host       timed against budget 2 ns because the hub's and the  none
+           ports, both ways, in place of a false path  host's registers can take the outputs, and launch
+                                                       the inputs, on scan_clk in a capture cycle (see
+                                                       Ports)
 flow       scan_clk logically exclusive with rx_clk,   they meet only in the root multiplexers, which pass  none
            cl_clk and reg_clk                          one or the other
 flow       false path from scan_mode                   changes only while the clocks are stopped            none
 ========== =========================================== ==================================================== ====================
 
 The last column gives the endpoints that each exception reaches on the final
-netlist of release 1.4, in the order of the exceptions in the row, and a
-hold cut reaches the same pins as its bound. They add up to 974 in func and
-454 in shift, 1,428 in all, as ``make exception_endpoints`` lists them and
-as the sign-off command counts them. Release 1.4's constraints reach 1,595
-on the same netlist, and the difference is the 167 hub and host outputs,
-now timed in shift. A case analysis selects no path, and neither does the
-false path from scan_mode, which has no input delay.
+netlist of release 1.6 (the flow's 8_final netlist of commit 1c74717), in the
+order of the exceptions in the row, and a hold cut reaches the same pins as
+its bound. They add up to 978 in func and 298 in shift, 1,276 in all, as
+``make exception_endpoints`` lists them and as the sign-off command counts
+them. Release 1.5's constraints reached 1,428 on release 1.4's netlist; the
+difference is mostly the 180 hub and host inputs, now timed in shift, and 12
+more clock gate test inputs on scan_en. A case analysis selects no path, and
+neither does the false path from scan_mode, which has no input delay.
 
 The bounds from rx_clk and cl_clk to reg_clk also end at 15 of the scan_out
 ports in func, because scan_out has its delay against reg_clk there. The
@@ -144,7 +145,7 @@ follows the domain of the last flop of each chain.
 The crossing bounds are set_max_delay with -ignore_clock_latency, so they
 count the data path alone. A write pointer, for example, changes at most
 once per rx_clk cycle. With every bit at the first synchronizer stage within
-941 ps of its launch, cl_clk never samples two changed bits of the Gray code
+800 ps of its launch, cl_clk never samples two changed bits of the Gray code
 at once. Held data in the configuration and host access handshakes settles
 within one period of the faster clock, well before the request that
 qualifies it has passed the two stages of its synchronizer.
@@ -152,8 +153,8 @@ qualifies it has passed the two stages of its synchronizer.
 False paths inside one clock
 ----------------------------
 
-Two false paths lie inside one clock, and each rests on a proof. No
-testbench assertion is needed for either.
+One false path lies inside one clock, and it rests on a proof. No
+testbench assertion is needed for it.
 
 The false path to scan_out in func cuts scan_out[2] within reg_clk, where
 chain 2 ends, and crossings at the other 15 ports. The proof is that in
@@ -168,26 +169,12 @@ and buffers in both modes. Shift times it against the tester's 2 ns, with
 +7,589.3 ps of setup slack at SS and +65.4 ps of hold slack at FF on the
 final layout of release 1.4.
 
-The false path from the hub and host inputs in shift is proven by the
-structure. Every endpoint that these inputs reach is either the D pin of a
-scan flop whose SE is held at 1 by case analysis, which then takes SI, or
-the enable of ``u_csr.u_access_gate``, whose test input is on the scan_en
-tree, so the gate passes every edge whatever its enable is. On the netlist
-of release 1.4 the fan-out of these inputs ends at 179 D pins of SDFHx1,
-SDFHx2 and SDFHx3 flops and at that one ENA, and every one of these cells
-has its SE driven from scan_en. No value at these inputs therefore reaches
-a register while the chains shift.
-
-Note that the proof covers shift alone. In a capture cycle, with scan_en at
-0, these registers do load from D, and only a budget would cover that. The
-budget of scan_in (2 ns, minimum 0, from the mean scan_clk arrival) was
-timed in place of the false path on the final layout of release 1.4. It is
-met for setup by 7.7 ns at SS, but hold at FF misses by 0.41 ps at
-``u_csr.access_addr[3]`` and by 0.34 ps at ``u_csr.access_wdata[5]``. In
-shift, reg_clk's tree reaches ``u_csr.access_addr[3]`` 21 ps after the
-register at the mean arrival. The layout is frozen, and a minimum delay
-above 0 would have no reason beyond making the check pass, so the false
-path stays.
+Release 1.5 also kept a false path from the hub and host inputs in shift,
+proven by structure for the shift itself but not for a capture cycle. On
+its frozen layout the budget of scan_in missed hold at FF by 0.41 ps.
+Release 1.6 times these inputs against that budget in shift and in the
+flow, and the layout's own hold repair meets it; the false path and its
+proof are gone.
 
 How shift mode is timed
 -----------------------
@@ -214,8 +201,7 @@ Note that the kit's scan flop has unconditional setup and hold checks on
 both D and SI, beside the checks conditioned on SE. Case analysis on SE
 removes only the conditioned ones. Functional paths therefore stay timed in
 shift against scan_clk, as in a capture cycle, and chain paths stay timed in
-func against the functional clocks. The paths from the hub and host inputs
-are the one exception in shift (section False paths inside one clock). Where a chain passes from one domain to
+func against the functional clocks. Where a chain passes from one domain to
 another, the hop from its lockup latch to the next SI is a crossing in func
 and takes the bound of that pair of clocks. Hold in shift covers the paths
 between domains too, which scan_clk now reaches through trees of different
@@ -254,5 +240,5 @@ the chains are stitched.
 
 The timer's own check_setup lists some endpoints as unconstrained that
 sign-off accepts, because each is timed or bounded in a mode. In func these
-are the SI pins of the first flop of each chain, and in shift the D pins of
-the hub and host port registers and the test inputs of the clock gates.
+are the SI pins of the first flop of each chain, and in shift the test
+inputs of the clock gates.

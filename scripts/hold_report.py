@@ -482,8 +482,9 @@ def main():
         "sign-off constraints of each mode at each corner, with the final extracted parasitics. It counts for "
         "a mode and corner when the worst hold path through it would miss there without the hold buffers on "
         "that path, that is when the path's slack less their cell delays is below zero. The rest hold the "
-        "margin that repair was asked to keep for the flat timing of the chip: 5 ps behind the clock tree and "
-        "after routing, and in the last round of a change of function 6 ps on sign-off's own parasitics.",
+        "margin that repair was asked to keep for the flat timing of the chip, above all the last hold round's "
+        "margin on sign-off's own parasitics (HOLD_ROUND_MARGIN in the route settings). Hold repair takes "
+        "buffers and the kit's hold delay cells (HB*).",
         "",
         "By mode and corner",
         "------------------",

@@ -9,8 +9,9 @@ and added the cases numbered DR-14 to DR-18. A review of the routed layout
 added DR-19 and DR-20, a review of release 1.1 added DR-21 to DR-24, a
 review of release 1.2 added DR-25 to DR-28, and a review of release 1.3
 added R-1.3-A to R-1.3-E, a review of release 1.4 added R-1.4-A to
-R-1.4-E, a review of release 1.5 added R-1.5-A to R-1.5-C, and a review of
-the plan for the 1.25 GHz grade added SG-1 to SG-5. A row marked open waits
+R-1.4-E, a review of release 1.5 added R-1.5-A to R-1.5-C, a review of
+the plan for the 1.25 GHz grade added SG-1 to SG-5, and a review of the
+grade's first measurements added R-G-A to R-G-C. A row marked open waits
 for the run that its last column names. Every finding below was checked against the plan,
 and the plan and the interface specification now carry the fix. The last
 column names the bench run (``+test=NAME``) or flow run that covers it.
@@ -218,7 +219,7 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
      - minor
      - The spare flops are DFFHQNx1, so revision 03's two flops and the 12 patch gates observed only through them are out of the scan chains, and a later metal change can't stitch a new flop into a chain either.
      - The next new layout's spare flops are SDFHx1 with SI and SE tied low, so that a metal change can take SI from a chain flop nearby and SE from the scan enable tree (plan, section Spare cells). Release 1.5 keeps its two flops outside the chains.
-     - open: the grade's layout, its spare map and scan chain check
+     - release 1.6's layout: 94 SDFHx1 spare flops in its spare map, and the scan chain check of its release run (16 chains, spare flops left out); revision 03's two flops are in the chains
    * - R-1.5-B
      - minor
      - signoff/pending kept a row for the register port's clock-to-output, which release 1.5 met at 475.4 ps.
@@ -228,17 +229,17 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
      - minor
      - reg_clk's reset synchronizer was clocked one level up its tree in metal, on a tree that did not plan that early clock.
      - The next new layout plans the synchronizer's own leaf at that arrival and repairs hold from it with the rest (plan, section Clocks and modes). Nothing changes in release 1.5.
-     - open: the grade's layout, its clock tree and the views' read-back of the register port
+     - release 1.6's clock tree (the synchronizer's own leaf, its buffer's input at 112.1 ps against the leaves' median of 143.0 ps at SS, and the flops at 134.1 ps, the earliest reg_clk pins) and the views' read-back in its release run: late clock-to-output 445.0 ps at SS; hold into and out of the synchronizer repaired with the rest (hold report of release 1.6)
    * - SG-1
      - serious
      - At 800 ps the counter update cannot take an extra cycle. It reads at T, registers the read data at T+1 and writes at T+2, and three of every twelve SRAM turns are three cycles apart, so a write at T+3 would meet the next turn's read. Release 1.5's adder and OR tree into the counter SRAM's write data, 739 ps of logic at sign-off, would miss by 34.4 ps.
      - The adder fits the cycle as a carry select on the registered read data: the low byte's sum and carry, and the upper 24 bits plus one beside it, the carry choosing. The turn timing stays. The first placement at 800 ps measures the path as synthesized for 800 ps.
-     - run record "Line clock at 1.25 GHz: first placement" (placement, +55.7 ps; after routing in the flow, +74.1 ps); open until the grade's release run
+     - run record "Release 1.6: line clock at 1.25 GHz": the low byte's carry is registered with the read word (read at T, write at T+2); counter update at placement +98.8 ps; ``+test=overhead`` reads every counter back at 800 and 941 ps
    * - SG-2
      - serious
      - The sign-off command appends rx_clk's period to every bench run and allows twelve runs, which today's bench uses up. At the grade's 800 ps every run would drive the line at 13.05 Gb/s a port against a client side that reads at most 10.67 Gb/s, and a second workload run would be taken for the power workload.
      - The bench takes every period from plusargs and the first match wins, two short tests share one run, and the workload runs at 941 ps and, under a name without "workload", at 800 ps (testbench notes, section Line clock).
-     - bench check in CI; open until the grade's ``[power] workload`` names the 800 ps run in its release run
+     - bench check in CI; release 1.6's release run, whose power entry takes ``test=workload`` at 800 ps (33.24 mW)
    * - SG-3
      - serious
      - A whole-round idle rule fails at 800 ps: one idle round in 5 gives 119 Gb/s, under the 123.0 Gb/s goal, and one in 6 repeats every 306 rounds, exactly a row, so the enable test's search for a row start without an idle round fails for a third of start phases.
@@ -248,12 +249,27 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
      - serious
      - A metal-only change of the grade's layout needs setup margin for the wires to spares, so a grade closed at +0 ps could not take one.
      - The grade keeps the +50 ps target at SS in func.
-     - run record "Line clock at 1.25 GHz: first placement" (+61.1 ps in the flow's final timing on today's RTL); open until the grade's release run
+     - release run of release 1.6: setup +87.9 ps at SS in func, sign-off's own timing
    * - SG-5
      - minor
      - The frozen outline holds the starting utilization within the own check's 50% +-2%, which leaves about 227 um2 of synthesized area above release 1.5's. This bar binds before the 7,600 um2 cell area target.
      - The grade's RTL changes are sized against that bar. The 800 ps synthesis of today's RTL starts at 50.7%.
-     - run record "Line clock at 1.25 GHz: first placement" (check_floorplan at 800 ps); open until the grade's layout
+     - release 1.6's synthesis at 800 ps: 5,765.0 um2 of cells, 50.2% starting utilization (floorplan check in its release run)
+   * - R-G-A
+     - serious
+     - frm_line_in stretched a slot error to 16 rx_clk cycles for the register domain's synchronizer. At power-up the pulse outlived the register domain's reset by 2.1 ns at 941 ps and ended 1.4 ns before its synchronizer's first sample at 800 ps, so SLOT_ERROR was never set and the slot test failed at 800 ps.
+     - The event crosses by a four-phase request and acknowledge: the rx domain holds the request until the register domain has taken it, so no clock ratio or reset order loses it. An error during the register domain's reset is recorded when that reset ends, errors during a handshake raise one more event after it, and the rx reset clears a pending request (interface specification, section Register port). The other event crossings were read for widths counted in rx_clk cycles, and none needed a change.
+     - ``+test=hunt+slot`` at 800 and 941 ps in the sign-off runs of release 1.6's release run; the same at ``+reg_period_ns=8.0`` (testbench notes, section Slot error handshake)
+   * - R-G-B
+     - serious
+     - One rx reset synchronizer at the west edge drove the synchronous reset of about 9,100 rx registers through slew repair buffers and a tree by place, 583 ps before the first gate of logic. It was the worst class at placement at 800 ps (-13.1 ps, 71 endpoints below +50 ps).
+     - Registers that no output can see before they are written lose their reset (2,617 of 9,134 rx registers keep it), and each unit takes a registered copy of the reset (rx_reset_<unit>, nine flops) placed at the centre of its loads, with the synchronizer at the centre of the copies. Every copy releases one rx_clk cycle after the synchronizer, so the order between units is unchanged (interface specification, section Resets; plan, section rx reset).
+     - run record "Release 1.6: line clock at 1.25 GHz" (no reset endpoint within 180 ps of failing at placement); ``+test=rx_reset`` and the gate-level runs from random starts on both netlists in the release run
+   * - R-G-C
+     - minor
+     - The grade is rated for any rx_clk period from 800 to 941 ps, and the bench had been run whole only at the two ends.
+     - The whole bench was run at 850 ps on the final RTL. The fill rule's limit at 820 ps stays listed.
+     - run record "Release 1.6: line clock at 1.25 GHz", section Bench at 850 ps: 12 of 12 runs pass
 
 Not taken up: the sign-off cell ceiling, locked at twice the planned size,
 was raised as too loose. It stays, because it bounds the synthesized count

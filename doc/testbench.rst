@@ -248,7 +248,9 @@ Every test ran once at 800 ps and once at 941 ps on the RTL of release 1.5,
 with the bench of commit 98bfe9a built by Verilator, in
 runs of the form ``bench +test=oof +fill_report +period_ns=0.800``. Every
 test passed at 800 ps but slot, which fails one check (below). hunt+slot
-fails the same way.
+fails the same way. On release 1.6's RTL, with the slot error's handshake
+(section Slot error handshake), every test passes at 800, 850 and 941 ps
+(run record "Release 1.6: line clock at 1.25 GHz").
 
 +fill_report prints two figures that the block keeps inside. Neither the
 FIFO fill nor the NCO increment can be read at the pins or through a

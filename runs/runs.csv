@@ -85,3 +85,6 @@ grade941_final,6df655c,final,116.7,,3.8,,0,7261.0,39298,the same flow at 941 ps 
 rebuild_releases_26,00eaccd,layout,,,,,,,,make release_def for releases 1.5 (with 1.4) 1.3 1.2 (with 1.1) and 1.0 in a clean clone: each final DEF at its SHA-256 of releases.tsv; 280 210 284 and 90 s at eight threads
 ci_grade_bench,b23c8a9,ci,,,,,,,,CI in a clean clone with an empty HOME 3 min 21 s; twelve bench runs with line_rate at 800 ps and hunt+slot; bench_client_gbps 123.781 (min 123.781 max 123.782); coverage 99.5% and 98.9%; mutants 28 of 30 and 19 of 20; flow through the clock tree; line clock check and the failing cases
 signoff_grade_bench,b23c8a9,signoff,106.6,,5.6,,0,7246.2,38929,whole sign-off with the new bench in a clean clone (SIGNOFF_RECORD empty): SIGNOFF PASS 30 passed in 1619 s; final DEF SHA-256 12f52f08 (release 1.5's); every figure as release 1.5's release run but bench_max_client_gbps 123.782 and 20.4 s for the runs
+grade800_place_16,f8a406d,placement,43.8,,,,,5765.0,35094,grade_place at 800 ps on release 1.6's RTL: 0 rx_clk endpoints below 0 and 1 below +50 (u_cfg_rx.port_clear[7]); no reset or FIFO write class below +50; 5765.0 um2 of standard cells and 50.2% starting utilization
+signoff_release_16,1c74717,signoff,87.9,,10.1,,0,7151.2,38529,release run of release 1.6 (make signoff THREADS=8 in a clean clone; empty HOME): SIGNOFF PASS 29 passed in 1728 s; final DEF SHA-256 b0556a80; power 33.24 mW at 800 ps; 832 hold cells; payload 123.782 (800 ps) and 123.781 (941 ps)
+bench850_16,b1cc4a2,bench,,,,,,,,whole bench at 850 ps in the simulator on release 1.6's RTL: 12 of 12 runs pass; client_gbps 123.781

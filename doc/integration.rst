@@ -8,39 +8,39 @@ own register port, resets and scan on the west edge. These notes are for the
 chip integration team. The block's pins and registers are specified in the
 interface specification, and its design in the plan.
 
-The block is signed off. Release 1.5 is commit 6f21fd4. It is release 1.4's
-routed layout with a change of function made in metal alone from its spare
-cells: revision 03 of the register map, which adds the CONFIG_DONE event in
-DOMAIN_STATUS bit 12 and reads 46524D03 in ID. The same change clocks the two
-flops of the reg_clk reset synchronizer from one level higher up reg_clk's
-tree, which brings the register port's late clock-to-output under 500 ps at
-SS. No cell was added, removed, moved or resized, so the base-layer masks
-are those of release 1.4.
+The block is signed off. Release 1.6 is commit 1c74717. It has the function
+of release 1.5, register map revision 03 with ID 46524D03, and the same
+pins, pin order and outline, but it is a new layout from synthesis, timed
+with rx_clk at 800 ps (1.25 GHz) instead of 941 ps (Line clock). Its RTL
+also changes how a slot error reaches the register domain and how the rx
+reset reaches the rx units (Changes of release 1.6 for the chip). The base
+layers are new.
 
+Release 1.5 (commit 6f21fd4) was release 1.4's routed layout with the
+CONFIG_DONE event of revision 03 made in metal alone from spare cells, and
+with the reg_clk reset synchronizer clocked one level higher up its tree.
 Release 1.4 (commit 8f1657e) was a new layout of release 1.3's function in
-release 1.3's footprint, with 561 spare cells for changes such as this one,
-the setup margin regained and buffer trees built by place on the control
-nets.
+release 1.3's footprint, with 561 spare cells, the setup margin regained and
+buffer trees built by place on the control nets.
 
-The release run of release 1.5 on commit 6f21fd4 was a clean whole sign-off
+The release run of release 1.6 on commit 1c74717 was a clean whole sign-off
 (``make signoff THREADS=8`` in a fresh clone with an empty build folder and
-an empty HOME). It took 1,563 s and ended with this verdict::
+an empty HOME). It took 1,728 s and ended with this verdict::
 
     SIGNOFF PASS caracal_frm: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The frozen check held the base layers, ports, pins, pin order and outline to
-release 1.4's final DEF, which make rebuilt in the same run from commit
-8f1657e (211 s at eight threads) and confirmed by the SHA-256 of release
-1.4's release run (f57f9d6b...). It counted 0 cells added, 0 removed, 0
-resized and 0 moved, and 84 nets routed again. The lock check passed, and
-the sign-off command's equivalence check proved the final netlist equal to
-the synthesized netlist of this RTL (6 of 6 items). Every own script passed
-in the same run: the patch's check against its generator, the layers that
-the change touched, the clock, cell, floorplan and scan checks, the
-equivalence of this RTL's own stitched netlist, the four-state and scan
-shift runs on the final netlist, the spare map and the read-back of every
-view. Unless a table says otherwise, the figures below come from the release
-run of release 1.5 or from the flow's own reports on its final layout.
+The frozen check held the ports, pins, pin order and outline to release
+1.5's final DEF, which make rebuilt in the same run from commit 6f21fd4,
+after release 1.4 from commit 8f1657e (275 s at eight threads), and
+confirmed by the SHA-256 of release 1.5's release run (12f52f08...). The
+lock check passed, and the sign-off command's equivalence check proved the
+final netlist equal to the synthesized netlist of this RTL (6 of 6 items).
+Every own script passed in the same run: the clock, cell, floorplan and
+scan checks, the equivalence of the stitched netlist, the four-state and
+scan shift runs on the final netlist, the spare map and the read-back of
+every view. Unless a table says otherwise, the figures below come from the
+release run of release 1.6 or from the flow's own reports on its final
+layout.
 
 Each release builds from its own commit, and its final DEF has the SHA-256
 of its release run (releases.tsv gives it in full):
@@ -48,6 +48,7 @@ of its release run (releases.tsv gives it in full):
 ======= ======= =========== ==================================================
 Release Commit  Final DEF   How it is built
 ======= ======= =========== ==================================================
+1.6     1c74717 b0556a80... from synthesis, in release 1.5's footprint
 1.5     6f21fd4 12f52f08... change of function in metal alone on release
                             1.4's routed layout, which its make rebuilds from
                             commit 8f1657e first
@@ -59,126 +60,130 @@ Release Commit  Final DEF   How it is built
 1.0     63881a1 9b15cdc0... from synthesis
 ======= ======= =========== ==================================================
 
-The final DEF of release 1.5 has the SHA-256
-12f52f08c31364af9b6ac794513854ffe89480b4016a5705e6a9d6c4cfbe8f2e.
+The final DEF of release 1.6 has the SHA-256
+b0556a80c835464026bd3eaf09859a0288c70dee8516981cb1ac8b03a7e8e085.
 ``make release_def RELEASE=1.x`` rebuilds a release from its own commit and
-stops unless the final DEF has that SHA-256. Every release, 1.5 included,
-was rebuilt so after release 1.5's release run. The figures of release 1.4 are those of
-these notes at commit ac455b2, those of release 1.3 at commit 440e7bc, those
-of release 1.2 at commit d9c9262, those of release 1.1 at commit a7239dd,
-and those of release 1.0 are in the notes of its own commit.
+stops unless the final DEF has that SHA-256. Every release up to 1.5 was
+rebuilt so after release 1.5's release run, and the release run of release
+1.6 rebuilt releases 1.4 and 1.5 again. The figures of release 1.5 are
+those of these notes at commit b6b6d2d, those of release 1.4 at commit
+ac455b2, those of release 1.3 at commit 440e7bc, those of release 1.2 at
+commit d9c9262, those of release 1.1 at commit a7239dd, and those of
+release 1.0 are in the notes of its own commit.
 
-Changes of release 1.5 for the chip
+Changes of release 1.6 for the chip
 -----------------------------------
 
-Release 1.5 keeps the block's outline, pins, obstructions and scan chains.
-Its function and its metal layers change. What the chip sees:
+Release 1.6 keeps the block's outline, pins and register map. Its layout is
+new from synthesis, so every mask changes, and every view but the LEF.
+What the chip sees:
 
 ====================== ==============================================================
 Item                   Change
 ====================== ==============================================================
 Pins                   none: names, shapes, layers, edges and order as in release
-                       1.4 (the frozen check)
+                       1.5 (the frozen check)
 LEF                    none: the abstract of the release run is byte for byte that
-                       of release 1.4 (SHA-256 d80582d3...), so release 1.4's
-                       abstract stays valid
-Registers and function revision 03: ID reads 46524D03, and DOMAIN_STATUS bit 12
-                       (CONFIG_DONE, W1C) is set when a configuration copy ends and
-                       counts in IRQ_STATUS bit 12 under IRQ_MASK bit 12
-Masks                  V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7, on 84
-                       nets. The base layers, M1, M8, M9, the power grid, the cells
-                       and the fill are those of release 1.4
-Scan chains            none: release 1.4's chains. The two new flops are not scan
-                       flops and stay outside them (Scan)
-GDS and timing views   new: take the GDS, Liberty, netlist, SPEF and SDC again. The
-                       register port's late clock-to-output is 475.5 ps at SS
-                       against 513.5 ps (Read-back of the views)
-Clocks                 reg_clk skew 36.0 ps at SS against 9.9 ps, from the reset
-                       synchronizer, and every mean arrival within 0.2 ps of
-                       release 1.4's (Clocks)
-Power                  31.63 mW in the workload, unchanged from release 1.4 (Power)
-Setup margin           +106.6 ps at worst in func at SS, unchanged from release 1.4
-                       (Timing and hold margin)
+                       of releases 1.4 and 1.5 (SHA-256 d80582d3...), so it stays
+                       valid
+Registers              none: revision 03, and ID reads 46524D03
+Function               a slot error reaches SLOT_ERROR by a request and acknowledge,
+                       and the rx domain takes and leaves reset one rx_clk cycle
+                       later (below)
+Line clock             rx_clk timed at 800 ps (1.25 GHz) against 941 ps, with the
+                       same port budgets in ns (Line clock)
+Masks                  all, base layers included
+Scan chains            new: stitched on the new layout, 751 or 752 flops a chain,
+                       with lockup latches in chains 0 and 3 (Scan)
+GDS and timing views   new: take every view again. The register port's late
+                       clock-to-output is 445.1 ps at SS against 475.5 ps
+                       (Read-back of the views)
+Clocks                 rx_clk skew 47.6 ps and reg_clk skew 40.5 ps at SS, and the
+                       mean reg_clk arrival 20.7 ps earlier than in release 1.5
+                       (Clocks)
+Power                  33.24 mW in the workload at 800 ps, against 31.63 mW at
+                       941 ps (Power)
+Setup margin           +87.9 ps at worst in func at SS at 800 ps, against +106.6 ps
+                       at 941 ps (Timing and hold margin)
 Hold margin            at least 5 ps at sign-off in both modes at both corners,
-                       +5.6 ps at worst, unchanged from release 1.4 (Timing and
-                       hold margin)
-Spare cells            44 of the 561 spares used by the change, 517 free (Spare
-                       cells)
+                       +10.1 ps at worst (Timing and hold margin)
+Spare cells            561 new spares in 37 groups, none used (Spare cells)
 ====================== ==============================================================
 
-The masks are those of the metal layers report of the release run, which
-compares the routed shapes of the final DEF with those of release 1.4's
-rebuilt final DEF. A re-spin from release 1.4 therefore cuts these twelve
-masks again and no base layer.
+Release 1.5 changed only the metal layers of release 1.4, for the
+CONFIG_DONE event of revision 03 and an earlier clock at the reg_clk reset
+synchronizer. Release 1.6 keeps both, the first in its RTL and the second
+in its clock tree.
 
-Software written for release 1.4 runs unchanged, with two differences that a
-driver can see. ID reads 46524D03 where it read 46524D02. And every
-configuration copy now sets CONFIG_DONE when it ends, the copies that follow
-a reset of any domain included, so a driver that sets IRQ_MASK bit 12 for
-the other domain events will also see csr_irq after each copy until it
-writes 1 to CONFIG_DONE (interface specification, sections Register port
-and Configuration).
+Software written for release 1.5 runs unchanged. Two changes of the RTL can
+be seen at the register port, and the interface specification gives both. A
+slot error now reaches SLOT_ERROR in DOMAIN_STATUS by a four-phase request
+and acknowledge instead of a pulse of 16 rx_clk cycles, so no slot error is
+lost to the ratio of the clocks. Slot errors that come while a handshake is
+in progress raise one more event when it ends, and an error that comes while
+the register domain is in reset is recorded when that reset ends (section
+Register port). The rx reset now reaches only control state, through nine
+registered copies (``rx_reset_<unit>``), so the rx domain takes reset and
+leaves it one rx_clk cycle later than in release 1.5 (section Resets). The
+other RTL changes were made for timing at 800 ps and change nothing at the
+pins: a carry select in the counter update, the BIP-8 counts written back at
+t+4, the hunt's match gate opened from registered flags, and a one-hot port
+number at the FIFO write port.
 
-Of the timing views, the functional SDC as resolved on the layout is the
-same file as release 1.4's. The shift SDC differs, because the hub and host
-outputs are now timed in shift (Port timing). The register port outputs
-leave earlier after the reg_clk edge, and the reg_clk tree reaches the
-synchronizer earlier (Read-back of the views, Clocks).
+Both SDCs change. The functional one times rx_clk at 800 ps and bounds the
+crossings between rx_clk and the other clocks at 800 ps, and the shift one
+times the hub and host inputs against scan_clk (Port timing). The timing
+constraints give every exception with its reason.
 
 Spare cells
 ~~~~~~~~~~~
 
-The spares stand in 37 groups spread over the whole core, 22 on a regular
-lattice and 15 more along the core's edges and in the channels beside the
-SRAMs, and none in the bands in front of the SRAM pins. Every row site is
-within 17.2 um (Manhattan) of a group. A group holds inverters, a buffer,
-NAND2, NOR2, AOI22, OAI22 and XOR2 gates, flops without reset and one flop
-with asynchronous set and reset, 13 spares in most groups and 21 in the ten
+Release 1.6 uses no spare cell. Its spares were placed anew with the
+layout, in 37 groups spread over the whole core, 22 on a regular lattice
+and 15 more along the core's edges and in the channels beside the SRAMs,
+and none in the bands in front of the SRAM pins. Every row site is within
+17.3 um (Manhattan) of a group. A group holds inverters, a buffer, NAND2,
+NOR2, AOI22, OAI22 and XOR2 gates, flops without reset and one flop with
+asynchronous set and reset, 13 spares in most groups and 21 in the ten
 groups beside the overhead unit, the hunt and the register block. The 561
-spares and the 74 tie cells of their groups take 86.98 um2.
+spares and the 74 tie cells of their groups take 93.84 um2. The spare map
+of the release run gives them by region, the unit with most cells near a
+group:
 
-Release 1.5's change uses 44 of them: 8 INV, 19 NAND2, 14 NOR2, 1 OAI22 and
-2 DFF, from ten groups in the west of the core near the register block. No
-tie cell is used, and the other 517 spares are free. The spare map of the
-release run lists them:
+========= ====== === === ===== ==== ===== ===== ==== === ====
+Region    Groups inv buf nand2 nor2 aoi22 oai22 xor2 dff dffr
+========= ====== === === ===== ==== ===== ===== ==== === ====
+u_align   8      16  8   16    16   8     8     8    16  8
+u_csr     3      8   3   8     8    5     5     5    10  3
+u_demap   7      15  7   15    15   8     8     8    16  7
+u_egress  5      10  5   10    10   5     5     5    10  5
+u_fifo    4      8   4   8     8    4     4     4    8   4
+u_hunt    2      6   2   6     6    4     4     4    8   2
+u_oh      6      17  6   17    17   11    11    11   22  6
+u_pm_ram  1      2   1   2     2    1     1     1    2   1
+u_tti_ram 1      2   1   2     2    1     1     1    2   1
+all       37     84  37  84    84   47    47    47   94  37
+========= ====== === === ===== ==== ===== ===== ==== === ====
 
-===== =========== ============================================
-Group Centre (um) Spares used
-===== =========== ============================================
-g05   9.6, 9.6    2 NAND2
-g11   1.9, 26.6   2 NAND2, 1 NOR2
-g12   26.6, 26.6  2 INV, 2 NAND2, 2 NOR2
-g13   60.5, 26.6  1 NAND2
-g18   9.5, 43.6   3 NAND2, 3 NOR2
-g19   43.6, 43.6  2 INV, 2 NAND2, 2 NOR2
-g24   29.1, 47.1  2 INV, 2 NAND2, 2 NOR2, 1 OAI22, 2 DFF
-g25   23.8, 60.7  2 INV, 2 NAND2, 2 NOR2
-g35   22.1, 78.7  2 NAND2, 2 NOR2
-g36   18.3, 94.0  1 NAND2
-===== =========== ============================================
+The plain spare flops (dff) are now scan flops, SDFHx1 with SI and SE tied
+low through their group's TIELO, where release 1.5's were DFFHQNx1. The
+flops with asynchronous set and reset (dffr) stay DFFASRHQNx1, since the kit
+has no scan flop with one. A change that puts a spare flop into use can
+therefore stitch it into a chain, with its scan input taken from a chain
+flop nearby and its scan enable from the scan enable tree.
 
-The two used flops, ``spare_g24_dff_0`` (``u_csr.config_busy_previous``)
-and ``spare_g24_dff_1`` (``u_csr.config_done``), take their clock from
-``clknet_leaf_5__12336_``, the reg_clk leaf of ``u_csr.host_req``. Their
-clock arrives 193.8 ps after the pin at SS and 115.7 ps at FF, within
-0.3 ps of that register's. Their hold at FF is at least 44.9 ps at
-sign-off. Like the patch gates, they stay in the fixed places of the spares
-that they were, so no cell moved.
+Every spare's inputs are tied through its group's own TIELO or TIEHI cell
+and its output is left open, so it switches nothing and takes only its
+leakage. The spare flops' clock pins are tied low, no clock tree reaches
+them, and they are not in the scan chains. The spares are fixed in place,
+and the gates and ties are marked don't-touch.
 
-Every free spare's inputs are tied through its group's own TIELO or TIEHI
-cell and its output is left open, so it switches nothing and takes only its
-leakage. The free spare flops' clock pins are tied low, no clock tree
-reaches them, and they are not in the scan chains. The spares are fixed in
-place, and the gates and ties are marked don't-touch.
-
-A further fix of function can be made in metal in the same way from the 517
-free spares, with the base layers of release 1.4 kept. As in release 1.5,
-such a change keeps the outline, the pins and the obstructions, so the LEF
-stays valid, while the GDS, the netlist, the SPEF and the Liberty views
-change and must be taken again. A spare flop that such a change puts into
-use stays outside the scan chains. ``make spare_map`` lists the groups with
-their free and used spares, and ``make spare_picture`` marks the used ones
-on the layout.
+A later fix of function can be made in metal alone from these spares, with
+the base layers of release 1.6 kept. As in release 1.5, such a change keeps
+the outline, the pins and the obstructions, so the LEF stays valid, while
+the GDS, the netlist, the SPEF and the Liberty views change and must be
+taken again. ``make spare_map`` lists the groups with their free and used
+spares, and ``make spare_picture`` marks the used ones on the layout.
 
 Views
 -----
@@ -242,20 +247,20 @@ negative, so none of them is a sign-off figure. Note that the model's delay
 arcs carry no on-chip variation while its checks do, so the chip must derate
 the block's arcs by 5% as it derates its own cells. On the layout of release
 1.0 the clock-to-output came out 21 ps short at SS without that derate. The
-release runs of releases 1.1 to 1.5 did not measure this again.
+release runs of releases 1.1 to 1.6 did not measure this again.
 
 ===================== ===================== ======= ======= ======= ======= ========== =========
 Figure (ps)           Ports                 SS      SS      FF      FF      Largest    Tolerance
                                             layout  model   layout  model   difference
 ===================== ===================== ======= ======= ======= ======= ========== =========
-Setup slack           line inputs (133)     565.78  565.78  575.26  575.26  0.00       1
-Hold slack            line inputs (133)     -182.56 -182.56 -127.51 -127.51 0.01       1
-Setup slack           register inputs (46)  1972.29 1972.29 1980.87 1980.87 0.01       1
-Hold slack            register inputs (46)  -132.14 -132.14 -94.73  -94.74  0.01       1
-Late clock-to-output  client outputs (133)  463.51  463.64  244.79  244.95  0.45       2
-Early clock-to-output client outputs (133)  325.97  325.96  181.03  181.02  0.32       2
-Late clock-to-output  register outputs (34) 475.43  475.49  247.00  247.18  0.18       2
-Early clock-to-output register outputs (34) 343.61  343.38  183.32  183.21  0.33       2
+Setup slack           line inputs (133)     417.78  417.78  435.48  435.48  0.01       1
+Hold slack            line inputs (133)     -136.42 -136.42 -107.45 -107.45 0.01       1
+Setup slack           register inputs (46)  1943.39 1943.39 1970.88 1970.88 0.01       1
+Hold slack            register inputs (46)  -74.68  -74.68  -67.37  -67.37  0.01       1
+Late clock-to-output  client outputs (133)  467.06  467.31  247.26  247.53  0.41       2
+Early clock-to-output client outputs (133)  323.77  323.75  180.75  180.64  0.33       2
+Late clock-to-output  register outputs (34) 445.03  445.11  225.15  225.38  0.23       2
+Early clock-to-output register outputs (34) 330.10  329.87  173.30  173.26  0.31       2
 ===================== ===================== ======= ======= ======= ======= ========== =========
 
 Each figure is the worst over the ports, and the difference is the largest
@@ -265,47 +270,46 @@ so only rounding is left. The outputs are held to 2 ps because their loads
 (4 fF and 10 fF) and the ports' own wires fall between the model's table
 points. The resets and ``scan_in`` are not compared. Their bounds ignore
 the clock latency, which Liberty can't state, so the model and the layout
-differ on them by up to 219 ps at SS and 134 ps at FF, and the chip must
+differ on them by up to 216 ps at SS and 133 ps at FF, and the chip must
 time them flat.
 
-The late clock-to-output of the register port outputs is 475.5 ps at SS and
-247.2 ps at FF in the model (475.4 ps and 247.0 ps on the layout), against
-513.5 ps and 270.1 ps in release 1.4 and 483.2 ps and 249.6 ps in release
-1.1. The early one is 343.6 ps at SS on the layout, against 340.4 ps in
-release 1.4. The line and client figures and the register inputs are
-unchanged from release 1.4 to within 0.1 ps.
+The line inputs have 148.0 ps less setup slack at SS than in release 1.5
+(417.8 ps against 565.8 ps), of which 141 ps is the shorter rx_clk period.
+The client outputs' late clock-to-output is 467.1 ps at SS against 463.5 ps.
+The late clock-to-output of the register port outputs is 445.1 ps at SS and
+225.4 ps at FF in the model (445.0 ps and 225.2 ps on the layout), against
+475.5 ps and 247.2 ps in release 1.5 and 513.5 ps and 270.1 ps in release
+1.4. The early one is 330.1 ps at SS on the layout, against 343.6 ps in
+release 1.5.
 
 The latest paths to the register port outputs start at the reg_clk reset
 synchronizer (``u_rst_reg.reset``), whose output gates every register port
-output. Since release 1.4 it reaches the 34 output gates through one INVx6
-placed among them, with the synchronizer's two flops beside it, so the reset
-net costs a single stage. What was left was the clock. In release 1.4 the
-reg_clk tree reached the synchronizer through four buffer levels below the
-clock multiplexer, 191.6 ps after the pin at SS (the flow's final clock
-arrivals). Release 1.5 connects the clock pins of both flops in metal to
-``clknet_3_0__f__12336_``, the net one level above their leaf buffer
-(``clknet_leaf_5__12336_``). The tree now reaches them 159.5 ps after the pin
-at SS and 95.4 ps at FF, against 191.6 ps and 114.9 ps. The clock thus
-arrives 32.1 ps earlier at SS, about one leaf buffer's delay, and the
-outputs leave 38.0 ps earlier. No cell moved for this.
+output. It reaches the 34 output gates through one INVx6 placed among them,
+with the synchronizer's two flops beside it, so the reset net costs a
+single stage and the clock sets the rest. Release 1.5 moved the two flops'
+clock pins one level up reg_clk's tree in metal. Release 1.6 plans the same
+in its clock tree stage, which hangs both flops on a BUFx12 of their own
+beside the tree buffer whose input sees reg_clk 32 ps before the median of
+the leaf buffers' inputs at SS. The tree now reaches them 134.1 ps after
+the pin at SS and 80.0 ps at FF (the flow's final clock arrivals), against
+159.5 ps and 95.4 ps in release 1.5, and the outputs leave 30.4 ps earlier
+at SS than in release 1.5.
 
-The synchronizer is now the earliest reg_clk pin, 31.3 ps before the mean
+The synchronizer is the earliest reg_clk pin, 36.2 ps before the mean
 reg_clk arrival at SS (Clocks). Its hold into the registers that it resets
-is at least 69.9 ps at FF at sign-off (``u_csr.irq_reg``), against 129.5 ps
-in release 1.4, and the hold from its first flop to its second is 19.5 ps at
-FF against 19.0 ps. Its asynchronous set takes reg_rst_n, whose release is
-bounded ignoring the clock latency and which has no removal check (the
-timing constraints), so neither check moves with the clock. At 475 ps from
-the clock edge at the pin, the outputs use under a quarter of the 2 ns that
-the register port's budget leaves the block.
+is at least 57.0 ps at FF at sign-off (``u_csr.access_state[1]``), against
+69.9 ps in release 1.5, and the hold from its first flop to its second is
+19.1 ps at FF against 19.5 ps. Its asynchronous set takes reg_rst_n, whose
+release is bounded ignoring the clock latency and which has no removal
+check (the timing constraints), so neither check moves with the clock. At
+445 ps from the clock edge at the pin, the outputs use under a quarter of
+the 2 ns that the register port's budget leaves the block.
 
 The netlist is read by OpenSTA with each corner's SPEF and each mode's SDC.
-It links 41,547 cells and 39,285 nets. The SPEF has the 39,106 nets with two
-ends or more. The 696 drivers without parasitics drive nothing: 517 are the
-outputs of the free spare cells, which are on no net, and the other 179 are
-full adder carry outputs (CON). Release 1.4's netlist linked the same cells
-and 39,241 nets, with 740 such drivers, since the 44 spares that the change
-uses now drive nets of their own. The read-back passes only when the drivers
+It links 41,147 cells and 38,776 nets. The SPEF has the 38,636 nets with
+two ends or more. The 701 drivers without parasitics drive nothing: 561 are
+the outputs of the spare cells, which are on no net, and the other 140 are
+full adder carry outputs (CON). The read-back passes only when the drivers
 without parasitics are as many as those that drive nothing, and it counts
 outputs on no net among the latter. Both SDCs read at both corners with no
 message beyond the kit's own, and the worst slack agrees with the layout's
@@ -315,39 +319,37 @@ to within 2 ps, since OpenSTA reduces the same parasitics in its own way:
 Mode  Corner Setup slack, Setup slack, Hold slack, Hold slack,
              layout (ps)  netlist (ps) layout (ps) netlist (ps)
 ===== ====== ============ ============ =========== ============
-func  SS     101.15       101.66       26.30       26.25
-func  FF     393.49       393.12       5.96        6.03
-shift SS     789.02       789.13       26.30       26.25
-shift FF     866.26       866.28       5.96        6.03
+func  SS     83.11        83.15        25.75       25.78
+func  FF     278.23       277.90       10.14       10.12
+shift SS     684.84       684.87       25.75       25.78
+shift FF     743.80       743.79       10.14       10.12
 ===== ====== ============ ============ =========== ============
 
 The layout session and the netlist session both time with
 ``sta_crpr_mode same_transition``, so neither credits clock reconvergence
-pessimism to a check between opposite clock edges. This matters at FF in
-func, where the worst setup check is the scan lockup latch
-``scan_lockup_2_1``. Its data is launched on the rising edge of cl_clk (by
-``u_cfg_cl.port_clear[2]``, the flop before it in chain 2) and the latch
-opens on the falling edge. Without the credit the two timers give 393.49 ps
-and 393.12 ps, as in the table. The sign-off timing credits 21.1 ps of
-pessimism to this check and reads 414.6 ps (Timing and hold margin). This
-was first seen on the layout of
-commit d5f4b12, at a lockup latch of the same kind, where the layout's timer
-credited 11.0 ps to the check and OpenSTA, in its default mode ``same_pin``,
-16.0 ps. The chip should time the block with ``same_transition`` too. With
-OpenSTA's default it must expect up to 21 ps more setup slack at the lockup
-latches than the figures in this table.
+pessimism to a check between opposite clock edges. Such checks are the scan
+lockup latches, whose data is launched on the rising edge of the clock that
+the chain leaves and which open on its falling edge. In release 1.5 the
+worst setup check in func at FF was one of them, and sign-off credited it
+21.1 ps of pessimism that neither timer took. In release 1.6 the worst
+setup check in func at FF is the line input register
+``u_line_in.pin_data[94]``, between rising edges, and the lockup latch
+``scan_lockup_3_1`` has +427.2 ps at sign-off. The chip should time the
+block with ``same_transition`` too. With OpenSTA's default, ``same_pin``,
+it will see more setup slack at the lockup latches than the block's own
+timers do, by up to 21 ps in release 1.5.
 
-Every figure passed in the release run of release 1.5 on commit 6f21fd4, and
-the GDS and model checks failed on their bad inputs, as they must. That run
-wrote the views in 17 s (6 s for the SS session, 6 s for the FF session, 3 s
-for the func SDC and 2 s for the shift SDC) and took the flat layout's
-figures in 7 s. The read-back sessions were not timed. On the layout of
-release 1.0 ``make views`` took about 4 min with the layout up to date
-(4 min 10 s and 3 min 55 s in two runs), of which 25 s for the layout's
-figures and 3.5 min for the read-back, most of it the four netlist sessions,
-and ``make test_views_check`` took 15 s. The hold report is only checked to
-be present, and neither the LEF's obstructions nor the parasitics' values
-are compared with the layout beyond the slack.
+Every figure passed in the release run of release 1.6 on commit 1c74717,
+and the GDS and model checks failed on their bad inputs, as they must. That
+run wrote the views in 14 s (4 s for the SS session, 5 s for the FF
+session, 3 s for the func SDC and 2 s for the shift SDC) and took the flat
+layout's figures in 6 s. The read-back sessions were not timed. On the
+layout of release 1.0 ``make views`` took about 4 min with the layout up to
+date (4 min 10 s and 3 min 55 s in two runs), of which 25 s for the
+layout's figures and 3.5 min for the read-back, most of it the four netlist
+sessions, and ``make test_views_check`` took 15 s. The hold report is only
+checked to be present, and neither the LEF's obstructions nor the
+parasitics' values are compared with the layout beyond the slack.
 
 Outline
 -------
@@ -356,8 +358,8 @@ The outline is twice as wide as it is tall and is fixed. It was derived with
 commit 2ce1f26 from the synthesized netlist of the frozen RTL (5,746.5 um2
 of standard cells and 2,995.1 um2 of macros) at 50.1% starting utilization.
 The synthesized netlist of releases 1.3 and 1.4 starts at 50.6% in the same
-core, and that of release 1.5's RTL, which is not laid out, at 50.7%. The
-die's lower left corner is the origin of every coordinate below.
+core, that of release 1.5's RTL at 50.7%, and that of release 1.6 at
+50.2%. The die's lower left corner is the origin of every coordinate below.
 
 ================================ ==============================================
 Item                             Value
@@ -366,19 +368,19 @@ Die                              189.00 x 95.58 um, 18,064.6 um2
 Core                             186.84 x 93.42 um, 17,454.6 um2
 Core inset from the die edge     1.08 um on every side
 Rows                             346 rows of 3,460 sites (asap7sc7p5t)
-Placed cells                     38,929, of which 635 in the spare groups
-Standard cells, macros           7,246.2 um2, 2,995.1 um2 (59.1% of the core)
+Placed cells                     38,529, of which 635 in the spare groups
+Standard cells, macros           7,151.2 um2, 2,995.1 um2 (58.6% of the core)
 ================================ ==============================================
 
-Die, core, placed cells and areas are from the release run of release 1.5 on
-commit 6f21fd4, and are those of release 1.4, since the change only wires
-spares that were already placed. Placed cells leave out fill, tap cells and
-macros, and the core's share counts the tap cells (76 um2) too. The spare
-groups hold 561 spares and 74 tie cells, 86.98 um2. Without them the layout
-has 38,294 placed cells and 7,159.2 um2 of standard cells, against release
-1.3's 38,059 and 7,136.1 um2. The six macros stand exactly where release
-1.3's do. Rows, sites and the inset are the flow's outline and floorplan
-settings.
+Die, core, placed cells and areas are from the release run of release 1.6 on
+commit 1c74717. Placed cells leave out fill, tap cells and macros, and the
+core's share counts the tap cells (76 um2) too. The spare groups hold 561
+spares and 74 tie cells, 93.84 um2, against 86.98 um2 in releases 1.4 and
+1.5, since the plain spare flops are now scan flops. Without them the
+layout has 37,894 placed cells and 7,057.4 um2 of standard cells,
+against release 1.5's 38,294 and 7,159.2 um2. The six macros stand exactly
+where release 1.5's do. Rows, sites and the inset are the flow's outline and
+floorplan settings.
 
 The six SRAMs stand in a row along the north edge, with the TTI and counter
 SRAMs in the north-west corner above the west pins (the plan, section
@@ -402,8 +404,8 @@ A south pin is a 0.024 x 0.084 um M5 rectangle from y = 0, and a west pin a
 0.084 x 0.024 um M4 rectangle from x = 0. Every pin centre lies on a track
 of its layer (pitch 0.048 um, offset 0.012 um). The positions here and in
 the tables below are those of the final DEF of the release run of release
-1.5, whose pins are exactly those of release 1.4's final DEF. The floorplan
-fixes them, and they are unchanged from release 1.0.
+1.6, whose pins are exactly those of release 1.5's final DEF (the frozen
+check). The floorplan fixes them, and they are unchanged from release 1.0.
 
 South edge and the hub
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -477,7 +479,7 @@ Clocks
 ============ ============= =========== ============================================
 Clock        Period in SDC Pin         Registers
 ============ ============= =========== ============================================
-rx_clk       941 ps        south, M5   line side, from the hub
+rx_clk       800 ps        south, M5   line side, from the hub
 cl_clk       1000 ps       south, M5   client side, asynchronous to rx_clk
 reg_clk      4000 ps       west, M4    register port, asynchronous to both
 scan_clk     10000 ps      west, M4    shift mode only, every register
@@ -486,70 +488,88 @@ scan_clk     10000 ps      west, M4    shift mode only, every register
 The trees of rx_clk, cl_clk and reg_clk each start at a clock multiplexer,
 placed beside the domain's clock pin, which passes scan_clk instead when
 scan_mode is 1. The project's clock check measured the trees in the release
-run of release 1.5 on commit 6f21fd4, from the clock arrivals of the flow's
-metal stage on the final layout. Insertion delay is the latest arrival at
-any register or SRAM clock pin, counted from the block's clock pin, and skew
-is the spread between the earliest and the latest.
+run of release 1.6 on commit 1c74717, from the clock arrivals of the flow's
+final stage. Insertion delay is the latest arrival at any register or SRAM
+clock pin, counted from the block's clock pin, and skew is the spread
+between the earliest and the latest.
 
 ========== ====== ===== ============== ========= ======
 Clock      Corner Pins  Insertion (ps) Skew (ps) Limit
 ========== ====== ===== ============== ========= ======
-rx_clk     SS     9113  250.9 (c)      48.7 (a)  80
-rx_clk     FF     9113  153.1 (c)      28.6 (a)  80
-cl_clk     SS     2226  240.6 (b)      24.6 (b)  80
-cl_clk     FF     2226  149.8 (b)      21.5 (b)  80
-reg_clk    SS     658   195.5 (e)      36.0 (e)  80
-reg_clk    FF     658   116.6 (e)      21.2 (e)  80
-scan_clk   SS     11997 321.8 (c)      55.8 (d)  80
-scan_clk   FF     11997 199.0 (c)      34.6 (d)  80
+rx_clk     SS     9151  249.8 (c)      47.6 (a)  80
+rx_clk     FF     9151  152.5 (c)      29.0 (a)  80
+cl_clk     SS     2226  245.1 (b)      30.5 (b)  80
+cl_clk     FF     2226  151.8 (b)      24.3 (b)  80
+reg_clk    SS     658   174.5 (e)      40.5 (e)  80
+reg_clk    FF     658   104.2 (e)      24.2 (e)  80
+scan_clk   SS     12035 320.2 (c)      56.3 (d)  80
+scan_clk   FF     12035 197.2 (c)      34.3 (d)  80
 ========== ====== ===== ============== ========= ======
 
 (a) The earliest rx_clk pins are the FIFO SRAM write clocks, by design. The
 clock tree hangs each of them beside a buffer whose input sees the clock
 40 ps before the median of the rx_clk leaves at SS, because the SRAM asks
-50 ps of hold on its write pins. The earliest is ``u_fifo.u_bank0.u_high``
-(202.2 ps at SS, 124.5 ps at FF), so the rx_clk skew is measured from it.
+50 ps of hold on its write pins. The earliest is ``u_fifo.u_bank1.u_high``
+(202.1 ps at SS, 123.5 ps at FF), so the rx_clk skew is measured from it.
 Release 1.2, whose SRAM clocks all hung within 10 ps of that median, had
 20.5 ps of rx_clk skew at SS.
 
-(b) The latest pin is a FIFO SRAM's read clock (``u_fifo.u_bank1.u_low``),
+(b) The latest pin is a FIFO SRAM's read clock (``u_fifo.u_bank1.u_high``),
 whose load comes from the project's own abstract, so these figures are
 estimates.
 
-(c) The latest pin is a flop of the overhead unit at SS
-(``u_oh.tti_upd_addr[6]``) and one of the demapper at FF
-(``u_demap.g_row[4].residue[41]``).
+(c) The latest pin is a flop of the host access on the rx side
+(``u_host_rx.host_rdata[4]``) at both corners.
 
 (d) In shift the earliest scan_clk pin is the reg_clk reset synchronizer of
-note (e) (266.0 ps at SS, 164.4 ps at FF) and the latest that of note (c).
-The scan_clk skew is 55.8 ps at SS, against 48.7 ps in release 1.4, whose
-earliest scan_clk pin was the FIFO SRAM write clock of note (a).
+note (e) (263.8 ps at SS, 162.9 ps at FF) and the latest that of note (c).
+The scan_clk skew is 56.3 ps at SS, against 55.8 ps in release 1.5.
 
 (e) The earliest reg_clk pins are the two flops of the reset synchronizer
-(``u_rst_reg``), which release 1.5 clocks one level above their leaf to
+(``u_rst_reg``), which the clock tree hangs on an early leaf of their own to
 bring the register port outputs earlier (Read-back of the views). They see
-the clock at 159.5 ps at SS and 95.4 ps at FF. Their load on
-``clknet_3_0__f__12336_`` also delays the 48 other clock pins below that
-net's two leaf buffers by 2.6 to 3.6 ps at SS, and the latest pin is now one
-of them (``u_csr.u_sync_handshake.q[0]``, 195.5 ps at SS, 116.6 ps at FF).
+the clock at 134.1 ps at SS and 80.0 ps at FF. The latest pin is
+``u_csr.u_sync_rx.meta[58]`` (174.5 ps at SS, 104.2 ps at FF).
 
-The reg_clk tree has 36.0 ps of skew at SS, against 9.9 ps in release 1.4.
-Without the synchronizer it would have 12.5 ps, from the lockup latch
-``scan_lockup_3_1`` (183.0 ps) to the latest pin. The two new flops of
-revision 03 see the clock at 193.8 ps at SS, beside the other flops of their
-leaf, so they add no skew of their own.
+The reg_clk tree has 40.5 ps of skew at SS, against 36.0 ps in release 1.5.
+Without the synchronizer it would have 8.9 ps, from ``u_csr.host_sel`` at
+165.7 ps to the latest pin, where release 1.5 had 12.5 ps. The two flops of
+revision 03 (``u_csr.config_busy_previous`` and ``u_csr.config_done``) are
+now ordinary flops of the register block and see the clock at 171.3 ps at
+SS.
 
-The worst clock slew of the sign-off run is 39.2 ps at TT, at
-``u_oh.s1_context[127]``, against the limit of 60 ps, unchanged from release
-1.4. Release 1.3's worst was 37.7 ps, release 1.2's 46.3 ps, at a leaf
-buffer that had taken flops of its change of function, and release 1.1's
-30.8 ps. The tree now aims at a slew of 52 ps at SS where release 1.1's
+The worst clock slew of the sign-off run is 38.4 ps at TT, at
+``u_align.s2_fine_select[0][0]``, against the limit of 60 ps and 39.2 ps in
+release 1.5. Release 1.3's worst was 37.7 ps, release 1.2's 46.3 ps, at a
+leaf buffer that had taken flops of its change of function, and release
+1.1's 30.8 ps. The tree aims at a slew of 52 ps at SS where release 1.1's
 aimed at 40 ps, because the larger aim took power off the clock network (the
 run record "Power and area recovery", section Clock tree).
 
 The specification limits the skew of each domain to 80 ps and the insertion
 delay of rx_clk and cl_clk to 350 ps. reg_clk and scan_clk have no insertion
 limit.
+
+Line clock
+~~~~~~~~~~
+
+Release 1.6 is timed with rx_clk at 800 ps (1.25 GHz) in func, where
+releases 1.0 to 1.5 were timed at 941 ps (1.0625 GHz). The line rate is
+the same, so at 800 ps the hub leaves more rx_clk cycles without a valid
+word. A chip that runs rx_clk at 941 ps can take the block as it is:
+
+* Every rx_clk path has at least 141 ps more setup slack than signed off,
+  because the period grows by 141 ps and the port budgets are the same in
+  ns at either period (380 ps of input delay on line_*, 400 ps of output
+  delay on client_* and 2 ns at the register port).
+* The crossing bounds between rx_clk and the other clocks stay at 800 ps,
+  which is tighter than a 941 ps rx_clk needs.
+* Hold does not depend on the period, so the hold figures below stand as
+  they are.
+
+The testbench runs all twelve ports at line rate with rx_clk at both
+800 ps and 941 ps, and the release run measured 123.78 Gb/s of client
+payload at both (123.782 Gb/s at 800 ps and 123.781 Gb/s at 941 ps).
 
 Latency at the block's pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -561,32 +581,35 @@ side of the interface (the hub's for rx_clk and cl_clk, the host's for
 reg_clk, and those that drive and read the chains for scan_clk) by the mean
 arrival below, at each corner. The chip's tree builder can take each block
 clock pin as a sink with this much delay of its own behind it. The sign-off
-clock check of the release run of release 1.5 on commit 6f21fd4 measured:
+clock check of the release run of release 1.6 on commit 1c74717 measured:
 
 ========== ====== ================= ===================== ========
 Clock      Corner Mean arrival (ps) Port registers off    Limit
                                     the mean (ps)         (ps)
 ========== ====== ================= ===================== ========
-rx_clk     SS     240.5             9.7                   47.05
-rx_clk     FF     144.9             7.7                   47.05
-cl_clk     SS     224.5             5.8                   50
-cl_clk     FF     134.4             4.6                   50
-reg_clk    SS     190.8             31.3                  200
-reg_clk    FF     114.4             18.9                  200
-scan_clk   SS     308.8             39.7                  500
-scan_clk   FF     189.6             22.5                  500
+rx_clk     SS     239.1             4.2                   40
+rx_clk     FF     144.4             2.3                   40
+cl_clk     SS     224.8             6.2                   50
+cl_clk     FF     134.6             5.3                   50
+reg_clk    SS     170.1             36.2                  200
+reg_clk    FF     100.7             20.7                  200
+scan_clk   SS     306.6             42.8                  500
+scan_clk   FF     187.4             24.0                  500
 ========== ====== ================= ===================== ========
 
-Against release 1.4 every mean arrival moved by less than 0.2 ps at both
-corners, so a chip tree balanced for release 1.4 stays balanced. On reg_clk
-and scan_clk the port register furthest from the mean is now the reg_clk
-reset synchronizer, which is clocked early on purpose (Clocks). Its input is
+Against release 1.5 the mean arrival of rx_clk, cl_clk and scan_clk moved
+by 2.2 ps or less at both corners, but that of reg_clk is 20.7 ps earlier
+at SS and 13.7 ps earlier at FF, so a chip tree balanced for release 1.5
+must be balanced again on reg_clk. The limit on rx_clk is 5% of its
+period, 40 ps at 800 ps. On reg_clk
+and scan_clk the port register furthest from the mean is the reg_clk reset
+synchronizer, which is clocked early on purpose (Clocks). Its input is
 reg_rst_n, whose bound ignores the clock latency, so its offset does not
 enter the register port's budget. From SS to FF the block's mean arrival
-falls by 95.6 ps on rx_clk and by 90.1 ps on cl_clk. A chip tree that scales
-differently between the corners leaves the difference as skew on the hub
-interface, so the chip's tree must be balanced at both corners. Both
-instances are the same layout and need the same latencies.
+falls by 94.7 ps on rx_clk and by 90.2 ps on cl_clk. A chip tree
+that scales differently between the corners leaves the difference as skew
+on the hub interface, so the chip's tree must be balanced at both corners.
+Both instances are the same layout and need the same latencies.
 
 Port timing
 ~~~~~~~~~~~
@@ -597,87 +620,86 @@ counted from the mean arrival. The hub drives with BUFx4 and loads 4 fF, and
 every other port is driven by BUFx2 and loads 10 fF. The timing constraints
 give the exceptions and their reasons.
 
-Since release 1.5 the hub and host outputs (client_*, csr_ack, csr_rdata
-and csr_irq) are timed in shift against scan_clk, with 2 ns of output delay
-and a minimum of 0 as at scan_out, because the hub's and the host's
-registers can take them on the test clock in a capture cycle. The chip
-keeps the rest of the 10 ns period for its wires, its skew and the receiving
-register. The sign-off run read +7,698.3 ps of setup slack on them at SS
-(``csr_rdata[11]``) and +44.9 ps of hold slack at FF (``client_data[6]``).
-The hub and host inputs stay untimed in shift, with a false path whose
-proof is in the timing constraints (section False paths inside one clock).
+In shift, the hub and host ports are timed against scan_clk with 2 ns of
+delay each way and a minimum of 0, as scan_in and scan_out are, because the
+hub's and the host's registers can take the outputs, and launch the inputs,
+on the test clock in a capture cycle. The outputs (client_*, csr_ack,
+csr_rdata and csr_irq) have been timed so since release 1.5. The inputs
+(line_*, csr_req, csr_we, csr_addr and csr_wdata) are timed so from release
+1.6, in place of release 1.5's false path. The chip keeps the rest of the
+10 ns period for its wires, its skew and the receiving register. The
+sign-off run read +7,707.1 ps of setup slack at SS on the outputs
+(``csr_rdata[4]``) and +43.6 ps of hold slack at FF (``client_data[6]``),
+and +7,735.4 ps of setup slack at SS on the inputs (``csr_req``) and
++13.5 ps of hold slack at FF (``csr_addr[10]``).
 
 Timing and hold margin
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The release run of release 1.5 on commit 6f21fd4 timed both modes with
-extracted parasitics and 5% OCV:
+The release run of release 1.6 on commit 1c74717 timed both modes with
+extracted parasitics and 5% OCV, with rx_clk at 800 ps:
 
 ====== ====== ============================ ===============
 Mode   Corner Worst setup or recovery (ps) Worst hold (ps)
 ====== ====== ============================ ===============
-func   SS     +106.6 (a)                   +26.1
-func   FF     +414.6 (b)                   +5.6 (d)
-shift  SS     +791.3 (c)                   +26.0 (e)
-shift  FF     +867.0 (c)                   +5.8 (f)
+func   SS     +87.9 (a)                    +25.8 (e)
+func   FF     +280.1 (b)                   +10.1 (d)
+shift  SS     +688.2 (c)                   +25.8 (e)
+shift  FF     +745.2 (c)                   +10.1 (d)
 ====== ====== ============================ ===============
 
 (a) The path ends on a write data pin of the counter SRAM
-(``u_pm_ram.u_ram``), so this figure is an estimate. The worst path between
-registers has 139.7 ps, in the egress unit. Both are unchanged from release
-1.4. Release 1.3 read +40.3 ps on the same SRAM path, because power recovery
-behind the clock tree gave slack beyond 40 ps to smaller cells, and release
-1.4 left that recovery out.
+(``u_pm_ram.u_ram``, ``wd_in[31]``), so this figure is an estimate. The
+worst path between registers has 147.1 ps, in the overhead unit
+(``u_oh.s1_context[107]`` to ``u_oh.oh_data[69]``). Release 1.5 read
++106.6 ps on the same SRAM path and 139.7 ps between registers, with rx_clk
+at 941 ps.
 
-(b) This is the scan lockup latch ``scan_lockup_2_1``, whose data is launched
-on the rising edge of cl_clk and which opens on the falling edge. Sign-off
-credits 21.1 ps of clock reconvergence pessimism to this check. Without the
-credit the layout reads 393.49 ps (Read-back of the views).
+(b) This is the line input register ``u_line_in.pin_data[94]``, from
+``line_data[94]`` with its 380 ps of input delay. In release 1.5 it was
+the scan lockup latch ``scan_lockup_2_1`` (Read-back of the views).
 
-(c) This is the recovery check of rx_rst_n at its synchronizer. Every setup
-path in shift has more slack.
+(c) This is the recovery check of rx_rst_n at its synchronizer
+(``u_rst_rx.stage``). Every setup path in shift has more slack.
 
-(d) This is the hold check of the register port input ``csr_addr[3]`` at
-``u_csr.access_addr[3]``, with the constraints' minimum input delay of 0 ps
-from the mean reg_clk arrival (Port timing).
+(d) This is the scan path from ``u_pm_ram.update_write`` to the scan input
+of ``u_pm_ram.update_read``, in the same place in both modes. The worst
+hold path to an SRAM pin at FF is +10.3 ps, at ``wdata[2]`` of the FIFO
+SRAM ``u_fifo.u_bank1.u_low``, and is an estimate.
 
-(e) This is the path from ``scan_in[9]`` to the scan input of
-``u_oh.g_row[2].state_q[118]``, the first flop of chain 9, with the
-constraints' minimum input delay of 0 ps from the mean scan_clk arrival.
-The worst hold path in func at SS is the scan hop from
-``u_align.s2_coarse[108]`` to the scan input of
-``u_align.s2_coarse[107]``, inside the aligner, at +26.1 ps in both modes.
-
-(f) This ends on a write data pin of the counter SRAM
-(``u_pm_ram.u_ram``, ``wd_in[29]``), so this figure is an estimate. It
-read +6.0 ps in release 1.4.
+(e) This is the scan path from ``u_egress.e1_phase[0]`` to the scan input
+of ``u_egress.e1_inc[10]``, in the egress unit, in both modes. The worst
+hold path from ``scan_in`` is +28.7 ps at SS and +11.3 ps at FF in shift
+(``scan_in[7]`` to ``u_line_in.lin_data[28]``).
 
 The chip is timed flat, and a hold path inside the block may then read
 somewhat worse than in the block's own sign-off, since the chip extracts the
 boundary nets and brings its own clock arrival to the pins. To leave room for
 that, the block offers the chip 5 ps of hold slack at sign-off. Release
-1.4's layout got that margin from a last hold round on the sign-off
-command's own parasitics, which repaired every hold path under 6 ps (the
-5 ps offered and 1 ps for the nets that the round routed anew).
+1.6's layout gets that margin from a last hold round on the sign-off
+command's own parasitics, which repaired every hold path under 10 ps: the
+5 ps offered, 1 ps for the nets that the round routed anew, and 4 ps for
+the scan_in paths, which sign-off timed up to 4 ps worse than the round's
+own session.
 
-Release 1.5 adds no hold buffer, and no path called for a spare buffer. The
-sign-off run read at least 5.6 ps of hold in both modes at both corners,
-and 20 endpoints in func and 19 in shift read less than 7 ps at FF, against
-21 and 19 in release 1.4. The layout's timer reads at least 5.96 ps at FF in
-both modes, and the metal stage's timing summary gives at least 6.0 ps of
-hold at FF in every domain. The paths into the two new flops hold at least
-44.9 ps at FF. The FIFO SRAM path that limited release 1.1 (``waddr[2]`` of
-``u_fifo.u_bank0.u_high``) reads +46.3 ps at sign-off, since the write
+The sign-off run read at least 10.1 ps of hold in both modes at both
+corners, and 71 endpoints in func and 77 in shift read less than 12 ps at
+FF. The layout's timer reads at least 10.14 ps at FF in both modes. The
+FIFO SRAM path that limited release 1.1 (``waddr[2]`` of
+``u_fifo.u_bank0.u_high``) reads +25.4 ps at sign-off, since the write
 clocks come early.
 
-The final layout holds 737 hold buffers (0.81% of standard-cell area), as
-release 1.4 did, where release 1.3 held 637 (0.73%). Of these, 50 (0.05%)
-hold the margin alone (the hold report, section By mode and corner, of the
-final layout of the release run). In func, 316 of them sit at the line input
-registers and 186 at the counter and TTI SRAM pins, and only 9 on scan hops
-across clock gates, since the chains are stitched branch by branch (Scan).
-Should the chip's flat timing find a hold miss inside the block, the flow's
-ECO stage can repair it on the final layout with a larger hold margin.
+The final layout holds 832 hold buffers (0.85% of standard-cell area),
+against 737 (0.81%) in releases 1.4 and 1.5. Repair now takes the kit's
+hold delay cells, and 706 of the buffers are HB1xp67 to HB3xp67 and the
+other 126 BUFx2 and BUFx4. Of these, 234 (0.20%) hold the margin alone (the
+hold report, section By mode and corner, of the final layout of the
+release run). In func, 265 of them sit at the line input registers, 143 at
+the counter and TTI SRAM pins and 34 at the FIFO SRAM write pins, and 45 on
+scan hops across clock gates, since the chains are stitched branch by
+branch (Scan). Should the chip's flat timing find a hold miss inside the
+block, the flow's ECO stage can repair it on the final layout with a larger
+hold margin.
 
 Resets
 ------
@@ -687,6 +709,13 @@ domain, and sit on the west edge. Each is asserted at once and released
 through a synchronizer on its own clock, so the chip needs no timing between
 a reset and its clock. The constraints bound each reset pin to its
 synchronizer within one period of its domain, without a hold check.
+
+From release 1.6 the rx synchronizer drives nine registered copies of the
+reset (``rx_reset_<unit>``), one for each rx unit that has reset
+registers, and only the control state of the rx domain takes the reset.
+The rx domain therefore takes the reset at the second rx_clk edge after
+rx_rst_n falls and leaves it three or four rx_clk cycles after the pin
+rises, one cycle later than in release 1.5.
 
 The three may be asserted and released in any order, and may overlap.
 Traffic resumes after any single or overlapping reset, in whichever order
@@ -708,54 +737,56 @@ reg_rst_n  every register and the configuration, so every     counter and TTI co
 
 A counter or TTI access that meets an rx reset is answered at once and
 flagged, and one in progress at a reg reset is dropped without an
-acknowledge. The configuration copy that follows a reset of any domain sets
-CONFIG_DONE when it ends. The interface specification, section Resets,
-gives the full behaviour and the cycle counts.
+acknowledge. A slot error that comes while the register domain is in reset
+is recorded in SLOT_ERROR when that reset ends. The configuration copy that
+follows a reset of any domain sets CONFIG_DONE when it ends. The interface
+specification, section Resets, gives the full behaviour and the cycle
+counts.
 
 Scan
 ----
 
 The block has full scan in 16 chains, scan_in[i] to scan_out[i]. Every flop
 is in a chain except the reset synchronizers and the 131 spare flops, which
-are not scan flops. Of the spare flops, 129 are free and have their clock
-pins tied low, and two hold the registers of revision 03 (Scan faults left
-out). A chain follows a clock domain, and where it passes from one domain's
-tree to another's a lockup latch is placed, clocked from the tree that the
-chain leaves. The stitch places each latch as a DLLx1, and the repair after
-the clock tree may size it up (both are DLLx1). Release 1.5 keeps the chains
-of release 1.4, as the stitch of release 1.4's layout lists them:
+are all free and have their clock pins tied low. A chain follows a clock
+domain, and where it passes from one domain's tree to another's a lockup
+latch is placed, clocked from the tree that the chain leaves. The stitch
+places each latch as a DLLx1, and ``scan_lockup_3_1`` ended in the layout
+as the SLVT DLLx1. Release 1.6's chains are new, as the stitch of its layout lists them:
 
 ======== ===== ============================ ============================= =============
 Chains   Flops Domains, from scan_in        Lockup latches                scan_out
 ======== ===== ============================ ============================= =============
-0, 1     749   cl_clk                                                     inverted
-2        749   cl_clk 721, then reg_clk 28  ``scan_lockup_2_1`` (cl_clk)  inverted
-3        749   reg_clk 625, then rx_clk 124 ``scan_lockup_3_1`` (reg_clk) inverted
-4 to 8   749   rx_clk                                                     inverted
-9 to 15  748   rx_clk                                                     as shifted in
+0        752   reg_clk 655, then cl_clk 97  ``scan_lockup_0_1`` (reg_clk) as shifted in
+1, 2     751   cl_clk                                                     inverted
+3        751   cl_clk 620, then rx_clk 131  ``scan_lockup_3_1`` (cl_clk)  inverted
+4 to 15  751   rx_clk                                                     inverted
 ======== ===== ============================ ============================= =============
 
 The stitch takes each domain one clock branch at a time, that is the flops
 behind one clock gate or those on a free branch, and tours each branch by
 nearest neighbour. A chain therefore passes from one branch to another on
-only 131 of the 11,977 hops, which keeps hold buffers off the scan hops
+only 143 of the 12,017 hops, which keeps hold buffers off the scan hops
 across clock gates (the hold report, section Scan hops across clock gates).
-The 11,977 scan flops are balanced within 0.1%, at 748 or 749 flops a chain,
-and the stitch's plan puts 29.9 mm of wire in the chains.
+The 12,017 scan flops are balanced within 0.1%, at 751 or 752 flops a
+chain, and the stitch's plan puts 27.5 mm of wire in the chains.
 
-Release 1.5 moves no flop and no latch, and release 1.4's chains are
-release 1.3's, with the same flops in the same order and the lockup latches
-in the same places, so a test program keeps the chain order of release 1.3.
-The patterns must still be generated again from the final netlist of
-release 1.5, because the logic in front of ``u_csr.rdata_reg[0]``,
-``u_csr.rdata_reg[12]`` and ``u_csr.irq_reg`` has changed.
+The chains of release 1.6 differ from those of releases 1.3 to 1.5 in
+length, order and lockup latches, so a test program must take the new
+chain order, and the patterns must be generated again from the final
+netlist of release 1.6. The two flops of revision 03
+(``u_csr.config_busy_previous`` and ``u_csr.config_done``) are now scan
+flops in chain 0, and the nine rx reset copies are in chains 4 and 7. In
+release 1.5 the two flops were spare flops outside the chains, which left
+their stuck-at faults and those of 12 patch gates unreached. Release 1.6
+has no such gap.
 
 Every scan flop of the kit has only an inverting output, so a bit is
 inverted once per flop, and the lockup latches don't invert. A chain with an
 odd number of flops therefore returns the complement of what was shifted in,
 and a chain with an even number returns it unchanged, as in the table. The
 scan shift simulation of the final netlist of the release run passed on
-every chain, with release 1.4's chain list.
+every chain.
 
 The test pins are held as follows in each mode:
 
@@ -767,8 +798,8 @@ scan_en            0                                 1, steady for the whole shi
 scan_clk           reaches no register               up to 100 MHz, drives every domain
 scan_in            held steady                       2 ns input delay against scan_clk
 scan_out           not read                          2 ns output delay against scan_clk
-hub and host       as in operation                   outputs: 2 ns output delay against scan_clk,
-pins                                                 inputs: not timed
+hub and host       as in operation                   2 ns input and output delay against
+pins                                                 scan_clk
 resets             as in operation                   held asserted
 rx_clk, cl_clk,    running                           may run, and reach no register
 reg_clk
@@ -776,35 +807,16 @@ reg_clk
 
 scan_mode may change only while the clocks are stopped. scan_en reaches
 every scan flop and every clock gate's test input through a buffer tree
-built by place, 584 buffers in three levels. The shift constraints bound it
-to 2 ns from its pin to the clock gates without a hold check, and the flow
-timed it to every scan flop with 2 ns of input delay against scan_clk, so it
-must settle before the first shift edge. The resets are held asserted in
-shift because the reset synchronizers are not in the chains, and this is how
-the shift was simulated. scan_in, scan_out and the hub and host outputs are
-timed from the mean scan_clk arrival, like the other ports (Port timing).
-Functional paths stay timed against scan_clk in shift, as in a capture cycle
-(the timing constraints, section How shift mode is timed).
-
-Scan faults left out
-~~~~~~~~~~~~~~~~~~~~
-
-The two flops of revision 03 (``u_csr.config_busy_previous`` and
-``u_csr.config_done``) are spare DFFHQNx1 cells, which have no scan input,
-so they stay outside the chains. A scan multiplexer of spare gates in
-front of each would have cost four more spares and a longer chain. The
-chains therefore reach none of these stuck-at faults:
-
-* D, CLK and QN of both flops.
-* The 12 patch gates that only these flops observe (the end of a copy and
-  the set and clear terms of CONFIG_DONE).
-
-The other 30 patch gates are observed through the scan flops
-``u_csr.rdata_reg[0]``, ``u_csr.rdata_reg[12]`` and ``u_csr.irq_reg``, but
-those of their faults that need CONFIG_DONE at 1 can't be set from the
-chains either, since ``u_csr.config_done`` can't be loaded by a shift. The
-count of 12 and 30 is taken from the final DEF of the release run, by
-following each patch gate's output to the registers that it reaches.
+built by place, 333 buffers in three levels for 12,160 loads, where
+release 1.5's tree had 584. The shift constraints bound it to 2 ns from its
+pin to the clock gates without a hold check, and the flow timed it to every
+scan flop with 2 ns of input delay against scan_clk, so it must settle
+before the first shift edge. The resets are held asserted in shift because
+the reset synchronizers are not in the chains, and this is how the shift
+was simulated. scan_in, scan_out and the hub and host pins are timed from
+the mean scan_clk arrival, like the other ports (Port timing). Functional
+paths stay timed against scan_clk in shift, as in a capture cycle (the
+timing constraints, section How shift mode is timed).
 
 Power
 -----
@@ -831,24 +843,23 @@ M9     north-south     1.6         21.6       supply pins
 The pitch is that of one net. The SRAMs' own supply pins are M4 stripes,
 reached from the M5 straps. The grid is the flow's power grid script. The
 strap positions are those of the final DEF of the release run of release
-1.5, whose power grid is that of release 1.4 (the metal layers report), and
-they are unchanged from release 1.0.
+1.6, and they are unchanged from release 1.0.
 
-The release run of release 1.5 on commit 6f21fd4 took the power of the
+The release run of release 1.6 on commit 1c74717 took the power of the
 sustained workload (the testbench run with all twelve ports at line rate)
 on the final netlist with its parasitics, in mode func at the typical
-corner, over 120.85 us of simulated time:
+corner, with rx_clk at 800 ps, over 120.86 us of simulated time:
 
 ============================== ============ ============
-Figure                         Release 1.5  Release 1.4
+Figure                         Release 1.6  Release 1.5
 ============================== ============ ============
-Total power                    31.63 mW     31.63 mW
-Clock network                  3.73 mW      3.73 mW
-Sequential cells               10.13 mW     10.13 mW
-Combinational cells            5.41 mW      5.41 mW
-Macros                         12.36 mW     12.36 mW
-Leakage, of the total          0.27 mW      0.27 mW
-Workload energy                3,823 nJ     3,823 nJ
+Total power                    33.24 mW     31.63 mW
+Clock network                  4.29 mW      3.73 mW
+Sequential cells               11.00 mW     10.13 mW
+Combinational cells            5.59 mW      5.41 mW
+Macros                         12.35 mW     12.36 mW
+Leakage, of the total          0.28 mW      0.27 mW
+Workload energy                4,017 nJ     3,823 nJ
 ============================== ============ ============
 
 The macro figure holds 12.00 mW of assumed SRAM power. Sign-off adds 2.5 mW
@@ -856,16 +867,17 @@ to each FIFO macro and 1 mW to each single-port SRAM, as the specification
 assumes, so the macro figure and the total are estimates. The activity comes
 from a simulation without cell delays, so glitch power is left out.
 
-The change of release 1.5 adds 1.8 uW to the total (31.6324 mW against
-31.6306 mW), of which 0.9 uW in the clock network and 0.6 uW in the two new
-flops, which the workload clocks on every reg_clk edge. Release 1.3 read
-31.51 mW. The free spares take only their leakage, since every input is
-tied and no clock reaches them. ``make power_report`` breaks these figures
-down by clock domain and tree level, by unit and branch, and by kind of
-buffer, and its section "Slew repair buffers by net" gives the nets that
-the slew repair buffers serve. Its report of this release, "Power of the
-final layout, commit 6f21fd4", puts 0.51 mW on slew repair buffers, 0.49 mW
-of it on data selects of large fan-out, unchanged from release 1.4.
+Release 1.6 takes 1.61 mW more than release 1.5, most of it in the clock
+network (+0.56 mW) and the sequential cells (+0.87 mW), because its
+workload runs rx_clk at 800 ps where release 1.5's ran it at 941 ps, so
+the rx_clk tree and registers switch about 18% more often. The free spares
+take only their leakage, since every input is tied and no clock reaches
+them. ``make power_report`` breaks these figures down by clock domain and
+tree level, by unit and branch, and by kind of buffer, and its section
+"Slew repair buffers by net" gives the nets that the slew repair buffers
+serve. Its report of this release, "Power of the final layout, commit
+1c74717", puts 0.92 mW on slew repair buffers, 0.89 mW of it on data
+selects of large fan-out, against 0.51 mW and 0.49 mW in release 1.5.
 
 The release run computed the static IR drop at that power with ideal
 supplies on the nine M9 pin straps of each net, along their whole length,
@@ -873,15 +885,15 @@ because the sign-off configuration names no feed points of its own. If the
 chip feeds the straps at only some points, the drop along them is not in
 these figures and must be counted at the chip level.
 
-====== =============== ==============================================
+====== =============== ==================================================
 Net    Worst drop      Where
-====== =============== ==============================================
-VDD    0.766%, 5.36 mV ``clkbuf_sram_0`` at (149.04, 46.71) um
-VSS    0.681%, 4.76 mV ``clkbuf_sram_6`` at (126.9, 37.8) um
-====== =============== ==============================================
+====== =============== ==================================================
+VDD    0.853%, 5.97 mV ``clkbuf_leaf_69__12406_`` at (133.812, 20.25) um
+VSS    0.866%, 6.06 mV ``clkbuf_4_4__f__12406_`` at (139.698, 30.78) um
+====== =============== ==================================================
 
-Both are unchanged from release 1.4. Release 1.3 read 0.736% (5.15 mV) on
-VDD and 0.683% (4.78 mV) on VSS. The limit of 3% per rail is the block's
+Release 1.5 read 0.766% (5.36 mV) on VDD and 0.681% (4.76 mV) on VSS, and
+release 1.3 0.736% (5.15 mV) and 0.683% (4.78 mV). The limit of 3% per rail is the block's
 share of the drop, and the chip's own drop adds to it. Both figures rest on
 the assumed SRAM power and are estimates.
 
@@ -899,9 +911,10 @@ The FIFO cell in the GDS holds only pins, supply stripes and obstructions.
 These figures rest on the SRAM views and are estimates:
 
 * every path to or from an SRAM pin, at both corners and in both modes,
-  among them the worst setup path in func at SS (+106.6 ps, at ``wd_in[31]``
+  among them the worst setup path in func at SS (+87.9 ps, at ``wd_in[31]``
   of the counter SRAM ``u_pm_ram.u_ram``) and the worst hold path to an SRAM
-  pin at FF (+5.8 ps, at ``wd_in[29]`` of the same SRAM, in both modes).
+  pin at FF (+10.3 ps, at ``wdata[2]`` of the FIFO SRAM
+  ``u_fifo.u_bank1.u_low``, in both modes).
   The constraints derate the SRAMs' cell delays by 10% instead of 5%.
 * the insertion delay and skew of cl_clk, whose latest pins are FIFO read
   clocks, and the skew of rx_clk, whose earliest pins are the FIFO write

@@ -88,3 +88,4 @@ signoff_grade_bench,b23c8a9,signoff,106.6,,5.6,,0,7246.2,38929,whole sign-off wi
 grade800_place_16,f8a406d,placement,43.8,,,,,5765.0,35094,grade_place at 800 ps on release 1.6's RTL: 0 rx_clk endpoints below 0 and 1 below +50 (u_cfg_rx.port_clear[7]); no reset or FIFO write class below +50; 5765.0 um2 of standard cells and 50.2% starting utilization
 signoff_release_16,1c74717,signoff,87.9,,10.1,,0,7151.2,38529,release run of release 1.6 (make signoff THREADS=8 in a clean clone; empty HOME): SIGNOFF PASS 29 passed in 1728 s; final DEF SHA-256 b0556a80; power 33.24 mW at 800 ps; 832 hold cells; payload 123.782 (800 ps) and 123.781 (941 ps)
 bench850_16,b1cc4a2,bench,,,,,,,,whole bench at 850 ps in the simulator on release 1.6's RTL: 12 of 12 runs pass; client_gbps 123.781
+rebuild_releases_29,fb69704,layout,,,,,,,,make release_def for releases 1.6 1.5 (with 1.4) 1.4 1.3 1.2 (with 1.1) 1.1 and 1.0 in a clean clone: each final DEF at its SHA-256 of releases.tsv; 209 278 195 196 267 91 and 91 s at eight threads

@@ -6,39 +6,39 @@ hub, finds each port's frame, checks the overhead (BIP-8, BEI, BDI, trail
 trace, justification) and hands each port's OPU2e payload to the client bus
 at the client's own rate through a rate FIFO and a loop-filtered NCO per port.
 It also supervises each port's multiframe alignment. It is hardened flat in
-ASAP7 with rx_clk at 1.0625 GHz, six SRAMs and two modes, func and scan
+ASAP7, rated for rx_clk up to 1.25 GHz (800 ps) and run at the OTU2e line
+clock of 1.0625 GHz (941 ps), with six SRAMs and two modes, func and scan
 shift.
 
 ![Final layout](doc/layout.png)
 
 The picture is drawn from the final DEF by `make picture` (scripts/picture.tcl).
-It shows the layout of release 1.5, drawn from the final DEF of its release
-run on commit 6f21fd4. The spare cells' groups are marked on the same layout
-in [doc/spare_map.png](doc/spare_map.png) (`make spare_picture`), those that
-gave cells to release 1.5's change in blue.
+It shows the layout of release 1.6, drawn from the final DEF of its release
+run on commit 1c74717. The spare cells' groups are marked on the same layout
+in [doc/spare_map.png](doc/spare_map.png) (`make spare_picture`); release 1.6
+uses none of them.
 
 ## Status
 
-The block is **signed off**. Release 1.5 is commit 6f21fd4: revision 03 of
-the register map (the CONFIG_DONE event in DOMAIN_STATUS bit 12, and ID
-46524D03), made in metal alone on release 1.4's routed layout from its
-spare cells, so that the chip's base-layer masks stay as they are. A clean
-whole sign-off run on it (`make signoff`, from a fresh checkout with an
+The block is **signed off**. Release 1.6 is commit 1c74717: release 1.5's
+function (register map revision 03, ID 46524D03) and pins, synthesized and
+laid out anew with rx_clk timed at 800 ps in release 1.5's footprint. A
+clean whole sign-off run on it (`make signoff`, from a fresh checkout with an
 empty build folder and an empty HOME) gave **SIGNOFF PASS**, with 29 checks
 passed and antenna, rebuilt, levels, faults and record not applicable, in
-26 minutes. The lock passed, the frozen check held base layers, ports, pins,
-pin order and outline to release 1.4's rebuilt final DEF with no cell
-added, removed, resized or moved, and the sign-off command's equivalence
-check proved the final netlist equal to this RTL's synthesized netlist.
-Every own script passed in the same run: the patch's check against its
-generator, the layers that the change touched, the scan shift and
-four-state runs on the final netlist, skew, insertion delay, SLVT share,
-hold buffers, utilization, scan balance, the spare map and picture, the
-equivalence of this RTL's own stitched netlist, and the read-back of every
-hand-off view (run record "Metal-only change: configuration event").
+1,728 s. The lock passed with the locked testbench and limits, the frozen
+check held ports, pins, pin order and outline to release 1.5's final DEF,
+rebuilt in the same run from its own commit, and the sign-off command's
+equivalence check and gate-level runs passed on the final netlist. Every own
+script passed in the same run: skew, insertion delay, SLVT share, hold
+buffers, utilization, scan balance, the spare map and picture, the stitched
+equivalence, the scan shift and four-state runs on the final netlist, and
+the read-back of every hand-off view (run record "Release 1.6: line clock at
+1.25 GHz", excerpts in runs/21_release_signoff.txt).
 
 | Release | Commit | What it is |
 |---|---|---|
+| 1.6 | 1c74717 | release 1.5's function and pins, rx_clk at 800 ps: a new layout from synthesis in release 1.5's footprint, with the RTL changes for the line clock |
 | 1.5 | 6f21fd4 | revision 03 (CONFIG_DONE), a change of function in metal alone on release 1.4's routed layout from its spare cells; the register port's reset synchronizer one level up its clock tree |
 | 1.4 | 8f1657e | release 1.3's function from synthesis in release 1.3's footprint: spare cells, setup margin back, trees by place on the control nets |
 | 1.3 | fd54574 | release 1.2's function from synthesis in release 1.2's footprint: less power and area, fewer hold buffers |
@@ -52,91 +52,88 @@ release run's final DEF, the thread count of that run and the make target
 that rebuilds it, which is `gds` for every release so far. `make release_def
 RELEASE=1.2` rebuilds release 1.2 from its own commit in build/release_1.2,
 in a clean environment at that thread count, and stops unless the final DEF
-has that SHA-256. Every release was rebuilt so after release 1.5's release
-run, one after the other at eight threads, on the machine alone:
+has that SHA-256. Every release was rebuilt so after release 1.6's release
+run, one after the other at eight threads, in a clean clone:
 
 | Release | Final DEF SHA-256 | Rebuilt by | Threads | Time |
 |---|---|---|---|---|
-| 1.5 | 12f52f08... | `make release_def RELEASE=1.5`, which rebuilds release 1.4 first (`make metal_start` of commit 6f21fd4) | 8 | 288 s |
-| 1.4 | f57f9d6b... | `make footprint` and `make metal_start` in release 1.5's release run, the frozen check's start | 8 | 211 s |
-| 1.3 | e960a1d2... | `make release_def RELEASE=1.3` | 8 | 198 s |
-| 1.2 | f85dd330... | `make release_def RELEASE=1.2`, which rebuilds release 1.1 first (`make eco_start` of commit 4534dfe) | 8 | 266 s, of which 92 s for release 1.1 |
+| 1.6 | b0556a80... | `make release_def RELEASE=1.6` | 8 | 209 s |
+| 1.5 | 12f52f08... | `make release_def RELEASE=1.5`, which rebuilds release 1.4 first (`make metal_start` of commit 6f21fd4); also `make footprint` in release 1.6's release run | 8 | 278 s |
+| 1.4 | f57f9d6b... | `make release_def RELEASE=1.4` | 8 | 195 s |
+| 1.3 | e960a1d2... | `make release_def RELEASE=1.3` | 8 | 196 s |
+| 1.2 | f85dd330... | `make release_def RELEASE=1.2`, which rebuilds release 1.1 first (`make eco_start` of commit 4534dfe) | 8 | 267 s |
 | 1.1 | e85305c4... | `make release_def RELEASE=1.1` | 8 | 91 s |
-| 1.0 | 9b15cdc0... | `make release_def RELEASE=1.0` | 8 | 88 s |
+| 1.0 | 9b15cdc0... | `make release_def RELEASE=1.0` | 8 | 91 s |
 
-Release 1.5's final DEF has the SHA-256 12f52f08... (releases.tsv), the same
-in its release run and in the rebuild above. After the work toward the
-1.25 GHz grade, a clean clone of commit 00eaccd rebuilt releases 1.5 (with
-1.4), 1.3, 1.2 (with 1.1) and 1.0 to the same SHA-256s, in 280, 210, 284 and
-90 s at eight threads.
+The rebuilds ran in a clean clone of commit fb69704 with an empty HOME.
+
+Release 1.6's final DEF has the SHA-256 b0556a80... (releases.tsv), the same
+in its release run, in a build of the same commit in the working checkout,
+and in the rebuild above.
 
 Only the first eight digits of release 1.0's SHA-256 (9b15cdc0) were on
 record, in the run table. The full SHA-256 in releases.tsv is the one that
-this rebuild gave, and it begins with those digits.
+its first rebuild gave, and it begins with those digits.
 
-### Toward the 1.25 GHz grade
+### Release 1.6: line clock at 1.25 GHz
 
-The block's next grade runs rx_clk at up to 1.25 GHz (800 ps) with the same
-line rate in nanoseconds, so the hub fills 83.2% of a port's slots. It is not
-a release yet: the RTL, the release layout, its constraints and settings and
-the locked limits (941 ps) are as in release 1.5. Two pieces of it have
-landed.
+The locked limits give rx_clk 0.800 ns in func, with the same uncertainties,
+and a second payload goal, the least client payload of every bench run that
+reports one. The testbench, locked at the state of the previous work, runs
+the workload at 800 ps (`+test=workload`, the power workload) and at 941 ps
+(`+period_ns=0.941 +test=line_rate`). The sign-off and flow constraints take
+rx_clk at 800 ps, with the rx_rst_n bound and the crossings' bounds, and the
+flow's `RX_CLK_PERIOD_PS` is 800 by default.
 
-The testbench runs at any line clock (testbench notes, section Line clock).
-Every period comes from a plusarg, the first match winning, the hub marks
-its idle rounds by an exact rule that gives today's one round in 48 at
-941 ps, and every count of rx_clk cycles follows the period. Hunt and slot
-share one run, so that the workload runs at 941 ps (`+test=workload`) and at
-800 ps (`+period_ns=0.800 +test=line_rate`) within the twelve runs. At
-941 ps the stimulus is today's, cycle for cycle. The sign-off command's
-function checks on the new bench (commit 26dbc88) gave 12 of 12 runs,
-123.78 Gb/s from the workload and 123.782 Gb/s at 800 ps, coverage 99.5% and
-98.9%, mutants 28 of 30 and 19 of 20, and 22.0 s for the runs. Run whole at
-800 ps, every test passes but slot, which shows a design fault (Open items).
+The RTL changes, each with its latency in the interface specification and
+its reason in the run records "Line clock at 1.25 GHz: first placement" and
+"Release 1.6: line clock at 1.25 GHz":
 
-The flow takes rx_clk's period from `RX_CLK_PERIOD_PS`, and `make
-grade_place` synthesizes and places today's RTL at 800 ps in a build folder
-of its own (run record "Line clock at 1.25 GHz: first placement", commit
-6df655c). Synthesis keeps the size, 50.7% starting utilization in the frozen
-outline. At placement 17 rx_clk endpoints miss, worst -13.1 ps, in the reset
-fan-out and the FIFO write side. Taken on through the tree and routing as a
-look ahead, the flow's own final report gives +61.1 ps at SS. Release 1.5's
-sign-off slacks moved to 800 ps miss at the counter SRAM's write data,
--34.4 ps. The run record gives the change that each class calls for, none
-of which is applied yet, and the design review lists the grade's cases
-SG-1 to SG-5.
+* the slot error crosses to reg_clk by a request held until the register
+  domain acknowledges it, so the start-up error is no longer lost at 800 ps
+  (R-G-A);
+* the rx reset reaches only control state, 2,617 of 9,134 rx registers,
+  through a registered copy in each unit placed among its loads (R-G-B);
+* the counter update selects the upper bits' increment by the low byte's
+  carry, registered with the read word (SG-1);
+* the hunt's match gate opens on registered flags, the overhead unit writes
+  its BIP-8 counts back at t+4, and the FIFO write side takes a registered
+  one-hot port number.
 
-| Grade target | Target | Today's RTL at 800 ps | Where from |
-|---|---|---|---|
-| Setup, func at SS | at least +50 ps | -13.1 ps at placement; +61.1 ps in the flow's final report | first placement and its look ahead |
-| Hold at FF, both modes | at least +5 ps | +5.6 ps in the flow's final report | look ahead |
-| Hold buffers | at most 1,000 | 603 | look ahead, own check |
-| Power, workload at 800 ps | at most 35.0 mW | about 33.1 mW, estimated from release 1.5's power report | first placement, section Clock network power |
-| Cell area with spares | at most 7,600 um2 | 7,229.4 um2 | look ahead, own check |
-| Starting utilization in the frozen outline | 50% +-2% | 50.7% | floorplan check at 800 ps |
-| Client payload at 941 and 800 ps | at least 123.0 Gb/s | 123.78 and 123.782 Gb/s | bench check on commit 26dbc88 |
+At placement at 800 ps no rx_clk endpoint misses, against 17 on release
+1.5's RTL, and one is below +50 ps, in a class that no change touched. The
+layout keeps release 1.5's pins and outline and changes the base layers. It
+has scan spare flops (R-1.5-A), a clock leaf of its own for the register
+port's reset synchronizer (R-1.5-C), a scan enable tree sized by load count
+(333 buffers against 584, R-1.4-B), the hub and host inputs timed in shift
+against scan_in's budget instead of a false path, hold repair with the kit's
+hold delay cells, and setup repair aimed at +50 ps.
 
-A clean whole sign-off of commit b23c8a9, with the new bench, gave SIGNOFF
-PASS with 30 checks passed in 1,619 s. Its final DEF has release 1.5's
-SHA-256, and every figure is the release run's but bench_max_client_gbps,
-123.782 from the 800 ps run, and 20.4 s for the runs (runs/20_grade_bench_signoff.txt).
+Every figure below comes from the release run on commit 1c74717, or from
+the run that its row names.
 
-The clock tree stage of this RTL's own flow had stopped on its second read
-of the flow constraints since the shift budgets of release 1.5. The release
-layout, made in metal on release 1.4's, did not show it. The look ahead found
-it, commit edecf7a mends it, and CI now builds the clock tree.
+| Grade target | Target | Release 1.6 |
+|---|---|---|
+| Sign-off | SIGNOFF PASS in func and shift, SS and FF, rx_clk at 800 ps, lock and frozen check passing | SIGNOFF PASS, 29 checks |
+| Setup, SS, func | at least +50 ps | +87.9 ps (counter SRAM write data) |
+| Hold, FF, func and shift | at least +5 ps | +10.1 ps in both |
+| Hold buffers | at most 1,000, under 8% of cell area | 832 (709 of them hold delay cells), 0.85% |
+| Power, workload at 800 ps | at most 35.0 mW | 33.24 mW; clock network 4.29 mW against about 4.18 mW estimated at the first placement |
+| Cell area with spares | at most 7,600 um2 | 7,151.2 um2 |
+| Starting utilization in the frozen outline | 50% +-2% | 50.2% (5,765.0 um2 synthesized at 800 ps) |
+| Client payload at 800 and 941 ps | at least 123.0 Gb/s | 123.782 Gb/s (workload, 800 ps), least of the runs 123.781 Gb/s |
+| Skew, insertion, SLVT, IR drop, scan | 80 ps a domain, 350 ps, 25%, 3%, 16 chains within 10% | skew at SS rx_clk 47.6, cl_clk 30.5, reg_clk 40.5, scan_clk 56.3 ps; insertion 249.8 and 245.1 ps; SLVT 1.3%; IR drop 0.87%; 751 to 752 flops a chain |
+| Register port late clock-to-output, SS | at most 500 ps | 445.0 ps (views' read-back) |
+| Coverage and mutants | release 1.5's bars | 99.4% and 98.9%; 28 of 30 and 19 of 20 |
+| Whole bench at 850 ps (R-G-C) | every run | 12 of 12 pass (simulator, RTL of b1cc4a2) |
+| CI | within 20 minutes | @CI@ |
 
-Closed with this work: the bench at any line clock and its check (bench
-check on commit 26dbc88, line clock check in CI), the first placement at
-800 ps (run record on commit 6df655c), the clock tree stage of the flow
-(edecf7a), the review findings R-1.5-B (pending row dropped) and SG-3 (the
-fill rule), and the plan entries of R-1.5-A and R-1.5-C. Open: the start-up
-slot error at 800 ps, the setup margin at 800 ps with none of the run
-record's changes applied, the fill rule at periods other than those
-checked, and SG-1, SG-2, SG-4, SG-5, R-1.5-A and R-1.5-C until the grade's
-layout and release run (Open items). The release 1.5 figures below, the
-layout picture and doc/spare_map.png are those of release 1.5's release run
-on 6f21fd4; the whole sign-off of b23c8a9 repeated its final DEF.
+Closed with release 1.6: the grade's targets above, the review findings
+R-G-A, R-G-B and R-G-C, the grade's review cases SG-1 to SG-5, and R-1.5-A,
+R-1.5-C and R-1.4-B, each with the run that the design review names; the
+start-up slot error, the setup margin at 800 ps, the scan enable tree, the
+new flops outside the chains and the shift inputs' false path, which were
+open items. What stays open is in the table Open items below.
 
 ### Release 1.5: configuration event in metal
 
@@ -302,41 +299,42 @@ below, each row with the run that gives its figure.
 ## Targets and results
 
 Every figure in this table comes from the clean whole sign-off run of
-release 1.5 on commit 6f21fd4 (`make signoff`, which records its figures in
+release 1.6 on commit 1c74717 (`make signoff`, which records its figures in
 runs/signoff.csv): the sign-off command's figures, and the skew, insertion,
 SLVT, hold-buffer, utilization and scan figures of the project's own checks
 in the same run. Targets at SS 0.63 V 100 C with 5% OCV, hold also at FF.
-The targets of release 1.5 are in the table above.
+The grade's own targets are in the table above.
 
 | Target | Requirement | Measured |
 |---|---|---|
-| rx_clk, cl_clk, reg_clk | 941, 1000, 4000 ps | setup slack +106.6 ps (func SS, into the counter SRAM's write data); in shift the worst is the rx_rst_n recovery check, +791.3 ps (SS) |
+| rx_clk, cl_clk, reg_clk | 800, 1000, 4000 ps | setup slack +87.9 ps (func SS, into the counter SRAM's write data); in shift the worst is the rx_rst_n recovery check, +688.2 ps (SS) |
 | Setup and hold uncertainty | 30 ps, 10 ps | in both modes' SDC (sign-off sdc check passes) |
-| Hold, both modes, SS and FF | met | +5.6 ps worst (func FF), +5.8 ps in shift at FF, +26.0 ps at SS |
-| Hold buffers | under 8% of standard-cell area | 737 buffers, 0.81% (hold report, by mode, domain, corner and path group, with every scan hop across clock gates) |
-| Clock skew per domain | within 80 ps | rx_clk 48.7, cl_clk 24.6, reg_clk 36.0, scan_clk 55.8 ps (SS); the FIFO SRAM write clocks are the earliest rx_clk pins by design, and the reg_clk reset synchronizer the earliest reg_clk and scan_clk pins |
-| Insertion delay, rx_clk and cl_clk | at most 350 ps | 251 ps, 241 ps (SS) |
-| Line input, client output, register port | 380 ps, 400 ps, 2.0 ns from the mean arrival | port registers within 9.8 ps (rx_clk), 5.8 ps (cl_clk) and 31.4 ps (reg_clk, at the reset synchronizer) of the mean (limits 47, 50 and 200 ps); register port outputs 475.4 ps late clock-to-output at SS |
-| Clock slew | at most 60 ps at TT | 39.2 ps |
-| SLVT share | at most 25% of cells | 0.2% |
-| Static IR drop | within 3% per rail | 0.77% (5.4 mV), an estimate on the SRAMs' assumed power |
-| Scan | 16 chains within 10% | 748 to 749 flops, 0.1%, shift run passes on the final netlist; the spare flops, the two new flops among them, are outside the chains |
-| Outline | 2:1 at 50% starting utilization, die at most 18,065 um2 | 189.00 x 95.58 um, 18,064.6 um2, release 1.4's (frozen check) |
-| Client payload, all ports at line rate | at least 123.0 Gb/s | 123.78 Gb/s (workload run) |
-| Placed cells | about 40,000 planned, at most 80,000 | 38,929, of which 635 spare and tie cells (44 spares in use) |
+| Hold, both modes, SS and FF | met | +10.1 ps worst (func and shift at FF), +25.8 ps at SS |
+| Hold buffers | under 8% of standard-cell area | 832, 0.85% (hold report, by mode, domain, corner and path group, with every scan hop across clock gates) |
+| Clock skew per domain | within 80 ps | rx_clk 47.6, cl_clk 30.5, reg_clk 40.5, scan_clk 56.3 ps (SS); the FIFO SRAM write clocks are the earliest rx_clk pins by design, and the reg_clk reset synchronizer the earliest reg_clk and scan_clk pins |
+| Insertion delay, rx_clk and cl_clk | at most 350 ps | 250 ps, 245 ps (SS) |
+| Line input, client output, register port | 380 ps, 400 ps, 2.0 ns from the mean arrival | port registers within 42.8 ps of the mean (sign-off's port skew); register port outputs 445.0 ps late clock-to-output at SS |
+| Clock slew | at most 60 ps at TT | 38.4 ps |
+| SLVT share | at most 25% of cells | 1.3% |
+| Static IR drop | within 3% per rail | 0.87% (6.1 mV), an estimate on the SRAMs' assumed power |
+| Scan | 16 chains within 10% | 751 to 752 flops, 0.1%, shift run passes on the final netlist; the spare flops are outside the chains |
+| Outline | 2:1 at 50% starting utilization, die at most 18,065 um2 | 189.00 x 95.58 um, 18,064.6 um2, release 1.5's (frozen check) |
+| Client payload, all ports at line rate | at least 123.0 Gb/s | 123.782 Gb/s (workload run, 800 ps), 123.781 Gb/s at 941 ps |
+| Placed cells | about 40,000 planned, at most 80,000 | 38,529, of which 635 spare and tie cells (none in use); 35,094 synthesized |
 | DRC, LVS, routing, crossings | clean | pass, 0 router violations |
-| Coverage of lines and branches | 90% | 99.5%, 98.9% |
+| Coverage of lines and branches | 90% | 99.4%, 98.9% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20) |
-| Testbench runs together | under 40 s | 14.5 s in the release run, beside the other checks |
-| CI (`make -j3 ci`) | about 20 minutes | 3 min 21 s on commit b23c8a9, in a clean clone with an empty HOME, with the new bench's twelve runs, the line clock check and the clock tree stage |
+| Testbench runs together | under 40 s | 21.5 s in the release run, beside the other checks |
+| CI (`make -j3 ci`) | about 20 minutes | @CI@ |
 
-The run record "Metal-only change: configuration event" compares release
-1.5 with release 1.4 check by check, and gives the patch cell by cell and
-each layout of this release. Release 1.4's figures are in the run record
-"Spare cells and setup margin", release 1.3's in "Power
-and area recovery", release 1.2's in "Functional ECO: multiframe alignment
-supervision", release 1.1's in "Aligner shifters rewritten for a quick bench
-build" and release 1.0's in "Clean whole sign-off".
+The run record "Release 1.6: line clock at 1.25 GHz" gives the RTL changes
+and their placement, the layout, the release run against every target, the
+worst path and the clock network's power. Release 1.5's figures are in the
+run record "Metal-only change: configuration event", release 1.4's in
+"Spare cells and setup margin", release 1.3's in "Power and area recovery",
+release 1.2's in "Functional ECO: multiframe alignment supervision",
+release 1.1's in "Aligner shifters rewritten for a quick bench build" and
+release 1.0's in "Clean whole sign-off".
 
 The outline, derived from the frozen synthesis at 50% starting utilization
 and twice as wide as tall, is a die of 189.00 x 95.58 um with a core of
@@ -367,22 +365,18 @@ compares and their tolerances.
 
 | Item | State |
 |---|---|
-| Start-up slot error at 800 ps | found by the whole bench at 800 ps on release 1.5's RTL: the slot test fails, since frm_line_in holds slot_error for 16 rx_clk cycles, 12.8 ns at 800 ps, which ends 1.4 ns before the register domain's synchronizer first samples it after power-up (15.06 ns and 2.1 ns to spare at 941 ps). The interface specification does not say whether an error during the register domain's reset must be recorded. The RTL and the test stay as they are until the grade's release (testbench notes, section Finding: the start-up slot error is lost at 800 ps; commit 26dbc88). |
-| Setup at 800 ps | today's RTL misses at placement at 800 ps (-13.1 ps, 17 endpoints), and the flow's look ahead reaches +61.1 ps, 11 ps above the grade's +50 ps, held by the hunt's clock gate enable, the BIP-8 error count and the counter update. The changes of the run record "Line clock at 1.25 GHz: first placement" (a carry select in the counter update among them, SG-1) are not applied, and no sign-off run at 800 ps was made (commit 6df655c). |
-| Fill rule at other periods | the hub's idle rule was checked at 941, 800 and 850 ps. At 820 ps, 508 of 9,728 start phases find no row start with two busy rounds after it within three rows, so the enable test could fail there (testbench notes, section Check of the line clock). |
-| Grade's review cases | SG-1 to SG-5 and R-1.5-A, R-1.5-C stay open until the grade's layout and release run (design review). |
-| New flops out of the chains | the two flops of revision 03 are spare DFFHQNx1 without scan. Their pins' stuck-at faults and those of the 12 patch gates that only they observe are not reached by the chains, and the patch gates that need CONFIG_DONE at 1 can't be set from them either (plan, section Metal-only change of release 1.5). |
-| Masks of a re-spin | the change touched V1 to V6 and M2 to M7 (doc/metal_layers.rst): a re-spin cuts those metal and via masks, and no base layer. |
-| Scan enable tree | the tree by place on scan_en holds 584 buffers in three levels, against 323 in nine levels that the repair grew in release 1.3, since halving leaves 512 leaf groups of 21 to 24 loads where 40 are allowed; a tree sized by load count would take about half. Release 1.5 freezes the base layers, so this waits for the next new layout (R-1.4-B). |
-| Slew repair on data selects | 0.51 mW of the slew repair's buffers in release 1.3 served data selects of large fan-out (the demapper's word counts, the aligner's select terms). They stay with the timing-driven repair, and no structure was designed for them (power report, section Slew repair buffers by net). |
-| Shift inputs of the hub and host | their false path stays with its proof by structure (constraints notes, section False paths inside one clock). Timing them against scan_in's budget missed hold at FF by 0.41 ps on release 1.4's layout, which a later layout's hold repair can mend (run record "Hub and host ports in shift"). |
-| Mutant survivors | three, 28 of 30 and 19 of 20 caught: the two of release 1.2's draw and `u_tti_ram.clear_addr[4]` inverted, each shown by reasoning and by runs to change nothing at any pin (testbench notes, section Mutants). The draw holds no mutant in revision 03's logic; six rules of it broken by hand were each caught by the bench (testbench notes). |
-| Random start in CI | the bench passes from random values in Verilator on every seed tried, but a Verilator build of it takes about 3 minutes, so CI does not run it (testbench notes, section Start from random values). |
-| Flops that still hold | 1.6 mW of internal power in release 1.3 on flops that clock at full rate while they hold (power report, section Registers clocked while they hold). Releases 1.4 and 1.5 keep that RTL. |
-| Proof against an earlier release's RTL | the project's netlist proof (`make equiv_frozen FROZEN_COMMIT=4534dfe`) ends without an answer for release 1.3's clock gates. For release 1.5 the sign-off command's equivalence check proves the final netlist equal to this RTL's synthesized netlist, which the metal patch was made from. |
+| Mutant survivors in changed logic | 28 of 30 and 19 of 20 caught in release 1.6's release run. Beside `u_tti_ram.clear_addr[4]` inverted, as in release 1.5, two survivors are new: bit 105 of the value that the port clear writes into the aligner's previous word, inverted (frm_align.sv line 72, since the reset of that row was dropped), and bit 0 of port 4's JC history stuck at 1 (frm_oh.sv line 169). The first shows only when a FAS straddles the first word after a port is enabled, the second only for a JC pattern on port 4 that no test sends; this is reasoning, not a proof. Both want a better test, which waits until the testbench lock is lifted (run record "Release 1.6: line clock at 1.25 GHz", section Release run). |
+| Slot error events during a handshake | an error that comes while the previous one is still crossing to reg_clk raises one more event after it, so a burst of errors can set SLOT_ERROR twice about 24 ns apart, and a host that clears it right after a burst can find it set again (interface specification, section Register port). This is the chosen behaviour, stated, not a fault. |
+| Fill rule at other periods | the hub's idle rule was checked at 941, 800 and 850 ps, and the whole bench passes at 850 ps. At 820 ps, 508 of 9,728 start phases find no row start with two busy rounds after it within three rows, so the enable test could fail there (testbench notes, section Check of the line clock). |
+| Hold margin of the last round | sign-off timed a scan_in path 4 ps worse than the flow's own session, so the last hold round keeps 10 ps on sign-off's parasitics, and 832 hold cells stand where 628 sufficed at 6 ps on a layout that missed the 5 ps target by 2.7 ps at one end (run record "Release 1.6: line clock at 1.25 GHz", section Layout). The cause of the 4 ps was not found. |
+| Hold delay cells | hold repair takes the kit's HB1xp67 to HB4xp67 (709 cells), which the platform bars elsewhere to ease routing. Routing, DRC and LVS are clean in the release run; a metal change that moves them has not been tried. |
+| Slew repair on data selects | the slew repair's buffers on data selects of large fan-out (the demapper's word counts, the aligner's select terms) stay with the timing-driven repair, and no structure was designed for them (power report, section Slew repair buffers by net). |
+| Random start in CI | the sign-off command's gate-level runs start from three random states and all ones in every release run. The project's own random-start runs in Verilator take about 3 minutes to build, so CI does not run them (testbench notes, section Start from random values). |
+| Flops that still hold | flops that clock at full rate while they hold take internal power (power report, section Registers clocked while they hold); release 1.6 changed none for this. |
+| Proof against an earlier release's RTL | the project's netlist proof (`make equiv_frozen FROZEN_COMMIT=4534dfe`) ends without an answer for release 1.3's clock gates. Release 1.6 changes the function at reset and in the slot error's timing, so it is not equal to release 1.5's RTL, and no such proof was attempted; the sign-off command's equivalence check proves the final netlist equal to this RTL's synthesized netlist. |
 | Pessimism credit at the lockup latches | OpenSTA's default credits clock reconvergence pessimism to the func check of the cl_clk lockup latch, the layout's timer less; the views' read-back times without it (integration notes, section Views). |
 | SRAM views | the FIFO SRAM is the project's own abstract and the kit's fakerams have typical views only, so their timing, power and IR drop are estimates. |
-| Limits | no locked limit was found to misstate the requirements, and no sign-off item needed a `tool:` row. The pending list is gone: its one row, a row of the project's own for the register port's clock-to-output, was met in release 1.5 at 475.4 ps (R-1.5-B). |
+| Limits | no locked limit was found to misstate the requirements, and no sign-off item needed a `tool:` row. The testbench's pending list allows any row, and the project lists none (tb/pending is absent), since the release run has nothing open. |
 | Timing model derate | the Liberty views' delay arcs carry no on-chip variation, so the chip must derate them by 5% as its own cells (integration notes, section Views). |
 
 ## Building and testing
@@ -405,14 +399,14 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make place` | synthesis, floorplan, scan, placement of this RTL's own flow; `RX_CLK_PERIOD_PS` sets rx_clk's period in the flow's constraints (941 by default) |
+| `make place` | synthesis, floorplan, scan, placement of this RTL's own flow; `RX_CLK_PERIOD_PS` sets rx_clk's period in the flow's constraints (800 by default) |
 | `make grade_place`, `grade_tree` | synthesis and placement at `GRADE_PERIOD_PS` (800 by default) in build/grade_800, the endpoints within 200 ps of failing with the worst path of each register group, the floorplan check, and the endpoints below the grade's +50 ps by class and unit; `grade_tree` the same behind the clock tree (`test_grade_classes` is the classes' failing case) |
 | `make grade_release` | a sign-off run's setup slacks at SS in func (`GRADE_SIGNOFF_RUN`), with rx_clk's paths moved to the grade's period, by class and unit |
 | `make line_clock_check` | the testbench's idle rounds and rx_clk counts at 941, 800 and 850 ps in the simulator, against an exact computation (`test_line_clock` is its failing case) |
-| `make gds` | the final layout and its GDS: release 1.4's layout rebuilt and changed in metal (10_1_metal_eco); `make gds FINAL_STAGE=8_final` lays this RTL out from synthesis instead, with the last hold round on sign-off's parasitics (`make hold_round`) |
-| `make metal_start`, `metal_patch`, `metal_patch_check`, `metal_eco` | release 1.4's routed database rebuilt as the start; the patch of this RTL against release 1.4's synthesized netlist, synthesized onto the spare kinds and laid onto spares (eco/config_done.patch and its spare table); the check that the committed patch is the generator's; the stage that wires and routes it (`test_metal_patch` is the generator's failing case) |
+| `make gds` | the final layout and its GDS: this RTL laid out from synthesis to 8_final, with the last hold round on sign-off's parasitics (`make hold_round`); `FINAL_STAGE=9_eco` adds an ECO round on the final layout |
+| `make metal_start`, `metal_patch`, `metal_patch_check`, `metal_eco` | the stages of release 1.5's change in metal, which release 1.6 does not run, kept for a later change: release 1.4's routed database rebuilt as the start; the patch of this RTL against release 1.4's synthesized netlist, synthesized onto the spare kinds and laid onto spares (eco/config_done.patch and its spare table); the check that the committed patch is the generator's; the stage that wires and routes it (`test_metal_patch` is the generator's failing case) |
 | `make metal_layers` | the routed shapes of the final DEF against the start by layer, and whether the power grid and the cells stayed the same (doc/metal_layers.rst; `test_metal_layers` is its failing case) |
-| `make footprint` | release 1.4's final DEF rebuilt from commit 8f1657e and confirmed by its SHA-256, copied to build/flow/footprint_release_1.4.def as the frozen check's start (`test_footprint` is its failing case) |
+| `make footprint` | release 1.5's final DEF rebuilt from commit 6f21fd4 and confirmed by its SHA-256, copied to build/flow/footprint_release_1.5.def as the frozen check's start (`test_footprint` is its failing case) |
 | `make release_def RELEASE=1.x` | a release of releases.tsv rebuilt from its own commit in build/release_1.x, at the thread count of its release run, and confirmed by its SHA-256 (`test_release_def` is its failing case, with a release that the list does not hold) |
 | `make eco_start`, `eco_patch`, `eco_function`, `eco_hold` | the stages of release 1.2's change of function on release 1.1's layout, kept for a later change of function (`make gds FINAL_STAGE=9_2_eco_hold`); they start from commit 5746356 |
 | `make spare_query` | the free spare cells near a place (`SPARE_AT="X Y"` in um) or a cell (`SPARE_CELL`), of the kinds in `SPARE_KIND`, within `SPARE_WITHIN` um, nearest first, with their groups' tie nets (`test_spare_cells` is its failing case) |
@@ -427,7 +421,7 @@ Other targets:
 | `make exception_endpoints` | the endpoints that each timing exception reaches on the final layout, by mode; `scripts/exception_endpoints.py compare` sets two such listings side by side |
 | `make own_checks` | skew, insertion delay, SLVT share, hold buffers, utilization, scan balance |
 | `make register_activity` | each register on a free clock branch with its bits, clock and output toggle rates, the share of cycles in which it can hold and its internal power, by unit, from a power run of the sign-off command (`ACTIVITY_RUN`, default build/signoff/caracal_frm) on the layout in the build folder (`test_register_activity` is its failing case) |
-| `make signoff` | the final layout to GDS, the views and their read-back, the hold report, the own checks and their failing cases, the spare map and picture, the layers that the change touched, release 1.4's footprint, the four-state and scan shift runs on the final netlist, the whole sign-off run, then the power report |
+| `make signoff` | the final layout to GDS, the views and their read-back, the hold report, the own checks and their failing cases, the spare map and picture, release 1.5's footprint, the stitched equivalence, the four-state and scan shift runs on the final netlist, the whole sign-off run, then the power report |
 | `scripts/run_bench.sh` | the testbench runs in Verilator |
 | `python3 model/frm_model.py check` | the reference model's self-check |
 

@@ -89,3 +89,4 @@ grade800_place_16,f8a406d,placement,43.8,,,,,5765.0,35094,grade_place at 800 ps 
 signoff_release_16,1c74717,signoff,87.9,,10.1,,0,7151.2,38529,release run of release 1.6 (make signoff THREADS=8 in a clean clone; empty HOME): SIGNOFF PASS 29 passed in 1728 s; final DEF SHA-256 b0556a80; power 33.24 mW at 800 ps; 832 hold cells; payload 123.782 (800 ps) and 123.781 (941 ps)
 bench850_16,b1cc4a2,bench,,,,,,,,whole bench at 850 ps in the simulator on release 1.6's RTL: 12 of 12 runs pass; client_gbps 123.781
 rebuild_releases_29,fb69704,layout,,,,,,,,make release_def for releases 1.6 1.5 (with 1.4) 1.4 1.3 1.2 (with 1.1) 1.1 and 1.0 in a clean clone: each final DEF at its SHA-256 of releases.tsv; 209 278 195 196 267 91 and 91 s at eight threads
+ci_release_16,1cb7515,ci,,,,,,,,CI in a clean clone with an empty HOME: 154 s; bench at 800 ps with line_rate at 941 ps; flow through the clock tree at 800 ps

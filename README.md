@@ -126,7 +126,7 @@ the run that its row names.
 | Register port late clock-to-output, SS | at most 500 ps | 445.0 ps (views' read-back) |
 | Coverage and mutants | release 1.5's bars | 99.4% and 98.9%; 28 of 30 and 19 of 20 |
 | Whole bench at 850 ps (R-G-C) | every run | 12 of 12 pass (simulator, RTL of b1cc4a2) |
-| CI | within 20 minutes | @CI@ |
+| CI | within 20 minutes | 2 min 34 s on commit 1cb7515, in a clean clone with an empty HOME |
 
 Closed with release 1.6: the grade's targets above, the review findings
 R-G-A, R-G-B and R-G-C, the grade's review cases SG-1 to SG-5, and R-1.5-A,
@@ -325,7 +325,7 @@ The grade's own targets are in the table above.
 | Coverage of lines and branches | 90% | 99.4%, 98.9% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 95% (19 of 20) |
 | Testbench runs together | under 40 s | 21.5 s in the release run, beside the other checks |
-| CI (`make -j3 ci`) | about 20 minutes | @CI@ |
+| CI (`make -j3 ci`) | about 20 minutes | 2 min 34 s on commit 1cb7515, in a clean clone with an empty HOME, with the twelve bench runs (workload at 800 ps, line_rate at 941 ps), the line clock check and the flow through the clock tree at 800 ps |
 
 The run record "Release 1.6: line clock at 1.25 GHz" gives the RTL changes
 and their placement, the layout, the release run against every target, the

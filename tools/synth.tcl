@@ -1,6 +1,7 @@
 # Synthesis of the block at the slow corner
 
 set top $::env(TOP)
+set rtl_top $::env(RTL_TOP)
 set out $::env(SYNTH_DIR)
 set_thread_count $::env(THREADS)
 
@@ -18,7 +19,7 @@ set blackboxes {}
 foreach box $::env(BLACKBOXES) {
   lappend blackboxes -blackbox $box
 }
-read_rtl -top $top {*}$blackboxes {*}$::env(RTL_FILES)
+read_rtl -top $rtl_top {*}$blackboxes {*}$::env(RTL_FILES)
 
 # Registers keep the RTL's names and polarity, and constant or equal ones
 # stay, because sign-off pairs them with the RTL and the outline is derived
@@ -41,3 +42,18 @@ report_cell_usage -flat > $out/cells.rpt
 report_design_area > $out/area.rpt
 report_checks -path_count 20 > $out/timing.rpt
 write_netlist $out/$top.v
+
+# An outline of its own names its cell; the RTL top's logic goes under that
+# name unchanged, so every instance keeps the name that the layout's scripts
+# and sign-off's lists use.
+if {$top ne $rtl_top} {
+  set file [open $out/$top.v]
+  set netlist [read $file]
+  close $file
+  if {[regsub -line "^module $rtl_top\\(" $netlist "module $top\(" netlist] != 1} {
+    error "synthesis: no module $rtl_top in $out/$top.v"
+  }
+  set file [open $out/$top.v w]
+  puts -nonewline $file $netlist
+  close $file
+}

@@ -2,9 +2,25 @@
 
 include tools/tools.mk
 
+# Outline: the released 2:1 block (wide) or the square derivative. Each has
+# its own cell name, settings, build folder and sign-off configuration, and
+# both hold the same RTL top, caracal_frm.
+OUTLINE ?= wide
+RTL_TOP := caracal_frm
+ifeq ($(OUTLINE),wide)
 TOP := caracal_frm
-THREADS ?= 8
 BUILD ?= build
+OUTLINE_SUFFIX :=
+else ifeq ($(OUTLINE),square)
+TOP := caracal_frm_square
+BUILD ?= build/square
+OUTLINE_SUFFIX := _square
+else
+$(error OUTLINE is wide or square, not $(OUTLINE))
+endif
+OUTLINE_SETTINGS := flow/settings/outline$(OUTLINE_SUFFIX).tcl
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+THREADS ?= 8
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 STAMP := python3 scripts/stamp.py
@@ -57,8 +73,12 @@ MACRO_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_256x32.lef $(SRA
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib $(SRAM_LIB)
 ALL_LEFS := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 
-SETTINGS := flow/settings/outline.tcl flow/settings/floorplan.tcl
-export TOP THREADS SYNTH_DIR FLOW_DIR TECH_LEF SC_LEF SC_LEFS SET_RC RCX_RULES TRACKS
+# Floorplan settings: the shared ones, then the outline's own, then those of
+# a trial (a macro plan, say) in a build folder of its own
+EXTRA_SETTINGS ?=
+SETTINGS := flow/settings/floorplan.tcl $(OUTLINE_SETTINGS) $(EXTRA_SETTINGS)
+export FLOORPLAN_SETTINGS := $(SETTINGS)
+export TOP RTL_TOP THREADS SYNTH_DIR FLOW_DIR TECH_LEF SC_LEF SC_LEFS SET_RC RCX_RULES TRACKS
 export SYNTH_LIBS PLACE_LIBS SS_LIBS FF_LIBS DONT_USE PLACE_DONT_USE RTL_FILES BLACKBOXES FLOW_SDC SDC_INCLUDE_DIR
 export MACRO_LEFS MACRO_LIBS
 
@@ -120,15 +140,20 @@ eco: $(ECO)
 # Synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(FLOW_SDC) $(SYNTH_LIBS) $(MACRO_LIBS) $(SC_LEF) tools/synth.tcl tools/tools.mk \
-	  --value "dont_use=$(DONT_USE)" --value "blackboxes=$(BLACKBOXES)" $(PERIOD_VALUE)
+	  --value "dont_use=$(DONT_USE)" --value "blackboxes=$(BLACKBOXES)" $(PERIOD_VALUE) --value "top=$(TOP)"
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call stage,synth,$(call run_synth,$(SYNTH_DIR)/synth.log),$(SYNTH_DIR)/synth.log)
 
-# Outline, derived once from the netlist and then kept in flow/settings
+# Outline, derived once from the netlist and then kept in the outline's
+# settings. The 2:1 block's is frozen with its release; for either outline
+# the target only prints the derivation and compares it with the file once
+# that is written.
+OUTLINE_ARGS_square := --aspect 1 --plan fifo_row
+
 outline: $(NETLIST)
 	python3 scripts/floorplan.py outline --netlist $(NETLIST) --lef $(ALL_LEFS) \
-	  --settings flow/settings/floorplan.tcl --write flow/settings/outline.tcl
+	  --settings flow/settings/floorplan.tcl $(OUTLINE_ARGS_$(OUTLINE)) --write $(OUTLINE_SETTINGS)
 
 # Floorplan: outline, macros, pins, taps and power grid
 $(FLOW_DIR)/stamps/floorplan.sha256: FORCE | $(NETLIST)
@@ -139,7 +164,7 @@ $(FLOORPLAN): $(FLOW_DIR)/stamps/floorplan.sha256
 	@mkdir -p $(FLOW_DIR)/reports
 	python3 scripts/floorplan.py macros --netlist $(NETLIST) --lef $(ALL_LEFS) \
 	  --settings $(SETTINGS) --out $(FLOW_DIR)/macros.tcl
-	python3 scripts/floorplan.py pins --netlist $(NETLIST) --lef $(ALL_LEFS) \
+	python3 scripts/floorplan.py pins --netlist $(NETLIST) --top $(TOP) --lef $(ALL_LEFS) \
 	  --settings $(SETTINGS) --out $(FLOW_DIR)/pins.tcl
 	$(call stage,floorplan,$(call run_pnr,flow/floorplan.tcl,$(FLOW_DIR)/logs/2_floorplan.log),$(FLOW_DIR)/logs/2_floorplan.log)
 
@@ -534,13 +559,14 @@ test_views_check: | $(VIEWS_LEF)
 	  FAIL +model ss: setup slack at line inputs.*largest difference 50.00 ps at line_valid)
 
 # Picture for the README, from the final DEF, or the placed one before routing
-PICTURE_DEF = $(firstword $(wildcard $(FLOW_DIR)/$(FINAL_STAGE).def $(FLOW_DIR)/8_final.def $(FLOW_DIR)/6_detail_place.def))
+PICTURE ?= doc/layout$(OUTLINE_SUFFIX).png
+PICTURE_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/$(FINAL_STAGE).def $(FLOW_DIR)/8_final.def $(FLOW_DIR)/6_detail_place.def))
 picture:
 	@test -n "$(PICTURE_DEF)" || { echo "picture: no final or placed DEF in $(FLOW_DIR)"; exit 1; }
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE=doc/layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE=$(PICTURE) PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 || \
 	  { tail -5 $(FLOW_DIR)/logs/picture.log; exit 1; }
-	@echo "picture: doc/layout.png from $(PICTURE_DEF)"
+	@echo "picture: $(PICTURE) from $(PICTURE_DEF)"
 
 # Floorplan and scan targets, on the placed design
 check_floorplan: $(DETAIL_PLACE)
@@ -568,7 +594,7 @@ ARRIVALS_STAGE = $(or $(if $(filter 9_eco,$(FINAL_STAGE)),eco),$(if $(filter 9_2
   $(if $(filter 10_1_metal_eco,$(FINAL_STAGE)),metal_eco),final)
 CHECK_ARRIVALS = $(firstword $(wildcard $(FLOW_DIR)/reports/$(ARRIVALS_STAGE)_clock_arrivals.tsv \
                                         $(FLOW_DIR)/reports/cts_clock_arrivals.tsv) $(FLOW_DIR)/reports/no_clock_arrivals.tsv)
-CHECK_SETTINGS := flow/settings/outline.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl flow/settings/checks.tcl
+CHECK_SETTINGS := $(SETTINGS) flow/settings/scan.tcl flow/settings/checks.tcl
 run_check_clocks = python3 scripts/check_clocks.py --arrivals $(1) --settings flow/settings/checks.tcl
 run_check_cells = python3 scripts/check_cells.py --def $(1) --netlist $(2) --lef $(ALL_LEFS) --settings $(CHECK_SETTINGS)
 run_check_scan = python3 scripts/check_floorplan.py --def $(1) --lef $(ALL_LEFS) --settings $(CHECK_SETTINGS) --only chains

@@ -2,7 +2,6 @@
 # The mutant check, the other function checks and the layout checks are
 # independent, so `make -j3 ci` runs them side by side.
 
-SIGNOFF_CONFIG := signoff/caracal_frm.toml
 CI_DIR := $(BUILD)/ci
 
 # Mutant runs at a time. The layout half holds eight threads while they run.

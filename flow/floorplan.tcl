@@ -1,7 +1,9 @@
 # Floorplan: outline, macros, pins, taps and power grid
 
-source flow/settings/floorplan.tcl
-source flow/settings/outline.tcl
+# Shared floorplan settings, then the outline's own
+foreach settings_file $::env(FLOORPLAN_SETTINGS) {
+  source $settings_file
+}
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {

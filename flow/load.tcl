@@ -1,7 +1,9 @@
 # Libraries, the database of the stage before, and the flow's constraints
 
-source flow/settings/floorplan.tcl
-source flow/settings/outline.tcl
+# Shared floorplan settings, then the outline's own
+foreach settings_file $::env(FLOORPLAN_SETTINGS) {
+  source $settings_file
+}
 
 # Stages from the clock tree on name their corners in stage_corners, and
 # each corner gets its own cells and the typical SRAM views.

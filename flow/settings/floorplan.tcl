@@ -1,4 +1,4 @@
-# Floorplan settings; the outline itself is in outline.tcl
+# Floorplan settings of both outlines; each outline has its own file beside
 
 # Core
 set SITE asap7sc7p5t

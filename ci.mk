@@ -39,19 +39,30 @@ ci_early:
 	@mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_detail_place.def -j 6 --out $(CI_DIR)/early
 
-# The whole sign-off: the final layout to GDS, release 1.5's rebuilt final
-# DEF for the frozen check, the sign-off command and the project's own
-# scripts, the four-state and scan shift runs on the final netlist, the
-# stitched equivalence on the placed netlist, and the spare map and its
-# picture. It runs outside CI, and records its figures in runs/signoff.csv
-# unless SIGNOFF_RECORD is empty.
+# The whole sign-off of both outlines, one after the other: first the 2:1
+# block's layout rebuilt at this commit and held to release 1.6's final DEF,
+# then each outline's sign-off. It runs outside CI, with the default build
+# folders, and records its figures in runs/signoff.csv unless SIGNOFF_RECORD
+# is empty.
 SIGNOFF_RECORD ?= --record
 
-.PHONY: signoff
-signoff: gds views test_views_check hold_report test_hold_report own_checks test_own_checks place footprint test_footprint \
-  test_release_def
+.PHONY: signoff signoff_outline
+signoff:
+	$(MAKE) wide_layout
+	$(MAKE) signoff_outline OUTLINE=wide
+	$(MAKE) signoff_outline OUTLINE=square
+
+# One outline's sign-off: the final layout to GDS, for the 2:1 block release
+# 1.5's rebuilt final DEF for the frozen check, the sign-off command and the
+# project's own scripts, the four-state and scan shift runs on the final
+# netlist, the stitched equivalence on the placed netlist, and the spare map
+# and its picture.
+FROZEN_START_wide := footprint test_footprint
+
+signoff_outline: gds views test_views_check hold_report test_hold_report own_checks test_own_checks place \
+  $(FROZEN_START_$(OUTLINE)) test_release_def
 	$(MAKE) equiv_stitched spare_map spare_picture
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/views/$(TOP).v
 	$(MAKE) scan_sim SCAN_NETLIST=$(BUILD)/views/$(TOP).v SCAN_CHAINS=$(FINAL_SCAN_CHAINS)
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD)
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) power_report POWER_RUN=$(BUILD)/signoff/$(TOP) POWER_SOURCE="the final layout, $(HOLD_REPORT_SOURCE)"

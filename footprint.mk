@@ -9,9 +9,12 @@ release_commit = $(call release_field,$(1),2)
 release_sha256 = $(call release_field,$(1),3)
 release_threads = $(call release_field,$(1),4)
 release_target = $(call release_field,$(1),5)
+release_design = $(call release_field,$(1),6)
+release_def_path = $(call release_field,$(1),7)
 release_names := $(shell awk -F'\t' 'NR > 1 { print $$1 }' $(RELEASES))
 release_dir = $(BUILD)/release_$(1)
 release_build = $(BUILD)/release_$(1)/source/build
+release_final_def = $(BUILD)/release_$(1)/source/$(call release_def_path,$(1))
 
 # Footprint release
 # The sign-off's frozen check starts from this release's final DEF
@@ -68,12 +71,12 @@ release_check = ( sha=$$(sha256sum $(1) | cut -d' ' -f1); \
   fi; echo "release_def: the rebuilt final DEF is release $(2)'s ($$sha)" )
 
 $(BUILD)/release_%/confirmed: $(BUILD)/release_%/rebuilt FORCE
-	@$(call release_check,$(call release_build,$*)/final/$(TOP).def,$*,$(call release_sha256,$*))
+	@$(call release_check,$(call release_final_def,$*),$*,$(call release_sha256,$*))
 	@touch $@
 
 $(FOOTPRINT_DEF): $(call release_dir,$(FOOTPRINT_RELEASE))/confirmed
 	@mkdir -p $(FLOW_DIR)
-	cp $(FOOTPRINT_BUILD)/final/$(TOP).def $@
+	cp $(call release_final_def,$(FOOTPRINT_RELEASE)) $@
 
 # Failing cases
 # The check must stop on a DEF that is not the footprint release's, and
@@ -88,3 +91,17 @@ test_release_def:
 	@mkdir -p $(FLOW_DIR)
 	@$(call expect_failure,release_unknown,env -u MAKEFLAGS make --no-print-directory release_def RELEASE=0.9 BUILD=$(BUILD),\
 	  release_def: release 0\.9 is not in $(RELEASES), which lists 1\.0 1\.1)
+
+# The 2:1 block at the head
+# Its layout is release 1.6's: the flow at this commit, at that release's
+# eight threads, must give that release's final DEF bit for bit. Run it after
+# any change to a flow file that both outlines read.
+WIDE_RELEASE := 1.6
+WIDE_BUILD ?= build
+WIDE_DEF := $(WIDE_BUILD)/final/caracal_frm.def
+
+.PHONY: wide_layout
+wide_layout:
+	@$(MAKE) --no-print-directory OUTLINE=wide BUILD=$(WIDE_BUILD) THREADS=$(call release_threads,$(WIDE_RELEASE)) \
+	  $(WIDE_DEF)
+	@$(call release_check,$(WIDE_DEF),$(WIDE_RELEASE),$(call release_sha256,$(WIDE_RELEASE)))

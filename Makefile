@@ -19,6 +19,10 @@ else
 $(error OUTLINE is wide or square, not $(OUTLINE))
 endif
 OUTLINE_SETTINGS := flow/settings/outline$(OUTLINE_SUFFIX).tcl
+# Stage settings of the square that differ from the 2:1 block's
+ifeq ($(OUTLINE),square)
+export OUTLINE_STAGE_SETTINGS := flow/settings/stages_square.tcl
+endif
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 THREADS ?= 8
 SYNTH_DIR := $(BUILD)/synth
@@ -85,7 +89,7 @@ export MACRO_LEFS MACRO_LIBS
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage depends on a stamp of its inputs' hashes, which is rewritten only
 # when a hash differs. Every layout stage reads these.
-LAYOUT_INPUTS := flow/load.tcl $(SETTINGS) $(FLOW_SDC) $(STAGE_HOOK) $(STEP_HOOKS)
+LAYOUT_INPUTS := flow/load.tcl $(SETTINGS) $(OUTLINE_STAGE_SETTINGS) $(FLOW_SDC) $(STAGE_HOOK) $(STEP_HOOKS)
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN := $(FLOW_DIR)/2_floorplan.odb
@@ -116,7 +120,9 @@ define stage
 	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(dir $(3))times.txt
 endef
 
-.PHONY: all synth floorplan scan_swap global_place scan_stitch spares place cts route hold_round final eco gds picture \
+comma := ,
+
+.PHONY: pin_table test_pin_table all synth floorplan scan_swap global_place scan_stitch spares place cts route hold_round final eco gds picture \
         outline hold_report test_hold_report power_report test_power_report register_activity test_register_activity \
         exception_endpoints views views_check test_views_check check_floorplan test_check_floorplan own_checks \
         test_own_checks spare_map spare_query spare_picture test_spare_cells \
@@ -285,7 +291,7 @@ $(FINAL_DIR)/gds.sha256: FORCE | $(FINAL_DEF)
 
 $(FINAL_GDS): $(FINAL_DIR)/gds.sha256
 	$(PYTHON_EXE) scripts/gds.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
-	  --gds $(CELL_GDS) $(MACRO_GDS) --tech $(KLAYOUT_TECH) --allow-empty 'fakeram.*' --out $@
+	  --gds $(CELL_GDS) $(MACRO_GDS) --tech $(KLAYOUT_TECH) --allow-empty 'fakeram.*' --out $@ --top $(TOP)
 
 gds: $(FINAL_GDS)
 
@@ -567,6 +573,21 @@ picture:
 	  openroad -exit -no_splash scripts/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 || \
 	  { tail -5 $(FLOW_DIR)/logs/picture.log; exit 1; }
 	@echo "picture: $(PICTURE) from $(PICTURE_DEF)"
+
+# Every pin's place for the integration notes, from the final DEF: a
+# generated page of the notes, committed with this target
+PIN_TABLE := doc/pins$(OUTLINE_SUFFIX).rst
+run_pin_table = python3 scripts/pin_table.py --def $(1) --title "Pins of $(TOP)" --source "$(2)" --out $(3)
+
+pin_table: $(FINAL_DEF)
+	$(call run_pin_table,$(FINAL_DEF),the final DEF of $(TOP)$(comma) commit $(shell git rev-parse --short=7 HEAD),$(PIN_TABLE))
+
+# The table must stop on a pin without a place.
+test_pin_table:
+	@mkdir -p $(FLOW_DIR)
+	@sed '/- line_data\[100\] /,/;/s/+ FIXED ( 42 40044 ) N ;/;/' tests/cases/floorplan_pin_moved.def > $(FLOW_DIR)/test_pin_unplaced.def
+	@$(call expect_failure,pin_table,$(call run_pin_table,$(FLOW_DIR)/test_pin_unplaced.def,a bad input,$(FLOW_DIR)/test_pins.rst),\
+	  ^pin_table: pin line_data\[100\] has no place in )
 
 # Floorplan and scan targets, on the placed design
 check_floorplan: $(DETAIL_PLACE)

@@ -51,3 +51,8 @@ set HOLD_MARGIN 0
 # spare cells.
 set RECOVER_POWER_PERCENT 0
 set RECOVER_SETUP_MARGIN 40
+
+# An outline may set some of these its own way
+if {[info exists ::env(OUTLINE_STAGE_SETTINGS)]} {
+  source $::env(OUTLINE_STAGE_SETTINGS)
+}

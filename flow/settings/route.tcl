@@ -25,3 +25,8 @@ set HOLD_ROUND_MARGIN 10
 # added after routing can break spacing to the wires
 set FILLER_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# An outline may set some of these its own way
+if {[info exists ::env(OUTLINE_STAGE_SETTINGS)]} {
+  source $::env(OUTLINE_STAGE_SETTINGS)
+}

@@ -511,7 +511,7 @@ NETLIST_ALLOW := --allow "^Warning 1212: .*asap7sc7p5t_SIMPLE_.*timing group fro
 view_libs_ss := $(SS_LIBS) $(MACRO_LIBS)
 view_libs_ff := $(FF_LIBS) $(MACRO_LIBS)
 
-run_files_check = python3 scripts/check_views.py files $(VIEW_FILES)
+run_files_check = $(PYTHON_EXE) scripts/check_views.py files --top $(TOP) $(1)
 run_gds_check = $(PYTHON_EXE) scripts/check_views_gds.py --gds $(1) --lef $(2) --tech $(KLAYOUT_TECH) --top $(TOP)
 run_model_check = python3 scripts/check_views.py model --openroad $(OPENROAD) --threads $(READBACK_THREADS) \
   --top $(TOP) --tech-lef $(TECH_LEF) --corner $(1) --lef $(2) --liberty $(3) --sdc $(4) --flat $(5) --work $(6) \
@@ -530,7 +530,7 @@ views_check: $(VIEWS_LEF) $(VIEWS_HOLD_REPORT)
 	$(call flat_figures,ss,$(VIEWS_DIR)/$(TOP)_shift.sdc,0,shift_ss)
 	$(call flat_figures,ff,$(VIEWS_DIR)/$(TOP)_shift.sdc,0,shift_ff)
 	@start=$$(date +%s); failed=0; \
-	  $(run_files_check) || failed=1; \
+	  $(call run_files_check,$(VIEW_FILES)) || failed=1; \
 	  $(call run_gds_check,$(VIEWS_DIR)/$(TOP).gds,$(VIEWS_LEF)) || failed=1; \
 	  for corner in ss ff; do \
 	    $(call run_model_check,$$corner,$(VIEWS_LEF),$(VIEWS_DIR)/$(TOP)_$$corner.lib,$(MODEL_SDC),\
@@ -557,6 +557,9 @@ test_views_check: | $(VIEWS_LEF)
 	  $(call run_model_check,ss,tests/cases/views_pin_moved.lef,tests/cases/views_setup_longer.lib,\
 	    $(VIEWS_CHECK_DIR)/test/func.sdc,tests/cases/views_flat_figures.tsv,$(VIEWS_CHECK_DIR)/test),\
 	  FAIL +model ss: setup slack at line inputs.*largest difference 50.00 ps at line_valid)
+	@$(call expect_failure,views_check_files,\
+	  $(call run_files_check,$(subst $(VIEWS_LEF),tests/cases/views_other_outline.lef,$(VIEW_FILES))),\
+	  FAIL +views: views_other_outline.lef: MACRO caracal_frm_square, SIZE 134.568 BY 134.46 um.*not caracal_frm alone)
 
 # Picture for the README, from the final DEF, or the placed one before routing
 PICTURE ?= doc/layout$(OUTLINE_SUFFIX).png

@@ -225,11 +225,138 @@ def check_netlist(args):
     return report.failed
 
 
+class ViewError(Exception):
+    pass
+
+
+def read_lef_outline(path):
+    """Names of the macros, with SIZE and ORIGIN of the first."""
+    text = re.sub(r"#.*", "", path.read_text(errors="replace"))
+    names = re.findall(r"^\s*MACRO\s+(\S+)", text, re.M)
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
+    origin = re.search(r"^\s*ORIGIN\s+(\S+)\s+(\S+)\s*;", text, re.M)
+    if not names or size is None:
+        raise ViewError("no MACRO with a SIZE")
+    width, height = float(size.group(1)), float(size.group(2))
+    x, y = (-float(value) for value in origin.groups()) if origin else (0.0, 0.0)
+    return names, (x, y, x + width, y + height), size.group(1), size.group(2)
+
+
+def read_gds_outline(path):
+    """Top cells, and the box of the first in um with the database unit."""
+    try:
+        import klayout.db as db
+    except ImportError as error:
+        raise ViewError(f"no KLayout module in {sys.executable}: {error}")
+    layout = db.Layout()
+    try:
+        layout.read(str(path))
+    except RuntimeError as error:
+        raise ViewError(str(error))
+    tops = layout.top_cells()
+    if not tops:
+        raise ViewError("no top cell")
+    box = tops[0].dbbox()
+    return [cell.name for cell in tops], (box.left, box.bottom, box.right, box.top), layout.dbu
+
+
+def read_liberty_cells(path):
+    """Library name, and each cell with its area as written."""
+    text = re.sub(r"/\*.*?\*/", "", path.read_text(errors="replace"), flags=re.S)
+    library = re.search(r"^\s*library\s*\(\s*\"?([^\")\s]+)", text, re.M)
+    starts = list(re.finditer(r"^\s*cell\s*\(\s*\"?([^\")\s]+)\"?\s*\)", text, re.M))
+    if library is None or not starts:
+        raise ViewError("no library or no cell")
+    cells = []
+    for index, start in enumerate(starts):
+        end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+        area = re.search(r"^\s*area\s*:\s*\"?([-+0-9.eE]+)", text[start.end():end], re.M)
+        cells.append((start.group(1), area.group(1) if area else None))
+    return library.group(1), cells
+
+
+def names_in(pattern, path):
+    return re.findall(pattern, path.read_text(errors="replace"), re.M)
+
+
 def check_files(args):
     report = Report("views")
     empty = [str(path) for path in args.files if not path.is_file() or path.stat().st_size == 0]
     report.line(not empty, f"{len(args.files) - len(empty)} of {len(args.files)} hand-off files present and "
                            f"not empty{', missing or empty: ' + ' '.join(empty) if empty else ''}")
+    files = [path for path in args.files if str(path) not in empty]
+    top = args.top
+
+    def same(names):
+        return "" if names == [top] else f", not {top} alone"
+
+    # The die of the abstract is the one that every other view is held to
+    die = None
+    lefs = [path for path in files if path.suffix == ".lef"]
+    if len(lefs) != 1:
+        report.line(False, f"{len(lefs)} LEF files in the set, not one")
+    for path in lefs:
+        try:
+            names, box, width, height = read_lef_outline(path)
+        except ViewError as error:
+            report.line(False, f"{path.name} can't be read: {error}")
+            continue
+        die = box
+        report.line(names == [top], f"{path.name}: MACRO {' '.join(names)}, SIZE {width} BY {height} um, "
+                                    f"die {box[0]:g} {box[1]:g} {box[2]:g} {box[3]:g}{same(names)}")
+    die_text = "no die in the LEF" if die is None else f"the LEF's {die[2] - die[0]:g} x {die[3] - die[1]:g} um"
+
+    for path in [path for path in files if path.suffix != ".lef"]:
+        try:
+            if path.suffix == ".gds":
+                names, box, unit = read_gds_outline(path)
+                inside = die is not None and all(abs(a - b) < unit for a, b in zip(box, die))
+                report.line(names == [top] and inside,
+                            f"{path.name}: top cell {' '.join(names)}, box {box[0]:g} {box[1]:g} {box[2]:g} "
+                            f"{box[3]:g} um against {die_text}{same(names)}")
+
+            # Area to the precision that the model writes it
+            elif path.suffix == ".lib":
+                library, cells = read_liberty_cells(path)
+                names = [name for name, _ in cells]
+                area = cells[0][1]
+                if area is None or die is None:
+                    report.line(False, f"{path.name}: cell {' '.join(names)}, "
+                                       f"{'no area' if area is None else 'area ' + area} against {die_text}")
+                    continue
+                places = len(area.partition(".")[2])
+                die_area = (die[2] - die[0]) * (die[3] - die[1])
+                matches = abs(float(area) - die_area) <= 0.5 * 10 ** -places + 1e-9
+                report.line(names == [top] and matches,
+                            f"{path.name}: library {library}, cell {' '.join(names)}, area {area} um2 against "
+                            f"{die_text}, {die_area:.{places}f} um2{same(names)}")
+
+            elif path.suffix == ".v":
+                names = names_in(r"^\s*module\s+(\S+?)\s*[(;]", path)
+                report.line(names == [top], f"{path.name}: module {' '.join(names) or 'none'}{same(names)}")
+
+            elif path.suffix == ".spef":
+                names = names_in(r'^\*DESIGN\s+"?([^"\s]+)"?', path)
+                report.line(names == [top], f"{path.name}: *DESIGN {' '.join(names) or 'none'}{same(names)}")
+
+            # An SDC need not name its design
+            elif path.suffix == ".sdc":
+                names = names_in(r"^\s*current_design\s+\{?([^\s}]+)", path)
+                if names:
+                    report.line(names == [top], f"{path.name}: current_design {' '.join(names)}{same(names)}")
+                else:
+                    report.line(True, f"{path.name}: names no design (no current_design), so no name is held")
+
+            # The hold report names the final layout's DEF, which takes the cell's name
+            elif path.suffix == ".rst":
+                names = [name[:-len(".def")] for name in names_in(r"The final layout \((\S+\.def)\)", path)]
+                report.line(names == [top], f"{path.name}: final layout {' '.join(names) or 'not named'}"
+                                            f"{same(names)}")
+
+            else:
+                report.line(False, f"{path.name}: no reader for this kind of view")
+        except (ViewError, ValueError, OSError) as error:
+            report.line(False, f"{path.name} can't be read: {error}")
     return report.failed
 
 
@@ -237,8 +364,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
 
-    files = commands.add_parser("files", help="the hand-off set is complete")
+    files = commands.add_parser("files", help="the hand-off set is complete and names one cell and one die")
     files.add_argument("files", type=Path, nargs="+")
+    files.add_argument("--top", required=True, help="the cell that every view must name")
 
     model = commands.add_parser("model", help="abstract and timing model of one corner")
     model.add_argument("--tech-lef", type=Path, required=True)

@@ -670,3 +670,6 @@ include bench.mk
 # Netlist checks and the landing checks
 include tools/verify.mk
 include ci.mk
+
+# Clock-to-output of the views against the layout with its derate
+include views_derate.mk

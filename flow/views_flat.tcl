@@ -14,6 +14,13 @@ if {$::env(VIEW_PORTS_AT_CLOCK_PIN) == 0} {
 source flow/load.tcl
 set_propagated_clock [all_clocks]
 
+# A derate given here stands in for the constraints' own on-chip variation.
+# The SRAMs keep their cell derates.
+if {[info exists ::env(VIEW_DERATE)]} {
+  set_timing_derate -early [expr {1.0 - $::env(VIEW_DERATE)}]
+  set_timing_derate -late [expr {1.0 + $::env(VIEW_DERATE)}]
+}
+
 # Closing checks of the session
 set stage views
 if {[info exists ::env(STAGE_HOOK)]} {

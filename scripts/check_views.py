@@ -360,6 +360,61 @@ def check_files(args):
     return report.failed
 
 
+def check_derate(args):
+    """Clock-to-output of the timing model and of the flat layout, with and without the derate."""
+    report = Report("derate")
+    derate = f"{float(args.derate) * 100:g}%"
+    sources = [("view", "view"), ("flat", "flat"), ("flat_derated", f"flat {derate}"),
+               ("view_derated", f"view {derate}")]
+    tables = {(source, corner): read_table(report, args.work / f"{source}_{corner}.tsv", f"{title} at {corner}")
+              for source, title in sources for corner in args.corners}
+    if None in tables.values():
+        return report.failed
+
+    rows = []
+    for corner in args.corners:
+        for figure, title, group, prefix, _ in PORT_GROUPS:
+            if not figure.startswith("clock_to_output"):
+                continue
+            pick = max if figure == "clock_to_output_max" else min
+            worst = {}
+            port_sets = set()
+            for source, _ in sources:
+                table = tables[(source, corner)]
+                ports = frozenset(name for kind, name in table if kind == figure and name.startswith(prefix))
+                port_sets.add(ports)
+                if ports:
+                    worst[source] = pick(table[(figure, name)] for name in ports)
+            count = len(next(iter(port_sets)))
+            if len(port_sets) != 1 or not count:
+                report.line(False, f"{title} at {group} at {corner}: the sessions give figures for "
+                                   f"{', '.join(str(len(ports)) for ports in port_sets)} ports")
+                continue
+            rows.append([corner.upper(), f"{group} ({count})", title.split()[0],
+                         *(f"{worst[source]:.2f}" for source, _ in sources),
+                         *(f"{worst[first] - worst[second]:+.2f}" for first, second in
+                           [("view", "flat"), ("view", "flat_derated"), ("flat_derated", "flat"),
+                            ("view_derated", "flat_derated")])])
+    if report.failed:
+        return report.failed
+
+    # Plain text table
+    header = ["Corner", "Outputs", "Edge", *(title for _, title in sources), "view - flat",
+              f"view - flat {derate}", f"flat {derate} - flat", f"view {derate} - flat {derate}"]
+    widths = [max(len(row[column]) for row in [header, *rows]) for column in range(len(header))]
+    lines = [f"Clock-to-output of {args.top} (ps), worst over each group's ports: the timing view and the "
+             f"flat layout, each without derate and with the layout's {derate} derate",
+             ""]
+    for row in [header, ["-" * width for width in widths], *rows]:
+        lines.append("  ".join(cell.ljust(width) if column < 3 else cell.rjust(width)
+                               for column, (cell, width) in enumerate(zip(row, widths))).rstrip())
+    text = "\n".join(lines) + "\n"
+    print(text, end="")
+    args.out.write_text(text)
+    report.line(True, f"{len(rows)} rows of {len(sources)} figures written to {args.out}")
+    return report.failed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -381,6 +436,13 @@ def main():
     netlist.add_argument("--mode", required=True)
     netlist.add_argument("--sta", default="sta")
 
+    derate = commands.add_parser("derate", help="clock-to-output of the views and the layout, with the derate")
+    derate.add_argument("--work", type=Path, required=True, help="folder of the sessions' figures")
+    derate.add_argument("--derate", required=True, help="the layout's derate, a fraction")
+    derate.add_argument("--corners", nargs="+", default=["ss", "ff"])
+    derate.add_argument("--top", default="caracal_frm")
+    derate.add_argument("--out", type=Path, required=True)
+
     for command in [model, netlist]:
         command.add_argument("--sdc", type=Path, required=True)
         command.add_argument("--flat", type=Path, required=True, help="the final layout's figures")
@@ -393,7 +455,8 @@ def main():
         command.add_argument("--timeout", type=int, default=900, help="seconds")
 
     args = parser.parse_args()
-    failed = {"files": check_files, "model": check_model, "netlist": check_netlist}[args.command](args)
+    failed = {"files": check_files, "model": check_model, "netlist": check_netlist,
+              "derate": check_derate}[args.command](args)
     sys.exit(1 if failed else 0)
 
 

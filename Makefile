@@ -471,7 +471,7 @@ model_sdc = sed '/^set_driving_cell/d' constraints/func.sdc > $(1)/func.sdc; cp 
 
 $(VIEWS_DIR)/views.sha256: FORCE | $(FINAL) $(FINAL_GDS)
 	@$(STAMP) $(PERIOD_VALUE) $@ $(FINAL) $(FINAL_GDS) $(LAYOUT_INPUTS) constraints/func.sdc constraints/shift.sdc \
-	  constraints/clocked_registers.tcl flow/views.tcl flow/views_sdc.tcl flow/settings/route.tcl
+	  constraints/clocked_registers.tcl flow/views.tcl flow/views_sdc.tcl flow/settings/route.tcl scripts/view_area.py
 
 $(VIEWS_LEF): $(VIEWS_DIR)/views.sha256
 	@mkdir -p $(VIEWS_DIR)/model
@@ -485,6 +485,9 @@ $(VIEWS_LEF): $(VIEWS_DIR)/views.sha256
 	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
 	$(call stage,views_ss,$(view_env) VIEW_CORNER=ss VIEW_SDC=$(MODEL_SDC) \
 	  $(call run_pnr,flow/views.tcl,$(FLOW_DIR)/logs/views_ss.log),$(FLOW_DIR)/logs/views_ss.log)
+	for corner in ss ff; do \
+	  python3 scripts/view_area.py --lib $(VIEWS_DIR)/$(TOP)_$$corner.lib --lef $(VIEWS_LEF) --top $(TOP) || exit 1; \
+	done
 
 $(VIEWS_HOLD_REPORT): $(HOLD_REPORT)
 	cp $(HOLD_REPORT) $@

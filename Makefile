@@ -19,9 +19,13 @@ else
 $(error OUTLINE is wide or square, not $(OUTLINE))
 endif
 OUTLINE_SETTINGS := flow/settings/outline$(OUTLINE_SUFFIX).tcl
-# Stage settings of the square that differ from the 2:1 block's
+# Stage settings of the square that differ from the 2:1 block's; none reach
+# the 2:1 block's stages, also from a make that builds the square
 ifeq ($(OUTLINE),square)
 export OUTLINE_STAGE_SETTINGS := flow/settings/stages_square.tcl
+else
+unexport OUTLINE_STAGE_SETTINGS
+override OUTLINE_STAGE_SETTINGS :=
 endif
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 THREADS ?= 8

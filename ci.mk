@@ -7,10 +7,11 @@ CI_DIR := $(BUILD)/ci
 # Mutant runs at a time. The layout half holds eight threads while they run.
 MUTANT_JOBS ?= 8
 
-.PHONY: ci ci_function ci_mutants ci_layout ci_equiv ci_early ci_netlist_checks ci_script_tests
+.PHONY: ci ci_function ci_mutants ci_layout ci_square ci_square_checks ci_equiv ci_early ci_netlist_checks \
+  ci_script_tests
 
-ci: ci_mutants ci_function ci_layout
-	@echo "ci: 3 passed, 0 failed"
+ci: ci_mutants ci_function ci_layout ci_square
+	@echo "ci: 4 passed, 0 failed"
 
 # Testbench on the RTL and its coverage, by the sign-off command
 ci_function:
@@ -26,10 +27,20 @@ ci_mutants:
 ci_layout: place cts
 	$(MAKE) ci_equiv check_floorplan test_check_floorplan ci_netlist_checks ci_early ci_script_tests
 
+# The square through the clock tree in its own build folder, with its
+# floorplan check, the bench on its own top and the early sign-off of its
+# constraints
+ci_square:
+	$(MAKE) ci_square_checks OUTLINE=square
+
+ci_square_checks: place cts
+	$(MAKE) check_floorplan ci_early
+	signoff run $(SIGNOFF_CONFIG) --only design,bench -j 4 --out $(CI_DIR)/function
+
 # Failing cases of the report scripts, the release rebuild's checks and the
 # speed grade's classes, and the testbench's line clock check with its own
 ci_script_tests: test_power_report test_register_activity test_footprint test_release_def test_spare_cells \
-  test_metal_patch test_metal_layers line_clock_check test_line_clock test_grade_classes
+  test_metal_patch test_metal_layers line_clock_check test_line_clock test_grade_classes test_pin_table
 
 ci_equiv: equiv test_equiv
 
@@ -57,9 +68,12 @@ signoff:
 # project's own scripts, the four-state and scan shift runs on the final
 # netlist, the stitched equivalence on the placed netlist, and the spare map
 # and its picture.
+# The read-back's failing cases are cut from the 2:1 block's views, and run
+# with its sign-off.
 FROZEN_START_wide := footprint test_footprint
+VIEWS_TESTS_wide := test_views_check
 
-signoff_outline: gds views test_views_check hold_report test_hold_report own_checks test_own_checks place \
+signoff_outline: gds views $(VIEWS_TESTS_$(OUTLINE)) hold_report test_hold_report own_checks test_own_checks place \
   $(FROZEN_START_$(OUTLINE)) test_release_def
 	$(MAKE) equiv_stitched spare_map spare_picture
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/views/$(TOP).v

@@ -34,37 +34,39 @@ Runs
 
 A run holds one test, or two with a full reset between them. The table gives
 the runs of design.json as the bench check of ``signoff run
-signoff/caracal_frm.toml --only lock,design,bench,coverage -j 4`` ran them on
-commit 26dbc88, with the simulated time and the simulator's wall time of
-each. Together they took 22.0 s of the 40 s that the sign-off command
-allows, for 1,048 us of simulated time.
+signoff/caracal_frm.toml --only design,bench,coverage -j 4`` ran them on
+commit 77069da, with the simulated time and the simulator's wall time of
+each. Together they took 21.9 s of the 40 s that the sign-off command
+allows, for 1,066 us of simulated time. Every run but line_rate runs at the
+rx_clk of design.json, 800 ps.
 
 ============================== ========= ====== ================================================
 Run                            Simulated Time   What it checks
 ============================== ========= ====== ================================================
 test=workload                  121 us    2.6 s  every port at line rate, the throughput figure,
                                                 justifications of both kinds
-period_ns=0.800,test=line_rate 121 us    2.6 s  the workload at an rx_clk of 800 ps (section Line
+period_ns=0.941,test=line_rate 121 us    2.5 s  the workload at an rx_clk of 941 ps (section Line
                                                 clock)
-test=hunt+slot                 64 us     1.4 s  hunt bound after an enable, FAS at chosen
-                                                offsets, then after a full reset slot errors and
-                                                a hub that starts anywhere
-test=oof                       97 us     2.1 s  errored FAS rules, found once then missed, LOF
+test=hunt+slot                 80 us     1.7 s  hunt bound after an enable, FAS at chosen
+                                                offsets, every port at offset 0, then after a
+                                                full reset slot errors and a hub that starts
+                                                anywhere
+test=oof                       97 us     1.9 s  errored FAS rules, found once then missed, LOF
                                                 timing, counters 4 and 5
-test=overhead                  96 us     2.1 s  BIP-8, BEI, BDI, TTI, host counter reads and
-                                                writes during updates, TTI words cleared by an
-                                                rx reset
-test=rx_reset                  75 us     1.6 s  rx_rst_n alone, short and long, access in reset
-test=cl_reset                  43 us     1.0 s  cl_rst_n alone, short and long, flush and restart
+test=overhead                  95 us     2.0 s  BIP-8, BEI, BDI, TTI, JC votes with one errored
+                                                JC byte, host counter reads and writes during
+                                                updates, TTI words cleared by an rx reset
+test=rx_reset                  75 us     1.5 s  rx_rst_n alone, short and long, access in reset
+test=cl_reset                  43 us     0.9 s  cl_rst_n alone, short and long, flush and restart
 test=reg_reset                 69 us     1.4 s  reg_rst_n alone, reset values, first access
                                                 timing
-test=enable                    105 us    2.1 s  enables and disables mid-frame, lone ports, the
+test=enable                    108 us    2.1 s  enables and disables mid-frame, lone ports, the
                                                 NCO_NOMINAL that a starting port takes, ports
                                                 enabled again by the copy after a cl reset
 test=vectors                   53 us     1.0 s  reference model frames and expectations
-test=overlap                   66 us     1.3 s  rx and cl resets that overlap and end in either
+test=overlap                   66 us     1.4 s  rx and cl resets that overlap and end in either
                                                 order
-test=multiframe                138 us    2.8 s  MFAS supervision, a case on each port, OOM events
+test=multiframe                138 us    2.9 s  MFAS supervision, a case on each port, OOM events
                                                 and the interrupt, each reset alone with a
                                                 PORT_STATUS read just after it
 ============================== ========= ====== ================================================
@@ -75,19 +77,18 @@ CONFIG_DONE, which adds under 1 us of simulated time to each and 4 us to the
 overhead run (section Configuration event).
 
 The wall time moves with the other work on the machine, whose load average
-was about 6 to 7 during this check. Earlier bench checks of twelve runs of about
+was about 5 to 8 during this check. Earlier bench checks of twelve runs of about
 920 us took between 14.2 s and 46.1 s together, at load averages between
-about 6 and 20.
+about 6 and 20. The release run of release 1.6 took 21.5 s for the runs, with
+64 us and 1.3 s for hunt+slot.
 
-The same check found 99.5% of the RTL's lines (1,322 of 1,329) and 98.9% of
-its branches (460 of 465) reached, the same counts as with the bench of
-release 1.5, and bench_client_gbps at 123.78 from the workload run, with
-123.78 at 941 ps and 800 ps as the smallest and largest figures of the runs.
-``signoff run signoff/caracal_frm.toml --only mutants -j 6`` on the same
-commit caught 28 of 30 mutants and 19 of 20 in control logic, with the three
-survivors of release 1.5 (section Draw of release 1.3), in 183 s. Commit
-98bfe9a, whose bench differs only in two comments, gave the same figures,
-with 20.9 s for the runs.
+The same check found 99.4% of the RTL's lines (1,236 of 1,243) and 98.9% of
+its branches (441 of 446) reached, the same counts and the same uncovered
+lines as in the release run of release 1.6, and bench_client_gbps at 123.78
+from the workload run, with 123.78 as the smallest and largest figures of the
+runs. ``signoff run signoff/caracal_frm.toml --only mutants -j 8`` on the
+same commit caught 30 of 30 mutants and 19 of 20 in control logic, in 130 s
+(section Draw of release 1.6).
 
 Line clock
 ----------
@@ -824,6 +825,12 @@ half (window bits 255 to 128), which is all zeros but the one bit after a
 clear and so never holds the FAS's 48 bits. The hunt therefore finds nothing
 in that window with or without the mutation.
 
+Release 1.6's draw holds a mutant at the same place, "bit 105 of the value
+after 'prev_word <= '0;' inverted", which inverts the bit at the output of
+the row's load multiplexer, in every word that port 4 stores. The reading
+above, of the clear value alone, does not hold for it, and the hunt run now
+catches it (section Draw of release 1.6).
+
 The mutant check on release 1.1's RTL and bench (commit 878f8a4, ``signoff
 run signoff/caracal_frm.toml --only mutants -j 6``, 6 min 22 s) caught 28 of
 the 30 (93%) and 20 of the 20 control mutants, with the two above as the
@@ -963,6 +970,123 @@ The survivors are the same three, the two of release 1.1 and
 whose load average was between 6 and 20 during these runs. The overhead run
 took 2.3 s before and 2.6 s after, and the other runs, which did not change,
 took from 0.3 s less to 0.9 s more.
+
+Draw of release 1.6
+~~~~~~~~~~~~~~~~~~~
+
+The release run of release 1.6, on commit 1c74717, left three survivors. Two
+of them show at the pins, and the bench now has a check for each:
+
+===================================== ====================================== =======================
+Mutant                                Effect at the pins                     Check
+===================================== ====================================== =======================
+1, frm_oh, port 4's stored JC code of a vote of 00 or 10 becomes 01 or 11    overhead: JC vote cases
+row 1, bit 0 stuck at 1               where one of the two other JC bytes
+                                      has bit 0 set, so the port justifies
+                                      where the line does not
+8, frm_align, port 4's previous word, every word that port 4 stores has bit  hunt+slot: every port
+bit 105 inverted at the output of the 105 inverted, which reaches its FAS    at offset 0
+row's load multiplexer                search and its aligned word at
+                                      offsets 0 to 22
+98, frm_tti_ram, clear_addr[4]        the TTI SRAM is cleared in another     none possible
+inverted                              order
+===================================== ====================================== =======================
+
+Mutant 8 stands where the aligner's survivor of release 1.1 stood, and the
+reasoning given for that one took it for the clear value alone. In the
+mutant check's netlist the bit is inverted at pin Y of the multiplexer that
+chooses between zero and the line word, so it acts on both. The bit is
+window bit 233. It lies in the FAS at offsets 0 to 22, where the whole FAS
+comes from the previous word, and in the aligned word at those offsets as
+bit 105 + offset. No run put port 4 there. The hunt run gives it offset 39,
+and the other runs that send on port 4 give it 81 or 83.
+
+Mutant 98 is the survivor of release 1.3 (section TTI clear after an rx
+reset). In release 1.6's RTL ``clearing`` and ``clear_addr`` still take the
+rx reset, and no update or host access reaches the SRAM while ``clearing``
+is 1, so the reasoning given there still holds. A copy of release 1.6's RTL
+with ``clear_addr`` read through an XOR with 8'h10 passed all twelve runs of
+the new bench in the simulator, at 800 ps and line_rate at 941 ps.
+
+The mutant check on commit 77069da (``signoff run signoff/caracal_frm.toml
+--only mutants -j 8``, 130 s) caught 30 of the 30 (100%) and 19 of the 20
+control mutants (95%), against bars of 85% and 70%. The overhead run caught
+mutant 1 and the hunt+slot run mutant 8, and mutant 98 is the one survivor.
+Every other mutant kept its verdict of the release run.
+
+JC vote cases
+^^^^^^^^^^^^^
+
+The overhead run sends every port a JC code and one errored JC byte in each
+frame, from four cases taken in turn, each port from a case of its own. The
+errored byte has both code bits inverted.
+
+==== ==== ========== ========== ===============================
+Case Code Errored    JC bytes   Vote and action in row 4
+          byte, row  rows 1-3
+==== ==== ========== ========== ===============================
+0    00   3          00 00 11   00, NJO stuff and PJO data
+1    11   3          11 11 00   11, positive justification
+2    01   1          10 01 01   01, negative justification
+3    10   2          10 01 10   10, NJO stuff and PJO data
+==== ==== ========== ========== ===============================
+
+The 2-of-3 vote must give the code that was sent (interface specification,
+section Overhead), and the sources fill NJO and PJO of row 4 by that code. A
+code bit of any of the three JC bytes that is stuck at either value tips
+one of the four votes. A tipped vote moves the port's client stream by one
+byte, which the client checker finds (section Client streaming bus), and
+counts a justification that was not sent in counter 6 or 7, which the run
+reads at its end (section Register port). The cases draw no random numbers,
+so the BIP-8 errors, BEI and BDI that the run sends are as before.
+
+Every port is in frame for four frames of the run, and the run fails unless
+each port took all four cases in frame. With ``+frames=2`` the run is a
+frame shorter, and that check fails for every port, for example::
+
+    BENCH FAIL 48328.3 ns: overhead: port 8 met JC vote cases 1101 in frame, not all four
+
+A copy of the RTL with port 4's stored bit stuck at 1, as in mutant 1, fails
+the overhead run in the simulator at 800 ps. Case 0 gives a negative
+justification and case 3 a positive one::
+
+    BENCH FAIL 36047.6 ns: port 4 client word 1660: expected 81b7007d5616024ceb2e7c87092e24e3 (byte 41839), seen 81007d5616024ceb2e7c87092e24e398; it is not in the recent stream
+    BENCH FAIL 62379.7 ns: overhead: counter 6 of port 4 is 2, expected 1
+    BENCH FAIL 62411.7 ns: overhead: counter 7 of port 4 is 2, expected 1
+
+Every port at offset 0
+^^^^^^^^^^^^^^^^^^^^^^
+
+A port must find the FAS at any bit offset (interface specification, section
+Framing), and the aligner keeps each port's previous word in a row of its
+own. At offset o the aligned word is the low 128 - o bits of the previous
+line word followed by the high o bits of the current one, so the client bus
+sees only bits 127 - o to 0 of the port's row, and the FAS at that offset
+starts at bit 127 - o too. The first part of the hunt run gives each port
+one offset, from 0 to 127, so a fault in a row bit above 127 - o could not
+show there.
+
+After its checks the hunt run therefore disables every port, restarts each
+source at offset 0 with its first FAS 24 + 10 p words later for port p, and
+enables all twelve. Each port must go in frame within HUNT_FRAMES + 1.5
+frames, the client checker follows a quarter of a frame of its payload, and
+its PORT_STATUS must show OOF at 0. At offset 0 the aligned word is the whole
+previous word, so every bit of every port's row reaches the client bus. The
+part adds 16 us of simulated time and about 0.3 s to the run. The slot test
+that follows starts from a full reset, as before.
+
+Copies of the RTL with one bit of one port's row inverted in every word fail
+the run in the simulator at 800 ps. Port 4's bit 105, as in mutant 8, lies in
+the FAS at offset 0, so port 4 never goes in frame::
+
+    BENCH FAIL 55428.3 ns: port 4 not in frame after 2.5 frames
+    BENCH FAIL 58427.7 ns: hunt at offset 0: PORT_STATUS of port 4 is 00000041, expected 1000000 under mask 1000001
+
+Port 1's bit 60 lies outside the FAS at offset 0 and outside what port 1 uses
+at its first offset, 96. The first part passes, and the client checker fails
+the second at port 1's first word::
+
+    BENCH FAIL 38156.6 ns: port 1: first word a185015a132d247f38f3c4708c11b843 is no frame start of frame 0 or later; it is not in the recent stream
 
 Start from random values
 ------------------------

@@ -660,6 +660,7 @@ include eco.mk
 include footprint.mk
 include metal.mk
 include grade.mk
+include plan.mk
 
 # The testbench's line clock arithmetic
 include bench.mk

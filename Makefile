@@ -574,16 +574,34 @@ check_floorplan: $(DETAIL_PLACE)
 	  --lef $(ALL_LEFS) --settings $(SETTINGS) flow/settings/scan.tcl
 
 # The check must fail on a layout whose hub pin line_data[100] is on the
-# west edge, and for that reason.
+# west edge, and for that reason. It must also fail on the 2:1 block's
+# outline, rows, macro places and pin places when held to the square's
+# settings, each for its own reason.
 test_check_floorplan:
 	@mkdir -p $(FLOW_DIR)
-	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_pin_moved.def --lef $(ALL_LEFS) \
-	  --settings $(SETTINGS) flow/settings/scan.tcl --only pins > $(FLOW_DIR)/test_check_floorplan.log 2>&1; then \
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_pin_moved.def \
+	  --netlist tests/cases/floorplan_ports.v --lef $(ALL_LEFS) --settings $(SETTINGS) flow/settings/scan.tcl \
+	  --only pins > $(FLOW_DIR)/test_check_floorplan.log 2>&1; then \
 	  cat $(FLOW_DIR)/test_check_floorplan.log; echo "check_floorplan passed a moved pin"; exit 1; \
 	fi
 	@grep -q "^FAIL  pin sides .*line_data\[100\] on W" $(FLOW_DIR)/test_check_floorplan.log || \
 	  { cat $(FLOW_DIR)/test_check_floorplan.log; echo "check_floorplan failed for another reason"; exit 1; }
 	@echo "check_floorplan failed on the moved pin, as it must"
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_wide_on_square.def \
+	  --netlist tests/cases/floorplan_ports.v --lef $(ALL_LEFS) --settings flow/settings/floorplan.tcl \
+	  flow/settings/outline_square.tcl flow/settings/scan.tcl --only outline macros pins \
+	  > $(FLOW_DIR)/test_check_floorplan_square.log 2>&1; then \
+	  cat $(FLOW_DIR)/test_check_floorplan_square.log; echo "check_floorplan passed the 2:1 block as the square"; \
+	  exit 1; \
+	fi
+	@for reason in "outline +die 189.00 x 95.58 um, settings give 134.57 x 134.46" \
+	  "rows and sites +346 rows, the widest of 3460 sites, where the settings give 490 rows of 2452" \
+	  "macro places +0 of 6 macros where the fifo_row plan puts them" \
+	  "pin places +0 of 387 pins where the plan puts them"; do \
+	  grep -q -E "^FAIL  $$reason" $(FLOW_DIR)/test_check_floorplan_square.log || \
+	    { cat $(FLOW_DIR)/test_check_floorplan_square.log; echo "check_floorplan did not fail on: $$reason"; exit 1; }; \
+	done
+	@echo "check_floorplan failed on the 2:1 block's outline, rows, macro and pin places as the square, as it must"
 
 # The project's own checks of the final layout, or of the most advanced one:
 # skew and insertion delay per domain and corner, SLVT share, hold-buffer

@@ -9,16 +9,19 @@ import argparse
 import math
 import re
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from floorplan import (COUNTER_MACRO, FIFO_MACRO, TTI_MACRO, cell_areas, core_box, die_box,  # noqa: E402
-                       hub_order, oriented, pin_edge)
-from layout_files import LayoutFileError, read_def, read_lef, read_settings, setting  # noqa: E402
+                       hub_order, macro_plan, oriented, pin_edge, pin_plan)
+from layout_files import (LayoutFileError, open_text, port_bits, read_def, read_lef,  # noqa: E402
+                          read_netlist_ports, read_settings, setting)
 
 # DEF orientations by the names that the floorplan uses
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 EDGE_TOLERANCE = 0.3  # one row, for "flush" and "on the edge"
+PLACE_TOLERANCE = 0.001  # a macro or pin against its planned place
 ITEMS = ("outline", "utilization", "macros", "keepouts", "pins", "layers", "taps", "chains")
 SPARE_FLOP = re.compile(r"spare_g\d+_dff_\d+")
 
@@ -86,8 +89,35 @@ def check_utilization(report, design, settings, lef, netlist):
     report.info("placed utilization", f"{placed / core:.1%} with taps, buffers and scan")
 
 
-def check_macros(report, design, settings, lef):
+def check_rows(report, design, settings, lef):
+    site = setting(settings, "SITE")
+    site_width, row_height = lef.sites[site]
     x0, y0, x1, y1 = core_box(settings, lef)
+    rows = setting(settings, "CORE_ROWS", int)
+    sites = setting(settings, "CORE_SITES", int)
+    levels = defaultdict(list)
+    stray = {}
+    for x, y, count, step in design.rows:
+        level = (y - y0) / row_height
+        column = (x - x0) / site_width
+        if abs(level - round(level)) > 0.001 or not 0 <= round(level) < rows:
+            stray.setdefault("off the core's rows", (x, y))
+        if abs(step - site_width) > 0.0005 or abs(column - round(column)) > 0.001:
+            stray.setdefault("off the sites", (x, y))
+        if x < x0 - 0.0005 or x + count * step > x1 + 0.0005:
+            stray.setdefault("out of the core", (x, y))
+        levels[round(level)].append((x, x + count * step))
+    widest = max((round((max(end for _, end in spans) - min(start for start, _ in spans)) / site_width)
+                  for spans in levels.values()), default=0)
+    problems = [f"a row at ({x:.3f}, {y:.3f}) {kind}" for kind, (x, y) in stray.items()]
+    if len(levels) != rows or widest != sites:
+        problems.insert(0, f"{len(levels)} rows, the widest of {widest} sites, where the settings give "
+                           f"{rows} rows of {sites}")
+    report.item("rows and sites", not problems,
+                "; ".join(problems) or f"{rows} rows of {sites} {site} sites from ({x0:.3f}, {y0:.3f})")
+
+
+def check_macros(report, design, settings, lef):
     found = {}
     for component in design.components.values():
         if component.master in (FIFO_MACRO, TTI_MACRO, COUNTER_MACRO):
@@ -100,40 +130,109 @@ def check_macros(report, design, settings, lef):
     placed = all(c.status in ("FIXED", "PLACED") for cs in found.values() for c in cs)
     report.item("macros fixed", placed, "every macro has a place")
 
-    # FIFO row on the north edge, upright so that the M4 pins lie along the
-    # M4 tracks, with the write edges of each pair facing one channel
+    plan = settings.get("MACRO_PLAN", "corner_row")
+    check_macro_places(report, design, settings, lef, plan)
+    columns = check_fifos(report, settings, lef, plan, found[FIFO_MACRO])
+    check_single_port(report, settings, lef, plan, found, columns)
+
+
+def check_macro_places(report, design, settings, lef, plan):
+    masters = {component.name: component.master for component in design.components.values()
+               if lef.macros[component.master].cls.startswith("BLOCK")}
+    places, _ = macro_plan(settings, lef, masters)
+    off = []
+    for name, x, y, orient in places:
+        component = design.components[name]
+        placed = ORIENT.get(component.orient, component.orient)
+        if abs(component.x - x) > PLACE_TOLERANCE or abs(component.y - y) > PLACE_TOLERANCE or placed != orient:
+            off.append(f"{name} at ({component.x:.3f}, {component.y:.3f}) {placed}, "
+                       f"plan ({x:.3f}, {y:.3f}) {orient}")
+    report.item("macro places", not off,
+                f"{len(places) - len(off)} of {len(places)} macros where the {plan} plan puts them"
+                + (f"; first off the plan {off[0]}" if off else ""))
+
+
+def check_fifos(report, settings, lef, plan, fifos):
+    """FIFO SRAMs upright, in a row or in two columns of two against the
+    north edge, with the write edges of each pair of columns facing each
+    other and the west half as the settings say. Returns the columns."""
+    y1 = core_box(settings, lef)[3]
     fifo = lef.macros[FIFO_MACRO]
     write_names = setting(settings, "FIFO_WRITE_PINS", list)
-    row = sorted(found[FIFO_MACRO], key=lambda c: c.x)
     pin = next(p for p in fifo.pins.values()
                if p.use == "SIGNAL" and any(re.fullmatch(n, p.name) for n in write_names))
     _, px0, py0, px1, py1 = pin.shapes[0]
     problems = []
-    for index, component in enumerate(row):
-        box = macro_box(component, fifo)
-        orient = ORIENT[component.orient]
-        if abs(box[3] - y1) > EDGE_TOLERANCE:
-            problems.append(f"{component.name} top at {box[3]:.2f}, core top {y1:.2f}")
-        if orient not in ("R0", "MY", "MX", "R180"):
-            problems.append(f"{component.name} is turned {orient}")
-            continue
-        side = oriented(fifo, orient, (px0 + px1) / 2, (py0 + py1) / 2)[2]
-        wanted = "E" if index % 2 == 0 else "W"
-        if side != wanted:
-            problems.append(f"{component.name} write pins face {side}, not {wanted}")
-    report.item("FIFO SRAMs north", not problems,
-                "; ".join(problems) or f"four upright on the north edge, write edges in pairs facing "
-                f"each other ({', '.join(ORIENT[c.orient] for c in row)})")
-    west_half = setting(settings, "FIFO_WEST_HALF")
-    west = [c.name for c in row[:2]]
-    halves_ok = all(name.endswith(f"u_{west_half}") for name in west)
-    report.item("FIFO halves", halves_ok, f"west half holds {', '.join(west)} ({west_half} halves expected)")
 
-    # Single-port SRAMs in the north-west corner, mirrored, pins east
+    # Columns from west to east, each from the north down
+    columns = []
+    for component in sorted(fifos, key=lambda c: (c.x, -c.y)):
+        if columns and abs(columns[-1][0].x - component.x) <= EDGE_TOLERANCE:
+            columns[-1].append(component)
+        else:
+            columns.append([component])
+    wanted = 2 if plan == "fifo_block" else 4
+    if len(columns) != wanted:
+        problems.append(f"{len(columns)} columns of FIFO SRAMs, {wanted} wanted")
+
+    halo = setting(settings, "MACRO_HALO", float)
+    pitch = float(setting(settings, "HORIZONTAL_TRACK", list)[0])
+    for index, column in enumerate(columns):
+        top = macro_box(column[0], fifo)[3]
+        if abs(top - y1) > EDGE_TOLERANCE:
+            problems.append(f"{column[0].name} top at {top:.2f}, core top {y1:.2f}")
+
+        # Stacked SRAMs keep a halo each between them, less the track
+        # pitch by which either may move down
+        for upper, lower in zip(column, column[1:]):
+            gap = macro_box(upper, fifo)[1] - macro_box(lower, fifo)[3]
+            if abs(gap - 2 * halo) > pitch:
+                problems.append(f"{lower.name} {gap:.3f} um below {upper.name}, {2 * halo:.2f} wanted")
+        for component in column:
+            orient = ORIENT[component.orient]
+            if orient not in ("R0", "MY", "MX", "R180"):
+                problems.append(f"{component.name} is turned {orient}")
+                continue
+            side = oriented(fifo, orient, (px0 + px1) / 2, (py0 + py1) / 2)[2]
+            facing = "E" if index % 2 == 0 else "W"
+            if side != facing:
+                problems.append(f"{component.name} write pins face {side}, not {facing}")
+    if plan == "fifo_block":
+        shape = "in two columns of two on the north edge, write edges facing across the channel between them"
+    else:
+        shape = "four upright on the north edge, write edges in pairs facing each other"
+    report.item("FIFO SRAMs north", not problems,
+                "; ".join(problems) or f"{shape} "
+                f"({', '.join(ORIENT[c.orient] for column in columns for c in column)})")
+
+    west_half = setting(settings, "FIFO_WEST_HALF")
+    east_half = "high" if west_half == "low" else "low"
+    west = [c.name for column in columns[:len(columns) // 2] for c in column]
+    east = [c.name for column in columns[len(columns) // 2:] for c in column]
+    halves_ok = all(name.endswith(f"u_{west_half}") for name in west) and \
+        all(name.endswith(f"u_{east_half}") for name in east)
+    report.item("FIFO halves", halves_ok, f"west half holds {', '.join(west)} ({west_half} halves expected)"
+                + ("" if halves_ok else f", east half {', '.join(east)}"))
+    return columns
+
+
+def check_single_port(report, settings, lef, plan, found, columns):
+    """Counter SRAM on the west edge and TTI SRAM east of it, mirrored with
+    their pins east: in the north-west corner, or under the west end of the
+    FIFO row."""
+    x0, y0, x1, y1 = core_box(settings, lef)
+    fifo = lef.macros[FIFO_MACRO]
     problems = []
     counter = found[COUNTER_MACRO][0]
     tti = found[TTI_MACRO][0]
     boxes = {}
+    fifo_boxes = [macro_box(c, fifo) for column in columns for c in column]
+    if plan == "fifo_row":
+        top = min(box[1] for box in fifo_boxes) - setting(settings, "SRAM_STACK_GAP", float)
+        where = f"under the west end of the FIFO row, top {top:.2f}"
+    else:
+        top = y1
+        where = "north-west corner"
     for component in (counter, tti):
         cell = lef.macros[component.master]
         box = boxes[component.name] = macro_box(component, cell)
@@ -144,8 +243,8 @@ def check_macros(report, design, settings, lef):
         side = oriented(cell, ORIENT[component.orient], (px0 + px1) / 2, (py0 + py1) / 2)[2]
         if side != "E":
             problems.append(f"{component.name} pins face {side}")
-        if abs(box[3] - y1) > EDGE_TOLERANCE:
-            problems.append(f"{component.name} top at {box[3]:.2f}, core top {y1:.2f}")
+        if abs(box[3] - top) > EDGE_TOLERANCE:
+            problems.append(f"{component.name} top at {box[3]:.2f}, {top:.2f} wanted")
     west_box, east_box = sorted(boxes.values())
     if abs(west_box[0] - x0) > EDGE_TOLERANCE:
         problems.append(f"west SRAM at x {west_box[0]:.2f}, core edge {x0:.2f}")
@@ -153,11 +252,14 @@ def check_macros(report, design, settings, lef):
     wanted = setting(settings, "SRAM_CHANNEL", float)
     if channel < wanted - 0.05:
         problems.append(f"channel {channel:.2f} um, {wanted} wanted")
-    first_fifo = macro_box(row[0], fifo)[0]
-    if first_fifo < east_box[2]:
+    if plan == "fifo_row":
+        middle = (min(box[0] for box in fifo_boxes) + max(box[2] for box in fifo_boxes)) / 2
+        if east_box[2] > middle:
+            problems.append(f"the TTI SRAM reaches x {east_box[2]:.2f}, past the FIFO row's middle {middle:.2f}")
+    elif min(box[0] for box in fifo_boxes) < east_box[2]:
         problems.append("a FIFO SRAM lies west of the TTI SRAM")
     report.item("single-port SRAMs", not problems,
-                "; ".join(problems) or f"north-west corner, MY, pins east, channel {channel:.2f} um")
+                "; ".join(problems) or f"{where}, MY, pins east, channel {channel:.2f} um")
 
 
 def check_keepouts(report, design, settings, lef):
@@ -239,6 +341,45 @@ def check_pins(report, design, settings):
     layers += [name for name in pins if name not in south and pins[name].layer != west_layer]
     report.item("pin layers", not layers, f"south on {south_layer}, west on {west_layer}"
                 + (f"; {len(layers)} others, first {layers[0]}" if layers else ""))
+
+
+def check_pin_places(report, design, settings, lef, netlist, top):
+    bits = port_bits(read_netlist_ports(netlist, top))
+    places, _, _ = pin_plan(settings, lef, bits)
+    die_x0, die_y0, die_x1, die_y1 = die_box(settings, lef)
+    pins = {name: pin for name, pin in design.pins.items() if pin.use not in ("POWER", "GROUND")}
+    off = []
+    for name, layer, x, y in places:
+        pin = pins.get(name)
+        if pin is None or pin.status not in ("PLACED", "FIXED"):
+            off.append(f"{name} unplaced")
+            continue
+
+        # The plan gives the middle of the pin's outer edge on the die edge
+        px0, py0, px1, py1 = (pin.x + pin.rect[0], pin.y + pin.rect[1], pin.x + pin.rect[2], pin.y + pin.rect[3])
+        if abs(x - die_x0) <= PLACE_TOLERANCE:
+            edge = (px0, (py0 + py1) / 2)
+        elif abs(x - die_x1) <= PLACE_TOLERANCE:
+            edge = (px1, (py0 + py1) / 2)
+        elif abs(y - die_y0) <= PLACE_TOLERANCE:
+            edge = ((px0 + px1) / 2, py0)
+        else:
+            edge = ((px0 + px1) / 2, py1)
+        if pin.layer != layer or abs(edge[0] - x) > PLACE_TOLERANCE or abs(edge[1] - y) > PLACE_TOLERANCE:
+            off.append(f"{name} at ({edge[0]:.3f}, {edge[1]:.3f}) {pin.layer}, plan ({x:.3f}, {y:.3f}) {layer}")
+    planned = {name for name, *_ in places}
+    off += [f"{name} is not in the plan" for name in sorted(set(pins) - planned)]
+    report.item("pin places", not off,
+                f"{len(places) - len(off)} of {len(places)} pins where the plan puts them"
+                + (f"; first off the plan {off[0]}" if off else ""))
+
+
+def design_name(path):
+    with open_text(path) as text:
+        match = re.search(r"^\s*DESIGN\s+(\S+)\s*;", text.read(), re.M)
+    if not match:
+        raise LayoutFileError(f"{path}: no DESIGN")
+    return match.group(1)
 
 
 def check_layers(report, design, settings):
@@ -426,7 +567,8 @@ def trace_chains(report, design, settings, lef):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="layout", type=Path, required=True, help="the placed layout")
-    parser.add_argument("--netlist", type=Path, help="the synthesized netlist, for the starting utilization")
+    parser.add_argument("--netlist", type=Path,
+                        help="the synthesized netlist, for the starting utilization and the ports of the pin plan")
     parser.add_argument("--lef", type=Path, nargs="+", required=True)
     parser.add_argument("--settings", type=Path, nargs="+", required=True)
     parser.add_argument("--only", nargs="+", choices=ITEMS, help="check these items alone")
@@ -437,10 +579,10 @@ def main():
     try:
         settings = read_settings(*args.settings)
         design = read_def(args.layout)
-        lef = read_lef(args.lef) if {"outline", "utilization", "macros", "keepouts", "taps", "chains"} & set(items) \
-            else None
+        lef = read_lef(args.lef)
         if "outline" in items:
             check_outline(report, design, settings, lef)
+            check_rows(report, design, settings, lef)
         if "utilization" in items:
             if args.netlist is None:
                 raise LayoutFileError("the starting utilization needs --netlist")
@@ -451,6 +593,9 @@ def main():
             check_keepouts(report, design, settings, lef)
         if "pins" in items:
             check_pins(report, design, settings)
+            if args.netlist is None:
+                raise LayoutFileError("the pin places need --netlist")
+            check_pin_places(report, design, settings, lef, args.netlist, design_name(args.layout))
         if "layers" in items:
             check_layers(report, design, settings)
         if "taps" in items:

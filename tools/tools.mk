@@ -31,4 +31,8 @@ export STAGE_HOOK := tools/hooks/stage_checks.tcl
 export STEP_HOOKS := tools/hooks/steps.tcl
 run_pnr = $(PNR_TOOL) --no-guess --allow $(PNR_ALLOW) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
 
+# A report that times one mode's constraints, with no delay on the other
+# mode's clock ports, which the timer notes at each report_checks (STA-9760)
+run_pnr_one_mode = $(PNR_TOOL) --no-guess --allow $(PNR_ALLOW),STA-9760 -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+
 tool_versions = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version

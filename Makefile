@@ -667,3 +667,6 @@ include bench.mk
 # Netlist checks and the landing checks
 include tools/verify.mk
 include ci.mk
+
+# Hold paths of a saved layout beside sign-off's
+include hold.mk

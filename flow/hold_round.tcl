@@ -20,6 +20,19 @@ set reports $::env(FLOW_DIR)/reports
 set block [ord::get_db_block]
 read_spef -corner ss $::env(HOLD_ROUND_PARASITICS)/SS.spef
 read_spef -corner ff $::env(HOLD_ROUND_PARASITICS)/FF.spef
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read, before the parasitics. At
+# FF that register's early arrival lay 2 to 5 ps behind sign-off's, and
+# every port's hold looked that much better. An outline's settings set
+# HOLD_ROUND_SDC_AFTER_PARASITICS to 1 to read the constraints again here.
+if {![info exists HOLD_ROUND_SDC_AFTER_PARASITICS]} {
+  set HOLD_ROUND_SDC_AFTER_PARASITICS 0
+}
+if {$HOLD_ROUND_SDC_AFTER_PARASITICS} {
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
 write_slack_summary $reports/hold_round_slack_before.txt $stage_corners {rx_clk cl_clk reg_clk scan_clk}
 
 # Standing cells locked

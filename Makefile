@@ -720,3 +720,6 @@ include ci.mk
 
 # Clock-to-output of the views against the layout with its derate
 include views_derate.mk
+
+# Hold paths of a saved layout beside sign-off's
+include hold.mk

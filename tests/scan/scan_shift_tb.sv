@@ -2,6 +2,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef FRM_DUT
+`define FRM_DUT caracal_frm
+`endif
+
 module scan_shift_tb;
 
   `include "scan_chains.svh"
@@ -33,7 +37,7 @@ module scan_shift_tb;
   always #0.5 cl_clk = ~cl_clk;
   always #2.0 reg_clk = ~reg_clk;
 
-  caracal_frm dut (
+  `FRM_DUT dut (
     .rx_clk(rx_clk),
     .cl_clk(cl_clk),
     .reg_clk(reg_clk),

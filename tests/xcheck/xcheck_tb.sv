@@ -2,6 +2,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef FRM_DUT
+`define FRM_DUT caracal_frm
+`endif
+
 module xcheck_tb;
 
   localparam realtime RX_PERIOD = 0.941;
@@ -45,7 +49,7 @@ module xcheck_tb;
   always #(CL_PERIOD / 2) cl_clk = ~cl_clk;
   always #(REG_PERIOD / 2) reg_clk = ~reg_clk;
 
-  caracal_frm dut (
+  `FRM_DUT dut (
     .rx_clk(rx_clk),
     .cl_clk(cl_clk),
     .reg_clk(reg_clk),

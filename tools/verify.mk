@@ -19,8 +19,8 @@ EQUIV_LIBS = $(SS_LIBS) $(MACRO_LIBS)
 
 # Checks one netlist: the netlist and the target's name, which names its
 # folder and that of its reference
-equiv_check = EQUIV_TOOL=$(EQUIV_TOOL) tools/eqcheck/check_netlist.sh $(1) $(VERIFY_DIR)/equiv/$(2) \
-	$(VERIFY_DIR)/equiv/$(2)_reference $(SYNTH_DIR)/stages $(TOP) $(EQUIV_LIBS)
+equiv_check = EQUIV_TOOL=$(EQUIV_TOOL) NETLIST_TOP=$(TOP) tools/eqcheck/check_netlist.sh $(1) $(VERIFY_DIR)/equiv/$(2) \
+	$(VERIFY_DIR)/equiv/$(2)_reference $(SYNTH_DIR)/stages $(RTL_TOP) $(EQUIV_LIBS)
 
 # The reference is the RTL as word-level cells, from RTL_FILES unless a
 # second argument names other sources. scan_out leaves it, since the RTL
@@ -28,7 +28,7 @@ equiv_check = EQUIV_TOOL=$(EQUIV_TOOL) tools/eqcheck/check_netlist.sh $(1) $(VER
 define equiv_reference
 	@rm -rf $(VERIFY_DIR)/equiv/$(1)_reference
 	@mkdir -p $(VERIFY_DIR)/equiv/$(1)_reference
-	@$(REF_TOOL) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES)) \
+	@$(REF_TOOL) ref --top $(RTL_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES)) \
 	  --remove-port scan_out --findings $(VERIFY_DIR)/equiv/$(1)_reference/findings.txt \
 	  -o $(VERIFY_DIR)/equiv/$(1)_reference/ref.v $(if $(2),$(2),$(RTL_FILES)) > $(VERIFY_DIR)/equiv/$(1)_reference/ref.log 2>&1 || \
 	  { tail -n 20 $(VERIFY_DIR)/equiv/$(1)_reference/ref.log; echo "$(1): 0 passed, 1 failed (no reference)"; exit 1; }
@@ -150,7 +150,7 @@ SCAN_DIR = $(VERIFY_DIR)/scan
 scan_run = rm -rf $(SCAN_DIR)/$(1)/sim.log $(SCAN_DIR)/$(1)/scan_chains.svh && mkdir -p $(SCAN_DIR)/$(1) && \
 	python3 scripts/verify_scan_chains.py $(SCAN_CHAINS) $(SCAN_DIR)/$(1)/scan_chains.svh && \
 	{ $(call sim_run,$(1),$(SCAN_DIR)/$(1)/sim.log,+incdir+$(SCAN_DIR)/$(1) $(MACRO_MODELS) \
-	  macros/sram_1r1w_128x64.sv $(2) tests/scan/scan_shift_tb.sv --top scan_shift_tb); }
+	  macros/sram_1r1w_128x64.sv $(2) tests/scan/scan_shift_tb.sv -D FRM_DUT=$(TOP) --top scan_shift_tb); }
 
 scan_sim: $(CELL_MODELS)
 	@test -f $(SCAN_NETLIST) || { echo "no netlist $(SCAN_NETLIST)"; echo "scan_sim: 0 passed, 1 failed"; exit 1; }
@@ -202,7 +202,7 @@ xcheck: $(CELL_MODELS)
 	if $(call sim_run,xcheck rtl,$(XCHECK_DIR)/rtl.log,$(MACRO_MODELS) $(RTL_FILES) \
 	      tests/xcheck/xcheck_tb.sv --top xcheck_tb); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	if $(call sim_run,xcheck netlist,$(XCHECK_DIR)/netlist.log,$(MACRO_MODELS) macros/sram_1r1w_128x64.sv \
-	      $(XCHECK_NETLIST) tests/xcheck/xcheck_tb.sv --top xcheck_tb); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	      $(XCHECK_NETLIST) tests/xcheck/xcheck_tb.sv -D FRM_DUT=$(TOP) --top xcheck_tb); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "xcheck: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # One equivalence run of a netlist against the RTL reference
-# Usage: check_netlist.sh NETLIST WORK_DIR REFERENCE_DIR HINTS_DIR TOP LIBERTY...
+# Usage: [NETLIST_TOP=CELL] check_netlist.sh NETLIST WORK_DIR REFERENCE_DIR HINTS_DIR TOP LIBERTY...
 # Exits with the checker's status: 0 equivalent, 1 not, 2 no answer, 3 to 5
 # refused or failed to run.
 set -u
@@ -25,6 +25,13 @@ mkdir -p "$work/in"
 work=$(realpath "$work")
 cp "$reference/ref.v" "$reference/ref.v.boxes" "$work/in/" || exit 5
 python3 scripts/verify_drop_port.py "$netlist" "$work/in/net.v" --port scan_out || exit 5
+
+# A netlist under an outline's own cell name (NETLIST_TOP) is compared as
+# the RTL top that it holds.
+if [ -n "${NETLIST_TOP:-}" ] && [ "$NETLIST_TOP" != "$top" ]; then
+  sed -i -E "s/^module $NETLIST_TOP[[:space:]]*\(/module $top (/" "$work/in/net.v" || exit 5
+  grep -Eq "^module $top[[:space:]]*\(" "$work/in/net.v" || { echo "FAIL $name: no module $NETLIST_TOP in $netlist"; exit 5; }
+fi
 
 liberty=""
 for lib in "$@"; do

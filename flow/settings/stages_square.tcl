@@ -1,2 +1,17 @@
 # Clock tree and routing settings of the square that differ from the 2:1
 # block's
+
+# The last hold round reads the constraints again on sign-off's parasitics,
+# so that the port budgets count from a register near the mean clock
+# arrival with wires, as sign-off's session does; read before the
+# parasitics, the round's reference register arrived early at FF and the
+# port-started hold ends came out 2 to 4.8 ps optimistic on release 1.6's
+# layout
+set HOLD_ROUND_SDC_AFTER_PARASITICS 1
+
+# With the reference register as sign-off's, the scan_in allowance of the
+# 2:1 block's 10 ps falls to the spread left between the two sessions'
+# picks (3 ps on port ends): 5 ps for the chip's hold target of the
+# integration notes, 1 ps for the nets that the round routes anew, 3 ps
+# for the pick
+set HOLD_ROUND_MARGIN 9

@@ -40,7 +40,7 @@ ci_square_checks: place cts
 # Failing cases of the report scripts, the release rebuild's checks and the
 # speed grade's classes, and the testbench's line clock check with its own
 ci_script_tests: test_power_report test_register_activity test_footprint test_release_def test_spare_cells \
-  test_metal_patch test_metal_layers line_clock_check test_line_clock test_grade_classes test_pin_table
+  test_metal_patch test_metal_layers line_clock_check test_line_clock test_grade_classes test_pin_table test_plan_compare
 
 ci_equiv: equiv test_equiv
 
@@ -67,7 +67,8 @@ signoff:
 # 1.5's rebuilt final DEF for the frozen check, the sign-off command and the
 # project's own scripts, the four-state and scan shift runs on the final
 # netlist, the stitched equivalence on the placed netlist, and the spare map
-# and its picture.
+# and its picture, and the hold comparison's failing case on the routed
+# layout.
 # The read-back's failing cases are cut from the 2:1 block's views, and run
 # with its sign-off.
 FROZEN_START_wide := footprint test_footprint
@@ -75,7 +76,7 @@ VIEWS_TESTS_wide := test_views_check
 
 signoff_outline: gds views $(VIEWS_TESTS_$(OUTLINE)) hold_report test_hold_report own_checks test_own_checks place \
   $(FROZEN_START_$(OUTLINE)) test_release_def
-	$(MAKE) equiv_stitched spare_map spare_picture
+	$(MAKE) equiv_stitched spare_map spare_picture test_hold_compare
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/views/$(TOP).v
 	$(MAKE) scan_sim SCAN_NETLIST=$(BUILD)/views/$(TOP).v SCAN_CHAINS=$(FINAL_SCAN_CHAINS)
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP)

@@ -819,3 +819,125 @@ select terms) stay with the timing-driven repair, which buffers them by
 slack. They carry almost all of the slew repair's power (0.51 of 0.52 mW in
 release 1.3's power report), since they switch, while the scan enable and
 the resets are static in the workload.
+
+The square outline
+------------------
+
+From release 1.7 the block is also laid out in a square outline, as
+``caracal_frm_square``, for a chip that places it beside its hub in a square
+slot. It is release 1.6's block: the same RTL and parameters, register map
+revision 03, rx_clk rated at 800 ps, both modes, the same port budgets and
+the same six macros, at 50% starting utilization. The 2:1 block is not
+touched: its settings stay committed constants, and ``make wide_layout``
+builds it at the head and holds its final DEF to release 1.6's SHA-256.
+
+One flow serves both. The make variable ``OUTLINE`` (``wide``, the default,
+or ``square``) names the cell (``caracal_frm`` or ``caracal_frm_square``),
+the build folder (build or build/square), the outline's settings
+(flow/settings/outline.tcl or outline_square.tcl), the stage settings that
+an outline sets its own way (flow/settings/stages_square.tcl, read at the end
+of the clock tree and routing settings, and by the square alone) and the
+sign-off configuration (signoff/caracal_frm.toml or caracal_frm_square.toml,
+which share the modes, ports, macros and crossings of signoff/modes.toml).
+Every run variable and report folder follows it, so that no report of one
+outline reads the other's run.
+
+Cell name. The square's cell is caracal_frm_square in every view: the
+synthesized and placed netlists, the DEF, GDS, LEF, Liberty, SPEF and SDC,
+and its sign-off. Synthesis reads the RTL top ``caracal_frm`` and writes the
+module under the outline's name, so every instance name inside is that of
+the 2:1 block. For the sign-off command's RTL checks and the bench, the
+design description of the square names rtl/square/caracal_frm_square.sv, a
+wrapper with the same ports that holds ``caracal_frm`` as ``u_frm``, and the
+bench runs it as its device under test (``FRM_DUT``). The equivalence runs
+compare the square's netlists with the RTL top, under its name.
+
+Outline. The outline is derived once from the square's synthesized netlist
+by ``scripts/floorplan.py outline --aspect 1 --plan fifo_row`` and then
+fixed: the script never rewrites a settings file, and stops where a new
+derivation differs from it. With the 2:1 block's rule the sites would follow
+from the rows by the aspect; the square takes them from the area over the
+rows' height, so that the core keeps 50% to a site.
+
+=============================================  ==============================
+Step                                           Value
+=============================================  ==============================
+standard cells of the synthesized netlist      5,765.0 um2
+six macros                                     2,995.1 um2
+core at 50% utilization                        17,520.2 um2
+side, the square root                          132.36 um
+rows of 0.27 um                                490 (132.30 um)
+sites of 0.054 um, area over height            2,452 (132.41 um)
+starting utilization                           50.0%
+die, core plus 1.08 um a side                  134.568 x 134.460 um, 18,094.0 um2
+=============================================  ==============================
+
+The locked die-area ceiling is 18,200 um2. 491 rows would give 18,130 um2;
+490 rows are nearer the square root.
+
+Macro plan. The four FIFO macros stand in one row along the north edge,
+upright and mirrored in turn, as in the 2:1 block, so that the write edges
+of each pair face one channel and the read edges face the channel between
+the pairs and the two ends of the row. Each end of the row takes a halo and
+a hold buffer band, and each channel a band between two halos, which the
+two pin edges facing it share. The TTI and counter SRAMs stand under the
+west end of the row, mirrored so that their pins face east, with the 2:1
+block's channel between them; the west pins stay below them.
+
+=====================================  =========================================
+Item                                   Size (um)
+=====================================  =========================================
+FIFO SRAM (sram_1r1w_128x64)           19.332 wide, 25.110 tall, four
+counter SRAM (fakeram7_256x32)         8.360 wide, 42.000 tall
+TTI SRAM (fakeram_256x64)              16.720 wide, 42.000 tall
+halo, hold buffer band                 1.08, 6.48
+end of the row (halo and band)         7.56, two
+channel (two halos and one band)       8.64, three
+row at its least                       77.33 + 2 x 7.56 + 3 x 8.64 = 118.37
+core width                             132.41
+west end, channels, east end           10.36, 11.45, 10.36 (the rest, 14.0,
+                                       spread evenly over the five gaps)
+FIFO x, lower left                     11.442, 42.210, 73.026, 103.794
+FIFO y                                 108.240, 0.03 below the core's north
+                                       edge (the M4 pins on their tracks)
+counter SRAM x, TTI SRAM x             1.096, 25.664 (16.2 channel)
+counter and TTI SRAM y                 60.864 to 102.864, 5.4 below the row
+west pins' clearance from the north    42.00 + 25.11 + 5.4 + 4.0 = 76.51
+=====================================  =========================================
+
+The positions move by less than a track pitch from these, so that the pins'
+centres meet their tracks (section Floorplan). A FIFO column on the east
+edge was not planned: flush with the core edge it leaves 1.08 um for 73 pins
+a face and no band, and it would stand about 33 um off the edge to have one.
+
+Candidates. Two plans were placed and globally routed side by side by
+``make plan_compare`` (run record "Release 1.7: the block in a square
+outline", section Macro plan): ``fifo_row`` above and ``fifo_block``, the
+FIFO macros in two columns of two east of the TTI SRAM, the west half's
+banks in the west column, with the SRAMs at the north-west corner. The row
+routes better: a sixth of the block plan's first-route overflow, a lower
+band below the FIFO macros and the same south band. The block plan shortens
+the FIFO read and client buses, whose cl_clk paths keep about 74 ps either
+way, and lengthens the FIFO write side, whose rx_clk paths need hold
+buffers in front of the SRAMs. The square takes ``fifo_row``.
+
+Pins. The south edge holds the 268 hub pins in the 2:1 block's order, at a
+pitch of 0.480 um, a whole number of M5 tracks (0.048 um), from x = 3.180 to
+131.340 um: 128.2 um in all. The west edge holds the 119 pins of the
+register port, reg_clk, the resets and scan at a pitch of 0.384 um, from
+y = 7.308 to 52.620 um, below the clearance above (the SRAMs' south edge is
+at y = 60.864 um). The integration notes list every
+pin's place (section The square outline).
+
+The power grid, the tap cells, the spare cells' lattice, the control nets'
+trees, scan stitching by location and the clock trees are placed by query
+of the outline and the macros, not by coordinates, and take the square's
+floorplan as they take the 2:1 block's. The project's floorplan check holds
+each outline to its rows, sites, macro places and orientations and pin
+places, and fails the 2:1 block's floorplan held to the square's settings.
+
+Stage settings of the square. The last hold round reads the constraints
+again on sign-off's parasitics, so that the port budgets count from a
+register near the mean clock arrival with wires, as sign-off's session
+does, and its margin is 9 ps in place of 10 ps (run record "Release 1.7: the
+block in a square outline", section Hold margin).

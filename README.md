@@ -75,6 +75,38 @@ Only the first eight digits of release 1.0's SHA-256 (9b15cdc0) were on
 record, in the run table. The full SHA-256 in releases.tsv is the one that
 its first rebuild gave, and it begins with those digits.
 
+### Release 1.7 in progress: the block in a square outline
+
+Not signed off. `caracal_frm_square` is release 1.6's block in a 1:1
+outline (plan, section The square outline): die 134.568 x 134.460 um,
+18,094.0 um2, 490 rows at 50.0% starting utilization, the FIFO macros in one
+row on the north edge and the TTI and counter SRAMs under its west end, south
+pins at 0.480 um and west pins at 0.384 um (doc/pins_square.rst, generated
+by `make pin_table OUTLINE=square`). `make gds OUTLINE=square` builds it in
+build/square; `make wide_layout` rebuilds the 2:1 block at the head and held
+its final DEF to release 1.6's SHA-256 (b0556a80...) on commit be8a7e6.
+
+A sign-off run of the square without recording (`make signoff_outline
+OUTLINE=square SIGNOFF_RECORD=`, commit be8a7e6, working checkout, 22 min)
+passed 28 checks and failed only `record`, since runs/signoff.csv has no row
+for caracal_frm_square until a recorded release run: setup +124.0 ps and
+hold +9.2 ps (sign-off's worst), 33.04 mW, cell area 7,142.8 um2, 35,094
+synthesized cells. The recorded release run of both outlines (`make
+signoff`) has not been run, so release 1.7 has no commit and releases.tsv no
+row for it. The macro plans were compared at placement by `make
+plan_compare` (runs/22_plan_compare_fifo_row.txt and
+runs/22_plan_compare_fifo_block.txt, commit dadfd0a).
+
+Open with it: the worst setup path at SS still passes a hold cell in front
+of the counter SRAM's write data (HB1xp67, 87.3 ps, for a hold slack of
+4.1 ps at FF against the last round's 9 ps margin), and two clock-side
+attempts (the SRAM early-pin rule, which the counter SRAM's clock gate
+bypasses, and an early clock for that gate, which stopped the clock tree
+stage on a slew limit) did not remove it; the timing views' clock-to-output
+on the square is 22.7 ps (client) and 21.4 ps (register port) short of the
+layout with its 5% derate at SS, 12.1 and 10.9 ps at FF (`make views_derate
+OUTLINE=square`, commit be8a7e6).
+
 ### Release 1.6: line clock at 1.25 GHz
 
 The locked limits give rx_clk 0.800 ns in func, with the same uncertainties,

@@ -270,6 +270,56 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
      - The grade is rated for any rx_clk period from 800 to 941 ps, and the bench had been run whole only at the two ends.
      - The whole bench was run at 850 ps on the final RTL. The fill rule's limit at 820 ps stays listed.
      - run record "Release 1.6: line clock at 1.25 GHz", section Bench at 850 ps: 12 of 12 runs pass
+   * - R-1.6-A
+     - minor
+     - The worst setup path at SS spent 110.8 ps in a hold cell in front of the counter SRAM's write data, for the SRAM's 50 ps hold at FF.
+     - Open. In the square the same end keeps an HB1xp67 (87.3 ps at SS), put by the last hold round for a hold slack of 4.1 ps at FF on the short path from update_data[31] through one XNOR and one OAI22. Taking the SRAM's clock early did not serve: the counter SRAM's clock comes through its clock gate, past the SRAM early-pin rule, and an early clock for the gate stopped the clock tree stage on a slew limit. A hold cell on the short branch was not tried.
+     - square layout of be8a7e6 (final setup report at SS; hold at FF read at the routed stage)
+   * - R-1.6-B
+     - serious
+     - The last hold round saw a scan_in path 4 ps better than sign-off, with no cause found, and kept 10 ps of margin.
+     - The port budgets count from a reference register that the constraints pick when read; read before the parasitics, the round picked an early register and port-started hold ends came out 2 to 4.8 ps optimistic. The square's round reads the constraints again on sign-off's parasitics and keeps 9 ps; the 2:1 block's round is unchanged.
+     - ``make hold_compare``; the square's unrecorded sign-off on be8a7e6: hold +9.2 ps
+   * - R-1.6-C
+     - serious
+     - Three mutants survived: the TTI RAM's clear address bit 4, the aligner's port-clear value bit 105, port 4's JC history bit 0.
+     - JC vote cases and every port at bit offset 0 inside the existing runs catch the last two. The clear address bit 4 inverted still clears all 256 words once and ends in the same cycle, and no pin shows it; it stays a survivor.
+     - mutant check of 77069da: 30 of 30, 19 of 20 (testbench notes)
+   * - R-1.6-D
+     - minor
+     - The Liberty views carry no on-chip variation on their delay arcs.
+     - Measured by ``make views_derate``: on the square the views are 22.7 ps (client) and 21.4 ps (register port) short of the layout with its 5% derate at SS, 12.1 and 10.9 ps at FF. The 2:1 block's figures on the release layout are to be given in the integration notes.
+     - ``make views_derate OUTLINE=square`` on be8a7e6
+   * - SQ-1
+     - serious
+     - The six macros do not fit the square's north edge in one row with the hold bands.
+     - Plan written out with every dimension (plan, section The square outline): FIFO row of 118.4 um at least, TTI and counter SRAMs under its west end, west pins below a 76.51 um clearance. fifo_row and fifo_block compared at placement; fifo_row taken.
+     - ``make plan_compare`` on dadfd0a; the project's floorplan check of the square
+   * - SQ-2
+     - serious
+     - One flow for both outlines could change the released 2:1 block.
+     - The 2:1 settings stay committed constants; ``make wide_layout`` rebuilds it at the head and compares its final DEF with release 1.6's SHA-256, and ``make signoff`` runs it first; CI takes both outlines through the clock tree.
+     - ``make wide_layout`` on be8a7e6: release 1.6's DEF (b0556a80...). Its failure on a changed setting has not been shown.
+   * - SQ-3
+     - serious
+     - One cell name for two abstracts.
+     - The square's cell is caracal_frm_square in every view and its sign-off; the views check holds one name and one die per set.
+     - the views check's failing case; the square's unrecorded sign-off on be8a7e6
+   * - SQ-4
+     - serious
+     - The square's limits would pass a 2:1 layout.
+     - The floorplan check holds each outline to its rows, sites, macro places and pin places, and fails the 2:1 block's floorplan held to the square's settings.
+     - ``make test_check_floorplan``
+   * - SQ-5
+     - minor
+     - Pins off the M5 track grid; the FIFO halves stated the wrong way round.
+     - South pitch 0.480 um, every pin's place in doc/pins_square.rst (``make pin_table``).
+     - the floorplan check's pin places
+   * - SQ-6
+     - minor
+     - New tests as new runs would make fifteen bench runs.
+     - The new checks went into the existing overhead and hunt+slot runs.
+     - the sign-off bench check of the square's unrecorded run on be8a7e6: 17 of 17
 
 Not taken up: the sign-off cell ceiling, locked at twice the planned size,
 was raised as too loose. It stays, because it bounds the synthesized count

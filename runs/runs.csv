@@ -90,3 +90,6 @@ signoff_release_16,1c74717,signoff,87.9,,10.1,,0,7151.2,38529,release run of rel
 bench850_16,b1cc4a2,bench,,,,,,,,whole bench at 850 ps in the simulator on release 1.6's RTL: 12 of 12 runs pass; client_gbps 123.781
 rebuild_releases_29,fb69704,layout,,,,,,,,make release_def for releases 1.6 1.5 (with 1.4) 1.4 1.3 1.2 (with 1.1) 1.1 and 1.0 in a clean clone: each final DEF at its SHA-256 of releases.tsv; 209 278 195 196 267 91 and 91 s at eight threads
 ci_release_16,1cb7515,ci,,,,,,,,CI in a clean clone with an empty HOME: 154 s; bench at 800 ps with line_rate at 941 ps; flow through the clock tree at 800 ps
+square_signoff_unrecorded,be8a7e6,signoff,124.0,,9.2,,0,7142.8,,caracal_frm_square: 28 checks pass; record fails (no recorded row yet); 33.04 mW; die 18094 um2; runs/22_square_signoff_unrecorded.txt
+plan_compare_square,dadfd0a,placement,,,,736,,,,fifo_row first-route overflow 736 tracks against 4737 for fifo_block; fifo_row taken; runs/22_plan_compare_fifo_*.txt
+ci_square_17,deba405,ci,,,,,,,,CI in a clean clone with an empty HOME: 308 s; both outlines through the clock tree

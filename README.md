@@ -77,6 +77,17 @@ its first rebuild gave, and it begins with those digits.
 
 ### Release 1.7 in progress: the block in a square outline
 
+![Square layout](doc/layout_square.png)
+
+The square's picture is drawn by `make picture OUTLINE=square` from the
+final DEF of build/square on commit be8a7e6, the layout of the unrecorded
+sign-off run below (excerpt in runs/22_square_signoff_unrecorded.txt; run
+table rows square_signoff_unrecorded, plan_compare_square, ci_square_17).
+Closed so far: SQ-1 to SQ-6, R-1.6-B and two of R-1.6-C's three survivors
+(design review). Open: the recorded release run, R-1.6-A, the TTI clear
+address survivor of R-1.6-C, and R-1.6-D for the 2:1 block in the
+integration notes. No locked limit was found to misstate the requirements.
+
 Not signed off. `caracal_frm_square` is release 1.6's block in a 1:1
 outline (plan, section The square outline): die 134.568 x 134.460 um,
 18,094.0 um2, 490 rows at 50.0% starting utilization, the FIFO macros in one

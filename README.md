@@ -83,8 +83,10 @@ The square's picture is drawn by `make picture OUTLINE=square` from the
 final DEF of build/square on commit be8a7e6, the layout of the unrecorded
 sign-off run below (excerpt in runs/22_square_signoff_unrecorded.txt; run
 table rows square_signoff_unrecorded, plan_compare_square, ci_square_17).
-Closed so far: SQ-1 to SQ-6, R-1.6-B and two of R-1.6-C's three survivors
-(design review). Open: the recorded release run, R-1.6-A, the TTI clear
+Fixed, with the runs that the design review names, but not yet in a
+recorded release run: SQ-1 and SQ-3 to SQ-6, R-1.6-B and two of R-1.6-C's
+three survivors; SQ-2's check passes but has not yet been shown failing on
+a changed setting. Open: the recorded release run, R-1.6-A, the TTI clear
 address survivor of R-1.6-C, and R-1.6-D for the 2:1 block in the
 integration notes. No locked limit was found to misstate the requirements.
 

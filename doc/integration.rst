@@ -733,15 +733,17 @@ Reset      Clears                                             Keeps
 rx_rst_n   frame state of every port, the counter and TTI     the registers and configuration, which are
            SRAMs (after the reset ends), every FIFO in both   copied to rx_clk again once the SRAMs are clear
            domains
-cl_rst_n   the client bus, every FIFO, loop filters and NCOs  frame state, so each port runs again from its
-                                                              next row start
+cl_rst_n   the client bus, every FIFO, loop filters and NCOs  frame state, so each port sends again from its
+                                                              first or second row start after the flush
 reg_rst_n  every register and the configuration, so every     counter and TTI contents
            port is disabled and cleared in both other
            domains
 ========== ================================================== ==============================================
 
-A counter or TTI access that meets an rx reset is answered at once and
-flagged, and one in progress at a reg reset is dropped without an
+A counter or TTI access that meets an rx reset reads 0, drops its write and
+sets RX_RESET_ACCESS. It is acknowledged two reg_clk cycles after its request
+if RX_IN_RESET is 1 in the cycle after the request, and otherwise one cycle
+after RX_IN_RESET rises. One in progress at a reg reset is dropped without an
 acknowledge. A slot error that comes while the register domain is in reset
 is recorded in SLOT_ERROR when that reset ends. The configuration copy that
 follows a reset of any domain sets CONFIG_DONE when it ends. The interface

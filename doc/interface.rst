@@ -100,19 +100,24 @@ Rows are numbered 1 to 4 in this table as in G.709. In the BEI and BDI byte of
 SM and PM, bits 7 to 4 carry BEI and bit 3 carries BDI (G.709, section 15.7.2
 on SM and section 15.8.2 on PM).
 
-Frame alignment follows G.798, section 6.2.5.1 on frame alignment. A port is
-out of frame (OOF) after reset, after it is enabled, and after five
-consecutive frames whose FAS, checked at the expected place, differs from the
-pattern in any of its 48 bits. An out-of-frame port searches the stream for
-the 48-bit FAS at every bit offset. It goes in frame (IF) when it finds the FAS
-at the same place in two consecutive frames. A port that finds the FAS once
-and misses it one frame later searches again.
+Frame alignment follows the OOF and IF rules of G.798, section 6.2.5.1, but
+compares all 48 FAS bits, when hunting and in frame. A port is out of frame
+(OOF) after reset, after it is enabled, and after five consecutive frames
+whose FAS, checked at the expected place, differs from the pattern. An
+out-of-frame port searches the stream for the FAS at every bit offset. It goes
+in frame (IF) when it finds the FAS at the same place in two consecutive
+frames. A port that finds the FAS once and misses it one frame later searches
+again. The search starts with the port's word after the one that took it out
+of frame or missed the confirming FAS.
 
 The block searches HUNT_OFFSETS of the 128 bit offsets in each word, a group
-at a time, and the lowest matching offset wins. The offset of a match is in
-force from the port's next word, at any rx_clk up to 1.25 GHz. A hunting port
-keeps a group for 1020 of its words (one frame), so that the FAS is tested at
-every offset within 128 / HUNT_OFFSETS frames. A port therefore reaches IF at
+at a time, and the lowest matching offset wins. Group g holds offsets
+g x HUNT_OFFSETS to (g+1) x HUNT_OFFSETS - 1. A port searches group 0 in the
+first frame of its out-of-frame run, counted as for LOF from the word that
+took it out of frame or from its enable, and the next group in each frame
+after that, group 0 following the last. The FAS is therefore tested at every
+offset within 128 / HUNT_OFFSETS frames. The offset of a match is in force
+from the port's next word, at any rx_clk up to 1.25 GHz. A port reaches IF at
 most 128 / HUNT_OFFSETS frames after the first FAS that it could see, the last
 of them being the confirming frame. HUNT_OFFSETS is a parameter of the block,
 set at 128, so every offset is searched in every word and a port goes in frame
@@ -125,9 +130,10 @@ section 6.2.5.2). A frame here is 1020 words of the port, and a run of frames
 counts the port's valid words from the word that changed its state, so idle
 slots and disabled periods do not count. LOF rises with the word that
 completes LOF_SET times 1020 out-of-frame words and falls with the word that
-completes LOF_CLEAR times 1020 in-frame words. This integrates like G.798's
-timer only while the state holds. The reset values, 255 frames, are 3 ms at
-the OTU2e rate.
+completes LOF_CLEAR times 1020 in-frame words. A new LOF_SET or LOF_CLEAR
+applies to the run in progress, so LOF changes with the port's next word if
+the run has already reached it. This integrates like G.798's timer only while
+the state holds. The reset values, 255 frames, are 3 ms at the OTU2e rate.
 
 The slot count checks line_slot in every cycle, whatever line_valid says, and
 a line_slot of 12 to 15 is a slot error like any other.
@@ -243,9 +249,10 @@ is in force from the cycle of the acknowledge on. csr_irq is registered. It
 is 1 in a cycle when, in the cycle before, some bit was 1 in both IRQ_STATUS
 and IRQ_MASK, and 0 otherwise.
 
-Addresses are word addresses. An address that the map does not list reads 0
-and ignores writes, and so does a write to a read-only register, TTI words
-included. A write returns csr_rdata of 0. Fields not listed read 0.
+Addresses are word addresses. An address that the map does not list reads 0,
+ignores writes and is acknowledged two cycles after the request is seen. A
+write to a read-only register, TTI words included, is ignored in the same way.
+A write returns csr_rdata of 0. Fields not listed read 0.
 
 ======== =============== ==== ======== ==================================================
 Address  Name            Type Reset    Fields
@@ -260,7 +267,7 @@ Address  Name            Type Reset    Fields
 0x009    IRQ_STATUS      RO   0        11:0 port p has a PORT_EVENT bit set, 12 one of DOMAIN_STATUS bits 8 to 12 is set
 0x00A    DOMAIN_STATUS   mix  0        see below
 0x020+p  PORT_STATUS     RO   0        live status of port p, see below
-0x030+p  PORT_EVENT      W1C  0        bit n is set when bit n of PORT_STATUS changes
+0x030+p  PORT_EVENT      W1C  0        bit n is set when bit n of PORT_STATUS changes, and a change in the cycle of a write of 1 to its bit leaves the bit set
 0x100+w  COUNTER         RW   0        counter SRAM word w, w = 16 p + k
 0x200+v  TTI             RO   0        TTI SRAM word v div 2, bits 63:32 for even v, 31:0 for odd
 ======== =============== ==== ======== ==================================================
@@ -279,19 +286,25 @@ Bit   Name             Type Meaning
 12    CONFIG_DONE      W1C  a configuration copy ended (section Configuration)
 ===== ================ ==== =========================================================
 
+A reset of the rx or cl domain that begins while the reg domain is in reset
+sets neither RX_RESET_SEEN nor CL_RESET_SEEN.
+
 PORT_STATUS of port p:
 
 ===== ================ =====================================================================
 Bit   Name             Meaning
 ===== ================ =====================================================================
 0     OOF              the port is out of frame (1 while disabled)
-1     LOF              loss of frame
+1     LOF              loss of frame (0 while disabled, once the copy that disables the port has ended)
 2     SM_BDI           BDI of the last SM overhead
 3     PM_BDI           BDI of the last PM overhead
 4     FIFO_OVERFLOW    a word was dropped at a full FIFO since the port was last cleared
 5     FIFO_UNDERFLOW   a turn found the FIFO empty since the port was last cleared
 6     OOM              the port is out of multiframe (1 while disabled)
 ===== ================ =====================================================================
+
+An rx reset clears FIFO_OVERFLOW and keeps FIFO_UNDERFLOW. A cl reset clears
+FIFO_UNDERFLOW and keeps FIFO_OVERFLOW.
 
 The status bits are taken into reg_clk through synchronizers, so they follow
 the line by a few reg_clk cycles. A change shorter than two reg_clk cycles can
@@ -350,6 +363,8 @@ k    Counter
 7    positive justifications (JC 11)
 8-15 unused, read 0 unless written
 ==== =============================================
+
+Words 192 to 255 belong to no port and keep what the host writes.
 
 TTI. Each port has sixteen 64-bit words in the TTI SRAM, at v = 16 p + 8 l + n
 div 8, where l is 0 for SM and 1 for PM and n is the TTI byte index. Byte n
@@ -419,13 +434,14 @@ Resets
 ------
 
 Each domain has its own reset. A reset is asserted at once and released
-through a synchronizer, so its effect starts with the pin and ends two or
-three cycles of the domain's clock after the pin rises. The rx domain adds
-one register to that path. Its synchronizer drives only a copy of the reset
-in each rx unit that has reset registers (the aligner has none), and each
-unit takes its reset from its own copy, so the rx registers take the reset at
-the second rx_clk edge after rx_rst_n falls and leave it three or four rx_clk
-cycles after the pin rises.
+through a synchronizer, and its effect ends two or three cycles of the
+domain's clock after the pin rises. In the reg domain the effect starts with
+the pin, while the cl and rx registers take the reset at a clock edge. The rx
+domain adds one register to the path. Its synchronizer drives only a copy of
+the reset in each rx unit that has reset registers (the aligner has none), and
+each unit takes its reset from its own copy, so the rx registers take the
+reset at the second rx_clk edge after rx_rst_n falls and leave it three or
+four rx_clk cycles after the pin rises.
 
 ================= ==================================== ==========================
 Copy              Registers reset                      Latency after synchronizer
@@ -456,17 +472,22 @@ What each reset does alone, while the other domains keep running:
   rx_clk cycles after the reset ends, and RX_IN_RESET stays 1 until then.
   Every FIFO is flushed, in both domains (below). The register domain keeps
   its configuration and sends it to the rx domain once RX_IN_RESET falls.
-  The end of that copy sets CONFIG_DONE.
-  Until that copy arrives, about 300 rx_clk cycles (0.3 us) after the reset
-  ends, the rx domain holds the reset configuration, so every port is
-  disabled and its line words are dropped. An access to the counter or TTI registers while RX_IN_RESET is 1, or
-  one in progress when the rx domain goes into reset, is acknowledged at
-  once, reads 0, drops the write and sets RX_RESET_ACCESS.
-* cl_rst_n: the client bus goes idle and every FIFO is flushed. Loop filters
-  and NCOs restart from NCO_NOMINAL. The cl domain receives the configuration
-  again when it leaves reset, and the end of that copy sets CONFIG_DONE.
-  Ports stay in frame, and each port is running again from its next row
-  start.
+  The end of that copy sets CONFIG_DONE. Until that copy arrives, about 300
+  rx_clk cycles (0.3 us) after the reset ends, the rx domain holds the reset
+  configuration, so every port is disabled and its line words are dropped.
+  An access to the counter or TTI registers that finds RX_IN_RESET at 1 in
+  the cycle after its request is seen is acknowledged two cycles after the
+  request is seen, reads 0, drops the write and sets RX_RESET_ACCESS. The
+  register domain sees an rx reset (RX_IN_RESET rises) at the second or
+  third rising edge of reg_clk after the rx registers take it. An access
+  still in progress at that edge is acknowledged one cycle later in the same
+  way, and one acknowledged at or before that edge is answered as usual.
+* cl_rst_n: the cl registers take the reset at the first cl_clk edge after
+  cl_rst_n falls, so the client bus is idle from that edge. Before the first
+  cl_clk edge after power-up the client outputs are undefined. Every FIFO is
+  flushed. Loop filters and NCOs restart from NCO_NOMINAL. The cl domain
+  receives the configuration again when it leaves reset, and the end of that
+  copy sets CONFIG_DONE. Ports stay in frame.
 * reg_rst_n: the registers return to their reset values, and so does the
   configuration that rx_clk and cl_clk use, since the reg domain sends it when
   it leaves reset. With PORT_ENABLE back at 0 every port is disabled, and its
@@ -486,13 +507,14 @@ after any single or overlapping reset, in whichever order the resets end.
 The register port takes its first access at the third rising edge of reg_clk
 after reg_rst_n rises, when the pin rises clear of an edge. A request that is
 held from the pin's rise is therefore acknowledged four cycles after the first
-falling edge, two cycles later than in normal operation. The line bus takes a port's words from the cycle in which the
-configuration copy that follows the rx reset enables the port. The client bus
-sends nothing until the flush has ended and a port is running.
+falling edge, two cycles later than in normal operation. The line bus takes a
+port's words from the cycle in which the configuration copy that follows the
+rx reset enables the port. The client bus sends nothing until the flush has
+ended and a port is running.
 
 A port runs in cl_clk from the first row start that it sees after going in
 frame, after being enabled, after a cl reset and after a flush. While a port
 does not run, its FIFO is drained one word a round, so that it starts with an
-empty FIFO at that row start. After a flush the rx side writes a port's words
-again from the port's next row start. A cl reset therefore loses the words of
-up to two rows of each port, and never sets FIFO_OVERFLOW.
+empty FIFO at that row start. After a flush each port's words are written and
+sent again from its first or second row start after the flush ends. The words
+before that are lost, and FIFO_OVERFLOW is not set.

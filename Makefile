@@ -129,7 +129,7 @@ comma := ,
 .PHONY: pin_table test_pin_table all synth floorplan scan_swap global_place scan_stitch spares place cts route hold_round final eco gds picture \
         outline hold_report test_hold_report power_report test_power_report register_activity test_register_activity \
         exception_endpoints views views_check test_views_check check_floorplan test_check_floorplan own_checks \
-        test_own_checks spare_map spare_query spare_picture test_spare_cells \
+        test_own_checks test_hold_cells spare_map spare_query spare_picture test_spare_cells \
         clean_flow FORCE
 .DELETE_ON_ERROR:
 
@@ -659,7 +659,7 @@ own_checks:
 
 # Each own check must fail on its small bad input in tests/cases, for the
 # reason that the input was made for.
-test_own_checks:
+test_own_checks: test_hold_cells
 	@mkdir -p $(FLOW_DIR)
 	@$(call expect_failure,check_clocks,$(call run_check_clocks,tests/cases/clock_arrivals_skewed.tsv),\
 	  FAIL +skew rx_clk ss.*FAIL +insertion rx_clk ss)
@@ -667,6 +667,15 @@ test_own_checks:
 	  $(call run_check_cells,tests/cases/cells_slvt_hold.def,tests/cases/cells_netlist.v),\
 	  FAIL +SLVT share.*FAIL +hold buffers.*FAIL +starting utilization)
 	@$(call expect_failure,check_scan,$(call run_check_scan,tests/cases/scan_unbalanced.def),FAIL +scan balance)
+
+# The hold-buffer check must count the branch step's hold cells with hold
+# repair's. The case is within the budget on its two holdN buffers and over
+# it with its hold_branch1 cell, and its write_hold register must not count.
+test_hold_cells:
+	@mkdir -p $(FLOW_DIR)
+	@$(call expect_failure,check_hold_cells,\
+	  $(call run_check_cells,tests/cases/cells_hold_branch.def,tests/cases/cells_netlist.v),\
+	  FAIL +hold buffers +3 buffers$(comma) 0\.2 of 2\.3 um2$(comma) 9\.03%)
 
 # Clock and output activity of every register on a free clock branch, from a
 # power run of the sign-off command on the layout in FLOW_DIR

@@ -19,7 +19,7 @@ foreach corner $stage_corners {
 }
 source flow/settings/checks.tcl
 
-# Hold buffers by the name that hold repair gives them
+# Hold buffers by the names that hold repair and the branch step give them
 set hold_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]

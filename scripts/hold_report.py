@@ -478,13 +478,15 @@ def main():
         f"(fill and taps left out). The budget is under {args.limit:.0%}, so it is "
         f"{'met' if total_area / cell_area < args.limit else 'missed'}.",
         "",
-        "Hold buffers are the cells that hold repair adds, and it names them holdN. Each is timed with the "
+        "Hold buffers are the cells that hold repair adds, named holdN, and those that the last hold round's "
+        "branch step puts on the short branch of an end, named hold_branchN (only where an outline's settings "
+        "ask for that step). Each is timed with the "
         "sign-off constraints of each mode at each corner, with the final extracted parasitics. It counts for "
         "a mode and corner when the worst hold path through it would miss there without the hold buffers on "
         "that path, that is when the path's slack less their cell delays is below zero. The rest hold the "
         "margin that repair was asked to keep for the flat timing of the chip, above all the last hold round's "
         "margin on sign-off's own parasitics (HOLD_ROUND_MARGIN in the route settings). Hold repair takes "
-        "buffers and the kit's hold delay cells (HB*).",
+        "buffers and the kit's hold delay cells (HB*), and the branch step takes the smallest hold delay cell.",
         "",
         "By mode and corner",
         "------------------",

@@ -12,5 +12,7 @@ set CLOCK_CORNERS {ss ff}
 set SLVT_SHARE_LIMIT 0.25
 set HOLD_BUFFER_SHARE_LIMIT 0.08
 
-# Buffers that hold repair adds are named holdN, and only those.
-set HOLD_BUFFER_NAME {hold[0-9]+}
+# Hold cells by name, matched in full. Hold repair names its buffers holdN
+# and the last hold round's branch step names its cells hold_branchN. The
+# full match keeps design cells such as the FIFO's write_hold registers out.
+set HOLD_BUFFER_NAME {hold(?:_branch)?[0-9]+}

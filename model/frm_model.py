@@ -478,7 +478,7 @@ def rates(rx_period_ns=0.941, slot_fill=0.979):
 
 # Rate FIFO and loop filter
 
-def loop_run(ppm=0.0, fill_rule=True, rows=160, target=3, kp_shift=14, ki_shift=9,
+def loop_run(ppm=0.0, fill_rule=True, rows=160, target=6, kp_shift=14, ki_shift=9,
              nominal=0xF7873C, rx_period=0.941, cl_period=1.000, start_fill=0):
     """Cycle model of one port's FIFO between the line slots and its NCO.
 
@@ -516,6 +516,8 @@ def loop_run(ppm=0.0, fill_rule=True, rows=160, target=3, kp_shift=14, ki_shift=
     increment = nominal
     integral = 0
     running = False
+    started = False
+    turn_count = 255
     pending_sample = False
     samples = []
     fills = []
@@ -539,26 +541,35 @@ def loop_run(ppm=0.0, fill_rule=True, rows=160, target=3, kp_shift=14, ki_shift=
             event_index += 1
         if cl_cycle % PORTS == 0:
             fill = writes - reads
+            row_started = pending_sample
             if pending_sample:
                 pending_sample = False
-                error = fill - target
-                if running:
-                    integral = max(-(1 << 23), min((1 << 23) - 1, integral + (error << ki_shift)))
-                    increment = nominal + (error << kp_shift) + integral
+                # fill less the NCO phase, eight fraction bits
+                error = ((fill - target) << 8) - (phase >> 16)
+                if started:
+                    integral = max(-(1 << 23), min((1 << 23) - 1, integral + ((error << ki_shift) >> 8)))
+                    increment = nominal + ((error << kp_shift) >> 8) + integral
                     increment = max(0, min((1 << 24) - 1, increment))
-                else:
+                elif not running:
                     running = True
                     integral = 0
                     increment = nominal
                 samples.append(fill)
-            phase += increment
-            if phase >> 24:
-                phase &= (1 << 24) - 1
-                if running:
+            if row_started or turn_count < 227:
+                step = min((1 << 24) - 1, increment + (increment >> 5))
+            else:
+                step = (increment >> 1) + (increment >> 4) + (increment >> 5) + (increment >> 6)
+            turn_count = 1 if row_started else min(255, turn_count + 1)
+            if started:
+                phase += step
+                if phase >> 24:
+                    phase &= (1 << 24) - 1
                     if fill > 0:
                         reads += 1
                     else:
                         underflows += 1
+            elif running and fill > 0 and fill >= target:
+                started = True
             if running:
                 fills.append(writes - reads)
         cl_cycle += 1

@@ -483,6 +483,7 @@ module caracal_frm
     .nco_nominal(nco_nominal),
     .port_clear(cl_port_clear),
     .row_toggle(row_toggle),
+    .port_oof(oof),
     .cl_fill(cl_fill),
     .cl_flushing(cl_flushing),
     .rd_req(rd_req),

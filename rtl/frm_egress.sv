@@ -1,7 +1,9 @@
 // Client egress: per-port NCO and loop filter, read scheduler, client port.
 // The ports take turns in a twelve-cycle round robin on cl_clk. In its turn a
-// port steps its NCO phase by its increment and asks the FIFO for a word on
-// a carry. Once a row, on a changed row toggle from the demapper, the loop
+// port steps its NCO phase and asks the FIFO for a word on a carry. The step
+// follows the row: 1/32 above the increment while the row's payload arrives
+// and about 0.61 of it in the gap that follows, which halves the fill's swing
+// over a row. Once a row, on a changed row toggle from the demapper, the loop
 // filter steers the increment from the fill so that the FIFO holds near
 // LOOP_TARGET words at every row start.
 module frm_egress
@@ -19,6 +21,7 @@ module frm_egress
   input  logic [PORTS-1:0]     port_clear,
 
   input  logic [PORTS-1:0]     row_toggle,
+  input  logic [PORTS-1:0]     port_oof,
 
   input  logic [5*PORTS-1:0]   cl_fill,
   input  logic                 cl_flushing,
@@ -36,12 +39,31 @@ module frm_egress
 );
 
   localparam int PHASE_BITS = 24;
-  localparam int SHIFT_BITS = 6 + 31;
+  localparam int FRACTION_BITS = 8;
+  localparam int ERROR_BITS = 7 + FRACTION_BITS;
+  localparam int SHIFT_BITS = ERROR_BITS + 31;
   localparam int ERROR_KI_BITS = PHASE_BITS + 1;
   localparam int ERROR_KP_BITS = PHASE_BITS + 2;
   localparam int INTEGRAL_SUM_BITS = PHASE_BITS + 2;
   localparam int INC_SUM_BITS = PHASE_BITS + 3;
   localparam logic [PHASE_BITS-1:0] NOMINAL_RESET = NCO_NOMINAL_RESET[PHASE_BITS-1:0];
+
+  // A row is 245.1 turns at 1 GHz, and its payload words 1 to 238 arrive in
+  // the first 228.8. With 227 fast turns at 33/32 and the rest at 39/64 the
+  // row's mean step is the increment within 40 ppm.
+  localparam int COUNT_BITS = 8;
+  localparam logic [COUNT_BITS-1:0] FAST_TURNS = COUNT_BITS'(227);
+
+  function automatic logic [PHASE_BITS-1:0] fast_step(input logic [PHASE_BITS-1:0] inc);
+    logic [PHASE_BITS:0] sum;
+    sum = {1'b0, inc} + {6'b0, inc[PHASE_BITS-1:5]};
+    return sum[PHASE_BITS] ? '1 : sum[PHASE_BITS-1:0];
+  endfunction
+
+  function automatic logic [PHASE_BITS-1:0] slow_step(input logic [PHASE_BITS-1:0] inc);
+    return {1'b0, inc[PHASE_BITS-1:1]} + {4'b0, inc[PHASE_BITS-1:4]}
+           + {5'b0, inc[PHASE_BITS-1:5]} + {6'b0, inc[PHASE_BITS-1:6]};
+  endfunction
 
   function automatic logic signed [ERROR_KI_BITS-1:0] saturate_ki(input logic signed [SHIFT_BITS-1:0] value);
     if (value > SHIFT_BITS'(2 ** (ERROR_KI_BITS - 1) - 1)) begin
@@ -73,6 +95,16 @@ module frm_egress
     .q    (toggle_seen)
   );
 
+  // Out-of-frame levels into cl_clk
+  logic [PORTS-1:0] oof_seen;
+
+  frm_sync #(.WIDTH(PORTS)) u_oof_sync (
+    .clk  (clk),
+    .reset(reset),
+    .d    (port_oof),
+    .q    (oof_seen)
+  );
+
   // Round robin
   logic [PORT_BITS-1:0] turn;
 
@@ -91,12 +123,22 @@ module frm_egress
   logic [PORTS-1:0]      running_row;
   logic [PORTS-1:0]      started_row;
   logic [PORTS-1:0]      toggle_row;
+  logic [COUNT_BITS-1:0] count_row [PORTS];
+
+  // The step of this turn: fast from the row start for FAST_TURNS turns
+  logic [PHASE_BITS-1:0] turn_inc;
+  logic                  turn_fast;
+
+  assign turn_inc = inc_row[turn];
+  assign turn_fast = (toggle_seen[turn] != toggle_row[turn]) || (count_row[turn] < FAST_TURNS);
 
   // Stage 1: the port's rows and samples
   logic                  e1_enabled;
   logic [PORT_BITS-1:0]  e1_port;
   logic [PHASE_BITS-1:0] e1_phase;
-  logic [PHASE_BITS-1:0] e1_inc;
+  logic [PHASE_BITS-1:0] e1_step;
+  logic [COUNT_BITS-1:0] e1_count;
+  logic                  e1_oof;
   logic                  e1_running;
   logic                  e1_started;
   logic                  e1_toggle_last;
@@ -108,7 +150,9 @@ module frm_egress
       e1_enabled <= 1'b0;
       e1_port <= '0;
       e1_phase <= '0;
-      e1_inc <= '0;
+      e1_step <= '0;
+      e1_count <= '0;
+      e1_oof <= 1'b0;
       e1_running <= 1'b0;
       e1_started <= 1'b0;
       e1_toggle_last <= 1'b0;
@@ -118,7 +162,9 @@ module frm_egress
       e1_enabled <= cl_port_enable[turn];
       e1_port <= turn;
       e1_phase <= phase_row[turn];
-      e1_inc <= inc_row[turn];
+      e1_step <= turn_fast ? fast_step(turn_inc) : slow_step(turn_inc);
+      e1_count <= count_row[turn];
+      e1_oof <= oof_seen[turn];
       e1_running <= running_row[turn];
       e1_started <= started_row[turn];
       e1_toggle_last <= toggle_row[turn];
@@ -134,17 +180,26 @@ module frm_egress
   logic                  running_next;
   logic                  started_next;
   logic [PHASE_BITS-1:0] phase_next;
+  logic [COUNT_BITS-1:0] count_next;
   logic                  word_due;
+  logic                  stopping;
 
-  assign phase_sum = {1'b0, e1_phase} + {1'b0, e1_inc};
+  assign phase_sum = {1'b0, e1_phase} + {1'b0, e1_step};
   assign row_started = (e1_toggle != e1_toggle_last);
   assign fill_empty = (e1_fill == '0);
-  assign running_next = e1_running || row_started;
 
-  // A starting port runs its NCO only once its first word is in the FIFO,
-  // so that the first turns after the row start cannot underflow.
-  assign started_next = running_next && (e1_started || !fill_empty);
-  assign phase_next = e1_started ? phase_sum[PHASE_BITS-1:0] : '0;
+  // A port that has lost frame sends what its FIFO holds and stops at the
+  // first word that it finds missing. Its next row start in frame starts it
+  // again, as after a clear.
+  assign stopping = e1_oof && word_due && fill_empty;
+  assign running_next = (e1_running && !stopping) || row_started;
+
+  // A starting port runs its NCO only once LOOP_TARGET words are in the
+  // FIFO, so that its first row starts near the target.
+  assign started_next = running_next && !stopping
+                        && (e1_started || (!fill_empty && (e1_fill >= loop_target)));
+  assign phase_next = (e1_started && !stopping) ? phase_sum[PHASE_BITS-1:0] : '0;
+  assign count_next = row_started ? COUNT_BITS'(1) : (e1_count == '1) ? e1_count : e1_count + 1'b1;
   assign word_due = e1_enabled && e1_started && phase_sum[PHASE_BITS] && !cl_flushing;
 
   always_ff @(posedge clk) begin
@@ -172,7 +227,7 @@ module frm_egress
   logic                       e2_update;
   logic                       e2_start;
   logic [PORT_BITS-1:0]       e2_port;
-  logic signed [5:0]          e2_error;
+  logic signed [ERROR_BITS-1:0] e2_error;
 
   always_ff @(posedge clk) begin
     if (reset || cl_flushing) begin
@@ -184,7 +239,10 @@ module frm_egress
       e2_update <= e1_enabled && e1_started && row_started;
       e2_start <= e1_enabled && !e1_running && row_started;
       e2_port <= e1_port;
-      e2_error <= $signed({1'b0, e1_fill}) - $signed({1'b0, loop_target});
+      // The fill less the NCO phase, in words with eight fraction bits
+      e2_error <= ($signed(ERROR_BITS'({1'b0, e1_fill})) <<< FRACTION_BITS)
+                  - ($signed(ERROR_BITS'({1'b0, loop_target})) <<< FRACTION_BITS)
+                  - $signed(ERROR_BITS'({1'b0, e1_phase[PHASE_BITS-1 -: FRACTION_BITS]}));
     end
   end
 
@@ -206,8 +264,8 @@ module frm_egress
       e3_update <= e2_update;
       e3_start <= e2_start;
       e3_port <= e2_port;
-      e3_error_ki <= SHIFT_BITS'(e2_error) <<< ki_shift;
-      e3_error_kp <= SHIFT_BITS'(e2_error) <<< kp_shift;
+      e3_error_ki <= (SHIFT_BITS'(e2_error) <<< ki_shift) >>> FRACTION_BITS;
+      e3_error_kp <= (SHIFT_BITS'(e2_error) <<< kp_shift) >>> FRACTION_BITS;
     end
   end
 
@@ -346,6 +404,7 @@ module frm_egress
     logic                  running;
     logic                  started;
     logic                  toggle_last;
+    logic [COUNT_BITS-1:0] count;
 
     assign nco_enable = (e1_enabled && (e1_port == PORT)) || reset || port_clear[p] || cl_flushing;
 
@@ -364,16 +423,19 @@ module frm_egress
         running <= 1'b0;
         started <= 1'b0;
         toggle_last <= 1'b0;
+        count <= '1;
       end else if (port_clear[p] || cl_flushing) begin
         phase <= '0;
         running <= 1'b0;
         started <= 1'b0;
         toggle_last <= toggle_seen[p];
+        count <= '1;
       end else begin
         phase <= phase_next;
         running <= running_next;
         started <= started_next;
         toggle_last <= e1_toggle;
+        count <= count_next;
       end
     end
 
@@ -381,6 +443,7 @@ module frm_egress
     assign running_row[p] = running;
     assign started_row[p] = started;
     assign toggle_row[p] = toggle_last;
+    assign count_row[p] = count;
     assign underflow_set[p] = word_due && fill_empty && (e1_port == PORT);
 
     // The FIFO drains a port that is not running. A row start that has

@@ -107,7 +107,7 @@ def figures(build):
     result["final: clock buffers"] = counts["Clock buffer"]
     result["final: repair buffers"] = counts["Timing Repair Buffer"]
     final_def = read(flow / "8_final.def")
-    result["final: hold buffers"] = len(re.findall(r"^\s*- hold\d+ ", final_def, re.MULTILINE))
+    result["final: hold buffers"] = len(re.findall(r"^\s*- hold(?:_branch)?\d+ ", final_def, re.MULTILINE))
     return result
 
 

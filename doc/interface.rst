@@ -73,6 +73,13 @@ its round robin at any slot is therefore taken after one slot error.
 A word of a disabled port, or any word while the rx domain is in reset, is
 dropped.
 
+The hub should send a port's word in the port's first slot after the word's
+128 line bits are complete. The rate FIFO tolerates a word that comes up to
+36 rx_clk cycles after that, three slots of the port, as after a pause of the
+hub: the port neither drops a word nor misses a turn (Client streaming bus).
+A word that comes later can find the FIFO empty at its turn and set
+FIFO_UNDERFLOW.
+
 Framing
 -------
 
@@ -213,7 +220,10 @@ oscillator per port decides whether it does, so that each port sends at its
 own average rate, and a loop filter per port steers that rate to hold the
 port's FIFO near LOOP_TARGET words at the start of every row. A port can send
 at most one word a round, 10.67 Gb/s, which is 3.4% above the OTU2e payload
-rate.
+rate. Within a row the NCO steps by 33/32 of its increment for the 227 turns
+after the row start, while the row's payload arrives, and by 39/64 of it for
+the rest of the row, so a port's words leave in row-long bursts at up to
+0.997 of a word a round. The mean over a row is the increment within 40 ppm.
 
 Each port has a 21-word FIFO. A payload word is written into it one rx_clk
 cycle after the demapper completes the word, at any rx_clk up to 1.25 GHz.
@@ -223,7 +233,19 @@ word of an empty FIFO of a running port sends nothing and sets FIFO_UNDERFLOW.
 A port is running from its first row start after it goes in frame, and stops
 when it is disabled or its FIFO is flushed. It starts with the NCO_NOMINAL in
 force at that row start as its increment, so a port that hunts while
-NCO_NOMINAL changes starts at the new value.
+NCO_NOMINAL changes starts at the new value, and its NCO sends the first
+word once LOOP_TARGET words are in its FIFO. A port that goes out of frame
+sends the words that its FIFO still holds. The first turn that then finds
+its FIFO empty with a word due sets FIFO_UNDERFLOW and stops the port, and
+the port is running again from its first row start in frame, with its
+integrator at 0 and NCO_NOMINAL as its increment, as after a clear.
+
+A port in frame neither drops a word nor finds its FIFO empty with a word
+due, from its first row start in frame on, when all of these hold:
+LOOP_CONFIG is at its reset value, NCO_NOMINAL is within 300 ppm of its
+reset value, rx_clk is between 800 and 941 ps, the port's line and cl_clk
+are within 100 ppm of 11.0957 Gb/s and 1 GHz, and the hub sends each of the
+port's words within the time that the Line streaming bus section allows.
 
 With every port at line rate the block delivers 12 x 237 payload words for
 every 12 x 255 line words, 123.75 Gb/s at a 1.0625 GHz rx_clk and 97.9% slot
@@ -260,7 +282,7 @@ Address  Name            Type Reset    Fields
 0x000    ID              RO   46524D03 block identity, 03 the revision with CONFIG_DONE
 0x001    PORT_ENABLE     RW   0        11:0 one bit per port
 0x002    LOF_CONFIG      RW   0000FFFF 7:0 LOF_SET, 15:8 LOF_CLEAR, in frames, 0 counts as 1
-0x003    LOOP_CONFIG     RW   00090E03 4:0 LOOP_TARGET words, 12:8 KP_SHIFT, 20:16 KI_SHIFT
+0x003    LOOP_CONFIG     RW   00090E06 4:0 LOOP_TARGET words, 12:8 KP_SHIFT, 20:16 KI_SHIFT
 0x004    NCO_NOMINAL     RW   00F7873C 23:0 words a round in units of 2^-24
 0x005    CONFIG_STATUS   RO   0        0 a configuration transfer to rx_clk or cl_clk is in progress
 0x008    IRQ_MASK        RW   0        11:0 ports, 12 domain events

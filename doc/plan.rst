@@ -141,7 +141,7 @@ aln_row[1:0]              out  row of the word, 0 to 3
 aln_word[7:0]             out  word of the row, 0 to 254
 aln_fas_error             out  word 0 of a frame whose FAS was errored while in frame
 aln_oof_entry             out  the port left in-frame with this word
-oof[11:0], lof[11:0]      out  status levels
+oof[11:0], lof[11:0]      out  status levels, oof also to frm_egress
 ========================= ==== ======================================================
 
 The frame state of a word is the state after that word's FAS check, so the
@@ -309,28 +309,52 @@ frm_egress (cl_clk)
 ~~~~~~~~~~~~~~~~~~~
 
 Mirrors the line side with a twelve-cycle round robin. In cycle p of a round,
-port p's NCO phase, 24 bits, is stepped by its increment. A carry asks for a
-word: if the port is running and its fill is not zero the word is read,
-otherwise a running port sets its underflow bit. The row toggles of frm_demap
-are synchronized into cl_clk. On a changed toggle the port samples its fill
-at its next turn and runs its loop filter:
+port p's NCO phase, 24 bits, is stepped. A carry asks for a word: if the port
+is running and its fill is not zero the word is read, otherwise a running
+port sets its underflow bit. The row toggles of frm_demap are synchronized
+into cl_clk. On a changed toggle the port samples its fill and its NCO phase
+at its next turn and runs its loop filter, with e in words and eight
+fraction bits:
 
 .. code-block:: text
 
-   e   = fill - LOOP_TARGET
-   I   = I + (e << KI_SHIFT)           (signed, 24 bits, saturating)
-   inc = NCO_NOMINAL + (e << KP_SHIFT) + I   (limited to 0 .. 2^24 - 1)
+   e   = fill - phase / 2^24 - LOOP_TARGET
+   I   = I + e * 2^KI_SHIFT                  (signed, 24 bits, saturating)
+   inc = NCO_NOMINAL + e * 2^KP_SHIFT + I   (limited to 0 .. 2^24 - 1)
+
+Taking the phase off the fill makes e a continuous measure of the words
+that the FIFO holds beyond those the NCO has already begun to count down, so
+the integrator keeps acting inside a word of the target and takes back what
+a relock or a late word put into it.
+
+The step follows the row. For the 227 turns from the row start, while the
+payload of words 1 to 238 arrives (228.8 turns at 1 GHz), the step is
+inc + inc/32, limited to 2^24 - 1. For the rest of the row, the gap of
+overhead, FEC and word 0 (16.3 turns), it is inc/2 + inc/16 + inc/32 + inc/64,
+or 39/64 of it. Over the 245.1 turns of a row the mean step is inc within
+40 ppm, so NCO_NOMINAL keeps its meaning.
+
+A steady step would let the fill rise by 237 (1 - 237/255) = 16.7 words over
+the payload and fall back in the gap, which leaves about a word at each end
+of the 21. With the shaped step the rise is 237 - 228.8 x 0.997 = 8.9 words.
+With LOOP_TARGET at 6 the fill runs from about 5 at the row start to 15, and
+the margin of about four words at each end takes a late hub word, the
+sampling of the fill up to eleven cycles after the row start, and the loop's
+transients. A one-port event model of the FIFO and the egress over rx_clk of
+800 to 941 ps, lines and cl_clk within 100 ppm, random justification and
+30-cycle hub pauses kept the fill between 2 and 18 words from the second row
+in frame on.
 
 The first toggle after in-frame, clear or flush makes the port running, with
-I = 0 and inc = NCO_NOMINAL. The egress rows open their gates at the port's
-turn, on reset, on the port's clear and during the flush. client_* are
-registers at the pins.
-
-The fill at a row start is the minimum of the sawtooth that the overhead,
-stuff and FEC gaps cut into it. Over a row the rx side writes 237 words in
-237 of 255 visits while the cl side reads 237 steadily, so the fill rises by
-237 (1 - 237/255) = 16.7 words and falls back in the gap. With LOOP_TARGET at
-3, the fill peaks near 20 of 21 words.
+I = 0 and inc = NCO_NOMINAL, and its NCO starts once LOOP_TARGET words are in
+the FIFO, so that its first full row starts near the target. A port that
+loses frame goes on sending the words that its FIFO holds. The first turn
+that finds its FIFO empty with a word due sets its underflow bit, as for
+any running port, and stops it, and its first row start in frame starts it
+again as above. The out-of-frame level comes from frm_hunt through a
+synchronizer. The egress rows open their gates at the port's turn, on
+reset, on the port's clear and during the flush. client_* are registers at
+the pins.
 
 frm_csr and frm_cfg_sink (reg_clk, rx_clk, cl_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -479,7 +503,7 @@ Every signal that crosses between rx_clk, cl_clk and reg_clk is one of these:
    * - FIFO flush requests and acknowledges
      - both ways
      - four-phase levels, synchronizers
-   * - row toggles, per port
+   * - row toggles and out-of-frame levels, per port
      - rx to cl
      - levels, synchronizers
    * - configuration

@@ -56,10 +56,13 @@ test=oof                       97 us     1.9 s  errored FAS rules, found once th
 test=overhead                  95 us     2.0 s  BIP-8, BEI, BDI, TTI, JC votes with one errored
                                                 JC byte, host counter reads and writes during
                                                 updates, TTI words cleared by an rx reset
-test=rx_reset                  75 us     1.5 s  rx_rst_n alone, short and long, access in reset
+test=rx_reset                  75 us     1.5 s  rx_rst_n alone, short and long, access in
+                                                reset, a clear of RX_RESET_SEEN in its first
+                                                cycle
 test=cl_reset                  43 us     0.9 s  cl_rst_n alone, short and long, flush and
                                                 restart, FIFO_UNDERFLOW at 0 after the restart
-                                                and held once the sources stop
+                                                and held once the sources stop, a clear of
+                                                CL_RESET_SEEN in its first cycle
 test=reg_reset                 69 us     1.4 s  reg_rst_n alone, reset values, first access
                                                 timing
 test=enable                    108 us    2.1 s  enables and disables mid-frame, lone ports, the
@@ -704,6 +707,25 @@ its survivors are the three of release 1.4 (sections Draw of release 1.1 and
 Draw of release 1.3), so the hand-made copies above stand in for mutants of
 CONFIG_DONE. The wall time of the runs is the sign-off command's
 rtl_simulation_s.
+
+Reset events
+------------
+
+The rx_reset and cl_reset runs open, while every port is still disabled,
+with a check that one reset sets RX_RESET_SEEN or CL_RESET_SEEN once. With
+IRQ_MASK at 1000, the reset pin falls 5, 43, 150 and 300 ps before a rising
+edge of reg_clk. A first reset at each phase gives the cycle in which
+csr_irq rises. A second reset at the same phase has a write of 1 to the bit
+acknowledged in that cycle, so the write is made in the first cycle in
+which the bit reads 1. The bit must then read 0, and csr_irq must fall one
+cycle after the acknowledge. The bench also checks that csr_irq did rise in
+the cycle of the acknowledge, since the write would otherwise have missed
+that cycle. cl_rst_n is held for 6 ns and rx_rst_n for 40 ns, which keeps
+the slot error that follows an rx reset out of the check. The cl_reset run
+adds a fifth case, a cl reset of 0.3 ns that falls 50 ps after a rising
+edge of reg_clk, so that CL_IN_RESET rises and falls between two edges. It
+must set the bit once too. The check adds about 1 us of simulated time to
+the cl_reset run and 3 us to the rx_reset run.
 
 Mutants
 -------

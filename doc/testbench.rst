@@ -727,6 +727,20 @@ edge of reg_clk, so that CL_IN_RESET rises and falls between two edges. It
 must set the bit once too. The check adds about 1 us of simulated time to
 the cl_reset run and 3 us to the rx_reset run.
 
+The check was seen to fail on the RTL of commit ad08600, where the cl_reset
+run failed at all four phases with the bit left set, for example
+``CL_RESET_SEEN, pin 5 ps before reg_clk for 6.0 ns, second reset: a clear
+made in the first cycle of the bit left DOMAIN_STATUS 00000800, with csr_irq
+set``. The
+rx_reset run passed on that RTL, so it was also run on a hand-made copy in
+which the rx configuration sink's reload level set RX_RESET_SEEN one cycle
+after RX_IN_RESET did. It failed there at all four phases with
+DOMAIN_STATUS 00000401 and csr_irq set. At 700 and 900 ps before the edge
+the cl_reset check passed on commit ad08600, as the two sets then fall in
+one cycle. The short cl reset passes on both RTLs, and it failed on a copy
+of the mended RTL in which only the rise of CL_IN_RESET sets the bit
+(``first reset: DOMAIN_STATUS is 00001000, expected 0800 under mask 0c00``).
+
 Mutants
 -------
 

@@ -430,7 +430,9 @@ module frm_csr
   logic slot_error_take;
   logic rx_down_previous;
   logic cl_down_previous;
-  logic [1:0] reload_previous;
+  logic cl_reload_previous;
+  logic cl_down_rise;
+  logic cl_reload_rise;
   logic rx_reset_access;
   logic slot_error_seen;
   logic rx_reset_seen;
@@ -452,17 +454,23 @@ module frm_csr
   assign slot_error_take = slot_error_req_sync && !slot_error_ack;
   assign sticky_set[1] = slot_error_take;
 
-  assign sticky_set[2] = ready && ((rx_down && !rx_down_previous)
-                                   || (cfg_reload_sync[0] && !reload_previous[0]));
-  assign sticky_set[3] = ready && ((cl_down && !cl_down_previous)
-                                   || (cfg_reload_sync[1] && !reload_previous[1]));
+  // Each reset of a domain sets its bit once. rx_in_reset holds through
+  // the SRAM clear, so every rx reset shows in rx_down. cl_in_reset can be
+  // too short for its synchronizer, and then the cl sink's reload level
+  // stands in. That level rises one cl_clk edge after cl_in_reset and can
+  // reach us a cycle later, so it counts only when cl_down was low in this
+  // cycle and the one before.
+  assign cl_down_rise = cl_down && !cl_down_previous;
+  assign cl_reload_rise = cfg_reload_sync[1] && !cl_reload_previous;
+  assign sticky_set[2] = ready && rx_down && !rx_down_previous;
+  assign sticky_set[3] = ready && (cl_down_rise || (cl_reload_rise && !cl_down && !cl_down_previous));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_error_ack <= 1'b0;
       rx_down_previous <= 1'b0;
       cl_down_previous <= 1'b0;
-      reload_previous <= '0;
+      cl_reload_previous <= 1'b0;
       rx_reset_access <= 1'b0;
       slot_error_seen <= 1'b0;
       rx_reset_seen <= 1'b0;
@@ -473,7 +481,7 @@ module frm_csr
       slot_error_ack <= slot_error_req_sync;
       rx_down_previous <= rx_down;
       cl_down_previous <= cl_down;
-      reload_previous <= cfg_reload_sync;
+      cl_reload_previous <= cfg_reload_sync[1];
       rx_reset_access <= (rx_reset_access && !sticky_clear[0]) || sticky_set[0];
       slot_error_seen <= (slot_error_seen && !sticky_clear[1]) || sticky_set[1];
       rx_reset_seen <= (rx_reset_seen && !sticky_clear[2]) || sticky_set[2];

@@ -230,3 +230,9 @@ test_xcheck: $(CELL_MODELS)
 	  tail -n 20 $(XCHECK_BAD_DIR)/sim.log; echo "the four-state run failed for another reason"; \
 	  echo "test_xcheck: 0 passed, 1 failed"; exit 1; \
 	fi
+
+# Rate FIFO margin
+# The top-level testbench under the fill probe of tests/rate_fifo, with
+# plusargs. The simulator builds it anew for each run.
+rate_fifo_run = $(SIM_TOOL) sim -f tb/caracal_frm_tb.f tests/rate_fifo/rate_fifo_probe.sv --top rate_fifo_probe \
+	--timescale 1ns/1ps --threads 4 --build-threads 4 $(1)

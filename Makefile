@@ -717,6 +717,9 @@ include bench.mk
 # The TTI clear address mutant, proved to show at no pin
 include tti_clear.mk
 
+# Margin of the rate FIFO under the fill probe
+include rate_fifo.mk
+
 # Netlist checks and the landing checks
 include tools/verify.mk
 include ci.mk

@@ -38,12 +38,13 @@ ci_square_checks: place cts
 	signoff run $(SIGNOFF_CONFIG) --only design,bench -j 4 --out $(CI_DIR)/function
 
 # Failing cases of the report scripts, the release rebuild's checks, the 2:1
-# block's comparison with release 1.6 and the speed grade's classes, and the
-# testbench's line clock check with its own. The TTI clear proof takes five
-# minutes and runs outside CI, and its failing case under half a minute.
+# block's comparison with release 1.6 and the speed grade's classes, the
+# testbench's line clock check with its own, and the rate FIFO's runs under
+# the fill probe with their own. The TTI clear proof takes five minutes and
+# runs outside CI, and its failing case under half a minute.
 ci_script_tests: test_power_report test_register_activity test_footprint test_release_def test_spare_cells \
   test_metal_patch test_metal_layers line_clock_check test_line_clock test_grade_classes test_pin_table test_plan_compare \
-  test_wide_layout test_tti_clear
+  test_wide_layout test_tti_clear rate_fifo test_rate_fifo
 
 ci_equiv: equiv test_equiv
 

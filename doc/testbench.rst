@@ -162,7 +162,11 @@ they are: the 40 cycles after a slot error, the 24 quiet cycles after an rx
 reset and the single cycles that align a reset with a clock edge.
 
 The three periods can be set by plusarg, in nanoseconds, and the bench takes
-them in whole picoseconds, the simulator's precision:
+them in whole picoseconds, the simulator's precision. A cl_clk period with a
+fraction of a picosecond, such as 0.999991, is kept to the femtosecond
+instead, and each edge is placed at the picosecond nearest its exact time, so
+the mean period is exact and no edge is more than half a picosecond off. The
+run then prints the period to the femtosecond (``cl_clk 999.991 ps``).
 
 ================ ======== ========================================
 Plusarg          Default  Clock
@@ -1574,3 +1578,164 @@ start takes 6.5 s for the hunt run, compile included, and passed every seed
 tried, but it takes ``disable iff`` after the edge. It passed the other
 units' assertions before the bench was corrected, so it would not have
 shown this fault.
+
+Rate FIFO margin
+----------------
+
+Each port's rate FIFO holds 21 words. Within a row its fill rises by about
+16.7 words over the payload columns, since 237 words come in while the NCO
+takes 237 x 237/255, and falls back over the FEC columns and the first word
+of the next row. The loop aims the fill at LOOP_TARGET (3) at each row start,
+so a port in frame with a regular hub has only a few words to spare at either
+end. Three tests and a probe of the fill check that margin. They are not runs
+of design.json, whose twelve runs are all that the sign-off command takes,
+and ``make rate_fifo`` runs them in the simulator.
+
+Paced lines
+~~~~~~~~~~~
+
+In these tests every port has a line of its own. ``pace_line`` in the hub
+model sets the line's rate, in ppm from the OTU2e rate (255/237 of
+10.3125 Gb/s, 11.0957 Gb/s), and the phase of its first word. The hub then
+sends the port's word in the port's slot whenever 128 bits of its line have
+arrived, which is the regular hub of the interface specification. A word
+of the line takes 11.54 ns, against a slot every 11.29 ns at 941 ps and
+every 9.84 ns at 820 ps. A port without a rate of its own keeps the idle
+rounds of section Line clock, so the other tests see the same stimulus as
+before: the workload and oof runs at 800 ps print the same logs, and the
+twelve runs of design.json pass in Verilator.
+
+A pause of the hub (``quiet_cycles``, 30 rx_clk cycles in these tests) sends
+nothing in any slot. A paced port's words pile up meanwhile and follow in its
+next slots, one a slot, so a word can leave up to three slots after its 128
+bits are complete. At 941 ps a port has 2.1% of a word to spare in each
+round, and the backlog of a pause takes about 120 rounds to clear. A stopped
+source builds no backlog. jc_mode 5 sends a positive justification in every
+frame with all three JC bytes at 11.
+
+Tests
+~~~~~
+
+================ ============================ ========= ==============================================
+Test             Plusargs                     Simulated What it checks
+================ ============================ ========= ==============================================
+fifo_lock        +period_ns=0.941             581 us    Every line 100 ppm below the OTU2e rate, JC 11
+                 +cl_period_ns=0.9999                   in all three bytes of every frame. All twelve
+                 +watchdog_ns=800000                    ports are enabled, go in frame, run three
+                                                        frames and are disabled, ten times, and
+                                                        PORT_STATUS must show neither FIFO flag three
+                                                        frames after each lock.
+fifo_relock      +period_ns=0.941             476 us    Port 1 on a line 79 ppm slow, the others spread
+                 +cl_period_ns=0.999991                 over -100 to +100 ppm, justifications drawn at
+                 +watchdog_ns=700000                    random. Port 1 loses frame to five errored FAS
+                                                        and regains it without a clear, three times,
+                                                        with three pauses of the hub in each in-frame
+                                                        period, one while out of frame and NCO_NOMINAL
+                                                        written 92 ppm below, above and below its reset
+                                                        value, then runs twelve frames after one more
+                                                        pause. FIFO_OVERFLOW must stay 0, and so must
+                                                        FIFO_UNDERFLOW for the other ports and for port
+                                                        1 over an in-frame period that it begins with
+                                                        the flag clear.
+fifo_steady      +period_ns=0.820             133 us    Random overhead and justifications, lines
+                 +cl_period_ns=0.99992                  within 100 ppm and line phases drawn from the
+                 +line_seed=1, 2 or 3                   seed, ten frames in frame, neither flag.
+================ ============================ ========= ==============================================
+
+The client checker runs in every test, so a word that a full FIFO drops
+fails it too. fifo_steady also takes +frames= and +loop_target=, which sets
+LOOP_TARGET before the ports are enabled. FIFO_UNDERFLOW holds until the
+port's clear, and port 1 of fifo_relock is never cleared. Once its flag has
+been set while it was out of frame, as the RTL does today, the bench can no
+longer see an underflow of port 1 in frame, and only the probe can.
+
+Fill probe
+~~~~~~~~~~
+
+tests/rate_fifo/rate_fifo_probe.sv is a top that holds the testbench as
+``bench`` and reads five signals of the block, all named together at its top:
+
+========================== =========================================================
+Signal                     Use
+========================== =========================================================
+dut.cl_fill                each port's fill as the egress sees it, 0 to 21
+dut.u_egress.toggle_seen   each port's row toggle in cl_clk, where a change is a row
+                           start as the loop takes it
+dut.oof                    each port's out-of-frame state
+dut.cl_port_enable         each port's enable in cl_clk
+dut.cl_flushing            the flush of the FIFO after a reset
+========================== =========================================================
+
+The probe looks at every port on each falling edge of cl_clk. It counts a
+port's row starts while the port is in frame, enabled and not flushed, and
+from the second row start on it keeps each row's least and greatest fill.
+When the next row start closes a row, that row's fill must have stayed
+within 1 to 20 words. The first row in frame is not checked, and neither is
+a row that a loss of frame, a disable or a flush cuts short. The fill that
+the egress sees lags the write pointer by its synchronizer, so it can read a
+word below the true fill, but it is the fill on which the NCO's turns act: a
+turn can find the FIFO empty only when it is 0.
+
+A row outside the bounds gives a line such as ``PROBE FAIL 133210.4 ns: port
+1, row 5 in frame from 130251.4 ns: fill 0 to 18, outside 1 to 20``, eight a
+port at most. At the end of the run, from a final block after the bench's
+own verdict, the probe prints a summary of each port (``probe port 1: 126
+rows checked, fill 0 to 21, 6 rows outside 1 to 20``), the simulated time,
+and PROBE PASS or PROBE FAIL. A port with no row checked fails, because
+every run keeps all twelve ports in frame.
+
+``make rate_fifo`` runs the five runs of the table above, one after the
+other, each with a time limit of 600 s. A run passes only when the simulator
+exits 0, the log holds BENCH PASS, its last line is PROBE PASS and no line
+reports a failure or an error, so a missing log, a crash, a failed assertion
+or a time-out fails it. ``make test_rate_fifo`` runs fifo_steady for three
+frames with LOOP_TARGET at 20, where each row's fill must run past the 21
+words. It passes only when the run fails with a row whose fill reaches 21
+and FIFO_OVERFLOW in PORT_STATUS. Both are in CI's script tests.
+
+Results on the current RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rate_fifo`` on commit 611364f, whose RTL is that of release 1.7 and
+commit 13a8aa4, at a load average of about 4.5, took 1 min 40 s:
+
+=========== ========= ===== ====== ==============================================================
+Run         Simulated Wall  Result First failure
+=========== ========= ===== ====== ==============================================================
+lock        581 us    40 s  FAIL   ``BENCH FAIL 49143.7 ns: fifo_lock, lock 1, in frame with the
+                                   frame sent at 13.01 us: PORT_STATUS of port 5 is 00000020``,
+                                   FIFO_UNDERFLOW after 8 of the 10 locks, and 117 rows outside
+                                   the bounds, each at 0 in rows 4 to 9 after a lock
+relock      476 us    34 s  FAIL   ``BENCH FAIL 39603.7 ns: fifo_relock, in frame before loss 1:
+                                   PORT_STATUS of port 0 is 00000020``, FIFO_UNDERFLOW of ports
+                                   0, 1, 2, 4 and 11 in the first in-frame period, and 33 rows
+                                   outside the bounds, among them port 1 at 0 in a row after each
+                                   of the three relocks and at 21 before the first loss
+steady_1    133 us    9 s   FAIL   BENCH PASS, 4 rows outside the bounds, the first ``port 0, row
+                                   8 in frame from 33024.0 ns: fill 0 to 18``
+steady_2    133 us    9 s   FAIL   BENCH PASS, 3 rows, the first ``port 11, row 4 in frame from
+                                   24304.7 ns: fill 0 to 18``
+steady_3    134 us    8 s   FAIL   BENCH PASS, 4 rows, the first ``port 11, row 4 in frame from
+                                   25190.6 ns: fill 0 to 18``
+=========== ========= ===== ====== ==============================================================
+
+``make test_rate_fifo`` passed in 3 s. Every row checked of every port
+reached 21, all twelve ports read FIFO_OVERFLOW, and the client checker
+found a dropped word on each of them.
+
+What the tests do not see
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The bench sees the FIFO flags only as PORT_STATUS bits that hold until a
+  clear, so it cannot tell an underflow in frame from one out of frame once
+  either has set the flag. fifo_relock leaves that to the probe for port 1.
+* The probe leaves out the first row in frame and a row cut short by a loss
+  of frame, and it reads the fill in cl_clk, a word below the write side at
+  most. An overflow is seen in FIFO_OVERFLOW and by the client checker.
+* fifo_relock takes port 1 out of frame with errored FAS, not with slot
+  errors that cost it a word. The FIFO meets the same thing either way: no
+  writes while out of frame and a new first row start after the relock.
+* Ten locks and three seeds cover a few phases of the lines against cl_clk,
+  not all of them. At the pins the steady runs pass on the current RTL, so
+  the rare underflow of steady traffic at 820 ps shows there only under the
+  probe.

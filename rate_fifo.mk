@@ -4,13 +4,18 @@ RATE_FIFO_DIR := $(BUILD)/rate_fifo
 RATE_FIFO_TIMEOUT := 600
 
 # Runs and their plusargs
-RATE_FIFO_RUNS := lock relock steady_1 steady_2 steady_3
+RATE_FIFO_RUNS := lock relock steady_1 steady_2 steady_3 pause_941 pause_800
 RATE_FIFO_ARGS_lock := +test=fifo_lock +period_ns=0.941 +cl_period_ns=0.9999 +watchdog_ns=800000
 RATE_FIFO_ARGS_relock := +test=fifo_relock +period_ns=0.941 +cl_period_ns=0.999991 +watchdog_ns=700000
 RATE_FIFO_STEADY := +test=fifo_steady +period_ns=0.820 +cl_period_ns=0.99992
 RATE_FIFO_ARGS_steady_1 := $(RATE_FIFO_STEADY) +line_seed=1
 RATE_FIFO_ARGS_steady_2 := $(RATE_FIFO_STEADY) +line_seed=2
 RATE_FIFO_ARGS_steady_3 := $(RATE_FIFO_STEADY) +line_seed=3
+
+# Hub pauses of 36 cycles, the lateness that the interface specification
+# allows, at both ends of the rx_clk range
+RATE_FIFO_ARGS_pause_941 := +test=fifo_steady +period_ns=0.941 +cl_period_ns=1.0001 +line_seed=4 +pause_cycles=36
+RATE_FIFO_ARGS_pause_800 := +test=fifo_steady +period_ns=0.800 +cl_period_ns=0.9999 +line_seed=5 +pause_cycles=36
 
 .PHONY: rate_fifo test_rate_fifo
 

@@ -1619,11 +1619,12 @@ Rate FIFO margin
 ----------------
 
 Each port's rate FIFO holds 21 words. Within a row its fill rises by about
-16.7 words over the payload columns, since 237 words come in while the NCO
-takes 237 x 237/255, and falls back over the FEC columns and the first word
-of the next row. The loop aims the fill at LOOP_TARGET (3) at each row start,
-so a port in frame with a regular hub has only a few words to spare at either
-end. Three tests and a probe of the fill check that margin. They are not runs
+nine words over the payload columns, where the NCO steps at 33/32 of its
+increment, and falls back over the FEC columns and the first word of the
+next row. The loop aims the fill at LOOP_TARGET (6) at each row start, so a
+port in frame with a regular hub keeps a few words to spare at either end
+(plan, section frm_egress). Three tests and a probe of the fill check that
+margin. They are not runs
 of design.json, whose twelve runs are all that the sign-off command takes,
 and ``make rate_fifo`` runs them in the simulator.
 
@@ -1641,8 +1642,8 @@ rounds of section Line clock, so the other tests see the same stimulus as
 before: the workload and oof runs at 800 ps print the same logs, and the
 twelve runs of design.json pass in Verilator.
 
-A pause of the hub (``quiet_cycles``, 30 rx_clk cycles in these tests) sends
-nothing in any slot. A paced port's words pile up meanwhile and follow in its
+A pause of the hub (``quiet_cycles``, 30 rx_clk cycles in fifo_relock, 36 in
+the pause runs) sends nothing in any slot. A paced port's words pile up meanwhile and follow in its
 next slots, one a slot, so a word can leave up to three slots after its 128
 bits are complete. At 941 ps a port has 2.1% of a word to spare in each
 round, and the backlog of a pause takes about 120 rounds to clear. A stopped
@@ -1676,14 +1677,18 @@ fifo_relock      +period_ns=0.941             476 us    Port 1 on a line 79 ppm 
 fifo_steady      +period_ns=0.820             133 us    Random overhead and justifications, lines
                  +cl_period_ns=0.99992                  within 100 ppm and line phases drawn from the
                  +line_seed=1, 2 or 3                   seed, ten frames in frame, neither flag.
+fifo_steady,     +period_ns=0.941 or 0.800    134 us    As fifo_steady, with a 36-cycle pause of the
+pause runs       +cl_period_ns=1.0001 or                hub every 0.29 frames, 34 in all, so that the
+                 0.9999 +line_seed=4 or 5               pauses walk over every port's row phases.
+                 +pause_cycles=36
 ================ ============================ ========= ==============================================
 
 The client checker runs in every test, so a word that a full FIFO drops
 fails it too. fifo_steady also takes +frames= and +loop_target=, which sets
 LOOP_TARGET before the ports are enabled. FIFO_UNDERFLOW holds until the
-port's clear, and port 1 of fifo_relock is never cleared. Once its flag has
-been set while it was out of frame, as the RTL does today, the bench can no
-longer see an underflow of port 1 in frame, and only the probe can.
+port's clear, and port 1 of fifo_relock is never cleared. Its flag is set
+when it stops after each loss of frame, so the bench cannot see an underflow
+of port 1 in frame after the first loss, and only the probe can.
 
 Fill probe
 ~~~~~~~~~~
@@ -1720,7 +1725,7 @@ rows checked, fill 0 to 21, 6 rows outside 1 to 20``), the simulated time,
 and PROBE PASS or PROBE FAIL. A port with no row checked fails, because
 every run keeps all twelve ports in frame.
 
-``make rate_fifo`` runs the five runs of the table above, one after the
+``make rate_fifo`` runs the seven runs of the table above, one after the
 other, each with a time limit of 600 s. A run passes only when the simulator
 exits 0, the log holds BENCH PASS, its last line is PROBE PASS and no line
 reports a failure or an error, so a missing log, a crash, a failed assertion
@@ -1729,35 +1734,36 @@ frames with LOOP_TARGET at 20, where each row's fill must run past the 21
 words. It passes only when the run fails with a row whose fill reaches 21
 and FIFO_OVERFLOW in PORT_STATUS. Both are in CI's script tests.
 
-Results on the current RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results
+~~~~~~~
 
-``make rate_fifo`` on commit 611364f, whose RTL is that of release 1.7 and
-commit 13a8aa4, at a load average of about 4.5, took 1 min 40 s:
+``make rate_fifo`` on commit 0b4da09, the RTL of release 1.8, passed all
+runs, in 77 s of simulation, and the pause runs on the commit that added them in
+19 s. The least and greatest fill of any port over the rows checked:
 
-=========== ========= ===== ====== ==============================================================
-Run         Simulated Wall  Result First failure
-=========== ========= ===== ====== ==============================================================
-lock        581 us    40 s  FAIL   ``BENCH FAIL 49143.7 ns: fifo_lock, lock 1, in frame with the
-                                   frame sent at 13.01 us: PORT_STATUS of port 5 is 00000020``,
-                                   FIFO_UNDERFLOW after 8 of the 10 locks, and 117 rows outside
-                                   the bounds, each at 0 in rows 4 to 9 after a lock
-relock      476 us    34 s  FAIL   ``BENCH FAIL 39603.7 ns: fifo_relock, in frame before loss 1:
-                                   PORT_STATUS of port 0 is 00000020``, FIFO_UNDERFLOW of ports
-                                   0, 1, 2, 4 and 11 in the first in-frame period, and 33 rows
-                                   outside the bounds, among them port 1 at 0 in a row after each
-                                   of the three relocks and at 21 before the first loss
-steady_1    133 us    9 s   FAIL   BENCH PASS, 4 rows outside the bounds, the first ``port 0, row
-                                   8 in frame from 33024.0 ns: fill 0 to 18``
-steady_2    133 us    9 s   FAIL   BENCH PASS, 3 rows, the first ``port 11, row 4 in frame from
-                                   24304.7 ns: fill 0 to 18``
-steady_3    134 us    8 s   FAIL   BENCH PASS, 4 rows, the first ``port 11, row 4 in frame from
-                                   25190.6 ns: fill 0 to 18``
-=========== ========= ===== ====== ==============================================================
+=========== ========= ====== ==========
+Run         Simulated Result Fill
+=========== ========= ====== ==========
+lock        581 us    PASS   4 to 18
+relock      476 us    PASS   3 to 18
+steady_1    133 us    PASS   4 to 17
+steady_2    133 us    PASS   4 to 17
+steady_3    134 us    PASS   4 to 17
+pause_941   134 us    PASS   2 to 18
+pause_800   135 us    PASS   2 to 18
+=========== ========= ====== ==========
 
-``make test_rate_fifo`` passed in 3 s. Every row checked of every port
-reached 21, all twelve ports read FIFO_OVERFLOW, and the client checker
-found a dropped word on each of them.
+On the RTL of release 1.7 (commit 611364f) the first five runs fail: lock
+with ``BENCH FAIL 49143.7 ns: fifo_lock, lock 1, in frame with the frame
+sent at 13.01 us: PORT_STATUS of port 5 is 00000020`` (FIFO_UNDERFLOW after
+8 of the 10 locks, 117 rows at 0), relock with FIFO_UNDERFLOW of ports 0, 1,
+2, 4 and 11 in the first in-frame period and 33 rows out of bounds (port 1 at
+0 after each relock and at 21 before the first loss), and the three steady
+runs under the probe alone, with 3 or 4 rows at 0 each. With pauses of 120
+cycles instead of 36, pause_941 fails under the probe with rows at 0 on
+every port, and with 72 it passes. ``make test_rate_fifo`` passed in 3 s:
+every row checked reached 21, every port read FIFO_OVERFLOW, and the client
+checker found a dropped word on each.
 
 What the tests do not see
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1771,7 +1777,10 @@ What the tests do not see
 * fifo_relock takes port 1 out of frame with errored FAS, not with slot
   errors that cost it a word. The FIFO meets the same thing either way: no
   writes while out of frame and a new first row start after the relock.
-* Ten locks and three seeds cover a few phases of the lines against cl_clk,
-  not all of them. At the pins the steady runs pass on the current RTL, so
-  the rare underflow of steady traffic at 820 ps shows there only under the
+* Ten locks and five seeds cover a few phases of the lines against cl_clk,
+  not all of them. On release 1.7's RTL the steady runs passed at the pins,
+  so the rare underflow of steady traffic at 820 ps showed only under the
   probe.
+* The pauses of the pause runs come every 0.29 frames at phases that the
+  seed does not move. A pause placed on purpose at each port's least fill
+  was not tried.

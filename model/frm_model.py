@@ -555,11 +555,11 @@ def loop_run(ppm=0.0, fill_rule=True, rows=160, target=6, kp_shift=14, ki_shift=
                     integral = 0
                     increment = nominal
                 samples.append(fill)
-            if row_started or turn_count < 227:
+            if row_started or turn_count < 227 or fill >= FIFO_DEPTH - 3:
                 step = min((1 << 24) - 1, increment + (increment >> 5))
             else:
                 step = (increment >> 1) + (increment >> 4) + (increment >> 5) + (increment >> 6)
-            turn_count = 1 if row_started else min(255, turn_count + 1)
+            missed = False
             if started:
                 phase += step
                 if phase >> 24:
@@ -568,7 +568,12 @@ def loop_run(ppm=0.0, fill_rule=True, rows=160, target=6, kp_shift=14, ki_shift=
                         reads += 1
                     else:
                         underflows += 1
-            elif running and fill > 0 and fill >= target:
+                        missed = True
+            if row_started:
+                turn_count = 1
+            elif not missed:
+                turn_count = min(255, turn_count + 1)
+            if not started and running and fill > 0 and fill >= target:
                 started = True
             if running:
                 fills.append(writes - reads)

@@ -54,6 +54,10 @@ module frm_egress
   localparam int COUNT_BITS = 8;
   localparam logic [COUNT_BITS-1:0] FAST_TURNS = COUNT_BITS'(227);
 
+  // Payload that a long pause of the hub pushes into the gap would pile up
+  // at the slow step, so the step stays fast from this fill on.
+  localparam logic [4:0] FAST_FILL = 5'(FIFO_DEPTH - 3);
+
   function automatic logic [PHASE_BITS-1:0] fast_step(input logic [PHASE_BITS-1:0] inc);
     logic [PHASE_BITS:0] sum;
     sum = {1'b0, inc} + {6'b0, inc[PHASE_BITS-1:5]};
@@ -130,7 +134,8 @@ module frm_egress
   logic                  turn_fast;
 
   assign turn_inc = inc_row[turn];
-  assign turn_fast = (toggle_seen[turn] != toggle_row[turn]) || (count_row[turn] < FAST_TURNS);
+  assign turn_fast = (toggle_seen[turn] != toggle_row[turn]) || (count_row[turn] < FAST_TURNS)
+                     || (cl_fill[5*turn +: 5] >= FAST_FILL);
 
   // Stage 1: the port's rows and samples
   logic                  e1_enabled;
@@ -199,7 +204,10 @@ module frm_egress
   assign started_next = running_next && !stopping
                         && (e1_started || (!fill_empty && (e1_fill >= loop_target)));
   assign phase_next = (e1_started && !stopping) ? phase_sum[PHASE_BITS-1:0] : '0;
-  assign count_next = row_started ? COUNT_BITS'(1) : (e1_count == '1) ? e1_count : e1_count + 1'b1;
+  // A turn that finds no word due in the FIFO does not count, so a pause of
+  // the hub moves the end of the fast turns with the payload.
+  assign count_next = row_started ? COUNT_BITS'(1)
+                      : ((e1_count == '1) || (word_due && fill_empty)) ? e1_count : e1_count + 1'b1;
   assign word_due = e1_enabled && e1_started && phase_sum[PHASE_BITS] && !cl_flushing;
 
   always_ff @(posedge clk) begin

@@ -222,8 +222,9 @@ port's FIFO near LOOP_TARGET words at the start of every row. A port can send
 at most one word a round, 10.67 Gb/s, which is 3.4% above the OTU2e payload
 rate. Within a row the NCO steps by 33/32 of its increment for the 227 turns
 after the row start, while the row's payload arrives, and by 39/64 of it for
-the rest of the row, so a port's words leave in row-long bursts at up to
-0.997 of a word a round. The mean over a row is the increment within 40 ppm.
+the rest of the row while its FIFO holds fewer than 18 words, so a port's
+words leave in row-long bursts at up to 0.997 of a word a round. A turn in
+which a word is due and the FIFO is empty does not count among the 227. The mean over a row is the increment within 40 ppm.
 
 Each port has a 21-word FIFO. A payload word is written into it one rx_clk
 cycle after the demapper completes the word, at any rx_clk up to 1.25 GHz.

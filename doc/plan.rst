@@ -332,7 +332,11 @@ payload of words 1 to 238 arrives (228.8 turns at 1 GHz), the step is
 inc + inc/32, limited to 2^24 - 1. For the rest of the row, the gap of
 overhead, FEC and word 0 (16.3 turns), it is inc/2 + inc/16 + inc/32 + inc/64,
 or 39/64 of it. Over the 245.1 turns of a row the mean step is inc within
-40 ppm, so NCO_NOMINAL keeps its meaning.
+40 ppm, so NCO_NOMINAL keeps its meaning. A turn that finds its word missing
+does not count toward the 227, and the step stays fast while the fill is 18
+words or more. Both keep a long pause of the hub, which pushes the payload
+into the turns meant for the gap, from filling the FIFO at the slow step: in
+the oof run a 600-cycle pause empties it and the fill then peaks at 17.
 
 A steady step would let the fill rise by 237 (1 - 237/255) = 16.7 words over
 the payload and fall back in the gap, which leaves about a word at each end

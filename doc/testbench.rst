@@ -52,7 +52,9 @@ test=hunt+slot                 80 us     1.7 s  hunt bound after an enable, FAS 
                                                 offsets 112 to 123, then after a full reset
                                                 slot errors and a hub that starts anywhere
 test=oof                       97 us     1.9 s  errored FAS rules, found once then missed, LOF
-                                                timing, counters 4 and 5
+                                                timing, counters 4 and 5, a 600-cycle pause
+                                                of the hub that empties the FIFOs of ports in
+                                                frame, with every word after it delivered
 test=overhead                  95 us     2.0 s  BIP-8, BEI, BDI, TTI, JC votes with one errored
                                                 JC byte, host counter reads and writes during
                                                 updates, TTI words cleared by an rx reset
@@ -75,6 +77,9 @@ test=multiframe                138 us    2.9 s  MFAS supervision, a case on each
                                                 and the interrupt, each reset alone with a
                                                 PORT_STATUS read just after it
 ============================== ========= ====== ================================================
+
+Since commit a8ced10 the oof run also pauses the hub for 600 cycles, which
+takes it to 106 us of simulated time (3.9 s beside a release run).
 
 The checks of offsets 112 to 123 and of FIFO_UNDERFLOW came later, and
 hunt+slot now simulates 94 us (section Draw of release 1.7's square).
@@ -1737,9 +1742,8 @@ and FIFO_OVERFLOW in PORT_STATUS. Both are in CI's script tests.
 Results
 ~~~~~~~
 
-``make rate_fifo`` on commit 0b4da09, the RTL of release 1.8, passed all
-runs, in 77 s of simulation, and the pause runs on the commit that added them in
-19 s. The least and greatest fill of any port over the rows checked:
+``make rate_fifo`` on commit a8ced10, the RTL of release 1.8, passed all
+seven runs. The least and greatest fill of any port over the rows checked:
 
 =========== ========= ====== ==========
 Run         Simulated Result Fill
@@ -1759,9 +1763,9 @@ sent at 13.01 us: PORT_STATUS of port 5 is 00000020`` (FIFO_UNDERFLOW after
 8 of the 10 locks, 117 rows at 0), relock with FIFO_UNDERFLOW of ports 0, 1,
 2, 4 and 11 in the first in-frame period and 33 rows out of bounds (port 1 at
 0 after each relock and at 21 before the first loss), and the three steady
-runs under the probe alone, with 3 or 4 rows at 0 each. With pauses of 120
-cycles instead of 36, pause_941 fails under the probe with rows at 0 on
-every port, and with 72 it passes. ``make test_rate_fifo`` passed in 3 s:
+runs under the probe alone, with 3 or 4 rows at 0 each. On commit a8ced10 pause_941 passes with
+pauses of 72 cycles instead of 36 (fill 1 to 20), and with 120 it fails
+under the probe with rows at 0 on every port. ``make test_rate_fifo`` passed in 3 s:
 every row checked reached 21, every port read FIFO_OVERFLOW, and the client
 checker found a dropped word on each.
 

@@ -299,6 +299,11 @@ foreach inst [$block getInsts] {
   }
 }
 close $hold_cells
+
+# Slew repair after hold repair, where the outline asks for it
+if {[info exists CTS_SLEW_REPAIR] && $CTS_SLEW_REPAIR} {
+  repair_design
+}
 detailed_placement
 check_placement
 

@@ -27,3 +27,9 @@ set HOLD_ROUND_MARGIN 9
 set HOLD_ROUND_BRANCH_SETUP 250
 set HOLD_BRANCH_CELL_DELAY 100
 set HOLD_BRANCH_CELLS 4
+
+# Hold repair at the clock tree stage can put an HB1xp67 in front of a net
+# that it cannot drive: on the netlist of release 1.8 one took both read
+# enables of FIFO bank 0, 474 ps of slew against the limit of 320, and the
+# stage's limit check stopped. A slew repair after hold repair mends it.
+set CTS_SLEW_REPAIR 1

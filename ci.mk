@@ -56,7 +56,7 @@ ci_early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_detail_place.def -j 6 --out $(CI_DIR)/early
 
 # The whole sign-off of both outlines, one after the other: first the 2:1
-# block's layout rebuilt at this commit and held to release 1.6's final DEF,
+# block's layout rebuilt at this commit and held to its release's final DEF (WIDE_RELEASE),
 # then each outline's sign-off. It runs outside CI, with the default build
 # folders, and records its figures in runs/signoff.csv unless SIGNOFF_RECORD
 # is empty.

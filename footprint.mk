@@ -93,10 +93,10 @@ test_release_def:
 	  release_def: release 0\.9 is not in $(RELEASES), which lists 1\.0 1\.1)
 
 # The 2:1 block at the head
-# Its layout is release 1.6's: the flow at this commit, at that release's
+# Its layout is release 1.8's: the flow at this commit, at that release's
 # eight threads, must give that release's final DEF bit for bit. Run it after
 # any change to a flow file that both outlines read.
-WIDE_RELEASE := 1.6
+WIDE_RELEASE := 1.8
 WIDE_BUILD ?= build
 WIDE_DEF := $(WIDE_BUILD)/final/caracal_frm.def
 WIDE_SHA256 ?= $(call release_sha256,$(WIDE_RELEASE))

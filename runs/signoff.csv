@@ -1,18 +1,18 @@
 name,figure,value
-caracal_frm,bench_client_gbps,123.782
-caracal_frm,cell_area_um2,7151.23
+caracal_frm,bench_client_gbps,123.794
+caracal_frm,cell_area_um2,7267.31
 caracal_frm,core_area_um2,17454.6
 caracal_frm,die_area_um2,18064.6
-caracal_frm,excepted_endpoints,1276
+caracal_frm,excepted_endpoints,1300
 caracal_frm,exceptions,28
-caracal_frm,hold_slack_ns,0.010135
+caracal_frm,hold_slack_ns,0.010038
 caracal_frm,max_delays_ns,7.8
 caracal_frm,period_ns,0.8
-caracal_frm,power_mw,33.2382
-caracal_frm,setup_slack_ns,0.087948
-caracal_frm,synth_cells,35094
-caracal_frm,timed_endpoints,49731
-caracal_frm,wire_length_um,243625
+caracal_frm,power_mw,33.4616
+caracal_frm,setup_slack_ns,0.073946
+caracal_frm,synth_cells,35718
+caracal_frm,timed_endpoints,50351
+caracal_frm,wire_length_um,248820
 caracal_frm_square,bench_client_gbps,123.782
 caracal_frm_square,cell_area_um2,7143.05
 caracal_frm_square,core_area_um2,17517.6

@@ -42,9 +42,11 @@ ci_square_checks: place cts
 # grade's classes, the testbench's line clock check with its own, and the
 # rate FIFO's runs under the fill probe with their own. The TTI clear proof
 # takes five minutes and runs outside CI, and its failing case under half a
-# minute.
+# minute. The scripts of release 1.2's change of function (eco.mk) and of
+# release 1.5's change in metal (metal.mk) serve those releases' layouts
+# and run at their commits, not in CI.
 ci_script_tests: test_power_report test_register_activity test_hold_cells test_footprint test_release_def \
-  test_spare_cells test_metal_patch test_metal_layers line_clock_check test_line_clock test_grade_classes test_pin_table \
+  test_spare_cells line_clock_check test_line_clock test_grade_classes test_pin_table \
   test_plan_compare test_wide_layout test_tti_clear rate_fifo test_rate_fifo
 
 ci_equiv: equiv test_equiv

@@ -1,4 +1,4 @@
-.. Written by scripts/pin_table.py from the final DEF of caracal_frm_square, commit fbabab2; do not edit.
+.. Written by scripts/pin_table.py from the final DEF of caracal_frm_square, commit 9fe2cc2; do not edit.
 
 Pins of caracal_frm_square
 ==========================

@@ -2,9 +2,9 @@ Caracal-FRM release history
 ===========================
 
 Caracal-FRM, the twelve-port OTU2e receive framer and 10GBASE-R demapper,
-has been signed off in seven releases of the 2:1 block ``caracal_frm``, and
+has been signed off in eight releases of the 2:1 block ``caracal_frm``, and
 release 1.7 signs off release 1.6's block in a square outline as
-``caracal_frm_square``. Releases are named by their commits, and the
+``caracal_frm_square``. Release 1.8 of the square is not signed off. Releases are named by their commits, and the
 repository holds no tags. This history keeps what each release changed, its
 targets against the release before, its release run's figures and what it
 closed. Every figure names the run and commit that gave it.
@@ -15,6 +15,10 @@ Releases
 +----------+-----------+------------------------------------------------------+
 | Release  | Commit    | What it is                                           |
 +==========+===========+======================================================+
+| 1.8      | a8ced10,  | the rate FIFO's margin, reset events set once, the   |
+|          | square    | branch cells in the hold count; both outlines laid   |
+|          | 9fe2cc2   | out again; the square not signed off (a 'tool:' row) |
++----------+-----------+------------------------------------------------------+
 | 1.7      | fbabab2   | release 1.6's block in a square outline,             |
 |          |           | caracal_frm_square, from synthesis; the 2:1 block    |
 |          |           | stays release 1.6                                    |
@@ -50,7 +54,7 @@ Rebuilds
 
 releases.tsv lists each release with its commit, the full SHA-256 of its
 release run's final DEF, the thread count of that run, the make target that
-rebuilds it (``gds``, and ``gds OUTLINE=square`` for release 1.7), the
+rebuilds it (``gds``, and ``gds OUTLINE=square`` for the square's releases), the
 design and the DEF.
 ``make release_def RELEASE=1.2`` rebuilds release 1.2 from its own commit in
 build/release_1.2, in a clean environment at that thread count, and stops
@@ -125,6 +129,51 @@ and in the rebuild above.
 Only the first eight digits of release 1.0's SHA-256 (9b15cdc0) were on
 record, in the run table. The full SHA-256 in releases.tsv is the one that
 its first rebuild gave, and it begins with those digits.
+
+Release 1.8: rate FIFO margin, reset events and the hold-cell count
+-------------------------------------------------------------------
+
+Release 1.8 is commit a8ced10 for ``caracal_frm`` and commit 9fe2cc2 for
+``caracal_frm_square``, with the same RTL. It changes the function where
+release 1.7 lost payload or an event:
+
+* The rate FIFO holds its fill clear of both ends for every port in frame
+  (plan, section frm_egress): the NCO steps at 33/32 of its increment while
+  a row's payload arrives and at 39/64 in the gap, the loop's error is the
+  fill less the NCO phase, a starting port's NCO runs once LOOP_TARGET words
+  are in the FIFO, LOOP_TARGET's reset value is 6 (LOOP_CONFIG 00090E06),
+  and a port that loses frame stops once its FIFO is empty and starts again
+  at its first row start in frame. The interface specification states the
+  conditions and the hub's allowed lateness (36 rx_clk cycles).
+* RX_RESET_SEEN and CL_RESET_SEEN are set once for each reset of their
+  domain, so a clear written in the bit's first cycle takes effect.
+* The hold-buffer check, the hold report and the layout comparison count the
+  branch step's ``hold_branchN`` cells with the ``holdN`` buffers.
+* The square's clock tree stage repairs slew after hold repair.
+* The interface specification states the client bus at a cl reset and the
+  eleven rules that a reader had to guess (Framing, Register port,
+  PORT_STATUS, DOMAIN_STATUS, counters, Resets).
+
+Both outlines were laid out again from synthesis and run through sign-off,
+each in a fresh clone with an empty build folder and an empty HOME, with
+``make signoff_outline THREADS=8`` and ``--record``::
+
+    SIGNOFF PASS caracal_frm: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL caracal_frm_square (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 2:1 block's run took 2,270 s on a8ced10, the square's 1,711 s on
+9fe2cc2. The square's ``rtl`` check pairs none of the egress's and the
+FIFO's registers with the final netlist's, while the project's own proof
+finds the RTL and the final netlist equal; it stands in signoff/pending as a
+'tool:' row, and the square's release 1.8 is not signed off (release 1.7 is
+its last signed-off release). The flow of 9fe2cc2 gives the 2:1 block's final DEF of a8ced10 bit
+for bit (cadc9aff..., releases.tsv), so ``make wide_layout`` holds the head
+to release 1.8. Figures are in the README and in the run record "Release
+1.8: rate FIFO margin, reset events and the hold-cell count", excerpts in
+runs/23_release_signoff.txt. One grade target is missed: the 2:1 block's
+register port late clock-to-output is 506.4 ps at csr_irq against release
+1.6's grade target of 500 ps (the requirement is 2.0 ns). Releases 1.0 to
+1.7 were not rebuilt after release 1.8.
 
 Release 1.7: the block in a square outline
 ------------------------------------------

@@ -102,3 +102,7 @@ rebuild_releases_17,fbabab2,final,,,,,,,,make release_def RELEASE=1.0 to 1.6 in 
 ci_17,859fe7d,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: 589 s; ci: 4 passed, 0 failed; both outlines through the clock tree; beside other work on the machine
 ci_17b,f7a69df,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: 541 s; ci: 4 passed, 0 failed; with the bench checks for the square draw's survivors and test_tti_clear and test_wide_layout
 ci_17c,be2e34a,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: 521 s; ci: 4 passed, 0 failed
+release_18_first,0b4da09,signoff,87.4,,8.5,,0,7299.2,,first release run of both outlines (wide 2285 s; square SIGNOFF PASS 28; setup +131.7 ps; hold +8.6 ps); superseded: a 600-cycle hub pause dropped words with that commit's NCO step; its draw left u_egress.e1_oof stuck at 1
+release_18_wide,a8ced10,signoff,73.9,,10.0,,0,7267.3,39197,caracal_frm release run; SIGNOFF PASS 29 passed; 33.46 mW; 901 hold cells; register port late clock-to-output 506.4 ps (grade 500 missed); mutants 30 of 30 and 19 of 20; 2270 s; runs/23_release_signoff.txt
+release_18_square,9fe2cc2,signoff,108.7,,9.2,,0,7268.9,39065,caracal_frm_square release run; SIGNOFF FAIL 27 passed; rtl failed on register pairing (tool row); own equivalence proof of RTL and final netlist passed; 33.47 mW; 651 hold cells (18 branch); mutants 29 of 30 and 19 of 20; 1711 s
+ci_18,9f60eb1,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: 352 s; ci: 4 passed, 0 failed; with the rate FIFO runs

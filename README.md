@@ -42,7 +42,8 @@ fractional loop error, a start at LOOP_TARGET, now 6, and a restart after a
 loss of frame), sets RX_RESET_SEEN and CL_RESET_SEEN once for each reset,
 and counts the branch step's hold cells in the hold-buffer check and the hold
 report. Both outlines were laid out again from synthesis and run through sign-off
-with `--record`, and every own script passed in the same runs (run record
+with `--record`, and every own script of those runs passed; the square's
+power report was made from its run's activity after the run stopped (run record
 "Release 1.8: rate FIFO margin, reset events and the hold-cell count"). The
 square's run is on commit 9fe2cc2, which adds a slew repair that only the
 square's clock tree stage takes; the 2:1 block's final DEF at that commit is

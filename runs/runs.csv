@@ -106,3 +106,4 @@ release_18_first,0b4da09,signoff,87.4,,8.5,,0,7299.2,,first release run of both 
 release_18_wide,a8ced10,signoff,73.9,,10.0,,0,7267.3,39197,caracal_frm release run; SIGNOFF PASS 29 passed; 33.46 mW; 901 hold cells; register port late clock-to-output 506.4 ps (grade 500 missed); mutants 30 of 30 and 19 of 20; 2270 s; runs/23_release_signoff.txt
 release_18_square,9fe2cc2,signoff,108.7,,9.2,,0,7268.9,39065,caracal_frm_square release run; SIGNOFF FAIL 27 passed; rtl failed on register pairing (tool row); own equivalence proof of RTL and final netlist passed; 33.47 mW; 651 hold cells (18 branch); mutants 29 of 30 and 19 of 20; 1711 s
 ci_18,9f60eb1,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: 352 s; ci: 4 passed, 0 failed; with the rate FIFO runs
+ci_18b,da4394f,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: 381 s; ci: 4 passed, 0 failed; the head but for this row and the README's CI figure

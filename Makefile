@@ -129,7 +129,8 @@ comma := ,
 .PHONY: pin_table test_pin_table all synth floorplan scan_swap global_place scan_stitch spares place cts route hold_round final eco gds picture \
         outline hold_report test_hold_report power_report test_power_report register_activity test_register_activity \
         exception_endpoints views views_check test_views_check check_floorplan test_check_floorplan own_checks \
-        test_own_checks test_hold_cells spare_map spare_query spare_picture test_spare_cells \
+        test_own_checks test_hold_cells check_port_timing test_check_port_timing spare_map spare_query spare_picture \
+        test_spare_cells \
         clean_flow FORCE
 .DELETE_ON_ERROR:
 
@@ -557,6 +558,30 @@ views_check: $(VIEWS_LEF) $(VIEWS_HOLD_REPORT)
 	  if [ $$failed = 0 ]; then echo "views_check: every view read back"; else echo "views_check: failed"; fi; \
 	  exit $$failed
 
+# The grade's budget for each register port output's late clock-to-output at
+# SS, held on the figures of the layout that the read-back wrote for the
+# model's comparison: clock at the block's pin, no driving cells.
+PORT_FIGURES := $(VIEWS_CHECK_DIR)/flat_ports_ss.tsv
+run_check_port_timing = python3 scripts/check_port_timing.py --figures $(1) --netlist $(2) --top $(3) \
+  --settings flow/settings/checks.tcl
+
+check_port_timing: views_check
+	$(call run_check_port_timing,$(PORT_FIGURES),$(NETLIST),$(TOP))
+
+# The check must fail on the figures of release 1.8's 2:1 layout, whose
+# csr_irq is 506.4 ps late, and on figures whose session broke off.
+PORT_FIGURES_CASE := tests/cases/port_figures_release_1_8.tsv
+
+test_check_port_timing:
+	@mkdir -p $(FLOW_DIR)
+	@$(call expect_failure,check_port_timing,\
+	  $(call run_check_port_timing,$(PORT_FIGURES_CASE),tests/cases/floorplan_ports.v,caracal_frm),\
+	  FAIL +register port clock-to-output at SS: worst 506\.4 ps at csr_irq over 34 outputs \(limit 500\)$(comma) 1 over)
+	@sed '/^end$$/d' $(PORT_FIGURES_CASE) > $(FLOW_DIR)/test_port_figures_cut.tsv
+	@$(call expect_failure,check_port_timing_cut,\
+	  $(call run_check_port_timing,$(FLOW_DIR)/test_port_figures_cut.tsv,tests/cases/floorplan_ports.v,caracal_frm),\
+	  FAIL +register port clock-to-output: cannot check: .*no 'end' line)
+
 # The read-back must fail on an abstract whose pin line_data[100] is off its
 # shape in the GDS, and on a model whose setup check at line_valid is 50 ps
 # longer, each for that reason.
@@ -659,7 +684,7 @@ own_checks:
 
 # Each own check must fail on its small bad input in tests/cases, for the
 # reason that the input was made for.
-test_own_checks: test_hold_cells
+test_own_checks: test_hold_cells test_check_port_timing
 	@mkdir -p $(FLOW_DIR)
 	@$(call expect_failure,check_clocks,$(call run_check_clocks,tests/cases/clock_arrivals_skewed.tsv),\
 	  FAIL +skew rx_clk ss.*FAIL +insertion rx_clk ss)

@@ -16,3 +16,10 @@ set HOLD_BUFFER_SHARE_LIMIT 0.08
 # and the last hold round's branch step names its cells hold_branchN. The
 # full match keeps design cells such as the FIFO's write_hold registers out.
 set HOLD_BUFFER_NAME {hold(?:_branch)?[0-9]+}
+
+# Register port outputs, and the late clock-to-output at SS that each may
+# take (ps), counted from the clock at the block's pin: the grade's target
+# for rx_clk up to 1.25 GHz (release history, section Release 1.6: line
+# clock at 1.25 GHz). The requirement's own budget for the port is 2.0 ns.
+set REGISTER_PORT_OUTPUTS csr_*
+set REGISTER_PORT_CLOCK_TO_OUTPUT_LIMIT 500

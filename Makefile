@@ -106,11 +106,17 @@ CTS := $(FLOW_DIR)/6_1_cts.odb
 ROUTE := $(FLOW_DIR)/7_route.odb
 ECO := $(FLOW_DIR)/9_eco.odb
 
-# The layout that is handed off: 8_final of this RTL's own flow, or 9_eco
-# behind it. Earlier releases handed off 10_1_metal_eco, a change of function
+# The layout that is handed off: for the 2:1 block 9_eco, the ECO round on
+# its final layout that holds the register port outputs to the grade's
+# clock-to-output (flow/eco.tcl), and for the square 8_final of this RTL's
+# own flow. Earlier releases handed off 10_1_metal_eco, a change of function
 # in metal on release 1.4's layout (metal.mk), and 9_2_eco_hold, the change
-# of function of release 1.2 on release 1.1's layout (eco.mk).
-export FINAL_STAGE ?= 8_final
+# of function of release 1.2 on release 1.1's layout (eco.mk). A stage given
+# on the command line stands for either outline.
+FINAL_STAGE_wide := 9_eco
+FINAL_STAGE_square := 8_final
+FINAL_STAGE := $(FINAL_STAGE_$(OUTLINE))
+export FINAL_STAGE
 FINAL := $(FLOW_DIR)/$(FINAL_STAGE).odb
 FINAL_SCAN_CHAINS = $(FLOW_DIR)/$(or $(if $(filter 9_2_eco_hold,$(FINAL_STAGE)),eco_scan_chains),$\
   $(if $(filter 10_1_metal_eco,$(FINAL_STAGE)),metal_scan_chains),scan_chains).tsv
@@ -271,7 +277,7 @@ $(FLOW_DIR)/8_final.odb: $(FLOW_DIR)/stamps/final.sha256
 # ECO round on the final layout, only where its report still fails
 $(FLOW_DIR)/stamps/eco.sha256: FORCE | $(FLOW_DIR)/8_final.odb
 	@$(STAMP) $(PERIOD_VALUE) $@ $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(LAYOUT_INPUTS) flow/eco.tcl flow/reports.tcl \
-	  flow/settings/route.tcl --value "ff_libs=$(FF_LIBS)"
+	  flow/settings/route.tcl flow/settings/eco_round.tcl --value "ff_libs=$(FF_LIBS)"
 
 $(ECO): $(FLOW_DIR)/stamps/eco.sha256
 	$(call stage,eco,$(call run_pnr,flow/eco.tcl,$(FLOW_DIR)/logs/9_eco.log),$(FLOW_DIR)/logs/9_eco.log)

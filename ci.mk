@@ -45,7 +45,8 @@ ci_square_checks: place cts
 # minute. The scripts of release 1.2's change of function (eco.mk) and of
 # release 1.5's change in metal (metal.mk) serve those releases' layouts
 # and run at their commits, not in CI.
-ci_script_tests: test_power_report test_register_activity test_hold_cells test_check_port_timing test_footprint test_release_def \
+ci_script_tests: test_power_report test_register_activity test_hold_cells test_check_port_timing test_footprint \
+  test_eco_round_start test_release_def \
   test_spare_cells line_clock_check test_line_clock test_grade_classes test_pin_table \
   test_plan_compare test_wide_layout test_tti_clear rate_fifo test_rate_fifo
 
@@ -71,15 +72,15 @@ signoff:
 	$(MAKE) signoff_outline OUTLINE=square
 
 # One outline's sign-off: the final layout to GDS, for the 2:1 block release
-# 1.5's rebuilt final DEF for the frozen check, the register port's
-# clock-to-output against the grade, the sign-off command and the project's
-# own scripts, the four-state and scan shift runs on the final
+# 1.8's final DEF confirmed as the frozen check's start, the register port's
+# clock-to-output against the grade, the sign-off command and the
+# project's own scripts, the four-state and scan shift runs on the final
 # netlist, the stitched equivalence on the placed netlist, and the spare map
 # and its picture, and the hold comparison's failing case on the routed
 # layout.
 # The read-back's failing cases are cut from the 2:1 block's views, and run
 # with its sign-off.
-FROZEN_START_wide := footprint test_footprint
+FROZEN_START_wide := eco_round_start test_eco_round_start
 VIEWS_TESTS_wide := test_views_check
 
 signoff_outline: gds views check_port_timing $(VIEWS_TESTS_$(OUTLINE)) hold_report test_hold_report own_checks test_own_checks place \

@@ -92,6 +92,26 @@ test_release_def:
 	@$(call expect_failure,release_unknown,env -u MAKEFLAGS make --no-print-directory release_def RELEASE=0.9 BUILD=$(BUILD),\
 	  release_def: release 0\.9 is not in $(RELEASES), which lists 1\.0 1\.1)
 
+# Start of the 2:1 block's ECO round
+# The round (flow/eco.tcl) runs on release 1.8's routed layout. The flow at
+# this commit rebuilds it as 8_final, whose DEF must be that release's bit
+# for bit before the sign-off's frozen check takes a copy as its start
+# (signoff/caracal_frm.toml).
+ECO_ROUND_START_RELEASE := 1.8
+ECO_ROUND_START := $(FLOW_DIR)/eco_round_start.def
+
+.PHONY: eco_round_start test_eco_round_start
+eco_round_start: $(FLOW_DIR)/8_final.odb
+	@$(call release_check,$(FLOW_DIR)/8_final.def,$(ECO_ROUND_START_RELEASE),$(call release_sha256,$(ECO_ROUND_START_RELEASE)))
+	cp $(FLOW_DIR)/8_final.def $(ECO_ROUND_START)
+
+# The check must stop on a start that is not release 1.8's final DEF.
+test_eco_round_start:
+	@mkdir -p $(FLOW_DIR)
+	@$(call expect_failure,eco_round_start,\
+	  $(call release_check,tests/cases/floorplan_pin_moved.def,$(ECO_ROUND_START_RELEASE),$(call release_sha256,$(ECO_ROUND_START_RELEASE))),\
+	  release_def: the rebuilt DEF has SHA-256 [0-9a-f]{64}$(comma) not release $(ECO_ROUND_START_RELEASE)'s [0-9a-f]{64})
+
 # The 2:1 block at the head
 # Its layout is release 1.8's: the flow at this commit, at that release's
 # eight threads, must give that release's final DEF bit for bit. Run it after

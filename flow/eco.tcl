@@ -1,6 +1,7 @@
 # ECO round on the final layout: repair what timing still misses on the
-# extracted wires, then route again only the nets whose cells the repair
-# added, changed or moved. Run it only where the final report fails.
+# extracted wires, with the register port outputs held to the grade's late
+# clock-to-output, then route again only the nets whose cells the repair
+# added, changed or moved.
 
 set stage_input 8_final
 set stage_corners {ss ff}
@@ -13,6 +14,7 @@ if {[info exists ::env(STAGE_HOOK)]} {
   source $::env(STAGE_HOOK)
 }
 source flow/settings/route.tcl
+source flow/settings/eco_round.tcl
 source flow/reports.tcl
 source $::env(STEP_HOOKS)
 
@@ -21,6 +23,15 @@ set block [ord::get_db_block]
 foreach corner $stage_corners {
   read_spef -corner $corner $::env(FLOW_DIR)/8_final.spef
 }
+
+# The register port outputs' late budget against reg_clk counts from the
+# clock's edge at its pin, in place of the constraints' 2 ns from the
+# registers' mean arrival; their early budget and those against scan_clk
+# stay.
+set register_outputs [get_ports $ECO_REGISTER_PORT_OUTPUTS]
+set reg_period [get_property [get_clocks reg_clk] period]
+unset_output_delay -max -clock [get_clocks reg_clk] $register_outputs
+set_output_delay -clock reg_clk -max [expr {$reg_period - $ECO_REGISTER_PORT_BUDGET}] -add_delay $register_outputs
 write_slack_summary $reports/eco_slack_before.txt $stage_corners {rx_clk cl_clk reg_clk scan_clk}
 
 # Cells as they stand, to find what the repair touches
@@ -70,6 +81,7 @@ check_placement
 
 write_db $::env(FLOW_DIR)/9_eco.odb
 write_def $::env(FLOW_DIR)/9_eco.def
+write_verilog $::env(FLOW_DIR)/9_eco.v
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(FLOW_DIR)/9_eco.spef
@@ -78,3 +90,5 @@ foreach corner $stage_corners {
 }
 write_clock_arrivals $reports/eco_clock_arrivals.tsv $stage_corners
 write_slack_summary $reports/eco_slack.txt $stage_corners {rx_clk cl_clk reg_clk scan_clk}
+report_checks -corner ss -path_delay max -to $register_outputs -group_path_count 34 -format end -digits 1 \
+  > $reports/eco_register_ports.rpt

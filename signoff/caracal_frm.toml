@@ -16,11 +16,11 @@ synth = "$synth"
 def = "$final/caracal_frm.def"
 gds = "$final/caracal_frm.gds"
 
-# Release 1.6 is a new layout, synthesized at 800 ps, of release 1.5's
-# function in release 1.5's footprint. make rebuilds release 1.5's final DEF
-# from that release's own commit as the start (footprint.mk).
+# Release 1.8.1 is an ECO round on release 1.8's routed layout, which the
+# flow at this commit rebuilds and make confirms by the SHA-256 of its final
+# DEF before it copies it as the start (footprint.mk).
 [frozen]
-start = "build/flow/footprint_release_1.5.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the layout is new from synthesis, for rx_clk at 800 ps; the chip holds the abstract of releases 1.2 to 1.5, whose pins are the same, so ports, pin shapes, pin order and outline stay release 1.5's"
+start = "build/flow/eco_round_start.def"
+keep = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "the ECO round only sizes cells on the register port's output paths, in place, and routes their nets again; release 1.8 kept release 1.5's ports, pin shapes, pin order and outline, whose abstract the chip holds"
 

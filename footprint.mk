@@ -113,10 +113,10 @@ test_eco_round_start:
 	  release_def: the rebuilt DEF has SHA-256 [0-9a-f]{64}$(comma) not release $(ECO_ROUND_START_RELEASE)'s [0-9a-f]{64})
 
 # The 2:1 block at the head
-# Its layout is release 1.8's: the flow at this commit, at that release's
+# Its layout is release 1.8.1's: the flow at this commit, at that release's
 # eight threads, must give that release's final DEF bit for bit. Run it after
 # any change to a flow file that both outlines read.
-WIDE_RELEASE := 1.8
+WIDE_RELEASE := 1.8.1
 WIDE_BUILD ?= build
 WIDE_DEF := $(WIDE_BUILD)/final/caracal_frm.def
 WIDE_SHA256 ?= $(call release_sha256,$(WIDE_RELEASE))

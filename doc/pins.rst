@@ -1,4 +1,4 @@
-.. Written by scripts/pin_table.py from the final DEF of caracal_frm, commit a8ced10; do not edit.
+.. Written by scripts/pin_table.py from the final DEF of caracal_frm, commit 939ddb0; do not edit.
 
 Pins of caracal_frm
 ===================

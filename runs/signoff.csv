@@ -8,11 +8,11 @@ caracal_frm,exceptions,28
 caracal_frm,hold_slack_ns,0.010038
 caracal_frm,max_delays_ns,7.8
 caracal_frm,period_ns,0.8
-caracal_frm,power_mw,33.4616
-caracal_frm,setup_slack_ns,0.073946
+caracal_frm,power_mw,33.4617
+caracal_frm,setup_slack_ns,0.076533
 caracal_frm,synth_cells,35718
 caracal_frm,timed_endpoints,50351
-caracal_frm,wire_length_um,248820
+caracal_frm,wire_length_um,248817
 caracal_frm_square,bench_client_gbps,123.794
 caracal_frm_square,cell_area_um2,7268.87
 caracal_frm_square,core_area_um2,17517.6

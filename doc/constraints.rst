@@ -63,6 +63,13 @@ scan_out                               scan_clk out  2000     0        shift, fl
 scan_en                                scan_clk in   2000     0        flow
 ====================================== ======== ==== ======== ======== ===========
 
+The 2:1 block's ECO round on its final layout (flow/eco.tcl) times the
+register port outputs, for its own repair alone, against 500 ps from
+reg_clk's edge at the block's pin, the grade's late clock-to-output (release
+history, section Release 1.6: line clock at 1.25 GHz), in place of the 2 ns
+above. The sign-off constraints and the views keep the 2 ns, and
+``make check_port_timing`` holds the views' figures to the 500 ps.
+
 ======================================== ================== =====
 Ports                                    Driver             Load
 ======================================== ================== =====

@@ -310,6 +310,17 @@ check (the timing constraints), so neither check moves with the clock. At
 445 ps from the clock edge at the pin, the outputs use under a quarter of
 the 2 ns that the register port's budget leaves the block.
 
+The figures above are release 1.6's. From release 1.8.1 the 2:1 block's ECO
+round holds the register port outputs to the grade's 500 ps from the clock
+at the pin (timing constraints, section Ports): it puts the synchronizer on
+SLVT and the port gates and output buffers on LVT or SLVT, in place.
+Release 1.8.1's release run read back their late clock-to-output as
+403.3 ps at SS on the layout and 403.4 ps in the model, and 222.1 ps and
+222.3 ps at FF; the early one as 302.0 ps at SS and 171.8 ps at FF in both,
+28 ps below release 1.6's at SS, which the chip's hold at its receiving
+registers must allow for. ``make check_port_timing`` holds the late figure
+at SS to 500 ps in each release run.
+
 The netlist is read by OpenSTA with each corner's SPEF and each mode's SDC.
 It links 41,147 cells and 38,776 nets. The SPEF has the 38,636 nets with
 two ends or more. The 701 drivers without parasitics drive nothing: 561 are

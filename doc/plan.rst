@@ -834,7 +834,11 @@ among them, straight from the synchronizer, whose two flops are moved beside
 it, while a BUFx4 beside the flops takes the synchronizer's other loads. The
 port's clock-to-output then passes no tree and no long wire, and the branch
 cells are don't-touch, since the port paths have nanoseconds of slack and
-repair would size them down.
+repair would size them down. The 2:1 block's ECO round (from release 1.8.1)
+then holds the register port outputs to the grade's 500 ps from the clock
+at the pin (timing constraints, section Ports): it puts the synchronizer and
+the port gates and output buffers on faster flavours in place, and the
+branch inverter keeps its size.
 
 The rx reset's copies (section rx reset) are placed at the centre of the
 gates and registers that each resets, and the rx synchronizer's two flops at

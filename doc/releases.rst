@@ -2,9 +2,10 @@ Caracal-FRM release history
 ===========================
 
 Caracal-FRM, the twelve-port OTU2e receive framer and 10GBASE-R demapper,
-has been signed off in eight releases of the 2:1 block ``caracal_frm``, and
+has been signed off in nine releases of the 2:1 block ``caracal_frm``, and
 release 1.7 signs off release 1.6's block in a square outline as
-``caracal_frm_square``. Release 1.8 of the square is not signed off. Releases are named by their commits, and the
+``caracal_frm_square``. Release 1.8 of the square is not signed off.
+Releases are named by their commits, and the
 repository holds no tags. This history keeps what each release changed, its
 targets against the release before, its release run's figures and what it
 closed. Every figure names the run and commit that gave it.
@@ -15,6 +16,10 @@ Releases
 +----------+-----------+------------------------------------------------------+
 | Release  | Commit    | What it is                                           |
 +==========+===========+======================================================+
+| 1.8.1    | 939ddb0   | the 2:1 block alone: an ECO round on release 1.8's   |
+|          |           | routed layout that holds the register port outputs   |
+|          |           | to the grade's late clock-to-output                  |
++----------+-----------+------------------------------------------------------+
 | 1.8      | a8ced10,  | the rate FIFO's margin, reset events set once, the   |
 |          | square    | branch cells in the hold count; both outlines laid   |
 |          | 9fe2cc2   | out again; the square not signed off (a 'tool:' row) |
@@ -130,6 +135,46 @@ Only the first eight digits of release 1.0's SHA-256 (9b15cdc0) were on
 record, in the run table. The full SHA-256 in releases.tsv is the one that
 its first rebuild gave, and it begins with those digits.
 
+Release 1.8.1: the register port's clock-to-output by an ECO round
+-------------------------------------------------------------------
+
+Release 1.8.1 is commit 939ddb0, for ``caracal_frm`` alone: release 1.8's
+RTL and routed layout with an ECO round behind it (``make eco``,
+flow/eco.tcl). The square stays at release 1.8.
+
+* The round times the register port outputs against 500 ps from reg_clk's
+  edge at the block's pin, the grade's late clock-to-output, where the
+  constraints give them the requirement's 2 ns, and repairs them with the
+  route margin. It swapped 49 cells to a faster flavour of the same
+  footprint in place: the register block's reset synchronizer, which gates
+  every register port output, and the port gates and output buffers. It
+  added, removed and moved no cell, and routed the changed nets again.
+* The 2:1 block hands off the round's layout (9_eco). Sign-off's frozen
+  check starts from release 1.8's final DEF, which ``make
+  eco_round_start`` confirms by its SHA-256, and keeps logic, placement,
+  clock tree, ports, pins, pin order and outline; release 1.8 kept release
+  1.5's footprint.
+* ``make check_port_timing`` fails when any register port output's late
+  clock-to-output at SS is over 500 ps. It fails on release 1.8's layout
+  (506.4 ps at csr_irq, its failing case in tests/cases) and passes on
+  release 1.8.1's.
+
+The release run, ``make signoff_outline THREADS=8`` in a fresh clone with
+an empty build folder, an empty HOME and ``--record``, took 1,876 s::
+
+    SIGNOFF PASS caracal_frm: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Against release 1.8's release run: register port late clock-to-output at SS
+403.3 ps (``csr_rdata[14]``) against 506.4 ps, setup +76.5 ps against
++73.9 ps, hold +10.0 ps at FF as before, SLVT share 1.8% against 1.7%, and
+the same 901 hold buffers, 33.46 mW and 7,267.3 um2. Figures are in the
+README and in the run record "Release 1.8.1: the register port's
+clock-to-output by an ECO round", excerpts in runs/24_release_signoff.txt.
+The final DEF has the SHA-256 f51dccc3... (releases.tsv), and ``make
+wide_layout`` holds the head to it. The square's ``rtl`` check, run alone
+again on release 1.8's square rebuilt bit for bit, failed as before and
+stays a 'tool:' row.
+
 Release 1.8: rate FIFO margin, reset events and the hold-cell count
 -------------------------------------------------------------------
 
@@ -170,10 +215,10 @@ its last signed-off release). The flow of 9fe2cc2 gives the 2:1 block's final DE
 for bit (cadc9aff..., releases.tsv), so ``make wide_layout`` holds the head
 to release 1.8. Figures are in the README and in the run record "Release
 1.8: rate FIFO margin, reset events and the hold-cell count", excerpts in
-runs/23_release_signoff.txt. One grade target is missed: the 2:1 block's
-register port late clock-to-output is 506.4 ps at csr_irq against release
-1.6's grade target of 500 ps (the requirement is 2.0 ns). Releases 1.0 to
-1.7 were not rebuilt after release 1.8.
+runs/23_release_signoff.txt. The 2:1 block's register port late
+clock-to-output was 506.4 ps at csr_irq, over release 1.6's grade target
+of 500 ps (the requirement is 2.0 ns); release 1.8.1 brings it to 403.3 ps.
+Releases 1.0 to 1.7 were not rebuilt after release 1.8.
 
 Release 1.7: the block in a square outline
 ------------------------------------------
@@ -768,9 +813,9 @@ the same kind. The README lists the targets of the present flow.
 +----------------------------+------------------------------------------------+
 | ``make footprint``         | release 1.5's final DEF rebuilt from commit    |
 |                            | 6f21fd4 and confirmed by its SHA-256, copied   |
-|                            | to build/flow/footprint_release_1.5.def as the |
-|                            | frozen check's start (``test_footprint`` is    |
-|                            | its failing case)                              |
+|                            | to build/flow/footprint_release_1.5.def, the   |
+|                            | frozen check's start up to release 1.8         |
+|                            | (``test_footprint`` is its failing case)       |
 +----------------------------+------------------------------------------------+
 | ``make eco_start``,        | the stages of release 1.2's change of function |
 | ``eco_patch``,             | on release 1.1's layout, kept for a later      |
@@ -801,6 +846,9 @@ the same kind. The README lists the targets of the present flow.
 |                            | (``GRADE_SIGNOFF_RUN``), with rx_clk's paths   |
 |                            | moved to the grade's period, by class and unit |
 +----------------------------+------------------------------------------------+
-| ``make gds                 | adds an ECO round on the final layout          |
-| FINAL_STAGE=9_eco``        |                                                |
+| ``make eco``               | the ECO round on the final layout, which holds |
+|                            | the register port outputs to the grade's late  |
+|                            | clock-to-output; the 2:1 block hands it off    |
+|                            | from release 1.8.1 on (``make gds              |
+|                            | FINAL_STAGE=8_final`` stops before it)         |
 +----------------------------+------------------------------------------------+

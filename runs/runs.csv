@@ -107,3 +107,8 @@ release_18_wide,a8ced10,signoff,73.9,,10.0,,0,7267.3,39197,caracal_frm release r
 release_18_square,9fe2cc2,signoff,108.7,,9.2,,0,7268.9,39065,caracal_frm_square release run; SIGNOFF FAIL 27 passed; rtl failed on register pairing (tool row); own equivalence proof of RTL and final netlist passed; 33.47 mW; 651 hold cells (18 branch); mutants 29 of 30 and 19 of 20; 1711 s
 ci_18,9f60eb1,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: 352 s; ci: 4 passed, 0 failed; with the rate FIFO runs
 ci_18b,da4394f,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: 381 s; ci: 4 passed, 0 failed; the head but for this row and the README's CI figure
+eco_trial_480,b213e58,eco trial,-14.4,,,,,,,release 1.8's final layout; register port outputs required at 480 ps from reg_clk's pin with repair margin 0; 1 cell resized (the reset synchronizer to LVT); worst port 494.4 ps on global-route estimates; not routed
+eco_trial_450,b213e58,eco trial,-17.2,,,,,,,the same at 450 ps; 6 cells resized; worst port 467.2 ps (csr_rdata[5]) on global-route estimates; not routed
+eco_round_18,939ddb0,eco,49.6,,10.3,,0,,,flow/eco.tcl on release 1.8's final layout: register port outputs required at 470 ps with the route margin of 50 ps; 49 cells resized and none moved; 109 nets routed again; worst port 420.4 ps in the flow's constraints; wns is against that budget; other slacks unchanged; views 403.3 ps
+release_181,939ddb0,signoff,76.5,,10.0,,0,7267.3,39197,caracal_frm release run; SIGNOFF PASS 29 passed; frozen against release 1.8: 49 resized and 59 nets routed again; register port late clock-to-output 403.3 ps; 33.46 mW; 901 hold cells; mutants 30 of 30 and 19 of 20; 1876 s; runs/24_release_signoff.txt
+square_rtl_retry,b213e58,signoff rtl,,,,,,,,release 1.8's square rebuilt bit for bit (6122ad3c...); signoff --only rtl: OPEN (tool row); 3 of 6 items; 2767 RTL registers without a partner as before

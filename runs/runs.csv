@@ -112,3 +112,4 @@ eco_trial_450,b213e58,eco trial,-17.2,,,,,,,the same at 450 ps; 6 cells resized;
 eco_round_18,939ddb0,eco,49.6,,10.3,,0,,,flow/eco.tcl on release 1.8's final layout: register port outputs required at 470 ps with the route margin of 50 ps; 49 cells resized and none moved; 109 nets routed again; worst port 420.4 ps in the flow's constraints; wns is against that budget; other slacks unchanged; views 403.3 ps
 release_181,939ddb0,signoff,76.5,,10.0,,0,7267.3,39197,caracal_frm release run; SIGNOFF PASS 29 passed; frozen against release 1.8: 49 resized and 59 nets routed again; register port late clock-to-output 403.3 ps; 33.46 mW; 901 hold cells; mutants 30 of 30 and 19 of 20; 1876 s; runs/24_release_signoff.txt
 square_rtl_retry,b213e58,signoff rtl,,,,,,,,release 1.8's square rebuilt bit for bit (6122ad3c...); signoff --only rtl: OPEN (tool row); 3 of 6 items; 2767 RTL registers without a partner as before
+ci_181,261cff1,ci,,,,,,,,.ci/run in a clean clone with an empty HOME: 325 s; ci: 4 passed, 0 failed; with the register port check's and the ECO start's failing cases

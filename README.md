@@ -100,7 +100,7 @@ requirements'. Those marked grade are release 1.6's own targets for the
 | Coverage | locked 90% | 99.5% lines, 99.1% branches | release run |
 | Mutants caught | locked 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | release run |
 | Rate FIFO fill, `make rate_fifo` | 1 to 20 words in every row in frame | 2 to 18 | a8ced10 |
-| CI | about 20 minutes | 381 s | ci_18b, da4394f |
+| CI | about 20 minutes | 325 s | ci_181, 261cff1 |
 
 ### caracal_frm_square, release 1.8
 
